@@ -15,13 +15,15 @@ if [ "$mode" = pack ]; then
   exit 0
 fi
 
-out=build/pnr/seed$seed
+out=${PNR_OUT:-build/pnr/seed$seed}
+router=${PNR_ROUTER:-router2}
+netlist=${PNR_NETLIST:-build/synth/gw_top.json}
 mkdir -p $out
-echo "pnr: nextpnr-ecp5 place and route, seed $seed"
+echo "pnr: nextpnr-ecp5 place and route, seed $seed, $router"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device --json build/synth/gw_top.json --lpf fpga/gw_top.lpf \
-  --placer static --router router2 --seed "$seed" \
+nextpnr-ecp5 $device --json $netlist --lpf fpga/gw_top.lpf \
+  --placer static --router $router --seed "$seed" \
   --textcfg $out/gw_top.config --write $out/routed.json \
   --report $out/report.json --detailed-timing-report \
   --placed-svg $out/placed.svg --log $out/nextpnr.log -q || status=$?
