@@ -15,11 +15,17 @@ for cell in $primitives; do
 done
 blackboxes="$blackboxes fpga/sim/gw_pll_model.sv fpga/sim/gw_pll_output_model.sv"
 
-echo "synth: yosys synth_ecp5 on gw_top"
+# Map adders and compares of up to this many bits to LUTs
+# nextpnr adds about two CCU2C to every carry chain, so a short chain costs more logic cells than its LUT form.
+narrow=${SYNTH_NARROW_ALU:-8}
+
+echo "synth: yosys synth_ecp5 on gw_top, carry chains above $narrow bits"
 start=$(date +%s)
 yosys -l $out/yosys.log -p "
   read_slang -D SYNTHESIS $blackboxes $rtl $extra -f fpga/shell.f --top gw_top
-  synth_ecp5 -top gw_top -nowidelut ${SYNTH_FLAGS:-} -json $out/gw_top.json
+  synth_ecp5 -top gw_top -nowidelut -cmp2softlogic ${SYNTH_FLAGS:-} -run begin:map_gates
+  techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$narrow %i
+  synth_ecp5 -top gw_top -nowidelut -cmp2softlogic ${SYNTH_FLAGS:-} -run map_gates: -json $out/gw_top.json
   tee -o $out/stat.txt stat -top gw_top
 " > /dev/null
 echo "synth: done in $(( $(date +%s) - start )) s"
