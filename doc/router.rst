@@ -78,7 +78,7 @@ Packing
 
 Each packer keeps an open bulk and an open priority container and applies the rules of the Packing section in every
 core cycle. The arrival cycle is the cycle in which ``arrival_valid`` is asserted. The following points are settled
-in the RTL. The first three agree with the reference model, and the last two go beyond it.
+in the RTL. The first three agree with the reference model, and the last three go beyond it.
 
 * A container also closes as full when it holds 255 entries, because the count field has 8 bits. Only bulk
   containers of 4-byte entries can reach it.
@@ -86,6 +86,8 @@ in the RTL. The first three agree with the reference model, and the last two go 
 * When the open priority container must make way for an entry that is sent alone, its reason is "no room", and the
   frame with the large entry closes with reason "alone".
 * A flush time of 0 acts as 1.
+* A container keeps the flush time that was set when its first entry arrived. A later write to PRIORITY_FLUSH or
+  BULK_FLUSH applies to containers opened after it.
 * The barrier of a priority entry is evaluated when the entry joins. A bulk frame of the same source counts as unsent
   up to and including the cycle in which it is handed to the transmitter. A priority frame whose bulk frames have
   all gone out gets barrier 0, where the model keeps the number of the last bulk frame. Both release the frame at the
@@ -129,7 +131,8 @@ A table write waits for a cycle in which no lookup starts and is acknowledged af
 started one cycle earlier reads the arrays in the write cycle and sees the old entry. A command with target 3, with
 bits 29:10 set, with an overflow index above 7 or before the table is ready is refused with an error. The table
 cannot be read back. Counters wrap and are cleared by a core reset only. They are held in LUT RAM, which is cleared
-while the table clears, so every counter reads 0 until the table is ready.
+while the table clears, so every counter reads 0 until the table is ready. A counter read is acknowledged when the
+counter sweep reaches the counter's word, at most 11 cycles after the request.
 
 Packer window 0x0031:
 
@@ -142,7 +145,8 @@ Offset      Register            Type  Meaning
 0x14        SEQUENCE1           R     uplink 1, the same
 ==========  ==================  ====  ============================================================================
 
-A flush time write with bits 31:20 set is refused with an error.
+A flush time write with bits 31:20 set is refused with an error. A new flush time applies to the containers opened
+after the write.
 
 Latency
 ~~~~~~~
@@ -151,13 +155,13 @@ Latency
 Path                                                     Cycles
 =======================================================  =============================================
 port request seen to word 0 taken                        1
-word 0 taken to arrival at the packer                    8 when the port offers words 1 and 2 at once
+word 0 taken to arrival at the packer                    9 when the port offers words 1 and 2 at once
 entry header and payload into the packer                 one 32-bit word a cycle
 close to ``frame_valid``, transmitter idle               2, or until the last entry word is written
 ``frame_ready`` to the first ``word_data`` word          1, then one word a cycle
 =======================================================  =============================================
 
-A small entry occupies the router for about 12 cycles, so it serves about four million entries a second. The
+A small entry occupies the router for about 13 cycles, so it serves nearly four million entries a second. The
 packer evaluates the source and size of the next entry one cycle before its first word, because the router holds
 them from the route decision on and never delivers two first words in consecutive cycles. This keeps the arrival
 cycle within 67 MHz.
@@ -175,24 +179,53 @@ Area and timing
 
 The cells per module come from ``synth_ecp5 -nowidelut -noflatten`` after ``read_slang --keep-hierarchy`` with
 ``gw_router_top`` as the top. A DPR16X4 is a 16x4 LUT RAM that takes four LUT sites and a RAMW site when placed, so
-you compare whole-unit totals with the TRELLIS_COMB count from nextpnr.
+you compare whole-unit totals with the TRELLIS_COMB count from nextpnr. The figures were taken on commit daa1056 with
+the changes listed below.
 
 =========================  ======  ======  ========  ======  ======
 Module                     LUT4    CCU2C   DPR16X4   FF      DP16KD
 =========================  ======  ======  ========  ======  ======
-``gw_router``              2,068   68      16        498     0
-``gw_route_table``         1,053   5       0         747     8
-``gw_packer`` uplink 0     840     257     36        335     3
-``gw_packer`` uplink 1     846     247     36        335     3
+``gw_router``              1,416   48      16        1,935   0
+``gw_route_table``         847     5       8         491     8
+``gw_packer`` uplink 0     885     195     22        403     3
+``gw_packer`` uplink 1     901     195     22        403     3
 ``gw_packer_regs``         137     0       0         74      0
-``gw_router_top``          4,944   577     88        1,989   14
+``gw_router_top``          4,186   443     68        3,306   14
 =========================  ======  ======  ========  ======  ======
 
-About 1,000 of the router's LUTs select one of the 24 ports (64 bits wide). The table's overflow store takes about
-700, most of it in the eight key comparators and the merge of the matching results.
+The OR tree that merges the 24 port registers takes about 520 of the router's LUTs, and the counter sweep about 230.
+The eight key comparators of the overflow store take about 300 of the table's LUTs.
 
-``make -C tb/unit/router pnr`` places the unit out of context with the default ``synth_ecp5`` mapping. It uses 6,724
-TRELLIS_COMB and reaches 81.9 MHz (seed 1) against the 67 MHz target.
+The unit was also synthesized flat with ``synth_ecp5 -nowidelut`` and placed out of context with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67`` against the 67 MHz target.
+
+=====================  ==================  ==========================
+Result                 daa1056             with the changes listed
+=====================  ==================  ==========================
+TRELLIS_COMB           6,615               5,430
+Fmax, seed 1           82.0 MHz            85.1 MHz
+Fmax, seed 2           80.7 MHz            87.6 MHz
+Fmax, seed 3           79.7 MHz            87.7 MHz
+=====================  ==================  ==========================
+
+The changes and the TRELLIS_COMB count after each of them are these.
+
+============  ==========================================================================================
+TRELLIS_COMB  Change
+============  ==========================================================================================
+6,015         Each port word is taken into a register of its port, held at zero while the port is not
+              granted, and the registers are merged by an OR tree instead of a multiplexer.
+5,988         The counters are kept four to a 64-bit LUT RAM word with one step flag per counter, swept in
+              a fixed round of 10 words.
+5,689         The overflow results are read from LUT RAM with the slot of the matching key, and the flush
+              timers count down from the flush time instead of comparing an age with it.
+5,430         The packer checks room only for the class of the next entry, keeps one frame queue per class
+              and writes the second of two closes a cycle later, and steps a ring read address instead of
+              adding the word index to the read pointer.
+============  ==========================================================================================
+
+``make -C tb/unit/router pnr`` places the unit out of context with the default ``synth_ecp5`` mapping, without
+``-nowidelut``. It uses 5,783 TRELLIS_COMB and reaches 97.5 MHz (seed 1).
 
 Testbench
 ~~~~~~~~~

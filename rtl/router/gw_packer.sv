@@ -22,6 +22,7 @@ module gw_packer
   input  logic [ENTRY_SIZE_W-1:0] in_size,
   input  logic [SOURCE_W-1:0]     ahead_source,
   input  logic [6:0]              ahead_words,
+  input  logic                    ahead_priority,
   output logic [10:0]             space_priority,
   output logic [10:0]             space_bulk,
 
@@ -55,10 +56,6 @@ module gw_packer
     $error("bulk frame numbers are kept in 7 bits, so QUEUE_DEPTH must stay below 63");
   end
 
-  if (QUEUE_DEPTH % 2 != 0 || QUEUE_DEPTH < 4) begin : g_bank_check
-    $error("the frame queues are split into two banks, so QUEUE_DEPTH must be even and at least 4");
-  end
-
   // Content words of a container without its header
   localparam logic [8:0] CAPACITY [2] = '{9'((BULK_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4),
                                           9'((PRIORITY_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4)};
@@ -69,7 +66,7 @@ module gw_packer
   logic [7:0]         open_count   [2];
   logic [8:0]         open_words   [2];
   logic [SOURCES-1:0] priority_sources;
-  logic [FLUSH_W-1:0] open_age     [2];
+  logic [FLUSH_W-1:0] open_countdown [2];
   logic               open_barrier_valid;
   logic [15:0]        open_barrier;
   logic [15:0]        container_sequence [2];
@@ -81,6 +78,7 @@ module gw_packer
   // Ring pointers, free running
   logic [POINTER_W-1:0] write_pointer [2];
   logic [POINTER_W-1:0] read_pointer  [2];
+  logic [POINTER_W-1:0] read_address;
 
   // Bulk frames of each source
   localparam int NUMBER_W = 7;
@@ -114,9 +112,9 @@ module gw_packer
   // the size one cycle early, after that cycle's timer closes, to keep the arrival cycle shallow.
   logic               timer_close [2];
   logic               ahead_in_open [2];
-  logic               ahead_no_room [2];
-  logic               ahead_fills_open [2];
-  logic               ahead_fills_empty [2];
+  logic               ahead_no_room;
+  logic               ahead_fills_open;
+  logic               ahead_fills_empty;
   logic               ahead_oversize;
   logic               ahead_candidate_valid;
   logic [15:0]        ahead_candidate;
@@ -124,20 +122,20 @@ module gw_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        ahead_in_open[k]     <= 1'b0;
-        ahead_no_room[k]     <= 1'b0;
-        ahead_fills_open[k]  <= 1'b0;
-        ahead_fills_empty[k] <= 1'b0;
-      end
+      for (int k = 0; k < 2; k++) ahead_in_open[k] <= 1'b0;
+      ahead_no_room         <= 1'b0;
+      ahead_fills_open      <= 1'b0;
+      ahead_fills_empty     <= 1'b0;
       ahead_oversize        <= 1'b0;
       ahead_candidate_valid <= 1'b0;
       ahead_candidate       <= '0;
       ahead_raises_barrier  <= 1'b0;
     end else begin
       logic        unsent;
+      logic        ahead_class;
       logic [7:0]  count;
       logic [8:0]  words;
+      logic [8:0]  capacity;
       logic [NUMBER_W-1:0] offset;
       logic [NUMBER_W-1:0] distance;
       logic [15:0] candidate;
@@ -147,13 +145,19 @@ module gw_packer
       ahead_in_bulk = ahead_mark.valid && ahead_mark.number == bulk_open_number;
 
       for (int k = 0; k < 2; k++) begin
-        count = timer_close[k] ? 8'd0 : open_count[k];
-        words = timer_close[k] ? 9'd0 : open_words[k];
-        ahead_in_open[k]     <= count != 8'd0 && (k == PRIORITY ? priority_sources[ahead_source] : ahead_in_bulk);
-        ahead_no_room[k]     <= count != 8'd0 && 9'(ahead_words) > CAPACITY[k] - words;
-        ahead_fills_open[k]  <= words + 9'(ahead_words) == CAPACITY[k] || count == 8'hFE;
-        ahead_fills_empty[k] <= 9'(ahead_words) == CAPACITY[k];
+        ahead_in_open[k] <= open_count[k] != 8'd0 && !timer_close[k]
+                            && (k == PRIORITY ? priority_sources[ahead_source] : ahead_in_bulk);
       end
+
+      // Room in the open container of the entry's own class
+      ahead_class       = ahead_priority;
+      count             = timer_close[ahead_class] ? 8'd0 : open_count[ahead_class];
+      words             = timer_close[ahead_class] ? 9'd0 : open_words[ahead_class];
+      capacity          = CAPACITY[ahead_class];
+      ahead_no_room     <= count != 8'd0 && 9'(ahead_words) > capacity - words;
+      ahead_fills_open  <= words + 9'(ahead_words) == capacity || count == 8'hFE;
+      ahead_fills_empty <= 9'(ahead_words) == capacity;
+
       distance  = ahead_mark.number - sent_after_handover;
       unsent    = ahead_mark.valid && !distance[NUMBER_W-1];
       offset    = ahead_mark.number - bulk_sent[NUMBER_W-1:0];
@@ -177,24 +181,33 @@ module gw_packer
   logic [7:0]         next_count [2];
   logic [8:0]         next_words [2];
   logic [SOURCES-1:0] next_priority_sources;
-  logic [FLUSH_W-1:0] next_age [2];
+  logic [FLUSH_W-1:0] next_countdown [2];
   logic               next_barrier_valid;
   logic [15:0]        next_barrier;
   logic [NUMBER_W-1:0] joined_bulk_number;
 
   always_comb begin
-    logic [FLUSH_W-1:0] flush [2];
+    logic [FLUSH_W-1:0] countdown_start [2];
+    logic [FLUSH_W-1:0] countdown_step [2];
+    logic               borrow;
     logic               fresh;
     logic               fills;
     int                 c;
 
-    flush[BULK]     = (bulk_flush == '0) ? FLUSH_W'(1) : bulk_flush;
-    flush[PRIORITY] = (priority_flush == '0) ? FLUSH_W'(1) : priority_flush;
+    countdown_start[BULK]     = bulk_flush;
+    countdown_start[PRIORITY] = priority_flush;
     c = in_priority ? PRIORITY : BULK;
 
     // Flush timers
+    // Count down from the flush time to 1, so a flush time of 0 closes like 1. The count is built from gates,
+    // because a carry chain would need a separate multiplexer for the start value.
     for (int k = 0; k < 2; k++) begin
-      timer_close[k] = open_count[k] != 8'd0 && open_age[k] >= flush[k];
+      borrow = 1'b1;
+      for (int i = 0; i < FLUSH_W; i++) begin
+        countdown_step[k][i] = open_countdown[k][i] ^ borrow;
+        borrow               = borrow && !open_countdown[k][i];
+      end
+      timer_close[k] = open_count[k] != 8'd0 && open_countdown[k][FLUSH_W-1:1] == '0;
       old_close[k]   = timer_close[k];
       old_reason[k]  = CLOSE_TIMER;
       new_close[k]   = 1'b0;
@@ -209,7 +222,7 @@ module gw_packer
         old_close[1 - c]  = 1'b1;
         old_reason[1 - c] = CLOSE_ORDERING;
       end
-      if (!timer_close[c] && ahead_no_room[c]) begin
+      if (!timer_close[c] && ahead_no_room) begin
         old_close[c]  = 1'b1;
         old_reason[c] = CLOSE_NO_FIT;
       end
@@ -218,7 +231,7 @@ module gw_packer
     for (int k = 0; k < 2; k++) begin
       next_count[k]   = old_close[k] ? 8'd0 : open_count[k];
       next_words[k]   = old_close[k] ? 9'd0 : open_words[k];
-      next_age[k]     = open_age[k] + 1'b1;
+      next_countdown[k] = countdown_step[k];
     end
     next_priority_sources = old_close[PRIORITY] ? '0 : priority_sources;
     next_barrier_valid    = old_close[PRIORITY] ? 1'b0 : open_barrier_valid;
@@ -229,14 +242,14 @@ module gw_packer
 
     // Send a large priority entry alone
     fresh = old_close[c] || open_count[c] == 8'd0;
-    fills = fresh ? ahead_fills_empty[c] : ahead_fills_open[c];
+    fills = fresh ? ahead_fills_empty : ahead_fills_open;
     if (arrival && c == PRIORITY && ahead_oversize) begin
       new_close[PRIORITY]  = 1'b1;
       new_reason[PRIORITY] = CLOSE_OVERSIZE;
 
     // Add the entry
     end else if (arrival) begin
-      if (fresh) next_age[c] = FLUSH_W'(1);
+      if (fresh) next_countdown[c] = countdown_start[c];
       next_count[c] = next_count[c] + 8'd1;
       next_words[c] = next_words[c] + 9'(entry_words);
       if (c == PRIORITY) begin
@@ -281,7 +294,7 @@ module gw_packer
       for (int k = 0; k < 2; k++) begin
         open_count[k]   <= '0;
         open_words[k]   <= '0;
-        open_age[k]     <= '0;
+        open_countdown[k] <= '0;
         container_sequence[k]     <= '0;
         queue_tail[k]   <= '0;
       end
@@ -294,7 +307,7 @@ module gw_packer
         container_sequence[k]     <= close_sequence[2 * k + 1] + 16'(new_close[k]);
         open_count[k]   <= next_count[k];
         open_words[k]   <= next_words[k];
-        open_age[k]     <= next_age[k];
+        open_countdown[k] <= next_countdown[k];
       end
       priority_sources   <= next_priority_sources;
       open_barrier_valid <= next_barrier_valid;
@@ -303,11 +316,11 @@ module gw_packer
   end
 
   // Store closed frames
-  // A class can close two frames in one cycle, at the tail and the slot after it. They always fall into different
-  // banks, so each bank takes at most one write a cycle and maps to LUT RAM. A slot is read only after it was
-  // written, so the banks need no reset.
-  localparam int BANK_W = QUEUE_W - 1;
-
+  // A class can close two frames in one cycle, at the tail and the slot after it. The second one is written in the
+  // next cycle, in which the class cannot close a frame because its open container is empty and no entry arrives,
+  // so each queue takes one write a cycle and maps to LUT RAM. It is read only after that write, because the
+  // transmitter side starts at most one frame a cycle. A slot is read only after it was written, so the queues
+  // need no reset.
   typedef struct packed {
     logic        barrier_valid;
     logic [15:0] barrier;
@@ -332,30 +345,46 @@ module gw_packer
     // Bulk frames carry no barrier
     localparam int ENTRY_W = (k == PRIORITY) ? $bits(queue_entry_t) : 17;
 
-    logic [ENTRY_W-1:0] bank_read [2];
+    logic [ENTRY_W-1:0] slots [QUEUE_DEPTH];
+    logic               held_valid;
+    logic [QUEUE_W-1:0] held_slot;
+    logic [ENTRY_W-1:0] held_entry;
+    logic               write;
+    logic [QUEUE_W-1:0] write_slot;
+    logic [ENTRY_W-1:0] write_entry;
 
-    for (genvar b = 0; b < 2; b++) begin : g_bank
-      logic [ENTRY_W-1:0] slots [2 ** BANK_W];
-      logic               old_here;
-      logic               new_here;
-      logic               write;
-      logic [BANK_W-1:0]  write_slot;
-      logic [ENTRY_W-1:0] write_entry;
-
-      assign old_here    = old_close[k] && queue_tail[k][0] == 1'(b);
-      assign new_here    = new_close[k] && new_slot[k][0] == 1'(b);
-      assign write       = old_here || new_here;
-      assign write_slot  = old_here ? queue_tail[k][QUEUE_W-1:1] : new_slot[k][QUEUE_W-1:1];
-      assign write_entry = old_here ? ENTRY_W'(old_entry[k]) : ENTRY_W'(new_entry[k]);
-
-      always_ff @(posedge clk) begin
-        if (write) slots[write_slot] <= write_entry;
+    always_comb begin
+      write       = held_valid || old_close[k] || new_close[k];
+      write_slot  = new_slot[k];
+      write_entry = ENTRY_W'(new_entry[k]);
+      if (held_valid) begin
+        write_slot  = held_slot;
+        write_entry = held_entry;
+      end else if (old_close[k]) begin
+        write_slot  = queue_tail[k][QUEUE_W-1:0];
+        write_entry = ENTRY_W'(old_entry[k]);
       end
-
-      assign bank_read[b] = slots[queue_head[k][QUEUE_W-1:1]];
     end
 
-    assign head_entry[k] = queue_entry_t'($bits(queue_entry_t)'(bank_read[queue_head[k][0]]));
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) held_valid <= 1'b0;
+      else        held_valid <= old_close[k] && new_close[k];
+    end
+
+    always_ff @(posedge clk) begin
+      held_slot  <= new_slot[k];
+      held_entry <= ENTRY_W'(new_entry[k]);
+      if (write) slots[write_slot] <= write_entry;
+    end
+
+    assign head_entry[k] = queue_entry_t'($bits(queue_entry_t)'(slots[queue_head[k][QUEUE_W-1:0]]));
+
+`ifndef SYNTHESIS
+    // Check that the delayed write meets no close
+    always_ff @(posedge clk) begin
+      if (held_valid && (old_close[k] || new_close[k])) $error("gw_packer: frame queue written twice in a cycle");
+    end
+`endif
   end
 
   // Track unsent bulk frames per source
@@ -535,8 +564,8 @@ module gw_packer
   always_comb begin
     ring_read[BULK]       = word_accept && word_index < current_words && !current_class;
     ring_read[PRIORITY]   = word_accept && word_index < current_words && current_class;
-    bulk_read_address     = read_pointer[BULK][BULK_ADDR_W-1:0] + BULK_ADDR_W'(word_index);
-    priority_read_address = read_pointer[PRIORITY][PRIORITY_ADDR_W-1:0] + PRIORITY_ADDR_W'(word_index);
+    bulk_read_address     = read_address[BULK_ADDR_W-1:0];
+    priority_read_address = read_address[PRIORITY_ADDR_W-1:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -553,6 +582,7 @@ module gw_packer
       queue_head[PRIORITY] <= '0;
       read_pointer[BULK]     <= '0;
       read_pointer[PRIORITY] <= '0;
+      read_address     <= '0;
       bulk_sent        <= '0;
     end else begin
       case (output_state)
@@ -570,6 +600,7 @@ module gw_packer
             else
               current_total <= head_words[start_class] + 9'd1;
             queue_head[start_class] <= queue_head[start_class] + 1'b1;
+            read_address <= read_pointer[start_class];
             output_state <= O_FRAME;
           end
         end
@@ -583,10 +614,12 @@ module gw_packer
         end
 
         O_DATA: begin
+          // The read address has passed the frame's words when its last word goes out
           if (word_accept) begin
             word_index <= word_index + 9'd1;
+            if (ring_read[current_class]) read_address <= read_address + 1'b1;
             if (word_last) begin
-              read_pointer[current_class] <= read_pointer[current_class] + POINTER_W'(current_words);
+              read_pointer[current_class] <= read_address;
               output_state <= O_IDLE;
             end
           end

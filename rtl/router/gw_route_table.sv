@@ -57,12 +57,12 @@ module gw_route_table
 
   // Hash as a sum of precomputed columns, which maps to fewer LUTs than the bit-serial form
   localparam logic [31:0] CRC_BASE = key_crc('0);
-  localparam logic [ROUTE_KEY_W-1:0][31:0] CRC_COLUMNS = crc_columns();
+  localparam logic [ROUTE_KEY_W*32-1:0] CRC_COLUMNS = crc_columns();
 
   always_comb begin
     lookup_crc = CRC_BASE;
     for (int i = 0; i < ROUTE_KEY_W; i++) begin
-      if (lookup_key[i]) lookup_crc = lookup_crc ^ CRC_COLUMNS[i];
+      if (lookup_key[i]) lookup_crc = lookup_crc ^ CRC_COLUMNS[i*32 +: 32];
     end
   end
 
@@ -125,6 +125,11 @@ module gw_route_table
   logic [ENTRY_W-1:0] bucket [2];
 
   for (genvar a = 0; a < 2; a++) begin : g_array
+    logic [INDEX_W-1:0] read_index;
+
+    // Choose the address outside the port list, where Icarus does not take a generate constant in an expression
+    assign read_index = a == 0 ? hash_first : hash_second;
+
     gw_sram_1r1w #(.ADDR_W(INDEX_W), .DATA_W(ENTRY_W)) u_sram (
       .wr_clk (clk),
       .wr_en  (array_write[a]),
@@ -132,32 +137,43 @@ module gw_route_table
       .wr_data(array_write_entry),
       .rd_clk (clk),
       .rd_en  (hash_valid),
-      .rd_addr(a == 0 ? hash_first : hash_second),
+      .rd_addr(read_index),
       .rd_data(bucket[a])
     );
   end
 
   // Overflow store
-  logic [ENTRY_W-1:0] overflow [OVERFLOW];
+  // The keys are registers, compared all at once. The results are read from LUT RAM with the index of the matching
+  // key, which is encoded with an OR because a key stands in one place only. The result is read in the cycle of the
+  // compare, so a write in that cycle is not seen, as for the arrays.
+  localparam int SLOT_W = $clog2(OVERFLOW);
+
+  logic [ENTRY_W-1:ENTRY_W-1-ROUTE_KEY_W] overflow_key     [OVERFLOW];
+  logic [ROUTE_RESULT_W-1:0]              overflow_results [OVERFLOW];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < OVERFLOW; i++) overflow[i] <= '0;
+      for (int i = 0; i < OVERFLOW; i++) overflow_key[i] <= '0;
     end else if (write_now && write_target == TABLE_OVERFLOW) begin
-      overflow[write_index[$clog2(OVERFLOW)-1:0]] <= write_entry;
+      overflow_key[write_index[SLOT_W-1:0]] <= write_entry[ENTRY_W-1:ENTRY_W-1-ROUTE_KEY_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now && write_target == TABLE_OVERFLOW) begin
+      overflow_results[write_index[SLOT_W-1:0]] <= write_entry[ROUTE_RESULT_W-1:0];
     end
   end
 
   // Compare overflow entries
-  // A key stands in one place only, so the matching results are merged with an OR instead of a priority chain.
-  logic [OVERFLOW-1:0]    overflow_match;
-  route_result_t          overflow_merged;
+  logic [OVERFLOW-1:0] overflow_match;
+  logic [SLOT_W-1:0]   overflow_slot;
 
   always_comb begin
-    overflow_merged = '0;
+    overflow_slot = '0;
     for (int i = 0; i < OVERFLOW; i++) begin
-      overflow_match[i] = overflow[i][71] && overflow[i][70:33] == hash_key;
-      if (overflow_match[i]) overflow_merged = overflow_merged | overflow[i][31:0];
+      overflow_match[i] = overflow_key[i][71] && overflow_key[i][70:33] == hash_key;
+      if (overflow_match[i]) overflow_slot = overflow_slot | SLOT_W'(i);
     end
   end
 
@@ -175,9 +191,9 @@ module gw_route_table
     end else begin
       compare_valid <= hash_valid;
       if (hash_valid) begin
-        compare_key  <= hash_key;
+        compare_key     <= hash_key;
         overflow_hit    <= |overflow_match;
-        overflow_result <= overflow_merged;
+        overflow_result <= overflow_results[overflow_slot];
       end
     end
   end

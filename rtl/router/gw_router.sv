@@ -28,6 +28,7 @@ module gw_router
   output logic [ENTRY_SIZE_W-1:0] pack_size,
   output logic [SOURCE_W-1:0]     pack_ahead_source,
   output logic [6:0]              pack_ahead_words,
+  output logic                    pack_ahead_priority [UPLINKS],
   input  logic [10:0]             space_priority [UPLINKS],
   input  logic [10:0]             space_bulk     [UPLINKS],
 
@@ -88,21 +89,28 @@ module gw_router
   end
 
   // Granted stream
-  // Select with a one-hot copy of the grant, because an AND-OR tree takes fewer LUTs than a binary multiplexer.
+  // Every port has its own word register, held at zero while the port is not granted, so the granted word is the
+  // OR of all of them. The synchronous clear of the registers does the masking and leaves only the OR tree in LUTs.
+  // The registers form one stage in front of the sequencer, which fetches the next word while it takes one.
   logic [PORTS-1:0] granted;
-  logic             selected_valid;
-  logic [63:0]      selected_data;
-  logic             selected_last;
+  logic [63:0]      held_data [PORTS];
+  logic             held_last [PORTS];
+  logic             stage_valid;
+  logic [63:0]      stage_data;
+  logic             stage_last;
+  logic             port_offered;
+  logic             fetch_open;
+  logic             fetch;
   logic             take;
 
   always_comb begin
-    selected_valid = 1'b0;
-    selected_data  = '0;
-    selected_last  = 1'b0;
+    stage_data   = '0;
+    stage_last   = 1'b0;
+    port_offered = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
-      selected_valid = selected_valid | (granted[p] & request[p]);
-      selected_data  = selected_data | ({64{granted[p]}} & port_data[p]);
-      selected_last  = selected_last | (granted[p] & port_last[p]);
+      stage_data   = stage_data | held_data[p];
+      stage_last   = stage_last | held_last[p];
+      port_offered = port_offered | (granted[p] & request[p]);
     end
   end
 
@@ -113,14 +121,37 @@ module gw_router
   state_e      state;
   logic        ended;
   logic [63:0] header_word;
-  logic [63:0] payload_word;
+
+  // Fetch until the last word of the entry is in the stage
+  assign fetch_open = !ended && !(stage_valid && stage_last) && (!stage_valid || take);
+  assign fetch      = fetch_open && port_offered;
 
   always_comb begin
     for (int p = 0; p < FR_CHANNELS; p++) begin
-      entry_ready[p]   = take && granted[p];
+      entry_ready[p]   = fetch_open && granted[p] && request[p];
       entry_release[p] = state == S_RELEASE && granted[p];
     end
-    for (int p = 0; p < CAN_PORTS; p++) can_ready[p] = take && granted[FR_CHANNELS + p];
+    for (int p = 0; p < CAN_PORTS; p++) begin
+      can_ready[p] = fetch_open && granted[FR_CHANNELS + p] && request[FR_CHANNELS + p];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!granted[p]) begin
+        held_data[p] <= '0;
+        held_last[p] <= 1'b0;
+      end else if (fetch) begin
+        held_data[p] <= port_data[p];
+        held_last[p] <= port_last[p];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)  stage_valid <= 1'b0;
+    else if (fetch)   stage_valid <= 1'b1;
+    else if (take)    stage_valid <= 1'b0;
   end
 
   // Decode the entry header
@@ -144,7 +175,7 @@ module gw_router
     can_header = can_entry_word_t'(header_word);
     from_can   = grant >= GRANT_W'(FR_CHANNELS);
     source     = SOURCE_W'(grant);
-    message_id = fr_status.message_id_valid ? {payload_word[7:0], payload_word[15:8]} : 16'h0000;
+    message_id = fr_status.message_id_valid && stage_valid ? {stage_data[7:0], stage_data[15:8]} : 16'h0000;
 
     if (from_can) begin
       payload_length = {1'b0, can_header.length};
@@ -226,11 +257,12 @@ module gw_router
   end
 
   // Payload word of the send step
+  // Both halves of a ring word are read from the stage, which is taken with the upper half or the last word.
   logic [6:0]  word_index;
   logic [6:0]  header_words;
   logic [6:0]  payload_index;
-  logic        is_payload;
-  logic        load_payload;
+  logic        from_stage;
+  logic        final_word;
   logic        word_ready;
   logic [31:0] payload_half;
   logic [31:0] word_out;
@@ -238,13 +270,13 @@ module gw_router
   always_comb begin
     header_words  = entry_long ? 7'd2 : 7'd1;
     payload_index = word_index - header_words;
-    is_payload    = word_index >= header_words;
-    load_payload  = is_payload && !payload_index[0] && payload_index != 7'd0;
-    word_ready    = !load_payload || ended || selected_valid;
+    from_stage    = word_index >= header_words && !ended;
+    final_word    = word_index == entry_words - 1'b1;
+    word_ready    = !from_stage || stage_valid;
 
-    if (!load_payload)  payload_half = payload_index[0] ? payload_word[63:32] : payload_word[31:0];
-    else if (ended)     payload_half = 32'h0;
-    else                payload_half = selected_data[31:0];
+    if (!from_stage)           payload_half = 32'h0;
+    else if (payload_index[0]) payload_half = stage_data[63:32];
+    else                       payload_half = stage_data[31:0];
 
     // Zero the bytes past the payload
     for (int i = 0; i < 4; i++) begin
@@ -256,14 +288,13 @@ module gw_router
     else word_out = {payload_half[7:0], payload_half[15:8], payload_half[23:16], payload_half[31:24]};
   end
 
-  // Take words from the granted stream
+  // Take words from the stage
   always_comb begin
     case (state)
-      S_HEAD:  take = selected_valid;
-      S_STAMP: take = selected_valid && !ended;
-      S_FIRST: take = selected_valid && !ended;
-      S_SEND:  take = load_payload && !ended && selected_valid;
-      S_DRAIN: take = selected_valid && !ended;
+      S_HEAD:  take = stage_valid;
+      S_STAMP: take = stage_valid && !ended;
+      S_SEND:  take = from_stage && stage_valid && (payload_index[0] || final_word);
+      S_DRAIN: take = stage_valid && !ended;
       default: take = 1'b0;
     endcase
   end
@@ -273,10 +304,9 @@ module gw_router
     if (!core_rst_n) begin
       state         <= S_IDLE;
       grant         <= GRANT_W'(PORTS - 1);
-      granted       <= PORTS'(1) << (PORTS - 1);
+      granted       <= '0;
       ended         <= 1'b0;
       header_word   <= '0;
-      payload_word  <= '0;
       entry_header0 <= '0;
       entry_header1 <= '0;
       entry_long    <= 1'b0;
@@ -294,34 +324,30 @@ module gw_router
           if (table_ready && pick_found) begin
             grant   <= pick;
             granted <= PORTS'(1) << pick;
-            state <= S_HEAD;
+            ended   <= 1'b0;
+            state   <= S_HEAD;
           end
         end
 
         S_HEAD: begin
-          if (selected_valid) begin
-            header_word  <= selected_data;
-            payload_word <= '0;
-            ended        <= selected_last;
-            state        <= S_STAMP;
+          if (stage_valid) begin
+            header_word <= stage_data;
+            ended       <= stage_last;
+            state       <= S_STAMP;
           end
         end
 
         S_STAMP: begin
           if (ended) state <= S_LOOKUP;
-          else if (selected_valid) begin
-            ended <= selected_last;
+          else if (stage_valid) begin
+            ended <= stage_last;
             state <= S_FIRST;
           end
         end
 
+        // Leave the first payload word in the stage for the message ID and the send step
         S_FIRST: begin
-          if (ended) state <= S_LOOKUP;
-          else if (selected_valid) begin
-            payload_word <= selected_data;
-            ended        <= selected_last;
-            state        <= S_LOOKUP;
-          end
+          if (ended || stage_valid) state <= S_LOOKUP;
         end
 
         S_LOOKUP: begin
@@ -347,21 +373,21 @@ module gw_router
 
         S_SEND: begin
           if (word_ready) begin
-            if (load_payload) begin
-              payload_word <= ended ? 64'h0 : selected_data;
-              if (!ended) ended <= selected_last;
-            end
+            if (take) ended <= stage_last;
             word_index <= word_index + 1'b1;
-            if (word_index == entry_words - 1'b1) state <= (ended || (load_payload && selected_last)) ? S_RELEASE : S_DRAIN;
+            if (final_word) state <= (ended || (take && stage_last)) ? S_RELEASE : S_DRAIN;
           end
         end
 
         S_DRAIN: begin
           if (ended) state <= S_RELEASE;
-          else if (selected_valid) ended <= selected_last;
+          else if (stage_valid) ended <= stage_last;
         end
 
-        S_RELEASE: state <= S_IDLE;
+        S_RELEASE: begin
+          granted <= '0;
+          state   <= S_IDLE;
+        end
 
         default: state <= S_IDLE;
       endcase
@@ -392,8 +418,9 @@ module gw_router
   end
 
   // Next entry, stable from the route decision to the end of the send step
-  assign pack_ahead_source = entry_source;
-  assign pack_ahead_words  = entry_words;
+  assign pack_ahead_source   = entry_source;
+  assign pack_ahead_words    = entry_words;
+  assign pack_ahead_priority = to_priority;
 
   // Register access
   logic [31:0] table_data [3];
@@ -413,92 +440,91 @@ module gw_router
   assign table_write_entry   = {table_data[2][7:0], table_data[1], table_data[0]};
 
   // Counters
-  // The counters are kept in LUT RAM. The 32-bit counters take one word each, and the destination counts two to a
-  // word as the registers show them. Every cycle one word is visited, the one a register read asks for or else the
-  // next in turn, and the increments pending for it are added and written back. A word is visited at least every
-  // 38 cycles and a counter steps at most every 9 cycles, so a pending count stays below 6. The words are cleared
-  // while the table clears after reset.
+  // The counters are kept in LUT RAM, four 16-bit destination counts or two 32-bit counters to a 64-bit word, in
+  // the order in which the registers show them. A sweep visits one word every cycle, adds the steps flagged for it
+  // since its last visit and writes it back. A word is visited every 10 cycles and a counter steps at most once in
+  // 11 cycles, so one flag per counter is enough. A register read waits for the sweep to reach its word. The words
+  // are cleared while the table clears after reset.
   localparam int PAIRS         = (DESTS + 1) / 2;
+  localparam int COUNTER_WORDS = 10;
+  localparam int FLAGS         = 4 * COUNTER_WORDS;
 
-  // Number a word by its register offset with bit 6 inverted, so the counters at 0x10 to 0x24 are words 20 to 25
-  localparam int COUNTER_FIRST = 20;
-  localparam int COUNTER_LAST  = 25;
+  // Words 7 to 9 hold the counters at 0x10 to 0x24, the low half at the lower offset
+  localparam int WIDE_FIRST    = 7;
 
-  logic [31:0] counter_bank [32];
-  logic [2:0]  pending_low  [32];
-  logic [2:0]  pending_high [32];
-  logic        step_low     [32];
-  logic        step_high    [32];
-  logic [4:0]  sweep_index;
-  logic        counter_address;
-  logic        counter_read;
-  logic [4:0]  visit_index;
-  logic [31:0] visit_word;
-  logic [31:0] counter_value;
-  logic        decided;
+  logic [63:0]      counter_bank [16];
+  logic [3:0]       sweep_index;
+  logic [FLAGS-1:0] steps;
+  logic [FLAGS-1:0] flags;
+  logic [3:0]       lane_flags;
+  logic [63:0]      visit_word;
+  logic [63:0]      counter_value;
+  logic             counter_address;
+  logic [3:0]       counter_word;
+  logic             counter_visit;
+  logic             decided;
 
   assign counter_address = reg_addr[15:7] == '0 && reg_addr[1:0] == 2'b00
                            && (reg_addr[6] ? 32'(reg_addr[5:2]) < PAIRS
                                            : reg_addr[5:2] >= 4'd4 && reg_addr[5:2] <= 4'd9);
-  assign counter_read    = !command_pending && reg_req && !reg_ack && !reg_write && counter_address;
-  assign visit_index     = counter_read ? {!reg_addr[6], reg_addr[5:2]} : sweep_index;
-  assign visit_word      = counter_bank[visit_index];
+  assign counter_word    = reg_addr[6] ? {1'b0, reg_addr[5:3]} : 4'd5 + {1'b0, reg_addr[5:3]};
+  assign counter_visit   = counter_word == sweep_index;
+  assign visit_word      = counter_bank[sweep_index];
   assign decided         = state == S_WAIT && result_valid;
 
-  // Count events
+  // Flag events
   always_comb begin
-    for (int w = 0; w < 32; w++) begin
-      step_low[w]  = 1'b0;
-      step_high[w] = 1'b0;
-    end
-    for (int d = 0; d < DESTS; d++) begin
-      if (d % 2 == 0) step_low[d / 2]  = decided && result_hit && result.bus_mask[d];
-      else            step_high[d / 2] = decided && result_hit && result.bus_mask[d];
-    end
-    step_low[20] = state == S_HEAD && selected_valid;
-    step_low[21] = decided && result_hit;
-    step_low[22] = decided && !result_hit;
-    step_low[23] = decided && want[0] && !fits[0];
-    step_low[24] = decided && want[1] && !fits[1];
-    step_low[25] = decided && result_hit && result_where == TABLE_OVERFLOW;
+    steps = '0;
+    for (int d = 0; d < DESTS; d++) steps[d] = decided && result_hit && result.bus_mask[d];
+    steps[4 * WIDE_FIRST]      = state == S_HEAD && stage_valid;
+    steps[4 * WIDE_FIRST + 2]  = decided && result_hit;
+    steps[4 * WIDE_FIRST + 4]  = decided && !result_hit;
+    steps[4 * WIDE_FIRST + 6]  = decided && want[0] && !fits[0];
+    steps[4 * WIDE_FIRST + 8]  = decided && want[1] && !fits[1];
+    steps[4 * WIDE_FIRST + 10] = decided && result_hit && result_where == TABLE_OVERFLOW;
   end
 
-  // Add the pending steps
+  // Add the flagged steps
+  // Build the increments from gates, so the clear after reset merges into the same LUTs.
   always_comb begin
-    logic [16:0] low;
-    logic        carry;
-    low   = {1'b0, visit_word[15:0]} + 17'(pending_low[visit_index]);
-    carry = visit_index >= 5'(COUNTER_FIRST) && low[16];
-    counter_value = {visit_word[31:16] + 16'(pending_high[visit_index]) + 16'(carry), low[15:0]};
-    if (!table_ready) counter_value = '0;
+    logic wide;
+    logic carry [4];
+    wide       = sweep_index >= 4'(WIDE_FIRST);
+    lane_flags = flags[4 * sweep_index +: 4];
+    carry[0]   = lane_flags[0];
+    carry[1]   = wide ? lane_flags[0] && &visit_word[15:0] : lane_flags[1];
+    carry[2]   = lane_flags[2];
+    carry[3]   = wide ? lane_flags[2] && &visit_word[47:32] : lane_flags[3];
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        counter_value[16 * l + i] = table_ready && (visit_word[16 * l + i] ^ carry[l]);
+        carry[l] = carry[l] && visit_word[16 * l + i];
+      end
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    counter_bank[visit_index] <= counter_value;
+    counter_bank[sweep_index] <= counter_value;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sweep_index <= '0;
-      for (int w = 0; w < 32; w++) begin
-        pending_low[w]  <= '0;
-        pending_high[w] <= '0;
-      end
+      flags       <= '0;
     end else begin
-      if (!counter_read) begin
-        if (32'(sweep_index) == PAIRS - 1)     sweep_index <= 5'(COUNTER_FIRST);
-        else if (sweep_index == 5'(COUNTER_LAST)) sweep_index <= '0;
-        else                                   sweep_index <= sweep_index + 1'b1;
-      end
-
-      for (int w = 0; w < 32; w++) begin
-        logic visited;
-        visited         = visit_index == 5'(w);
-        pending_low[w]  <= (visited ? 3'd0 : pending_low[w]) + 3'(step_low[w]);
-        pending_high[w] <= (visited ? 3'd0 : pending_high[w]) + 3'(step_high[w]);
-      end
+      sweep_index <= (sweep_index == 4'(COUNTER_WORDS - 1)) ? 4'd0 : sweep_index + 1'b1;
+      for (int f = 0; f < FLAGS; f++) flags[f] <= (flags[f] && f / 4 != 32'(sweep_index)) || steps[f];
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that no step meets a flag still set
+  always_ff @(posedge core_clk) begin
+    for (int f = 0; f < FLAGS; f++) begin
+      if (flags[f] && steps[f] && f / 4 != 32'(sweep_index)) $error("gw_router: counter step lost");
+    end
+  end
+`endif
 
   always_comb begin
     read_value   = '0;
@@ -514,7 +540,7 @@ module gw_router
       end
       default: begin
         read_mapped = counter_address;
-        read_value  = counter_value;
+        read_value  = reg_addr[2] ? counter_value[63:32] : counter_value[31:0];
       end
     endcase
   end
@@ -551,7 +577,7 @@ module gw_router
             table_data[reg_addr[3:2]] <= reg_wdata;
             reg_ack <= 1'b1;
           end
-        end else begin
+        end else if (!counter_address || counter_visit) begin
           reg_ack   <= 1'b1;
           reg_error <= !read_mapped;
           reg_rdata <= read_value;

@@ -63,6 +63,7 @@ module gw_router_top
   logic [ENTRY_SIZE_W-1:0] pack_size;
   logic [SOURCE_W-1:0]     pack_ahead_source;
   logic [6:0]              pack_ahead_words;
+  logic                    pack_ahead_priority [UPLINKS];
   logic [10:0]             space_priority [UPLINKS];
   logic [10:0]             space_bulk     [UPLINKS];
   logic [FLUSH_W-1:0]      priority_flush;
@@ -90,6 +91,7 @@ module gw_router_top
     .pack_size     (pack_size),
     .pack_ahead_source(pack_ahead_source),
     .pack_ahead_words (pack_ahead_words),
+    .pack_ahead_priority(pack_ahead_priority),
     .space_priority(space_priority),
     .space_bulk    (space_bulk),
     .reg_req       (router_reg_req),
@@ -118,6 +120,10 @@ module gw_router_top
   );
 
   for (genvar u = 0; u < UPLINKS; u++) begin : g_uplink
+    logic          uplink_close_valid    [4];
+    logic [15:0]   uplink_close_sequence [4];
+    close_reason_e uplink_close_reason   [4];
+
     gw_packer u_packer (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
@@ -131,6 +137,7 @@ module gw_router_top
       .in_size          (pack_size),
       .ahead_source     (pack_ahead_source),
       .ahead_words      (pack_ahead_words),
+      .ahead_priority   (pack_ahead_priority[u]),
       .space_priority   (space_priority[u]),
       .space_bulk       (space_bulk[u]),
       .frame_valid      (frame_valid[u]),
@@ -146,12 +153,20 @@ module gw_router_top
       .arrival_priority (arrival_priority[u]),
       .arrival_source   (arrival_source[u]),
       .arrival_size     (arrival_size[u]),
-      .close_valid      (close_valid[u]),
-      .close_sequence   (close_sequence[u]),
-      .close_reason     (close_reason[u]),
+      .close_valid      (uplink_close_valid),
+      .close_sequence   (uplink_close_sequence),
+      .close_reason     (uplink_close_reason),
       .priority_sequence(priority_sequence[u]),
       .bulk_sequence    (bulk_sequence[u])
     );
+
+    // Connect the close events one by one
+    // Icarus connects no slice of an unpacked array to a port, so each element is assigned alone.
+    for (genvar event_index = 0; event_index < 4; event_index++) begin : g_close
+      assign close_valid[u][event_index]    = uplink_close_valid[event_index];
+      assign close_sequence[u][event_index] = uplink_close_sequence[event_index];
+      assign close_reason[u][event_index]   = uplink_close_reason[event_index];
+    end
   end
 
 endmodule
