@@ -7,9 +7,9 @@ truncate and compare the tag yourself. The engine has a receive context for veri
 tagging, and they share one AES core. The core has a 32-bit column datapath with four S-boxes built as logic and
 expands the round keys on the fly, so no round key is stored. The S-boxes invert in GF((2^4)^2), which maps to small
 LUT4 networks. The AES state, the message bytes and the chaining values are held in distributed RAM and are read 32
-bits a cycle. The keys and K1 are held in two SRAMs (``gw_sram_1r1w``) with a synchronous read. The key table has one
-128-bit row per key, because a key is written in one cycle, and K1 has one row per word. The engine uses no
-multiplier.
+bits a cycle. The two contexts share one message memory, and the chaining values are kept beside the state. The keys
+and K1 are held in two SRAMs (``gw_sram_1r1w``) with a synchronous read. The key table has one 128-bit row per key,
+because a key is written in one cycle, and K1 has one row per word. The engine uses no multiplier.
 
 Ports
 ~~~~~
@@ -60,12 +60,14 @@ can offer the freshness value together with the start and hold it. For a receive
 truncated value in the frame has been reconstructed. A PDU of length 0 goes straight to the freshness value. The tag
 follows with a pulse on ``rx_tag_valid`` and stays on ``rx_tag`` until the next start of that context.
 
-The context writes the message into its memory one byte a cycle, so a PDU word is taken in the cycle in which its
-last byte is written, up to eight cycles after it is offered. After the freshness value, the context writes the
-padding byte by byte up to the end of the block. Each context holds 32 bytes of the message (two blocks). A block
-goes to the core as soon as its 16 bytes are present, so on a received frame only the blocks that hold the freshness
-value remain after the last PDU word. A block keeps its place until its encryption finishes, and the input stalls
-while both places are taken.
+The context writes the message into the shared memory one byte a cycle, beginning with the two data ID bytes after
+the start, so a PDU word is taken in the cycle in which its last byte is written. The memory has one write port. The
+receive context writes whenever it has a byte, and the transmit context writes in the other cycles, so a transmit
+word can wait longer than its eight byte cycles. After the freshness value, the context writes the padding byte by
+byte up to the end of the block. Each context holds 32 bytes of the message (two blocks). A block goes to the core
+as soon as its 16 bytes are present, so on a received frame only the blocks that hold the freshness value remain
+after the last PDU word. A block keeps its place until its encryption finishes, and the input stalls while both
+places are taken.
 
 Order of work
 ~~~~~~~~~~~~~
@@ -74,8 +76,8 @@ The core takes one block at a time and decides at every block boundary. A ready 
 pending subkey derivation, then a ready transmit block. A context whose key is not ready is passed over. A ready
 receive block also displaces a transmit block or a derivation that has not reached its last round. The displaced
 work runs again from its load, so a receive block never waits longer than the last round of other work. A transmit
-block needs 49 cycles without a receive block to reach its last round, so a transmit message would wait for as long
-as the receive context supplied a block at least every 102 cycles. A FlexRay channel at 10 Mbit/s delivers a 16-byte
+block needs 51 cycles without a receive block to reach its last round, so a transmit message would wait for as long
+as the receive context supplied a block at least every 106 cycles. A FlexRay channel at 10 Mbit/s delivers a 16-byte
 block every 640 cycles, so in operation a transmit block is displaced or delayed by at most one receive block.
 
 Keys
@@ -106,62 +108,79 @@ next cycle. An abort of an idle context has no effect.
 Timing
 ~~~~~~
 
-The core needs 53 cycles for a block: four load cycles, one per column, and ten rounds. Four cycles of a round
-process one column each. A fifth cycle runs SubWord for the next round key on the same four S-boxes, and for round 1
-it overlaps the last load cycle. The key row is read in the decision cycle and the core takes key word *c* in load
-cycle *c*. The K1 word of a column is read one cycle ahead of it. The decision cycle of the next block overlaps the
-last cycle of the previous one. The figures below were measured in the unit testbench,
-except those marked as derived.
+The core needs 55 cycles for a block: a fetch cycle, four load cycles, one per column, and ten rounds of five
+cycles. The first cycle of a round runs SubWord for the round key on the same four S-boxes, and the other four
+process one column each. The key row is read in the decision cycle. In the fetch cycle and the first three load
+cycles the engine stages the key word, the message word, the chaining value and the subkey word of the next column
+in registers that are cleared when unused, and the core takes them in the following cycle. The K1 row of a column is
+read one cycle before it is staged. The last round writes its result to the context's chaining slot in the state
+memory. The decision cycle of the next block overlaps the last cycle of the previous one. The figures below were
+measured in the unit testbench, except those marked as derived.
 
 ===============================================================  ===========
 Figure                                                           Cycles
 ===============================================================  ===========
-block in the core, and subkey derivation per key                 53
+block in the core, and subkey derivation per key                 55
 block complete to its decision, core idle, derived               2
-16 key writes back to back until every ``key_ready`` bit is set  865
-freshness handshake to tag, lone 2 + 40 + 8 bytes                109
+16 key writes back to back until every ``key_ready`` bit is set  897
+freshness handshake to tag, lone 2 + 40 + 8 bytes                113
 wait for other work in its last round, derived                   4 at most
-receive freshness handshake to tag, bound, derived               120
-receive freshness handshake to tag, worst over every length      114
-2 + 40 + 8 bytes, last PDU word to tag, freshness in the next    117
+receive freshness handshake to tag, bound, derived               124
+receive freshness handshake to tag, worst over every length      118
+2 + 40 + 8 bytes, last PDU word to tag, freshness in the next    121
 cycle
-the same with transmit blocks in flight, worst of 120 phases     117
-2 + 40 + 8 bytes, start to tag with every input present          235
+the same with transmit blocks in flight, worst of 120 phases     121
+2 + 40 + 8 bytes, start to tag with every input present          245
 ===============================================================  ===========
 
-The bound is two blocks of 53 cycles, four cycles of other work in its last round, and up to ten cycles for the
-padding, the ready flags and the tag. At 50 MHz it is 2.4 µs after the freshness handshake. The testbench sweeps
+The bound is two blocks of 55 cycles, four cycles of other work in its last round, and up to ten cycles for the
+padding, the ready flags and the tag. At 50 MHz it is 2.5 µs after the freshness handshake. The testbench sweeps
 every PDU length from 0 to 254 against transmit blocks and fails above 154 cycles, so it checks the measured worst
 case but not the derived bound.
 
 Implementation results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The engine alone was synthesized with Yosys (``synth_ecp5``) and placed and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67``. The figures are for one engine.
-The default mapping builds wide functions from LUT4 and PFU multiplexers, and for this engine it needs more LUT4 and
-logic cells than a mapping with ``-nowidelut``. The logic cells include four for every distributed RAM.
+The engine alone was synthesized with Yosys (``synth_ecp5 -nowidelut``, the project's setting) and placed and routed
+out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67``. The figures are
+for one engine, at commit daa1056 and with the changes listed below. The logic cells include six for every
+distributed RAM, four for its LUT RAM and two for its write port.
 
 ===================================  ============================  ============================
-Resource                             ``synth_ecp5``                ``synth_ecp5 -nowidelut``
+Resource                             daa1056                       with the changes listed
 ===================================  ============================  ============================
-LUT4                                 2,304                         1,441
-carry cells (CCU2C)                  34                            34
-flip-flops                           663                           663
-distributed RAM (TRELLIS_DPR16X4)    32                            32
+LUT4                                 1,441                         1,269
+carry cells (CCU2C)                  34                            14
+flip-flops                           663                           914
+distributed RAM (TRELLIS_DPR16X4)    32                            16
 block RAM (DP16KD)                   5                             5
-logic cells after placement          2,606                         1,743
+logic cells after placement          1,743                         1,411
 multipliers                          0                             0
-core_clk Fmax, seeds 1, 2 and 3      66.7, 70.0, 68.8 MHz          74.1, 75.9, 73.4 MHz
+core_clk Fmax, seeds 1, 2 and 3      74.1, 75.8, 73.4 MHz          75.1, 76.3, 73.4 MHz
 ===================================  ============================  ============================
+
+The changes are these:
+
+* The two contexts share one message memory with one write port, and the receive context writes first. The data ID
+  goes through the byte path, so no row needs a second source.
+* The chaining values are kept in the spare half of the state memory. The last round writes its result there
+  without the column mix, and the same word is the result output.
+* The key word, the message word, the chaining value and the subkey word of a column are staged in registers that
+  are cleared outside their load cycle. This removes the column multiplexer of the key row and the gating of the
+  block terms, and it costs the fetch cycle.
+* Round 1 runs its key step in a cycle of its own, so the S-box input has two sources instead of three.
+* Each context tracks its fill with a byte position and a count of finished blocks, and it notes the block that
+  holds the last freshness byte, instead of keeping two counters.
+* The subkey write to its block RAM is registered, which took it off the critical path.
 
 The key table takes four DP16KD, because its rows are 128 bits wide, and K1 takes one. The key table is declared
-with 64 rows although it uses 16, because Yosys maps a 16-row table to 32 distributed RAMs, which cost about six
-logic cells each. With the default mapping, seed 1 misses 67 MHz by 0.3 MHz. The critical path runs from the state
-memory through an S-box and the column mix back into the state memory.
+with 64 rows although it uses 16, because Yosys maps a 16-row table to 32 distributed RAMs. The critical path runs
+from the step counter through the S-box input selection, an S-box, the column mix and the last-round bypass into the
+state memory. With the default mapping (``synth_ecp5`` without ``-nowidelut``) the engine takes 2,178 logic cells
+and reaches 75.3 MHz on nextpnr's default seed, against 2,606 cells and 66.7 MHz at daa1056.
 
-The four S-boxes take about 260 LUT4 with ``-nowidelut``. The rest is mostly the byte paths of the contexts, the
-selection of key and subkey words, and the column datapath.
+The four S-boxes take 264 LUT4. Of the 192 combinations of field polynomial, norm and basis root for GF((2^4)^2),
+the one in use maps to the fewest LUT4, 66 per S-box.
 
 Verification
 ~~~~~~~~~~~~
@@ -185,6 +204,6 @@ CMAC that is part of the testbench and runs these cases:
 
 An Icarus run (``tb_cmac_reset.sv``) checks that no control output is unknown during and after reset and that a
 start is taken in the first cycle after reset. ``make coverage`` measures the line coverage of the engine testbench
-at 224 of 269 lines. The 44 lines not reached are the S-box functions that find the field constants, which run only
+at 246 of 291 lines. The 44 lines not reached are the S-box functions that find the field constants, which run only
 at elaboration. The read enable of the SRAM wrapper counts as partly reached, because the K1 table reads in every
 cycle.

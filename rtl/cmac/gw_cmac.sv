@@ -52,7 +52,11 @@ module gw_cmac #(
   logic [1:0]             context_first;
   logic [1:0]             context_last;
   logic [1:0]             context_complete;
-  logic [31:0]            context_word [2];
+  logic [1:0]             context_parity;
+  logic [1:0]             write_request;
+  logic [1:0]             write_grant;
+  logic [4:0]             write_address [2];
+  logic [7:0]             write_byte [2];
   logic [KEY_INDEX_W-1:0] context_key [2];
   logic [1:0]             context_result;
   logic [1:0]             context_finish;
@@ -64,6 +68,9 @@ module gw_cmac #(
   logic [31:0]            cipher_block;
   logic                   cipher_busy;
   logic [1:0]             cipher_column;
+  logic                   cipher_fetching;
+  logic                   cipher_loading;
+  logic [31:0]            cipher_chain;
   logic                   cipher_final;
   logic                   cipher_result_valid;
   logic [31:0]            cipher_result;
@@ -102,8 +109,11 @@ module gw_cmac #(
     .block_last     (context_last[RX]),
     .block_complete (context_complete[RX]),
     .key_index      (context_key[RX]),
-    .column         (cipher_column),
-    .block_word     (context_word[RX]),
+    .block_parity   (context_parity[RX]),
+    .write_request  (write_request[RX]),
+    .write_grant    (write_grant[RX]),
+    .write_address  (write_address[RX]),
+    .write_byte     (write_byte[RX]),
     .result_valid   (context_result[RX]),
     .result         (cipher_result),
     .finish         (context_finish[RX]),
@@ -134,8 +144,11 @@ module gw_cmac #(
     .block_last     (context_last[TX]),
     .block_complete (context_complete[TX]),
     .key_index      (context_key[TX]),
-    .column         (cipher_column),
-    .block_word     (context_word[TX]),
+    .block_parity   (context_parity[TX]),
+    .write_request  (write_request[TX]),
+    .write_grant    (write_grant[TX]),
+    .write_address  (write_address[TX]),
+    .write_byte     (write_byte[TX]),
     .result_valid   (context_result[TX]),
     .result         (cipher_result),
     .finish         (context_finish[TX]),
@@ -143,6 +156,37 @@ module gw_cmac #(
     .tag            (tx_tag),
     .key_changed    (tx_key_changed)
   );
+
+  // Stage the column of the next load cycle
+  wire       staging      = !cipher_start && (cipher_fetching || (cipher_loading && cipher_column != 2'd3));
+  wire [1:0] stage_column = cipher_fetching ? 2'd0 : cipher_column + 2'd1;
+
+  // Write one context byte a cycle, receive first
+  // Both contexts share one memory with a single write port, so the transmit context waits while the
+  // receive context writes.
+  assign write_grant = {!write_request[RX], 1'b1};
+
+  wire       write_context = !write_request[RX];
+  wire [4:0] write_offset  = write_address[write_context];
+  wire [7:0] write_data    = write_byte[write_context];
+  wire       write_any     = |write_request;
+
+  // Hold both messages in one memory per column row
+  // Message byte m of a context goes to row m mod 4 at address m[4:2] of its half, so a block column
+  // is one read.
+  logic [31:0] block_word;
+
+  wire [3:0] read_address = {run_context, context_parity[run_context], stage_column};
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    logic [7:0] memory [16];
+
+    always_ff @(posedge core_clk)
+      if (write_any && write_offset[1:0] == 2'(r))
+        memory[{write_context, write_offset[4:2]}] <= write_data;
+
+    assign block_word[31 - 8*r -: 8] = memory[read_address];
+  end
 
   // Route the core's column cycles to the running context
   for (genvar c = 0; c < 2; c++) begin : g_route
@@ -233,13 +277,26 @@ module gw_cmac #(
     .rd_data(key_row)
   );
 
-  assign cipher_key = key_row[127 - 32*cipher_column -: 32];
+  // Stage each key word in a register that is zero outside its load cycle
+  // Word c is loaded in the cycle before load cycle c, so the core's key word is an XOR of terms that are
+  // zero when unused and needs no column multiplexer. A start clears the registers, because a displaced
+  // block may leave a load in progress.
+  logic [31:0] key_stage [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_key_stage
+    always_ff @(posedge core_clk)
+      key_stage[c] <= (staging && stage_column == 2'(c)) ? key_row[127 - 32*c -: 32] : 32'h0;
+  end
+
+  assign cipher_key = key_stage[0] ^ key_stage[1] ^ key_stage[2] ^ key_stage[3];
 
   // Store K1 as four rows of one word and the top bit of the next
-  // K1 word j needs the top bit of result word j + 1, so row j is written one cycle late and row 3 in
-  // the cycle after the derivation. Neither write can meet a read of the same row, because a block of
-  // that key waits for its pending bit. A stale derivation still writes, but the pending bit keeps the
-  // key from being used.
+  // K1 word j needs the top bit of result word j + 1, so row j is formed one cycle late and row 3 in
+  // the cycle after the derivation. Each write is registered once more, so the block RAM input comes
+  // from a flip-flop, and row 3 lands two cycles after the pending bit clears. That is still before a
+  // block of the key reads it, in its second load cycle. Neither write can meet a read of the same row,
+  // because a block of that key waits for its pending bit. A stale derivation still writes, but the
+  // pending bit keeps the key from being used.
   logic [KEY_INDEX_W+1:0] subkey_read_address;
   logic [KEY_INDEX_W+1:0] subkey_write_address;
   logic [KEY_INDEX_W-1:0] finished_key;
@@ -252,6 +309,7 @@ module gw_cmac #(
   logic [31:0]            chain_word;
   logic [31:0]            message_word;
   logic [31:0]            subkey;
+  logic [31:0]            subkey_stage;
   logic [31:0]            doubled;
 
   always_ff @(posedge core_clk) begin
@@ -261,16 +319,21 @@ module gw_cmac #(
       leading_bits <= cipher_result[31:30];
     finish_write <= cipher_done && run_derive;
     finished_key <= run_key;
+
+    subkey_write_address <= finish_write ? {finished_key, 2'd3} : {run_key, cipher_column - 2'd1};
+    subkey_write_data    <= finish_write ? {leading_bits[0], {previous_word, 1'b0} ^
+                                            (leading_bits[1] ? 32'h87 : 32'h0)}
+                                         : {cipher_result[30], previous_word, cipher_result[31]};
   end
 
-  assign subkey_write         = finish_write || (cipher_result_valid && run_derive && cipher_column != 2'd0);
-  assign subkey_write_address = finish_write ? {finished_key, 2'd3} : {run_key, cipher_column - 2'd1};
-  assign subkey_write_data    = finish_write ? {leading_bits[0], {previous_word, 1'b0} ^
-                                                (leading_bits[1] ? 32'h87 : 32'h0)}
-                                             : {cipher_result[30], previous_word, cipher_result[31]};
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      subkey_write <= 1'b0;
+    else
+      subkey_write <= finish_write || (cipher_result_valid && run_derive && cipher_column != 2'd0);
 
-  // Fetch K1 rows one cycle ahead of the columns
-  assign subkey_read_address = cipher_start ? {pick_key, 2'd0} : {run_key, cipher_column + 2'd1};
+  // Fetch K1 rows one cycle ahead of the staging
+  assign subkey_read_address = cipher_start ? {pick_key, 2'd0} : {run_key, stage_column + 2'd1};
 
   gw_sram_1r1w #(.ADDR_W(KEY_INDEX_W + 2), .DATA_W(33)) u_subkey_table (
     .wr_clk (core_clk),
@@ -285,22 +348,21 @@ module gw_cmac #(
 
   // Double K1 into K2 for a padded last block
   wire [31:0] subkey_column = subkey_row[31:0];
-  wire        carry_bit     = cipher_column != 2'd3 && subkey_row[32];
-  wire        reduce        = cipher_column == 2'd3 && subkey_row[32];
+  wire        carry_bit     = stage_column != 2'd3 && subkey_row[32];
+  wire        reduce        = stage_column == 2'd3 && subkey_row[32];
 
   assign doubled = {subkey_column[30:0], carry_bit} ^ (reduce ? 32'h87 : 32'h0);
-  assign subkey  = !run_last ? 32'h0 : run_complete ? subkey_column : doubled;
+  assign subkey  = run_complete ? subkey_column : doubled;
 
-  // Keep the chaining value of each context
-  logic [31:0] chain_memory [8];
+  // Stage the block terms in registers cleared when unused
+  // Clearing a register costs no logic, so the terms are gated here rather than in the XOR.
+  always_ff @(posedge core_clk) begin
+    message_word <= (staging && !run_derive) ? block_word : 32'h0;
+    chain_word   <= (staging && !run_derive && !run_first) ? cipher_chain : 32'h0;
+    subkey_stage <= (staging && run_last) ? subkey : 32'h0;
+  end
 
-  always_ff @(posedge core_clk)
-    if (cipher_result_valid && !run_derive)
-      chain_memory[{run_context, cipher_column}] <= cipher_result;
-
-  assign chain_word   = run_first || run_derive ? 32'h0 : chain_memory[{run_context, cipher_column}];
-  assign message_word = run_derive ? 32'h0 : context_word[run_context];
-  assign cipher_block = message_word ^ chain_word ^ subkey;
+  assign cipher_block = message_word ^ chain_word ^ subkey_stage;
 
   gw_cmac_cipher u_cipher (
     .clk         (core_clk),
@@ -308,10 +370,14 @@ module gw_cmac #(
     .start       (cipher_start),
     .cancel      (cipher_cancel),
     .key_word    (cipher_key),
-    .key_last    (key_row[31:0]),
     .block_word  (cipher_block),
+    .chain_write (!pick_derive),
+    .chain_slot  (pick_transmit),
     .busy        (cipher_busy),
     .column      (cipher_column),
+    .fetching    (cipher_fetching),
+    .loading     (cipher_loading),
+    .chain_word  (cipher_chain),
     .final_round (cipher_final),
     .result_valid(cipher_result_valid),
     .result      (cipher_result),

@@ -36,11 +36,15 @@ module gw_cmac_aes (
     .start       (load),
     .cancel      (cancel),
     .key_word    (key_word),
-    .key_last    (key[31:0]),
     .block_word  (block[127 - 32*column -: 32]),
+    .chain_write (1'b0),
+    .chain_slot  (1'b0),
     .busy        (busy),
     .column      (column),
     /* verilator lint_off PINCONNECTEMPTY */
+    .fetching    (),
+    .loading     (),
+    .chain_word  (),
     .final_round (),
     /* verilator lint_on PINCONNECTEMPTY */
     .result_valid(result_valid),
@@ -65,10 +69,14 @@ module gw_cmac_cipher (
   input  logic        start,
   input  logic        cancel,
   input  logic [31:0] key_word,
-  input  logic [31:0] key_last,
   input  logic [31:0] block_word,
+  input  logic        chain_write,
+  input  logic        chain_slot,
   output logic        busy,
   output logic [1:0]  column,
+  output logic        fetching,
+  output logic        loading,
+  output logic [31:0] chain_word,
   output logic        final_round,
   output logic        result_valid,
   output logic [31:0] result,
@@ -83,8 +91,9 @@ module gw_cmac_cipher (
   logic [7:0]   round_constant;
   logic [31:0]  substitute;
   logic [127:0] round_key;
-  logic [31:0]  load_last;
-  logic         read_bank;
+  logic         keep_chain;
+  logic         slot;
+  logic [1:0]   read_upper;
   logic [1:0]   read_column [4];
 
   logic [31:0]  diagonal;
@@ -100,35 +109,37 @@ module gw_cmac_cipher (
   endfunction
 
   // Decode the step
-  // Step 4 is the key step of rounds 2 to 10. Round 1 runs its key step in the last load cycle.
-  wire key_step  = running && (step == 3'd4 || (round == 4'd0 && step == 3'd3));
+  // Step 4 is the key step that opens every round.
+  wire key_step  = running && step == 3'd4;
   wire data_step = running && round != 4'd0 && step != 3'd4;
 
-  wire loading = running && round == 4'd0;
+  assign loading     = running && round == 4'd0 && !fetching;
   assign column      = step[1:0];
   assign final_round = round == 4'(ROUNDS);
   assign busy        = running;
 
-  // Hold the state in one memory per row
-  // Rounds alternate between two banks, so a column is never overwritten before its diagonal is read.
-  assign write_enable = loading || (data_step && !final_round);
+  // Hold the state and the two chaining values in one memory per row
+  // Rounds alternate between two state banks, so a column is never overwritten before its diagonal is
+  // read. The last round writes its result to the chaining slot of the caller, and the fetch and load
+  // cycles read the slot one column ahead, so the caller can stage it with the block word.
+  wire [3:0] write_address = final_round ? {1'b1, slot, step[1:0]} : {1'b0, round[0], step[1:0]};
+
+  assign write_enable = loading || (data_step && (!final_round || keep_chain));
 
   for (genvar r = 0; r < 4; r++) begin : g_row
-    logic [7:0] memory [8];
+    logic [7:0] memory [16];
 
     always_ff @(posedge clk)
       if (write_enable)
-        memory[{round[0], step[1:0]}] <= write_column[31 - 8*r -: 8];
+        memory[write_address] <= write_column[31 - 8*r -: 8];
 
-    assign diagonal[31 - 8*r -: 8] = memory[{read_bank, read_column[r]}];
+    assign diagonal[31 - 8*r -: 8] = memory[{read_upper, read_column[r]}];
   end
 
-  // Substitute the diagonal or the rotated last key word
-  // Round 1 takes key word 3 from its own register, because the key can come straight from a block RAM
-  // whose output delay leaves no time for the S-box and the column mix.
-  wire [31:0] last_key = loading ? load_last : round_key[31:0];
+  assign chain_word = diagonal;
 
-  assign sbox_in = key_step ? {last_key[23:0], last_key[31:24]} : diagonal;
+  // Substitute the diagonal or the rotated last key word
+  assign sbox_in = key_step ? {round_key[23:0], round_key[31:24]} : diagonal;
 
   for (genvar i = 0; i < 4; i++) begin : g_sbox
     gw_cmac_sbox u_sbox (
@@ -150,41 +161,46 @@ module gw_cmac_cipher (
     mixed[7:0]   = xtime(a0) ^ a0 ^ a1 ^ a2 ^ xtime(a3);
   end
 
-  // Add the round key word
+  // Add the round key word, without the column mix in the last round
   // The key register shifts one word per data step, so its head and tail give the next word.
   assign next_key     = round_key[127:96] ^ ((step == 3'd0) ? substitute ^ {round_constant, 24'h000000}
                                                                : round_key[31:0]);
-  assign write_column = loading ? block_word ^ key_word : mixed ^ next_key;
+  assign write_column = loading ? block_word ^ key_word : (final_round ? sbox_out : mixed) ^ next_key;
 
-  assign result       = sbox_out ^ next_key;
+  assign result       = write_column;
   assign result_valid = data_step && final_round && !cancel;
   assign done         = result_valid && step == 3'd3;
 
-  // Sequence load, rounds and steps
+  // Sequence fetch, load, rounds and steps
+  // The fetch cycle after a start gives the caller one cycle to stage the first key and block words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running        <= 1'b0;
+      fetching       <= 1'b0;
+      keep_chain     <= 1'b0;
+      slot           <= 1'b0;
       round          <= 4'd0;
       step           <= 3'd0;
       round_constant <= 8'h01;
     end else if (start) begin
       running        <= 1'b1;
+      fetching       <= 1'b1;
+      keep_chain     <= chain_write;
+      slot           <= chain_slot;
       round          <= 4'd0;
       step           <= 3'd0;
       round_constant <= 8'h01;
     end else if (running) begin
+      fetching <= 1'b0;
       if (cancel)
         running <= 1'b0;
       if (data_step && step == 3'd0)
         round_constant <= xtime(round_constant);
-      if (step == 3'd4) begin
+      if (fetching || step == 3'd4) begin
         step <= 3'd0;
       end else if (step == 3'd3) begin
         if (final_round) begin
           running <= 1'b0;
-        end else if (round == 4'd0) begin
-          round <= 4'd1;
-          step  <= 3'd0;
         end else begin
           round <= round + 4'd1;
           step  <= 3'd4;
@@ -195,26 +211,31 @@ module gw_cmac_cipher (
     end
   end
 
-  // Keep the diagonal addresses in registers
-  // Row r reads column step + r. The addresses are counted ahead so that no logic sits before the memories.
+  // Keep the read addresses in registers
+  // Every row reads chaining column c + 1 in load cycle c, and row r reads state column step + r in a
+  // round. The addresses are counted ahead so that no logic sits before the memories.
   always_ff @(posedge clk) begin
-    if (start)
+    if (start) begin
+      read_upper <= {1'b1, chain_slot};
       for (int r = 0; r < 4; r++)
-        read_column[r] <= 2'(r);
-    else if (data_step)
+        read_column[r] <= 2'd0;
+    end else if (fetching || (loading && step != 3'd3) || data_step) begin
       for (int r = 0; r < 4; r++)
         read_column[r] <= read_column[r] + 2'd1;
-    if (running && step == 3'd3)
-      read_bank <= round[0];
+      if (data_step && step == 3'd3)
+        read_upper <= {1'b0, round[0]};
+    end else if (loading) begin
+      read_upper <= 2'b00;
+      for (int r = 0; r < 4; r++)
+        read_column[r] <= 2'(r);
+    end
   end
 
   // Shift the key words in
-  // Key word c arrives in load cycle c, one cycle after the start, so the key can come from a synchronous read.
+  // Key word c arrives in load cycle c, after the fetch cycle, so the caller can stage it from a synchronous read.
   always_ff @(posedge clk) begin
-    if (loading) begin
+    if (loading)
       round_key <= {round_key[95:0], key_word};
-      load_last <= key_last;
-    end
     else if (data_step)
       round_key <= {round_key[95:0], next_key};
     if (key_step)
