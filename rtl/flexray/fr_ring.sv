@@ -75,120 +75,159 @@ module fr_ring
   localparam int INDEX_W = $clog2(ENTRIES);
   localparam logic [11:0] RING_BASE = CHANNEL == 0 ? MRAM_RING_A_BASE : MRAM_RING_B_BASE;
 
-  typedef enum logic [1:0] {WRITE_IDLE, WRITE_WORDS, WRITE_COMMIT} write_state_e;
+  typedef enum logic [1:0] {WRITE_IDLE, WRITE_WORDS, WRITE_COMMIT, WRITE_VERDICT} write_state_e;
   typedef enum logic [1:0] {READ_IDLE, READ_WORDS, READ_RELEASE} read_state_e;
 
+  // Count without a carry chain
+  // Short counters and compares stay in plain LUTs, because every carry chain is padded when it is placed.
+  function automatic logic [8:0] plus_one(input logic [8:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      plus_one[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [8:0] minus_one(input logic [8:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      minus_one[i] = value[i] ^ borrow;
+      borrow       = borrow & !value[i];
+    end
+  endfunction
+
+  function automatic logic at_least(input logic [5:0] value, input logic [5:0] limit);
+    at_least = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      at_least = (value[i] && !limit[i]) || (value[i] == limit[i] && at_least);
+    end
+  endfunction
+
   // Entry table
-  logic [7:0]         entry_start   [ENTRIES];
-  logic [6:0]         entry_span    [ENTRIES];
-  logic [5:0]         entry_words   [ENTRIES];
-  logic [ENTRIES-1:0] entry_secured;
-  logic [ENTRIES-1:0] entry_verdict;
-  logic [ENTRIES-1:0] entry_pass;
+  // Ring positions carry a wrap bit above the 8-bit word address, so a full ring differs from an empty one.
+  typedef struct packed {
+    logic [8:0] finish;
+    logic [5:0] words;
+    logic [7:0] start;
+  } entry_t;
+
+  entry_t             entries [ENTRIES];
+  entry_t             head_entry;
   logic [INDEX_W:0]   claim_index;
   logic [INDEX_W:0]   route_index;
-  logic [INDEX_W-1:0] verify_index;
-  logic [7:0]         tail;
+  logic [8:0]         tail;
+  logic [8:0]         base;
 
   // Writer
   write_state_e       write_state;
   fr_header_word_t    header;
   logic               claimed;
+  logic               claim_secured;
   logic [7:0]         claim_start;
-  logic [6:0]         claim_span;
-  logic [7:0]         claim_tail;
+  logic [8:0]         claim_tail;
   logic [5:0]         reserve;
+  logic [5:0]         frame_words;
   logic [5:0]         words_taken;
-  logic [5:0]         writes_issued;
-  logic [5:0]         writes_done;
+  logic [5:0]         payload_done;
+  logic               stamp_done;
+  logic [2:0]         writes_open;
   logic               write_pending;
+  logic               writes_idle;
   logic               header_take;
   logic               word_take;
-  logic               desc_here;
+  logic               word_write;
+  logic               words_complete;
   logic               desc_take;
   logic               frame_good;
   logic               frame_commit;
+  logic [5:0]         data_words;
   logic [5:0]         new_reserve;
   logic [8:0]         fit_end;
-  logic [6:0]         new_skip;
+  logic               wraps;
+  logic [7:0]         new_start;
+  logic [8:0]         new_end;
+  logic [8:0]         new_used;
+  logic               entries_full;
   logic               room;
   logic [7:0]         status_byte;
-  logic [5:0]         entry_length;
 
   // Reader
   read_state_e        read_state;
   logic [INDEX_W-1:0] head;
   logic [5:0]         read_issued;
   logic [5:0]         read_shown;
-  logic [2:0]         read_inflight;
+  logic [2:0]         read_held;
   logic [1:0]         fifo_head;
   logic [1:0]         fifo_tail;
-  logic [2:0]         fifo_count;
-  logic [2:0]         fifo_unread;
   logic               fifo_push;
   logic               fifo_pop;
   logic               fifo_fetch;
   logic               front_valid;
   logic               head_ready;
-  logic               head_drop;
-  logic               free_entry;
-  logic [6:0]         free_span;
+  logic               read_take;
 
   // Size the incoming frame
-  assign new_reserve = 6'd2 + 6'((8'(stg_data[17:11]) + 8'd3) >> 2);
-  assign fit_end     = 9'(tail) + 9'(new_reserve);
-  assign new_skip    = fit_end > 9'd256 ? 7'(9'd256 - 9'(tail)) : 7'd0;
-  assign room        = enable && 9'(claim_index - route_index) < 9'(ENTRIES)
-                       && 10'(used_words) + 10'(new_skip) + 10'(new_reserve) <= 10'd256;
+  assign data_words  = |stg_data[12:11] ? 6'(plus_one(9'(stg_data[17:13]))) : 6'(stg_data[17:13]);
+  assign new_reserve = 6'(plus_one(plus_one(9'(data_words))));
+  assign fit_end     = 9'(tail[7:0]) + 9'(new_reserve);
+  assign wraps       = fit_end[8] && fit_end[7:0] != 8'd0;
+  assign new_start   = wraps ? 8'd0 : tail[7:0];
+  assign new_end     = wraps ? {!tail[8], 2'b00, new_reserve} : {tail[8] ^ fit_end[8], fit_end[7:0]};
+  assign new_used    = new_end - base;
+
+  // Check for room
+  assign entries_full = (claim_index ^ route_index) == {1'b1, {INDEX_W{1'b0}}};
+  assign room         = enable && !entries_full && (!new_used[8] || new_used[7:0] == 8'd0);
+  assign used_words   = tail - base;
 
   // Judge the descriptor
-  assign desc_here  = desc_valid && words_taken == desc.word_count;
   assign frame_good = desc.header_crc_ok && desc.frame_crc_ok && desc.accepted && !desc.coding_error
                       && !desc.content_error && !desc.boundary_error && !desc.slot_mismatch && !desc.null_frame;
 
-  assign frame_commit = claimed && frame_good && words_taken == desc.word_count && desc.word_count == reserve - 6'd1;
+  assign frame_commit = claimed && frame_good && words_taken == desc.word_count && desc.word_count == frame_words;
 
   assign status_byte  = {3'b000, verifier_secured, desc.message_id_valid, desc.accepted, desc.frame_crc_ok,
                          desc.header_crc_ok};
-  assign entry_length = desc.word_count + 6'd1;
 
   // Handshakes of the writer
-  assign header_take = write_state == WRITE_IDLE && stg_valid && staging_up && !write_pending && verifier_idle
-                       && writes_done == writes_issued;
-  assign word_take   = write_state == WRITE_WORDS && stg_valid && staging_up && !write_pending && !desc_here
-                       && !(desc_valid && words_taken > desc.word_count);
-  assign desc_take   = write_state == WRITE_WORDS && desc_valid && staging_up
-                       && (words_taken >= desc.word_count) && writes_done == writes_issued && !write_pending
-                       && !verifier_scanning;
-  assign stg_ready   = header_take || word_take;
-  assign desc_ready  = desc_take;
+  assign writes_idle    = writes_open == 3'd0 && !write_pending;
+  assign words_complete = desc_valid && at_least(words_taken, desc.word_count);
+  assign header_take    = write_state == WRITE_IDLE && stg_valid && staging_up && writes_idle && verifier_idle;
+  assign word_take      = write_state == WRITE_WORDS && stg_valid && staging_up && !write_pending && !words_complete;
+  assign word_write     = claimed && !at_least(words_taken, frame_words);
+  assign desc_take      = write_state == WRITE_WORDS && words_complete && staging_up && writes_idle
+                          && !verifier_scanning;
+  assign stg_ready      = header_take || word_take;
+  assign desc_ready     = desc_take;
 
   // Write the ring
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_state    <= WRITE_IDLE;
-      write_pending  <= 1'b0;
-      wr_addr        <= '0;
-      wr_data        <= '0;
-      claimed        <= 1'b0;
-      claim_start    <= '0;
-      claim_span     <= '0;
-      claim_tail     <= '0;
-      reserve        <= '0;
-      header         <= '0;
-      words_taken    <= '0;
-      writes_issued  <= '0;
-      writes_done    <= '0;
-      tail           <= '0;
-      claim_index    <= '0;
-      verify_index   <= '0;
-      verify_commit  <= 1'b0;
-      verify_status  <= '0;
-      verify_start   <= 1'b0;
-      verify_abandon <= 1'b0;
+      write_state     <= WRITE_IDLE;
+      write_pending   <= 1'b0;
+      writes_open     <= '0;
+      wr_addr         <= '0;
+      wr_data         <= '0;
+      claimed         <= 1'b0;
+      claim_secured   <= 1'b0;
+      claim_start     <= '0;
+      claim_tail      <= '0;
+      reserve         <= '0;
+      frame_words     <= '0;
+      header          <= '0;
+      words_taken     <= '0;
+      payload_done    <= '0;
+      stamp_done      <= 1'b0;
+      tail            <= '0;
+      claim_index     <= '0;
+      verify_commit   <= 1'b0;
+      verify_status   <= '0;
+      verify_start    <= 1'b0;
+      verify_abandon  <= 1'b0;
       committed_event <= 1'b0;
-      dropped_event  <= 1'b0;
-      entry_secured  <= '0;
+      dropped_event   <= 1'b0;
     end else begin
       verify_start    <= 1'b0;
       verify_commit   <= 1'b0;
@@ -196,28 +235,33 @@ module fr_ring
       committed_event <= 1'b0;
       dropped_event   <= 1'b0;
 
+      // Track writes in flight
       if (wr_grant) write_pending <= 1'b0;
-      if (wr_done) writes_done <= writes_done + 6'd1;
+      if (wr_grant && !wr_done) writes_open <= 3'(plus_one(9'(writes_open)));
+      if (wr_done && !wr_grant) writes_open <= 3'(minus_one(9'(writes_open)));
+      if (wr_done) begin
+        stamp_done <= 1'b1;
+        if (stamp_done) payload_done <= 6'(plus_one(9'(payload_done)));
+      end
 
       case (write_state)
         WRITE_IDLE: begin
           // Claim an entry at the header word
           if (header_take) begin
-            header        <= stg_data;
-            words_taken   <= 6'd1;
-            writes_issued <= '0;
-            writes_done   <= '0;
-            reserve       <= new_reserve;
-            claimed       <= room;
-            claim_tail    <= tail;
-            write_state   <= WRITE_WORDS;
+            header       <= stg_data;
+            words_taken  <= 6'd1;
+            payload_done <= '0;
+            stamp_done   <= 1'b0;
+            reserve      <= new_reserve;
+            frame_words  <= 6'(plus_one(9'(data_words)));
+            claimed      <= room;
+            claim_tail   <= tail;
+            write_state  <= WRITE_WORDS;
             if (room) begin
-              claim_start   <= new_skip != 0 ? 8'd0 : tail;
-              claim_span    <= new_skip + 7'(new_reserve);
-              tail          <= (new_skip != 0 ? 8'd0 : tail) + 8'(new_reserve);
+              claim_start   <= new_start;
+              tail          <= new_end;
               write_pending <= 1'b1;
-              writes_issued <= 6'd1;
-              wr_addr       <= {RING_BASE[11:8], new_skip != 0 ? 8'd1 : 8'(tail + 8'd1)};
+              wr_addr       <= {RING_BASE[11:8], 8'(plus_one(9'(new_start)))};
               wr_data       <= time_base;
               verify_start  <= 1'b1;
             end
@@ -227,11 +271,10 @@ module fr_ring
         WRITE_WORDS: begin
           // Copy a payload word while the frame is on the bus
           if (word_take) begin
-            words_taken <= words_taken + 6'd1;
-            if (claimed && words_taken < reserve - 6'd1) begin
+            words_taken <= 6'(plus_one(9'(words_taken)));
+            if (word_write) begin
               write_pending <= 1'b1;
-              writes_issued <= writes_issued + 6'd1;
-              wr_addr       <= {RING_BASE[11:8], 8'(claim_start + 8'(words_taken) + 8'd1)};
+              wr_addr       <= {RING_BASE[11:8], 8'(plus_one(9'(wr_addr[7:0])))};
               wr_data       <= stg_data;
             end
           end
@@ -240,10 +283,9 @@ module fr_ring
           if (desc_take) begin
             if (frame_commit) begin
               write_pending <= 1'b1;
-              writes_issued <= writes_issued + 6'd1;
               wr_addr       <= {RING_BASE[11:8], claim_start};
-              wr_data       <= {8'h00, status_byte, 2'b00, entry_length, header[39:0]};
-              entry_secured[claim_index[INDEX_W-1:0]] <= verifier_secured;
+              wr_data       <= {8'h00, status_byte, 2'b00, reserve, header[39:0]};
+              claim_secured <= verifier_secured;
               verify_status <= status_byte;
               write_state   <= WRITE_COMMIT;
             end else begin
@@ -267,13 +309,27 @@ module fr_ring
 
         WRITE_COMMIT: begin
           // Hand the entry on once word 0 is in the RAM
-          if (writes_done == writes_issued && !write_pending) begin
-            claim_index     <= claim_index + 1'b1;
-            verify_index    <= claim_index[INDEX_W-1:0];
-            verify_commit   <= entry_secured[claim_index[INDEX_W-1:0]];
+          if (writes_idle) begin
+            verify_commit   <= claim_secured;
             committed_event <= 1'b1;
-            claimed         <= 1'b0;
-            write_state     <= WRITE_IDLE;
+            if (claim_secured) begin
+              write_state <= WRITE_VERDICT;
+            end else begin
+              claim_index <= (INDEX_W+1)'(plus_one(9'(claim_index)));
+              claimed     <= 1'b0;
+              write_state <= WRITE_IDLE;
+            end
+          end
+        end
+
+        WRITE_VERDICT: begin
+          // Keep a secured entry until its verdict and return a failed one like an abandoned frame
+          // The entry is still the newest one, because no header is taken while the verifier is busy.
+          if (verdict_valid) begin
+            if (verdict_pass) claim_index <= (INDEX_W+1)'(plus_one(9'(claim_index)));
+            else tail <= claim_tail;
+            claimed     <= 1'b0;
+            write_state <= WRITE_IDLE;
           end
         end
 
@@ -285,10 +341,8 @@ module fr_ring
   // Fill the entry table
   // The table has no reset, so it maps to distributed RAM. A row is only read once claim_index has passed it.
   always_ff @(posedge core_clk) begin
-    if (write_state == WRITE_WORDS && desc_take && frame_commit) begin
-      entry_start[claim_index[INDEX_W-1:0]] <= claim_start;
-      entry_span[claim_index[INDEX_W-1:0]]  <= claim_span;
-      entry_words[claim_index[INDEX_W-1:0]] <= entry_length;
+    if (desc_take && frame_commit) begin
+      entries[claim_index[INDEX_W-1:0]] <= {tail, reserve, claim_start};
     end
   end
 
@@ -296,7 +350,7 @@ module fr_ring
   assign verify_frame_id      = header.frame_id;
   assign verify_payload_words = header.payload_words;
   assign verify_entry_start   = claim_start;
-  assign verify_words_done    = writes_done > 6'd1 ? writes_done - 6'd1 : 6'd0;
+  assign verify_words_done    = payload_done;
 
   // Report trace steps
   assign trace_header  = header_take;
@@ -304,84 +358,51 @@ module fr_ring
   assign trace_end     = desc_take;
   assign trace_abandon = write_state == WRITE_WORDS && !staging_up && !desc_take;
 
-  // Record verdicts
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      entry_verdict <= '0;
-      entry_pass    <= '0;
-    end else begin
-      if (write_state == WRITE_IDLE && header_take && room) begin
-        entry_verdict[claim_index[INDEX_W-1:0]] <= 1'b0;
-      end
-      if (verdict_valid) begin
-        entry_verdict[verify_index] <= 1'b1;
-        entry_pass[verify_index]    <= verdict_pass;
-      end
-    end
-  end
-
-  // Count the words in use
-  assign head       = route_index[INDEX_W-1:0];
-  assign head_ready = route_index != claim_index && (!entry_secured[head] || entry_verdict[head]);
-  assign head_drop  = read_state == READ_IDLE && head_ready && entry_secured[head] && !entry_pass[head];
-  assign free_entry = head_drop || read_state == READ_RELEASE && entry_release;
-  assign free_span  = entry_span[head];
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      used_words <= '0;
-    end else begin
-      used_words <= used_words
-                    + (header_take && room ? 9'(new_skip) + 9'(new_reserve) : 9'd0)
-                    - (desc_take && claimed && !frame_commit ? 9'(claim_span) : 9'd0)
-                    - (write_state == WRITE_WORDS && !staging_up && !desc_take && claimed ? 9'(claim_span) : 9'd0)
-                    - (free_entry ? 9'(free_span) : 9'd0);
-    end
-  end
-
   // Present released entries in ring order
-  assign fifo_push   = rd_valid;
-  assign fifo_pop    = entry_valid && entry_ready;
-  assign fifo_unread = fifo_count - 3'(front_valid);
-  assign fifo_fetch  = fifo_unread != 3'd0 && (!front_valid || fifo_pop);
+  assign head       = route_index[INDEX_W-1:0];
+  assign head_entry = entries[head];
+  assign head_ready = route_index != claim_index;
+  assign fifo_push  = rd_valid;
+  assign fifo_pop   = entry_valid && entry_ready;
+  assign fifo_fetch = fifo_tail != fifo_head && (!front_valid || fifo_pop);
+  assign read_take  = rd_req && rd_grant;
 
   // Queue the returned words in block RAM, the front word in its output register
-  // The queue has 64 rows, only 4 of them used, because Yosys places a smaller queue in LUT RAM. A row is
-  // fetched only while unread rows remain, and the row written then is another one because at most four words
-  // are held or in flight.
+  // The queue has 64 rows, only 4 of them used, because Yosys places a smaller queue in LUT RAM. At most four
+  // words are held or in flight and one of them sits in the output register whenever a row is unread, so at most
+  // three rows are unread and the 2-bit pointers never alias.
   gw_sram_1r1w #(.ADDR_W(6), .DATA_W(64)) fifo (
     .wr_clk(core_clk), .wr_en(fifo_push), .wr_addr({4'd0, fifo_tail}), .wr_data(rd_data),
     .rd_clk(core_clk), .rd_en(fifo_fetch), .rd_addr({4'd0, fifo_head}), .rd_data(entry_data)
   );
 
-  assign rd_req    = read_state == READ_WORDS && read_issued != entry_words[head]
-                     && 3'(fifo_count) + read_inflight < 3'd4;
-  assign rd_addr   = {RING_BASE[11:8], 8'(entry_start[head] + 8'(read_issued))};
+  assign rd_req  = read_state == READ_WORDS && read_issued != head_entry.words && !read_held[2];
+  assign rd_addr = {RING_BASE[11:8], 8'(head_entry.start + 8'(read_issued))};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_state    <= READ_IDLE;
-      route_index   <= '0;
-      read_issued   <= '0;
-      read_shown    <= '0;
-      read_inflight <= '0;
-      fifo_head     <= '0;
-      fifo_tail     <= '0;
-      fifo_count    <= '0;
-      front_valid   <= 1'b0;
+      read_state  <= READ_IDLE;
+      route_index <= '0;
+      base        <= '0;
+      read_issued <= '0;
+      read_shown  <= '0;
+      read_held   <= '0;
+      fifo_head   <= '0;
+      fifo_tail   <= '0;
+      front_valid <= 1'b0;
     end else begin
-      read_inflight <= read_inflight + 3'(rd_req && rd_grant) - 3'(rd_valid);
-      fifo_count    <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
-      if (fifo_push) fifo_tail <= fifo_tail + 2'd1;
-      if (fifo_fetch) fifo_head <= fifo_head + 2'd1;
+      // Count words held or in flight
+      if (read_take && !fifo_pop) read_held <= 3'(plus_one(9'(read_held)));
+      if (fifo_pop && !read_take) read_held <= 3'(minus_one(9'(read_held)));
+
+      if (fifo_push) fifo_tail <= 2'(plus_one(9'(fifo_tail)));
+      if (fifo_fetch) fifo_head <= 2'(plus_one(9'(fifo_head)));
       if (fifo_fetch) front_valid <= 1'b1;
       else if (fifo_pop) front_valid <= 1'b0;
 
       case (read_state)
         READ_IDLE: begin
-          if (head_drop) begin
-            route_index <= route_index + 1'b1;
-          end else if (head_ready) begin
+          if (head_ready) begin
             read_issued <= '0;
             read_shown  <= '0;
             read_state  <= READ_WORDS;
@@ -389,16 +410,18 @@ module fr_ring
         end
 
         READ_WORDS: begin
-          if (rd_req && rd_grant) read_issued <= read_issued + 6'd1;
+          if (read_take) read_issued <= 6'(plus_one(9'(read_issued)));
           if (fifo_pop) begin
-            read_shown <= read_shown + 6'd1;
+            read_shown <= 6'(plus_one(9'(read_shown)));
             if (entry_last) read_state <= READ_RELEASE;
           end
         end
 
         READ_RELEASE: begin
+          // Free the entry up to its end
           if (entry_release) begin
-            route_index <= route_index + 1'b1;
+            base        <= head_entry.finish;
+            route_index <= (INDEX_W+1)'(plus_one(9'(route_index)));
             read_state  <= READ_IDLE;
           end
         end
@@ -409,7 +432,8 @@ module fr_ring
   end
 
   assign entry_valid = read_state == READ_WORDS && front_valid;
-  assign entry_last  = read_shown == entry_words[head] - 6'd1;
+  // Gate the last flag with the valid word, because the table row behind it has no reset
+  assign entry_last  = front_valid && 6'(plus_one(9'(read_shown))) == head_entry.words;
 
   logic unused;
   assign unused = ^{header[63:40], desc.reserved, desc.filter_index, desc.reserved_words};

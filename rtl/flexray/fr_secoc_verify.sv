@@ -70,8 +70,8 @@ module fr_secoc_verify
   localparam int TIMER_W = $clog2(TIMEOUT_CYCLES + 1);
 
   typedef enum logic [3:0] {
-    VERIFY_IDLE, VERIFY_SCAN, VERIFY_LAST, VERIFY_START, VERIFY_WORD, VERIFY_BYTES, VERIFY_FRESHNESS,
-    VERIFY_TAG, VERIFY_COMMIT, VERIFY_STATUS, VERIFY_STORE, VERIFY_DRAIN
+    VERIFY_IDLE, VERIFY_SCAN, VERIFY_LAST, VERIFY_HISTORY, VERIFY_START, VERIFY_WORD, VERIFY_BYTES,
+    VERIFY_FRESHNESS, VERIFY_TAG, VERIFY_COMMIT, VERIFY_STATUS, VERIFY_STORE, VERIFY_DRAIN
   } verify_state_e;
 
   typedef struct packed {
@@ -86,6 +86,33 @@ module fr_secoc_verify
     logic [10:0] frame_id;
   } secured_entry_t;
 
+  // Count without a carry chain
+  // Short counters and compares stay in plain LUTs, because every carry chain is padded when it is placed.
+  function automatic logic [15:0] plus_one(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      plus_one[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [15:0] minus_one(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      minus_one[i] = value[i] ^ borrow;
+      borrow       = borrow & !value[i];
+    end
+  endfunction
+
+  function automatic logic at_least(input logic [5:0] value, input logic [5:0] limit);
+    at_least = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      at_least = (value[i] && !limit[i]) || (value[i] == limit[i] && at_least);
+    end
+  endfunction
+
   verify_state_e  state;
   secured_entry_t matched;
   secured_entry_t scanned;
@@ -93,29 +120,30 @@ module fr_secoc_verify
   logic           scan_stop;
   logic [5:0]     match_index;
   logic [2:0]     inflight;
-  logic [63:0]    last_accepted;
   logic [7:0]     payload_bytes;
   logic [4:0]     trailer_bytes;
+  logic [8:0]     pdu_difference;
   logic [7:0]     pdu_bytes;
-  logic [5:0]     total_words;
-  logic [5:0]     pdu_words;
   logic [5:0]     word_index;
   logic [63:0]    word;
   logic [2:0]     lane;
+  logic           lanes_done;
   logic           word_sent;
-  logic [63:0]    truncated;
+  logic [7:0]     trailer_byte;
+  logic [7:0]     pdu_left;
+  logic [3:0]     freshness_left;
+  logic [4:0]     mac_left;
+  logic [4:0]     mac_shifts;
+  logic           trailer_done;
   logic [127:0]   received_mac;
-  logic [3:0]     mac_position;
-  logic [8:0]     freshness_end;
+  logic [127:0]   mac_mask;
   logic [3:0]     fresh_step;
-  logic [2:0]     last_lane;
+  logic           carry;
   logic [7:0]     last_byte;
   logic [7:0]     truncated_byte;
-  logic [7:0]     trailer_byte;
-  logic [8:0]     carried_byte;
-  logic           carry;
-  logic           decided;
-  logic [127:0]   mac_mask;
+  logic           from_frame;
+  logic [7:0]     formed_byte;
+  logic           formed_carry;
   logic           fresh;
   logic           mac_good;
   logic           ecc_bad;
@@ -130,23 +158,23 @@ module fr_secoc_verify
   logic [10:0]    frame_id_q;
   logic [7:0]     entry_start_q;
   logic [5:0]     return_index;
-  logic           lanes_done;
-  logic [8:0]     byte_position;
 
-  assign scanned = rd_data;
+  // Keep the bytes of L and r
+  // Both are read least significant byte first, while the truncated bytes arrive most significant first,
+  // so each is a small distributed RAM addressed by byte rank.
+  logic [7:0]     last_bytes      [8];
+  logic [7:0]     truncated_bytes [8];
+
+  assign scanned  = rd_data;
   assign idle     = state == VERIFY_IDLE;
   assign scanning = state == VERIFY_SCAN || state == VERIFY_LAST;
 
   // Form the trailer layout
-  assign payload_bytes = {payload_words_q, 1'b0};
-  assign trailer_bytes = 5'(matched.freshness_bytes) + 5'(matched.mac_bytes) + 5'd1;
-  assign pdu_bytes     = payload_bytes - 8'(trailer_bytes);
-  assign total_words   = 6'((8'(payload_bytes) + 8'd7) >> 3);
-  assign pdu_words     = 6'((9'(pdu_bytes) + 9'd7) >> 3);
-
-  assign byte_position = {word_index, lane};
-  assign freshness_end = 9'(pdu_bytes) + 9'(matched.freshness_bytes);
-  assign verdict_ok    = !length_bad && !ecc_bad && mac_good && fresh;
+  assign payload_bytes  = {payload_words_q, 1'b0};
+  assign trailer_bytes  = 5'(matched.freshness_bytes) + 5'(matched.mac_bytes) + 5'd1;
+  assign pdu_difference = 9'(payload_bytes) - 9'(trailer_bytes);
+  assign pdu_bytes      = pdu_difference[7:0];
+  assign verdict_ok     = !length_bad && !ecc_bad && mac_good && fresh;
 
   // Mask the compared MAC bytes
   always_comb begin
@@ -155,16 +183,34 @@ module fr_secoc_verify
     end
   end
 
+  // Sort the bytes of a word
+  // The counters run down through the PDU, the freshness and the MAC bytes of the payload in that order.
+  assign trailer_byte = word[8*lane +: 8];
+  assign trailer_done = pdu_left == 8'd0 && freshness_left == 4'd0 && mac_left == 5'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (state == VERIFY_HISTORY && !lanes_done) last_bytes[lane] <= trailer_byte;
+    if (state == VERIFY_BYTES && !lanes_done && pdu_left == 8'd0 && freshness_left != 4'd0)
+      truncated_bytes[3'(minus_one(16'(freshness_left)))] <= trailer_byte;
+  end
+
   // Reconstruct the freshness value one byte a cycle
-  // The truncated bytes arrive most significant first and are compared with the matching bytes of L on arrival.
-  // F is then formed from byte 0 up: bytes below TFV come from the frame, the others are L plus the running carry,
-  // and a carry out of byte 7 means F wrapped and is not fresh. TFV = 8 leaves no byte of L, so F = r.
-  assign trailer_byte   = word[8*lane +: 8];
-  assign last_lane      = state == VERIFY_BYTES ? pdu_bytes[2:0] + matched.freshness_bytes[2:0] - 3'd1 - lane
-                                                : fresh_step[2:0];
-  assign last_byte      = last_accepted[8*last_lane +: 8];
-  assign truncated_byte = truncated[8*fresh_step[2:0] +: 8];
-  assign carried_byte   = 9'(last_byte) + 9'(carry);
+  // F = ((L AND NOT m) + (r <= (L AND m) ? m + 1 : 0)) OR r, formed from byte 0 up. Bytes below TFV come from
+  // the frame while the carry runs through L - r, so it tells r <= (L AND m) at byte TFV. The bytes above are L
+  // plus that carry. A carry out of byte 7 means F did not pass L.
+  assign last_byte      = last_bytes[fresh_step[2:0]];
+  assign truncated_byte = truncated_bytes[fresh_step[2:0]];
+  assign from_frame     = !at_least(6'(fresh_step), 6'(matched.freshness_bytes));
+
+  always_comb begin
+    formed_carry = carry;
+    for (int i = 0; i < 8; i++) begin
+      formed_byte[i] = from_frame ? truncated_byte[i] : last_byte[i] ^ formed_carry;
+      formed_carry   = from_frame ? (last_byte[i] && !truncated_byte[i])
+                                    || ((last_byte[i] || !truncated_byte[i]) && formed_carry)
+                                  : last_byte[i] && formed_carry;
+    end
+  end
 
   // Read requests
   always_comb begin
@@ -172,15 +218,15 @@ module fr_secoc_verify
     rd_addr = '0;
     case (state)
       VERIFY_SCAN: begin
-        rd_req  = !scan_stop && inflight < 3'd4;
-        rd_addr = MRAM_RXSEC_BASE + 12'(scan_issued);
+        rd_req  = !scan_stop && !inflight[2];
+        rd_addr = {MRAM_RXSEC_BASE[11:6], scan_issued};
       end
       VERIFY_LAST: begin
         rd_req  = !scan_stop && inflight == 0;
-        rd_addr = MRAM_RXFV_BASE + 12'(match_index);
+        rd_addr = {MRAM_RXFV_BASE[11:6], match_index};
       end
       VERIFY_WORD: begin
-        rd_req  = !scan_stop && inflight == 0 && words_done > word_index;
+        rd_req  = !scan_stop && inflight == 0 && !trailer_done && !at_least(word_index, words_done);
         rd_addr = {RING_BASE[11:8], 8'(entry_start_q + 8'(word_index) + 8'd2)};
       end
       default: ;
@@ -199,7 +245,6 @@ module fr_secoc_verify
       return_index         <= '0;
       lanes_done           <= 1'b0;
       inflight             <= '0;
-      last_accepted        <= '0;
       payload_words_q      <= '0;
       frame_id_q           <= '0;
       entry_start_q        <= '0;
@@ -207,12 +252,13 @@ module fr_secoc_verify
       word                 <= '0;
       lane                 <= '0;
       word_sent            <= 1'b0;
-      truncated            <= '0;
+      pdu_left             <= '0;
+      freshness_left       <= '0;
+      mac_left             <= '0;
+      mac_shifts           <= '0;
       fresh_step           <= '0;
       carry                <= 1'b0;
-      decided              <= 1'b0;
       received_mac         <= '0;
-      mac_position         <= '0;
       fresh                <= 1'b0;
       mac_good             <= 1'b0;
       ecc_bad              <= 1'b0;
@@ -238,14 +284,16 @@ module fr_secoc_verify
       pass_event    <= 1'b0;
       fail_event    <= 1'b0;
       cmac_abort    <= 1'b0;
-      inflight      <= inflight + 3'(rd_req && rd_grant) - 3'(rd_valid);
+      if (rd_req && rd_grant && !rd_valid) inflight <= 3'(plus_one(16'(inflight)));
+      if (rd_valid && !(rd_req && rd_grant)) inflight <= 3'(minus_one(16'(inflight)));
       if (wr_grant) wr_req <= 1'b0;
 
       if (frame_commit) committed <= 1'b1;
 
       // Give up a frame that will not be committed
+      // A start taken in this very cycle is aborted as well, or the context would wait for this frame forever.
       if (frame_abandon && state != VERIFY_IDLE) begin
-        cmac_abort           <= started;
+        cmac_abort           <= started || cmac_start_valid && cmac_start_ready;
         cmac_start_valid     <= 1'b0;
         cmac_word_valid      <= 1'b0;
         cmac_freshness_valid <= 1'b0;
@@ -274,10 +322,10 @@ module fr_secoc_verify
           // Scan the secured receive entries, lowest match wins
           VERIFY_SCAN: begin
             if (rd_req && rd_grant) begin
-              scan_issued <= scan_issued + 6'd1;
+              scan_issued <= 6'(plus_one(16'(scan_issued)));
               if (scan_issued == 6'd63) scan_stop <= 1'b1;
             end
-            if (rd_valid) return_index <= return_index + 6'd1;
+            if (rd_valid) return_index <= 6'(plus_one(16'(return_index)));
             if (rd_valid && !secured && !rd_double_error && scanned.enable && scanned.frame_id == frame_id_q
                 && scanned.channel == 1'(CHANNEL)) begin
               secured     <= 1'b1;
@@ -287,7 +335,8 @@ module fr_secoc_verify
             end
             if (scan_stop && inflight == 0 && !rd_valid) begin
               scan_stop <= 1'b0;
-              state     <= secured ? VERIFY_LAST : VERIFY_IDLE;
+              if (secured) state <= VERIFY_LAST;
+              else state <= VERIFY_IDLE;
             end
           end
 
@@ -295,20 +344,30 @@ module fr_secoc_verify
           VERIFY_LAST: begin
             if (rd_req && rd_grant) scan_stop <= 1'b1;
             if (rd_valid) begin
-              last_accepted <= rd_data;
-              ecc_bad       <= rd_double_error;
-              scan_stop     <= 1'b0;
-              length_bad    <= 8'(trailer_bytes) > payload_bytes || matched.freshness_bytes > 4'd8;
-              word_index    <= '0;
-              fresh_step    <= '0;
-              carry         <= 1'b1;
-              decided       <= 1'b0;
-              received_mac  <= '0;
-              mac_position  <= '0;
-              mac_good      <= 1'b0;
-              fresh         <= 1'b0;
-              state         <= VERIFY_START;
+              word           <= rd_data;
+              lane           <= '0;
+              lanes_done     <= 1'b0;
+              ecc_bad        <= rd_double_error;
+              scan_stop      <= 1'b0;
+              length_bad     <= pdu_difference[8] || matched.freshness_bytes[3] && matched.freshness_bytes[2:0] != 3'd0;
+              pdu_left       <= pdu_bytes;
+              freshness_left <= matched.freshness_bytes;
+              mac_left       <= 5'(plus_one(16'(matched.mac_bytes)));
+              mac_shifts     <= '0;
+              word_index     <= '0;
+              fresh_step     <= '0;
+              carry          <= 1'b1;
+              mac_good       <= 1'b0;
+              fresh          <= 1'b0;
+              state          <= VERIFY_HISTORY;
             end
+          end
+
+          // Store the bytes of L
+          VERIFY_HISTORY: begin
+            lane       <= 3'(plus_one(16'(lane)));
+            lanes_done <= lane == 3'd7;
+            if (lanes_done) state <= VERIFY_START;
           end
 
           // Start the CMAC context
@@ -326,61 +385,61 @@ module fr_secoc_verify
 
           // Read each payload word once the writer has completed it
           VERIFY_WORD: begin
-            if (word_index == total_words) begin
+            if (trailer_done) begin
               state <= VERIFY_FRESHNESS;
             end else if (rd_valid) begin
               word            <= rd_data;
               ecc_bad         <= ecc_bad || rd_double_error;
               lane            <= '0;
               lanes_done      <= 1'b0;
-              cmac_word_valid <= word_index < pdu_words;
-              word_sent       <= !(word_index < pdu_words);
+              cmac_word_valid <= pdu_left != 8'd0;
+              word_sent       <= pdu_left == 8'd0;
               state           <= VERIFY_BYTES;
             end
           end
 
-          // Pass the word on and collect the trailer bytes one a cycle
+          // Pass the word on and sort its bytes one a cycle
           VERIFY_BYTES: begin
             if (cmac_word_valid && cmac_word_ready) begin
               cmac_word_valid <= 1'b0;
               word_sent       <= 1'b1;
             end
             if (!lanes_done) begin
-              if (byte_position >= 9'(pdu_bytes) && byte_position < freshness_end) begin
-                truncated <= {truncated[55:0], trailer_byte};
-                if (!decided && trailer_byte != last_byte) begin
-                  decided <= 1'b1;
-                  carry   <= trailer_byte < last_byte;
-                end
-              end else if (byte_position >= freshness_end && byte_position < 9'(payload_bytes)) begin
-                received_mac[127 - 8*mac_position -: 8] <= trailer_byte;
-                mac_position <= mac_position + 4'd1;
+              if (pdu_left != 8'd0) begin
+                pdu_left <= 8'(minus_one(16'(pdu_left)));
+              end else if (freshness_left != 4'd0) begin
+                freshness_left <= 4'(minus_one(16'(freshness_left)));
+              end else if (mac_left != 5'd0) begin
+                mac_left     <= 5'(minus_one(16'(mac_left)));
+                mac_shifts   <= 5'(plus_one(16'(mac_shifts)));
+                received_mac <= {received_mac[119:0], trailer_byte};
               end
-              lane       <= lane + 3'd1;
+              lane       <= 3'(plus_one(16'(lane)));
               lanes_done <= lane == 3'd7;
             end else if (word_sent) begin
-              word_index <= word_index + 6'd1;
+              word_index <= 6'(plus_one(16'(word_index)));
               state      <= VERIFY_WORD;
             end
           end
 
           // Offer the reconstructed freshness value
+          // The MAC bytes are shifted on until the first one is at the top, whatever TMAC is.
           VERIFY_FRESHNESS: begin
+            if (!mac_shifts[4]) begin
+              mac_shifts   <= 5'(plus_one(16'(mac_shifts)));
+              received_mac <= {received_mac[119:0], trailer_byte};
+            end
             if (ecc_bad) begin
               cmac_abort <= 1'b1;
               started    <= 1'b0;
               state      <= VERIFY_COMMIT;
             end else if (fresh_step != 4'd8) begin
-              fresh_step <= fresh_step + 4'd1;
-              if (fresh_step < matched.freshness_bytes) begin
-                cmac_freshness <= {truncated_byte, cmac_freshness[63:8]};
-              end else begin
-                cmac_freshness <= {carried_byte[7:0], cmac_freshness[63:8]};
-                carry          <= carried_byte[8];
-              end
+              fresh_step     <= 4'(plus_one(16'(fresh_step)));
+              cmac_freshness <= {formed_byte, cmac_freshness[63:8]};
+              carry          <= formed_carry;
             end else if (!cmac_freshness_valid) begin
               fresh                <= !carry;
-              cmac_freshness_valid <= 1'b1;
+              cmac_freshness_valid <= mac_shifts[4];
             end else if (cmac_freshness_ready) begin
               cmac_freshness_valid <= 1'b0;
               state                <= VERIFY_TAG;
@@ -412,7 +471,7 @@ module fr_secoc_verify
             if (wr_done) begin
               if (status_out[6]) begin
                 wr_req         <= 1'b1;
-                wr_addr        <= MRAM_RXFV_BASE + 12'(match_index);
+                wr_addr        <= {MRAM_RXFV_BASE[11:6], match_index};
                 wr_byte_enable <= 8'hFF;
                 state          <= VERIFY_STORE;
               end else begin
@@ -447,9 +506,9 @@ module fr_secoc_verify
 
         // Fail a frame whose tag never comes
         if (committed && state != VERIFY_IDLE && state != VERIFY_STATUS && state != VERIFY_STORE) begin
-          timer <= timer + 1'b1;
+          timer <= TIMER_W'(plus_one(16'(timer)));
           if (timer == TIMER_W'(TIMEOUT_CYCLES)) begin
-            cmac_abort           <= started;
+            cmac_abort           <= started || cmac_start_valid && cmac_start_ready;
             started              <= 1'b0;
             cmac_start_valid     <= 1'b0;
             cmac_word_valid      <= 1'b0;
