@@ -104,15 +104,17 @@ NIT of an odd cycle and changes each macrotick by at most half a nominal macroti
 position and macrotick length are computed over two clocks ahead of use. A macrotick is at least two microticks long,
 so this never delays a macrotick, except that the first macrotick after a schedule load can start one microtick late.
 
-The correction terms are computed after the static segment of every odd cycle. This takes about 400 proto_clk cycles
-(5 µs) with 15 sync frames, so gOffsetCorrectionStart must lie at least 5 µs after the end of the static segment.
+The correction terms are computed after the static segment of every odd cycle, one step at a time through a single
+adder. With 15 sync frames in both cycles this takes 327 proto_clk cycles (4.1 µs), so gOffsetCorrectionStart must lie
+at least 5 µs after the end of the static segment.
 
 A sync frame gives one deviation per channel, the secondary time reference point less pDecodingCorrection,
 pDelayCompensation and the microtick of the slot's action point. When both channels have one, the smaller is kept.
 The offset term is the fault-tolerant midpoint of the odd cycle's deviations. The rate term is the fault-tolerant
 midpoint of the differences between the odd and even deviations of each sync frame ID and is added to the rate
 correction, which is then reduced by pClusterDriftDamping. A node that sends its own sync frame enters a deviation of
-zero for it. Terms beyond their limits are clipped and counted in ``correction_failures``.
+zero for it. Terms beyond their limits are clipped and counted in ``correction_failures``. Both tables are emptied when
+a startup frame loads the schedule, so deviations measured against an earlier schedule are never used.
 
 In the dynamic segment each channel counts its own slots. The slot counter advances at a minislot boundary while the
 channel is idle. After a frame, the slot lasts until gdDynamicSlotIdlePhase further minislot boundaries have passed
@@ -206,31 +208,81 @@ Results
 
 One engine with both codecs was synthesized with ``synth_ecp5`` and placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --router router2`` against 107 MHz for proto_clk
-and 67 MHz for core_clk.
+and 67 MHz for core_clk. The first column is commit daa1056, the second is daa1056 with the changes listed below.
 
-=============================  ==================================================================
-Figure                         Value
-=============================  ==================================================================
-TRELLIS_COMB (LUTs)            5789 (synthesis: 4441 LUT4, 441 CCU2C, 28 TRELLIS_DPR16X4)
-TRELLIS_FF                     3592
-DP16KD                         8 (the receive and transmit staging RAMs and the two filter tables)
-proto_clk Fmax                 109.7 MHz (default seed), 115.2 and 107.3 MHz (seeds 1 and 2)
-core_clk Fmax                  116.7 MHz (default seed), 118.6 and 110.4 MHz (seeds 1 and 2)
-=============================  ==================================================================
+============================  ================================  ================================
+Figure                        daa1056                           with the changes listed
+============================  ================================  ================================
+TRELLIS_COMB (LUTs)           5789                              5714
+Synthesis                     4441 LUT4, 441 CCU2C, 28 DPR16X4  4394 LUT4, 431 CCU2C, 28 DPR16X4
+TRELLIS_COMB, ``-nowidelut``  5708 (packed only)                5483 (packed only)
+TRELLIS_FF                    3592                              3577
+DP16KD                        8                                 6
+proto_clk Fmax                109.7, 115.2 and 107.3 MHz        108.0, 108.1 and 116.0 MHz
+core_clk Fmax                 116.7, 118.6 and 110.4 MHz        128.8, 128.7 and 122.0 MHz
+============================  ================================  ================================
 
-The two codecs account for about 1170 of the LUTs. The engine still exceeds the 4200 LUTs that the specification
-gives a whole cluster controller, buffer manager included. Two choices keep it as small as it is. The transmit
-staging and the two filter tables are held in block RAM instead of LUT RAM, which brings a cluster to 24 block RAMs,
-six more than the specification's estimate. Counters and compares of the codecs and the short counters of the engine
-are built from gates, because nextpnr pads every carry chain with about two carry cells (four LUTs).
+The Fmax figures are for the default seed and seeds 1 and 2, and the daa1056 figures of seeds 1 and 2 were not run
+again. The ``-nowidelut`` row uses the project's synthesis setting and is packed only. The block RAMs are the
+receive and transmit staging RAMs and one filter table for both channels, which brings a cluster to 22 block RAMs,
+four more than the specification's estimate. The engine still exceeds the 4200 LUTs that the specification gives a
+whole cluster controller, buffer manager included. The two codecs account for about 1170 of the LUTs. Counters and
+compares of the codecs and the short counters of the engine are built from gates, because nextpnr pads every carry
+chain with about two carry cells (four LUTs).
 
-A filter table fills two block RAMs of 64 entries, of which 16 are used, because Yosys maps a 16-entry RAM into LUT
-RAM. The scan registers the RAM output and then the compare results, so the result of a frame's filter test is ready
-19 proto_clk cycles after the test starts. The clock synchronization tables and the descriptor queues are read in
-the cycle they are addressed and stay in LUT RAM. Note that the LUT count moves by up to 300 between netlists that
-differ only in a few gates, because the mapping of wide multiplexers changes. The slowest proto_clk path runs from
-the macrotick compare of the timing unit to the cycle counter and is mostly routing. Cross-clock paths of the Gray
-pointers are not bounded in the routed design yet.
+Note that the LUT count of a flattened engine moves by up to 300 between netlists that differ only in a few gates,
+because the mapping of wide multiplexers changes. The changes below were therefore judged module by module in a
+hierarchical synthesis with ``synth_ecp5 -nowidelut -noflatten``. The codecs, the CRCs and the transmit staging are
+unchanged.
+
+==========================================  =======  ============
+Module, cells (LUT4 + 2 CCU2C + 4 DPR16X4)  daa1056  with changes
+==========================================  =======  ============
+``fr_mac``, both channels                   1121     926
+``fr_staging``                              450      437
+``fr_filter``, both channels                272      243
+``fr_engine``, own logic                    244      244
+``fr_cluster_regs``, packed alone           911      438
+==========================================  =======  ============
+
+The changes are these:
+
+- The cluster register block keeps a copy of every readable configuration word in two LUT RAMs, so a read selects
+  from the copies instead of from every configuration flip-flop. The copies have no reset, so after a core reset a
+  walk writes zero into all 48 words in 32 core cycles, and register accesses to the block wait until it ends.
+- The media access loads the header word into the word buffer that collects the payload, so the staging is fed from
+  one register, and it counts words and frame errors with one incrementer each.
+- Both channels share one filter scanner and one table. A filter table fills two block RAMs of 64 entries, of which
+  32 are used, because Yosys maps a small RAM into LUT RAM. The scan registers the RAM output and then the compare
+  results, so the result of a frame's filter test is ready 20 proto_clk cycles after the test starts, or 39 cycles
+  when both channels start together.
+- The core side of the receive staging compares its read pointer with the write pointer in Gray code, and
+  gNumberOfStaticSlots + 1 is computed once for both channels and the slot events.
+
+The clock synchronization tables and the descriptor queues are read in the cycle they are addressed and stay in LUT
+RAM. The slowest proto_clk path starts at the static slot counter of the timing unit, runs through its next-position
+logic and is mostly routing (2.1 ns logic, 7.2 ns routing on the default seed). Cross-clock paths of the Gray pointers
+are not bounded in the routed design yet.
+
+The clock synchronization and the timing unit were made smaller without a change at their ports. Each was
+synthesized alone with ``synth_ecp5 -nowidelut`` and packed with ``nextpnr-ecp5 --out-of-context --pack-only``.
+
+=====================  ===============  ========================
+Module                 daa1056          with the changes listed
+=====================  ===============  ========================
+``fr_clock_sync``      1562             1254
+``fr_timing``          858              657
+Both                   2420             1911
+=====================  ===============  ========================
+
+The clock synchronization computes its terms in a sequence through one 17-bit adder. Its sum is registered, so the
+adder stays off every enable path. The odd and even tables are paired by merging them in frame ID order, which holds
+because each slot commits at most one entry and the tables start empty at every schedule load. A slot keeps one running
+minimum of its deviations, startup frames are tested one channel a cycle, and the integration check goes through the
+shared adder. The shadow counters start at gdActionPointOffset, and the startup slot is multiplied most significant bit
+first. The timing unit keeps one counter for the macroticks into the current static slot, minislot or symbol window and
+compares each count plus one with its length. It clamps the offset correction with one adder and takes the rate step
+from the borrow of its subtraction.
 
 =============================  ========  ==============================================================
 Run                            Result    Notes

@@ -31,70 +31,166 @@ module fr_cluster_regs
   input  fr_engine_status_t status
 );
 
+  localparam int PARAMETERS = 22;
+
   logic        local_access;
   logic        write_config;
   logic        refused;
   logic [31:0] read_data;
-  logic [31:0] filter_low;
-  logic [31:0] filter_high;
+  logic [31:0] filter_message;
+  logic [22:0] filter_frame;
 
-  assign local_access = reg_req && !reg_ack && reg_addr[15:12] != 4'h1;
+  logic clearing;
+
+  assign local_access = reg_req && !reg_ack && !clearing && reg_addr[15:12] != 4'h1;
   assign bm_reg_req   = reg_req && reg_addr[15:12] == 4'h1;
 
+  // Decode the address
+  logic       config_range;
+  logic       status_hit;
+  logic       parameter_hit;
+  logic       slot_hit;
+  logic       static_hit;
+  logic       filter_hit;
+  logic       filter_write_hit;
+  logic [4:0] parameter_index;
+  logic [3:0] table_index;
+
+  assign config_range     = reg_addr[15:10] == '0 && reg_addr[9:8] != 2'd0;
+  assign status_hit       = reg_addr[15:6] == '0 && reg_addr[1:0] == 2'd0 && reg_addr[5:2] <= 4'd8;
+  assign parameter_index  = reg_addr[6:2];
+  assign parameter_hit    = reg_addr[15:7] == 9'h002 && reg_addr[1:0] == 2'd0
+                            && parameter_index < 5'(PARAMETERS);
+  assign slot_hit         = reg_addr[15:5] == 11'h010;
+  assign static_hit       = reg_addr[15:4] == 12'h030;
+  assign filter_hit       = reg_addr[15:3] == 13'h0080 && reg_addr[1:0] == 2'd0;
+  assign filter_write_hit = reg_addr == 16'h0408;
+
+  // Number the slot, static receive and filter words in one table
+  always_comb begin
+    if (reg_addr[10])     table_index = {3'b110, reg_addr[2]};
+    else if (reg_addr[8]) table_index = {2'b10, reg_addr[3:2]};
+    else                  table_index = {1'b0, reg_addr[4:2]};
+  end
+
   // Configuration changes only while the engine is halted
-  assign write_config = local_access && reg_write && !run && halted && reg_addr >= 16'h0100 && reg_addr < 16'h0400;
+  logic parameter_store;
+  logic table_store;
+
+  assign write_config    = local_access && reg_write && !run && halted && config_range;
+  assign parameter_store = write_config && parameter_hit;
+  assign table_store     = (write_config && (slot_hit || static_hit)) || (local_access && reg_write && filter_hit);
+
+  // Field widths of the cluster parameters
+  function automatic logic [13:0] parameter_mask(input logic [4:0] index);
+    logic [3:0] width;
+    case (index)
+      5'd0:    width = 4'd2;
+      5'd1:    width = 4'd1;
+      5'd2:    width = 4'd4;
+      5'd3:    width = 4'd8;
+      5'd4:    width = 4'd14;
+      5'd5:    width = 4'd11;
+      5'd6:    width = 4'd10;
+      5'd7:    width = 4'd6;
+      5'd8:    width = 4'd13;
+      5'd9:    width = 4'd6;
+      5'd10:   width = 4'd5;
+      5'd11:   width = 4'd2;
+      5'd12:   width = 4'd8;
+      5'd13:   width = 4'd14;
+      5'd14:   width = 4'd7;
+      5'd15:   width = 4'd8;
+      5'd16:   width = 4'd8;
+      5'd17:   width = 4'd8;
+      5'd18:   width = 4'd12;
+      5'd19:   width = 4'd12;
+      5'd20:   width = 4'd5;
+      default: width = 4'd4;
+    endcase
+    return ~(14'h3FFF << width);
+  endfunction
+
+  // Keep a copy of every readable configuration word in LUT RAM. Read-back then selects from two small RAMs instead
+  // of from every configuration flip-flop. The RAM has no reset, so after a reset the store index walks every word
+  // while the store data registers still hold their reset value of zero, and register accesses wait until the walk
+  // ends. A store reaches the RAM a cycle after its access, before the next access can read it.
+  logic [13:0] parameter_copy [32];
+  logic [31:0] table_copy [16];
+  logic        parameter_pending;
+  logic        table_pending;
+  logic [4:0]  store_index;
+  logic [13:0] store_parameter;
+  logic [31:0] store_table;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      clearing          <= 1'b1;
+      parameter_pending <= 1'b0;
+      table_pending     <= 1'b0;
+      store_index       <= '0;
+      store_parameter   <= '0;
+      store_table       <= '0;
+    end else begin
+      parameter_pending <= parameter_store;
+      table_pending     <= table_store;
+
+      // Walk every word once after reset
+      if (clearing) begin
+        store_index <= 5'(increment(16'(store_index)));
+        if (store_index == 5'd31) clearing <= 1'b0;
+      end
+
+      if (parameter_store) begin
+        store_index     <= parameter_index;
+        store_parameter <= reg_wdata[13:0] & parameter_mask(parameter_index);
+      end
+      if (table_store) begin
+        store_index <= 5'(table_index);
+        store_table <= reg_wdata;
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    if (clearing || parameter_pending) parameter_copy[store_index] <= store_parameter;
+
+  always_ff @(posedge core_clk)
+    if (clearing || table_pending) table_copy[store_index[3:0]] <= store_table;
+
+  // Select the read data
+  logic [31:0] status_word;
+  logic [13:0] parameter_word;
+  logic [31:0] table_word;
 
   always_comb begin
-    read_data = '0;
-    refused   = 1'b0;
-    case (reg_addr)
-      16'h0000: read_data = {31'd0, run};
-      16'h0004: read_data = {15'd0, halted, 2'd0, status.cycle, 5'd0, status.poc_state};
-      16'h0008: read_data = {status.rate_correction, status.offset_correction};
-      16'h000C: read_data = {status.slot_event_overruns, status.correction_failures, status.sync_losses,
-                             status.sync_frames_odd, status.sync_frames_even};
-      16'h0010: read_data = {16'd0, status.staging_drops};
-      16'h0014: read_data = {16'd0, status.tx_discards};
-      16'h0018: read_data = {16'd0, status.null_frames};
-      16'h001C: read_data = {16'd0, status.slot_mismatches};
-      16'h0020: read_data = {16'd0, status.frame_errors};
-      16'h0100: read_data = 32'(cfg.cluster.channels);
-      16'h0104: read_data = 32'(cfg.cluster.sync_node);
-      16'h0108: read_data = 32'(cfg.cluster.tss_length);
-      16'h010C: read_data = 32'(cfg.cluster.micro_per_macro);
-      16'h0110: read_data = 32'(cfg.cluster.macro_per_cycle);
-      16'h0114: read_data = 32'(cfg.cluster.static_slots);
-      16'h0118: read_data = 32'(cfg.cluster.static_slot);
-      16'h011C: read_data = 32'(cfg.cluster.action_point_offset);
-      16'h0120: read_data = 32'(cfg.cluster.minislots);
-      16'h0124: read_data = 32'(cfg.cluster.minislot);
-      16'h0128: read_data = 32'(cfg.cluster.minislot_action_point);
-      16'h012C: read_data = 32'(cfg.cluster.dynamic_idle_phase);
-      16'h0130: read_data = 32'(cfg.cluster.symbol_window);
-      16'h0134: read_data = 32'(cfg.cluster.offset_correction_start);
-      16'h0138: read_data = 32'(cfg.cluster.static_payload_words);
-      16'h013C: read_data = 32'(cfg.cluster.decoding_correction);
-      16'h0140: read_data = 32'(cfg.cluster.delay_compensation_a);
-      16'h0144: read_data = 32'(cfg.cluster.delay_compensation_b);
-      16'h0148: read_data = 32'(cfg.cluster.offset_correction_out);
-      16'h014C: read_data = 32'(cfg.cluster.rate_correction_out);
-      16'h0150: read_data = 32'(cfg.cluster.cluster_drift_damping);
-      16'h0154: read_data = 32'(cfg.cluster.max_without_correction);
-      16'h0400: read_data = filter_low;
-      16'h0404: read_data = filter_high;
-      default: begin
-        if (reg_addr >= 16'h0200 && reg_addr < 16'h0220) begin
-          read_data = {5'd0, cfg.tx_slots[reg_addr[4:2]].sync, cfg.tx_slots[reg_addr[4:2]].cycle_mask,
-                       cfg.tx_slots[reg_addr[4:2]].cycle_base, cfg.tx_slots[reg_addr[4:2]].channels,
-                       cfg.tx_slots[reg_addr[4:2]].slot, cfg.tx_slots[reg_addr[4:2]].enable};
-        end else if (reg_addr >= 16'h0300 && reg_addr < 16'h0310) begin
-          read_data = reg_addr[2] ? cfg.static_receive[reg_addr[3]][63:32] : cfg.static_receive[reg_addr[3]][31:0];
-        end else if (reg_addr != 16'h0408) begin
-          refused = 1'b1;
-        end
-      end
+    case (reg_addr[5:2])
+      4'd0:    status_word = {31'd0, run};
+      4'd1:    status_word = {15'd0, halted, 2'd0, status.cycle, 5'd0, status.poc_state};
+      4'd2:    status_word = {status.rate_correction, status.offset_correction};
+      4'd3:    status_word = {status.slot_event_overruns, status.correction_failures, status.sync_losses,
+                              status.sync_frames_odd, status.sync_frames_even};
+      4'd4:    status_word = {16'd0, status.staging_drops};
+      4'd5:    status_word = {16'd0, status.tx_discards};
+      4'd6:    status_word = {16'd0, status.null_frames};
+      4'd7:    status_word = {16'd0, status.slot_mismatches};
+      default: status_word = {16'd0, status.frame_errors};
     endcase
   end
+
+  logic parameter_select;
+  logic table_select;
+  logic table_high_select;
+
+  assign parameter_select  = parameter_hit;
+  assign table_select      = slot_hit || static_hit || filter_hit;
+  assign table_high_select = table_select && !slot_hit;
+  assign parameter_word    = parameter_copy[parameter_index];
+  assign table_word        = table_copy[table_index];
+
+  assign read_data = ({32{status_hit}} & status_word)
+                   | ({32{parameter_select}} & {18'd0, parameter_word})
+                   | ({{5{table_high_select}}, {27{table_select}}} & table_word);
+  assign refused   = !(status_hit || parameter_hit || slot_hit || static_hit || filter_hit || filter_write_hit);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -107,79 +203,90 @@ module fr_cluster_regs
       filter_channel <= 1'b0;
       filter_address <= '0;
       filter_data    <= '0;
-      filter_low     <= '0;
-      filter_high    <= '0;
+      filter_message <= '0;
+      filter_frame   <= '0;
     end else begin
       reg_ack      <= 1'b0;
       reg_error    <= 1'b0;
       filter_write <= 1'b0;
 
-      // Pass the buffer manager's answer through
+      // Pass the buffer manager's answer through. Its window decodes to no local word, so read_data is zero then.
       if (bm_reg_req && bm_reg_ack) begin
         reg_ack   <= 1'b1;
-        reg_rdata <= bm_reg_rdata;
         reg_error <= bm_reg_error;
+      end
+      if (local_access || (bm_reg_req && bm_reg_ack)) begin
+        reg_rdata <= read_data | (bm_reg_rdata & {32{bm_reg_req && bm_reg_ack}});
       end
 
       if (local_access) begin
         reg_ack   <= 1'b1;
-        reg_rdata <= read_data;
-        reg_error <= refused;
 
-        // Refuse configuration writes while the engine runs
-        if (reg_write && reg_addr >= 16'h0100 && reg_addr < 16'h0400 && !write_config) reg_error <= 1'b1;
-        if (reg_write && reg_addr >= 16'h0004 && reg_addr < 16'h0100) reg_error <= 1'b1;
+        // Refuse unknown words, configuration writes while the engine runs and writes to status
+        reg_error <= refused
+                     || (reg_write && config_range && !write_config)
+                     || (reg_write && reg_addr[15:8] == '0 && reg_addr[7:2] != '0)
+                     || (filter_write_hit && !(reg_write && !run && halted));
 
-        case (reg_addr)
-          16'h0100: if (write_config) cfg.cluster.channels <= reg_wdata[1:0];
-          16'h0104: if (write_config) cfg.cluster.sync_node <= reg_wdata[0:0];
-          16'h0108: if (write_config) cfg.cluster.tss_length <= reg_wdata[3:0];
-          16'h010C: if (write_config) cfg.cluster.micro_per_macro <= reg_wdata[7:0];
-          16'h0110: if (write_config) cfg.cluster.macro_per_cycle <= reg_wdata[13:0];
-          16'h0114: if (write_config) cfg.cluster.static_slots <= reg_wdata[10:0];
-          16'h0118: if (write_config) cfg.cluster.static_slot <= reg_wdata[9:0];
-          16'h011C: if (write_config) cfg.cluster.action_point_offset <= reg_wdata[5:0];
-          16'h0120: if (write_config) cfg.cluster.minislots <= reg_wdata[12:0];
-          16'h0124: if (write_config) cfg.cluster.minislot <= reg_wdata[5:0];
-          16'h0128: if (write_config) cfg.cluster.minislot_action_point <= reg_wdata[4:0];
-          16'h012C: if (write_config) cfg.cluster.dynamic_idle_phase <= reg_wdata[1:0];
-          16'h0130: if (write_config) cfg.cluster.symbol_window <= reg_wdata[7:0];
-          16'h0134: if (write_config) cfg.cluster.offset_correction_start <= reg_wdata[13:0];
-          16'h0138: if (write_config) cfg.cluster.static_payload_words <= reg_wdata[6:0];
-          16'h013C: if (write_config) cfg.cluster.decoding_correction <= reg_wdata[7:0];
-          16'h0140: if (write_config) cfg.cluster.delay_compensation_a <= reg_wdata[7:0];
-          16'h0144: if (write_config) cfg.cluster.delay_compensation_b <= reg_wdata[7:0];
-          16'h0148: if (write_config) cfg.cluster.offset_correction_out <= reg_wdata[11:0];
-          16'h014C: if (write_config) cfg.cluster.rate_correction_out <= reg_wdata[11:0];
-          16'h0150: if (write_config) cfg.cluster.cluster_drift_damping <= reg_wdata[4:0];
-          16'h0154: if (write_config) cfg.cluster.max_without_correction <= reg_wdata[3:0];
-          16'h0000: if (reg_write) run <= reg_wdata[0];
-          16'h0400: if (reg_write) filter_low <= reg_wdata;
-          16'h0404: if (reg_write) filter_high <= reg_wdata;
-          16'h0408: begin
-            if (reg_write && !run && halted) begin
-              filter_write   <= 1'b1;
-              filter_address <= reg_wdata[3:0];
-              filter_channel <= reg_wdata[4];
-              filter_data    <= '{enable: filter_high[31], frame_id_low: filter_high[10:0],
-                                  frame_id_high: filter_high[26:16], message_id: filter_low[15:0],
-                                  message_mask: filter_low[31:16]};
-            end else begin
-              reg_error <= 1'b1;
-            end
-          end
-          default: begin
-            if (write_config && reg_addr >= 16'h0200 && reg_addr < 16'h0220) begin
-              cfg.tx_slots[reg_addr[4:2]] <= '{enable: reg_wdata[0], slot: reg_wdata[11:1],
-                                               channels: reg_wdata[13:12], cycle_base: reg_wdata[19:14],
-                                               cycle_mask: reg_wdata[25:20], sync: reg_wdata[26]};
-            end
-            if (write_config && reg_addr >= 16'h0300 && reg_addr < 16'h0310) begin
-              if (reg_addr[2]) cfg.static_receive[reg_addr[3]][63:32] <= reg_wdata;
-              else             cfg.static_receive[reg_addr[3]][31:0]  <= reg_wdata;
-            end
-          end
-        endcase
+        if (reg_write && reg_addr == 16'h0000) run <= reg_wdata[0];
+
+        // Store the cluster parameters
+        if (parameter_store) begin
+          case (parameter_index)
+            5'd0:  cfg.cluster.channels                <= reg_wdata[1:0];
+            5'd1:  cfg.cluster.sync_node               <= reg_wdata[0:0];
+            5'd2:  cfg.cluster.tss_length              <= reg_wdata[3:0];
+            5'd3:  cfg.cluster.micro_per_macro         <= reg_wdata[7:0];
+            5'd4:  cfg.cluster.macro_per_cycle         <= reg_wdata[13:0];
+            5'd5:  cfg.cluster.static_slots            <= reg_wdata[10:0];
+            5'd6:  cfg.cluster.static_slot             <= reg_wdata[9:0];
+            5'd7:  cfg.cluster.action_point_offset     <= reg_wdata[5:0];
+            5'd8:  cfg.cluster.minislots               <= reg_wdata[12:0];
+            5'd9:  cfg.cluster.minislot                <= reg_wdata[5:0];
+            5'd10: cfg.cluster.minislot_action_point   <= reg_wdata[4:0];
+            5'd11: cfg.cluster.dynamic_idle_phase      <= reg_wdata[1:0];
+            5'd12: cfg.cluster.symbol_window           <= reg_wdata[7:0];
+            5'd13: cfg.cluster.offset_correction_start <= reg_wdata[13:0];
+            5'd14: cfg.cluster.static_payload_words    <= reg_wdata[6:0];
+            5'd15: cfg.cluster.decoding_correction     <= reg_wdata[7:0];
+            5'd16: cfg.cluster.delay_compensation_a    <= reg_wdata[7:0];
+            5'd17: cfg.cluster.delay_compensation_b    <= reg_wdata[7:0];
+            5'd18: cfg.cluster.offset_correction_out   <= reg_wdata[11:0];
+            5'd19: cfg.cluster.rate_correction_out     <= reg_wdata[11:0];
+            5'd20: cfg.cluster.cluster_drift_damping   <= reg_wdata[4:0];
+            default: cfg.cluster.max_without_correction <= reg_wdata[3:0];
+          endcase
+        end
+
+        // Store the owned slots and static receive enables
+        if (write_config && slot_hit) begin
+          cfg.tx_slots[reg_addr[4:2]].enable     <= reg_wdata[0];
+          cfg.tx_slots[reg_addr[4:2]].slot       <= reg_wdata[11:1];
+          cfg.tx_slots[reg_addr[4:2]].channels   <= reg_wdata[13:12];
+          cfg.tx_slots[reg_addr[4:2]].cycle_base <= reg_wdata[19:14];
+          cfg.tx_slots[reg_addr[4:2]].cycle_mask <= reg_wdata[25:20];
+          cfg.tx_slots[reg_addr[4:2]].sync       <= reg_wdata[26];
+        end
+        if (write_config && static_hit) begin
+          if (reg_addr[2]) cfg.static_receive[reg_addr[3]][63:32] <= reg_wdata;
+          else             cfg.static_receive[reg_addr[3]][31:0]  <= reg_wdata;
+        end
+
+        // Stage a receive filter and write it
+        if (reg_write && filter_hit) begin
+          if (reg_addr[2]) filter_frame   <= {reg_wdata[31], reg_wdata[26:16], reg_wdata[10:0]};
+          else             filter_message <= reg_wdata;
+        end
+        if (filter_write_hit && reg_write && !run && halted) begin
+          filter_write                <= 1'b1;
+          filter_address              <= reg_wdata[3:0];
+          filter_channel              <= reg_wdata[4];
+          filter_data.enable          <= filter_frame[22];
+          filter_data.frame_id_high   <= filter_frame[21:11];
+          filter_data.frame_id_low    <= filter_frame[10:0];
+          filter_data.message_id      <= filter_message[15:0];
+          filter_data.message_mask    <= filter_message[31:16];
+        end
       end
     end
   end

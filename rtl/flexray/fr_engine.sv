@@ -155,18 +155,26 @@ module fr_engine
     .proto_clk(proto_clk), .proto_rst_n(proto_rst_n), .proto_up(head_up), .head_valid(head_valid),
     .head_data(head_data), .head_last(head_last), .pop(head_pop));
 
+  // First dynamic slot, gNumberOfStaticSlots + 1, shared by both channels and the slot events
+  logic [10:0] dynamic_first_slot;
+
+  assign dynamic_first_slot = 11'(increment(16'(cfg.cluster.static_slots)));
+
   // Owned static slots, the same table for both channels
   logic [1:0] slot_owned;
   logic       slot_sync;
 
+  // Icarus takes no variable select into a structure member, so the slot table is copied first.
   always_comb begin
+    fr_tx_slot_t [FR_TX_SLOTS-1:0] tx_slots;
+    tx_slots   = cfg.tx_slots;
     slot_owned = 2'b00;
     slot_sync  = 1'b0;
     for (int i = 0; i < FR_TX_SLOTS; i++) begin
-      if (cfg.tx_slots[i].enable && cfg.tx_slots[i].slot == static_slot
-          && (cycle & cfg.tx_slots[i].cycle_mask) == (cfg.tx_slots[i].cycle_base & cfg.tx_slots[i].cycle_mask)) begin
-        slot_owned = slot_owned | cfg.tx_slots[i].channels;
-        slot_sync  = slot_sync | cfg.tx_slots[i].sync;
+      if (tx_slots[i].enable && tx_slots[i].slot == static_slot
+          && (cycle & tx_slots[i].cycle_mask) == (tx_slots[i].cycle_base & tx_slots[i].cycle_mask)) begin
+        slot_owned = slot_owned | tx_slots[i].channels;
+        slot_sync  = slot_sync | tx_slots[i].sync;
       end
     end
   end
@@ -176,26 +184,26 @@ module fr_engine
   logic [1:0][10:0] channel_slot;
   logic [1:0][7:0] tx_discards, null_frames, slot_mismatches, frame_errors;
 
-  for (genvar c = 0; c < 2; c++) begin : g_mac
-    logic        filter_start, filter_dynamic, filter_message_id_valid;
-    logic [15:0] filter_message_id;
-    logic [10:0] filter_frame_id;
-    logic        filter_done, filter_accepted;
-    logic [3:0]  filter_index;
+  // Receive filters, one scanner for both channels
+  logic [1:0]       filter_start, filter_dynamic, filter_message_id_valid;
+  logic [1:0][15:0] filter_message_id;
+  logic [1:0][10:0] filter_frame_id;
+  logic [1:0]       filter_done, filter_accepted;
+  logic [1:0][3:0]  filter_index;
 
+  fr_filter filter (
+    .core_clk(core_clk), .table_write(filter_write), .table_channel(filter_channel), .table_address(filter_address),
+    .table_data(filter_data),
+    .clk(proto_clk), .rst_n(proto_rst_n), .static_receive(cfg.static_receive), .start(filter_start),
+    .frame_id(filter_frame_id), .dynamic_segment(filter_dynamic), .message_id_valid(filter_message_id_valid),
+    .message_id(filter_message_id), .done(filter_done), .accepted(filter_accepted), .filter_index(filter_index));
+
+  for (genvar c = 0; c < 2; c++) begin : g_mac
     assign transmit_enable[c] = poc_state == POC_NORMAL_ACTIVE && cfg.cluster.channels[c];
 
-    fr_filter filter (
-      .core_clk(core_clk), .table_write(filter_write && filter_channel == 1'(c)), .table_address(filter_address),
-      .table_data(filter_data),
-      .clk(proto_clk), .rst_n(proto_rst_n), .static_receive(cfg.static_receive[c]), .start(filter_start),
-      .frame_id(filter_frame_id), .dynamic_segment(filter_dynamic), .message_id_valid(filter_message_id_valid),
-      .message_id(filter_message_id), .done(filter_done), .accepted(filter_accepted),
-      .filter_index(filter_index));
-
     fr_mac #(.CHANNEL(1'(c))) mac (
-      .clk(proto_clk), .rst_n(proto_rst_n), .cfg(cfg.cluster), .slot_owned(slot_owned[c]), .slot_sync(slot_sync),
-      .transmit_enable(transmit_enable[c]),
+      .clk(proto_clk), .rst_n(proto_rst_n), .cfg(cfg.cluster), .dynamic_first_slot(dynamic_first_slot),
+      .slot_owned(slot_owned[c]), .slot_sync(slot_sync), .transmit_enable(transmit_enable[c]),
       .timing_running(timing_running), .segment(segment), .cycle(cycle), .static_slot(static_slot),
       .cycle_microtick(cycle_microtick), .static_slot_start(static_slot_start), .action_point(action_point),
       .dynamic_start(dynamic_start), .minislot_start(minislot_start),
@@ -211,10 +219,10 @@ module fr_engine
       .stg_close_desc(stg_close_desc[c]),
       .head_up(head_up), .head_valid(head_valid[c]), .head_data(head_data[c]), .head_last(head_last[c]),
       .head_pop(head_pop[c]),
-      .filter_start(filter_start), .filter_dynamic(filter_dynamic),
-      .filter_message_id_valid(filter_message_id_valid), .filter_message_id(filter_message_id),
-      .filter_frame_id(filter_frame_id), .filter_done(filter_done), .filter_accepted(filter_accepted),
-      .filter_index(filter_index),
+      .filter_start(filter_start[c]), .filter_dynamic(filter_dynamic[c]),
+      .filter_message_id_valid(filter_message_id_valid[c]), .filter_message_id(filter_message_id[c]),
+      .filter_frame_id(filter_frame_id[c]), .filter_done(filter_done[c]), .filter_accepted(filter_accepted[c]),
+      .filter_index(filter_index[c]),
       .sync_frame(sync_frame[c]), .startup_bit(startup_bit[c]), .frame_id(frame_id[c]),
       .frame_cycle(frame_cycle[c]), .strp_time(strp_time[c]), .own_sync(own_sync[c]),
       .slot(channel_slot[c]), .tx_discards(tx_discards[c]), .null_frames(null_frames[c]),
@@ -248,7 +256,7 @@ module fr_engine
       if (timing_running && (static_slot_start || dynamic_start)) begin
         if (!event_src_valid || event_src_ready) begin
           event_src_valid <= 1'b1;
-          event_src_data  <= {cycle, static_slot_start ? static_slot : 11'(increment(16'(cfg.cluster.static_slots)))};
+          event_src_data  <= {cycle, static_slot_start ? static_slot : dynamic_first_slot};
         end else if (slot_event_overruns != 8'hFF) begin
           slot_event_overruns <= 8'(increment(16'(slot_event_overruns)));
         end

@@ -4,26 +4,28 @@ module fr_filter
   import fr_engine_regs_pkg::*;
 (
   // Filter table, written from core_clk while the engine is halted
-  input  logic                          core_clk,
-  input  logic                          table_write,
-  input  logic [3:0]                    table_address,
-  input  fr_filter_t                    table_data,
+  input  logic                                core_clk,
+  input  logic                                table_write,
+  input  logic                                table_channel,
+  input  logic [3:0]                          table_address,
+  input  fr_filter_t                          table_data,
 
-  // Frame under test
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic [FR_STATIC_ENABLES-1:0]  static_receive,
-  input  logic                          start,
-  input  logic [10:0]                   frame_id,
-  input  logic                          dynamic_segment,
-  input  logic                          message_id_valid,
-  input  logic [15:0]                   message_id,
-  output logic                          done,
-  output logic                          accepted,
-  output logic [3:0]                    filter_index
+  // Frames under test, one per channel
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [1:0][FR_STATIC_ENABLES-1:0]   static_receive,
+  input  logic [1:0]                          start,
+  input  logic [1:0][10:0]                    frame_id,
+  input  logic [1:0]                          dynamic_segment,
+  input  logic [1:0]                          message_id_valid,
+  input  logic [1:0][15:0]                    message_id,
+  output logic [1:0]                          done,
+  output logic [1:0]                          accepted,
+  output logic [1:0][3:0]                     filter_index
 );
 
-  // Scan the filters one a cycle, with the RAM read and the compare result each registered
+  // Scan the filters one a cycle, with the RAM read and the compare result each registered. Both channels share
+  // the scanner and the table, and a channel that starts during the other's scan waits for it to end.
   logic       scanning, comparing, matching;
   logic [4:0] read_index;
   logic [3:0] compare_index, match_index;
@@ -31,28 +33,55 @@ module fr_filter
 
   // The table is read in proto_clk without synchronization. It is quasi-static: the register block writes it only
   // while the engine is halted, which the engine's configuration assertion checks.
-  // Size the RAM at 64 entries and use 16, because Yosys maps a 16-entry RAM into LUT RAM, which costs more logic.
+  // Size the RAM at 64 entries and use 32, because Yosys maps a small RAM into LUT RAM, which costs more logic.
+  logic channel;
+
   gw_sram_1r1w #(.ADDR_W(6), .DATA_W($bits(fr_filter_t))) table_cdc_src (
     .wr_clk (core_clk),
     .wr_en  (table_write),
-    .wr_addr({2'b00, table_address}),
+    .wr_addr({1'b0, table_channel, table_address}),
     .wr_data(table_data),
     .rd_clk (clk),
     .rd_en  (1'b1),
-    .rd_addr({2'b00, read_index[3:0]}),
+    .rd_addr({1'b0, channel, read_index[3:0]}),
     .rd_data(entry)
   );
 
-  // Test the frame, registering the range and message ID results apart to keep the RAM output path short
-  logic static_hit;
-  logic range_hit, message_hit;
+  // Pick the channel to scan next
+  logic [1:0] pending;
+  logic       busy;
+  logic       begin_scan;
+  logic       next_channel;
 
-  assign static_hit = !dynamic_segment && frame_id != 11'd0
-                      && (frame_id[10:6] == '0 || frame_id == 11'(FR_STATIC_ENABLES))
-                      && static_receive[6'(decrement(16'(frame_id)))];
+  assign busy         = scanning || comparing || matching;
+  assign begin_scan   = !busy && pending != 2'b00;
+  assign next_channel = !pending[0];
+
+  // Take the frame of the channel under scan
+  logic [10:0] scan_frame_id;
+  logic        scan_dynamic;
+  logic        scan_message_id_valid;
+  logic [15:0] scan_message_id;
+
+  assign scan_frame_id         = frame_id[channel];
+  assign scan_dynamic          = dynamic_segment[channel];
+  assign scan_message_id_valid = message_id_valid[channel];
+  assign scan_message_id       = message_id[channel];
+
+  // Test the frame, registering the range and message ID results apart to keep the RAM output path short
+  logic [FR_STATIC_ENABLES-1:0] scan_static_receive;
+  logic                         static_hit;
+  logic                         range_hit, message_hit;
+
+  assign scan_static_receive = channel ? static_receive[1] : static_receive[0];
+  assign static_hit          = !scan_dynamic && scan_frame_id != 11'd0
+                               && (scan_frame_id[10:6] == '0 || scan_frame_id == 11'(FR_STATIC_ENABLES))
+                               && scan_static_receive[6'(decrement(16'(scan_frame_id)))];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      pending        <= '0;
+      channel        <= 1'b0;
       scanning       <= 1'b0;
       comparing      <= 1'b0;
       read_index     <= '0;
@@ -61,17 +90,19 @@ module fr_filter
       match_index    <= '0;
       range_hit      <= 1'b0;
       message_hit    <= 1'b0;
-      done           <= 1'b0;
-      accepted       <= 1'b0;
+      done           <= '0;
+      accepted       <= '0;
       filter_index   <= '0;
     end else begin
-      done <= 1'b0;
+      done <= '0;
 
-      if (start) begin
-        scanning     <= 1'b1;
-        read_index   <= '0;
-        accepted     <= static_hit;
-        filter_index <= '0;
+      // Queue the starts, channel A first when both wait
+      pending <= pending | start;
+      if (begin_scan) begin
+        pending[next_channel] <= start[next_channel];
+        channel               <= next_channel;
+        scanning              <= 1'b1;
+        read_index            <= '0;
       end else if (scanning) begin
         read_index <= 5'(increment(16'(read_index)));
         if (read_index == 5'(FR_FILTERS - 1)) scanning <= 1'b0;
@@ -82,16 +113,21 @@ module fr_filter
       matching       <= comparing;
       match_index    <= compare_index;
       range_hit      <= comparing && entry.enable
-                        && frame_id >= entry.frame_id_low && frame_id <= entry.frame_id_high;
-      message_hit    <= !message_id_valid || ((message_id ^ entry.message_id) & entry.message_mask) == '0;
+                        && scan_frame_id >= entry.frame_id_low && scan_frame_id <= entry.frame_id_high;
+      message_hit    <= !scan_message_id_valid
+                        || ((scan_message_id ^ entry.message_id) & entry.message_mask) == '0;
 
-      // Keep the first filter that matches
-      if (range_hit && message_hit && !accepted) begin
-        accepted     <= 1'b1;
-        filter_index <= match_index;
+      // Start from the static receive enable, then keep the first filter that matches
+      if (scanning && read_index == '0) begin
+        accepted[channel]     <= static_hit;
+        filter_index[channel] <= '0;
+      end
+      if (range_hit && message_hit && !accepted[channel]) begin
+        accepted[channel]     <= 1'b1;
+        filter_index[channel] <= match_index;
       end
 
-      if (matching && !comparing) done <= 1'b1;
+      if (matching && !comparing) done[channel] <= 1'b1;
     end
 
 endmodule

@@ -13,6 +13,7 @@ module fr_mac
   /* verilator lint_off UNUSEDSIGNAL */
   input  fr_cluster_cfg_t               cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [10:0]                   dynamic_first_slot,
   input  logic                          slot_owned,
   input  logic                          slot_sync,
   input  logic                          transmit_enable,
@@ -115,7 +116,7 @@ module fr_mac
       slot_busy_seen  <= 1'b0;
       idle_phase_left <= '0;
     end else if (dynamic_start) begin
-      dynamic_slot    <= 11'(increment(16'(cfg.static_slots)));
+      dynamic_slot    <= dynamic_first_slot;
       slot_busy_seen  <= channel_busy;
       idle_phase_left <= '0;
     end else if (segment == SEG_DYNAMIC) begin
@@ -179,6 +180,25 @@ module fr_mac
   assign header_words    = header[23:17];
   assign header_cycle    = header[5:0];
 
+  // Fill the word buffer with the header word, then with payload bytes lane by lane. The header word goes through
+  // the same register as the payload, so the staging sees one data source.
+  logic       header_load;
+  logic       buffer_clear;
+  logic [7:0] lane_write;
+
+  assign header_load  = stg_open && stg_open_ok;
+  assign buffer_clear = rx_strp || word_write || header_write;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_write[lane] = rx_byte_valid && header_seen && !header_write && byte_lane == 3'(lane);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) word_buffer[8*lane +: 8] <= '0;
+      else if (lane_write[lane]) word_buffer[8*lane +: 8] <= rx_byte;
+      else if (buffer_clear) word_buffer[8*lane +: 8] <= '0;
+      else if (header_load) word_buffer[8*lane +: 8] <= header_word[8*lane +: 8];
+  end
+
   // Judge the frame at its end
   logic dynamic_frame;
   logic message_id_valid;
@@ -228,13 +248,22 @@ module fr_mac
     header_word.frame_id        = header_frame_id;
   end
 
+  // Count words and frame errors with one incrementer each. A word is done when its last lane fills, or at the
+  // frame end when it is partly filled.
+  logic word_done;
+  logic frame_error;
+
+  assign word_done   = staged && ((rx_byte_valid && header_seen && !header_write && byte_lane == 3'd7)
+                                  || (end_step == 2'd1 && byte_lane != 3'd0));
+  assign frame_error = (rx_frame_end && !header_seen && !rx_own) || (end_step == 2'd3 && !frame_valid);
+
   // One header word and a word per four started 2-byte units
   logic [5:0] payload_word_count;
 
   assign payload_word_count = 6'(increment(16'(header_words[6:2])));
   assign stg_open_words = (|header_words[1:0]) ? 6'(increment(16'(payload_word_count))) : payload_word_count;
   assign stg_write      = header_write || word_write;
-  assign stg_write_data = header_write ? 64'(header_word) : word_buffer;
+  assign stg_write_data = word_buffer;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -253,7 +282,6 @@ module fr_mac
       words_written   <= '0;
       byte_lane       <= '0;
       byte_count      <= '0;
-      word_buffer     <= '0;
       message_id      <= '0;
       end_step        <= '0;
       rx_frame_crc    <= 1'b0;
@@ -290,7 +318,6 @@ module fr_mac
         header_seen    <= 1'b0;
         byte_lane      <= '0;
         byte_count     <= '0;
-        word_buffer    <= '0;
         words_written  <= '0;
         staged         <= 1'b0;
         rx_dts_seen    <= 1'b0;
@@ -313,19 +340,13 @@ module fr_mac
       end
 
       // Write the header word, then payload words the cycle after they fill
-      if (word_write) word_buffer <= '0;
       if (header_write) begin
         words_written <= 6'd1;
       end else if (rx_byte_valid && header_seen) begin
-        for (int lane = 0; lane < 8; lane++) if (byte_lane == 3'(lane)) word_buffer[8*lane +: 8] <= rx_byte;
         byte_lane  <= 3'(increment(16'(byte_lane)));
         byte_count <= 8'(increment(16'(byte_count)));
         if (byte_count == 8'd0) message_id[15:8] <= rx_byte;
         if (byte_count == 8'd1) message_id[7:0] <= rx_byte;
-        if (byte_lane == 3'd7 && staged) begin
-          word_write    <= 1'b1;
-          words_written <= 6'(increment(16'(words_written)));
-        end
       end
 
       // Finish the frame: flush the last word, run the filters, close
@@ -336,8 +357,6 @@ module fr_mac
         rx_dts_seen  <= rx_dts;
         header_seen  <= 1'b0;
         boundary_error <= boundary_now;
-      end else if (rx_frame_end && !rx_own) begin
-        frame_errors <= count_up(frame_errors);
       end
 
       case (end_step)
@@ -351,11 +370,6 @@ module fr_mac
           startup_bit <= header_startup;
           frame_id    <= header_frame_id;
           frame_cycle <= header_cycle;
-
-          if (byte_lane != 3'd0 && staged) begin
-            word_write    <= 1'b1;
-            words_written <= 6'(increment(16'(words_written)));
-          end
         end
         2'd2: if (filter_done) end_step <= 2'd3;
         2'd3: begin
@@ -376,10 +390,15 @@ module fr_mac
 
 
           if (slot_mismatch) slot_mismatches <= count_up(slot_mismatches);
-          if (!frame_valid) frame_errors <= count_up(frame_errors);
         end
         default: ;
       endcase
+
+      if (word_done) begin
+        word_write    <= 1'b1;
+        words_written <= 6'(increment(16'(words_written)));
+      end
+      if (frame_error) frame_errors <= count_up(frame_errors);
     end
 
   // Transmit: ownership of the current static slot
@@ -401,7 +420,7 @@ module fr_mac
                               head_header.dynamic_segment, head_header.header_crc, head_header.reserved_bit,
                               head_header.sync, head_header.startup};
   assign cycle_passed = 6'(head_header.cycle - cycle) >= 6'd32;
-  assign position     = segment == SEG_STATIC ? static_slot : 11'(increment(16'(cfg.static_slots)));
+  assign position     = segment == SEG_STATIC ? static_slot : dynamic_first_slot;
   assign head_due     = head_valid && head_at_header && head_header.cycle == cycle
                         && head_header.frame_id == static_slot && segment == SEG_STATIC;
   assign head_stale   = head_valid && head_at_header
@@ -527,7 +546,7 @@ module fr_mac
           if (byte_pop && head_last) words_left <= 1'b0;
           if (!transmit_enable && !tx_abort) tx_abort <= 1'b1;
           if (send_end) begin
-            tx_state    <= (words_left && !(byte_pop && head_last)) ? TX_DRAIN : TX_IDLE;
+            tx_state    <= tx_state_e'((words_left && !(byte_pop && head_last)) ? TX_DRAIN : TX_IDLE);
             byte_wanted <= 1'b0;
           end
         end

@@ -210,9 +210,10 @@ module fr_staging
   logic [1:0]       issue;
   logic             last_channel;
 
+  // Compare the pointers in Gray code. The read pointer's Gray copy lags it by one cycle, and that cycle is always
+  // one with a read in flight.
   for (genvar c = 0; c < 2; c++) begin : g_read_ready
-    assign can_read[c] = core_up && !out_valid[c] && !in_flight[c]
-                         && (from_gray(wr_gray_in_core[c]) != rd_ptr[c]);
+    assign can_read[c] = core_up && !out_valid[c] && !in_flight[c] && wr_gray_in_core[c] != rd_gray_cdc_src[c];
   end
 
   always_comb begin

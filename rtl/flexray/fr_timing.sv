@@ -54,9 +54,8 @@ module fr_timing
 
   logic [8:0]         micro;
   logic [8:0]         macro_length;
-  logic [9:0]         slot_macro;
-  logic [5:0]         minislot_macro;
-  logic [7:0]         symbol_macro;
+  // Macroticks into the current static slot, minislot or symbol window
+  logic [9:0]         interval_macro;
   logic [13:0]        rate_accumulator;
   logic signed [15:0] rate_applied;
   logic signed [15:0] offset_remaining;
@@ -66,24 +65,20 @@ module fr_timing
   logic [1:0]         settle;
   logic [1:0]         next_segment;
   logic [10:0]        next_slot;
-  logic [9:0]         next_slot_macro;
+  logic [9:0]         next_interval_macro;
   logic [12:0]        next_minislot;
-  logic [5:0]         next_minislot_macro;
-  logic [7:0]         next_symbol_macro;
   logic [13:0]        next_macrotick;
 
   logic               step_cycle_end;
   logic [1:0]         step_segment;
   logic [10:0]        step_slot;
-  logic [9:0]         step_slot_macro;
+  logic [9:0]         step_interval_macro;
   logic [12:0]        step_minislot;
-  logic [5:0]         step_minislot_macro;
-  logic [7:0]         step_symbol_macro;
   logic [13:0]        step_macrotick;
   logic [8:0]         step_length;
   logic [13:0]        step_rate_accumulator;
-  logic signed [15:0] step_offset;
   logic               step_offset_window;
+  logic signed [15:0] step_offset_rest;
 
   logic [1:0]         segment_after_static;
   logic [1:0]         segment_after_dynamic;
@@ -91,7 +86,10 @@ module fr_timing
   // The next position and length are computed over two clocks and registered. A macrotick lasts at least two
   // microticks, so both are ready before they are used. Only right after a load can settle hold the step back by
   // one microtick.
-  assign new_macrotick = running && microtick && (micro >= macro_length - 9'd1) && settle == 2'd0;
+  logic [9:0] micro_next;
+
+  assign micro_next = 10'(increment(16'(micro)));
+  assign new_macrotick = running && microtick && micro_next >= 10'(macro_length) && settle == 2'd0;
   assign cycle_end = macrotick + 14'd1 == cfg.macro_per_cycle;
 
   // Choose the segment that follows
@@ -102,52 +100,48 @@ module fr_timing
     else segment_after_static = segment_after_dynamic;
   end
 
+  // Compare the interval count plus one with the length of the interval, which needs no subtraction
+  logic [10:0] interval_next;
+  logic [9:0]  interval_length;
+  logic        interval_end;
+  logic [13:0] minislot_next;
+
+  assign interval_next   = 11'(increment(16'(interval_macro)));
+  assign interval_length = segment == SEG_STATIC ? cfg.static_slot
+                         : segment == SEG_DYNAMIC ? 10'(cfg.minislot) : 10'(cfg.symbol_window);
+  assign interval_end    = interval_next >= 11'(interval_length);
+  assign minislot_next   = 14'(minislot_index) + 14'd1;
+
   // Step the position by one macrotick
   always_comb begin
     next_segment        = segment;
     next_slot           = static_slot;
-    next_slot_macro     = slot_macro;
+    next_interval_macro = interval_next[9:0];
     next_minislot       = minislot_index;
-    next_minislot_macro = minislot_macro;
-    next_symbol_macro   = symbol_macro;
     next_macrotick      = macrotick + 14'd1;
 
     if (cycle_end) begin
-      next_macrotick  = '0;
-      next_segment    = SEG_STATIC;
-      next_slot       = 11'd1;
-      next_slot_macro = '0;
-    end else begin
+      next_macrotick      = '0;
+      next_segment        = SEG_STATIC;
+      next_slot           = 11'd1;
+      next_interval_macro = '0;
+    end else if (interval_end) begin
       case (segment)
-        SEG_STATIC:
-          if (slot_macro >= cfg.static_slot - 10'd1) begin
-            if (static_slot >= cfg.static_slots) begin
-              next_segment        = segment_after_static;
-              next_minislot       = '0;
-              next_minislot_macro = '0;
-              next_symbol_macro   = '0;
-            end else begin
-              next_slot       = static_slot + 11'd1;
-              next_slot_macro = '0;
-            end
+        SEG_STATIC: begin
+          next_interval_macro = '0;
+          if (static_slot >= cfg.static_slots) begin
+            next_segment  = segment_after_static;
+            next_minislot = '0;
           end else begin
-            next_slot_macro = 10'(increment(16'(slot_macro)));
+            next_slot = static_slot + 11'd1;
           end
-        SEG_DYNAMIC:
-          if (minislot_macro >= cfg.minislot - 6'd1) begin
-            if (minislot_index >= cfg.minislots - 13'd1) begin
-              next_segment      = segment_after_dynamic;
-              next_symbol_macro = '0;
-            end else begin
-              next_minislot       = minislot_index + 13'd1;
-              next_minislot_macro = '0;
-            end
-          end else begin
-            next_minislot_macro = 6'(increment(16'(minislot_macro)));
-          end
-        SEG_SYMBOL:
-          if (symbol_macro >= cfg.symbol_window - 8'd1) next_segment = SEG_NIT;
-          else next_symbol_macro = 8'(increment(16'(symbol_macro)));
+        end
+        SEG_DYNAMIC: begin
+          next_interval_macro = '0;
+          if (minislot_next == 14'(cfg.minislots)) next_segment = segment_after_dynamic;
+          else next_minislot = minislot_next[12:0];
+        end
+        SEG_SYMBOL: next_segment = SEG_NIT;
         default: ;
       endcase
     end
@@ -158,24 +152,52 @@ module fr_timing
   // macrotick until it is used up.
   logic [14:0]        rate_magnitude;
   logic [14:0]        rate_sum;
+  // Bit 14 of the difference is never needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]        rate_excess;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               rate_step;
-  logic signed [15:0] offset_limit;
-  logic signed [15:0] offset_step;
   logic               in_offset_window;
 
   assign rate_magnitude = rate_applied < 0 ? 15'(-rate_applied) : 15'(rate_applied);
-  // Register the rate step of the next macrotick
+
+  // Register the accumulated rate of the next macrotick and take one cycle off it when it reaches gMacroPerCycle
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rate_sum <= '0;
+    else rate_sum <= {1'b0, rate_accumulator} + rate_magnitude;
+
+  assign rate_excess = {1'b0, rate_sum} - {2'b00, cfg.macro_per_cycle};
+  assign rate_step   = !rate_excess[15];
+
+  // Move the remaining offset toward zero by the limit. It is beyond the limit when its sign stays.
+  logic signed [15:0] offset_limit;
+  logic signed [15:0] offset_trimmed;
+  logic               offset_over;
+  logic signed [8:0]  offset_clamped;
+  logic signed [15:0] offset_rest;
+  logic signed [8:0]  offset_step;
+
+  assign offset_limit   = offset_remaining < 0 ? 16'({1'b0, cfg.micro_per_macro[7:1]})
+                                               : -16'({1'b0, cfg.micro_per_macro[7:1]});
+  assign offset_trimmed = offset_remaining + offset_limit;
+  assign offset_over    = offset_trimmed[15] == offset_remaining[15];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      rate_sum  <= '0;
-      rate_step <= 1'b0;
+      offset_clamped <= '0;
+      offset_rest    <= '0;
     end else begin
-      rate_sum  <= {1'b0, rate_accumulator} + rate_magnitude;
-      rate_step <= {1'b0, rate_accumulator} + rate_magnitude >= {1'b0, cfg.macro_per_cycle};
+      offset_clamped <= offset_over ? 9'(offset_remaining - offset_trimmed) : 9'(offset_remaining);
+      offset_rest    <= offset_over ? offset_trimmed : 16'sd0;
     end
-  assign offset_limit = 16'({1'b0, cfg.micro_per_macro[7:1]});
-  assign in_offset_window = (step_segment == SEG_NIT) && !step_cycle_end
-                            && (step_macrotick >= cfg.offset_correction_start);
+
+  // Open the offset correction window at gOffsetCorrectionStart. The start lies inside the NIT, so every load and
+  // every cycle start leaves it closed.
+  logic offset_started;
+
+  assign in_offset_window = step_segment == SEG_NIT && !step_cycle_end
+                            && (offset_started || step_macrotick == cfg.offset_correction_start);
+  assign offset_step = in_offset_window ? offset_clamped : 9'sd0;
 
   // Register the next position
 
@@ -184,45 +206,31 @@ module fr_timing
       step_cycle_end        <= 1'b0;
       step_segment          <= SEG_NIT;
       step_slot             <= '0;
-      step_slot_macro       <= '0;
+      step_interval_macro   <= '0;
       step_minislot         <= '0;
-      step_minislot_macro   <= '0;
-      step_symbol_macro     <= '0;
       step_macrotick        <= '0;
       step_length           <= 9'd40;
       step_rate_accumulator <= '0;
-      step_offset           <= '0;
       step_offset_window    <= 1'b0;
+      step_offset_rest      <= '0;
     end else begin
       step_cycle_end        <= cycle_end;
       step_segment          <= next_segment;
       step_slot             <= next_slot;
-      step_slot_macro       <= next_slot_macro;
+      step_interval_macro   <= next_interval_macro;
       step_minislot         <= next_minislot;
-      step_minislot_macro   <= next_minislot_macro;
-      step_symbol_macro     <= next_symbol_macro;
       step_macrotick        <= next_macrotick;
       step_offset_window    <= in_offset_window;
-      step_offset           <= offset_step;
+      step_offset_rest      <= offset_rest;
       if (step_cycle_end) begin
         step_rate_accumulator <= '0;
         step_length           <= {1'b0, cfg.micro_per_macro};
       end else begin
-        step_rate_accumulator <= rate_step ? 14'(rate_sum - {1'b0, cfg.macro_per_cycle}) : rate_sum[13:0];
+        step_rate_accumulator <= rate_step ? rate_excess[13:0] : rate_sum[13:0];
         step_length <= 9'(cfg.micro_per_macro) + (rate_step ? (rate_applied < 0 ? -9'sd1 : 9'sd1) : 9'sd0)
-                       + 9'(offset_step);
+                       + offset_step;
       end
     end
-
-  logic signed [15:0] offset_clamped;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) offset_clamped <= '0;
-    else if (offset_remaining > offset_limit) offset_clamped <= offset_limit;
-    else if (offset_remaining < -offset_limit) offset_clamped <= -offset_limit;
-    else offset_clamped <= offset_remaining;
-
-  assign offset_step = in_offset_window ? offset_clamped : 16'sd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -234,14 +242,13 @@ module fr_timing
       cycle_microtick       <= '0;
       segment               <= SEG_NIT;
       static_slot           <= 11'd1;
-      slot_macro            <= '0;
+      interval_macro        <= '0;
       minislot_index        <= '0;
-      minislot_macro        <= '0;
-      symbol_macro          <= '0;
       rate_accumulator      <= '0;
       settle                <= '0;
       rate_applied          <= '0;
       offset_remaining      <= '0;
+      offset_started        <= 1'b0;
       cycle_start           <= 1'b0;
       static_slot_start     <= 1'b0;
       action_point          <= 1'b0;
@@ -274,12 +281,13 @@ module fr_timing
         macrotick        <= load_macrotick;
         segment          <= SEG_STATIC;
         static_slot      <= load_slot;
-        slot_macro       <= load_slot_macrotick;
+        interval_macro   <= load_slot_macrotick;
         micro            <= {1'b0, load_microtick};
         macro_length     <= {1'b0, cfg.micro_per_macro};
         cycle_microtick  <= '0;
         rate_accumulator <= '0;
         offset_remaining <= '0;
+        offset_started   <= 1'b0;
         offset_window    <= 1'b0;
         settle           <= 2'd3;
       end else if (running && microtick) begin
@@ -292,11 +300,10 @@ module fr_timing
           macrotick      <= step_macrotick;
           segment        <= step_segment;
           static_slot    <= step_slot;
-          slot_macro     <= step_slot_macro;
+          interval_macro <= step_interval_macro;
           minislot_index <= step_minislot;
-          minislot_macro <= step_minislot_macro;
-          symbol_macro   <= step_symbol_macro;
           offset_window  <= step_offset_window;
+          offset_started <= !step_cycle_end && (offset_started || step_macrotick == cfg.offset_correction_start);
           settle         <= 2'd2;
 
           // Spread the rate correction and use up the offset correction
@@ -306,7 +313,7 @@ module fr_timing
             rate_applied     <= rate_correction;
             offset_remaining <= '0;
           end else begin
-            offset_remaining <= offset_remaining - step_offset;
+            if (step_offset_window) offset_remaining <= step_offset_rest;
           end
 
           // Flag the start of each part of the cycle
@@ -315,12 +322,13 @@ module fr_timing
             cycle_microtick <= '0;
             cycle_start     <= 1'b1;
           end
-          static_slot_start     <= step_segment == SEG_STATIC && step_slot_macro == 10'd0;
-          action_point          <= step_segment == SEG_STATIC && step_slot_macro == 10'(cfg.action_point_offset);
+          static_slot_start     <= step_segment == SEG_STATIC && step_interval_macro == 10'd0;
+          action_point          <= step_segment == SEG_STATIC
+                                   && step_interval_macro == 10'(cfg.action_point_offset);
           dynamic_start         <= step_segment == SEG_DYNAMIC && segment != SEG_DYNAMIC;
-          minislot_start        <= step_segment == SEG_DYNAMIC && step_minislot_macro == 6'd0;
+          minislot_start        <= step_segment == SEG_DYNAMIC && step_interval_macro == 10'd0;
           minislot_action_point <= step_segment == SEG_DYNAMIC
-                                   && step_minislot_macro == 6'(cfg.minislot_action_point);
+                                   && step_interval_macro == 10'(cfg.minislot_action_point);
           symbol_start          <= step_segment == SEG_SYMBOL && segment != SEG_SYMBOL;
           nit_start             <= step_segment == SEG_NIT && segment != SEG_NIT;
           static_end            <= step_segment != SEG_STATIC && segment == SEG_STATIC;
