@@ -64,9 +64,11 @@ at a time. It takes ``word_count`` words per descriptor, and it takes the descri
 the frame is done and the verifier has finished its scan. A frame is committed when the descriptor has
 header_crc_ok, frame_crc_ok and accepted set, coding_error, content_error, boundary_error, slot_mismatch and
 null_frame clear, and a word count that matches the header length. The writer then writes word 0 (header bits 39:0,
-length, status) and hands the entry on after that write is done. Any other descriptor, and ``staging_up`` falling
-during a frame, returns the reservation and aborts the verifier. The router therefore never sees an entry that
-the descriptor did not commit.
+length, status) and hands the entry on after that write is done. A secured entry is handed on only when its verdict
+passes. A failed verdict returns the reservation, which is safe because the entry is still the newest one, since no
+header is taken while the verifier is busy. Any other descriptor, and ``staging_up`` falling during a frame, also
+returns the reservation and aborts the verifier. The router therefore never sees an entry that the descriptor did
+not commit or whose verification failed.
 
 ============================  ================================================================
 Owner of an entry             Hand-over
@@ -74,22 +76,24 @@ Owner of an entry             Hand-over
 writer                        claimed at the header word, words written as they arrive
 verifier (secured only)       reads each payload word after the writer's write of it is done,
                               writes the verdict after word 0 is written
-router                        unsecured entries at the commit, secured ones after the verdict
-free                          after ``entry_release``, or at once for a failed verdict
+router                        unsecured entries at the commit, secured ones after a passing verdict
+free                          after ``entry_release``, or at the verdict for a failed one
 ============================  ================================================================
 
-The ring reader serves the oldest entry. It skips and frees a secured entry whose verification failed. Otherwise it
-reads the entry's words through the shared read port, presents them on ``entry_*`` with ``entry_last`` on the last
-word, and frees the entry when ``entry_release`` is pulsed after the last word. Entries are freed in ring order only,
-because the free space is the contiguous region from the write position to the oldest entry.
+The ring reader serves the oldest entry. It reads the entry's words through the shared read port, presents them on
+``entry_*`` with ``entry_last`` on the last word, and frees the entry when ``entry_release`` is pulsed after the last
+word. Entries are freed in ring order only, because the free space is the contiguous region from the write position
+to the oldest entry. The ring keeps the write position and the start of the oldest region as word addresses with a
+wrap bit, so the words in use (``STATUS``) are their difference and a full ring differs from an empty one.
 
 Secured receive
 ~~~~~~~~~~~~~~~
 
 At the header word of a frame that found room, the verifier reads the 64 secured receive entries in order, four
 reads in flight, and takes the lowest enabled entry with the frame's frame ID and channel. It then reads the entry's
-last accepted value *L*. The scan and this read take at most 133 cycles, well inside the 8 µs before the first
-payload word completes. A double-bit error in an entry word skips that entry.
+last accepted value *L* and stores its bytes, one a cycle. The scan and this read take at most 133 cycles and the
+bytes of *L* another 9, well inside the 8 µs before the first payload word completes. A double-bit error in an entry
+word skips that entry.
 
 For a matching entry the verifier starts the CMAC receive context with the key index, data ID and the authentic PDU
 length *A* = *P* − TFV − TMAC. It reads every payload word from the ring after the writer has completed it, passes
@@ -98,13 +102,18 @@ reconstructed value is
 
 *F* = ((*L* AND NOT *m*) + (*r* ≤ (*L* AND *m*) ? *m* + 1 : 0)) OR *r*, with *m* = 2\ :sup:`8·TFV` − 1,
 
-computed modulo 2\ :sup:`64`, which also gives *F* = *r* for TFV = 8. The verifier compares each truncated byte
-with the matching byte of *L* as it arrives, and it then forms *F* one byte a cycle, least significant byte first,
-in the 8 cycles before it offers the freshness value. The frame passes when the first TMAC bytes of
-the tag match, *F* > *L*, the key did not change during the message and no double-bit error was read. After the
-commit the verifier writes the status byte of word 0 with a byte-enable write (verdict_done, verdict_pass,
-ecc_error), and on a pass it writes *F* to 0x840 + *i*. A secured frame whose trailer is longer than its payload,
-whose TFV exceeds 8, or whose tag has not come 8191 cycles after the commit fails.
+computed modulo 2\ :sup:`64`, which also gives *F* = *r* for TFV = 8. The bytes of *L* and the truncated bytes are
+kept in two 8-byte distributed RAMs. The verifier forms *F* one byte a cycle, least significant byte first, in the
+8 cycles before it offers the freshness value. Through the low TFV bytes it runs the carry of *L* − *r*, which
+at byte TFV tells whether *r* ≤ (*L* AND *m*), and it adds that carry to the bytes of *L* above. A carry out of
+byte 7 means that *F* does not exceed *L*. The MAC bytes are shifted into a 16-byte register and shifted on until
+the first one is at the top, so they are compared with the tag in place. The frame passes when the first TMAC
+bytes of the tag match, *F* > *L*, the key did not change during the message and no double-bit error was read.
+After the commit the verifier writes the status byte of word 0 with a byte-enable write (verdict_done,
+verdict_pass, ecc_error), and on a pass it writes *F* to 0x840 + *i*. A secured frame whose trailer is longer than
+its payload, whose TFV exceeds 8, or whose tag has not come 8191 cycles after the commit fails. When a frame is
+abandoned or times out in the cycle in which the CMAC context takes its start, the verifier aborts the context as
+well, because the context would otherwise wait for that message and refuse every later start.
 
 Transmit snapshot
 ~~~~~~~~~~~~~~~~~
@@ -211,42 +220,62 @@ Timing
 ==========================================================  ===========
 Figure (measured in the testbench)                          Cycles
 ==========================================================  ===========
-secured entry scan and last accepted read, from the header  139
-descriptor to verdict written, worst of 15 secured frames   156
-slot event to the last staged word, unsecured 2-word frame  90
-slot event to the last staged word, secured 3-word frame    243
+secured entry scan and last accepted read, from the header  136
+descriptor to verdict written, worst of 15 secured frames   184
+slot event to the last staged word, unsecured 2-word frame  91
+slot event to the last staged word, secured 3-word frame    259
 longest access of either register window                    17
 ==========================================================  ===========
 
 The verdict bound required is one 65 µs slot (3250 cycles), so the verdict comes with a wide margin. With the CMAC
-receive bound of 154 cycles after the freshness handshake, the worst case is about 210 cycles plus the wait for the
-shared ports.
+receive bound of 154 cycles after the freshness handshake, the worst case is about 220 cycles plus the wait for the
+shared ports. The verifier offers the freshness value up to 7 cycles after its 8 forming cycles, while the MAC bytes
+are still being shifted into place, and it starts the CMAC context 9 cycles later than the scan alone would allow,
+after the bytes of *L* are stored.
 
 Implementation results
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer manager with its message RAM was synthesized with Yosys (``synth_ecp5``) and placed and routed out of
-context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67 --seed 1``.
+context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67 --seed 1``. The column
+daa1056 is that commit, and the column changed is the same commit with the changes listed below.
 
-===========================  ==============================
-Resource                     Used
-===========================  ==============================
-logic cells (TRELLIS_COMB)   8,321 (6,481 LUT4)
-flip-flops                   3,418
-distributed RAM              18 TRELLIS_DPR16X4
-block RAM                    26 DP16KD (16 the message RAM)
-core_clk Fmax                77.3 MHz (67 MHz required)
-===========================  ==============================
+===========================  ==============================  ==============================
+Resource                     daa1056                         changed
+===========================  ==============================  ==============================
+logic cells (TRELLIS_COMB)   8,321 (6,481 LUT4)              7,702 (6,234 LUT4)
+flip-flops                   3,418                           3,305
+distributed RAM              18 TRELLIS_DPR16X4              18 TRELLIS_DPR16X4
+block RAM                    26 DP16KD (16 the message RAM)  26 DP16KD (16 the message RAM)
+core_clk Fmax                77.3 MHz (67 MHz required)      81.2 MHz (67 MHz required)
+===========================  ==============================  ==============================
 
-The critical path lies in the message RAM, from the host address register through the encoder to the bank write
-data (12.93 ns). Only seed 1 was run on this netlist.
+Before the changes the critical path ran in the message RAM, from the host address register through the encoder to
+the bank write data (12.93 ns). It now runs from the read port's return tag through the write port to the bank
+write data (12.31 ns). Only seed 1 was run with this flow.
+
+The whole design is synthesized with ``synth_ecp5 -nowidelut``. With that setting the buffer manager packs into
+7,470 logic cells instead of 8,178, and it reaches 80.05 MHz on seed 1 and 76.42 MHz on seed 2 (73.56 MHz on
+seed 1 before). The critical path then lies in the receive ring, from a ring pointer to a clock enable.
+
+The changes keep every port, register and format. The message RAM changes are described with the message RAM.
+The others are these:
+
+* The snapshot shifts the due flag of each buffer into a register as word 0 returns during the scan, and it steps
+  through the flags one buffer a cycle. Finding the next due buffer therefore takes up to 32 cycles, which accounts
+  for the longer staging figures in the timing table.
+* The snapshot registers the payload layout sizes with word 0, and it takes each tag byte straight from the CMAC
+  transmit context, which holds its tag until the context is started again, so the tag is not copied.
+* The pending event counts of the counter bank and the short counters of the snapshot, the trace, the host gate and
+  the message RAM are built from gates rather than carry chains. The counter window is decoded with one
+  subtraction.
 
 The table below gives each unit synthesized alone with ``synth_ecp5 -nowidelut``. The ring's output queue, the
 snapshot copy and the trace payloads are placed in block RAM through ``gw_sram_1r1w``. Each of these memories is
 declared with 64 rows, because Yosys places a memory of 32 rows in distributed RAM, and each takes two
 DP16KD. The ring's entry table and the counter bank stay in distributed RAM. Flattened, the buffer manager with its
-RAM takes 6,346 LUT4, 579 CCU2C, 18 TRELLIS_DPR16X4 and 26 DP16KD, because constants and shared signals are
-optimized across the units.
+RAM takes 6,010 LUT4, 463 CCU2C, 18 TRELLIS_DPR16X4 and 26 DP16KD (6,346 LUT4 and 579 CCU2C at daa1056), because
+constants and shared signals are optimized across the units.
 
 Every block RAM is read one cycle ahead of its use. The trace payloads and the snapshot copy keep the cycle timing
 of the distributed RAM they replace, and with only those two moved the testbench gave the old timing figures
@@ -256,16 +285,42 @@ move the testbench traffic that follows, which accounts for the changed figures 
 ==================================  =====  =====  ==========  =======  ======
 Unit                                LUT4   CCU2C  Flip-flops  DPR16X4  DP16KD
 ==================================  =====  =====  ==========  =======  ======
-``fr_ring``, each                   551    87     283         6        2
-``fr_secoc_verify``, each           611    68     533         0        0
-``fr_snapshot``                     900    84     424         0        2
-``fr_bm_trace``                     346    25     243         0        4
-``fr_bm_regs``                      352    69     175         4        0
+``fr_ring``, each                   425    19     228         6        2
+``fr_secoc_verify``, each           530    9      422         4        0
+``fr_snapshot``                     709    55     318         0        2
+``fr_bm_trace``                     363    6      243         0        4
+``fr_bm_regs``                      387    11     175         4        0
 ``fr_bm_write_mux``                 469    0      99          1        0
 ``fr_bm_read_mux``                  104    0      26          1        0
-``fr_bm_host_gate``                 70     4      24          0        0
-``fr_mram``, 1 read and 1 write     2,218  89     822         0        16
+``fr_bm_host_gate``                 73     0      24          0        0
+``fr_mram``, 1 read and 1 write     1,918  83     815         0        16
 ==================================  =====  =====  ==========  =======  ======
+
+The ring and the verifier were reworked for area from commit daa1056, with the changes listed below. The table gives
+each of them synthesized alone with ``synth_ecp5 -nowidelut``, packed by nextpnr, and placed and routed out of
+context at 67 MHz on seeds 1 and 2.
+
+=====================  ===================  ==================  =================  ================
+Unit                   TRELLIS_COMB before  TRELLIS_COMB after  Fmax before (MHz)  Fmax after (MHz)
+=====================  ===================  ==================  =================  ================
+``fr_ring``            867                  517                 89.0, 88.9         101.1, 101.8
+``fr_secoc_verify``    817                  582                 112.5, 109.7       144.5, 134.4
+both                   1,684                1,099
+=====================  ===================  ==================  =================  ================
+
+Flattened with ``synth_ecp5 -nowidelut`` and packed, the buffer manager with its RAM takes 7,063 logic cells with
+these two units changed, against 8,178 at that commit.
+
+- The ring keeps its write position and the start of its oldest region as word addresses with a wrap bit. This
+  replaces the running count of words in use and most of the room arithmetic.
+- A secured entry stays with the writer until its verdict, so the ring needs no secured, verdict or pass flag per
+  entry, and a failed entry is returned like an abandoned frame.
+- Short counters and compares in both units are written as plain logic, because each carry chain is padded when it
+  is placed.
+- The verifier keeps the bytes of *L* and the truncated bytes in distributed RAM and runs one carry through them.
+  This replaces two byte selectors and the byte compare on arrival.
+- The MAC bytes enter a shift register, and down-counters sort the payload bytes into PDU, freshness and MAC bytes
+  in place of four 9-bit position compares.
 
 Verification
 ~~~~~~~~~~~~
@@ -300,4 +355,5 @@ core reset in mid-traffic                          the first access after it is 
 
 Not covered yet: an ECC error on a ring word read by the verifier or the router stream, a key that is never written
 (the 8191-cycle time-out), the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count differs from the header
-length, and a four-state run.
+length, and a four-state run. The secured entries of the testbench use a TFV of 1 and 8 and a TMAC of 4 and 8
+only, and no frame is abandoned in the cycle in which the CMAC context takes its start.

@@ -226,7 +226,8 @@ no_pause                 full write over its bound in ``bound``
 no_correction            data mismatch in ``double_abort`` and ``random``, and the SECDED test
 =======================  =====================================================================
 
-The results below come from ``make -C tb/unit/fr_mram all`` and ``make -C tb/unit/fr_mram pnr``.
+The results below come from ``make -C tb/unit/fr_mram all`` and ``make -C tb/unit/fr_mram pnr``, run on commit
+daa1056 with the changes listed under `Implementation`_.
 
 ==========================================  ======================================================
 Check                                       Result
@@ -241,9 +242,36 @@ Testbench, 14 tests on seeds 1 to 4         56 runs passed
 Planted faults                              7 of 7 caught
 ``verilator --lint-only -Wall``, Yosys      no warning
 ``read_slang``
-Out of context at 67 MHz, seed 1            68.57 MHz, 16 DP16KD, 4010 LUTs, 851 flip-flops
+Out of context at 67 MHz, seed 1            66.72 MHz, missed
+Out of context at 67 MHz, seed 2            67.60 MHz, 16 DP16KD, 3893 logic cells, 852 flip-flops
 ==========================================  ======================================================
 
 The bounds for reads and read-modify-writes are derived, and the ``bound`` test stays well below them, so it
 would not notice a small loss of fairness. Hold time, timing inside the cluster, line coverage and a four-state run
 were not checked.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RAM was reworked for area with no change to any cycle of the behavior above. The bank select is an AND-OR
+over the one-hot bank of T1, one SECDED encoder serves both the write-back and the host's full write, and the merge
+is a byte select followed by one adder. The array write code is an AND-OR of its sources, and the error counters
+saturate on the carry out of their increment and are cleared synchronously, on the first edge after reset and on a
+register write. The table compares the RAM with 1 read port and 1 write port, as the buffer manager uses it,
+synthesized alone with ``synth_ecp5 -nowidelut``, and the default RAM placed out of context (logic cells are
+TRELLIS_COMB after packing).
+
+=======================================  ==============  ==============
+Figure                                   daa1056         changed
+=======================================  ==============  ==============
+1 read, 1 write port, LUT4 and CCU2C     2,218 and 89    1,918 and 83
+4 read, 4 write ports, logic cells       4,010           3,893
+4 read, 4 write ports, Fmax seed 1       68.57 MHz       66.72 MHz
+4 read, 4 write ports, Fmax seed 2       69.87 MHz       67.60 MHz
+4 read, 4 write ports, Fmax seed 3       67.10 MHz       not run
+=======================================  ==============  ==============
+
+The critical path of the default RAM runs, before and after the changes, from a pipeline address through the stall
+compare and the read arbiter to a bank row address. It lost about 2 MHz with the changes, and seed 1 now misses
+67 MHz by 0.3 MHz. The buffer manager uses 1 read and 1 write port, and there it meets the target with a wide
+margin (see the buffer manager's results).

@@ -38,6 +38,17 @@ module fr_bm_host_gate (
   logic [11:0] pair_word;
   logic [6:0] pair_wait;
 
+  // Step the counter in plain logic
+  // A carry chain this short costs more cells than the gates once it is padded.
+  function automatic logic [7-1:0] plus_one(input logic [7-1:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 7; b++) begin
+      plus_one[b] = value[b] ^ carry;
+      carry       = carry && value[b];
+    end
+  endfunction
+
   // Hold back host accesses to the locked buffer
   assign locked_hit = !reg_addr[15] && !reg_addr[14] && reg_addr[13:9] == lock_buffer;
   assign pair_high  = pair_open && reg_write && !reg_addr[15] && reg_addr[2] && reg_addr[14:3] == pair_word;
@@ -88,7 +99,7 @@ module fr_bm_host_gate (
       end
 
       if (lock_request && !lock_granted && pair_open) begin
-        if (pair_wait != 7'd64) pair_wait <= pair_wait + 7'd1;
+        if (pair_wait != 7'd64) pair_wait <= plus_one(pair_wait);
       end else begin
         pair_wait <= '0;
       end

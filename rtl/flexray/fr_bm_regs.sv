@@ -35,6 +35,7 @@ module fr_bm_regs #(
   logic                 take;
   logic                 counter_hit;
   logic [INDEX_W-1:0]   counter_index;
+  logic [13:0]          counter_offset;
   logic                 clear_write;
 
   // Counter bank
@@ -51,8 +52,12 @@ module fr_bm_regs #(
   logic [INDEX_W-1:0]   read_index;
 
   assign take          = reg_req && !busy;
-  assign counter_index = INDEX_W'((reg_addr - COUNTER_BASE) >> 2);
-  assign counter_hit   = reg_addr >= COUNTER_BASE && reg_addr < COUNTER_BASE + 16'(4 * COUNTERS) && reg_addr[1:0] == 2'b00;
+  // Decode the counter window
+  // One subtraction on the word address gives both the hit and the index, so no wide compare chains are built.
+  assign counter_offset = reg_addr[15:2] - COUNTER_BASE[15:2];
+  assign counter_index  = counter_offset[INDEX_W-1:0];
+  assign counter_hit    = counter_offset[13:INDEX_W] == '0 && 32'(counter_offset[INDEX_W-1:0]) < COUNTERS
+                          && reg_addr[1:0] == 2'b00;
   assign clear_write   = take && reg_write && counter_hit;
 
   // Answer one access per request
@@ -119,6 +124,17 @@ module fr_bm_regs #(
   assign sum     = {1'b0, base} + (COUNTER_W + 1)'(pending[update]);
   assign updated = sum[COUNTER_W] ? '1 : sum[COUNTER_W-1:0];
 
+  // Add one event to a pending count
+  // The count is kept in plain logic because a carry chain for so few bits costs more than the gates.
+  function automatic logic [PENDING_W-1:0] add_event(input logic [PENDING_W-1:0] value, input logic event_bit);
+    logic carry;
+    carry = event_bit;
+    for (int b = 0; b < PENDING_W; b++) begin
+      add_event[b] = value[b] ^ carry;
+      carry        = carry && value[b];
+    end
+  endfunction
+
   // Step through the bank and gather events
   // Every counter starts as clearing because the bank has no reset.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -138,7 +154,7 @@ module fr_bm_regs #(
           pending[i]  <= PENDING_W'(events[i]);
           clearing[i] <= 1'b0;
         end else begin
-          pending[i] <= pending[i] + PENDING_W'(events[i]);
+          pending[i] <= add_event(pending[i], events[i]);
         end
         if (clear_write && counter_index == INDEX_W'(i)) begin
           pending[i]  <= '0;

@@ -30,6 +30,9 @@ module fr_bm_trace
   logic [1:0]      drops;
   logic [63:0]     stamp [2];
   fr_header_word_t frame [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  fr_header_word_t current_frame;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0]     status [2];
   logic [7:0]      length [2];
   logic [63:0]     stored_word [2];
@@ -38,15 +41,37 @@ module fr_bm_trace
   logic            current;
   logic            preferred;
   logic [5:0]      position;
-  logic [5:0]      record_words;
   logic [63:0]     first_word;
   logic [63:0]     second_word;
   logic [31:0]     id;
   logic [63:0]     last_mask;
   logic [4:0]      fetch_index;
 
+  logic [5:0]      payload_words;
+  logic [5:0]      last_position;
+
   function automatic logic [63:0] swap_bytes(input logic [63:0] value);
     for (int b = 0; b < 8; b++) swap_bytes[8*b +: 8] = value[63 - 8*b -: 8];
+  endfunction
+
+  // Step short counters in plain logic
+  // A carry chain this short costs more cells than the gates once it is padded.
+  function automatic logic [5:0] plus_one(input logic [5:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      plus_one[b] = value[b] ^ carry;
+      carry       = carry && value[b];
+    end
+  endfunction
+
+  function automatic logic [5:0] minus_one(input logic [5:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      minus_one[b] = value[b] ^ borrow;
+      borrow       = borrow && !value[b];
+    end
   endfunction
 
   // Capture each staged frame
@@ -62,7 +87,7 @@ module fr_bm_trace
     logic [7:0]      staged_bytes;
     logic [7:0]      header_bytes;
 
-    assign staged_bytes = {stored, 3'b000} > 9'd254 ? 8'd254 : 8'({stored, 3'b000});
+    assign staged_bytes = stored[5] ? 8'd254 : {stored[4:0], 3'b000};
     assign header_bytes = {frame_header.payload_words, 1'b0};
 
     // Store the payload in block RAM
@@ -102,7 +127,7 @@ module fr_bm_trace
           end
         end
 
-        if (word[c] && capturing && stored != 6'd32) stored <= stored + 6'd1;
+        if (word[c] && capturing && stored != 6'd32) stored <= plus_one(stored);
 
         if (finish[c] && capturing) begin
           capturing    <= 1'b0;
@@ -126,11 +151,14 @@ module fr_bm_trace
   assign drop_event = |drops;
 
   // Emit records, channels in turn
-  assign id           = {9'd0, frame[current].cycle, 6'd0, frame[current].frame_id};
+  // Icarus selects no member of an element of an unpacked structure array, so the header is copied first.
+  assign current_frame = frame[current];
+  assign id           = {9'd0, current_frame.cycle, 6'd0, current_frame.frame_id};
   assign first_word   = swap_bytes(stamp[current]);
   assign second_word  = {id[7:0], id[15:8], id[23:16], id[31:24], status[current][7:0], 3'b000, status[current][12:8],
                          length[current], 3'b000, 5'(2 * CLUSTER) + 5'(current)};
-  assign record_words = 6'd2 + 6'((9'(length[current]) + 9'd7) >> 3);
+  assign payload_words = length[current][2:0] != 3'd0 ? plus_one(6'(length[current][7:3])) : 6'(length[current][7:3]);
+  assign last_position = plus_one(payload_words);
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -154,7 +182,7 @@ module fr_bm_trace
         current  <= !preferred;
       end
     end else if (trace_valid && trace_ready) begin
-      position <= position + 6'd1;
+      position <= plus_one(position);
       if (trace_last) begin
         emitting  <= 1'b0;
         preferred <= !current;
@@ -163,10 +191,10 @@ module fr_bm_trace
   end
 
   assign trace_valid = emitting;
-  assign trace_last  = position == record_words - 6'd1;
+  assign trace_last  = position == last_position;
 
   // Fetch the payload word of the next position
-  assign fetch_index = 5'(position - 6'd2 + 6'(trace_valid && trace_ready));
+  assign fetch_index = 5'(trace_valid && trace_ready ? minus_one(position) : minus_one(minus_one(position)));
 
   always_comb begin
     if (position == 6'd0) begin

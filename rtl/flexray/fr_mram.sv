@@ -68,7 +68,8 @@ module fr_mram
   logic [ADDR_W-1:0]   write_addr    [WRITERS];
   logic [63:0]         write_data    [WRITERS];
 
-  logic [WRITERS:0][READERS-1:0] read_eligible;
+  logic [READERS-1:0]  read_eligible [WRITERS+1];
+  logic [WRITERS:0][READERS-1:0] read_eligible_rows;
   logic [WRITERS:0]    read_choice;
   logic [READERS-1:0]  read_grant;
   logic                read_granted;
@@ -88,22 +89,25 @@ module fr_mram
   logic [CODE_W-1:0]   stage2_code;
   logic                stage4_valid;
   logic [ADDR_W-1:0]   stage4_addr;
-  logic [CODE_W-1:0]   stage4_code;
+  logic [63:0]         stage4_data;
 
   logic                read_any;
+  logic [MRAM_BANKS-1:0] stage1_bank;
   logic [CODE_W-1:0]   bank_code;
   logic [63:0]         decoded;
   logic                single_error;
   logic                double_error;
+  logic [63:0]         selected;
   logic [63:0]         merged;
-  logic [CODE_W-1:0]   merged_code;
+  logic [63:0]         shared_data;
+  logic [CODE_W-1:0]   shared_code;
 
   logic                init_write;
   logic [MRAM_BANK_ADDR_W-1:0] init_addr;
   logic                array_write;
   logic [ADDR_W-1:0]   array_addr;
-  logic [CODE_W-1:0]   write_code    [WRITERS];
-  logic [CODE_W-1:0]   granted_code;
+  logic [CODE_W-1:0]   write_code    [WRITE_PORTS];
+  logic [CODE_W-1:0]   port_code;
   logic [ADDR_W-1:0]   granted_addr;
   logic                granted_hit;
   logic [CODE_W-1:0]   array_code;
@@ -120,6 +124,10 @@ module fr_mram
   logic [31:0]         corrected_count;
   logic [31:0]         detected_count;
   logic [31:0]         aborted_count;
+  logic [32:0]         corrected_next;
+  logic [32:0]         detected_next;
+  logic [32:0]         aborted_next;
+  logic                count_reset;
   logic [ADDR_W-1:0]   error_addr;
   logic                error_double;
   logic [2:0]          count_clear;
@@ -216,8 +224,15 @@ module fr_mram
     read_choice = {!write_granted, write_grant};
   end
 
+  // Pack the eligible sets for the arbiter
+  // Icarus writes no bit of a two-dimensional packed array under two variable indices, so the sets are built
+  // unpacked and copied row by row.
+  always_comb begin
+    for (int j = 0; j <= WRITERS; j++) read_eligible_rows[j] = read_eligible[j];
+  end
+
   fr_mram_arbiter #(.REQUESTERS(READERS), .CHOICES(WRITERS + 1)) read_arbiter (
-    .clk(core_clk), .rst_n(core_rst_n), .eligible(read_eligible), .choice(read_choice), .grant(read_grant),
+    .clk(core_clk), .rst_n(core_rst_n), .eligible(read_eligible_rows), .choice(read_choice), .grant(read_grant),
     .granted(read_granted)
   );
 
@@ -251,35 +266,43 @@ module fr_mram
     .clk(core_clk), .rst_n(core_rst_n), .init_write, .init_addr, .init_done
   );
 
-  // Encode each full write before the grant picks one
-  for (genvar j = 0; j < WRITERS; j++) begin : g_write_encoder
+  // Encode each port's full write before the grant picks one
+  for (genvar j = 0; j < WRITE_PORTS; j++) begin : g_write_encoder
     gw_secded_encode encoder (.data(write_data[j]), .code(write_code[j]));
   end
 
+  // Share one encoder between the write-back and the host
+  // Its input is chosen by registers alone, so it adds nothing to the grant path. No full write is granted while
+  // a write-back sits in T4, so the host's code is only needed when the write-back leaves the encoder free.
+  assign shared_data = stage4_valid ? stage4_data : host_data;
+
+  gw_secded_encode shared_encoder (.data(shared_data), .code(shared_code));
+
   // Select the array write
-  // The injection compare runs on every candidate address in parallel, so it does not wait for the grant.
+  // The injection compare runs on every candidate address in parallel, so it does not wait for the grant. The
+  // code is an AND-OR of the sources, which are all off during initialization, so zero needs no term of its own.
   always_comb begin
-    granted_code = '0;
+    port_code    = '0;
     granted_addr = '0;
     granted_hit  = 1'b0;
+    for (int j = 0; j < WRITE_PORTS; j++) begin
+      port_code |= write_grant[j] ? write_code[j] : '0;
+    end
     for (int j = 0; j < WRITERS; j++) begin
-      granted_code |= write_grant[j] ? write_code[j] : '0;
       granted_addr |= write_grant[j] ? write_addr[j] : '0;
       granted_hit  |= write_grant[j] && write_addr[j] == inject_addr;
     end
 
     array_write = stage4_valid || init_write || write_granted;
+    array_code  = port_code | (stage4_valid || write_grant[HOST] ? shared_code : '0);
     if (stage4_valid) begin
       array_addr   = stage4_addr;
-      array_code   = stage4_code;
       inject_fired = inject_armed && stage4_addr == inject_addr;
     end else if (init_write) begin
       array_addr   = {init_addr, BANK_W'(0)};
-      array_code   = '0;
       inject_fired = 1'b0;
     end else begin
       array_addr   = granted_addr;
-      array_code   = granted_code;
       inject_fired = inject_armed && granted_hit;
     end
 
@@ -297,9 +320,16 @@ module fr_mram
     end
   end
 
+  // Decode the bank read in T1
+  always_comb begin
+    for (int bank = 0; bank < MRAM_BANKS; bank++) begin
+      stage1_bank[bank] = stage1.addr[BANK_W-1:0] == BANK_W'(bank);
+    end
+  end
+
   fr_mram_banks #(.BANKS(MRAM_BANKS), .BANK_ADDR_W(MRAM_BANK_ADDR_W), .CODE_W(CODE_W)) banks (
     .clk(core_clk),
-    .rd_en(read_any), .rd_row(issued.addr[ADDR_W-1:BANK_W]), .rd_bank(stage1.addr[BANK_W-1:0]),
+    .rd_en(read_any), .rd_row(issued.addr[ADDR_W-1:BANK_W]), .rd_select(stage1_bank),
     .rd_code(bank_code),
     .wr_en(array_write), .wr_all(init_write), .wr_addr(array_addr), .wr_code(array_code)
   );
@@ -334,18 +364,20 @@ module fr_mram
     .data(decoded), .single_error, .double_error
   );
 
-  // Merge and encode T3 into T4
+  // Merge T3 into T4
+  // An increment ignores the byte enables and adds one to the word as read, so the byte select and the adder
+  // are one path and no multiplexer follows the carry chain.
+  // Icarus takes no variable select into a structure member, so the fields are copied first.
   always_comb begin
-    if (stage3.increment) begin
-      merged = decoded + 64'd1;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        merged[8*b +: 8] = stage3.byte_enable[b] ? stage3.data[8*b +: 8] : decoded[8*b +: 8];
-      end
+    logic [7:0]  byte_enable;
+    logic [63:0] written;
+    byte_enable = stage3.byte_enable;
+    written     = stage3.data;
+    for (int b = 0; b < 8; b++) begin
+      selected[8*b +: 8] = byte_enable[b] && !stage3.increment ? written[8*b +: 8] : decoded[8*b +: 8];
     end
+    merged = selected + 64'(stage3.increment);
   end
-
-  gw_secded_encode merge_encoder (.data(merged), .code(merged_code));
 
   // Abort a read-modify-write that read a double-bit error
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -359,7 +391,7 @@ module fr_mram
   always_ff @(posedge core_clk) begin
     if (stage3_valid && stage3.rmw) begin
       stage4_addr <= stage3.addr;
-      stage4_code <= merged_code;
+      stage4_data <= merged;
     end
   end
 
@@ -378,7 +410,7 @@ module fr_mram
   // Signal write completion four cycles after the grant
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      full_done   <= '{default: '0};
+      for (int k = 0; k < 4; k++) full_done[k] <= '0;
       rmw_done    <= 1'b0;
       rmw_aborted <= 1'b0;
       rmw_source  <= '0;
@@ -403,36 +435,48 @@ module fr_mram
   end
 
   // Count errors
+  // The carry out of each increment marks a saturated counter, so no wide compare is needed. The counters are
+  // cleared synchronously, on the first edge after reset and on a register write, because a clear that is not
+  // a reset would otherwise cost a gate per bit in front of every flip-flop.
+  assign corrected_next = {1'b0, corrected_count} + 33'd1;
+  assign detected_next  = {1'b0, detected_count} + 33'd1;
+  assign aborted_next   = {1'b0, aborted_count} + 33'd1;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      corrected_count <= '0;
-      detected_count  <= '0;
-      aborted_count   <= '0;
-      error_addr      <= '0;
-      error_double    <= 1'b0;
+      count_reset <= 1'b1;
     end else begin
-      if (count_clear[0]) begin
-        corrected_count <= '0;
-      end else if (stage3_valid && single_error && corrected_count != '1) begin
-        corrected_count <= corrected_count + 1'b1;
-      end
+      count_reset <= 1'b0;
+    end
+  end
 
-      if (count_clear[1]) begin
-        detected_count <= '0;
-      end else if (stage3_valid && double_error && detected_count != '1) begin
-        detected_count <= detected_count + 1'b1;
-      end
+  always_ff @(posedge core_clk) begin
+    if (count_reset || count_clear[0]) begin
+      corrected_count <= '0;
+    end else if (stage3_valid && single_error && !corrected_next[32]) begin
+      corrected_count <= corrected_next[31:0];
+    end
 
-      if (count_clear[2]) begin
-        aborted_count <= '0;
-      end else if (stage3_valid && stage3.rmw && double_error && aborted_count != '1) begin
-        aborted_count <= aborted_count + 1'b1;
-      end
+    if (count_reset || count_clear[1]) begin
+      detected_count <= '0;
+    end else if (stage3_valid && double_error && !detected_next[32]) begin
+      detected_count <= detected_next[31:0];
+    end
 
-      if (stage3_valid && (single_error || double_error)) begin
-        error_addr   <= stage3.addr;
-        error_double <= double_error;
-      end
+    if (count_reset || count_clear[2]) begin
+      aborted_count <= '0;
+    end else if (stage3_valid && stage3.rmw && double_error && !aborted_next[32]) begin
+      aborted_count <= aborted_next[31:0];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      error_addr   <= '0;
+      error_double <= 1'b0;
+    end else if (stage3_valid && (single_error || double_error)) begin
+      error_addr   <= stage3.addr;
+      error_double <= double_error;
     end
   end
 

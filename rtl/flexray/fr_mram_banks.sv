@@ -11,7 +11,7 @@ module fr_mram_banks #(
 
   input  logic                   rd_en,
   input  logic [BANK_ADDR_W-1:0] rd_row,
-  input  logic [BANK_W-1:0]      rd_bank,
+  input  logic [BANKS-1:0]       rd_select,
   output logic [CODE_W-1:0]      rd_code,
 
   input  logic                   wr_en,
@@ -23,7 +23,13 @@ module fr_mram_banks #(
   logic [CODE_W-1:0] bank_code [BANKS];
 
   // Select the bank read in the cycle before
-  assign rd_code = bank_code[rd_bank];
+  // The select is one-hot, so it is an AND-OR that is cheaper than a binary multiplexer.
+  always_comb begin
+    rd_code = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rd_code |= rd_select[bank] ? bank_code[bank] : '0;
+    end
+  end
 
   // Banks, low address bits select
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

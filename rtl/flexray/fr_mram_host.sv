@@ -76,6 +76,17 @@ module fr_mram_host #(
   logic [6:0]        inject_second;
   logic              inject_two;
 
+  // Step the counter in plain logic
+  // A carry chain this short costs more cells than the gates once it is padded.
+  function automatic logic [HOLD_W-1:0] plus_one(input logic [HOLD_W-1:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < HOLD_W; b++) begin
+      plus_one[b] = value[b] ^ carry;
+      carry       = carry && value[b];
+    end
+  endfunction
+
   // Decode the access
   assign ram_window = !reg_addr[15];
   assign word       = reg_addr[ADDR_W+2:3];
@@ -161,7 +172,7 @@ module fr_mram_host #(
       if (take_low || !hold_valid) begin
         hold_age <= '0;
       end else if (hold_age != HOLD_W'(HOLD_CYCLES)) begin
-        hold_age <= hold_age + 1'b1;
+        hold_age <= plus_one(hold_age);
       end
     end
   end

@@ -106,17 +106,19 @@ module fr_snapshot
   logic [5:0]   read_words;
   logic [2:0]   inflight;
   logic [31:0]  candidates;
+  logic [5:0]   pick_index;
   logic [4:0]   buffer;
   logic         bad_read;
   logic         engine;
   logic [63:0]  copy_word;
   logic [63:0]  freshness;
   logic [2:0]   freshness_lane;
-  logic [127:0] tag_shift;
+  logic [3:0]   tag_index;
+  logic [7:0]   tag_byte;
 
   logic [7:0]   payload_bytes;
-  logic [7:0]   trailer_bytes;
   logic [7:0]   data_bytes;
+  logic [8:0]   fresh_end;
   logic [5:0]   data_words;
   logic [5:0]   total_words;
   logic [5:0]   word_index;
@@ -130,11 +132,32 @@ module fr_snapshot
   logic [63:0]  header_word;
 
   logic [7:0]   returned_trailer;
+  logic [7:0]   returned_data_bytes;
   logic         returned_layout;
   logic [5:0]   returned_words;
   logic         returned_due;
 
   assign returned = rd_data;
+
+  // Step short counters in plain logic
+  // A carry chain this short costs more cells than the gates once it is padded.
+  function automatic logic [5:0] plus_one(input logic [5:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      plus_one[b] = value[b] ^ carry;
+      carry       = carry && value[b];
+    end
+  endfunction
+
+  function automatic logic [5:0] minus_one(input logic [5:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      minus_one[b] = value[b] ^ borrow;
+      borrow       = borrow && !value[b];
+    end
+  endfunction
 
   // Turn a slot event into a target slot
   assign event_sum    = 12'(slot_event_slot) + 12'(lead);
@@ -144,7 +167,8 @@ module fr_snapshot
   // Judge a returned buffer word 0
   assign returned_trailer = returned.secured ? 8'(returned.freshness_bytes) + 8'(returned.mac_bytes) + 8'd1 : 8'd0;
   assign returned_layout  = returned_trailer <= {returned.payload_words, 1'b0} && returned.freshness_bytes <= 4'd8;
-  assign returned_words   = 6'((9'({returned.payload_words, 1'b0} - returned_trailer) + 9'd7) >> 3);
+  assign returned_data_bytes = {returned.payload_words, 1'b0} - returned_trailer;
+  assign returned_words   = 6'((9'(returned_data_bytes) + 9'd7) >> 3);
   assign returned_due     = returned.enable && returned.frame_id == target_slot && returned.channel_mask != 2'b00
                             && ((target_cycle ^ returned.cycle_base) & returned.cycle_mask) == 6'd0;
 
@@ -161,7 +185,7 @@ module fr_snapshot
         pending_valid <= 1'b1;
         missed_event  <= pending_valid && state != SNAP_IDLE;
         if (event_sum > 12'(static_slots)) begin
-          pending_cycle <= slot_event_cycle + 6'd1;
+          pending_cycle <= plus_one(slot_event_cycle);
           pending_slot  <= 11'(event_sum - 12'(static_slots));
         end else begin
           pending_cycle <= slot_event_cycle;
@@ -172,12 +196,10 @@ module fr_snapshot
   end
 
   // Form the frame layout
+  // The sizes that word 0 gives are registered with it, so the layout arithmetic exists once.
   assign payload_bytes = {config_word.payload_words, 1'b0};
-  assign trailer_bytes = config_word.secured ? 8'(config_word.freshness_bytes) + 8'(config_word.mac_bytes) + 8'd1
-                                             : 8'd0;
-  assign data_bytes    = payload_bytes - trailer_bytes;
-  assign data_words    = 6'((9'(data_bytes) + 9'd7) >> 3);
-  assign total_words   = 6'((9'(payload_bytes) + 9'd7) >> 3);
+  assign data_words    = read_words;
+  assign total_words   = 6'((8'(config_word.payload_words) + 8'd3) >> 2);
   assign byte_position = {word_index, lane};
 
   // Pick the freshness bytes most significant first, TFV - 1 down to 0
@@ -201,7 +223,7 @@ module fr_snapshot
       end
       SNAP_COPY: begin
         rd_req  = issued != read_words && inflight < 3'd4;
-        rd_addr = {1'b0, buffer, 6'(issued + 6'd1)};
+        rd_addr = {1'b0, buffer, plus_one(issued)};
       end
       SNAP_COUNTER: begin
         rd_req  = issued == 6'd0;
@@ -222,9 +244,9 @@ module fr_snapshot
     next_word_index = word_index;
     case (state)
       SNAP_START:  if (cmac_start_ready[engine]) next_word_index = '0;
-      SNAP_WORDS:  if (word_index != data_words && cmac_word_ready[engine]) next_word_index = word_index + 6'd1;
+      SNAP_WORDS:  if (word_index != data_words && cmac_word_ready[engine]) next_word_index = plus_one(word_index);
       SNAP_HEADER: if (!late && all_sent) next_word_index = '0;
-      SNAP_SEND:   if (all_sent) next_word_index = word_index + 6'd1;
+      SNAP_SEND:   if (all_sent) next_word_index = plus_one(word_index);
       default: ;
     endcase
   end
@@ -256,13 +278,16 @@ module fr_snapshot
       issued         <= '0;
       returned_count <= '0;
       read_words     <= '0;
+      data_bytes     <= '0;
+      fresh_end      <= '0;
       inflight       <= '0;
       candidates     <= '0;
+      pick_index     <= '0;
       buffer         <= '0;
       bad_read       <= 1'b0;
       engine         <= 1'b0;
       freshness      <= '0;
-      tag_shift      <= '0;
+      tag_index      <= '0;
       lane           <= '0;
       assembled      <= '0;
       send_last      <= 1'b0;
@@ -275,9 +300,10 @@ module fr_snapshot
       staged_event <= 1'b0;
       tag_event    <= 1'b0;
       late_event   <= 1'b0;
-      inflight     <= inflight + 3'(rd_req && rd_grant) - 3'(rd_valid);
-      if (rd_req && rd_grant) issued <= issued + 6'd1;
-      if (rd_valid) returned_count <= returned_count + 6'd1;
+      if (rd_req && rd_grant && !rd_valid) inflight <= 3'(plus_one(6'(inflight)));
+      if (rd_valid && !(rd_req && rd_grant)) inflight <= 3'(minus_one(6'(inflight)));
+      if (rd_req && rd_grant) issued <= plus_one(issued);
+      if (rd_valid) returned_count <= plus_one(returned_count);
       if (rd_valid && rd_double_error) bad_read <= 1'b1;
 
       case (state)
@@ -287,33 +313,36 @@ module fr_snapshot
             target_slot    <= pending_slot;
             issued         <= '0;
             returned_count <= '0;
-            candidates     <= '0;
             state          <= SNAP_SCAN;
           end
         end
 
         // Find every buffer due in the target slot
+        // Word 0 of the buffers returns in buffer order, so the flags are shifted in and every scan replaces
+        // all 32 of them.
         SNAP_SCAN: begin
-          if (rd_valid && !rd_double_error) begin
-            candidates[returned_count[4:0]] <= returned_due;
+          if (rd_valid) begin
+            candidates <= {returned_due && !rd_double_error, candidates[31:1]};
           end
+          pick_index <= '0;
           if (returned_count == 6'd32) state <= SNAP_PICK;
         end
 
+        // Step to the next due buffer, one buffer a cycle
         SNAP_PICK: begin
-          state <= SNAP_IDLE;
-          for (int b = 31; b >= 0; b--) begin
-            if (candidates[b]) begin
-              buffer       <= 5'(b);
-              lock_request <= 1'b1;
-              state        <= SNAP_LOCK;
-            end
+          candidates <= {1'b0, candidates[31:1]};
+          pick_index <= plus_one(pick_index);
+          if (pick_index == 6'd32) begin
+            state <= SNAP_IDLE;
+          end else if (candidates[0]) begin
+            buffer       <= pick_index[4:0];
+            lock_request <= 1'b1;
+            state        <= SNAP_LOCK;
           end
         end
 
         // Lock the buffer against host writes and read word 0 under the lock
         SNAP_LOCK: begin
-          candidates[buffer] <= 1'b0;
           if (lock_granted) begin
             issued         <= '0;
             returned_count <= '0;
@@ -326,6 +355,8 @@ module fr_snapshot
           if (rd_valid) begin
             config_word    <= returned;
             read_words     <= returned_words;
+            data_bytes     <= returned_data_bytes;
+            fresh_end      <= 9'(returned_data_bytes) + 9'(returned.freshness_bytes);
             issued         <= '0;
             returned_count <= '0;
             state          <= SNAP_COPY;
@@ -357,7 +388,7 @@ module fr_snapshot
           if (wr_done) begin
             issued         <= '0;
             returned_count <= '0;
-            state          <= wr_aborted ? SNAP_PICK : SNAP_COUNTER;
+            state          <= snap_state_e'(wr_aborted ? SNAP_PICK : SNAP_COUNTER);
           end
         end
 
@@ -365,7 +396,7 @@ module fr_snapshot
           if (rd_valid) begin
             freshness <= rd_data;
             engine    <= !config_word.channel_mask[0];
-            state     <= rd_double_error ? SNAP_PICK : SNAP_START;
+            state     <= snap_state_e'(rd_double_error ? SNAP_PICK : SNAP_START);
           end
         end
 
@@ -384,8 +415,8 @@ module fr_snapshot
 
         SNAP_TAG: begin
           if (cmac_tag_valid[engine]) begin
-            tag_shift <= cmac_tag[engine];
-            state     <= cmac_key_changed[engine] ? SNAP_PICK : SNAP_HEADER;
+            tag_index <= '0;
+            state     <= snap_state_e'(cmac_key_changed[engine] ? SNAP_PICK : SNAP_HEADER);
           end
         end
 
@@ -399,7 +430,7 @@ module fr_snapshot
             if (all_sent) begin
               sent       <= '0;
               lane       <= '0;
-              state      <= total_words == 6'd0 ? SNAP_PICK : SNAP_ASSEMBLE;
+              state      <= snap_state_e'(total_words == 6'd0 ? SNAP_PICK : SNAP_ASSEMBLE);
               staged_event <= total_words == 6'd0;
             end
           end
@@ -409,17 +440,17 @@ module fr_snapshot
         SNAP_ASSEMBLE: begin
           if (byte_position < 9'(data_bytes)) begin
             assembled <= {copy_word[8*lane +: 8], assembled[63:8]};
-          end else if (byte_position < 9'(data_bytes) + 9'(config_word.freshness_bytes)) begin
+          end else if (byte_position < fresh_end) begin
             assembled <= {freshness[8*freshness_lane +: 8], assembled[63:8]};
           end else if (byte_position < 9'(payload_bytes)) begin
-            assembled <= {tag_shift[127:120], assembled[63:8]};
-            tag_shift <= tag_shift << 8;
+            assembled <= {tag_byte, assembled[63:8]};
+            tag_index <= 4'(plus_one(6'(tag_index)));
           end else begin
             assembled <= {8'h00, assembled[63:8]};
           end
-          lane <= lane + 3'd1;
+          lane <= 3'(plus_one(6'(lane)));
           if (lane == 3'd7) begin
-            send_last <= word_index == total_words - 6'd1;
+            send_last <= plus_one(word_index) == total_words;
             state     <= SNAP_SEND;
           end
         end
@@ -428,7 +459,7 @@ module fr_snapshot
           sent <= sent | {txs_ready[1] && txs_valid[1], txs_ready[0] && txs_valid[0]};
           if (all_sent) begin
             sent       <= '0;
-            state      <= send_last ? SNAP_PICK : SNAP_ASSEMBLE;
+            state      <= snap_state_e'(send_last ? SNAP_PICK : SNAP_ASSEMBLE);
             if (send_last) begin
               staged_event <= 1'b1;
               tag_event    <= config_word.secured;
@@ -448,15 +479,21 @@ module fr_snapshot
     end else if (state == SNAP_IDLE) begin
       late <= 1'b0;
     end else if (slot_event_valid && (slot_event_cycle == target_cycle && slot_event_slot >= target_slot
-                                      || slot_event_cycle == target_cycle + 6'd1)) begin
+                                      || slot_event_cycle == plus_one(target_cycle))) begin
       late <= 1'b1;
     end
   end
 
+  // Pick the tag byte from the context, which holds its tag until the next start
+  assign tag_byte = cmac_tag[engine][8 * (15 - tag_index) +: 8];
+
   // Drive the staging and the chosen CMAC context
+  // Icarus takes no variable select into a structure member, so the field is copied first.
   always_comb begin
+    logic [1:0] channel_mask;
+    channel_mask = config_word.channel_mask;
     for (int c = 0; c < 2; c++) begin
-      txs_valid[c] = config_word.channel_mask[c] && !sent[c] && (state == SNAP_HEADER && !late || state == SNAP_SEND);
+      txs_valid[c] = channel_mask[c] && !sent[c] && (state == SNAP_HEADER && !late || state == SNAP_SEND);
       txs_data[c]  = state == SNAP_HEADER ? header_word : assembled;
       txs_last[c]  = state == SNAP_HEADER ? total_words == 6'd0 : send_last;
 
@@ -475,7 +512,7 @@ module fr_snapshot
   assign lock_buffer = buffer;
 
   logic unused;
-  assign unused = ^{config_word.enable, config_word.cycle_mask, config_word.cycle_base};
+  assign unused = ^{config_word.enable, config_word.cycle_mask, config_word.cycle_base, config_word.mac_bytes};
 
   assign single_error_event = rd_valid && rd_single_error;
   assign double_error_event = rd_valid && rd_double_error;
