@@ -13,7 +13,9 @@ Line coverage          ``make coverage``                ``build/coverage``    ev
                                                                               at least 90 % of the lines in ``rtl/``
                                                                               are covered
 Four-state run         ``make four-state``              ``build/four_state``  Icarus compiles the RTL and no output of
-                                                                              ``gw_subsystem`` is X or Z after reset
+                                                                              ``gw_subsystem`` is X or Z from the reset
+                                                                              release on, in the RTL and in its Yosys
+                                                                              elaboration
 Netlist smoke test     ``make netlist-smoke``           ``build/netlist``     ``host_registers`` passes on
                                                                               ``build/synth/gw_top.json``
 =====================  ===============================  ====================  ========================================
@@ -43,32 +45,55 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 ``tb/icarus/gw_subsystem_four_state_tb.sv`` drives ``gw_subsystem`` with every clock running, every input at its
-idle level, the PLL lock inputs asserted at 1 µs and the reset pin released at 2 µs. From 1 µs to 6 µs after the
-release it samples every output port 0.5 ns after each edge of the 125 MHz clock and reports each X or Z.
+idle level, the PLL lock inputs asserted at 1 µs and the reset pin released at 2 µs. From the release to 6 µs after
+it, the testbench samples every output port 0.5 ns after each edge of the 125 MHz clock and reports each X or Z.
 
-Icarus 13 cannot compile the RTL. ``scripts/four_state.sh`` therefore lists every line that Icarus refuses
-(``build/four_state/refused.txt``) and fails. The constructs are these:
+``scripts/four_state.sh`` compiles the RTL with Icarus 13 and runs the testbench on it. It then runs the same
+testbench on Yosys's elaboration of the subsystem (``read_slang``, ``proc``, ``flatten``, ``bwmuxmap``), written as
+Verilog. Yosys writes each process as multiplexers and registers, so an unknown select gives an unknown result where
+the source's ``if`` would take its ``else`` branch. The second run is therefore pessimistic and shows an unknown
+that the optimism of the RTL simulation would hide. The check passes only when both runs show no unknown output.
+The elaborated design takes about six minutes to compile, so it is kept until a source changes. When Icarus cannot
+compile the RTL, the script lists every line that it refuses in ``build/four_state/refused.txt`` and fails.
 
-===========================================  =================================================================
-Lines                                        Construct
-===========================================  =================================================================
-``rtl/common/gw_secded_pkg.sv`` 31,          parameter of a packed array type
-``rtl/router/gw_route_table.sv`` 60
-``rtl/host/gw_regbus_decoder.sv`` 5,         parameter of an unpacked array type
-``rtl/router/gw_packer.sv`` 63 and 66,
-``rtl/subsystem/gw_subsystem.sv`` 92 and 94
-``rtl/flexray/fr_clock_sync.sv`` 340,        assignment pattern with member names or ``default:``
-``rtl/flexray/fr_cluster_regs.sv`` 164
-and 173, ``rtl/flexray/fr_mram.sv`` 381
-===========================================  =================================================================
+Icarus compiles the RTL because the constructs that it refuses are written in forms that Verilator, Yosys
+``read_slang`` and Icarus all accept. Keep to these forms when you change the RTL:
 
-Icarus stops at the first error of a file, so more constructs can appear once these compile.
+=====================================================  ===================================  ======================
+Construct that Icarus 13 refuses                       Form used instead                    Files
+=====================================================  ===================================  ======================
+parameter of a packed or unpacked array type           one vector, indexed with ``+:``      ``gw_secded_pkg``,
+                                                       (slave 0 in the most significant     ``gw_route_table``,
+                                                       bits of ``WINDOW_BASE`` and          ``gw_packer``,
+                                                       ``WINDOW_MASK``)                     ``gw_regbus_decoder``,
+                                                                                            ``gw_subsystem``
+assignment pattern with member names or ``default:``,  concatenation in member order, or    ``fr_clock_sync``,
+positional pattern in a conditional expression         a loop over the elements             ``fr_cluster_regs``,
+                                                                                            ``fr_mram``,
+                                                                                            ``gw_packer``
+variable select into a structure member                the member copied into a local       ``fr_cluster_regs``,
+(``cfg.tx_slots[i]``)                                  variable first                       ``fr_engine``,
+                                                                                            ``fr_mram``,
+                                                                                            ``fr_snapshot``,
+                                                                                            ``gw_router``
+member of an element of an unpacked structure array    the element copied first             ``fr_bm_trace``,
+(``head_entry[k].words``)                                                                   ``gw_packer``
+select after a variable index into a                   a cast of the element, or an         ``fr_clock_sync``,
+two-dimensional packed array                           unpacked array copied row by row     ``fr_mram``
+slice of an unpacked array on a port                   an array per instance, assigned      ``gw_subsystem``,
+                                                       element by element                   ``gw_router_top``
+conditional expression of enumeration constants        a cast to the enumeration type       ``fr_mac``,
+assigned to an enumeration                                                                  ``fr_secoc_verify``,
+                                                                                            ``fr_snapshot``,
+                                                                                            ``gw_host_command``,
+                                                                                            ``gw_mac_tx_gtx``,
+                                                                                            ``gw_router``
+generate constant in an expression on a port           the value assigned to a signal       ``gw_route_table``
+                                                       first
+=====================================================  ===================================  ======================
 
-The script then runs the same testbench on Yosys's elaboration of the subsystem (``read_slang``, ``proc``,
-``flatten``, ``bwmuxmap``), written as Verilog and compiled by Icarus in about ten minutes. That result is reported
-but does not make the check pass. Yosys writes each process as multiplexers and registers, so an unknown select
-gives an unknown result where the source's ``if`` would take its ``else`` branch. The elaborated run is therefore
-more pessimistic than a simulation of the source, and it does not show the source's own X behavior.
+Icarus notes 756 times that it makes an ``always_comb`` or ``always_ff`` process sensitive to a whole vector
+instead of a constant select of it (``build/four_state/iverilog_rtl.log``). That costs simulation time only.
 
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
@@ -82,7 +107,22 @@ accept, so the bidirectional cells use a model with the behavior of ``fpga/sim/B
 The netlist's top is renamed, and a shell named ``gw_top`` gives the harness the signals that it reads inside the
 design: the three clocks and the domain resets come from the netlist's nets of the same name. The router's arrival
 strobe is held low, so only cases without uplink traffic can run on the netlist. The harness of ``tb/top`` is then
-linked against it unchanged, and ``host_registers`` runs with the options of the short list.
+linked against it unchanged, two files at a time, and ``host_registers`` runs with the options of the short list.
+
+The netlist module is kept out of line (Verilator ``no_inline``), so it gets a class of its own. Inlined, each of
+its nets was a member of the root class, whose header every file of the harness includes, and one harness file took
+minutes to compile. The C++ of the netlist is compiled without optimization, because ``-Os`` takes more than 30
+minutes. The netlist then simulates 3 to 6 µs per second of wall time.
+
+===============================================  ============================  ==============================
+Step                                             Inlined (netlist of 58b40de)  Out of line (3725468)
+===============================================  ============================  ==============================
+root class header                                25 MB                         17 KB
+Verilator, netlist C++ at ``-O0`` (2 threads)    924 s                         635 s
+harness, 15 files                                more than 30 minutes          23 s
+``host_registers`` (114.5 µs simulated)          not run                       22 s
+whole check                                      not finished                  11 minutes 33 seconds
+===============================================  ============================  ==============================
 
 Self-tests
 ~~~~~~~~~~
@@ -94,10 +134,14 @@ Check               Bad input                                       Outcome
 ==================  ==============================================  ===================================================
 Line coverage       ``--threshold 99``                              ``FAILED, 94.8 % is below the target of 99 %``
 Line coverage       a list with an unknown case name                ``FAILED, no coverage data written``
-Four-state run      ``--force-x`` forces ``usb_wr_n`` to X 1.5 µs   1,126 unknown values in 1,251 samples, ``FAILED``
-                    after the release
-Netlist smoke test  ``--invert-bit`` inverts the D input of the     not finished, the harness was still compiling
-                    output register of ``usb_data`` bit 0
+Four-state run      ``--force-x`` forces ``usb_wr_n`` to X 0.5 µs   1,376 unknown values in 1,501 samples of the RTL,
+                    after the release                               ``FAILED``
+Four-state run      a copy of the RTL with the reset of             ``FAILED, Icarus cannot compile the RTL``, with
+                    ``full_done`` in ``fr_mram`` written back as    the line listed as a syntax error
+                    ``'{default: '0}``
+Netlist smoke test  ``--invert-bit`` inverts the D input of the     ``test host_registers FAILED, 53 errors in 53
+                    output register of ``usb_data`` bit 0           checks``, ``no reply`` to the first write, after
+                                                                    2 ms simulated and 17 minutes 39 seconds
 ==================  ==============================================  ===================================================
 
 Results
@@ -108,17 +152,16 @@ Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
 Line coverage          2026-12-21  commit 3725468               94.8 %, met. 18 cases passed and 4 ran as
                                                                 listed misses, 216 s for the cases
-Four-state run         2026-12-21  commit 3725468               failed, Icarus cannot compile the RTL. The
-                                                                elaborated design showed no unknown output
-                                                                in 1,251 samples
-Netlist smoke test     2026-12-21  netlist of commit 58b40de    not finished. The netlist verilates in
-                                                                about 11 minutes and compiles in 5 at -O0
-                                                                (more than 30 at -Os), but compiling the
-                                                                harness against its headers took more
-                                                                than 30 minutes, so the case has not run
+Four-state run         2026-12-21  commit daa1056 with the      passed. No unknown value in 1,501 samples
+                                   rewrites listed              of every output, in the RTL and in the
+                                                                elaborated design, 6 minutes 24 seconds
+                                                                for the whole check
+Netlist smoke test     2026-12-21  netlist of commit 3725468    passed. ``host_registers`` passed its 54
+                                                                checks, 11 minutes 33 seconds for the
+                                                                whole check
 =====================  ==========  ===========================  ==========================================
 
-The coverage of that run by directory:
+The coverage run by directory:
 
 =================  =======  =======  =======
 Directory          Lines    Covered  Percent
@@ -134,3 +177,11 @@ Directory          Lines    Covered  Percent
 ``rtl/wrap``       16       16       100.0
 Total              4386     4156     94.8
 =================  =======  =======  =======
+
+The netlist came from the RTL of commit 3725468, which differs from daa1056 only in two waivers of
+``rtl/lint.vlt``, so it does not contain the rewrites above. After the rewrites, lint, the unit testbenches of the
+rewritten files and the short top-level list (18 cases passed, 4 listed misses) passed. Every rewritten module
+except ``gw_subsystem`` was also compared with its version of commit daa1056 by the Yosys passes ``equiv_make``,
+``equiv_simple`` and ``equiv_induct`` and found equivalent, with the SRAM wrapper as a black box in ``fr_mram``. In
+``gw_subsystem`` those passes proved the register decoder with its new window vectors but could not match the
+cluster outputs through the black-boxed clusters, so its new connections rest on lint and the top-level cases.

@@ -174,28 +174,41 @@ module gw_top (
 endmodule
 EOF
 
+# Keep the netlist out of the root class
+# Inlined, every net of the netlist lands in the root header (25 MB), which each harness file includes, so one
+# harness file took minutes to compile. As its own class, the netlist stays out of the headers the harness reads.
+cat > $out/netlist.vlt <<'EOF'
+`verilator_config
+no_inline -module "gw_top_netlist"
+EOF
+
 # Verilate the netlist with the flags of the top-level testbench
-# The C++ of the netlist is compiled without optimization, which takes about 5 minutes instead of more than 30.
+# The C++ of the netlist is compiled without optimization, which takes about 4 minutes instead of more than 30.
 # Yosys provides every cell except the PLL and the DDR registers, which it has only as black boxes, so those
 # come from the project's models.
 echo "netlist: verilating the netlist into $out/obj/design"
 design=$out/obj/design
-rm -rf $design
+rm -rf $out/obj
 mkdir -p $design
 verilator --cc --build -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --timing --timescale 1ps/1ps --pins-inout-enables --top-module gw_top -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique -Mdir $design \
   +incdir+$(dirname $cells) $cells fpga/sim/gw_pll_model.sv fpga/sim/gw_pll_output_model.sv \
   fpga/sim/EHXPLLL.sv fpga/sim/ODDRX1F.sv fpga/sim/IDDRX1F.sv $out/gw_top_netlist.v $out/gw_top.sv \
-  tb/top/gw_top.vlt > $out/build.log 2>&1 || {
+  tb/top/gw_top.vlt $out/netlist.vlt > $out/build.log 2>&1 || {
   tail -20 $out/build.log
   echo "netlist: FAILED, the netlist does not verilate ($out/build.log)"
   exit 1
 }
 
+header_kb=$(( $(stat -c %s $design/Vgw_top___024root.h) / 1024 ))
+echo "netlist: verilated in $(( $(date +%s) - start )) s, root class header $header_kb KB"
+
 # Link the harness against it
-# Marking the design library as old keeps make from verilating the RTL over it.
-make -C tb/top BUILD=$out JOBS=2 -o $design/Vgw_top__ALL.a >> $out/build.log 2>&1 || {
+# Marking the design library as old keeps make from verilating the RTL over it. It also keeps make from
+# recompiling old harness objects against a new netlist, so the whole object folder was removed above.
+echo "netlist: compiling the harness of tb/top against the netlist"
+make -j 2 -C tb/top BUILD=$out JOBS=2 -o $design/Vgw_top__ALL.a >> $out/build.log 2>&1 || {
   tail -20 $out/build.log
   echo "netlist: FAILED, the harness does not link against the netlist ($out/build.log)"
   exit 1

@@ -22,7 +22,7 @@ module gw_secded_decode
   // Locate a data bit
   always_comb begin
     for (int i = 0; i < DATA_W; i++) begin
-      flip[i] = syndrome == COLUMNS[i];
+      flip[i] = syndrome == COLUMN_BITS[i*CHECK_W +: CHECK_W];
     end
   end
 

@@ -28,14 +28,14 @@ package gw_secded_pkg;
     return columns;
   endfunction
 
-  localparam logic [DATA_W-1:0][CHECK_W-1:0] COLUMNS = make_columns();
+  localparam logic [DATA_W*CHECK_W-1:0] COLUMN_BITS = make_columns();
 
   // Compute check bits
   function automatic logic [CHECK_W-1:0] check_bits(input logic [DATA_W-1:0] data);
     logic [CHECK_W-1:0] check;
     check = '0;
     for (int i = 0; i < DATA_W; i++) begin
-      check ^= data[i] ? COLUMNS[i] : '0;
+      check ^= data[i] ? COLUMN_BITS[i*CHECK_W +: CHECK_W] : '0;
     end
     return check;
   endfunction

@@ -205,9 +205,9 @@ module gw_host_command (
             if (reg_status > status) status <= reg_status;
             if (!is_write) word <= reg_rdata;
             if (is_write) begin
-              state <= (remaining == 16'd1) ? REPLY_HEADER : WRITE_DATA;
+              state <= state_e'((remaining == 16'd1) ? REPLY_HEADER : WRITE_DATA);
             end else begin
-              state <= header_sent ? REPLY_WORD : REPLY_HEADER;
+              state <= state_e'(header_sent ? REPLY_WORD : REPLY_HEADER);
             end
           end
         end

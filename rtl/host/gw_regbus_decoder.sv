@@ -2,8 +2,8 @@
 
 module gw_regbus_decoder #(
   parameter int          SLAVES = 4,
-  parameter logic [15:0] WINDOW_BASE [SLAVES] = '{default: 16'h0000},
-  parameter logic [15:0] WINDOW_MASK [SLAVES] = '{default: 16'hFFFF},
+  parameter logic [16*SLAVES-1:0] WINDOW_BASE = {SLAVES{16'h0000}},
+  parameter logic [16*SLAVES-1:0] WINDOW_MASK = {SLAVES{16'hFFFF}},
   parameter int          TIMEOUT = 256
 ) (
   input  logic        core_clk,
@@ -34,9 +34,11 @@ module gw_regbus_decoder #(
   logic [SLAVES-1:0] selected;
 
   // Match the windows
+  // Slave 0 takes the most significant 16 bits of WINDOW_BASE and WINDOW_MASK, so a list reads in slave order.
   always_comb begin
     for (int index = 0; index < SLAVES; index++) begin
-      hit[index] = (reg_addr[31:16] & WINDOW_MASK[index]) == WINDOW_BASE[index];
+      hit[index] = (reg_addr[31:16] & WINDOW_MASK[16*(SLAVES-1-index) +: 16])
+                   == WINDOW_BASE[16*(SLAVES-1-index) +: 16];
     end
   end
 

@@ -169,7 +169,7 @@ module gw_mac_tx_gtx #(
         LOOK: begin
           length         <= read_data[10:0];
           frame_priority <= read_data[11];
-          state          <= read_open ? SIZE : IDLE;
+          state          <= state_e'(read_open ? SIZE : IDLE);
         end
 
         // Derive the frame sizes one cycle after the length leaves the block RAM
@@ -180,7 +180,7 @@ module gw_mac_tx_gtx #(
           payload_end     <= HEADER_BYTES + length;
           data_end        <= HEADER_BYTES + length > MIN_DATA_BYTES ? HEADER_BYTES + length : MIN_DATA_BYTES;
           frame_complete  <= 1'b0;
-          state           <= read_open ? WAIT : IDLE;
+          state           <= state_e'(read_open ? WAIT : IDLE);
         end
 
         // Start only when every word of the frame is in the bridge

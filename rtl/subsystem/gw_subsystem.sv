@@ -89,9 +89,9 @@ module gw_subsystem
   localparam int SLAVE_PACKER  = 8;
   localparam int SLAVE_MAC     = 9;  // 9 and 10
 
-  localparam logic [15:0] WINDOW_BASE [SLAVES] = '{
+  localparam logic [16*SLAVES-1:0] WINDOW_BASE = {
     16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h0030, 16'h0031, 16'h0040, 16'h0041};
-  localparam logic [15:0] WINDOW_MASK [SLAVES] = '{
+  localparam logic [16*SLAVES-1:0] WINDOW_MASK = {
     16'hFFFF, 16'hFFFF, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
 
   // Domain resets
@@ -215,20 +215,37 @@ module gw_subsystem
   logic        entry_release [FR_CHANNELS];
 
   for (genvar cluster = 0; cluster < FR_CLUSTERS; cluster++) begin : g_cluster
+    logic [15:0] cluster_key_ready     [2];
+    logic        cluster_entry_valid   [2];
+    logic        cluster_entry_ready   [2];
+    logic [63:0] cluster_entry_data    [2];
+    logic        cluster_entry_last    [2];
+    logic        cluster_entry_release [2];
+
     gw_fr_cluster #(.CLUSTER(cluster)) fr_cluster (
       .core_clk, .core_rst_n, .proto_clk, .proto_rst_n, .microtick_en,
       .rxd(fr_rxd[2*cluster +: 2]), .txd(fr_txd[2*cluster +: 2]), .txen_n(fr_txen_n[2*cluster +: 2]),
       .bden(fr_bden[2*cluster +: 2]),
       .time_base,
-      .key_write, .key_write_index, .key_write_data, .key_ready(key_ready[cluster]),
+      .key_write, .key_write_index, .key_write_data, .key_ready(cluster_key_ready),
       .reg_req(slave_req[SLAVE_CLUSTER + cluster]), .reg_write(slave_write), .reg_addr(slave_addr),
       .reg_window_mram(reg_addr[19]), .reg_wdata(slave_wdata),
       .reg_ack(slave_ack[SLAVE_CLUSTER + cluster]), .reg_rdata(slave_rdata[SLAVE_CLUSTER + cluster]),
       .reg_error(slave_error[SLAVE_CLUSTER + cluster]),
-      .entry_valid(entry_valid[2*cluster +: 2]), .entry_ready(entry_ready[2*cluster +: 2]),
-      .entry_data(entry_data[2*cluster +: 2]), .entry_last(entry_last[2*cluster +: 2]),
-      .entry_release(entry_release[2*cluster +: 2])
+      .entry_valid(cluster_entry_valid), .entry_ready(cluster_entry_ready), .entry_data(cluster_entry_data),
+      .entry_last(cluster_entry_last), .entry_release(cluster_entry_release)
     );
+
+    // Connect the channels one by one
+    // Icarus connects no slice of an unpacked array to a port, so each element is assigned alone.
+    for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+      assign key_ready[cluster][channel]        = cluster_key_ready[channel];
+      assign entry_valid[2*cluster + channel]   = cluster_entry_valid[channel];
+      assign cluster_entry_ready[channel]       = entry_ready[2*cluster + channel];
+      assign entry_data[2*cluster + channel]    = cluster_entry_data[channel];
+      assign entry_last[2*cluster + channel]    = cluster_entry_last[channel];
+      assign cluster_entry_release[channel]     = entry_release[2*cluster + channel];
+    end
   end
 
   // Bus drivers awake, transceivers enabled

@@ -14,7 +14,7 @@ module gw_subsystem_four_state_tb;
 `endif
 
   localparam real RELEASE_NS = 2000.0;
-  localparam real CHECK_START_NS = RELEASE_NS + 1000.0;
+  localparam real CHECK_START_NS = RELEASE_NS;
   localparam real CHECK_END_NS = RELEASE_NS + 6000.0;
 
   // Clocks

@@ -47,17 +47,19 @@ module tb_secded;
     int row_weight [CHECK_W];
     for (int r = 0; r < CHECK_W; r++) row_weight[r] = 0;
     for (int i = 0; i < DATA_W; i++) begin
-      if ($countones(COLUMNS[i]) % 2 == 0 || $countones(COLUMNS[i]) == 1) begin
-        $display("ERROR matrix: column %0d is %h", i, COLUMNS[i]);
+      logic [CHECK_W-1:0] column;
+      column = COLUMN_BITS[i*CHECK_W +: CHECK_W];
+      if ($countones(column) % 2 == 0 || $countones(column) == 1) begin
+        $display("ERROR matrix: column %0d is %h", i, column);
         errors++;
       end
       for (int j = 0; j < i; j++) begin
-        if (COLUMNS[i] == COLUMNS[j]) begin
+        if (column == COLUMN_BITS[j*CHECK_W +: CHECK_W]) begin
           $display("ERROR matrix: columns %0d and %0d are equal", j, i);
           errors++;
         end
       end
-      for (int r = 0; r < CHECK_W; r++) row_weight[r] += int'(COLUMNS[i][r]);
+      for (int r = 0; r < CHECK_W; r++) row_weight[r] += int'(column[r]);
     end
     for (int r = 0; r < CHECK_W; r++) begin
       if (row_weight[r] != 26) begin
