@@ -36,7 +36,7 @@ TB_FLAGS := -std=c++17 -O2 -fcoroutines -faligned-new -DVM_TRACE=$(TRACE) -DVM_T
 all: $(BINARY)
 
 $(MODEL_LIB): $(wildcard $(REPO)/model/src/*.cpp $(REPO)/model/include/gwmodel/*.h)
-	$(MAKE) -C $(REPO)/model lib
+	$(MAKE) -C $(REPO)/model lib BUILD=$(REPO)/build/model
 
 # Verilate and compile the design once per RTL change
 $(DESIGN_LIB): $(RTL_DEPS)

@@ -23,6 +23,7 @@ lint:
 	@echo "lint passed"
 
 $(BUILD)/sim/tb_fr_buffer_manager: $(RTL) $(CMAC) tb_fr_buffer_manager.sv tb_fr_buffer_manager.cpp
+	@mkdir -p $(BUILD)/sim
 	verilator $(VFLAGS) --top-module tb_fr_buffer_manager -Mdir $(BUILD)/sim $(RTL) $(CMAC) \
 	  tb_fr_buffer_manager.sv tb_fr_buffer_manager.cpp $(MODEL) -o tb_fr_buffer_manager
 
