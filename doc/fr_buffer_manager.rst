@@ -238,25 +238,26 @@ Implementation results
 
 The buffer manager with its message RAM was synthesized with Yosys (``synth_ecp5``) and placed and routed out of
 context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 67 --seed 1``. The column
-daa1056 is that commit, and the column changed is the same commit with the changes listed below.
+daa1056 is that commit, and the column changed is commit f5cf045, which holds the changes to the ring and the
+verifier and those listed below.
 
 ===========================  ==============================  ==============================
 Resource                     daa1056                         changed
 ===========================  ==============================  ==============================
-logic cells (TRELLIS_COMB)   8,321 (6,481 LUT4)              7,702 (6,234 LUT4)
-flip-flops                   3,418                           3,305
-distributed RAM              18 TRELLIS_DPR16X4              18 TRELLIS_DPR16X4
+logic cells (TRELLIS_COMB)   8,321 (6,481 LUT4)              6,346 (5,638 LUT4)
+flip-flops                   3,418                           2,973
+distributed RAM              18 TRELLIS_DPR16X4              26 TRELLIS_DPR16X4
 block RAM                    26 DP16KD (16 the message RAM)  26 DP16KD (16 the message RAM)
-core_clk Fmax                77.3 MHz (67 MHz required)      81.2 MHz (67 MHz required)
+core_clk Fmax                77.3 MHz (67 MHz required)      80.5 MHz (67 MHz required)
 ===========================  ==============================  ==============================
 
 Before the changes the critical path ran in the message RAM, from the host address register through the encoder to
-the bank write data (12.93 ns). It now runs from the read port's return tag through the write port to the bank
-write data (12.31 ns). Only seed 1 was run with this flow.
+the bank write data (12.93 ns). It still starts at the host address register of the message RAM. Only seed 1 was
+run with this flow.
 
-The whole design is synthesized with ``synth_ecp5 -nowidelut``. With that setting the buffer manager packs into
-7,470 logic cells instead of 8,178, and it reaches 80.05 MHz on seed 1 and 76.42 MHz on seed 2 (73.56 MHz on
-seed 1 before). The critical path then lies in the receive ring, from a ring pointer to a clock enable.
+The whole design is synthesized with ``synth_ecp5 -nowidelut``. With that setting and only the changes listed
+below, without those of the ring and the verifier, the buffer manager packed into 7,470 logic cells instead of
+8,178, and it reached 80.05 MHz on seed 1 and 76.42 MHz on seed 2 (73.56 MHz on seed 1 before).
 
 The changes keep every port, register and format. The message RAM changes are described with the message RAM.
 The others are these:

@@ -23,7 +23,7 @@ echo "pnr: nextpnr-ecp5 place and route, seed $seed, $router"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 $device --json $netlist --lpf fpga/gw_top.lpf \
-  --placer static --router $router --seed "$seed" \
+  --placer static --router $router --seed "$seed" ${PNR_EXTRA:-} \
   --textcfg $out/gw_top.config --write $out/routed.json \
   --report $out/report.json --detailed-timing-report \
   --placed-svg $out/placed.svg --log $out/nextpnr.log -q || status=$?
