@@ -173,8 +173,11 @@ The changes are these:
   holds the last freshness byte, instead of keeping two counters.
 * The subkey write to its block RAM is registered, which took it off the critical path.
 
-The key table takes four DP16KD, because its rows are 128 bits wide, and K1 takes one. The key table is declared
-with 64 rows although it uses 16, because Yosys maps a 16-row table to 32 distributed RAMs. The critical path runs
+The key table is declared with the 16 rows it uses, so it is held in 32 distributed RAMs, and K1 takes one DP16KD.
+In the table above the key table still filled four DP16KD, declared with 64 rows. Those block RAMs held 16 used rows
+each and crowded the block RAM rows of the full design, where routing congests, so the table was moved back into
+distributed RAM at a cost of about 190 logic cells per engine in the full design. The unit flow (``make -C
+tb/unit/cmac timing``, default mapping) then gives 2,364 logic cells, one DP16KD and 75.6 MHz. The critical path runs
 from the step counter through the S-box input selection, an S-box, the column mix and the last-round bypass into the
 state memory. With the default mapping (``synth_ecp5`` without ``-nowidelut``) the engine takes 2,178 logic cells
 and reaches 75.3 MHz on nextpnr's default seed, against 2,606 cells and 66.7 MHz at daa1056.
@@ -186,7 +189,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``make -C tb/unit/cmac all`` lints the RTL with Verilator and Yosys, runs the testbenches, places and routes the
-engine out of context, and checks Fmax against 67 MHz and the count of five DP16KD. ``make fail-check`` runs every
+engine out of context, and checks Fmax against 67 MHz and the count of one DP16KD. ``make fail-check`` runs every
 check once on a wrong expected value and fails unless each of them reports the error. The Verilator testbenches compare with a software AES and
 CMAC that is part of the testbench and runs these cases:
 

@@ -260,9 +260,9 @@ module gw_cmac #(
   // Read the key of the picked block
   // The row is read in the start cycle and held until the next start, and the core takes key word c in
   // load cycle c. A key written in the start cycle gives an undefined row, so the message is flagged by
-  // key_changed or the derivation is repeated. The table has four times the rows it uses, because Yosys
-  // keeps a 16-row table in distributed RAM, which the FPGA cannot spare.
-  localparam int KEY_TABLE_ADDR_W = KEY_INDEX_W + 2;
+  // key_changed or the derivation is repeated. The table has exactly the rows it uses, so the FPGA keeps it in
+  // distributed RAM. Four block RAMs of 16 used rows each crowded the block RAM rows, where routing congests.
+  localparam int KEY_TABLE_ADDR_W = KEY_INDEX_W;
 
   logic [127:0] key_row;
 

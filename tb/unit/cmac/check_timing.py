@@ -4,7 +4,7 @@
 import json
 import sys
 
-BLOCK_RAMS = 5
+BLOCK_RAMS = 1
 
 
 def main():
