@@ -72,14 +72,15 @@ positional pattern in a conditional expression         a loop over the elements 
                                                                                             ``fr_mram``,
                                                                                             ``gw_packer``
 variable select into a structure member                the member copied into a local       ``fr_cluster_regs``,
-(``cfg.tx_slots[i]``)                                  variable first                       ``fr_engine``,
-                                                                                            ``fr_mram``,
+(``cfg.tx_slots[i]``)                                  variable first, and written back     ``fr_engine``,
+                                                       whole when it is assigned            ``fr_mram``,
                                                                                             ``fr_snapshot``,
                                                                                             ``gw_router``
-member of an element of an unpacked structure array    the element copied first             ``fr_bm_trace``,
-(``head_entry[k].words``)                                                                   ``gw_packer``
-select after a variable index into a                   a cast of the element, or an         ``fr_clock_sync``,
-two-dimensional packed array                           unpacked array copied row by row     ``fr_mram``
+member of an element of an unpacked structure array    the element copied first, or the     ``fr_bm_trace``,
+(``head_entry[k].words``)                              array declared packed                ``gw_packer``
+select after a variable index into a                   a cast of the element, an unpacked   ``fr_clock_sync``,
+two-dimensional packed array                           array copied row by row, or a copy   ``fr_cluster_regs``,
+                                                       with 32-bit rows                     ``fr_mram``
 slice of an unpacked array on a port                   an array per instance, assigned      ``gw_subsystem``,
                                                        element by element                   ``gw_router_top``
 conditional expression of enumeration constants        a cast to the enumeration type       ``fr_mac``,
@@ -92,7 +93,7 @@ generate constant in an expression on a port           the value assigned to a s
                                                        first
 =====================================================  ===================================  ======================
 
-Icarus notes 756 times that it makes an ``always_comb`` or ``always_ff`` process sensitive to a whole vector
+Icarus notes 753 times that it makes an ``always_comb`` or ``always_ff`` process sensitive to a whole vector
 instead of a constant select of it (``build/four_state/iverilog_rtl.log``). That costs simulation time only.
 
 Netlist smoke test
@@ -150,15 +151,15 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-21  commit 3725468               94.8 %, met. 18 cases passed and 4 ran as
-                                                                listed misses, 216 s for the cases
-Four-state run         2026-12-21  commit daa1056 with the      passed. No unknown value in 1,501 samples
+Line coverage          2026-12-21  commit f5cf045               94.9 %, met. 18 cases passed and 4 ran as
+                                                                listed misses
+Four-state run         2026-12-21  commit 52c86f6 with the      passed. No unknown value in 1,501 samples
                                    rewrites listed              of every output, in the RTL and in the
-                                                                elaborated design, 6 minutes 24 seconds
+                                                                elaborated design, 8 minutes 58 seconds
                                                                 for the whole check
-Netlist smoke test     2026-12-21  netlist of commit 3725468    passed. ``host_registers`` passed its 54
-                                                                checks, 11 minutes 33 seconds for the
-                                                                whole check
+Netlist smoke test     2026-12-21  netlist of commit f5cf045    passed. ``host_registers`` passed, the
+                                                                netlist verilated in 691 s and the whole
+                                                                check took about 12 minutes
 =====================  ==========  ===========================  ==========================================
 
 The coverage run by directory:
@@ -167,21 +168,38 @@ The coverage run by directory:
 Directory          Lines    Covered  Percent
 =================  =======  =======  =======
 ``rtl/clkrst``     55       55       100.0
-``rtl/cmac``       263      213      81.0
+``rtl/cmac``       285      235      82.5
 ``rtl/common``     109      108      99.1
-``rtl/flexray``    2638     2524     95.7
-``rtl/host``       281      272      96.8
+``rtl/flexray``    2804     2688     95.9
+``rtl/host``       282      273      96.8
 ``rtl/mac``        300      277      92.3
-``rtl/router``     624      597      95.7
+``rtl/router``     659      629      95.4
 ``rtl/subsystem``  100      94       94.0
 ``rtl/wrap``       16       16       100.0
-Total              4386     4156     94.8
+Total              4610     4375     94.9
 =================  =======  =======  =======
 
-The netlist came from the RTL of commit 3725468, which differs from daa1056 only in two waivers of
-``rtl/lint.vlt``, so it does not contain the rewrites above. After the rewrites, lint, the unit testbenches of the
+The netlist of commit f5cf045 contains the first round of rewrites and the area rework but not the second round
+of rewrites, which changes no function. The first netlist smoke run, on the netlist of commit 3725468, also
+passed (54 checks, 11 minutes 33 seconds). After the rewrites, lint, the unit testbenches of the
 rewritten files and the short top-level list (18 cases passed, 4 listed misses) passed. Every rewritten module
 except ``gw_subsystem`` was also compared with its version of commit daa1056 by the Yosys passes ``equiv_make``,
 ``equiv_simple`` and ``equiv_induct`` and found equivalent, with the SRAM wrapper as a black box in ``fr_mram``. In
 ``gw_subsystem`` those passes proved the register decoder with its new window vectors but could not match the
 cluster outputs through the black-boxed clusters, so its new connections rest on lint and the top-level cases.
+
+The area rewrites of ``fr_clock_sync``, ``fr_cluster_regs`` and ``gw_packer`` brought back constructs that Icarus
+refuses, and once those compiled, Icarus refused three more lines in ``gw_router``. All of them were rewritten from
+commit 52c86f6 in the forms of the table above. After that, lint, the unit testbenches of ``fr_engine`` (``sim``,
+``sim-tight``, ``sim-stall``, ``sim-reset`` and ``sim-bad``) and of the router, and the short top-level list
+(18 cases passed, 4 listed misses) passed. With ``--force-x`` the four-state run still failed, with 1,376 unknown
+values in 1,501 samples of the RTL. Each of the four modules was compared with its version of commit 52c86f6 by
+``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct -seq 5`` and found equivalent, with the SRAM wrapper as a
+black box in ``gw_packer`` and the routing table as a black box in ``gw_router``. In ``gw_packer`` the queue heads
+(``head_entry``) were left out of the matching by name, because the packed array holds its elements in the
+opposite bit order to the unpacked one. Every signal computed from them was proven.
+
+The local variables that these rewrites declare inside the ``always_ff`` process of ``fr_cluster_regs`` give three
+more ``read_slang`` warnings per cluster that an asynchronous load value is missing. They are the same kind as those
+of the look-ahead process of ``gw_packer``. Each of these variables is assigned before it is read, so it holds no
+state and no register is built for it.

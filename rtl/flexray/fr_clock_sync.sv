@@ -669,7 +669,7 @@ module fr_clock_sync
               load_slot           <= load_id;
               load_slot_macrotick <= shadow_macro[load_channel];
               load_macrotick      <= mult_product + 14'(shadow_macro[load_channel]);
-              load_microtick      <= shadow_micro[load_channel][7:0];
+              load_microtick      <= 8'(shadow_micro[load_channel]);
               init_id             <= load_id;
               init_check_cycle    <= 6'(increment(16'(load_frame_cycle)));
               init_seen           <= 1'b0;

@@ -260,16 +260,23 @@ module fr_cluster_regs
 
         // Store the owned slots and static receive enables
         if (write_config && slot_hit) begin
-          cfg.tx_slots[reg_addr[4:2]].enable     <= reg_wdata[0];
-          cfg.tx_slots[reg_addr[4:2]].slot       <= reg_wdata[11:1];
-          cfg.tx_slots[reg_addr[4:2]].channels   <= reg_wdata[13:12];
-          cfg.tx_slots[reg_addr[4:2]].cycle_base <= reg_wdata[19:14];
-          cfg.tx_slots[reg_addr[4:2]].cycle_mask <= reg_wdata[25:20];
-          cfg.tx_slots[reg_addr[4:2]].sync       <= reg_wdata[26];
+          fr_tx_slot_t [FR_TX_SLOTS-1:0] tx_slots;
+          fr_tx_slot_t                   slot_entry;
+          slot_entry.enable       = reg_wdata[0];
+          slot_entry.slot         = reg_wdata[11:1];
+          slot_entry.channels     = reg_wdata[13:12];
+          slot_entry.cycle_base   = reg_wdata[19:14];
+          slot_entry.cycle_mask   = reg_wdata[25:20];
+          slot_entry.sync         = reg_wdata[26];
+          tx_slots                = cfg.tx_slots;
+          tx_slots[reg_addr[4:2]] = slot_entry;
+          cfg.tx_slots           <= tx_slots;
         end
         if (write_config && static_hit) begin
-          if (reg_addr[2]) cfg.static_receive[reg_addr[3]][63:32] <= reg_wdata;
-          else             cfg.static_receive[reg_addr[3]][31:0]  <= reg_wdata;
+          logic [3:0][31:0] static_words;
+          static_words                = cfg.static_receive;
+          static_words[reg_addr[3:2]] = reg_wdata;
+          cfg.static_receive         <= static_words;
         end
 
         // Stage a receive filter and write it

@@ -57,10 +57,10 @@ module gw_packer
   end
 
   // Content words of a container without its header
-  localparam logic [8:0] CAPACITY [2] = '{9'((BULK_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4),
-                                          9'((PRIORITY_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4)};
+  localparam logic [17:0] CAPACITY = {9'((PRIORITY_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4),
+                                      9'((BULK_PAYLOAD_BYTES - CONTAINER_HEADER_BYTES) / 4)};
   localparam int POINTER_W = ((BULK_ADDR_W > PRIORITY_ADDR_W) ? BULK_ADDR_W : PRIORITY_ADDR_W) + 1;
-  localparam logic [POINTER_W-1:0] RING_SIZE [2] = '{POINTER_W'(2 ** BULK_ADDR_W), POINTER_W'(2 ** PRIORITY_ADDR_W)};
+  localparam logic [2*POINTER_W-1:0] RING_SIZE = {POINTER_W'(2 ** PRIORITY_ADDR_W), POINTER_W'(2 ** BULK_ADDR_W)};
 
   // Open containers
   logic [7:0]         open_count   [2];
@@ -153,7 +153,7 @@ module gw_packer
       ahead_class       = ahead_priority;
       count             = timer_close[ahead_class] ? 8'd0 : open_count[ahead_class];
       words             = timer_close[ahead_class] ? 9'd0 : open_words[ahead_class];
-      capacity          = CAPACITY[ahead_class];
+      capacity          = CAPACITY[9 * ahead_class +: 9];
       ahead_no_room     <= count != 8'd0 && 9'(ahead_words) > capacity - words;
       ahead_fills_open  <= words + 9'(ahead_words) == capacity || count == 8'hFE;
       ahead_fills_empty <= 9'(ahead_words) == capacity;
@@ -162,7 +162,7 @@ module gw_packer
       unsent    = ahead_mark.valid && !distance[NUMBER_W-1];
       offset    = ahead_mark.number - bulk_sent[NUMBER_W-1:0];
       candidate = bulk_sent + 16'(offset) + 16'd1;
-      ahead_oversize        <= 9'(ahead_words) > CAPACITY[PRIORITY];
+      ahead_oversize        <= 9'(ahead_words) > CAPACITY[9 * PRIORITY +: 9];
       ahead_candidate_valid <= unsent;
       ahead_candidate       <= candidate;
       ahead_raises_barrier  <= !open_barrier_valid || $signed(candidate - open_barrier) > 0;
@@ -331,7 +331,7 @@ module gw_packer
   queue_entry_t       old_entry [2];
   queue_entry_t       new_entry [2];
   logic [QUEUE_W-1:0] new_slot [2];
-  queue_entry_t       head_entry [2];
+  queue_entry_t [1:0] head_entry;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -413,7 +413,7 @@ module gw_packer
     join_bulk      = arrival && !in_priority;
     mark_write     = join_bulk || sweep_clearing || (sweep_mark.valid && sweep_distance[NUMBER_W-1]);
     mark_source    = join_bulk ? in_source : sweep_source;
-    mark_data      = join_bulk ? '{1'b1, joined_bulk_number} : '0;
+    mark_data      = join_bulk ? {1'b1, joined_bulk_number} : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -492,7 +492,7 @@ module gw_packer
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       queued[k]    = queue_tail[k] - queue_head[k];
-      ring_free[k] = RING_SIZE[k] - (write_pointer[k] - read_pointer[k]);
+      ring_free[k] = RING_SIZE[POINTER_W * k +: POINTER_W] - (write_pointer[k] - read_pointer[k]);
     end
     space_bulk     = ((QUEUE_W + 2)'(queued[BULK]) + (QUEUE_W + 2)'(open_count[BULK] != 8'd0)
                       < (QUEUE_W + 2)'(QUEUE_DEPTH)) ? 11'(ring_free[BULK]) : '0;
@@ -595,7 +595,7 @@ module gw_packer
             current_sequence <= container_sequence[start_class] - 16'(queued[start_class]);
             current_barrier  <= start_class && head_entry[PRIORITY].barrier_valid ? head_entry[PRIORITY].barrier
                                                                                    : 16'd0;
-            if (start_class && head_words[start_class] <= CAPACITY[PRIORITY])
+            if (start_class && head_words[start_class] <= CAPACITY[9 * PRIORITY +: 9])
               current_total <= 9'(PRIORITY_PAYLOAD_BYTES / 4);
             else
               current_total <= head_words[start_class] + 9'd1;

@@ -367,7 +367,7 @@ module gw_router
               send[u]     <= want[u] && fits[u];
               to_priority[u] <= ((u == 0) ? result.uplink0 : result.uplink1) == UPLINK_PRIORITY;
             end
-            state <= ((want[0] && fits[0]) || (want[1] && fits[1])) ? S_SEND : S_DRAIN;
+            state <= state_e'(((want[0] && fits[0]) || (want[1] && fits[1])) ? S_SEND : S_DRAIN);
           end
         end
 
@@ -375,7 +375,7 @@ module gw_router
           if (word_ready) begin
             if (take) ended <= stage_last;
             word_index <= word_index + 1'b1;
-            if (final_word) state <= (ended || (take && stage_last)) ? S_RELEASE : S_DRAIN;
+            if (final_word) state <= state_e'((ended || (take && stage_last)) ? S_RELEASE : S_DRAIN);
           end
         end
 
@@ -474,8 +474,10 @@ module gw_router
 
   // Flag events
   always_comb begin
-    steps = '0;
-    for (int d = 0; d < DESTS; d++) steps[d] = decided && result_hit && result.bus_mask[d];
+    logic [DESTS-1:0] bus_mask;
+    bus_mask = result.bus_mask;
+    steps    = '0;
+    for (int d = 0; d < DESTS; d++) steps[d] = decided && result_hit && bus_mask[d];
     steps[4 * WIDE_FIRST]      = state == S_HEAD && stage_valid;
     steps[4 * WIDE_FIRST + 2]  = decided && result_hit;
     steps[4 * WIDE_FIRST + 4]  = decided && !result_hit;
