@@ -79,19 +79,25 @@ Figures name the run record in `runs/` that they come from.
   (`runs/2026-12-21-model-*.md`).
 - Every planted fault of the mutant table is caught, and the equivalent and removed rows are listed with their
   reasons (`tests/cases/mutants/table.tsv`).
-- The short top-level list covers 94.8 % of the RTL's lines (4,156 of 4,386), above the 90 % target
-  (`doc/release_checks.rst`).
+- The short top-level list covers 94.9 % of the RTL's lines (4,375 of 4,610) on the RTL of commit f5cf045, above the
+  90 % target (`doc/release_checks.rst`).
+- `host_registers` passes on the synthesized netlist of commit f5cf045 (`make netlist-smoke`, `doc/release_checks.rst`).
+- The four-state Icarus run shows no unknown output of the subsystem after reset, in the RTL and in its Yosys
+  elaboration (`make four-state`, `doc/release_checks.rst`).
 - Every unit meets its out-of-context aim of a third above its clock on at least one seed, as given in its section
   of the specification.
-- The whole design synthesizes and packs into 80,759 of 83,640 logic cells and 180 of 208 DP16KD
-  (`runs/2026-12-21-pack-fits.md`).
+- The whole design synthesizes and packs into 66,236 of 83,640 logic cells (79.2 %) and 140 of 208 DP16KD
+  (`runs/2026-12-21-pnr-unit-rework.md` for the last change, `runs/2026-12-21-pack-unit-rework.md` for the rest).
 
 ### Open
 
-- Place and route of the whole design does not finish. It places on all four seeds, but router2 does not converge on
-  a die filled to 96.6 %, so no routed design, bitstream, final timing, hold check or routed crossing check exists.
-  After placement nextpnr estimates core_clk at 42.8 to 52.8 MHz and proto_clk at 71.4 to 80.3 MHz against 50 and
-  80 MHz; only seed 4 estimates both above their clocks (`runs/2026-12-21-pnr-full-first.md`).
+- Place and route of the whole design has not finished. The design places in 20 to 30 minutes, but router2 has not
+  brought the overuse to zero on any netlist so far: at 77.4 % of the logic cells it stalled at about 5,000 overused
+  wires and at 79.2 % with the CMAC key tables in distributed RAM at about 3,200. The heat maps put the remaining
+  overuse along the block RAM row at the centre of the die, wherever a message RAM was placed on it
+  (`runs/2026-12-21-pnr-unit-rework.md`). No routed design, bitstream, final timing, hold check or routed crossing
+  check exists yet. After placement nextpnr estimates core_clk at 50.3 to 58.0 MHz and proto_clk at 73.4 to
+  84.1 MHz against 50 and 80 MHz, and gtx_clk at 100.9 to 134.5 MHz against 125 MHz.
 - The units not built, and the release checks that fail or did not finish, in the list below.
 
 ## Known issues
@@ -102,7 +108,7 @@ Figures name the run record in `runs/` that they come from.
 | Uplink receivers, unpacker and downstream table not built | DR-5 and the second-review transmit-queue case (SR-4) are specified but not built. `dr5_downstream_line_rate` runs as a listed miss. |
 | Trace capture and SDRAM controller not built | Every frame reaches the buffer manager's trace port, but no record is written. DR-12, SR-6 and the every-frame trace requirement are untested at the top level, and `trace_readout` runs as a listed miss. The SDRAM pins are idle with CKE low. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only. |
-| Unit areas above their estimates | The estimates are not targets, but the whole design did not fit the device at first synthesis. After the area work it packs into 96.6 % of the logic cells and 180 of 208 block RAMs (`runs/2026-12-21-pack-fits.md`). A protocol engine with its codecs packs into 5,789 cells, a buffer manager with its RAM into 8,321 and a CMAC engine into 1,743 (unit sections of the specification). The CAN-FD controllers (estimated at 14,400 LUTs) and the trace unit cannot fit beside them at these sizes. |
+| Unit areas above their estimates | The estimates are not targets. After two rounds of area work the design packs into 79.2 % of the logic cells and 140 of 208 block RAMs (`runs/2026-12-21-pack-unit-rework.md`, `runs/2026-12-21-pnr-unit-rework.md`). Out of context, a buffer manager with its message RAM packs into 6,346 cells and a CMAC engine into 1,411 before its key table moved into distributed RAM (unit sections of the specification). That leaves about 17,400 cells, less than the CAN-FD controllers (estimated at 14,400 LUTs) and the trace unit (3,300) need at their estimates, and routing already fails at 77 %. |
 | Block RAM padding | Memories of 16 or 32 rows are declared 64 rows deep so that Yosys maps them to block RAM, because the wrapper has no memory-style parameter. On the chip this wastes SRAM area. |
 | USB FIFO write rate | The host port writes one byte every fourth cycle (15 Mbyte/s), because TXE# is seen three edges after the strobe through the I/O registers. The SDRAM budget assumed 480 Mbit/s of readout. |
 | Codec glitch tolerance | Two 2-sample glitches that touch bit edges in one byte can move the strobe out of its bit. Glitches away from edges are filtered. |
@@ -113,11 +119,17 @@ Figures name the run record in `runs/` that they come from.
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). The full delay of handshake data paths is estimated, not measured. A gtx reset cuts a frame on the wire without TX_ER. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, which limits bulk traffic to about 62 % of line rate with 1500-byte frames, above the specified upstream load. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), the 180° SDRAM clock phase is reasoned only, and the PLL loop filter settings are typical values. |
-| Four-state run fails | Icarus 13 cannot compile the RTL: it refuses packed and unpacked array parameters and assignment patterns with member names (`doc/release_checks.rst` lists each line). The same testbench on a Yosys elaboration of the subsystem showed no unknown output after reset, but that does not replace the check. |
-| Netlist smoke test not finished | The synthesized netlist verilates in about 11 minutes, but compiling the harness against it had not finished after 30 minutes, so `host_registers` has not run on the netlist. |
+| Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. The fourth configuration checker rule (bus-source burst) is not implemented. CAN remote frames lose their DLC in containers, and a CAN trace record cannot tell 11-bit from 29-bit IDs. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
-| Routing does not converge | With 96.6 % of the logic cells used, router2 lowers the overuse for 10 to 15 iterations and then raises it again on every seed (`runs/2026-12-21-pnr-full-first.md`). The logic must come down to about 85 % before the next attempt. |
-| Timing not closed | The placer's estimates miss core_clk (50 MHz) on seeds 1 to 3 and proto_clk (80 MHz) on seeds 1 to 3. No routed timing exists yet. |
-| Synthesis time | Synthesis of the whole design takes about 20 minutes, so CI takes longer than its twenty-minute aim. |
+| Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs. Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %. The overuse concentrates at the message RAM placed on the centre block RAM row. |
+| Timing not closed | No routed timing exists. The placer's estimates meet core_clk and proto_clk on some seeds only, and gtx_clk misses 125 MHz on seeds 1 and 3 of the 77.4 % netlist. |
+| Synthesis time | Synthesis of the whole design takes about 15 minutes, so CI takes about 22 minutes, above its twenty-minute aim. |
+| Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
+| Clock synchronization coverage | The engine testbench has three sync nodes, so only the k = 1 midpoint path of the fault-tolerant midpoint runs. k = 0 and k = 2, a full table, clipping and damping are not exercised by a committed test. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
+| Cluster register block | The block has no unit testbench. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait; that wait is exercised only at the top level. On the chip the copies add 960 storage bits per cluster. |
+| Router details | A container keeps the flush time that was set when it opened, and no test changes a flush time while containers are open. The counter sweep visits every counter every 10 cycles and a counter steps at most once in 11, which a simulation assertion guards. A key written into two overflow slots (a programming error) gives an OR of their slot numbers. |
+| SecOC and snapshot test gaps | The buffer manager testbench uses freshness lengths of 1 and 8 bytes and MAC lengths of 4 and 8 bytes only; no test uses a 16-byte MAC. The abort of a CMAC context by an abandon in its start cycle, a fault fixed in the area rework, is not forced by a test. The snapshot reads tag bytes from the CMAC context, which holds its tag until its next start. |
+| Message RAM timing out of context | The message RAM built alone with four read and four write ports misses 67 MHz on seed 1 by 0.3 MHz and meets it on seed 2. The buffer manager uses one read and one write port and meets it with a wide margin. |
+| Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
