@@ -44,3 +44,6 @@ the sixteen block RAMs of a message RAM sit within half the die's width. Both ar
 ![Seed 1 placement density](img/2026-12-21-pnr-rework-seed1-placement.png)
 ![Seed 1 overuse at iteration 17](img/2026-12-21-pnr-rework-seed1-congestion.png)
 ![Seed 4 placement density](img/2026-12-21-pnr-rework-seed4-placement.png)
+
+![Seed 2 placement density](img/2026-12-21-pnr-rework-seed2-placement.png)
+![Seed 3 placement density](img/2026-12-21-pnr-rework-seed3-placement.png)
