@@ -91,13 +91,13 @@ Figures name the run record in `runs/` that they come from.
 
 ### Open
 
-- Place and route of the whole design has not finished. The design places in 20 to 30 minutes, but router2 has not
-  brought the overuse to zero on any netlist so far: at 77.4 % of the logic cells it stalled at about 5,000 overused
-  wires and at 79.2 % with the CMAC key tables in distributed RAM at about 3,200. The heat maps put the remaining
-  overuse along the block RAM row at the centre of the die, wherever a message RAM was placed on it
-  (`runs/2026-12-21-pnr-unit-rework.md`). No routed design, bitstream, final timing, hold check or routed crossing
-  check exists yet. After placement nextpnr estimates core_clk at 50.3 to 58.0 MHz and proto_clk at 73.4 to
-  84.1 MHz against 50 and 80 MHz, and gtx_clk at 100.9 to 134.5 MHz against 125 MHz.
+- Place and route of the whole design has not finished. The design places in 15 to 30 minutes, but router2 has not
+  brought the overuse to zero on any netlist so far. The closest run, at 79.2 % with the CMAC key tables in
+  distributed RAM, reached 3,151 overused wires before the overuse rose again
+  (`runs/2026-12-21-pnr-keytables-floorplan.md`). The heat maps put the remaining overuse along the block RAM row
+  that holds a message RAM, and two floorplans made it worse. No routed design, bitstream, final timing, hold check
+  or routed crossing check exists yet. After placement nextpnr estimates core_clk at 48.8 to 58.0 MHz and proto_clk
+  at 70.3 to 84.1 MHz against 50 and 80 MHz, and gtx_clk at 100.9 to 134.5 MHz against 125 MHz.
 - The units not built, and the release checks that fail or did not finish, in the list below.
 
 ## Known issues
@@ -123,7 +123,7 @@ Figures name the run record in `runs/` that they come from.
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. The fourth configuration checker rule (bus-source burst) is not implemented. CAN remote frames lose their DLC in containers, and a CAN trace record cannot tell 11-bit from 29-bit IDs. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
-| Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs. Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %. The overuse concentrates at the message RAM placed on the centre block RAM row. |
+| Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs, best 3,151 overused wires (`runs/2026-12-21-pnr-keytables-floorplan.md`). Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %. The overuse follows the message RAMs, whose eight banks each take the 72-bit write word and give a 72-bit read word, to the block RAM row that holds them. Registered bank copies next to the blocks are the next step, and they need the pipeline model checked again. |
 | Timing not closed | No routed timing exists. The placer's estimates meet core_clk and proto_clk on some seeds only, and gtx_clk misses 125 MHz on seeds 1 and 3 of the 77.4 % netlist. |
 | Synthesis time | Synthesis of the whole design takes about 15 minutes, so CI takes about 22 minutes, above its twenty-minute aim. |
 | Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
