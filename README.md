@@ -133,3 +133,4 @@ Figures name the run record in `runs/` that they come from.
 | SecOC and snapshot test gaps | The buffer manager testbench uses freshness lengths of 1 and 8 bytes and MAC lengths of 4 and 8 bytes only; no test uses a 16-byte MAC. The abort of a CMAC context by an abandon in its start cycle, a fault fixed in the area rework, is not forced by a test. The snapshot reads tag bytes from the CMAC context, which holds its tag until its next start. |
 | Message RAM timing out of context | The message RAM built alone with four read and four write ports misses 67 MHz on seed 1 by 0.3 MHz and meets it on seed 2. The buffer manager uses one read and one write port and meets it with a wide margin. |
 | Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
+| No floorplan | The placer places the design without region constraints. A floorplan with each cluster's buffer manager and CMAC engines in a quarter of the die did not legalize, and one that kept the buffer managers off the centre block RAM row raised the overuse (`runs/2026-12-21-pnr-keytables-floorplan.md`), so the hand-off has no floorplan yet. |
