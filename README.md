@@ -44,7 +44,8 @@ It checks the pin constraints against the Trellis database and the flow checks a
 Verilator `-Wall` and Yosys `read_slang`, runs the reference model's unit tests, plants the faults of the mutant table
 and requires each to be caught, runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`
 and packs it with `nextpnr-ecp5 --pack-only`. The tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and
-g++ 12 as installed on the build machine. Synthesis alone takes about 20 minutes, so a full CI run takes about 25.
+g++ 12 as installed on the build machine. Synthesis alone takes about 14 minutes, and it runs beside the other
+checks, so a full CI run on a clean checkout takes about 15 minutes.
 
 Runs outside CI are make targets as well.
 
@@ -125,7 +126,6 @@ Figures name the run record in `runs/` that they come from.
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
 | Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs, best 3,151 overused wires (`runs/2026-12-21-pnr-keytables-floorplan.md`). Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %. The overuse follows the message RAMs, whose eight banks each take the 72-bit write word and give a 72-bit read word, to the block RAM row that holds them. Registered bank copies next to the blocks are the next step, and they need the pipeline model checked again. |
 | Timing not closed | No routed timing exists. The placer's estimates meet core_clk and proto_clk on some seeds only, and gtx_clk misses 125 MHz on seeds 1 and 3 of the 77.4 % netlist. |
-| Synthesis time | Synthesis of the whole design takes about 15 minutes, so CI takes about 22 minutes, above its twenty-minute aim. |
 | Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
 | Clock synchronization coverage | The engine testbench has three sync nodes, so only the k = 1 midpoint path of the fault-tolerant midpoint runs. k = 0 and k = 2, a full table, clipping and damping are not exercised by a committed test. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
 | Cluster register block | The block has no unit testbench. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait; that wait is exercised only at the top level. On the chip the copies add 960 storage bits per cluster. |
