@@ -124,7 +124,7 @@ Figures name the run record in `runs/` that they come from.
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. The fourth configuration checker rule (bus-source burst) is not implemented. CAN remote frames lose their DLC in containers, and a CAN trace record cannot tell 11-bit from 29-bit IDs. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
-| Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs, best 3,151 overused wires (`runs/2026-12-21-pnr-keytables-floorplan.md`). Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %. The overuse follows the message RAMs, whose eight banks each take the 72-bit write word and give a 72-bit read word, to the block RAM row that holds them. Registered bank copies next to the blocks are the next step, and they need the pipeline model checked again. |
+| Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs, best 3,151 overused wires (`runs/2026-12-21-pnr-keytables-floorplan.md`). Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %, and at 79.2 % it stopped gaining after about 20 minutes with 190,000 of 315,000 arcs left. The overuse follows the message RAMs, whose eight banks each take the 72-bit write word and give a 72-bit read word, to the block RAM row that holds them. Registered bank copies next to the blocks are the next step, and they need the pipeline model checked again. |
 | Timing not closed | No routed timing exists. The placer's estimates meet core_clk and proto_clk on some seeds only, and gtx_clk misses 125 MHz on seeds 1 and 3 of the 77.4 % netlist. |
 | Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
 | Clock synchronization coverage | The engine testbench has three sync nodes, so only the k = 1 midpoint path of the fault-tolerant midpoint runs. k = 0 and k = 2, a full table, clipping and damping are not exercised by a committed test. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |

@@ -31,6 +31,18 @@ congestion_png:    5662  subsystem.g_cluster[2].fr_cluster.buffer_manager
 congestion_png:    3807  subsystem.g_cluster[3].fr_cluster.buffer_manager
 ```
 
+Router1 was run on the same netlist without a floorplan, on seed 1 (the placement of the best router2 run) and on
+seed 2, to see whether its rip-up finds a route where router2's does not. Seed 2 placed with estimates of 57.62 MHz
+for core_clk, 80.04 MHz for proto_clk and 142.86 MHz for gtx_clk. Neither came near the end, and both were stopped.
+
+| Router1 | Arcs | Left after about 11 minutes | Left after about 21 minutes | Left when stopped |
+|---|---|---|---|---|
+| seed 1 | 315,267 | 232,996 (657 s) | 190,164 (1,230 s) | 190,434 after 2,111 s |
+| seed 2 | 315,210 | 293,374 (704 s) | 286,082 (1,282 s) | 243,778 after 2,189 s |
+
+On seed 1 the count of arcs left stopped falling after about 20 minutes, with batches of 1,000 arcs taking up to
+125 s, which is router1's rip-up cycling in the same congested region.
+
 So the centre row is not worse than the others. The overuse follows the message RAMs to whichever row holds
 them, and it is the wiring of a message RAM, 72 bits written into any of sixteen DP16KD and eight 72-bit outputs
 gathered, that a block RAM row cannot carry beside the other users of that row. Neither floorplan is kept. The
@@ -47,3 +59,4 @@ changed pipeline before the RTL changes.
 ![Seed 1 placement density, buffer managers off the centre row](img/2026-12-21-pnr-floorplan-seed1-placement.png)
 ![Seed 1 overuse at iteration 8, buffer managers off the centre row](img/2026-12-21-pnr-floorplan-seed1-congestion.png)
 ![Seed 4 placement density, buffer managers off the centre row](img/2026-12-21-pnr-floorplan-seed4-placement.png)
+![Seed 2 placement density, router1 run](img/2026-12-21-pnr-router1-seed2-placement.png)
