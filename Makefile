@@ -7,10 +7,16 @@ JOBS   ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: test flow-check mutants cdc-delays coverage four-state netlist-smoke lint model-test tb-short tb-long lpf-check synth pack model pnr pnr-seeds ooc release clean
+.PHONY: test unit-cases flow-check mutants cdc-delays coverage four-state netlist-smoke lint model-test tb-short tb-long lpf-check synth pack model pnr pnr-seeds ooc release clean
 
 # CI entry point
-test: flow-check lint model-test mutants tb-short synth pack
+test: flow-check lint model-test mutants unit-cases tb-short synth pack
+
+# Named unit cases, each with its bad input
+unit-cases:
+	$(MAKE) -C tb/unit/fr_buffer_manager cases cases-bad
+	$(MAKE) -C tb/unit/fr_cluster_regs lint sim bad
+	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test

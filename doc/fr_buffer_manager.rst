@@ -352,9 +352,17 @@ double-bit error injected in a secured entry       the entry is skipped, the fra
 core reset in mid-traffic                          the first access after it is answered, counters are clear,
                                                    16 frames after it are presented in order
 ``--bad``: one expected word corrupted             the run fails (``make bad``)
+``secoc_profiles``: TMAC 16 with TFV 0, 2 and 3,    every entry, trace, counter and last accepted value against the
+TFV 5 with TMAC 13, near the freshness wrap         model, worst verdict 473 cycles, seeds 1 to 20
+``secoc_abandon_start``: abandon swept from 4       the next secured frame passes within one slot, after a bad
+cycles before to 4 after the CMAC context start     descriptor and after a staging flush, seeds 1 to 12
 =================================================  ===============================================================
+
+The named cases run with ``make cases`` and fail on a corrupted expected value with ``make cases-bad``. ``make
+faults`` plants three verifier faults (the original start-cycle abandon, a MAC count cut to 4 bits, the 16th MAC
+byte not compared), and each is caught by one of the cases.
 
 Not covered yet: an ECC error on a ring word read by the verifier or the router stream, a key that is never written
 (the 8191-cycle time-out), the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count differs from the header
-length, and a four-state run. The secured entries of the testbench use a TFV of 1 and 8 and a TMAC of 4 and 8
-only, and no frame is abandoned in the cycle in which the CMAC context takes its start.
+length, a four-state run, and a time-out in the cycle in which the CMAC context takes its start (only abandons
+are forced there).

@@ -137,8 +137,9 @@ FlexRay cluster, windows 0x0010 to 0x0013
 -----------------------------------------
 
 Configuration registers from 0x0100 to 0x040B take writes only while RUN is 0 and the engine reports halted. A write
-at any other time is refused with an error and changes nothing. The buffer manager's registers occupy 0x1000 to
-0x1FFF of the same window.
+at any other time is refused with an error and changes nothing. A read of an offset that holds no register and a
+write to a read-only register are refused with an error too, and reserved bits read as zero. The buffer manager's
+registers occupy 0x1000 to 0x1FFF of the same window.
 
 =============  ======================  ====  ======================================================
 Offset         Register                Type  Meaning

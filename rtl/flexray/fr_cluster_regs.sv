@@ -56,7 +56,8 @@ module fr_cluster_regs
   logic [4:0] parameter_index;
   logic [3:0] table_index;
 
-  assign config_range     = reg_addr[15:10] == '0 && reg_addr[9:8] != 2'd0;
+  assign config_range     = reg_addr[15:10] == '0 && reg_addr[9:8] != 2'd0
+                            || reg_addr[15:4] == 12'h040 && reg_addr[3:2] != 2'd3;
   assign status_hit       = reg_addr[15:6] == '0 && reg_addr[1:0] == 2'd0 && reg_addr[5:2] <= 4'd8;
   assign parameter_index  = reg_addr[6:2];
   assign parameter_hit    = reg_addr[15:7] == 9'h002 && reg_addr[1:0] == 2'd0
@@ -79,7 +80,7 @@ module fr_cluster_regs
 
   assign write_config    = local_access && reg_write && !run && halted && config_range;
   assign parameter_store = write_config && parameter_hit;
-  assign table_store     = (write_config && (slot_hit || static_hit)) || (local_access && reg_write && filter_hit);
+  assign table_store     = write_config && (slot_hit || static_hit || filter_hit);
 
   // Field widths of the cluster parameters
   function automatic logic [13:0] parameter_mask(input logic [4:0] index);
@@ -226,7 +227,7 @@ module fr_cluster_regs
         reg_error <= refused
                      || (reg_write && config_range && !write_config)
                      || (reg_write && reg_addr[15:8] == '0 && reg_addr[7:2] != '0)
-                     || (filter_write_hit && !(reg_write && !run && halted));
+                     || (filter_write_hit && !reg_write);
 
         if (reg_write && reg_addr == 16'h0000) run <= reg_wdata[0];
 
@@ -280,11 +281,11 @@ module fr_cluster_regs
         end
 
         // Stage a receive filter and write it
-        if (reg_write && filter_hit) begin
+        if (write_config && filter_hit) begin
           if (reg_addr[2]) filter_frame   <= {reg_wdata[31], reg_wdata[26:16], reg_wdata[10:0]};
           else             filter_message <= reg_wdata;
         end
-        if (filter_write_hit && reg_write && !run && halted) begin
+        if (write_config && filter_write_hit) begin
           filter_write                <= 1'b1;
           filter_address              <= reg_wdata[3:0];
           filter_channel              <= reg_wdata[4];

@@ -13,9 +13,12 @@ MODEL := $(addprefix $(ROOT)/model/src/, aes.cpp secoc.cpp trace.cpp types.cpp)
 VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -O2 -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" \
           $(CURDIR)/lint.vlt
 
-.PHONY: all lint sim bad synth pnr clean
+CASES  := secoc_profiles secoc_abandon_start
+FAULTS := abandon_start mac_count_4bit mac_mask_15
 
-all: lint sim bad pnr
+.PHONY: all lint sim bad cases cases-bad faults synth pnr clean
+
+all: lint sim bad cases cases-bad faults pnr
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module fr_buffer_manager
@@ -36,6 +39,29 @@ bad: $(BUILD)/sim/tb_fr_buffer_manager
 	! $(BUILD)/sim/tb_fr_buffer_manager --bad > $(BUILD)/bad.log
 	@grep "BUFFER MANAGER TEST FAILED" $(BUILD)/bad.log
 	@echo "bad input caught"
+
+# Named cases, each run on its own
+cases: $(BUILD)/sim/tb_fr_buffer_manager
+	@failed=0; for name in $(CASES); do \
+	  echo "case $$name"; \
+	  $(BUILD)/sim/tb_fr_buffer_manager --case $$name > $(BUILD)/case_$$name.log 2>&1; \
+	  grep "^CASE $$name: PASS" $(BUILD)/case_$$name.log || \
+	    { grep -m 5 "^ERROR" $(BUILD)/case_$$name.log; echo "CASE $$name: FAIL"; failed=1; }; \
+	done; exit $$failed
+
+# Each case with one expected value corrupted must fail
+cases-bad: $(BUILD)/sim/tb_fr_buffer_manager
+	@for name in $(CASES); do \
+	  ! $(BUILD)/sim/tb_fr_buffer_manager --case $$name --bad > $(BUILD)/case_bad_$$name.log 2>&1 || \
+	    { echo "case $$name passed on a bad input"; exit 1; }; \
+	  grep "^CASE $$name: FAIL" $(BUILD)/case_bad_$$name.log || { echo "case $$name: no result line"; exit 1; }; \
+	done
+	@echo "bad inputs caught"
+
+# Each planted verifier fault must make its case fail
+faults:
+	@for fault in $(FAULTS); do ./plant_fault.sh $$fault $(BUILD)/fault_$$fault || exit 1; done
+	@echo "faults: every planted fault caught"
 
 synth:
 	mkdir -p $(BUILD)

@@ -22,6 +22,7 @@ namespace {
 
 constexpr int CLUSTER = 1;
 constexpr unsigned STATIC_SLOTS = 10;
+constexpr uint64_t NEVER = ~uint64_t{0};
 
 // Register offsets
 constexpr uint16_t CONTROL = 0x1000;
@@ -108,6 +109,8 @@ public:
     int word_gap_max = 30;
     bool cut_request = false;
     int cut_countdown = -1;
+    uint64_t cut_at = NEVER;
+    uint64_t desc_not_before[2] = {0, 0};
 
     // Router
     std::vector<uint64_t> entry_words[2];
@@ -130,6 +133,10 @@ public:
     uint64_t scan_length[2] = {0, 0};
     uint64_t longest_scan = 0;
     std::map<std::pair<unsigned, unsigned>, uint64_t> event_taken;
+
+    // Receive context starts and abandons
+    std::vector<uint64_t> start_cycles[2];
+    std::vector<uint64_t> abandon_cycles[2];
 
     void step() {
         drive();
@@ -160,7 +167,8 @@ public:
                     data = frame->words[word_index[c]];
                 }
                 // Show the descriptor a few cycles before the last word
-                if (!desc_taken[c] && word_index[c] + 1 >= frame->words.size() && wait[c] <= 3) {
+                if (!desc_taken[c] && word_index[c] + 1 >= frame->words.size() && wait[c] <= 3 &&
+                    cycle >= desc_not_before[c]) {
                     desc_valid |= 1 << c;
                     desc = frame->desc;
                 }
@@ -190,10 +198,18 @@ public:
     }
 
     void observe() {
+        for (int c = 0; c < 2; ++c) {
+            if (top.start_taken >> c & 1) start_cycles[c].push_back(cycle);
+            if (top.abandon_seen >> c & 1) abandon_cycles[c].push_back(cycle);
+        }
+
         // Flush the staging in the middle of a frame of channel A
         if (cut_countdown >= 0) --cut_countdown;
-        if (cut_request && !staging[0].empty() && word_index[0] >= 2) {
+        bool cut_now = cut_request && !staging[0].empty() && word_index[0] >= 2;
+        if (cut_at == cycle && !staging[0].empty()) cut_now = true;
+        if (cut_now) {
             cut_request = false;
+            cut_at = NEVER;
             cut_countdown = 5;
             staging[0].pop_front();
             word_index[0] = 0;
@@ -469,12 +485,304 @@ void submit(Bench& bench, std::vector<RxFrame*>& frames) {
     for (RxFrame* f : frames) bench.staging[f->channel].push_back(f);
 }
 
+// Secured frame of an entry, with its verdict taken from the model receiver
+RxFrame* secured_frame(const SecuredEntry& entry, const Bytes& payload, gwmodel::SecocReceiver& receiver) {
+    RxFrame* f = new RxFrame;
+    f->channel = entry.channel;
+    f->frame_id = entry.frame_id;
+    f->secured = true;
+    f->desc = GOOD;
+    f->payload = payload;
+    gwmodel::SecocVerdict verdict = receiver.receive(f->payload);
+    f->expect_pass = verdict.accepted;
+    f->expect_present = verdict.accepted;
+    finish_frame(*f);
+    return f;
+}
+
+// Authentic PDU length that makes the secured payload a whole number of 2-byte words
+size_t pdu_length(const gwmodel::SecocProfile& profile, unsigned max_words) {
+    unsigned trailer = profile.freshness_bytes + profile.mac_bytes;
+    unsigned words = static_cast<unsigned>(random_int(static_cast<int>((trailer + 1) / 2), static_cast<int>(max_words)));
+    return 2 * words - trailer;
+}
+
+bool check_freshness_stored(Bench& bench, const SecuredEntry& entry, const gwmodel::SecocReceiver& receiver,
+                            const char* name) {
+    uint64_t stored = bench.ram_read(0x840 + entry.index);
+    std::printf("  %s: last accepted %#llx, model %#llx\n", name, static_cast<unsigned long long>(stored),
+                static_cast<unsigned long long>(receiver.last_accepted));
+    if (stored != receiver.last_accepted) {
+        fail(std::string(name) + ": last accepted freshness differs from the model");
+        return false;
+    }
+    return true;
+}
+
+// Case secoc_profiles: a 16-byte MAC with TFV of 0, 2 and 3 bytes, and TFV 5 with TMAC 13
+bool case_secoc_profiles(Bench& bench, const Block& key) {
+    std::printf("case secoc_profiles\n");
+    int errors_before = errors;
+    struct Profile {
+        SecuredEntry entry;
+        const char* name;
+        gwmodel::SecocReceiver receiver;
+        unsigned passes = 0, fails = 0, last_byte_fails = 0, empty_pdus = 0, empty_passes = 0, sent = 0;
+    };
+    Profile profiles[] = {
+        {{10, 22, 0, 1, {0x5A01, 2, 16}, 0x1FFF0}, "A TFV 2 TMAC 16", {}},
+        {{11, 23, 0, 1, {0x5A02, 5, 13}, 0xFFFFFFFFF0ull}, "A TFV 5 TMAC 13", {}},
+        {{12, 24, 1, 1, {0x5A03, 0, 16}, 0x77}, "B TFV 0 TMAC 16", {}},
+        {{13, 25, 1, 1, {0x5A04, 3, 16}, 0xFFFFF8}, "B TFV 3 TMAC 16", {}},
+    };
+    for (Profile& p : profiles) {
+        bench.ram_write(0x800 + p.entry.index, p.entry.entry_word());
+        bench.ram_write(0x840 + p.entry.index, p.entry.last);
+        p.receiver = {key, p.entry.profile, p.entry.last};
+    }
+
+    // Build the traffic, a fifth plain frames
+    std::vector<RxFrame*> frames;
+    Bytes replay[4];
+    RxFrame* planted = nullptr;
+    for (int n = 0; n < 60; ++n) {
+        for (int c = 0; c < 2; ++c) {
+            if (random_int(0, 4) == 0) {
+                RxFrame* f = new RxFrame;
+                f->channel = c;
+                f->frame_id = static_cast<unsigned>(random_int(1, 19));
+                f->payload = random_bytes(2 * static_cast<size_t>(random_int(0, 40)));
+                f->desc = GOOD;
+                f->expect_present = true;
+                finish_frame(*f);
+                frames.push_back(f);
+                continue;
+            }
+            int which = 2 * c + random_int(0, 1);
+            Profile& p = profiles[which];
+            const gwmodel::SecocProfile& profile = p.entry.profile;
+            // Force a spoiled last MAC byte in the fourth and eighth frames, and an empty PDU in the sixth
+            unsigned trailer = profile.freshness_bytes + profile.mac_bytes;
+            unsigned nth = p.sent++;
+            size_t length = nth == 5 && trailer % 2 == 0 ? 0 : pdu_length(profile, random_int(0, 7) == 0 ? 127 : 40);
+            Bytes pdu = random_bytes(length);
+            uint64_t last = p.receiver.last_accepted;
+            unsigned largest_step = profile.freshness_bytes == 0 ? 1 : profile.freshness_bytes == 2 ? 3000 : 40;
+            uint64_t step = static_cast<uint64_t>(random_int(1, static_cast<int>(largest_step)));
+            Bytes payload;
+            int variant = nth == 3 || nth == 7 ? 4 : random_int(0, 7);
+            bool last_byte = false;
+            if (variant <= 3) {
+                payload = gwmodel::secoc_secure(key, profile, pdu, last + step);
+                replay[which] = payload;
+            } else if (variant == 4) {
+                // Spoil the last MAC byte only
+                payload = gwmodel::secoc_secure(key, profile, pdu, last + step);
+                payload.back() ^= 0x80;
+                last_byte = true;
+            } else if (variant == 5) {
+                payload = gwmodel::secoc_secure(key, profile, pdu, last + step);
+                payload[length + profile.freshness_bytes + static_cast<size_t>(random_int(0, static_cast<int>(profile.mac_bytes) - 1))] ^= 0x01;
+            } else if (variant == 6 && !replay[which].empty()) {
+                payload = replay[which];
+            } else {
+                // Freshness not past L, or skipped by one for TFV 0
+                payload = gwmodel::secoc_secure(key, profile, pdu, profile.freshness_bytes == 0 ? last + 2 : last);
+            }
+            RxFrame* f = secured_frame(p.entry, payload, p.receiver);
+            if (length == 0) ++p.empty_pdus;
+            if (length == 0 && f->expect_pass) ++p.empty_passes;
+            if (f->expect_pass) ++p.passes;
+            else ++p.fails;
+            if (last_byte && !f->expect_pass) {
+                ++p.last_byte_fails;
+                if (!planted && profile.mac_bytes == 16) planted = f;
+            }
+            frames.push_back(f);
+        }
+    }
+
+    // Expect one spoiled frame to pass on request, so the check must fail
+    if (bad_input && planted) {
+        std::printf("  bad input: a frame with a spoiled 16th MAC byte expected to pass\n");
+        planted->expect_present = true;
+        planted->expect_pass = true;
+    }
+
+    uint32_t pass_before[2], fail_before[2];
+    for (int c = 0; c < 2; ++c) {
+        pass_before[c] = bench.counter(Counter(PASS_A + c));
+        fail_before[c] = bench.counter(Counter(FAIL_A + c));
+    }
+    bench.latencies.clear();
+    submit(bench, frames);
+    bench.drain(800000);
+
+    // Compare with the model
+    for (int c = 0; c < 2; ++c) check_entries(bench, frames, c, 0, "secoc_profiles");
+    check_traces(bench, frames, bench.counter(TRACE_DROPS), "secoc_profiles");
+    for (int c = 0; c < 2; ++c) {
+        unsigned want_pass = profiles[2 * c].passes + profiles[2 * c + 1].passes;
+        unsigned want_fail = profiles[2 * c].fails + profiles[2 * c + 1].fails;
+        uint32_t pass = bench.counter(Counter(PASS_A + c)) - pass_before[c];
+        uint32_t failed = bench.counter(Counter(FAIL_A + c)) - fail_before[c];
+        std::printf("  channel %c: verification pass %u, fail %u (model %u, %u)\n", 'A' + c, pass, failed, want_pass,
+                    want_fail);
+        if (pass != want_pass || failed != want_fail) fail("secoc_profiles: verdict counters differ from the model");
+    }
+    for (Profile& p : profiles) {
+        std::printf("  %s: %u pass, %u fail, %u failed by the last MAC byte alone, %u empty PDUs (%u pass)\n",
+                    p.name, p.passes, p.fails, p.last_byte_fails, p.empty_pdus, p.empty_passes);
+        check_freshness_stored(bench, p.entry, p.receiver, p.name);
+        if (p.passes < 3 || p.last_byte_fails < 1) fail(std::string(p.name) + ": traffic too thin for the case");
+    }
+    if ((profiles[0].receiver.last_accepted >> 16) == (profiles[0].entry.last >> 16) ||
+        (profiles[3].receiver.last_accepted >> 24) == (profiles[3].entry.last >> 24) ||
+        (profiles[1].receiver.last_accepted >> 40) == (profiles[1].entry.last >> 40))
+        fail("secoc_profiles: a truncated freshness value never wrapped");
+    uint64_t worst = 0;
+    for (uint64_t l : bench.latencies) worst = std::max(worst, l);
+    std::printf("  descriptor to verdict: %zu secured frames, worst %llu cycles\n", bench.latencies.size(),
+                static_cast<unsigned long long>(worst));
+    if (worst > 3250) fail("secoc_profiles: verdict later than one 65 us slot after the frame end");
+
+    for (RxFrame* f : frames) delete f;
+    bool passed = errors == errors_before;
+    std::printf("CASE secoc_profiles: %s\n", passed ? "PASS" : "FAIL");
+    return passed;
+}
+
+// Case secoc_abandon_start: a frame abandoned in the cycle in which the receive context takes its start
+bool case_secoc_abandon_start(Bench& bench, const Block& key) {
+    std::printf("case secoc_abandon_start\n");
+    int errors_before = errors;
+    SecuredEntry entry{14, 26, 0, 1, {0x6B01, 1, 16}, 0x40};
+    bench.ram_write(0x800 + entry.index, entry.entry_word());
+    bench.ram_write(0x840 + entry.index, entry.last);
+    gwmodel::SecocReceiver receiver{key, entry.profile, entry.last};
+    bench.word_gap_max = 0;
+
+    auto good_payload = [&]() {
+        return gwmodel::secoc_secure(key, entry.profile, random_bytes(pdu_length(entry.profile, 10)),
+                                     receiver.last_accepted + 1);
+    };
+    auto wait_for_header = [&](RxFrame* f) {
+        uint64_t limit = bench.cycle + 100000;
+        while (f->stamp == 0 && bench.cycle < limit) bench.step();
+        if (f->stamp == 0) fail("secoc_abandon_start: header word not taken");
+        return f->stamp;
+    };
+    auto first_start_after = [&](uint64_t from) {
+        for (uint64_t s : bench.start_cycles[0])
+            if (s >= from) return s;
+        return NEVER;
+    };
+
+    // Measure the header to start distance with the descriptor held back
+    RxFrame* probe = secured_frame(entry, good_payload(), receiver);
+    std::vector<RxFrame*> probe_list = {probe};
+    bench.desc_not_before[0] = NEVER;
+    submit(bench, probe_list);
+    uint64_t header = wait_for_header(probe);
+    bench.run(400);
+    bench.desc_not_before[0] = 0;
+    bench.drain(100000);
+    uint64_t start = first_start_after(header);
+    check_entries(bench, probe_list, 0, 0, "secoc_abandon_start probe");
+    check_traces(bench, probe_list, 0, "secoc_abandon_start probe");
+    if (start == NEVER) {
+        fail("secoc_abandon_start: the probe frame never started the receive context");
+        delete probe;
+        std::printf("CASE secoc_abandon_start: FAIL\n");
+        return false;
+    }
+    uint64_t distance = start - header;
+    std::printf("  header word to context start: %llu cycles\n", static_cast<unsigned long long>(distance));
+    delete probe;
+
+    // Sweep the abandon across the start, by a bad descriptor and by a staging flush
+    const char* routes[] = {"descriptor", "flush"};
+    unsigned hits[2] = {0, 0};
+    for (int route = 0; route < 2; ++route) {
+        for (int offset = -4; offset <= 4; ++offset) {
+            uint32_t pass_before = bench.counter(PASS_A);
+            RxFrame* dropped = new RxFrame;
+            dropped->channel = 0;
+            dropped->frame_id = entry.frame_id;
+            dropped->payload = good_payload();
+            dropped->desc = route == 0 ? GOOD & ~FRAME_CRC_OK : GOOD;
+            finish_frame(*dropped);
+            if (bad_input && route == 0 && offset == 0) {
+                std::printf("  bad input: the abandoned frame expected at the router\n");
+                dropped->expect_present = true;
+            }
+            std::vector<RxFrame*> one = {dropped};
+            bench.desc_not_before[0] = NEVER;
+            bench.start_cycles[0].clear();
+            bench.abandon_cycles[0].clear();
+            submit(bench, one);
+            uint64_t target = wait_for_header(dropped) + distance + static_cast<uint64_t>(offset);
+
+            // A descriptor taken in cycle t, or a flush seen in t + 1, abandons in t + 1
+            if (route == 0) bench.desc_not_before[0] = target - 1;
+            else bench.cut_at = target - 2;
+            while (!bench.staging[0].empty() && bench.cycle < target + 2000) bench.step();
+            bench.desc_not_before[0] = 0;
+            bench.cut_at = NEVER;
+            bench.run(300);
+
+            uint64_t started = first_start_after(target - 20);
+            uint64_t abandoned = bench.abandon_cycles[0].empty() ? NEVER : bench.abandon_cycles[0].front();
+            bool hit = started != NEVER && started == abandoned;
+            hits[route] += hit;
+
+            // The next secured frame must pass
+            RxFrame* next = secured_frame(entry, good_payload(), receiver);
+            std::vector<RxFrame*> pair = {dropped, next};
+            std::vector<RxFrame*> follow = {next};
+            bench.latencies.clear();
+            submit(bench, follow);
+            bench.drain(100000);
+            uint64_t latency = bench.latencies.empty() ? NEVER : bench.latencies.front();
+            char when[64];
+            if (started == NEVER || abandoned == NEVER)
+                std::snprintf(when, sizeof when, "before the context start");
+            else
+                std::snprintf(when, sizeof when, "%+lld cycles from the context start%s",
+                              static_cast<long long>(abandoned) - static_cast<long long>(started),
+                              hit ? ", same cycle" : "");
+            std::printf("  %s, offset %+d: abandoned %s, next frame verdict after %lld cycles\n", routes[route],
+                        offset, when, latency == NEVER ? -1LL : static_cast<long long>(latency));
+            if (abandoned == NEVER) fail("secoc_abandon_start: the frame was not abandoned");
+            check_entries(bench, pair, 0, 0, "secoc_abandon_start");
+            if (route == 0) check_traces(bench, pair, 0, "secoc_abandon_start");
+            else check_traces(bench, follow, 0, "secoc_abandon_start");
+            if (bench.counter(PASS_A) - pass_before != 1) fail("secoc_abandon_start: next frame not counted as passed");
+            if (latency == NEVER || latency > 3250) fail("secoc_abandon_start: next frame verdict missing or late");
+            delete dropped;
+            delete next;
+        }
+    }
+    check_freshness_stored(bench, entry, receiver, "entry 14");
+    std::printf("  abandons in the start cycle: %u by descriptor, %u by flush\n", hits[0], hits[1]);
+    if (hits[0] == 0 || hits[1] == 0) fail("secoc_abandon_start: the sweep never abandoned in the start cycle");
+    bench.word_gap_max = 30;
+
+    bool passed = errors == errors_before;
+    std::printf("CASE secoc_abandon_start: %s\n", passed ? "PASS" : "FAIL");
+    return passed;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    for (int i = 1; i < argc; ++i)
+    std::string case_name;
+    for (int i = 1; i < argc; ++i) {
         if (std::strcmp(argv[i], "--bad") == 0) bad_input = true;
+        if (std::strcmp(argv[i], "--case") == 0 && i + 1 < argc) case_name = argv[++i];
+        if (std::strcmp(argv[i], "--seed") == 0 && i + 1 < argc) rng.seed(static_cast<unsigned>(std::atoi(argv[++i])));
+    }
 
     Bench bench;
     std::printf("reset and message RAM initialization\n");
@@ -491,6 +799,17 @@ int main(int argc, char** argv) {
     bench.write_key(1, rx_key);
     bench.write_key(2, tx_key);
     if (!(bench.top.key_ready_a >> 1 & 1) || !(bench.top.key_ready_b >> 2 & 1)) fail("keys not ready");
+
+    // Run one named case on its own
+    if (!case_name.empty()) {
+        bool passed = false;
+        if (case_name == "secoc_profiles") passed = case_secoc_profiles(bench, rx_key);
+        else if (case_name == "secoc_abandon_start") passed = case_secoc_abandon_start(bench, rx_key);
+        else std::printf("unknown case %s\n", case_name.c_str());
+        passed = passed && errors == 0;
+        std::printf("BUFFER MANAGER TEST %s\n", passed ? "PASSED" : "FAILED");
+        return passed ? 0 : 1;
+    }
 
     SecuredEntry entry_a{3, 20, 0, 1, {0x1234, 1, 4}, 0xF0};
     SecuredEntry entry_b{7, 21, 1, 1, {0x4321, 8, 8}, 100};

@@ -60,7 +60,9 @@ module tb_fr_buffer_manager
   output logic         trace_last,
 
   output logic [1:0]   verdict_seen,
-  output logic [1:0]   scan_busy
+  output logic [1:0]   scan_busy,
+  output logic [1:0]   start_taken,
+  output logic [1:0]   abandon_seen
 );
 
   logic           stg_valid_u [2];
@@ -121,6 +123,10 @@ module tb_fr_buffer_manager
   // Verdicts for the latency measurement
   assign verdict_seen = {dut.verdict_valid[1], dut.verdict_valid[0]};
   assign scan_busy    = {dut.verifier_scanning[1], dut.verifier_scanning[0]};
+
+  // Receive context starts and abandons for the start-cycle case
+  assign start_taken  = {rx_start_valid[1] && rx_start_ready[1], rx_start_valid[0] && rx_start_ready[0]};
+  assign abandon_seen = {dut.verify_abandon[1], dut.verify_abandon[0]};
 
   for (genvar c = 0; c < 2; c++) begin : g_cmac
     gw_cmac cmac (

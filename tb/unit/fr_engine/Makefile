@@ -10,9 +10,9 @@ RTL   := $(addprefix $(ROOT)/,rtl/common/gw_pkg.sv rtl/flexray/fr_engine_regs_pk
            rtl/flexray/fr_staging.sv rtl/flexray/fr_tx_staging.sv rtl/flexray/fr_engine.sv)
 SIM   := $(BUILD)/sim/Vtb_fr_engine
 
-.PHONY: all lint sim sim-tight sim-stall sim-reset sim-bad synth pnr clean
+.PHONY: all lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr clean
 
-all: lint sim sim-tight sim-stall sim-reset sim-bad synth pnr
+all: lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr
 
 lint:
 	@echo "lint: verilator -Wall"
@@ -48,6 +48,21 @@ sim-bad: $(SIM)
 	  if grep -q "^PASS" $(BUILD)/sim_bad_$$mode.log; then echo "sim-bad: mode $$mode passed"; exit 1; fi; \
 	  grep -m 3 "ERROR\|Error\|FAIL" $(BUILD)/sim_bad_$$mode.log; \
 	done
+
+# Correction terms against the fault-tolerant midpoint, with eight other sync nodes (k = 2) and with three (k = 1)
+sim-ftm: $(SIM)
+	$(SIM) +cycles=24 +sync_nodes=5 | tee $(BUILD)/sim_ftm.log; grep -q "^PASS" $(BUILD)/sim_ftm.log
+	$(SIM) +cycles=24 +check_ftm | tee $(BUILD)/sim_ftm_k1.log; grep -q "^PASS" $(BUILD)/sim_ftm_k1.log
+
+# The offset term expected with k = 1 where k = 2 applies must fail
+sim-ftm-bad: $(SIM)
+	$(SIM) +cycles=12 +sync_nodes=5 +bad=3 > $(BUILD)/sim_ftm_bad.log 2>&1 || true
+	@if grep -q "^PASS" $(BUILD)/sim_ftm_bad.log; then echo "sim-ftm-bad: passed"; exit 1; fi
+	grep -m 2 "ERROR ftm" $(BUILD)/sim_ftm_bad.log
+
+# A midpoint that never drops two values from each end must fail
+ftm-fault:
+	./plant_fault.sh k_never_2 $(BUILD)/fault_k_never_2
 
 synth: $(BUILD)/fr_engine.json
 

@@ -222,6 +222,14 @@ module tb_fr_engine;
   // Cluster nodes: oscillator error and schedule offset of each sender
   real node_ppm [5] = '{0.0, -500.0, 200.0, 500.0, -100.0};
   real node_offset [5] = '{0.0, -50.0, 30.0, 80.0, 0.0};
+
+  // Extra sync nodes 5 to 9 in static slots 11 to 15, with outliers on both sides of the three coldstart nodes.
+  // The odd cycle shift moves each one's odd deviation away from its even one, so the rate term has outliers too.
+  localparam int EXTRA_SYNC_MAX = 5;
+  int  extra_sync;
+  real extra_ppm [EXTRA_SYNC_MAX] = '{300.0, -400.0, 100.0, -200.0, 0.0};
+  real extra_offset [EXTRA_SYNC_MAX] = '{900.0, 850.0, -300.0, -250.0, 10.0};
+  real extra_odd_shift [EXTRA_SYNC_MAX] = '{200.0, 150.0, -50.0, 0.0, 0.0};
   real cluster_start;
   int  reset_cycle;
   int  stall_cycles;
@@ -242,7 +250,7 @@ module tb_fr_engine;
     frame.channel = channel;
     frame.ppi = 1'b0;
     frame.nfi = 1'b1;
-    frame.sync = node <= 3;
+    frame.sync = node <= 3 || node >= 5;
     frame.startup = node <= 3;
     frame.frame_id = 11'(id);
     frame.cycle = 6'((k + FIRST_CYCLE) % 64);
@@ -389,6 +397,21 @@ module tb_fr_engine;
         end
       end
 
+      // Extra sync nodes, on both channels
+      for (int extra = 0; extra < extra_sync; extra++) begin
+        for (int channel = 0; channel < 2; channel++) begin
+          frame_t frame;
+          real    start;
+          frame = static_frame(channel, 5 + extra, 11 + extra, k);
+          start = cycle_time(k) + real'((10 + extra) * STATIC_SLOT + ACTION_POINT) * MACROTICK + extra_offset[extra]
+                  + (k % 2 == 1 ? extra_odd_shift[extra] : 0.0);
+          frame.optional = near_reset(start);
+          fork
+            send(frame, start, 100.0 / (1.0 + extra_ppm[extra] * 1.0e-6), 1'b0, 0.0);
+          join_none
+        end
+      end
+
       // Dynamic frames, counted independently on each channel
       ids_a = {STATIC_SLOTS + 2, STATIC_SLOTS + 5, STATIC_SLOTS + 7};
       ppis_a = {1'b1, 1'b1, 1'b0};
@@ -438,6 +461,10 @@ module tb_fr_engine;
 
     cfg.static_receive[0] = 64'h0000_0000_0000_03FD;
     cfg.static_receive[1] = 64'h0000_0000_0000_03FF;
+    for (int extra = 0; extra < extra_sync; extra++) begin
+      cfg.static_receive[0][10 + extra] = 1'b1;
+      cfg.static_receive[1][10 + extra] = 1'b1;
+    end
   endtask
 
   // Filter tables, written while the engine is halted
@@ -794,6 +821,167 @@ module tb_fr_engine;
     end
   endtask
 
+  // Clock correction terms against the fault-tolerant midpoint of the deviations the engine committed
+  typedef struct {
+    int id;
+    int deviation;
+  } sync_value_t;
+
+  bit          check_ftm;
+  sync_value_t sync_values [2][$];
+  int          ftm_runs;
+  int          ftm_k_seen [3];
+  int          ftm_odd_sums;
+  int          deviation_checks;
+  real         worst_deviation_error;
+
+  // Take k from the count as the FlexRay protocol specification gives it
+  function automatic int ftm_k(input int count);
+    return count > 7 ? 2 : count > 2 ? 1 : 0;
+  endfunction
+
+  // Sum of the two values kept after dropping the k largest and the k smallest. The values are sorted by
+  // insertion, because the queue sort method of Verilator 5.046 ordered negative values as unsigned here.
+  function automatic int ftm_sum(input int values [$], input int k);
+    int sorted [$];
+    foreach (values[i]) begin
+      int position;
+      position = 0;
+      while (position < sorted.size() && sorted[position] <= values[i]) position++;
+      sorted.insert(position, values[i]);
+    end
+    return sorted[k] + sorted[sorted.size() - 1 - k];
+  endfunction
+
+  // A midpoint of an odd sum may be rounded either way, so both are taken
+  function automatic bit midpoint_matches(input int result, input int sum, input int limit);
+    if (sum > 2 * limit) return result == limit;
+    if (sum < -2 * limit) return result == -limit;
+    return 2 * result - sum <= 1 && 2 * result - sum >= -1;
+  endfunction
+
+  function automatic string list_text(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  // The rate correction moves by the midpoint and is clipped, with no damping in this testbench
+  function automatic bit rate_matches(input int result, input int previous, input int sum);
+    real unclipped;
+    unclipped = real'(previous) + real'(sum) / 2.0;
+    if (unclipped > real'(RATE_OUT) + 0.5) return result == RATE_OUT;
+    if (unclipped < -real'(RATE_OUT) - 0.5) return result == -RATE_OUT;
+    return 2 * (result - previous) - sum <= 1 && 2 * (result - previous) - sum >= -1;
+  endfunction
+
+  // Deviation of an extra or coldstart sync slot from slot 1, in nanoseconds, as the cluster sends it
+  function automatic real slot_offset(input int id, input bit odd);
+    real value;
+    value = -1.0e9;
+    if (id == 1 || id == 3 || id == 5) value = node_offset[(id + 1) / 2];
+    if (id >= 11 && id < 11 + extra_sync)
+      value = extra_offset[id - 11] + (odd ? extra_odd_shift[id - 11] : 0.0);
+    return value;
+  endfunction
+
+  task automatic check_terms(input sync_value_t odd [$], input sync_value_t even [$], input int rate_before,
+                             input fr_poc_state_e state);
+    int odd_values [$];
+    int differences [$];
+    int k_offset, k_rate, offset_sum, rate_sum, offset_got, rate_got, waited;
+    bit rate_present;
+    foreach (odd[i]) odd_values.push_back(odd[i].deviation);
+    foreach (odd[i])
+      foreach (even[j])
+        if (odd[i].id == even[j].id) differences.push_back(odd[i].deviation - even[j].deviation);
+
+    // Wait for the terms to be applied
+    waited = 0;
+    while (!dut.clock_sync.offset_load && waited < 2000) begin
+      @(negedge proto_clk);
+      waited++;
+    end
+    if (!dut.clock_sync.offset_load) begin
+      if (odd_values.size() != 0) fail("ftm: offset term not applied within 2000 cycles");
+      return;
+    end
+    offset_got = int'(dut.clock_sync.offset_correction);
+    rate_got   = int'(dut.clock_sync.rate_correction);
+    ftm_runs++;
+
+    // Offset term of the odd deviations
+    k_offset = ftm_k(odd_values.size());
+    offset_sum = ftm_sum(odd_values, k_offset);
+    if (bad_mode == 3 && k_offset == 2) begin
+      $display("  bad input: the offset term expected with k = 1");
+      offset_sum = ftm_sum(odd_values, 1);
+    end
+    ftm_k_seen[k_offset]++;
+    ftm_odd_sums += offset_sum % 2 != 0;
+    checks++;
+    if (!midpoint_matches(offset_got, offset_sum, OFFSET_OUT))
+      fail($sformatf("ftm: offset term %0d from %0d odd deviations (%s), k = %0d, sum %0d", offset_got,
+                     odd_values.size(), list_text(odd_values), k_offset, offset_sum));
+
+    // Rate term of the differences, added to the rate correction without damping
+    rate_present = differences.size() != 0;
+    if (rate_present) begin
+      k_rate = ftm_k(differences.size());
+      rate_sum = ftm_sum(differences, k_rate);
+      ftm_k_seen[k_rate]++;
+      checks++;
+      if (!rate_matches(rate_got, rate_before, rate_sum))
+        fail($sformatf("ftm: rate correction %0d from %0d before and %0d differences (%s), k = %0d, sum %0d",
+                       rate_got, rate_before, differences.size(), list_text(differences), k_rate, rate_sum));
+    end
+    $display("[%0.1f us] ftm: %s, %0d odd deviations, k = %0d, offset %0d; %0d differences, rate %0d to %0d",
+             $realtime / 1000.0, state.name(), odd_values.size(), k_offset, offset_got, differences.size(),
+             rate_before, rate_got);
+
+    // The committed deviations against the cluster schedule, relative to slot 1, once integrated
+    if (state == POC_NORMAL_ACTIVE) begin
+      foreach (odd[i]) begin
+        int reference;
+        reference = -1;
+        foreach (odd[j]) if (odd[j].id == 1) reference = odd[j].deviation;
+        if (reference != -1 && slot_offset(odd[i].id, 1'b1) > -1.0e8) begin
+          real error;
+          error = real'(odd[i].deviation - reference) * 25.0 - (slot_offset(odd[i].id, 1'b1) - slot_offset(1, 1'b1));
+          deviation_checks++;
+          if (error < 0.0) error = -error;
+          if (error > worst_deviation_error) worst_deviation_error = error;
+          if (error > 75.0)
+            fail($sformatf("ftm: deviation of slot %0d is %.1f ns off the schedule", odd[i].id, error));
+        end
+      end
+    end
+  endtask
+
+  always @(negedge proto_clk) begin
+    if (check_ftm && proto_rst_n) begin
+      if (dut.clock_sync.load) begin
+        sync_values[0] = {};
+        sync_values[1] = {};
+      end
+      if (dut.clock_sync.cycle_start) sync_values[dut.clock_sync.cycle[0]] = {};
+      if (dut.clock_sync.table_write)
+        sync_values[dut.clock_sync.cycle[0]].push_back('{int'(dut.clock_sync.new_entry.id),
+                                                        int'(dut.clock_sync.new_entry.deviation)});
+      if (dut.clock_sync.static_end && dut.clock_sync.cycle[0]
+          && (dut.clock_sync.integrating || dut.clock_sync.poc_state == POC_NORMAL_ACTIVE)) begin
+        automatic sync_value_t odd [$] = sync_values[1];
+        automatic sync_value_t even [$] = sync_values[0];
+        automatic int rate_before = int'(dut.clock_sync.rate_correction);
+        automatic fr_poc_state_e state = dut.clock_sync.poc_state;
+        fork
+          check_terms(odd, even, rate_before, state);
+        join_none
+      end
+    end
+  end
+
   // Status watch
   fr_poc_state_e last_state;
   always @(posedge core_clk) begin
@@ -828,6 +1016,13 @@ module tb_fr_engine;
       OFFSET_OUT    = 400;
       RATE_OUT      = 200;
     end
+    if (!$value$plusargs("sync_nodes=%d", extra_sync)) extra_sync = 0;
+    if (extra_sync > EXTRA_SYNC_MAX) extra_sync = EXTRA_SYNC_MAX;
+    if (extra_sync > 0) begin
+      STATIC_SLOTS = 20;
+      CYCLE        = 1400;
+    end
+    check_ftm = $test$plusargs("check_ftm") || extra_sync > 0;
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) reset_cycle = -1;
     if (!$value$plusargs("reset_domain=%d", reset_domain)) reset_domain = 0;
     if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 0;
@@ -941,6 +1136,20 @@ module tb_fr_engine;
     if (gateway_frames[0] < cycles_to_run / 2 || received[0] < 4 * cycles_to_run) fail("too little traffic");
     $display("Gray pointer steps checked: %0d", gray_steps);
     if (gray_steps == 0) fail("no Gray pointer step was checked");
+    if (check_ftm) begin
+      $display("ftm: %0d correction runs checked, k = 0/1/2 seen %0d/%0d/%0d times, %0d odd offset sums", ftm_runs,
+               ftm_k_seen[0], ftm_k_seen[1], ftm_k_seen[2], ftm_odd_sums);
+      $display("ftm: %0d deviations against the schedule, worst %.1f ns", deviation_checks, worst_deviation_error);
+      if (ftm_runs < cycles_to_run / 2 - 4) fail("ftm: too few correction runs checked");
+      if (extra_sync >= 4 && ftm_k_seen[2] == 0) fail("ftm: k = 2 never ran");
+      if (extra_sync == 0 && ftm_k_seen[1] == 0) fail("ftm: k = 1 never ran");
+      if (deviation_checks == 0) fail("ftm: no deviation checked against the schedule");
+
+      // With k = 2 the outliers are dropped, so the gateway follows the middle of the coldstart nodes (15 ns)
+      if (extra_sync >= 4 && (max_offset > 115.0 || min_offset < -85.0))
+        fail($sformatf("ftm: gateway start %.1f to %.1f ns from the action point, not within 100 ns of 15 ns",
+                       min_offset, max_offset));
+    end
     if (errors == 0) begin
       $display("PASS tb_fr_engine: %0d checks", checks);
     end else begin

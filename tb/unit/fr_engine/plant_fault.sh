@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Plant one fault in a copy of the clock synchronization and check that the midpoint case fails
+set -euo pipefail
+cd "$(dirname "$0")"
+fault=${1:?usage: plant_fault.sh FAULT OUTPUT_DIR}
+out=${2:?usage: plant_fault.sh FAULT OUTPUT_DIR}
+root=$(cd ../../.. && pwd)
+files="rtl/common/gw_pkg.sv rtl/flexray/fr_engine_regs_pkg.sv rtl/common/gw_cdc_sync.sv rtl/common/gw_cdc_flush.sv
+  rtl/common/gw_cdc_handshake.sv rtl/wrap/gw_sram_1r1w.sv rtl/flexray/fr_crc.sv rtl/flexray/fr_codec_rx.sv
+  rtl/flexray/fr_codec_tx.sv rtl/flexray/fr_codec.sv rtl/flexray/fr_timing.sv rtl/flexray/fr_clock_sync.sv
+  rtl/flexray/fr_filter.sv rtl/flexray/fr_mac.sv rtl/flexray/fr_staging.sv rtl/flexray/fr_tx_staging.sv
+  rtl/flexray/fr_engine.sv"
+rm -rf "$out"
+mkdir -p "$out/rtl"
+rtl=""
+for file in $files; do
+  cp "$root/$file" "$out/rtl/"
+  rtl="$rtl $out/rtl/$(basename $file)"
+done
+sync=$out/rtl/fr_clock_sync.sv
+
+# Plant the fault
+case "$fault" in
+  k_never_2)
+    sed -i "s/if (ftm_count\[INDEX_W:3\] != '0) ftm_passes = 2'd2;/if (ftm_count[INDEX_W:3] != '0) ftm_passes = 2'd1;/" "$sync"
+    ;;
+  *) echo "plant_fault: unknown fault $fault" >&2; exit 2 ;;
+esac
+if cmp -s "$root/rtl/flexray/fr_clock_sync.sv" "$sync"; then
+  echo "plant_fault: $fault changed nothing" >&2
+  exit 1
+fi
+diff "$root/rtl/flexray/fr_clock_sync.sv" "$sync" || true
+
+# Build the faulty copy
+echo "plant_fault: building $fault"
+verilator --binary --timing --timescale 1ns/1fs --sched-zero-delay -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_fr_engine -Mdir "$out/sim" $rtl "$PWD/tb_fr_engine.sv" > "$out/build.log" 2>&1 ||
+  { tail -20 "$out/build.log"; exit 1; }
+
+# The k = 2 case must fail, the k = 1 case still passes
+"$out/sim/Vtb_fr_engine" +cycles=24 +sync_nodes=5 > "$out/sim_ftm.log" 2>&1 || true
+"$out/sim/Vtb_fr_engine" +cycles=24 +check_ftm > "$out/sim_ftm_k1.log" 2>&1 || true
+echo "plant_fault: k = 1 case $(grep -E '^(PASS|FAIL)' "$out/sim_ftm_k1.log" || echo 'gave no result')"
+if grep -q "^FAIL" "$out/sim_ftm.log"; then
+  echo "plant_fault: $fault caught: $(grep -m 1 'ERROR' "$out/sim_ftm.log" || true)"
+else
+  echo "plant_fault: $fault not caught"
+  tail -3 "$out/sim_ftm.log"
+  exit 1
+fi

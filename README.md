@@ -42,7 +42,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pin constraints against the Trellis database and the flow checks against bad inputs, lints the RTL with
 Verilator `-Wall` and Yosys `read_slang`, runs the reference model's unit tests, plants the faults of the mutant table
-and requires each to be caught, runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`
+and requires each to be caught, runs the named unit cases of the buffer manager, cluster registers and clock
+synchronization with their bad inputs, runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`
 and packs it with `nextpnr-ecp5 --pack-only`. The tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and
 g++ 12 as installed on the build machine. Synthesis alone takes about 14 minutes, and it runs beside the other
 checks, so a full CI run on a clean checkout takes about 15 minutes.
@@ -127,10 +128,10 @@ Figures name the run record in `runs/` that they come from.
 | Routing does not converge | Router2 stalls and then raises the overuse on every netlist tried: 96.6 % and 92.7 % of the logic cells (`runs/2026-12-21-pnr-full-first.md`, `runs/2026-12-21-pnr-carry-mapping.md`), 77.4 % (`runs/2026-12-21-pnr-unit-rework.md`) and 79.2 % with 32 fewer block RAMs, best 3,151 overused wires (`runs/2026-12-21-pnr-keytables-floorplan.md`). Router1 had routed a quarter of the arcs after 41 minutes at 96.6 %, and at 79.2 % it stopped gaining after about 20 minutes with 190,000 of 315,000 arcs left. The overuse follows the message RAMs, whose eight banks each take the 72-bit write word and give a 72-bit read word, to the block RAM row that holds them. Registered bank copies next to the blocks are the next step, and they need the pipeline model checked again. |
 | Timing not closed | No routed timing exists. The placer's estimates meet core_clk and proto_clk on some seeds only, and gtx_clk misses 125 MHz on seeds 1 and 3 of the 77.4 % netlist. |
 | Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
-| Clock synchronization coverage | The engine testbench has three sync nodes, so only the k = 1 midpoint path of the fault-tolerant midpoint runs. k = 0 and k = 2, a full table, clipping and damping are not exercised by a committed test. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
-| Cluster register block | The block has no unit testbench. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait; that wait is exercised only at the top level. On the chip the copies add 960 storage bits per cluster. |
+| Clock synchronization coverage | The engine testbench checks the fault-tolerant midpoint with k = 0, 1 and 2 (`make -C tb/unit/fr_engine sim-ftm`, five extra sync nodes with early and late outliers). A full table, clipping and damping are not exercised, and odd midpoint sums are accepted with either rounding because the specification does not fix it. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
+| Cluster register block | The unit testbench (`tb/unit/fr_cluster_regs`) assumes what the interface document leaves open: an error for unmapped offsets and for writes to status words, and reserved bits reading as zero. It prints but does not check FILTER_FRAME bits 15:11 and 30:27, which read back as written. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait. On the chip the copies add 960 storage bits per cluster. |
 | Router details | A container keeps the flush time that was set when it opened, and no test changes a flush time while containers are open. The counter sweep visits every counter every 10 cycles and a counter steps at most once in 11, which a simulation assertion guards. A key written into two overflow slots (a programming error) gives an OR of their slot numbers. |
-| SecOC and snapshot test gaps | The buffer manager testbench uses freshness lengths of 1 and 8 bytes and MAC lengths of 4 and 8 bytes only; no test uses a 16-byte MAC. The abort of a CMAC context by an abandon in its start cycle, a fault fixed in the area rework, is not forced by a test. The snapshot reads tag bytes from the CMAC context, which holds its tag until its next start. |
+| SecOC and snapshot test gaps | A time-out of a CMAC context in its start cycle is not forced; the named case `secoc_abandon_start` forces only abandons there. The snapshot reads tag bytes from the CMAC context, which holds its tag until its next start. |
 | Message RAM timing out of context | The message RAM built alone with four read and four write ports misses 67 MHz on seed 1 by 0.3 MHz and meets it on seed 2. The buffer manager uses one read and one write port and meets it with a wide margin. |
 | Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
 | No floorplan | The placer places the design without region constraints. A floorplan with each cluster's buffer manager and CMAC engines in a quarter of the die did not legalize, and one that kept the buffer managers off the centre block RAM row raised the overuse (`runs/2026-12-21-pnr-keytables-floorplan.md`), so the hand-off has no floorplan yet. |
