@@ -81,8 +81,16 @@ Transmission
 
 The transmitter reads the length word and starts a frame only when all of its words are in the bridge, so it never
 runs dry. It sends 7 bytes of 0x55, the start delimiter 0xD5, the header, the payload, zeros up to 60 bytes, the FCS
-(CRC-32, reflected, sent low byte first and complemented) and at least 12 idle bytes. After each frame a completion
-crosses to the core through ``gw_cdc_handshake`` and is counted.
+(CRC-32, reflected, sent low byte first and complemented) and at least 12 idle bytes. The length word and the first
+header word of the next frame are read during the gap, so a frame that is already complete in the bridge follows
+after exactly 12 idle bytes. After each frame a completion crosses to the core through ``gw_cdc_handshake`` and is
+counted.
+
+Every read of the bridge is planned a cycle ahead, so the block RAM enable and address come from flops. The block
+output is copied into a register in every cycle, and the word being sent is shifted out of a second register a byte
+at a time. The CRC share of each byte is formed one cycle before the byte goes out, which keeps the CRC loop at two
+or three LUT levels. A close of the bridge reaches the transmitter through one flop, so a core reset still ends the
+frame on the wire with one byte of TX_ER.
 
 Resets
 ~~~~~~
@@ -104,20 +112,26 @@ Timing and resources
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/mac/ooc.sh SEED`` synthesizes one ``gw_mac_tx`` and places and routes it out of context with the aims of
-67 MHz (core) and 167 MHz (gtx). The script fails only if a clock itself is missed, and reports the aims. It also
-runs the crossing delay check.
+67 MHz (core) and 190 MHz (gtx). The gtx aim is more than a third above 125 MHz because the full device has taken
+back about a third of the out-of-context frequency. The script fails only if a clock itself is missed or a crossing
+is above its bound, and reports the aims. It also runs the crossing delay check and shows the slowest crossing.
 
 =======  ===============  ===============  ==================================
 Seed     core_clk (MHz)   gtx_clk (MHz)    Worst of 30 crossings, bound 8 ns
 =======  ===============  ===============  ==================================
-1        99.8             175.0            1.54 ns
-2        98.1             164.9            1.72 ns
-3        100.6            162.7            1.57 ns
+1        111.4            192.5            1.63 ns
+2        110.7            197.2            1.56 ns
+3        109.1            197.0            1.57 ns
 =======  ===============  ===============  ==================================
 
-Both clocks are met on every seed, and the gtx aim of 167 MHz on one seed of three. The remaining gtx paths run from
-the transmitter state through the word fetch into the block RAM clock enable. One ``gw_mac_tx`` uses 754 LUT4, 244
-CCU2C, 578 flip-flops, 10 LUT RAM cells and 3 DP16KD, of which the priority queue's 64 words take a whole block.
+Both aims are met on every seed. On each seed the slowest gtx path is the block RAM read itself. The DP16KD data
+output, without its output register, comes 4.10 to 4.26 ns after the clock, and the route of 0.81 to 0.93 ns to the
+copy register ends the path at 5.07 to 5.19 ns. The unit therefore cannot pass about 197 MHz while the bridge storage
+has no output register. The next gtx paths take at most 4.4 ns and run from the word register through the CRC share
+of the next byte. In the synthesized netlist no gtx path has more than four LUT levels.
+
+One ``gw_mac_tx`` uses 787 LUT4, 209 CCU2C, 635 flip-flops, 10 LUT RAM cells and 3 DP16KD, of which the priority
+queue's 64 words take a whole block.
 
 Verification
 ~~~~~~~~~~~~
@@ -126,9 +140,10 @@ Verification
 to 1500 bytes) to the MAC with random gaps and barriers, decodes the RGMII nibbles and checks every frame: preamble,
 delimiter, header, payload, padding, FCS, the gap, the order within each class, the barrier, that no bulk frame goes
 ahead of a priority frame that was ready, that a priority frame waits for at most one bulk frame outside its
-barrier, and that every frame is sent once. A second set of runs applies transmit resets in mid-traffic, some of them
-in the first cycles after the previous release, and allows the loss of only those frames whose copy started before
-a reset.
+barrier, and that every frame is sent once. It also checks that no bulk copy into the bridge starts while the head
+priority frame has reached its barrier, and it reports the shortest gap seen. A second set of runs applies transmit
+resets in mid-traffic, some of them in the first cycles after the previous release, and allows the loss of only
+those frames whose copy started before a reset.
 
 A planted fault (``crc_polynomial``, ``no_padding``, ``no_barrier``, ``bulk_first``, ``short_gap``,
 ``bulk_queue_deep``) is given as the third argument and makes every run fail. Core resets and the ``count_dropped``

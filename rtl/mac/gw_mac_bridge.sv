@@ -37,6 +37,27 @@ module gw_mac_bridge #(
     return result;
   endfunction
 
+  // Decode Gray code in two steps for the fast clock: within groups of four bits first, then across the groups
+  function automatic logic [PTR_W-1:0] from_gray_groups(input logic [PTR_W-1:0] value);
+    logic [PTR_W-1:0] result;
+    result[PTR_W-1] = value[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      result[i] = i % 4 == 3 ? value[i] : result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [PTR_W-1:0] from_gray_merge(input logic [PTR_W-1:0] groups);
+    logic [PTR_W-1:0] result;
+    logic             above;
+    above = 1'b0;
+    for (int i = PTR_W - 1; i >= 0; i--) begin
+      result[i] = groups[i] ^ above;
+      if (i % 4 == 0) above = above ^ groups[i];
+    end
+    return result;
+  endfunction
+
   logic             core_flushed, core_open;
   /* verilator lint_off UNUSEDSIGNAL */
   logic             core_enable;
@@ -112,15 +133,17 @@ module gw_mac_bridge #(
     end
   end
 
-  // Read in the transmit clock, closed at once by a core reset. The decoded write pointer is registered, which only delays
-  // the words that it shows.
-  logic [PTR_W-1:0] write_pointer_at_gtx;
+  // Read in the transmit clock, closed at once by a core reset. The write pointer is decoded over two registers, which
+  // only delays the words that it shows. The pointer settles in four gtx cycles, well inside the flush handshake.
+  logic [PTR_W-1:0] write_groups_at_gtx, write_pointer_at_gtx;
 
   always_ff @(posedge gtx_clk or negedge gtx_rst_n) begin
     if (!gtx_rst_n) begin
+      write_groups_at_gtx  <= '0;
       write_pointer_at_gtx <= '0;
     end else begin
-      write_pointer_at_gtx <= from_gray(write_gray_at_gtx);
+      write_groups_at_gtx  <= from_gray_groups(write_gray_at_gtx);
+      write_pointer_at_gtx <= from_gray_merge(write_groups_at_gtx);
     end
   end
 

@@ -19,10 +19,10 @@ yosys -l "$out/yosys.log" -p "
 " > /dev/null
 grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C" "$out/stat.txt" | tail -6
 
-# Aim a third above the core and transmit clocks
+# Aim a third above the core clock, and higher for gtx because the full device gives back about a third
 cat > "$out/clocks.py" <<'PY'
 ctx.addClock("core_clk", 67.0)
-ctx.addClock("gtx_clk", 167.0)
+ctx.addClock("gtx_clk", 190.0)
 PY
 
 # Allow a miss of the aim here, then judge the result against the clocks themselves below
@@ -45,4 +45,9 @@ for clock, need in required.items():
     print(f"ooc: {clock} {achieved:.1f} MHz, clock {need:.0f} MHz, aim {aim:.0f} MHz: {verdict}")
 sys.exit(1 if failed else 0)
 PY
-python3 tb/unit/cdc/cdc_paths.py "$out/report.json" --fast-period-ns 8.0 | tail -1
+
+# Check the crossings and show the slowest one
+status=0
+python3 tb/unit/cdc/cdc_paths.py "$out/report.json" --fast-period-ns 8.0 > "$out/cdc_paths.txt" || status=$?
+sed -n '2p;$p' "$out/cdc_paths.txt"
+exit $status

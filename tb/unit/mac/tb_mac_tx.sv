@@ -86,6 +86,17 @@ module tb_mac_tx;
       priority_commits++;
     end
     if (u_dut.bulk_take) bulk_start = $time;
+
+    // Check the choice: a bulk copy never starts while the head priority frame has reached its barrier. The bulk
+    // admission keeps room for the longest priority frame, so bridge space needs no check here.
+    if (u_dut.bulk_take && priority_takes < priority_commits) begin
+      frame_record head;
+      head = priority_frames[priority_takes];
+      if ((head.barrier == 0 || bulk_takes >= head.barrier) && $time > head.commit_time) begin
+        $display("ERROR %0t: bulk copy started while priority frame %0d was ready", $time, priority_takes);
+        errors++;
+      end
+    end
     if (u_dut.priority_take) priority_start = $time;
     if (u_dut.bulk_release) begin
       bulk_frames[bulk_takes].take_time = bulk_start;
@@ -157,6 +168,7 @@ module tb_mac_tx;
   logic [7:0] wire_bytes [$];
   bit         in_frame, frame_error;
   int         idle_run;
+  int         shortest_gap = 1000;
 
   always @(negedge gtx_clk) begin
     logic       enable, error;
@@ -174,6 +186,7 @@ module tb_mac_tx;
           $display("ERROR %0t: inter-frame gap of %0d bytes", $time, idle_run);
           errors++;
         end
+        if (idle_run < shortest_gap) shortest_gap = idle_run;
         wire_bytes.delete();
         frame_error = 0;
       end
@@ -408,8 +421,8 @@ module tb_mac_tx;
                count_sent_priority, seen_bulk, seen_priority);
       errors++;
     end
-    $display("tb_mac_tx: %0d bulk and %0d priority frames checked, %0d aborted on the wire, %0d dropped",
-             seen_bulk, seen_priority, aborted_on_wire, count_dropped);
+    $display("tb_mac_tx: %0d bulk and %0d priority frames checked, %0d aborted on the wire, %0d dropped, gap %0d+",
+             seen_bulk, seen_priority, aborted_on_wire, count_dropped, shortest_gap);
     if (errors == 0 && seen_bulk + seen_priority > frames_to_send / 2) $display("PASS tb_mac_tx seed %0d", seed);
     else $display("FAIL tb_mac_tx seed %0d: %0d errors", seed, errors);
     $finish;
