@@ -59,7 +59,7 @@ model:
 pnr: pnr-seed-$(SEED)
 
 pnr-seed-%: synth
-	$(STAGE) pnr-seed$* build/synth/gw_top.json fpga/gw_top.lpf scripts/pnr.sh scripts/pnr_report.py scripts/check_cdc_delays.py scripts/placement_png.py -- scripts/pnr.sh route $*
+	$(STAGE) pnr-seed$* build/synth/gw_top.json fpga/gw_top.lpf fpga/floorplan.py scripts/pnr.sh scripts/pnr_report.py scripts/check_cdc_delays.py scripts/placement_png.py -- scripts/pnr.sh route $*
 
 pnr-seeds:
 	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4

@@ -22,7 +22,7 @@ mkdir -p $out
 echo "pnr: nextpnr-ecp5 place and route, seed $seed, $router"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device --json $netlist --lpf fpga/gw_top.lpf \
+nextpnr-ecp5 $device --json $netlist --lpf fpga/gw_top.lpf --pre-place fpga/floorplan.py \
   --placer static --router $router --seed "$seed" ${PNR_EXTRA:-} \
   --textcfg $out/gw_top.config --write $out/routed.json \
   --report $out/report.json --detailed-timing-report \
