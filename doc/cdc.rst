@@ -98,11 +98,17 @@ a flop cleared asynchronously from another domain is named ``*_cdc_async``. The 
 ``release_cdc_meta``. Storage that the other clock reads is named ``storage_cdc_src`` or ``data_cdc_src``. Between a
 ``*_cdc_src`` flop and its ``*_cdc_meta`` flop there is no logic.
 
+A register that another clock reads without a synchronizer, because it changes only while its reader is halted, is
+named ``*_cdc_static`` and is assigned in an ``always_ff`` block of its own. The cluster configuration
+(``cfg_cdc_static`` in ``fr_cluster_regs``) is the only such register. Yosys often names a flop after a net of its
+consumer, so the whole-design check below finds these flops by the block that their ``src`` attribute points to.
+
 ``tb/unit/cdc/cdc_paths.py`` reads nextpnr's JSON report (``--detailed-timing-report``), finds every net into a
 ``*_cdc_meta`` flop and checks that its routed delay plus the clock-to-output time stays within the period of the
 faster clock. It fails when it finds no crossing, and it failed as expected when it was given a bound of 0.9 ns.
-Synchronizers fed from top-level ports, such as the link-down inputs, have no source flop and are not listed. Handshake data paths are listed with their first routed hop only,
-so their full delay is not yet checked.
+Synchronizers fed from top-level ports, such as the link-down inputs, have no source flop and are not listed.
+Handshake data paths are listed with their first routed hop only. The unit runs use it alone. The whole design is checked by ``scripts/check_cdc_delays.py``, described at the end of this
+chapter.
 
 Clock and reset unit
 ~~~~~~~~~~~~~~~~~~~~
@@ -226,3 +232,172 @@ Fault                Change                                           Caught by
 
 The testbenches are zero-delay simulations, so they cannot show metastability or a routing skew. Those are covered
 by the argument above and by the routed delay check, not by simulation.
+
+Crossings of the whole design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_cdc_delays.py`` checks every crossing of a routed design, and ``scripts/pnr.sh`` runs it after each
+place and route. You can run it on a routed run yourself:
+
+::
+
+   python3 scripts/check_cdc_delays.py build/pnr/seed1/report.json --netlist build/pnr/seed1/routed.json \
+       --paths build/pnr/seed1/cdc_pairs.tsv
+
+The script walks the routed netlist back from every clocked input (flip-flop, LUT RAM write port, block RAM port and
+I/O register) through logic to the cells that launch on another clock. Flip-flops, block RAM outputs and I/O
+registers launch on their clock. A LUT RAM launches on its write clock, and only its read address is followed
+further. Each launching cell is named by the RTL block that made it, from the file and line of its ``src``
+attribute, or by its memory instance. The name of its output net is not used, because Yosys often gives a flop the
+name of a net of its consumer (a configuration flop named after ``fr_txen_n``, for example). A cell without a
+``src`` attribute keeps its own name, marked ``(no source)``. The pairs of launching
+cell and capturing input are grouped by launching unit, destination unit, clocks and kind. Each group is printed with
+its number of pairs, launching cells and capturing inputs, its worst delay and its bound, and ``--paths`` writes
+every pair to a file for review. ``--rtl-root`` gives the checkout that the netlist was made from.
+
+The delay of a pair is nextpnr's worst arrival time at the capturing input, which includes the clock-to-output
+time, the routing and the logic. The report gives one arrival for each pair of launch and capture clocks but does not
+name the launch clock of each, so the script takes the worst of them. The figure is exact for a synchronizer input
+and an upper bound for an input behind logic. A capturing input without an arrival in the report fails the check.
+
+=================  ===============================================================  ================================
+Kind               Found as                                                         Bound
+=================  ===============================================================  ================================
+sync               ``*_cdc_meta`` flop fed directly by a flop of the other clock    period of the faster clock
+data               launched by a ``data_cdc_src`` flop                              2 *T*\ :sub:`dst` - *t*\ :sub:`su`
+storage            launched by ``storage_cdc_src`` storage                          2 *T*\ :sub:`dst` - *t*\ :sub:`su`
+static             launched by a block that assigns only ``*_cdc_static``           *T*\ :sub:`src` + 2 *T*\ :sub:`dst`
+                                                                                    - *t*\ :sub:`su`
+clear              into the asynchronous clear of a flop                            none, see the flush protocol
+block RAM          block RAM with its two ports on different clocks                 none, see below
+logic before sync  ``*_cdc_meta`` flop fed through logic                            always an error
+unsynchronized     any other input reached from another clock                       always an error
+=================  ===============================================================  ================================
+
+*T*\ :sub:`src` and *T*\ :sub:`dst` are the periods of the launching and capturing clocks and *t*\ :sub:`su` is the
+largest setup time in the report's critical paths (0.287 ns in the run below).
+
+Bounds of held words
+^^^^^^^^^^^^^^^^^^^^
+
+``gw_cdc_handshake`` loads ``data_cdc_src`` and toggles ``request_cdc_src`` on the same source edge. The first stage
+of the request synchronizer takes the new level on the next destination edge at the earliest, the second stage passes
+it on one destination period later, and ``dst_valid`` rises then. The destination therefore captures the word no
+earlier than two destination periods after the source edge, and the word is held until the acknowledge returns. The
+word must arrive within two destination periods less the setup time, or ``STAGES`` periods in general. This is 39.7 ns
+into ``core_clk`` and 24.7 ns into ``proto_clk``.
+
+``gw_cdc_fifo`` works the same way with the write pointer in place of the request. A word is written into its storage
+on the edge that advances ``wr_gray_cdc_src``, and the read side presents it only after the pointer has passed the
+synchronizer. The FlexRay staging RAMs publish their pointer one cycle after the write, which adds a source period.
+
+The bound assumes that the destination uses the word only while ``dst_valid`` or ``rd_valid`` is asserted. A flop
+that samples the word at other times can capture a changing value, which is harmless only if that value is never
+used.
+
+Bound of quasi-static configuration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``fr_cluster_regs`` refuses a configuration write unless RUN is 0 and the engine reports halted, and the engine
+leaves halt only when RUN reaches it through ``run_sync``. RUN can be set at the next register access at the
+earliest, at least one core period after the last configuration write. The first synchronizer stage takes it on the
+next proto edge at the earliest, the second stage one proto period later, and the engine's state machine acts on it
+on the edge after that. The configuration therefore has one core period and two proto periods, less the setup time,
+to arrive (44.7 ns). While the engine is halted its flops can sample the configuration as it changes, so every flop
+that holds such a value must be reloaded before the engine uses it.
+
+The guard also needs ``halted`` to fall before a configuration write can follow a short RUN pulse.
+``halted_cdc_src`` falls on the edge at which the engine leaves halt, as the decode of ``poc_state`` did, so the flop
+adds no latency. RUN reaches that edge at most three proto periods plus its routing delay after it is written (about
+40 ns), and ``halted`` falls two core edges after ``halted_cdc_src``, up to 80 ns after RUN was set. Three
+back-to-back accesses that set RUN, clear it and write the configuration also take 80 ns, so in the worst phase the
+configuration write is accepted just after the engine has left halt. This race is an open finding.
+
+The following checks show that configuration changes only while the engine is halted. ``tb_fr_cluster_regs`` checks
+``config_refused_unless_halted``, and its planted fault ``run_ignores_halted`` is caught by that check.
+``fr_engine`` reports an error in simulation when the configuration changes while ``halted`` is low or RUN is high.
+Neither check looks at the engine state in ``proto_clk``.
+
+Block RAM crossings
+^^^^^^^^^^^^^^^^^^^
+
+Four block RAMs have their write and read ports on different clocks: the receive filter table (core to proto,
+written only while the engine is halted), the receive staging RAM (proto to core), the transmit staging RAM (core to
+proto) and the MAC transmit bridge storage (core to gtx). The crossing is inside the RAM, where the report has no
+path. Each word is written on or before the edge that advances the pointer that the reader synchronizes, and the
+reader addresses it two of its own edges later at the earliest, as in ``gw_cdc_fifo``. The check lists these RAMs
+without a bound.
+
+Crossings of the first routed design
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below come from the first routed run of the whole design: the netlist of commit 2c37a9a with the block
+RAM floorplan of commit 97cb964, seed 2, checked with ``--rtl-root`` set to a checkout of 2c37a9a. That netlist
+predates ``cfg_cdc_static`` and ``halted_cdc_src``, so the first two rows still fail there. The renamed and fixed RTL
+needs a new routed run before the whole design passes. The check found 76 groups of 45,429 pairs, which are merged
+by crossing here. A pair is one launching cell and one capturing input that it reaches. Bounds and
+delays are in ns.
+
+===========================  ========================  =============  ======  ============  =======  =====  ========
+Crossing                     Launching unit            Clocks         Pairs   Kind          Bound    Worst  Result
+===========================  ========================  =============  ======  ============  =======  =====  ========
+Cluster configuration        ``fr_cluster_regs`` cfg   core>proto     26,936  static        44.71    11.81  fails in
+                                                                                                            this run
+Engine halted state          ``fr_clock_sync``         proto>core     12      logic before  none     2.74   fails in
+                             ``poc_state``                                    sync                          this run
+RUN                          ``fr_cluster_regs`` run   core>proto     4       sync          12.50    2.43   pass
+Receive staging descriptors  ``desc_crossing``         proto>core     15,016  data          39.71    16.88  pass
+Slot events and status       ``gw_cdc_handshake``      proto>core     2,392   data          39.71    11.31  pass
+MAC sent-frame words         ``gw_cdc_handshake``      gtx>core       134     data          39.71    10.83  pass
+Host request FIFO            ``request_fifo`` LUT RAM  host>core      336     storage       39.71    8.29   pass
+Host reply FIFO              ``reply_fifo`` LUT RAM    core>host      16      storage       33.05    2.87   pass
+Staging pointers             ``fr_staging``            proto, core    144     sync          12.50    2.00   pass
+Transmit staging pointers    ``fr_tx_staging``         proto, core    112     sync          12.50    1.42   pass
+MAC bridge pointers          ``gw_mac_bridge``         core, gtx      40      sync          8.00     1.81   pass
+Host FIFO pointers           ``gw_cdc_fifo``           core, host     20      sync          16.67    1.17   pass
+Handshake toggles            ``gw_cdc_handshake``      proto, gtx,    36      sync          8.00 to  1.56   pass
+                                                       core                                 12.50
+Flush flags                  ``gw_cdc_flush``          proto, gtx,    120     sync          8.00 to  2.03   pass
+                                                       host, core                           16.67
+Domain reset status          ``gw_reset_sync``         each>core      6       sync          8.00 to  1.72   pass
+                                                                                            16.67
+Clock-activity monitors      ``gw_clock_monitor``      rx, host>core  3       sync          8.00 to  1.02   pass
+                                                                                            16.67
+Port close, reset assertion  ``gw_cdc_flush``,         core, each     76      clear         none     2.89   listed
+                             ``gw_clkrst``
+Block RAMs on two clocks     four RAMs, see above      core, proto,   26      block RAM     none     none   listed
+                                                       gtx
+===========================  ========================  =============  ======  ============  =======  =====  ========
+
+The configuration row covers 2,028 launching flops and 2,441 capturing inputs in the four engines, in ``fr_timing``
+(11.81 ns), ``fr_clock_sync`` (11.30 ns), ``fr_filter`` (10.89 ns), ``fr_codec_tx`` (10.07 ns), ``fr_mac`` (9.66 ns),
+``fr_tx_staging``, ``fr_codec_rx`` and ``fr_engine``. Its bound is the one that applies once the flops carry the
+``_cdc_static`` name. The halted row is the decode of ``poc_state`` into ``halted_sync``, four capturing inputs.
+nextpnr's own summary of the run gives the worst path between the two clocks as 10.54 ns from core to proto and
+11.08 ns from proto to core, below every bound in the table.
+
+The first version of the check, which treated each capturing input on its own with the period of the faster clock as
+the only bound and read the report's arrival times as routing delays, ended with 2,875 errors on this run. A
+late word is a held word over its bound.
+
+====================================  ======  ==============  =========  =================
+Run                                   Errors  Unsynchronized  Late word  Logic before sync
+====================================  ======  ==============  =========  =================
+First version, per capturing input    2,875   2,441           430        4
+Grouped with derived bounds, 2c37a9a  11      10 groups       0          1 group
+Engine and registers, RTL before      10      9 groups        0          1 group
+Engine and registers, RTL after       0       0               0          0
+====================================  ======  ==============  =========  =================
+
+``tests/cases/cdc/engine_regs.sh`` makes the last two rows. It places and routes ``fr_cluster_regs`` and
+``fr_engine`` together out of context at the operating clocks and runs the check. With the changed RTL the check
+lists the configuration as nine static groups, the worst at 8.38 ns of 44.71 ns, and ``halted_cdc_src``
+as a synchronizer at 0.97 ns of 12.50 ns.
+
+``tests/cases/cdc/run.sh`` (``make cdc-delays``) routes small test designs and checks that the script passes on a
+FIFO and handshake pair and lists a ``*_cdc_static`` register as static. It also checks that the script fails on
+each bad input: a bound of 0.1 ns, a report without net timings, a report without crossings, a report without the
+arrivals at the synchronizer inputs, an unsynchronized flop and logic before a synchronizer, a missing report, a
+block that mixes a ``*_cdc_static`` register with another one, a bound of 0.9 ns on the static pair, and a missing
+RTL checkout. Every bad input was refused in the last run. On the first routed design the check also fails with a
+bound of 0.9 ns, with 45 groups over it.

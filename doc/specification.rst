@@ -453,8 +453,11 @@ Clock crossings
 ===============
 
 Every crossing is a dual-clock FIFO or staging RAM with Gray-coded pointers, a request-acknowledge handshake, or a
-two-flop synchronizer for a single-bit level. The Gray pointer and handshake paths must be bounded in the routed
-design by a delay no longer than the period of the faster clock.
+two-flop synchronizer for a single-bit level, except the cluster configuration, which the protocol engine reads
+without a synchronizer because it changes only while the engine is halted. In the routed design, a synchronizer
+input must be reached within the period of the faster clock, a held handshake or FIFO word within two periods of
+the reading clock less its setup time, and a cluster configuration register (``*_cdc_static``) within one core and
+two proto periods less setup. ``doc/cdc.rst`` derives these bounds.
 
 =====================================  =====  =============  ===========  ===========
 Crossing                               Count  Kind           From         To

@@ -198,7 +198,6 @@ module fr_cluster_regs
       reg_ack        <= 1'b0;
       reg_rdata      <= '0;
       reg_error      <= 1'b0;
-      cfg            <= '0;
       run            <= 1'b0;
       filter_write   <= 1'b0;
       filter_channel <= 1'b0;
@@ -231,55 +230,6 @@ module fr_cluster_regs
 
         if (reg_write && reg_addr == 16'h0000) run <= reg_wdata[0];
 
-        // Store the cluster parameters
-        if (parameter_store) begin
-          case (parameter_index)
-            5'd0:  cfg.cluster.channels                <= reg_wdata[1:0];
-            5'd1:  cfg.cluster.sync_node               <= reg_wdata[0:0];
-            5'd2:  cfg.cluster.tss_length              <= reg_wdata[3:0];
-            5'd3:  cfg.cluster.micro_per_macro         <= reg_wdata[7:0];
-            5'd4:  cfg.cluster.macro_per_cycle         <= reg_wdata[13:0];
-            5'd5:  cfg.cluster.static_slots            <= reg_wdata[10:0];
-            5'd6:  cfg.cluster.static_slot             <= reg_wdata[9:0];
-            5'd7:  cfg.cluster.action_point_offset     <= reg_wdata[5:0];
-            5'd8:  cfg.cluster.minislots               <= reg_wdata[12:0];
-            5'd9:  cfg.cluster.minislot                <= reg_wdata[5:0];
-            5'd10: cfg.cluster.minislot_action_point   <= reg_wdata[4:0];
-            5'd11: cfg.cluster.dynamic_idle_phase      <= reg_wdata[1:0];
-            5'd12: cfg.cluster.symbol_window           <= reg_wdata[7:0];
-            5'd13: cfg.cluster.offset_correction_start <= reg_wdata[13:0];
-            5'd14: cfg.cluster.static_payload_words    <= reg_wdata[6:0];
-            5'd15: cfg.cluster.decoding_correction     <= reg_wdata[7:0];
-            5'd16: cfg.cluster.delay_compensation_a    <= reg_wdata[7:0];
-            5'd17: cfg.cluster.delay_compensation_b    <= reg_wdata[7:0];
-            5'd18: cfg.cluster.offset_correction_out   <= reg_wdata[11:0];
-            5'd19: cfg.cluster.rate_correction_out     <= reg_wdata[11:0];
-            5'd20: cfg.cluster.cluster_drift_damping   <= reg_wdata[4:0];
-            default: cfg.cluster.max_without_correction <= reg_wdata[3:0];
-          endcase
-        end
-
-        // Store the owned slots and static receive enables
-        if (write_config && slot_hit) begin
-          fr_tx_slot_t [FR_TX_SLOTS-1:0] tx_slots;
-          fr_tx_slot_t                   slot_entry;
-          slot_entry.enable       = reg_wdata[0];
-          slot_entry.slot         = reg_wdata[11:1];
-          slot_entry.channels     = reg_wdata[13:12];
-          slot_entry.cycle_base   = reg_wdata[19:14];
-          slot_entry.cycle_mask   = reg_wdata[25:20];
-          slot_entry.sync         = reg_wdata[26];
-          tx_slots                = cfg.tx_slots;
-          tx_slots[reg_addr[4:2]] = slot_entry;
-          cfg.tx_slots           <= tx_slots;
-        end
-        if (write_config && static_hit) begin
-          logic [3:0][31:0] static_words;
-          static_words                = cfg.static_receive;
-          static_words[reg_addr[3:2]] = reg_wdata;
-          cfg.static_receive         <= static_words;
-        end
-
         // Stage a receive filter and write it
         if (write_config && filter_hit) begin
           if (reg_addr[2]) filter_frame   <= {reg_wdata[31], reg_wdata[26:16], reg_wdata[10:0]};
@@ -298,5 +248,66 @@ module fr_cluster_regs
       end
     end
   end
+
+  // The engine reads the configuration in proto_clk without a synchronizer. Keep these flops in their own block
+  // and named *_cdc_static, because the routed crossing check finds quasi-static sources by that block.
+  fr_engine_cfg_t cfg_cdc_static;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_cdc_static <= '0;
+    end else begin
+      // Store the cluster parameters
+      if (parameter_store) begin
+        case (parameter_index)
+          5'd0:  cfg_cdc_static.cluster.channels                <= reg_wdata[1:0];
+          5'd1:  cfg_cdc_static.cluster.sync_node               <= reg_wdata[0:0];
+          5'd2:  cfg_cdc_static.cluster.tss_length              <= reg_wdata[3:0];
+          5'd3:  cfg_cdc_static.cluster.micro_per_macro         <= reg_wdata[7:0];
+          5'd4:  cfg_cdc_static.cluster.macro_per_cycle         <= reg_wdata[13:0];
+          5'd5:  cfg_cdc_static.cluster.static_slots            <= reg_wdata[10:0];
+          5'd6:  cfg_cdc_static.cluster.static_slot             <= reg_wdata[9:0];
+          5'd7:  cfg_cdc_static.cluster.action_point_offset     <= reg_wdata[5:0];
+          5'd8:  cfg_cdc_static.cluster.minislots               <= reg_wdata[12:0];
+          5'd9:  cfg_cdc_static.cluster.minislot                <= reg_wdata[5:0];
+          5'd10: cfg_cdc_static.cluster.minislot_action_point   <= reg_wdata[4:0];
+          5'd11: cfg_cdc_static.cluster.dynamic_idle_phase      <= reg_wdata[1:0];
+          5'd12: cfg_cdc_static.cluster.symbol_window           <= reg_wdata[7:0];
+          5'd13: cfg_cdc_static.cluster.offset_correction_start <= reg_wdata[13:0];
+          5'd14: cfg_cdc_static.cluster.static_payload_words    <= reg_wdata[6:0];
+          5'd15: cfg_cdc_static.cluster.decoding_correction     <= reg_wdata[7:0];
+          5'd16: cfg_cdc_static.cluster.delay_compensation_a    <= reg_wdata[7:0];
+          5'd17: cfg_cdc_static.cluster.delay_compensation_b    <= reg_wdata[7:0];
+          5'd18: cfg_cdc_static.cluster.offset_correction_out   <= reg_wdata[11:0];
+          5'd19: cfg_cdc_static.cluster.rate_correction_out     <= reg_wdata[11:0];
+          5'd20: cfg_cdc_static.cluster.cluster_drift_damping   <= reg_wdata[4:0];
+          default: cfg_cdc_static.cluster.max_without_correction <= reg_wdata[3:0];
+        endcase
+      end
+
+      // Store the owned slots and static receive enables
+      if (write_config && slot_hit) begin
+        fr_tx_slot_t [FR_TX_SLOTS-1:0] tx_slots;
+        fr_tx_slot_t                   slot_entry;
+        slot_entry.enable       = reg_wdata[0];
+        slot_entry.slot         = reg_wdata[11:1];
+        slot_entry.channels     = reg_wdata[13:12];
+        slot_entry.cycle_base   = reg_wdata[19:14];
+        slot_entry.cycle_mask   = reg_wdata[25:20];
+        slot_entry.sync         = reg_wdata[26];
+        tx_slots                = cfg_cdc_static.tx_slots;
+        tx_slots[reg_addr[4:2]] = slot_entry;
+        cfg_cdc_static.tx_slots <= tx_slots;
+      end
+      if (write_config && static_hit) begin
+        logic [3:0][31:0] static_words;
+        static_words                = cfg_cdc_static.static_receive;
+        static_words[reg_addr[3:2]] = reg_wdata;
+        cfg_cdc_static.static_receive <= static_words;
+      end
+    end
+  end
+
+  assign cfg = cfg_cdc_static;
 
 endmodule

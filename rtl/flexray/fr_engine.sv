@@ -304,9 +304,17 @@ module fr_engine
     if (!core_rst_n) status <= '0;
     else if (status_dst_valid) status <= status_core;
 
-  // Halted state into core_clk
+  // Halted state into core_clk. Sample it from a flop, because a decode of poc_state can pass a false value as its
+  // bits change. Taking run_proto in lowers the flop on the edge at which the engine leaves halt, no later than the
+  // decode did, which the configuration write guard needs.
+  logic halted_cdc_src;
+
+  always_ff @(posedge proto_clk or negedge proto_rst_n)
+    if (!proto_rst_n) halted_cdc_src <= 1'b1;
+    else halted_cdc_src <= !engine_active && !run_proto;
+
   gw_cdc_sync #(.WIDTH(1)) halted_sync (
-    .clk(core_clk), .rst_n(core_rst_n), .d(!engine_active), .q(halted));
+    .clk(core_clk), .rst_n(core_rst_n), .d(halted_cdc_src), .q(halted));
 
 `ifndef SYNTHESIS
   // Configuration may change only while the engine is halted and told to stay so

@@ -32,11 +32,20 @@ refuse() {
 
 route cdc_pair "$cdc tests/cases/cdc/cdc_pair.sv"
 route raw_crossing "rtl/common/gw_cdc_sync.sv tests/cases/cdc/raw_crossing.sv"
+route static_pair tests/cases/cdc/static_pair.sv
+route static_mixed tests/cases/cdc/static_pair.sv
 
 # Check the pair, with and without the netlist
 python3 scripts/check_cdc_delays.py $out/cdc_pair.report.json --netlist $out/cdc_pair.routed.json
 python3 scripts/check_cdc_delays.py $out/cdc_pair.report.json > $out/report_only.log
 tail -n 2 $out/report_only.log
+
+# Check that a quasi-static register is listed as such, with its bound
+python3 scripts/check_cdc_delays.py $out/static_pair.report.json --netlist $out/static_pair.routed.json \
+  --clock slow_clk=50 --clock fast_clk=125 > $out/static_pair.log
+grep -q "^static .*slow_clk>fast_clk" $out/static_pair.log || {
+  echo "cdc_delays: FAILED, no static crossing listed for static_pair"; exit 1; }
+grep "^static \|passed" $out/static_pair.log
 
 # Build the bad reports
 python3 - $out <<'PY'
@@ -50,13 +59,24 @@ single["detailed_net_timings"] = [net for net in report["detailed_net_timings"]
                                   if all(e["event"] == net["event"] for e in net["endpoints"])
                                   and "storage_cdc_src" not in net["driver"]]
 json.dump(single, open(f"{out}/no_crossing.report.json", "w"))
+untimed = dict(report)
+untimed["detailed_net_timings"] = [dict(net, endpoints=[e for e in net["endpoints"] if "_cdc_meta" not in e["cell"]])
+                                   for net in report["detailed_net_timings"]]
+json.dump(untimed, open(f"{out}/no_arrival.report.json", "w"))
 PY
 
 refuse tight_bound python3 scripts/check_cdc_delays.py $out/cdc_pair.report.json --netlist $out/cdc_pair.routed.json \
   --bound-ns 0.1
 refuse no_detail python3 scripts/check_cdc_delays.py $out/no_detail.report.json
 refuse no_crossing python3 scripts/check_cdc_delays.py $out/no_crossing.report.json
+refuse no_arrival python3 scripts/check_cdc_delays.py $out/no_arrival.report.json --netlist $out/cdc_pair.routed.json
 refuse raw_crossing python3 scripts/check_cdc_delays.py $out/raw_crossing.report.json \
   --netlist $out/raw_crossing.routed.json --clock slow_clk=50 --clock fast_clk=125
 refuse missing_report python3 scripts/check_cdc_delays.py $out/none.report.json
+refuse static_mixed python3 scripts/check_cdc_delays.py $out/static_mixed.report.json \
+  --netlist $out/static_mixed.routed.json --clock slow_clk=50 --clock fast_clk=125
+refuse static_tight python3 scripts/check_cdc_delays.py $out/static_pair.report.json \
+  --netlist $out/static_pair.routed.json --clock slow_clk=50 --clock fast_clk=125 --bound-ns 0.9
+refuse no_rtl python3 scripts/check_cdc_delays.py $out/static_pair.report.json \
+  --netlist $out/static_pair.routed.json --clock slow_clk=50 --clock fast_clk=125 --rtl-root $out
 echo "cdc_delays: passed, and every bad input was refused"
