@@ -1,13 +1,5 @@
-# Floorplan of the prototype, run by nextpnr-ecp5 before placement (--pre-place)
-#
-# Each cluster gets a vertical strip of the die, a quarter of the block RAM columns wide, fixed by the block RAMs
-# that it uses. The DP16KD sites lie in four rows. The message RAM puts the low half of every bank (bits 0 to 35 of
-# the 72-bit word) on the second row and the high half on the third row at the same columns, so each half of the
-# write word, the read gather and the decoder input stays on one row, and the buffer manager fills the band
-# between them. The receive ring FIFOs and the snapshot copy are split across the same two rows. The protocol
-# engine's block RAMs take the top row and the CMAC key tables the bottom row of the strip, so the engine is drawn
-# towards the FlexRay pins and the CMAC engines below the buffer manager, each leaving the centre band to it.
-# Every other block RAM and all logic are left to the placer.
+# Block RAM floorplan, run by nextpnr-ecp5 before placement (--pre-place)
+# doc/floorplan.rst gives the layout and the reasons.
 import os
 
 # Block RAMs of one cluster on each row, in column order, relative to the cluster prefix
@@ -25,6 +17,22 @@ ENGINE_ROW = [
 CMAC_ROW = ["g_cmac[0].cmac.u_subkey_table.memory.0.0", "g_cmac[1].cmac.u_subkey_table.memory.0.0"]
 STRIP_SITES = 12
 
+# Router in the centre columns, between the strips of clusters 1 and 2, and each MAC at the right end of the
+# top or bottom row near its RGMII pins; one list of cells for each row, from the top
+ROUTER_SITES = 4
+ROUTER_ROWS = (
+    ["subsystem.router.g_uplink[0].u_packer.u_bulk_ring.memory.0.0",
+     "subsystem.router.g_uplink[0].u_packer.u_bulk_ring.memory.0.1",
+     "subsystem.router.g_uplink[0].u_packer.u_priority_ring.memory.0.0"],
+    [f"subsystem.router.u_router.u_table.g_array[0].u_sram.memory.0.{part}" for part in range(4)],
+    [f"subsystem.router.u_router.u_table.g_array[1].u_sram.memory.0.{part}" for part in range(4)],
+    ["subsystem.router.g_uplink[1].u_packer.u_bulk_ring.memory.0.0",
+     "subsystem.router.g_uplink[1].u_packer.u_bulk_ring.memory.0.1",
+     "subsystem.router.g_uplink[1].u_packer.u_priority_ring.memory.0.0"],
+)
+MAC_CELLS = ["mac_tx.u_bridge.u_storage.memory.0.0", "mac_tx.u_bulk_queue.u_words.memory.0.0",
+             "mac_tx.u_priority_queue.u_words.memory.0.0"]
+
 # Leave every block RAM to the placer when asked, to compare a run without the floorplan
 if os.environ.get("GW_FLOORPLAN") == "none":
     print("floorplan: none, GW_FLOORPLAN=none")
@@ -40,8 +48,8 @@ else:
     row_ys = sorted(rows)
     for y in row_ys:
         rows[y].sort()
-        if len(rows[y]) < 4 * STRIP_SITES:
-            raise RuntimeError(f"floorplan: row {y} has {len(rows[y])} block RAM sites, fewer than four strips")
+        if len(rows[y]) < 4 * STRIP_SITES + ROUTER_SITES:
+            raise RuntimeError(f"floorplan: row {y} has {len(rows[y])} block RAM sites, fewer than four strips and the router")
 
     # A plain loop, because the cell map's iterator cannot be iterated again inside a comprehension
     cells = {}
@@ -59,7 +67,7 @@ else:
     fixed = 0
     for cluster in range(4):
         prefix = f"subsystem.g_cluster[{cluster}].fr_cluster."
-        first = cluster * STRIP_SITES
+        first = cluster * STRIP_SITES + (ROUTER_SITES if cluster >= 2 else 0)
 
         # Place the message RAM halves on the two centre rows
         for index, pair in enumerate(MRAM_ROWS):
@@ -69,11 +77,22 @@ else:
 
         # Place the engine on the top row and the CMAC key tables on the bottom row, centred in the strip
         for row_y, names in ((row_ys[0], ENGINE_ROW), (row_ys[3], CMAC_ROW)):
-            start = first + (STRIP_SITES - len(names)) // 2
+            start = first + (0 if cluster == 3 else (STRIP_SITES - len(names)) // 2)
             for index, name in enumerate(names):
                 fix(prefix + name, row_y, start + index)
                 fixed += 1
 
         columns = (rows[row_ys[1]][first][0], rows[row_ys[1]][first + STRIP_SITES - 1][0])
         print(f"floorplan: cluster {cluster} in columns {columns[0]} to {columns[1]}")
+
+    # Place the router in the centre columns and the MACs at the right ends of the outer rows
+    for row_y, names in zip(row_ys, ROUTER_ROWS):
+        for index, name in enumerate(names):
+            fix(name, row_y, 2 * STRIP_SITES + index)
+            fixed += 1
+    for mac, row_y in ((0, row_ys[0]), (1, row_ys[3])):
+        for index, name in enumerate(MAC_CELLS):
+            fix(f"subsystem.g_mac[{mac}].{name}", row_y, len(rows[row_y]) - len(MAC_CELLS) + index)
+            fixed += 1
+    print("floorplan: router in the centre columns, MACs at the right ends of the outer rows")
     print(f"floorplan: {fixed} block RAMs fixed")
