@@ -6,8 +6,8 @@ Each FlexRay cluster has one message RAM (``rtl/flexray/fr_mram.sv``) of 4096 wo
 ``gw_sram_1r1w`` (a pair of 512x36 DP16KD blocks on the FPGA), so a cluster uses 16 blocks. The RAM has one read
 port and one write port. A read arbiter and a write arbiter serve every requester of the cluster: the read ports,
 the write ports and the host. Every read goes through a registered SECDED decoder. A write narrower than 64 bits,
-and every freshness increment, is a read-modify-write that reads the word through the read arbiter and writes it
-back four cycles later through the write port.
+and every freshness increment, is a read-modify-write that reads the word through the read arbiter and takes the write port four cycles later.
+Every array write is registered beside the banks and lands one cycle after the write port selects it.
 
 The pipeline, the arbitration order, the stall rule, the read-modify-write, the abort on a double-bit error, the
 initialization and the pairing of host halves are those of the Murphi model ``formal/mram_pipeline.m``. The
@@ -48,21 +48,28 @@ Port                         Dir   Width  Meaning
 Pipeline
 ~~~~~~~~
 
-Cycle numbers count from the grant. A full write only uses cycle 0. The array is read and written at the clock
-edge that ends a cycle.
+Cycle numbers count from the grant. The array is read at the clock edge that ends a cycle. The write port
+selects one write a cycle, and its enables, row and code are registered beside the banks at the edge that ends
+the cycle, so the bank takes the write at the next edge. A full write is selected in cycle 0 and lands at the end
+of cycle 1.
 
 =====  ==============================================================================================
 Cycle  Work
 =====  ==============================================================================================
-0      Both arbiters grant. The read address goes to all 8 banks, and a full write writes its bank.
-1      The bank output is selected by address bits 2:0 (T1).
+0      Both arbiters grant. The read address goes to all 8 banks, and a full write goes to the write
+       register.
+1      The bank output is selected by address bits 2:0 (T1). A full write lands in its bank.
 2      The selected 72-bit word is registered at the RAM output and decoded (T2).
 3      The decoded word is registered (T3). A read returns it with ``rd_valid``. A read-modify-write that
        read a double-bit error is aborted here. Any other read-modify-write merges its bytes or adds one,
        and the result is encoded.
-4      The merged word is written back through the write port (T4), and ``wr_done`` is asserted for every
-       write granted in cycle 0.
+4      The merged word takes the write port and goes to the write register (T4), and ``wr_done`` is
+       asserted for every write granted in cycle 0.
+5      The write-back lands in its bank.
 =====  ==============================================================================================
+
+The ``wr_done`` of a read-modify-write comes one cycle before its write-back lands. No read of the word can be
+granted before then, so the word can never be seen without the write.
 
 A host read is acknowledged in cycle 4. A host write is acknowledged in the cycle after it is taken, so it is
 posted.
@@ -77,24 +84,32 @@ moves to the requester after the one granted. Nothing is granted before ``init_d
 
 A request waits in these cases:
 
-* Its word has a read-modify-write in T1 to T4. This holds for every kind of access, so the next access to the
+* Its word has a read-modify-write in T1 to T4. This holds for every kind of access, so a full write of the
   word is granted in cycle 5 at the earliest.
-* It is a read or a read-modify-write and the write port writes its word in the same cycle.
+* It is a read or a read-modify-write and its word is in the write register. The bank takes that write at the
+  edge that would read the word, and would return undefined data. A read or read-modify-write after a
+  read-modify-write of the word is therefore granted in cycle 6 at the earliest, and one after a full write two
+  cycles after the write at the earliest. While the last initialization row is in the write register, no read
+  is granted at all, because that row goes to every bank.
+* It is a read or a read-modify-write and the write port selects a full write of its word in the same cycle. A
+  read-modify-write would write the old word back over the new one, and a read is held back so that it returns
+  the new data.
 * It is on the read port and a full write waits without a grant in this cycle. The whole read port pauses.
 
 The pause drains the pipeline of read-modify-writes within four cycles, so a full write is never kept out by a
 stream of write-backs. Because the read port grants nothing while it pauses, its pointer stays still and no
 requester loses its turn. If no other requester accesses the word of a request while it waits, the request is
 granted within the bounds below (N\ :sub:`R` = ``WRITE_PORTS`` + ``READ_PORTS`` + 1 requesters of the read port,
-N\ :sub:`W` = ``WRITE_PORTS`` + 1 of the write port, 44, 48 and 12 cycles by default). The bound includes the stall
-behind the requester's own earlier read-modify-write of the word. When several requesters keep accessing one word,
+N\ :sub:`W` = ``WRITE_PORTS`` + 1 of the write port, 45, 49 and 12 cycles by default). The bound includes the stall
+behind the requester's own earlier read-modify-write of the word, which the write register made one cycle longer
+for reads and read-modify-writes. When several requesters keep accessing one word,
 no bound is given, and the register bus time-out of 256 cycles then applies to the host.
 
 ==========================  ===========================
 Request                     Cycles from request to grant
 ==========================  ===========================
-read                        at most 5·N\ :sub:`R` − 1
-read-modify-write           at most 5·N\ :sub:`R` + 3
+read                        at most 5·N\ :sub:`R`
+read-modify-write           at most 5·N\ :sub:`R` + 4
 full write                  at most 2·N\ :sub:`W` + 2
 ==========================  ===========================
 
@@ -121,10 +136,10 @@ Requests that meet                                   Outcome
 two full writes to one word in one cycle             granted in round-robin order, the later grant holds
 full write and read-modify-write of one word         the full write goes first, the read-modify-write reads its data
 read-modify-write in flight, then a full write       the full write waits until cycle 5 and overwrites the word (MR-1)
-two read-modify-writes of one word                   the second is granted in cycle 5 or later and sees the first
+two read-modify-writes of one word                   the second is granted in cycle 6 or later and sees the first
 freshness increment and host lone half               serialized as above, both land
-read and full write of one word in one cycle         the read waits a cycle and returns the new data
-read behind a read-modify-write in flight            the read waits until cycle 5 and returns the merged word (MR-2)
+read and full write of one word in one cycle         the read waits two cycles and returns the new data
+read behind a read-modify-write in flight            the read waits until cycle 6 and returns the merged word (MR-2)
 host read after its own write                        always sees it, because the write is granted before the read is
                                                      taken
 host low half held, port write to the same word      the port write lands first, the low half is merged into it later
@@ -189,15 +204,17 @@ plain reads. The following rules were added. Each of them only withholds grants,
 because its requesters may ask at any later cycle, so the checked properties still hold.
 
 * The model grants a plain read and a full write of one word in the same cycle and returns the data from before
-  the write. The bank returns undefined data for that case, so the compare with the write address of the cycle
-  applies to every read, and such a read is granted a cycle later and returns the new data. The directed test
-  ``stall_window`` and the faults ``read_compare_rmw_only`` and ``no_compare`` show it.
+  the write. The RAM refuses that read too, so that a read requested alongside a write of its word returns the
+  new data. The testbench checks the rule on every grant, and the faults ``read_compare_rmw_only`` and
+  ``no_compare`` show it.
 * The read port pauses while a full write waits. The model's read-modify-writes all go to one word, so they never
   fill the write port, but read-modify-writes of different words can.
 * Host RAM accesses during initialization are refused. The model's host does not access the RAM then.
 
 The model initializes one word a cycle. The RAM writes one row of all 8 banks a cycle, which is the same
-sequence of writes eight at a time, and no request is granted until every word is written in either case.
+sequence of writes eight at a time, and no request is granted until every word is written in either case. Both
+hold every array write in a write register for one cycle and refuse a read of the held word, and both refuse
+every read while the last initialization write is held.
 
 Verification
 ~~~~~~~~~~~~
@@ -209,7 +226,8 @@ times the RAM alone at 67 MHz.
 The testbench drives every read port, every write port and the host at once with random traffic, half of it on six
 shared words, and injects single and double-bit errors through the registers. It keeps a shadow copy of the RAM and
 checks every returned word and error flag, every ``wr_done`` and ``wr_aborted``, the latencies, the grants during
-initialization, the error counters and a bank read and write of one word in one cycle. Its directed tests are
+initialization, the error counters, a bank read and write of one word in one cycle, and a read granted with a
+full write of its word. Its directed tests are
 MR-1 to MR-6 of the protocol models, the host pairing rules, increments against host and port writes, a double-bit
 error under every kind of write, and every distance from 0 to 6 cycles between a read-modify-write and the next
 access. The ``bound`` test saturates every port on words that no other requester touches and checks the bounds.
@@ -217,9 +235,10 @@ access. The ``bound`` test saturates every port on words that no other requester
 =======================  =====================================================================
 Planted fault            Caught by
 =======================  =====================================================================
-no_compare               data mismatch in ``random``, bank collision in the directed tests
-read_compare_rmw_only    bank collision in ``stall_window`` and ``random``
-short_window             bank collision in ``host_pairs``, ``stall_window`` and ``random``
+no_compare               read granted with a full write in ``increment_race``, ``stall_window`` and ``random``
+read_compare_rmw_only    read granted with a full write in ``stall_window`` and ``random``
+no_pending_compare       bank collision in ``host_pairs``, ``increment_race``, ``stall_window`` and ``random``
+short_window             data mismatch in ``increment_race`` and ``random``
 write_over_double        ``wr_aborted`` and error flags in ``double_abort`` and ``random``
 skip_init                ``init`` (initialization length, error flags and data)
 no_pause                 full write over its bound in ``bound``
@@ -227,7 +246,9 @@ no_correction            data mismatch in ``double_abort`` and ``random``, and t
 =======================  =====================================================================
 
 The results below come from ``make -C tb/unit/fr_mram all`` and ``make -C tb/unit/fr_mram pnr``, run on commit
-daa1056 with the changes listed under `Implementation`_.
+daa1056 with the changes listed under `Implementation`_. With the write register, ``make -C tb/unit/fr_mram lint
+sim faults`` and ``make -C tb/unit/fr_mram pnr`` were run again and gave the testbench, bound, heavy, fault and
+seed 1 rows. The SECDED test and seed 2 were not run again.
 
 ==========================================  ======================================================
 Check                                       Result
@@ -235,15 +256,15 @@ Check                                       Result
 SECDED test                                 all 72 single flips on 200 words, all 2556 pairs on 12
                                             words, 45,272 decodes, no error
 Testbench, 14 tests on seeds 1 to 4         56 runs passed
-``bound``, longest wait on seeds 1 to 4     read 19 of 44, read-modify-write 19 of 48, full write 8
+``bound``, longest wait on seeds 1 to 4     read 19 of 45, read-modify-write 19 of 49, full write 8
                                             of 12 cycles
-``heavy``, longest wait on seeds 1 to 4     read 91, read-modify-write 90, full write 12, host
-                                            acknowledge 64 cycles, with shared words
-Planted faults                              7 of 7 caught
+``heavy``, longest wait on seeds 1 to 4     read 85, read-modify-write 91, full write 14, host
+                                            acknowledge 93 cycles, with shared words
+Planted faults                              8 of 8 caught
 ``verilator --lint-only -Wall``, Yosys      no warning
 ``read_slang``
-Out of context at 67 MHz, seed 1            66.72 MHz, missed
-Out of context at 67 MHz, seed 2            67.60 MHz, 16 DP16KD, 3893 logic cells, 852 flip-flops
+Out of context at 67 MHz, seed 1            67.97 MHz, 16 DP16KD, 3908 logic cells, 938 flip-flops
+Out of context at 67 MHz, seed 2            67.60 MHz before the write register, not run again
 ==========================================  ======================================================
 
 The bounds for reads and read-modify-writes are derived, and the ``bound`` test stays well below them, so it
@@ -271,7 +292,24 @@ Figure                                   daa1056         changed
 4 read, 4 write ports, Fmax seed 3       67.10 MHz       not run
 =======================================  ==============  ==============
 
-The critical path of the default RAM runs, before and after the changes, from a pipeline address through the stall
-compare and the read arbiter to a bank row address. It lost about 2 MHz with the changes, and seed 1 now misses
-67 MHz by 0.3 MHz. The buffer manager uses 1 read and 1 write port, and there it meets the target with a wide
+The array write is registered beside the banks. Each bank has its own write enable flip-flop, decoded from the
+address before the register, and the row and the 72-bit code are registered once, so the 36 code bits of each block
+RAM row start from flip-flops instead of the write grant. Before the register the slowest path of the buffer
+manager ran from the host or a pipeline address through the stall compare, the write arbiter and the code select
+into the bank write data, 11 logic levels and up to 12.4 ns out of context. With it the write data no longer
+appears on the critical path, which now ends at the bank read address. The default RAM alone reaches 67.97 MHz on
+seed 1 (66.72 MHz before), with its critical path from the T3 address through the stall compare and the read
+arbiter to a bank row address.
+
+=====================================  ===============================  ==============
+Buffer manager out of context, 67 MHz  write in the cycle of the grant  write register
+=====================================  ===============================  ==============
+core_clk Fmax, seed 1                  80.49 MHz                        90.50 MHz
+core_clk Fmax, seed 2                  85.79 MHz                        86.39 MHz
+logic cells and flip-flops             6,346 and 2,973                  6,482 and 3,067
+=====================================  ===============================  ==============
+
+The critical path of the default RAM runs, before and after the area changes, from a pipeline address through the
+stall compare and the read arbiter to a bank row address. It lost about 2 MHz with the area changes, and seed 1 then
+missed 67 MHz by 0.3 MHz, before the write register was added. The buffer manager uses 1 read and 1 write port, and there it meets the target with a wide
 margin (see the buffer manager's results).

@@ -73,10 +73,11 @@ arbiter grants it.
    * - Cycle
      - Action
    * - T0
-     - Arbiters grant. The read address goes to the RAM, and a full write is
-       written to the RAM.
+     - Arbiters grant. The read address goes to the RAM, and a full write goes
+       to the write register.
    * - T1
-     - RAM read data (``gw_sram_1r1w`` ``rd_data``).
+     - RAM read data (``gw_sram_1r1w`` ``rd_data``). A full write granted in
+       T0 is written to the RAM.
    * - T2
      - RAM output register.
    * - T3
@@ -84,7 +85,14 @@ arbiter grants it.
        double). Read data is returned in this cycle. For a read-modify-write,
        the merge and encode load the write-back register at the end of T3.
    * - T4
-     - The write-back register is written to the RAM.
+     - The write-back register takes the write port and goes to the write
+       register.
+   * - T5
+     - The write-back is written to the RAM.
+
+Every array write, including the initialization, is held in the write register
+for one cycle and written to the RAM at the next clock edge, after that edge's
+read.
 
 The write port goes first to a read-modify-write in T4, then to the
 initialization after reset, then round-robin between the ring writer and a
@@ -100,16 +108,17 @@ These stall rules apply in T0:
   T1, T2, T3 or T4.
 * A read-modify-write is not granted in a cycle in which the write port grants
   a full write to the same word, so the full write is ordered first.
+* No read or read-modify-write is granted for the word in the write register,
+  and no read at all while the write register holds an initialization write.
 * A plain read and a full write of one word may be granted in the same cycle,
   and the read returns the data from before the write.
 
-The RTL is stricter in one place. Because a bank returns undefined data for a read
-of the word written in the same cycle, it holds such a read for one cycle, and the
-read returns the new data. Holding a grant back keeps every property that the
-model checks.
+The RTL is stricter in one place. It holds a read of the word that a full write
+is granted for in the same cycle, so that the read returns the new data. Holding
+a grant back keeps every property that the model checks.
 
 There is no bypass. Two read-modify-writes of one word are therefore granted at
-least five cycles apart.
+least six cycles apart.
 
 A read-modify-write whose decode status in T3 is double is aborted. It does not
 load the write-back register, the write port stays free in T4 and the abort

@@ -22,3 +22,4 @@ broken:
 	./run_model.sh mram_pipeline 2 fail "host read passed its own write"
 	./run_model.sh mram_pipeline 3 fail "no double-bit error hidden behind fresh check bits"
 	./run_model.sh mram_pipeline 4 fail "partial write aborted on a word that was never initialized"
+	./run_model.sh mram_pipeline 5 fail "read returned data other than the last committed write"

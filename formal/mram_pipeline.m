@@ -13,7 +13,8 @@ const
 
   -- Select the design. 0 is the decided design, 1 has no address compare,
   -- 2 ends the stall window a cycle early, 3 writes back over a double-bit
-  -- error, 4 skips the initialization after reset.
+  -- error, 4 skips the initialization after reset, 5 lets a read pass the
+  -- write register.
   VARIANT: 0;
 
 type
@@ -69,8 +70,16 @@ type
     addr: word_t;
   end;
 
+  pending_t: record
+    valid: boolean;
+    init: boolean;
+    addr: word_t;
+    word: ram_word_t;
+  end;
+
 var
   ram: array [word_t] of ram_word_t;
+  pending: pending_t;
   stage: array [stage_index_t] of stage_t;
   init_next: 0..WORDS;
   read_pointer: 0..READ_REQUESTERS-1;
@@ -122,6 +131,47 @@ begin
   return false;
 end;
 
+-- Refuse a read of the word in the write register, and every read while it
+-- holds an initialization write.
+function held(addr: word_t): boolean;
+begin
+  if VARIANT = 5 | !pending.valid then
+    return false;
+  endif;
+  return pending.init | pending.addr = addr;
+end;
+
+-- Compare a word, as it will be once the registered write has landed, with
+-- the last committed write
+function settled_matches(w: word_t): boolean;
+var
+  word: ram_word_t;
+begin
+  word := ram[w];
+  if pending.valid & pending.addr = w then
+    word := pending.word;
+  endif;
+  if !shadow[w].known | word.ecc = DOUBLE then
+    return true;
+  endif;
+  return !word.garbage & word.low = shadow[w].low & word.high = shadow[w].high;
+end;
+
+procedure clear_pending();
+begin
+  undefine pending;
+  pending.valid := false;
+end;
+
+-- Register an array write, the bank takes it at the next edge
+procedure hold(addr: word_t; word: ram_word_t; init: boolean);
+begin
+  pending.valid := true;
+  pending.init := init;
+  pending.addr := addr;
+  pending.word := word;
+end;
+
 procedure clear_stage(i: stage_index_t);
 begin
   undefine stage[i];
@@ -142,12 +192,15 @@ begin
 end;
 
 -- Commit a full write
-procedure commit_full(addr: word_t; low: value_t; high: value_t);
+procedure commit_full(addr: word_t; low: value_t; high: value_t; init: boolean);
+var
+  word: ram_word_t;
 begin
-  ram[addr].low := low;
-  ram[addr].high := high;
-  ram[addr].garbage := false;
-  ram[addr].ecc := GOOD;
+  word.low := low;
+  word.high := high;
+  word.garbage := false;
+  word.ecc := GOOD;
+  hold(addr, word, init);
   shadow[addr].known := true;
   shadow[addr].low := low;
   shadow[addr].high := high;
@@ -160,7 +213,7 @@ var
   addr: word_t;
 begin
   addr := entry.addr;
-  ram[addr] := entry.word;
+  hold(addr, entry.word, false);
   if shadow[addr].known then
     switch entry.op
     case OP_INCREMENT:
@@ -315,7 +368,7 @@ begin
         endswitch;
 
         if eligible then
-          if blocked(addr) then
+          if blocked(addr) | held(addr) then
             eligible := false;
           elsif is_rmw(issued.op) & !isundefined(write_addr) then
             if write_addr = addr & VARIANT != 1 then
@@ -337,6 +390,7 @@ begin
   endif;
 
   -- Read the array before this edge's write
+  -- A read of the word that lands at this edge sees the old word.
   if issued.valid then
     if is_rmw(issued.op) then
       issued.word := ram[issued.addr];
@@ -357,20 +411,24 @@ begin
     read_pointer := (read_grant + 1) % READ_REQUESTERS;
   endif;
 
-  -- Write the array
+  -- Land the registered write, then register this cycle's
+  if pending.valid then
+    ram[pending.addr] := pending.word;
+  endif;
+  clear_pending();
   if write_back then
     leaving := stage[4];
     commit_rmw(leaving);
   elsif init_write then
-    commit_full(init_next, 0, 0);
+    commit_full(init_next, 0, 0, true);
     init_next := init_next + 1;
   elsif write_grant = 0 then
-    commit_full(RING_WORD, ring_request.data, ring_request.data);
+    commit_full(RING_WORD, ring_request.data, ring_request.data, false);
     undefine ring_request;
     ring_request.valid := false;
     write_pointer := 1;
   elsif write_grant = 1 then
-    commit_full(host_request.addr, host_request.low, host_request.high);
+    commit_full(host_request.addr, host_request.low, host_request.high, false);
     host_open[host_request.addr] := host_open[host_request.addr] - 2;
     undefine host_request;
     host_request.valid := false;
@@ -501,7 +559,8 @@ end;
 
 ruleset addr: word_t; kind: ecc_t do
   rule "soft error flips bits"
-    kind != GOOD & faults < FAULT_LIMIT & init_done() & ram[addr].ecc = GOOD
+    kind != GOOD & faults < FAULT_LIMIT & init_done() & ram[addr].ecc = GOOD &
+    !(pending.valid & pending.addr = addr)
   ==>
   begin
     faults := faults + 1;
@@ -521,6 +580,7 @@ ruleset first: ecc_t; second: ecc_t do
   ==>
   begin
     clear_requests();
+    clear_pending();
     for i: stage_index_t do
       clear_stage(i);
     endfor;
@@ -550,6 +610,7 @@ end;
 startstate "powered up after initialization"
 begin
   clear_requests();
+  clear_pending();
   for i: stage_index_t do
     clear_stage(i);
   endfor;
@@ -573,10 +634,7 @@ end;
 -- Properties
 
 invariant "no double-bit error hidden behind fresh check bits"
-  forall w: word_t do
-    (shadow[w].known & ram[w].ecc != DOUBLE) ->
-      (!ram[w].garbage & ram[w].low = shadow[w].low & ram[w].high = shadow[w].high)
-  endforall;
+  forall w: word_t do settled_matches(w) endforall;
 
 invariant "no access before initialization ends"
   !init_done() -> forall i: stage_index_t do !stage[i].valid endforall;

@@ -111,6 +111,10 @@ module fr_mram
   logic [ADDR_W-1:0]   granted_addr;
   logic                granted_hit;
   logic [CODE_W-1:0]   array_code;
+  logic                pending_write;
+  logic                pending_init;
+  logic [ADDR_W-1:0]   pending_addr;
+  logic                read_ready;
 
   logic                host_valid;
   logic                host_full;
@@ -178,6 +182,8 @@ module fr_mram
   end
 
   // Stall any access to a word whose read-modify-write sits in T1 to T4
+  // A write-back lands from the write register at the end of T5. Only reads must wait for it, so that cycle
+  // is covered by the read arbitration alone.
   function automatic logic blocked(input logic [ADDR_W-1:0] addr);
     return stage1_valid && stage1.rmw && stage1.addr == addr ||
            stage2_valid && stage2.rmw && stage2.addr == addr ||
@@ -201,10 +207,16 @@ module fr_mram
   );
 
   // Arbitrate the read port
-  // A read of the word written in this cycle is refused, not only a read-modify-write, because the bank would
-  // return undefined data for it. While a full write waits without a grant, every read grant pauses: each
-  // read-modify-write takes the write port four cycles after its grant, so a steady stream of them to different
-  // words would keep a full write out for ever, and pausing all of them keeps the round-robin pointer still.
+  // A read of the word in the write register is refused, because the bank takes that write at the edge that
+  // samples the read and would return undefined data. The last initialization row goes to every bank, so no
+  // read at all is granted while it is held. A read of the word written in this cycle is refused as well, so
+  // that a read requested alongside a write of its word still returns the new data, and a read-modify-write
+  // must not read the old word and write it back over the new one.
+  // While a full write waits without a grant, every read grant pauses: each read-modify-write takes the write
+  // port four cycles after its grant, so a steady stream of them to different words would keep a full write
+  // out for ever, and pausing all of them keeps the round-robin pointer still.
+  assign read_ready = init_done && !pending_init;
+
   always_comb begin
     logic any_write;
     any_write = 1'b0;
@@ -214,7 +226,8 @@ module fr_mram
 
     for (int k = 0; k < READERS; k++) begin
       logic free;
-      free = read_request[k] && init_done && !blocked(read_addr[k]);
+      free = read_request[k] && read_ready && !blocked(read_addr[k]) &&
+             !(pending_write && pending_addr == read_addr[k]);
       for (int j = 0; j < WRITERS; j++) begin
         read_eligible[j][k] = free && write_addr[j] != read_addr[k];
       end
@@ -310,6 +323,22 @@ module fr_mram
     array_code ^= inject_fired ? inject_mask : '0;
   end
 
+  // Hold the array write for the read arbitration
+  // The banks take the write from their own register one cycle after its selection.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pending_write <= 1'b0;
+      pending_init  <= 1'b0;
+    end else begin
+      pending_write <= array_write;
+      pending_init  <= init_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pending_addr <= array_addr;
+  end
+
   // Bank array
   // Every bank reads whenever any read request is present, so the enable does not wait for the grant. A read
   // that nobody was granted is never used.
@@ -328,7 +357,7 @@ module fr_mram
   end
 
   fr_mram_banks #(.BANKS(MRAM_BANKS), .BANK_ADDR_W(MRAM_BANK_ADDR_W), .CODE_W(CODE_W)) banks (
-    .clk(core_clk),
+    .clk(core_clk), .rst_n(core_rst_n),
     .rd_en(read_any), .rd_row(issued.addr[ADDR_W-1:BANK_W]), .rd_select(stage1_bank),
     .rd_code(bank_code),
     .wr_en(array_write), .wr_all(init_write), .wr_addr(array_addr), .wr_code(array_code)
@@ -408,6 +437,8 @@ module fr_mram
   assign host_return = stage3_valid && !stage3.rmw && stage3.source == INDEX_W'(HOST);
 
   // Signal write completion four cycles after the grant
+  // A read-modify-write reports in T4, a cycle before its write-back lands. Every read of the word is refused
+  // until it has landed, so no reader can tell.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int k = 0; k < 4; k++) full_done[k] <= '0;

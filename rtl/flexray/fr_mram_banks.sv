@@ -8,6 +8,7 @@ module fr_mram_banks #(
   localparam int ADDR_W     = BANK_ADDR_W + BANK_W
 ) (
   input  logic                   clk,
+  input  logic                   rst_n,
 
   input  logic                   rd_en,
   input  logic [BANK_ADDR_W-1:0] rd_row,
@@ -20,7 +21,10 @@ module fr_mram_banks #(
   input  logic [CODE_W-1:0]      wr_code
 );
 
-  logic [CODE_W-1:0] bank_code [BANKS];
+  logic [CODE_W-1:0]      bank_code [BANKS];
+  logic [BANKS-1:0]       write_enable;
+  logic [BANK_ADDR_W-1:0] write_row;
+  logic [CODE_W-1:0]      write_code;
 
   // Select the bank read in the cycle before
   // The select is one-hot, so it is an AND-OR that is cheaper than a binary multiplexer.
@@ -31,13 +35,31 @@ module fr_mram_banks #(
     end
   end
 
+  // Register the write beside the banks
+  // The bank enables are decoded before the register, so each bank has its own flip-flop and the long wires
+  // from the write selection to both block RAM rows start a new cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_enable[bank] <= wr_en && (wr_all || wr_addr[BANK_W-1:0] == BANK_W'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_row  <= wr_addr[ADDR_W-1:BANK_W];
+    write_code <= wr_code;
+  end
+
   // Banks, low address bits select
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     gw_sram_1r1w #(.ADDR_W(BANK_ADDR_W), .DATA_W(CODE_W)) sram (
       .wr_clk(clk),
-      .wr_en(wr_en && (wr_all || wr_addr[BANK_W-1:0] == BANK_W'(bank))),
-      .wr_addr(wr_addr[ADDR_W-1:BANK_W]),
-      .wr_data(wr_code),
+      .wr_en(write_enable[bank]),
+      .wr_addr(write_row),
+      .wr_data(write_code),
       .rd_clk(clk),
       .rd_en(rd_en),
       .rd_addr(rd_row),

@@ -11,7 +11,7 @@ TB     := $(CURDIR)/tb_fr_mram.sv
 TESTS  := init mr1 mr2 mr3 mr4 mr5 mr6 host_pairs increment_race double_abort stall_window bound random heavy
 SEEDS  ?= 1 2 3 4
 CYCLES ?= 20000
-FAULTS := no_compare read_compare_rmw_only short_window write_over_double skip_init no_pause no_correction
+FAULTS := no_compare read_compare_rmw_only no_pending_compare short_window write_over_double skip_init no_pause no_correction
 SIMFLAGS := --binary --timing --timescale 1ns/1ps -j 2 -O2 -Wno-fatal --x-assign unique --x-initial unique -I$(CURDIR)
 
 .PHONY: all lint secded sim faults synth pnr clean

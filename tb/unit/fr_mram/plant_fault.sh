@@ -29,6 +29,9 @@ case "$fault" in
   short_window)
     sed -i 's/stage3.addr == addr ||$/stage3.addr == addr;/; /stage4_valid && stage4_addr == addr;/d' "$mram"
     tests="host_pairs increment_race stall_window random" ;;
+  no_pending_compare)
+    sed -i 's/!(pending_write \&\& pending_addr == read_addr\[k\]);/1'"'"'b1;/' "$mram"
+    tests="host_pairs increment_race stall_window random" ;;
   write_over_double)
     sed -i 's/stage4_valid <= stage3_valid && stage3.rmw && !double_error;/stage4_valid <= stage3_valid \&\& stage3.rmw;/'\
       "$mram"

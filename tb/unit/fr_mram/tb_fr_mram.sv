@@ -430,12 +430,16 @@ module tb_fr_mram;
         end
       end
 
-      // Array port collisions
-      if (dut.read_granted && dut.banks.wr_en &&
-          (dut.banks.wr_all ? dut.banks.wr_addr[11:3] == dut.issued.addr[11:3] :
-                              dut.banks.wr_addr == dut.issued.addr)) begin
+      // Array port collisions, the banks write from their own register
+      if (dut.read_granted && dut.banks.write_enable[dut.issued.addr[2:0]] &&
+          dut.banks.write_row == dut.issued.addr[11:3]) begin
         fail($sformatf("bank read and write of word %h in one cycle", dut.issued.addr));
         collisions++;
+      end
+
+      // Reads ordered after a full write granted with them
+      if (dut.read_granted && dut.write_granted && dut.granted_addr == dut.issued.addr) begin
+        fail($sformatf("read of word %h granted with a full write of it", dut.issued.addr));
       end
     end
   end

@@ -162,12 +162,12 @@
     end
     drain(cycles * 8);
     $display("bound: read %0d of %0d, read-modify-write %0d of %0d, full write %0d of %0d, host %0d of %0d",
-             max_read_wait, 5 * READERS - 1, max_rmw_wait, 5 * READERS + 3, max_full_wait, 2 * WRITERS + 2,
-             max_host_wait, 5 * READERS + 3);
-    if (max_read_wait > 5 * READERS - 1) fail("a read waited longer than its bound");
-    if (max_rmw_wait > 5 * READERS + 3) fail("a read-modify-write waited longer than its bound");
+             max_read_wait, 5 * READERS, max_rmw_wait, 5 * READERS + 4, max_full_wait, 2 * WRITERS + 2,
+             max_host_wait, 5 * READERS + 4);
+    if (max_read_wait > 5 * READERS) fail("a read waited longer than its bound");
+    if (max_rmw_wait > 5 * READERS + 4) fail("a read-modify-write waited longer than its bound");
     if (max_full_wait > 2 * WRITERS + 2) fail("a full write waited longer than its bound");
-    if (max_host_wait > 5 * READERS + 3) fail("a host request waited longer than its bound");
+    if (max_host_wait > 5 * READERS + 4) fail("a host request waited longer than its bound");
   endtask
 
   // MR-1: paired host write against a freshness increment of the same word
@@ -270,7 +270,7 @@
       fail("MR-6: expected two read-modify-writes and a read");
     end else begin
       $display("MR-6: read-modify-writes granted %0d cycles apart", host_grant_cycles[1] - host_grant_cycles[0]);
-      if (host_grant_cycles[1] - host_grant_cycles[0] != 5) fail("MR-6: second half not granted in cycle 5");
+      if (host_grant_cycles[1] - host_grant_cycles[0] != 6) fail("MR-6: second half not granted in cycle 6");
     end
     if (shadow[word] != 64'h0606_0002_0606_0001) fail("MR-6: halves lost");
   endtask

@@ -29,3 +29,24 @@ Each faulty variant reports its error within a second:
 Variant 1 (no address compare) stops first on the host read check. With host reads switched off by hand in a copy, it
 reports the lost update instead: the increment's write-back in T4 overwrites a paired host write granted in T3. That
 trace is directed test MR-1. Bounded waiting is not checked, and neither are host accesses to the ring word.
+
+## Registered array write
+
+The array write of the RAM is now registered beside the banks and lands one cycle after the write port selects
+it, to take the fan-out to both block RAM rows out of the grant path. The model holds every array write, full,
+write-back or initialization, in a write register and lands it at the next edge, after that edge's reads. A read
+or read-modify-write of the held word is refused, and so is every read while the last initialization write is
+held. The invariant compares the shadow with each word as it will be once the held write has landed. Variant 5
+drops the new refusal. It reports the stale read of a ring word granted in the cycle after the ring writer's full
+write.
+
+    mram_pipeline.0: PASS, 3110400 states, 40862304 rules fired in 132s. 132 s
+    mram_pipeline.5: CAUGHT, error reported as expected: Assertion failed: ... read returned data other than the last committed write
+
+| Version | States | Time | Result |
+|---|---|---|---|
+| write in the cycle of the grant | 1,463,040 | 71 s | no error |
+| write register | 3,110,400 | 132 s | no error |
+
+Variant 5 stops on the plain read first, so the lost update of a read-modify-write that reads the held word was
+not reported by the model. The RAM testbench catches that case as a bank collision (fault `no_pending_compare`).
