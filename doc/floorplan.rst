@@ -1,0 +1,67 @@
+=========
+Floorplan
+=========
+
+The prototype is floorplanned by its block RAMs alone. ``fpga/floorplan.py`` runs in nextpnr-ecp5 before placement
+(``--pre-place``, added by ``scripts/pnr.sh``) and fixes 140 DP16KD to chosen sites. Every other cell is left to the
+placer, which draws each unit's logic towards the block RAMs that it uses. You can place without the floorplan by
+setting ``GW_FLOORPLAN=none``, which is only useful for a comparison.
+
+Layout
+------
+
+The LFE5U-85F has its 208 DP16KD sites in four rows of 52, at tile rows 22, 46, 70 and 82. The floorplan splits
+every row into the same columns: a strip of 12 sites for each FlexRay cluster, with the four sites of the router
+between the strips of clusters 1 and 2.
+
+==========================  =================  =================  ========  =================  =================
+Row (tile y)                Cluster 0          Cluster 1          Router    Cluster 2          Cluster 3
+==========================  =================  =================  ========  =================  =================
+Sites                       0 to 11            12 to 23           24 to 27  28 to 39           40 to 51
+22                          engine             engine             uplink 0  engine             engine, MAC 0
+                                                                  packer                       (sites 49 to 51)
+46                          message RAM,       message RAM,       table     message RAM,       message RAM,
+                            bits 35:0          bits 35:0          array 0   bits 35:0          bits 35:0
+70                          message RAM,       message RAM,       table     message RAM,       message RAM,
+                            bits 71:36         bits 71:36         array 1   bits 71:36         bits 71:36
+82                          CMAC key tables    CMAC key tables    uplink 1  CMAC key tables    CMAC key tables,
+                                                                  packer                       MAC 1 (49 to 51)
+==========================  =================  =================  ========  =================  =================
+
+In each strip the two centre rows hold, in column order, the receive ring FIFO of channel A, the eight banks of the
+message RAM, the ring FIFO of channel B and the snapshot copy. The low half of each of these (bits 35:0 of the
+72-bit word) is on row 46 and the high half on row 70 in the same column. The top row holds the engine's receive
+staging RAM, receive filter table and transmit staging RAM, and the bottom row the key tables of the cluster's two
+CMAC engines. Each MAC keeps its bridge and its two queues at the right end of an outer row.
+
+The placed result is a vertical strip per cluster: the protocol engine in the upper band, near the FlexRay pins on
+the left and top, the buffer manager between the two centre rows, and the CMAC engines in the lower band. The router
+and packers fill the centre columns between the strips of clusters 1 and 2.
+
+.. figure:: ../runs/img/2026-12-21-pnr-floorplan-seed1-units.png
+
+   Main unit of each tile after placement, seed 1: clusters 0 to 3 in red, blue, green and orange, the engine in a
+   medium shade, the buffer manager in full colour and the CMAC engines pale, the router purple and the MACs black.
+   ``scripts/placement_units_png.py`` draws it from the routed netlist.
+
+Reasons
+-------
+
+Without a floorplan the placer put each message RAM's sixteen blocks where it liked, often fifteen in a row in one
+run of columns, and the buffer manager around them became the densest routing of the die. Router2 never brought its
+overuse to zero (best 3,151 overused wires). Splitting every 72-bit word across two rows halves the write fanout and
+the read gather that each row carries, and the logic between the rows serves both. Fixing the engine's and the
+CMAC engines' blocks in the outer rows keeps those units out of the band that the buffer manager needs.
+
+With the strips alone one seed in three routed, and the rest stalled at a few hundred overused wires in the strip
+that the router's inputs from the other clusters crossed. Fixing the router's blocks in the centre columns gives
+those inputs a short, even path from every strip, and every seed tried since has routed. The run records in
+``runs/`` give the figures.
+
+Constraints
+-----------
+
+The floorplan names cells by their hierarchical names after synthesis (for example
+``subsystem.g_cluster[0].fr_cluster.buffer_manager.mram.banks.g_bank[3].sram.memory.0.1``), so a change to the
+hierarchy or to the memory mapping of a wrapper must be followed here. The script fails when a named cell is
+missing or is not a DP16KD, and when the device does not have the four rows that it expects.

@@ -28,6 +28,8 @@ CABGA756.
 | `doc/interface.rst` | ports of the top level and the subsystem, register map, outcome of every access race |
 | `doc/design_review.rst` | design review findings, their fixes and the test or run that covers each |
 | `doc/pins.rst` | pin and bank plan, clock plan and PLL parameters |
+| `doc/floorplan.rst` | block RAM floorplan of the prototype and its reasons |
+| `doc/cdc.rst` | clock-crossing rules, the routed crossing check and its bounds |
 | `doc/testbench.rst` | top-level testbench, models, checks and test list |
 | `doc/mutants.rst` | faults planted in CI and the rules of their table |
 | `doc/release_checks.rst` | coverage, four-state run and netlist smoke test, with their results |
