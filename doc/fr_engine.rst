@@ -203,6 +203,13 @@ resets each domain alone in mid-frame and checks that no port is open in the fir
 ``sim-bad`` runs two bad inputs, a frame with a corrupted CRC that the testbench expects to be good and a
 configuration change while running, and passes only if both fail.
 
+When you change the engine without meaning to change its behaviour, run ``make -C tb/unit/fr_engine trace-compare
+REF=<commit>``. It builds the testbench once with the RTL of the reference commit and once with the working tree, runs
+all nine modes of the targets above on both with ``+trace=FILE``, which writes every change of an engine output with
+its time, and passes only if every pair of traces is identical. ``trace-compare-bad`` plants a strobe one sample late
+in the working copy and passes only if the comparison fails. Neither target is part of ``all``, because the two
+builds and eighteen runs take several minutes.
+
 Results
 ~~~~~~~
 
@@ -284,6 +291,55 @@ first. The timing unit keeps one counter for the macroticks into the current sta
 compares each count plus one with its length. It clamps the offset correction with one adder and takes the rate step
 from the borrow of its subtraction.
 
+proto_clk timing
+~~~~~~~~~~~~~~~~
+
+In the routed device most of the delay of a proto_clk path in the engine is routing, so the paths of the media
+access, the receive staging and the decoder were cut to fewer logic levels. The behaviour at every engine port is
+unchanged, cycle for cycle. The changes are these:
+
+- The decoder registers the falling edge of the voted input and compares the sample count a cycle early, so the bit
+  strobe is a flip-flop that only a resync clears. Only WAIT_IDLE, IDLE and BSS_LOW can resync, so the other states
+  strobe on the registered compare alone.
+- Each decoder state tests its own coding violations, which keeps the violation logic off the enables of the data
+  states. A flag for a counted low bit replaces the test of the 12-bit low phase counter against zero.
+- The media access computes the word count of a frame when the header arrives, and the receive staging registers the
+  compare of its free room with that count. The count is steady from the cycle after the header, and the open
+  follows a cycle later. A simulation assertion in the staging checks that the count of every open was there a
+  cycle before.
+- The media access loads the header word into the word buffer at every open. A frame that the staging refuses writes
+  no word, so the staging's answer no longer drives the enables of the 64 buffer flip-flops.
+- The media access marks the last byte of a transmit word one byte ahead, so the pop of the transmit staging does
+  not wait for an 8-bit increment and compare.
+
+The engine was built out of context as above at f2002b4 and with these changes, with seeds 1, 2 and 3. The split
+rows come from a copy of the engine in which the timing unit, the clock synchronization and the filters run on a
+clock of their own, so that proto_clk covers only the codecs, the media access, both stagings and the engine's own
+logic. That copy is used for the analysis only.
+
+==============================  ==============================  ==============================
+Figure                          f2002b4                         with the changes
+==============================  ==============================  ==============================
+TRELLIS_COMB (LUTs)             5318                            5192
+TRELLIS_FF                      3450                            3452
+proto_clk Fmax                  114.5, 111.1 and 109.5 MHz      110.3, 116.5 and 109.4 MHz
+core_clk Fmax                   122.9, 117.9 and 128.9 MHz      98.4, 114.1 and 113.4 MHz
+proto_clk Fmax, split           106.6, 115.0 and 114.6 MHz      132.9, 124.7 and 137.5 MHz
+==============================  ==============================  ==============================
+
+The whole engine is not faster, because its slowest proto_clk paths now lie in units that were not changed. These
+are the macrotick compare of the timing unit into its cycle and segment enables (seeds 2 and 3, 6.2 to 6.8 ns of
+routing), the compensation subtraction and saturation of the clock synchronization's deviation measurement (seed 1)
+and, with other netlists, the compare of the filter table's block RAM output, which leaves the RAM 4.3 ns after the
+clock. In the split copy the slowest paths before the changes ran through the staging's room compare into the enables
+of the word buffer (seeds 1 and 2, 5 and 6 LUT levels and a carry chain) and through the descriptor queue pop (seed
+3). With the changes
+they are the byte request of the encoder (seed 1, 7.5 ns with 5.9 ns of routing), the pop of the transmit staging
+into its RAM read address (seed 2) and a path from the open flag of the transmit staging through the encoder into the
+media access (seed 3).
+
+``trace-compare`` with ``REF=f2002b4`` found the traces of all nine modes identical.
+
 =============================  ========  ==============================================================
 Run                            Result    Notes
 =============================  ========  ==============================================================
@@ -297,5 +353,7 @@ Run                            Result    Notes
                                          rate terms recomputed from the committed deviations
 ``sim`` with ``+check_ftm``    pass      the same check with k = 1 (23 times) and k = 0 (once)
 ``sim-ftm-bad``                fail      as required, k = 1 expected where k = 2 applies
+``trace-compare``, f2002b4     pass      all nine modes identical, 3584 to 8072 output changes each
+``trace-compare-bad``          fail      as required, all nine modes differ with the late strobe
 =============================  ========  ==============================================================
 

@@ -91,11 +91,12 @@ module fr_codec_rx #(
   logic [1:0]       rxd_sync;
   logic [4:0]       window;
   logic             voted;
-  logic             voted_prev;
+  logic             falling;
   logic [2:0]       sample_count;
   logic             edge_armed;
   logic [3:0]       high_run;
   logic [RUN_W-1:0] low_run;
+  logic             low_counted;
   logic [2:0]       bit_index;
   logic [5:0]       header_bit;
   logic [8:0]       bytes_left;
@@ -112,31 +113,34 @@ module fr_codec_rx #(
       rxd_sync   <= 2'b11;
       window     <= 5'b11111;
       voted      <= 1'b1;
-      voted_prev <= 1'b1;
+      falling    <= 1'b0;
     end else begin
       rxd_sync   <= {rxd_sync[0], rxd};
       window     <= {window[3:0], rxd_sync[1]};
       voted      <= MAJORITY[window];
-      voted_prev <= voted;
+      falling    <= voted && !MAJORITY[window];
     end
   end
 
-  // Strobe the fifth sample of every bit
-  logic falling;
+  // Strobe the fifth sample of every bit. The sample count is compared a cycle early, and a resync only clears the
+  // strobe because it restarts the count at 0. A resync needs a falling edge and happens only in WAIT_IDLE, IDLE and
+  // BSS_LOW, so strobe_due alone serves for high samples and for every other state.
   logic resync;
   logic [2:0] sample_now;
+  logic strobe_due;
   logic strobe;
 
-  assign falling    = voted_prev && !voted;
   assign resync     = falling && (state == WAIT_IDLE || state == IDLE || (state == BSS_LOW && edge_armed));
   assign sample_now = resync ? 3'd0 : sample_count;
-  assign strobe     = sample_now == 3'(STROBE_SAMPLE);
+  assign strobe     = strobe_due && !resync;
 
   always_ff @(posedge proto_clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
       sample_count <= '0;
+      strobe_due   <= 1'b0;
     end else begin
       sample_count <= 3'(count_up(COUNT_W'(sample_now)));
+      strobe_due   <= sample_now == 3'(STROBE_SAMPLE - 1);
     end
   end
 
@@ -158,7 +162,7 @@ module fr_codec_rx #(
   assign byte_last_bit    = bit_index == 3'd7;
   assign byte_is_payload  = header_bit == 6'd40 && (bytes_left[8:2] != '0 || bytes_left[1:0] == 2'd3);
   assign frame_last_byte  = bytes_left == '0;
-  assign tss_valid        = low_run != '0 && !tss_passed;
+  assign tss_valid        = low_counted && !tss_passed;
   assign symbol_valid     = symbol_reached && !symbol_passed;
   assign dts_too_long     = dts_reached;
 
@@ -167,7 +171,7 @@ module fr_codec_rx #(
   logic             low_count;
 
   assign tss_last  = RUN_W'(count_up(COUNT_W'(cfg_tss_length)));
-  assign low_count = strobe && !voted && ((state == LOW_PHASE && low_run != {RUN_W{1'b1}}) || state == DTS_LOW);
+  assign low_count = strobe_due && !voted && ((state == LOW_PHASE && low_run != {RUN_W{1'b1}}) || state == DTS_LOW);
 
   always_ff @(posedge proto_clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
@@ -175,7 +179,7 @@ module fr_codec_rx #(
       symbol_reached <= 1'b0;
       symbol_passed  <= 1'b0;
       dts_reached    <= 1'b0;
-    end else if ((state == IDLE && falling) || (state == AFTER_FES && strobe)) begin
+    end else if ((state == IDLE && falling) || (state == AFTER_FES && strobe_due)) begin
       tss_passed     <= 1'b0;
       symbol_reached <= 1'b0;
       symbol_passed  <= 1'b0;
@@ -193,14 +197,14 @@ module fr_codec_rx #(
   logic [10:0] header_crc;
   logic [23:0] frame_crc;
 
-  assign frame_start = strobe && state == LOW_PHASE && voted && tss_valid;
+  assign frame_start = strobe_due && state == LOW_PHASE && voted && tss_valid;
 
   fr_crc #(.WIDTH(11), .POLY(HEADER_CRC_POLY)) header_crc_check (
     .proto_clk  (proto_clk),
     .proto_rst_n(proto_rst_n),
     .load       (frame_start),
     .seed       (HEADER_CRC_INIT),
-    .shift      (strobe && header_crc_shift),
+    .shift      (strobe_due && header_crc_shift),
     .data       (voted),
     .crc        (header_crc)
   );
@@ -210,7 +214,7 @@ module fr_codec_rx #(
     .proto_rst_n(proto_rst_n),
     .load       (frame_start),
     .seed       (cfg_channel ? FRAME_CRC_INIT_B : FRAME_CRC_INIT_A),
-    .shift      (strobe && state == DATA),
+    .shift      (strobe_due && state == DATA),
     .data       (voted),
     .crc        (frame_crc)
   );
@@ -236,7 +240,7 @@ module fr_codec_rx #(
   logic idle_reached;
 
   // The run stops at IDLE_BITS, so two values reach idle
-  assign idle_reached = strobe && voted && state == WAIT_IDLE
+  assign idle_reached = strobe_due && voted && state == WAIT_IDLE
                         && (high_run == 4'(IDLE_BITS - 1) || high_run == 4'(IDLE_BITS));
 
   always_ff @(posedge proto_clk or negedge proto_rst_n) begin
@@ -255,13 +259,14 @@ module fr_codec_rx #(
   // Detect coding violations
   logic violation;
   logic frame_ok;
+  logic frame_stop;
 
   always_comb begin
     violation = 1'b0;
     frame_ok  = 1'b0;
-    if (strobe) begin
+    if (strobe_due) begin
       case (state)
-        LOW_PHASE: violation = voted && low_run != '0 && !tss_valid && !symbol_valid;
+        LOW_PHASE: violation = voted && low_counted && !tss_valid && !symbol_valid;
         BSS_HIGH:  violation = !voted;
         BSS_LOW:   violation = voted;
         FES_LOW:   violation = voted;
@@ -276,6 +281,8 @@ module fr_codec_rx #(
     end
   end
 
+  assign frame_stop = violation || frame_ok;
+
   // Report the end of every frame
   always_ff @(posedge proto_clk or negedge proto_rst_n) begin
     if (!proto_rst_n) begin
@@ -285,8 +292,8 @@ module fr_codec_rx #(
       rx_dts          <= 1'b0;
       rx_byte_count   <= '0;
     end else begin
-      rx_frame_end <= violation || frame_ok;
-      if (violation || frame_ok) begin
+      rx_frame_end <= frame_stop;
+      if (frame_stop) begin
         rx_coding_error <= violation;
         rx_dts          <= state == DTS_LOW;
         rx_byte_count   <= payload_count;
@@ -294,7 +301,7 @@ module fr_codec_rx #(
 
       if (violation) begin
         rx_frame_crc_ok <= 1'b0;
-      end else if (strobe && state == FES_LOW) begin
+      end else if (strobe_due && state == FES_LOW) begin
         rx_frame_crc_ok <= frame_crc == '0;
       end
     end
@@ -310,6 +317,7 @@ module fr_codec_rx #(
       state            <= WAIT_IDLE;
       edge_armed       <= 1'b0;
       low_run          <= '0;
+      low_counted      <= 1'b0;
       bit_index        <= '0;
       header_bit       <= '0;
       bytes_left       <= 9'd7;
@@ -332,123 +340,137 @@ module fr_codec_rx #(
         edge_armed <= 1'b0;
       end
 
-      if (violation || frame_ok) begin
-        state <= WAIT_IDLE;
-      end else begin
-        case (state)
-          WAIT_IDLE: begin
-            if (idle_reached) begin
-              state <= IDLE;
-            end
+      // Leave a frame at a violation or at its end
+      case (state)
+        WAIT_IDLE: begin
+          if (idle_reached) begin
+            state <= IDLE;
           end
+        end
 
-          IDLE: begin
-            if (falling) begin
-              state   <= LOW_PHASE;
-              low_run <= '0;
-            end
+        IDLE: begin
+          if (falling) begin
+            state       <= LOW_PHASE;
+            low_run     <= '0;
+            low_counted <= 1'b0;
           end
+        end
 
-          // Classify the low phase at its first high strobe, which is the FSS of a frame
-          LOW_PHASE: begin
-            if (strobe && !voted) begin
-              if (low_run != {RUN_W{1'b1}}) begin
-                low_run <= RUN_W'(count_up(COUNT_W'(low_run)));
-              end
-            end else if (strobe) begin
-              state         <= WAIT_IDLE;
-              rx_symbol     <= symbol_valid;
-              header_bit    <= '0;
-              bytes_left    <= 9'd7;
-              payload_count <= '0;
-              if (tss_valid) begin
-                state <= BSS_HIGH;
-              end
-            end
-          end
-
-          BSS_HIGH: begin
-            if (strobe) begin
-              state      <= BSS_LOW;
-              edge_armed <= 1'b1;
-            end
-          end
-
-          BSS_LOW: begin
-            if (strobe) begin
-              state     <= DATA;
-              bit_index <= '0;
-              rx_strp   <= header_bit == 6'd0;
-            end
-          end
-
-          DATA: begin
-            if (strobe) begin
-              shift     <= {shift[5:0], voted};
-              bit_index <= 3'(count_up(COUNT_W'(bit_index)));
-
-              if (header_data) begin
-                rx_header  <= {rx_header[38:0], voted};
-                header_bit <= 6'(count_up(COUNT_W'(header_bit)));
-              end
-
-
-              if (header_bit == 6'd39) begin
-                rx_header_valid  <= 1'b1;
-                rx_header_crc_ok <= header_crc == '0;
-              end
-
-              if (byte_last_bit) begin
-                bytes_left <= 9'(count_down(COUNT_W'(bytes_left)));
-                state      <= BSS_HIGH;
-
-                // Take the frame length from the payload length field, less the four bytes up to here
-                if (header_bit == 6'd23) begin
-                  bytes_left <= {header_length_half, rx_header[0], 1'b0};
-                end
-                if (frame_last_byte) begin
-                  state <= FES_LOW;
-                end
-
-                if (byte_is_payload) begin
-                  rx_byte_valid <= 1'b1;
-                  rx_byte       <= {shift[6:0], voted};
-                  payload_count <= 8'(count_up(COUNT_W'(payload_count)));
-                end
-              end
-            end
-          end
-
-          FES_LOW: begin
-            if (strobe) begin
-              state <= FES_HIGH;
-            end
-          end
-
-          FES_HIGH: begin
-            if (strobe) begin
-              state <= AFTER_FES;
-            end
-          end
-
-          AFTER_FES: begin
-            if (strobe) begin
-              state   <= DTS_LOW;
-              low_run <= RUN_W'(1);
-            end
-          end
-
-          DTS_LOW: begin
-            if (strobe) begin
+        // Classify the low phase at its first high strobe, which is the FSS of a frame
+        LOW_PHASE: begin
+          if (violation) begin
+            state <= WAIT_IDLE;
+          end else if (strobe_due && !voted) begin
+            // Note the first low bit, because low_run is nonzero from then on in this state
+            low_counted <= 1'b1;
+            if (low_run != {RUN_W{1'b1}}) begin
               low_run <= RUN_W'(count_up(COUNT_W'(low_run)));
             end
+          end else if (strobe_due) begin
+            state         <= WAIT_IDLE;
+            rx_symbol     <= symbol_valid;
+            header_bit    <= '0;
+            bytes_left    <= 9'd7;
+            payload_count <= '0;
+            if (tss_valid) begin
+              state <= BSS_HIGH;
+            end
           end
+        end
 
-          default: begin
+        BSS_HIGH: begin
+          if (violation) begin
             state <= WAIT_IDLE;
+          end else if (strobe_due) begin
+            state      <= BSS_LOW;
+            edge_armed <= 1'b1;
           end
-        endcase
-      end
+        end
+
+        BSS_LOW: begin
+          if (violation) begin
+            state <= WAIT_IDLE;
+          end else if (strobe) begin
+            state     <= DATA;
+            bit_index <= '0;
+            rx_strp   <= header_bit == 6'd0;
+          end
+        end
+
+        DATA: begin
+          if (strobe_due) begin
+            shift     <= {shift[5:0], voted};
+            bit_index <= 3'(count_up(COUNT_W'(bit_index)));
+
+            if (header_data) begin
+              rx_header  <= {rx_header[38:0], voted};
+              header_bit <= 6'(count_up(COUNT_W'(header_bit)));
+            end
+
+            if (header_bit == 6'd39) begin
+              rx_header_valid  <= 1'b1;
+              rx_header_crc_ok <= header_crc == '0;
+            end
+
+            if (byte_last_bit) begin
+              bytes_left <= 9'(count_down(COUNT_W'(bytes_left)));
+              state      <= BSS_HIGH;
+
+              // Take the frame length from the payload length field, less the four bytes up to here
+              if (header_bit == 6'd23) begin
+                bytes_left <= {header_length_half, rx_header[0], 1'b0};
+              end
+              if (frame_last_byte) begin
+                state <= FES_LOW;
+              end
+
+              if (byte_is_payload) begin
+                rx_byte_valid <= 1'b1;
+                rx_byte       <= {shift[6:0], voted};
+                payload_count <= 8'(count_up(COUNT_W'(payload_count)));
+              end
+            end
+          end
+        end
+
+        FES_LOW: begin
+          if (violation) begin
+            state <= WAIT_IDLE;
+          end else if (strobe_due) begin
+            state <= FES_HIGH;
+          end
+        end
+
+        FES_HIGH: begin
+          if (violation) begin
+            state <= WAIT_IDLE;
+          end else if (strobe_due) begin
+            state <= AFTER_FES;
+          end
+        end
+
+        AFTER_FES: begin
+          if (frame_ok) begin
+            state <= WAIT_IDLE;
+          end else if (strobe_due) begin
+            state       <= DTS_LOW;
+            low_run     <= RUN_W'(1);
+            low_counted <= 1'b1;
+          end
+        end
+
+        DTS_LOW: begin
+          if (frame_stop) begin
+            state <= WAIT_IDLE;
+          end else if (strobe_due) begin
+            low_run <= RUN_W'(count_up(COUNT_W'(low_run)));
+          end
+        end
+
+        default: begin
+          state <= WAIT_IDLE;
+        end
+      endcase
     end
   end
 

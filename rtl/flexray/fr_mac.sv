@@ -181,12 +181,13 @@ module fr_mac
   assign header_cycle    = header[5:0];
 
   // Fill the word buffer with the header word, then with payload bytes lane by lane. The header word goes through
-  // the same register as the payload, so the staging sees one data source.
+  // the same register as the payload, so the staging sees one data source. The header word is loaded at every open,
+  // because a refused frame writes no word, and this keeps the staging's answer off the buffer enables.
   logic       header_load;
   logic       buffer_clear;
   logic [7:0] lane_write;
 
-  assign header_load  = stg_open && stg_open_ok;
+  assign header_load  = stg_open;
   assign buffer_clear = rx_strp || word_write || header_write;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -257,11 +258,14 @@ module fr_mac
                                   || (end_step == 2'd1 && byte_lane != 3'd0));
   assign frame_error = (rx_frame_end && !header_seen && !rx_own) || (end_step == 2'd3 && !frame_valid);
 
-  // One header word and a word per four started 2-byte units
-  logic [5:0] payload_word_count;
+  // One header word and a word per four started 2-byte units. The count is taken with the header, so it is steady in
+  // the cycle before the open and the staging can compare it with its room ahead of time.
+  function automatic logic [5:0] frame_words(input logic [6:0] payload_words);
+    logic [5:0] payload_word_count;
+    payload_word_count = 6'(increment(16'(payload_words[6:2])));
+    return (|payload_words[1:0]) ? 6'(increment(16'(payload_word_count))) : payload_word_count;
+  endfunction
 
-  assign payload_word_count = 6'(increment(16'(header_words[6:2])));
-  assign stg_open_words = (|header_words[1:0]) ? 6'(increment(16'(payload_word_count))) : payload_word_count;
   assign stg_write      = header_write || word_write;
   assign stg_write_data = word_buffer;
 
@@ -276,6 +280,7 @@ module fr_mac
       header_seen     <= 1'b0;
       header_ok       <= 1'b0;
       header          <= '0;
+      stg_open_words  <= 6'd1;
       staged          <= 1'b0;
       open_pending    <= 1'b0;
       header_write    <= 1'b0;
@@ -328,6 +333,7 @@ module fr_mac
         header_seen  <= 1'b1;
         header_ok    <= rx_header_crc_ok;
         header       <= rx_header;
+        stg_open_words <= frame_words(rx_header[23:17]);
         open_pending <= 1'b1;
       end
       if (open_pending) begin
@@ -457,6 +463,7 @@ module fr_mac
   logic      words_left;
   logic [7:0] send_index;
   logic [7:0] send_bytes;
+  logic      word_end;
   logic      start_now;
   logic      start_staged;
   logic      byte_wanted;
@@ -471,8 +478,7 @@ module fr_mac
   // next word after a pop. The codec allows 64 cycles for the answer.
   assign byte_answer  = tx_state == TX_SEND && (tx_byte_request || byte_wanted)
                         && !(send_staged && words_left && !head_valid);
-  assign byte_pop     = byte_answer && send_staged && words_left
-                        && (send_index[2:0] == 3'd7 || 8'(increment(16'(send_index))) == send_bytes);
+  assign byte_pop     = byte_answer && send_staged && words_left && word_end;
   assign discard_now  = tx_state == TX_IDLE && !start_now && head_ready && head_stale_r;
   assign head_pop     = start_staged || byte_pop || (tx_state == TX_DRAIN && head_valid);
   assign send_end     = tx_state == TX_SEND && (tx_done || tx_abort);
@@ -492,6 +498,7 @@ module fr_mac
       words_left         <= 1'b0;
       send_index         <= '0;
       send_bytes         <= '0;
+      word_end           <= 1'b0;
       slot_owned_latched <= 1'b0;
       slot_sync_latched  <= 1'b0;
       tx_discards        <= '0;
@@ -519,6 +526,7 @@ module fr_mac
             tx_start    <= 1'b1;
             send_index  <= '0;
             send_bytes  <= {cfg.static_payload_words, 1'b0};
+            word_end    <= 1'b0;
             own_sync    <= slot_sync_latched;
             send_staged <= start_staged;
             words_left  <= start_staged && !head_last;
@@ -536,11 +544,14 @@ module fr_mac
           end
 
         TX_SEND: begin
-          // Answer byte requests from the staged words or with zeros
+          // Answer byte requests from the staged words or with zeros. Mark the last byte of a word one byte ahead, and
+          // note that a frame starts with an even byte count, so its first byte never ends a word.
           byte_wanted <= (tx_byte_request || byte_wanted) && !byte_answer;
           if (byte_answer) begin
             tx_byte_valid <= 1'b1;
             send_index    <= 8'(increment(16'(send_index)));
+            word_end      <= send_index[2:0] == 3'd6
+                             || {7'(increment(16'(send_index[7:1]))), send_index[0]} == send_bytes;
             tx_byte       <= (send_staged && words_left) ? head_data[8*send_index[2:0] +: 8] : 8'h00;
           end
           if (byte_pop && head_last) words_left <= 1'b0;

@@ -111,18 +111,33 @@ module fr_staging
     logic [8:0]              used;
     logic                    desc_pop;
 
-    // Check room for the whole frame and its descriptor. Room is registered, which is safe because a frame opens only
-    // after the previous one has left the hold register.
-    logic [8:0] room;
+    // Check room for the whole frame and its descriptor. The room compare is registered, which is safe because a
+    // frame opens only after the previous one has left the hold register. The media access sets open_words with the
+    // header, at least a cycle before the open, and a header is at least 40 bits from the next.
+    logic room_enough;
 
     assign used = wr_ptr[c] - from_gray(rd_gray_in_proto[c]);
     assign queue_reserved = queue_count + (DESC_INDEX_W+1)'(active[c] || close_pending[c]);
-    assign open_ok[c] = proto_up && !active[c] && !close_pending[c] && room >= 9'(open_words[c])
+    assign open_ok[c] = proto_up && !active[c] && !close_pending[c] && room_enough
                         && (queue_reserved < (DESC_INDEX_W+1)'(DESC_DEPTH));
 
     always_ff @(posedge proto_clk or negedge proto_rst_n)
-      if (!proto_rst_n) room <= '0;
-      else room <= 9'd256 - used;
+      if (!proto_rst_n) room_enough <= 1'b0;
+      else room_enough <= 9'd256 - used >= 9'(open_words[c]);
+
+`ifndef SYNTHESIS
+    // Check that the word count of an open was already there a cycle before
+    logic [5:0] open_words_previous;
+
+    always_ff @(posedge proto_clk or negedge proto_rst_n)
+      if (!proto_rst_n) begin
+        open_words_previous <= '0;
+      end else begin
+        open_words_previous <= open_words[c];
+        if (open[c] && open_words[c] != open_words_previous)
+          $error("fr_staging: open_words changed in the cycle before an open");
+      end
+`endif
 
     assign desc_push[c] = close_pending[c] && !hold_valid[c];
     assign desc_pop = src_valid[c] && src_ready[c];

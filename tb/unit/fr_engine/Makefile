@@ -10,7 +10,8 @@ RTL   := $(addprefix $(ROOT)/,rtl/common/gw_pkg.sv rtl/flexray/fr_engine_regs_pk
            rtl/flexray/fr_staging.sv rtl/flexray/fr_tx_staging.sv rtl/flexray/fr_engine.sv)
 SIM   := $(BUILD)/sim/Vtb_fr_engine
 
-.PHONY: all lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr clean
+.PHONY: all lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault trace-compare \
+        trace-compare-bad synth pnr clean
 
 all: lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr
 
@@ -64,16 +65,28 @@ sim-ftm-bad: $(SIM)
 ftm-fault:
 	./plant_fault.sh k_never_2 $(BUILD)/fault_k_never_2
 
+# Every engine output of every mode against a reference commit, for changes that must keep the ports cycle-exact
+REF ?= HEAD
+
+trace-compare:
+	./trace_compare.sh $(REF) $(BUILD)/trace
+
+# A strobe one sample late must change the traces
+trace-compare-bad:
+	@if ./trace_compare.sh $(REF) $(BUILD)/trace_bad late_strobe; then echo "trace-compare-bad: no difference found"; exit 1; fi
+
 synth: $(BUILD)/fr_engine.json
 
 $(BUILD)/fr_engine.json: $(RTL)
 	@mkdir -p $(BUILD)
 	yosys -l $(BUILD)/synth.log -p "read_slang -DSYNTHESIS $(RTL) --top fr_engine; synth_ecp5 -top fr_engine -json $@" > /dev/null
 
-# nextpnr fails on a missed clock; the summary still runs and fails on it too
+# nextpnr fails on a missed clock; the summary still runs and fails on it too. SEED=n selects a placer seed.
+SEED ?=
+
 pnr: $(BUILD)/fr_engine.json
-	@echo "pnr: nextpnr-ecp5 out of context, proto_clk 107 MHz, core_clk 67 MHz"
-	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --router router2 --json $< \
+	@echo "pnr: nextpnr-ecp5 out of context, proto_clk 107 MHz, core_clk 67 MHz$(if $(SEED), seed $(SEED))"
+	-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --router router2 $(if $(SEED),--seed $(SEED)) --json $< \
 	  --pre-pack $(CURDIR)/clocks.py --report $(BUILD)/pnr_report.json -l $(BUILD)/pnr.log > /dev/null 2>&1
 	python3 $(CURDIR)/report.py $(BUILD)/synth.log $(BUILD)/pnr_report.json
 

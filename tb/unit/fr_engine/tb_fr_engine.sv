@@ -82,6 +82,25 @@ module tb_fr_engine;
 
   fr_engine dut (.*);
 
+  // Trace every change of the engine outputs with +trace=FILE, for comparison between two versions of the RTL
+  int trace_file = 0;
+
+  initial begin
+    string trace_name;
+    if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+  end
+
+  always @(txd or txen_n or bden or halted or status or stg_valid[0] or stg_valid[1] or stg_data[0] or stg_data[1]
+           or desc_valid[0] or desc_valid[1] or desc[0] or desc[1] or staging_up or txs_ready[0] or txs_ready[1]
+           or slot_event_valid or slot_event_cycle or slot_event_slot)
+    if (trace_file != 0)
+      $fdisplay(trace_file, "%0t %b %b %b %b %h %b%b %h %h %b%b %h %h %b %b%b %b %h %h", $time, txd, txen_n, bden,
+                halted, status, stg_valid[0], stg_valid[1], stg_data[0], stg_data[1], desc_valid[0], desc_valid[1],
+                desc[0], desc[1], staging_up, txs_ready[0], txs_ready[1], slot_event_valid, slot_event_cycle,
+                slot_event_slot);
+
+  final if (trace_file != 0) $fclose(trace_file);
+
   // Bus: wired-AND of the nodes and the gateway, each channel with its own propagation delay
   logic [1:0] node_line = 2'b11;
   logic [1:0] bus;
