@@ -219,15 +219,11 @@ module gw_subsystem
   // put beside the cluster, so no single reset net has to reach every proto flop of the die within one cycle. The
   // copies differ in their data input, which also keeps synthesis from merging them. A reset still asserts at
   // once everywhere.
-  logic [FR_CLUSTERS:0] cluster_proto_rst_n;
+  logic [FR_CLUSTERS-1:0] cluster_proto_rst_n;
 
-  assign cluster_proto_rst_n[0] = proto_rst_n;
-
-  for (genvar cluster = 0; cluster < FR_CLUSTERS; cluster++) begin : g_proto_reset
-    always_ff @(posedge proto_clk or negedge proto_rst_n) begin
-      if (!proto_rst_n) cluster_proto_rst_n[cluster+1] <= 1'b0;
-      else              cluster_proto_rst_n[cluster+1] <= cluster_proto_rst_n[cluster];
-    end
+  always_ff @(posedge proto_clk or negedge proto_rst_n) begin
+    if (!proto_rst_n) cluster_proto_rst_n <= '0;
+    else              cluster_proto_rst_n <= {cluster_proto_rst_n[FR_CLUSTERS-2:0], 1'b1};
   end
 
   for (genvar cluster = 0; cluster < FR_CLUSTERS; cluster++) begin : g_cluster
@@ -239,7 +235,7 @@ module gw_subsystem
     logic        cluster_entry_release [2];
 
     gw_fr_cluster #(.CLUSTER(cluster)) fr_cluster (
-      .core_clk, .core_rst_n, .proto_clk, .proto_rst_n(cluster_proto_rst_n[cluster+1]), .microtick_en,
+      .core_clk, .core_rst_n, .proto_clk, .proto_rst_n(cluster_proto_rst_n[cluster]), .microtick_en,
       .rxd(fr_rxd[2*cluster +: 2]), .txd(fr_txd[2*cluster +: 2]), .txen_n(fr_txen_n[2*cluster +: 2]),
       .bden(fr_bden[2*cluster +: 2]),
       .time_base,
