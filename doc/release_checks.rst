@@ -151,15 +151,15 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-21  commit f5cf045               94.9 %, met. 18 cases passed and 4 ran as
+Line coverage          2026-12-21  commit f897170               94.8 %, met. 18 cases passed and 4 ran as
                                                                 listed misses
-Four-state run         2026-12-21  commit 52c86f6 with the      passed. No unknown value in 1,501 samples
-                                   rewrites listed              of every output, in the RTL and in the
-                                                                elaborated design, 8 minutes 58 seconds
-                                                                for the whole check
-Netlist smoke test     2026-12-21  netlist of commit f5cf045    passed. ``host_registers`` passed, the
-                                                                netlist verilated in 691 s and the whole
-                                                                check took about 12 minutes
+Four-state run         2026-12-21  commit 872bffc               passed. No unknown value in 1,501 samples
+                                                                of every output, in the RTL and in the
+                                                                elaborated design, about 8 minutes for
+                                                                the whole check
+Netlist smoke test     2026-12-21  netlist of commit f897170    passed. ``host_registers`` passed, the
+                                                                netlist verilated in 487 s and the whole
+                                                                check took about 9 minutes
 =====================  ==========  ===========================  ==========================================
 
 The coverage run by directory:
@@ -170,23 +170,26 @@ Directory          Lines    Covered  Percent
 ``rtl/clkrst``     55       55       100.0
 ``rtl/cmac``       285      235      82.5
 ``rtl/common``     109      108      99.1
-``rtl/flexray``    2804     2688     95.9
+``rtl/flexray``    2867     2741     95.6
 ``rtl/host``       282      273      96.8
-``rtl/mac``        300      277      92.3
-``rtl/router``     659      629      95.4
-``rtl/subsystem``  100      94       94.0
+``rtl/mac``        331      310      93.7
+``rtl/router``     661      631      95.5
+``rtl/subsystem``  104      98       94.2
 ``rtl/wrap``       16       16       100.0
-Total              4610     4375     94.9
+Total              4710     4467     94.8
 =================  =======  =======  =======
 
-The netlist of commit f5cf045 contains the first round of rewrites and the area rework but not the second round
-of rewrites, which changes no function. The first netlist smoke run, on the netlist of commit 3725468, also
-passed (54 checks, 11 minutes 33 seconds). After the rewrites, lint, the unit testbenches of the
+Earlier smoke runs on the netlists of commits f5cf045 and 3725468 passed too (the second with 54 checks in 11
+minutes 33 seconds). After the rewrites, lint, the unit testbenches of the
 rewritten files and the short top-level list (18 cases passed, 4 listed misses) passed. Every rewritten module
 except ``gw_subsystem`` was also compared with its version of commit daa1056 by the Yosys passes ``equiv_make``,
 ``equiv_simple`` and ``equiv_induct`` and found equivalent, with the SRAM wrapper as a black box in ``fr_mram``. In
 ``gw_subsystem`` those passes proved the register decoder with its new window vectors but could not match the
 cluster outputs through the black-boxed clusters, so its new connections rest on lint and the top-level cases.
+
+On commit f897170 the four-state run failed, because Icarus refused the staggered proto reset of
+``gw_subsystem``, whose first copy was driven by a continuous assignment and the others by flops. Commit 872bffc
+writes it as one shift register, and the run passes.
 
 The area rewrites of ``fr_clock_sync``, ``fr_cluster_regs`` and ``gw_packer`` brought back constructs that Icarus
 refuses, and once those compiled, Icarus refused three more lines in ``gw_router``. All of them were rewritten from
