@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 STAGE  := $(PYTHON) scripts/stage.py
-SEED   ?= 1
+SEED   ?= 2
 JOBS   ?= 4
 
 export TMPDIR ?= /tmp
