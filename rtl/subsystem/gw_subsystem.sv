@@ -317,6 +317,17 @@ module gw_subsystem
     .close_valid(packer_close_valid), .close_sequence(packer_close_sequence), .close_reason(packer_close_reason)
   );
 
+  // Release the gtx reset into each transmitter from a flop of its own
+  // The flop can be placed beside its transmitter on the right edge, so the gtx reset no longer crosses the die
+  // within one 8 ns cycle. The second transmitter is released one gtx_clk edge after the first, which also keeps
+  // synthesis from merging the two flops. A reset still asserts at once in both.
+  logic [UPLINKS-1:0] mac_gtx_rst_n;
+
+  always_ff @(posedge gtx_clk or negedge gtx_rst_n) begin
+    if (!gtx_rst_n) mac_gtx_rst_n <= '0;
+    else            mac_gtx_rst_n <= {mac_gtx_rst_n[UPLINKS-2:0], 1'b1};
+  end
+
   // Uplink transmitters
   for (genvar uplink = 0; uplink < UPLINKS; uplink++) begin : g_mac
     // Swap the byte lanes because the packer puts the first byte in bits 31:24 and the MAC takes it from bits 7:0
@@ -325,7 +336,7 @@ module gw_subsystem
                        word_data[uplink][31:24]};
 
     gw_mac_tx #(.PRIORITY_ADDR_W(7)) mac_tx (
-      .core_clk, .core_rst_n, .gtx_clk, .gtx_rst_n,
+      .core_clk, .core_rst_n, .gtx_clk, .gtx_rst_n(mac_gtx_rst_n[uplink]),
       .frame_valid(frame_valid[uplink]), .frame_ready(frame_ready[uplink]),
       .frame_priority(frame_priority[uplink]), .frame_length(frame_length[uplink]),
       .frame_barrier(frame_barrier[uplink]),
