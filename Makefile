@@ -27,6 +27,7 @@ cdc-delays:
 
 flow-check: lpf-check
 	bash scripts/pnr_report_selftest.sh
+	bash scripts/unit_table_selftest.sh
 	sh fpga/check_sram_map.sh
 
 lpf-check:
@@ -49,7 +50,7 @@ synth:
 	$(STAGE) synth @rtl/files.f @fpga/shell.f @fpga/sim/models.f scripts/synth.sh scripts/util_report.py -- scripts/synth.sh
 
 pack: synth
-	$(STAGE) pack build/synth/gw_top.json fpga/gw_top.lpf scripts/pnr.sh scripts/pnr_report.py tests/cases/flow_known_misses.txt -- scripts/pnr.sh pack
+	$(STAGE) pack build/synth/gw_top.json fpga/gw_top.lpf scripts/pnr.sh scripts/pnr_report.py scripts/unit_table.py doc/specification.rst tests/cases/flow_known_misses.txt -- scripts/pnr.sh pack
 
 # Outside CI
 model:

@@ -556,6 +556,84 @@ The two bulk frames ahead of a priority frame are one in flight and one that the
 specified upstream load of less than 200 Mbit/s a 1500-byte bulk container fills in no less than 60 µs and is sent in
 12.3 µs, so no more than one bulk frame waits.
 
+Area plan
+=========
+
+The whole design must leave the placer and router enough room on the LFE5U-85F. The plan therefore holds it to
+73,000 logic cells (87.3 % of 83,640) and 196 of the 208 DP16KD at the first release, and holds each unit to the
+budget in the table below. A logic cell is a TRELLIS_COMB as nextpnr packs it, so a LUT4, one half of a carry cell
+and one cell of distributed RAM count alike. The budgets belong to this plan. The LUT and block RAM figures of the
+requirements remain estimates and are not targets.
+
+=====================================================  ===========  ======
+Unit                                                   Logic cells  DP16KD
+=====================================================  ===========  ======
+FlexRay cluster controllers (4)                        37,000       112
+CAN-FD controllers with FIFOs (16)                     8,500        40
+AES-CMAC engines (8) and shared key store              10,700       4
+Router, tables, packers, unpacker, downstream lookups  6,000        22
+Gigabit MACs transmit and receive (2)                  4,000        10
+Trace capture, SDRAM controller, readout               3,300        8
+Host bridge, register bus, time base                   900          0
+Clock, reset, interface bridges and glue               2,600        0
+Total                                                  73,000       196
+=====================================================  ===========  ======
+
+The seventeenth CAN-FD channel adds about 350 cells and 3 DP16KD to its row (8,850 and 43), which brings the design
+to 73,350 cells (87.7 %) and 199 DP16KD.
+
+Derivation
+----------
+
+The first complete build of the FlexRay-to-uplink path (``runs/2026-12-21-pnr-full-routed.md``) filled 65,946
+logic cells (79 %), with the CAN-FD controllers, the uplink receivers, the downstream path and the trace unit still
+missing. Every built unit came out above its estimate, and the FlexRay clusters took 43,206 cells against 16,800
+LUTs, 2.6 times as many. Built as separate controllers per channel, the missing units would have needed about 25,000
+more cells, which the device does not have. Routing sets the ceiling as well. Router2 did not converge on a build at
+96.6 % without a floorplan (``runs/2026-12-21-pnr-full-first.md``), and it routed the 79 % build only with the
+floorplan. At 87.3 % about 10,600 cells stay free.
+
+Three changes make the room.
+
+#. The CAN-FD channels share two frame processors, channels 0 to 7 on one and 8 to 15 on the other. Each processor
+   keeps the frame contexts of its channels (about 200 bits each, error counters included) in one distributed RAM of
+   16 rows, so the seventeenth channel adds no context storage. What is left per channel is its front end (about 150
+   cells), its FIFO pointers with their synchronizers and its configuration and status registers, about 350 cells
+   in all. The two processors with their context RAMs (about 1,000 cells each), the core-side FIFO ports and the
+   register decoder add about 2,900, so sixteen channels need 16 x 350 + 2,900 = 8,500 cells. A 4 KB transmit FIFO
+   takes 2 DP16KD and two 1 KB receive FIFOs share one, which gives 40 blocks for sixteen channels and 43 for
+   seventeen.
+#. The eight CMAC engines read their keys and K1 subkeys from one key store in block RAM. It replaces eight 16-key
+   tables in distributed RAM (about 190 cells each) and eight K1 blocks. Two copies of every key slot make the store
+   4 DP16KD.
+#. The FlexRay clusters give back about 6,200 cells (43,206 to 37,000), and the CMAC engines about 700 beyond what
+   the key store saves (12,928 less about 1,500 less 700 gives 10,700). Look first at work that runs at word rate,
+   one 8-byte word per 6.4 µs: the receive ring writer and the SecOC verifier of a cluster's two channels can be one
+   unit with two contexts. Block RAM is nearly all planned, so cells cannot be bought with more blocks. Every such
+   change keeps the ports, the formats and the tested behavior.
+
+The other rows start from the same build. The router, its tables and the packers took 4,218 cells and 14 DP16KD,
+and the unpacker with the downstream choice arrays brings them to 6,000 and 22. The two MAC transmitters took 2,701
+cells and 6 DP16KD, and the receivers bring them to 4,000 and 10. The trace row keeps the estimate of the
+requirements. The host row (688 cells measured) keeps a small margin. The glue figure of that build (2,205) still
+held the logic that synthesis names after top-level ports, which the unit table now gives to its unit.
+
+Budget check
+------------
+
+You check the table with every change, from the unit table of the full synthesis. ``make pack`` packs the
+synthesized netlist with nextpnr and runs ``scripts/unit_table.py`` on it, which reads the budgets from this table,
+counts the logic cells (split into LUT4, carry and distributed RAM), flip-flops and DP16KD of every unit, and saves
+the result in ``build/pack/unit_table.md``. ``scripts/pnr.sh route`` adds the same table for the routed design to its
+summary. A cell belongs to the unit of its instance path under ``subsystem``, and a cell outside every unit's
+instances is glue. Synthesis names the logic in front of a top-level output after that port, and nextpnr adds carry
+cells of its own, so a cell without an instance path is given to the unit of the nearest named cells that drive it,
+or else of those that it drives. A unit not yet built shows zero.
+
+A unit above its budget is reported and does not stop the build. A unit that still misses its budget after
+well-founded attempts is listed with its best figure and its cause, and the budget of another unit is lowered by the
+same amount, so the total stays within the plan.
+
 Unit details
 ============
 

@@ -10,8 +10,11 @@ if [ "$mode" = pack ]; then
   mkdir -p $out
   echo "pnr: nextpnr-ecp5 --pack-only"
   nextpnr-ecp5 $device --json build/synth/gw_top.json --lpf fpga/gw_top.lpf --pack-only \
-    --report $out/report.json --log $out/nextpnr.log -q
+    --write $out/packed.json --report $out/report.json --log $out/nextpnr.log -q
   python3 scripts/pnr_report.py --pack $out/report.json --known-misses tests/cases/flow_known_misses.txt
+
+  # Count each unit against the area plan
+  python3 scripts/unit_table.py $out/packed.json --markdown $out/unit_table.md
   exit 0
 fi
 
@@ -42,8 +45,15 @@ fi
 report_status=0
 python3 scripts/pnr_report.py $out/report.json --log $out/nextpnr.log --markdown $out/summary.md || report_status=$?
 cdc_status=0
+unit_status=0
 if [ -f $out/routed.json ]; then
   python3 scripts/check_cdc_delays.py $out/report.json --netlist $out/routed.json > $out/cdc.txt || cdc_status=$?
   tail -3 $out/cdc.txt
+
+  # Add the unit table of the placed design to the summary
+  python3 scripts/unit_table.py $out/routed.json --markdown $out/units.md || unit_status=$?
+  if [ "$unit_status" -eq 0 ]; then
+    { echo; cat $out/units.md; } >> $out/summary.md
+  fi
 fi
-[ "$status" -eq 0 ] && [ "$report_status" -eq 0 ] && [ "$cdc_status" -eq 0 ]
+[ "$status" -eq 0 ] && [ "$report_status" -eq 0 ] && [ "$cdc_status" -eq 0 ] && [ "$unit_status" -eq 0 ]
