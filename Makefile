@@ -16,7 +16,7 @@ test: flow-check lint model-test mutants unit-cases tb-short synth pack
 unit-cases:
 	$(MAKE) -C tb/unit/fr_buffer_manager cases cases-bad
 	$(MAKE) -C tb/unit/fr_cluster_regs lint sim bad
-	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad
+	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad sim-pair sim-pair-bad
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test

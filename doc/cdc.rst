@@ -311,12 +311,17 @@ The guard also needs ``halted`` to fall before a configuration write can follow 
 adds no latency. RUN reaches that edge at most three proto periods plus its routing delay after it is written (about
 40 ns), and ``halted`` falls two core edges after ``halted_cdc_src``, up to 80 ns after RUN was set. Three
 back-to-back accesses that set RUN, clear it and write the configuration also take 80 ns, so in the worst phase the
-configuration write is accepted just after the engine has left halt. This race is an open finding.
+configuration write would be taken just after the engine has left halt. The register block therefore goes on
+refusing configuration writes for 8 core cycles (160 ns) after the access that clears RUN. RUN's fall reaches
+``halted_cdc_src`` in the same 40 ns and ``halted`` two core edges later, so once the 8 cycles have passed ``halted``
+shows the engine's state from after it saw RUN fall.
 
 The following checks show that configuration changes only while the engine is halted. ``tb_fr_cluster_regs`` checks
-``config_refused_unless_halted``, and its planted fault ``run_ignores_halted`` is caught by that check.
-``fr_engine`` reports an error in simulation when the configuration changes while ``halted`` is low or RUN is high.
-Neither check looks at the engine state in ``proto_clk``.
+``config_refused_unless_halted``, and its planted fault ``run_ignores_halted`` is caught by that check. Its check
+``config_refused_from_run_write`` drives ``halted`` from an engine model with these delays and issues RUN and
+configuration writes two cycles apart. Its planted fault ``no_run_settle`` (the guard without the 8 cycles) is caught
+by it. ``fr_engine`` reports an error in simulation when the configuration changes while ``halted`` is low or RUN
+is high. No check looks at the engine state in ``proto_clk`` itself.
 
 Block RAM crossings
 ^^^^^^^^^^^^^^^^^^^

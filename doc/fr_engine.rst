@@ -201,7 +201,11 @@ payloads in a 5 ms cycle. Before normal active, slot numbers of received frames 
 without rate correction drifts by up to 3.75 µs at 750 ppm and dynamic slots then count differently. ``sim-reset``
 resets each domain alone in mid-frame and checks that no port is open in the first core cycle after the reset.
 ``sim-bad`` runs two bad inputs, a frame with a corrupted CRC that the testbench expects to be good and a
-configuration change while running, and passes only if both fail.
+configuration change while running, and passes only if both fail. ``sim-pair`` builds the testbench with two engines
+on shared proto_clk and core_clk, as in the subsystem, each with its own cluster and bus. The second cluster runs 230
+ppm fast and starts 211.7 µs later, and its channel A filter covers five dynamic IDs in filter 2 in place of ten in
+filter 0, so state shared between the instances would show as filter errors. ``sim-pair-bad`` gives the second engine
+the first one's filter table and passes only if the second engine fails and the first does not.
 
 When you change the engine without meaning to change its behaviour, run ``make -C tb/unit/fr_engine trace-compare
 REF=<commit>``. It builds the testbench once with the RTL of the reference commit and once with the working tree, runs

@@ -136,10 +136,14 @@ lost and the bridge is flushed. You clear the request by a core reset only.
 FlexRay cluster, windows 0x0010 to 0x0013
 -----------------------------------------
 
-Configuration registers from 0x0100 to 0x040B take writes only while RUN is 0 and the engine reports halted. A write
-at any other time is refused with an error and changes nothing. A read of an offset that holds no register and a
-write to a read-only register are refused with an error too, and reserved bits read as zero. The buffer manager's
-registers occupy 0x1000 to 0x1FFF of the same window.
+Configuration registers from 0x0100 to 0x040B, FILTER_WRITE included, take writes only while the engine is halted
+and stays so. A configuration write is refused from the access that sets RUN until all of the following hold: RUN
+is 0 again, 8 core cycles have passed since the access that cleared it, and STATE reports halted. A refused write
+answers with an error and changes nothing. The 8 cycles are there because ``halted`` follows RUN through the
+engine's clock crossing and takes up to about 80 ns to fall. Without them, a write that came just after a short RUN
+pulse could see ``halted`` from before the pulse and be taken while the engine leaves halt. A read of an offset that
+holds no register and a write to a read-only register are refused with an error too, and reserved bits read as zero.
+The buffer manager's registers occupy 0x1000 to 0x1FFF of the same window.
 
 =============  ======================  ====  ======================================================
 Offset         Register                Type  Meaning
@@ -249,6 +253,8 @@ Host routing table write against a lookup      the write waits for a cycle witho
 Key write during a CMAC message                the engine flags the message, and its tag is not used
 Configuration write while a protocol engine    refused with an error
 runs
+Configuration write in the accesses after a    refused with an error until RUN is 0, 8 core cycles have passed
+RUN write                                      since the access that cleared it, and halted is high
 Packer entry in the cycle a flush timer        the container is closed first, the entry opens a new one
 expires
 Transmit queue write in the cycle of a         ordered by arrival cycle, as the packing is

@@ -50,7 +50,9 @@ each class can close the container that was open (timer, no room or ordering) an
 has just filled or occupies alone, so there are two close slots per class.
 
 A CAN receive FIFO presents word 0 as: ID in 28:0 (an 11-bit ID in 10:0, bits 28:11 ignored), IDE 29, RTR 30, FDF 31, BRS 32, ESI 33,
-payload length in bytes 40:34, zero above. The timestamp and the payload words follow as in a FlexRay ring entry.
+payload length in bytes 40:34 (0 for a remote frame), DLC 44:41, zero above. The timestamp and the payload words
+follow as in a FlexRay ring entry. The router sends a remote frame without payload and puts its DLC in the entry
+header's length field.
 
 Routing
 ~~~~~~~
@@ -236,5 +238,6 @@ against keys placed in both arrays and the overflow store, and holds host writes
 reference model's table builder and stalls the transmitter ports at random. It compares the entries at the packer
 input, every container, its close cycle and reason with the reference model (``gwmodel::pack``), fed with the
 arrival cycles that it observes. It also checks the order of each source at the transmitter, the barriers, the
-counters and a reset in mid-traffic. ``make faults`` shows that both testbenches fail on a wrong hash and on arrival
+counters and a reset in mid-traffic. Its ``remote`` scenario sends remote frames with every DLC in short and long
+headers between data frames, and CAN data frames carry a DLC in word 0 that the router must ignore. ``make faults`` shows that both testbenches fail on a wrong hash and on arrival
 cycles that are one cycle off.

@@ -248,6 +248,25 @@ Routing
 The router serves the ring heads of the eight FlexRay channels and the CAN receive FIFOs round robin, one entry at a
 time, and looks up each entry by its key.
 
+A CAN receive FIFO entry is word 0, a timestamp word and the payload words, in the order of a ring entry. Word 0
+holds the frame as received.
+
+=======  ========  ====================================================================
+Bits     Field     Meaning
+=======  ========  ====================================================================
+63:45    reserved  zero
+44:41    dlc       DLC as received
+40:34    length    payload bytes, 0 for a remote frame
+33       esi       ESI
+32       brs       BRS
+31       fdf       FDF
+30       rtr       remote frame
+29       ide       29-bit ID
+28:0     id        CAN ID, an 11-bit ID in 10:0
+=======  ========  ====================================================================
+
+The key of an entry is formed as follows.
+
 =======  ========  ====================================================================
 Bits     Field     Meaning
 =======  ========  ====================================================================
@@ -312,7 +331,7 @@ Bits     Field       Meaning
 31       format      0
 30:26    source      source number
 25:15    id          CAN 11-bit ID or FlexRay frame ID
-14:7     length      payload length in bytes
+14:7     length      payload length in bytes, the DLC for a CAN remote frame
 6:0      info        FlexRay: cycle count in 5:0. CAN: FDF 6, BRS 5, ESI 4, RTR 3
 =======  ==========  ==================================================================
 
@@ -323,7 +342,7 @@ Bits       Field       Meaning
 =========  ==========  ================================================================
 63         format      1
 62:58      source      source number
-57:50      length      payload length in bytes
+57:50      length      payload length in bytes, the DLC for a CAN remote frame
 49:44      cycle       FlexRay cycle count
 43:40      flags       FDF, BRS, ESI, RTR from bit 43 down
 39         ide         CAN IDE
@@ -331,6 +350,9 @@ Bits       Field       Meaning
 37:32      reserved    zero
 31:0       id          CAN: 29-bit ID. FlexRay: frame ID in 26:16, message ID in 15:0
 =========  ==========  ================================================================
+
+A CAN remote frame, whose entry has RTR set, carries no payload. Its length field holds the DLC from word 0 of the
+FIFO entry, so the entry is its header alone, and you tell it from a data frame by RTR.
 
 A priority frame carries exactly 64 payload bytes, zero padded after the last entry, so it holds five 8-byte frames
 with short headers or three with long headers. A bulk frame carries up to 1500 payload bytes and is sent at its
@@ -398,7 +420,8 @@ Bytes    Field        Meaning
 8        source       bits 4:0 source number, bit 5 transmitted, bit 6 state record
 9        length       payload length in bytes, 0 to 254
 10-11    status       descriptor status bits 13 to 25 for FlexRay, CAN status for CAN
-12-15    id           CAN 29-bit ID. FlexRay: cycle count in 22:17, frame ID in 10:0
+12-15    id           CAN: IDE in bit 31 (set for a 29-bit ID) and the ID in 28:0, an
+                      11-bit ID in 10:0. FlexRay: cycle count in 22:17, frame ID in 10:0
 =======  ===========  ================================================================
 
 Records are written back to back in 1 KB SDRAM pages. Each page begins with an 8-byte page header, and records

@@ -345,8 +345,10 @@ CanDecoded can_decode(const Bits& bits, size_t start)
 uint64_t can_fifo_word0(const CanFrame& frame)
 {
     uint64_t length = frame.rtr ? 0 : frame.data.size();
+    uint64_t dlc = frame.rtr ? frame.remote_dlc : can_length_to_dlc(static_cast<unsigned>(frame.data.size()));
     return (frame.id & 0x1FFFFFFFu) | uint64_t{frame.ide} << 29 | uint64_t{frame.rtr} << 30 |
-           uint64_t{frame.fdf} << 31 | uint64_t{frame.brs} << 32 | uint64_t{frame.esi} << 33 | (length & 0x7F) << 34;
+           uint64_t{frame.fdf} << 31 | uint64_t{frame.brs} << 32 | uint64_t{frame.esi} << 33 | (length & 0x7F) << 34 |
+           (dlc & 0xF) << 41;
 }
 
 }  // namespace gwmodel

@@ -48,6 +48,7 @@ bool operator==(const PackEntry& left, const PackEntry& right)
 {
     return left.source == right.source && left.can == right.can && left.id == right.id && left.ide == right.ide &&
            left.fdf == right.fdf && left.brs == right.brs && left.esi == right.esi && left.rtr == right.rtr &&
+           left.remote_dlc == right.remote_dlc &&
            left.cycle == right.cycle && left.message_id_valid == right.message_id_valid &&
            left.message_id == right.message_id && left.payload == right.payload;
 }
@@ -60,9 +61,12 @@ Bytes encode_entry(const PackEntry& entry)
         throw std::invalid_argument("payload of " + std::to_string(entry.payload.size()) + " bytes");
     if (entry.cycle > 63)
         throw std::invalid_argument("cycle count " + std::to_string(entry.cycle) + " does not fit 6 bits");
+    if (entry.remote() && (!entry.payload.empty() || entry.remote_dlc > 15))
+        throw std::invalid_argument("a remote frame carries no payload and a 4-bit DLC");
 
+    // Give a remote frame's DLC in the length field
     Bytes out;
-    uint64_t length = entry.payload.size();
+    uint64_t length = entry.remote() ? entry.remote_dlc : entry.payload.size();
     if (!entry.long_header()) {
         // Build the short header
         if (entry.id > 0x7FF)
@@ -342,6 +346,16 @@ Unpacked unpack_container(const Bytes& payload)
                 entry.message_id = static_cast<uint16_t>(id);
             }
             position += 8;
+        }
+
+        // Take a remote frame's DLC from the length field, with no payload after it
+        if (entry.can && entry.rtr) {
+            if (length > 15) {
+                result.error = where + "remote frame DLC " + std::to_string(length);
+                return result;
+            }
+            entry.remote_dlc = static_cast<uint8_t>(length);
+            length = 0;
         }
 
         // Copy the payload

@@ -47,6 +47,13 @@ uint16_t trace_flexray_status(uint32_t descriptor)
     return static_cast<uint16_t>((descriptor >> 13) & 0x1FFF);
 }
 
+uint32_t trace_can_id(uint32_t id, bool ide)
+{
+    if (id >= (ide ? (1u << 29) : (1u << 11)))
+        throw std::invalid_argument("CAN ID " + std::to_string(id) + " does not fit its format");
+    return uint32_t{ide} << 31 | id;
+}
+
 Bytes format_trace_record(const TraceRecord& record)
 {
     if (record.source > 31)

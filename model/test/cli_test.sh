@@ -90,6 +90,9 @@ expect "pack sends the 64-byte CAN-FD frame alone (design review DR-6)" "3000 1 
 expect "unpack reads a long FlexRay header" "fr 4 0x46 cycle 12 message_id 0x1234 abcd" \
     "$cli" unpack 180100019008c04000461234abcd0000
 status "unpack refuses version 2" 1 "$cli" unpack 28000000
+expect "pack gives a remote frame's DLC in the length field" "55000 1 bulk 0 timer 0 1 1001000037ff8308" \
+    "$cli" pack "$cases/arrivals.txt"
+expect "unpack reads a remote frame and its DLC" "can 13 0x7ff std rtr dlc 6 -" "$cli" unpack 1001000037ff8308
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

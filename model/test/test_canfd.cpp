@@ -222,8 +222,19 @@ void test_canfd()
 
     // Receive FIFO word 0
     check_equal(can_fifo_word0(fd_frame), uint64_t{0x1ABCDEF} | uint64_t{1} << 29 | uint64_t{1} << 31 |
-                                              uint64_t{1} << 32 | uint64_t{20} << 34,
-                "CAN FIFO word 0 fields");
+                                              uint64_t{1} << 32 | uint64_t{20} << 34 | uint64_t{11} << 41,
+                "CAN FIFO word 0 fields, DLC 11 for 20 bytes");
+    CanFrame remote;
+    remote.id = 0x456;
+    remote.rtr = true;
+    remote.remote_dlc = 5;
+    check_equal(can_fifo_word0(remote), uint64_t{0x456} | uint64_t{1} << 30 | uint64_t{5} << 41,
+                "CAN FIFO word 0 of a remote frame: length 0, DLC 5");
+    CanFrame eight_bytes;
+    eight_bytes.id = 0x7FF;
+    eight_bytes.data = from_hex("0102030405060708");
+    check_equal(can_fifo_word0(eight_bytes), uint64_t{0x7FF} | uint64_t{8} << 34 | uint64_t{8} << 41,
+                "CAN FIFO word 0 of a classic 8-byte frame: DLC 8");
 
     // Errors
     CanFrame error_frame;

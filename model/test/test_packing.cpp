@@ -73,6 +73,36 @@ void test_packing()
                 "short CAN-FD header: source 8, ID 0x123, 12 bytes, FDF and BRS");
     check_equal(encode_entry(can_entry(9, 0x1ABCDEF, true, 8, 0x33)),
                 from_hex("a420008001abcdef 3333333333333333"), "long CAN header: source 9, 29-bit ID, 8 bytes");
+    PackEntry remote = can_entry(12, 0x123, false, 0);
+    remote.rtr = true;
+    remote.remote_dlc = 5;
+    check_equal(encode_entry(remote), from_hex("30918288"),
+                "short CAN remote header: source 12, ID 0x123, DLC 5 in the length field, RTR, no payload");
+    check_equal(remote.size(), 4, "a remote entry is its header");
+    PackEntry long_remote = can_entry(9, 0x1ABCDEF, true, 0);
+    long_remote.rtr = true;
+    long_remote.remote_dlc = 8;
+    check_equal(encode_entry(long_remote), from_hex("a420018001abcdef"),
+                "long CAN remote header: source 9, 29-bit ID, DLC 8 in the length field, RTR");
+    PackEntry remote_with_data = remote;
+    remote_with_data.payload = from_hex("00");
+    bool refused = false;
+    try {
+        encode_entry(remote_with_data);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    check(refused, "a remote entry with a payload is refused");
+
+    // Remote entries read back with their DLC, and a DLC above 15 is refused
+    Unpacked remote_read = unpack_container(from_hex("10020000 30918288 a420018001abcdef"));
+    check(remote_read.ok && remote_read.entries.size() == 2 && remote_read.entries[0] == remote &&
+              remote_read.entries[1] == long_remote,
+          "two remote entries unpack with DLC 5 and 8 and no payload: " + remote_read.error);
+    Unpacked remote_bad = unpack_container(from_hex("10010000 30918808"));
+    check(!remote_bad.ok && remote_bad.error.find("remote frame DLC 16") != std::string::npos,
+          "remote entry with 16 in the length field refused");
+
     PackEntry dynamic = flexray_entry(2, 100, 63, 2, 0x44);
     dynamic.message_id_valid = true;
     dynamic.message_id = 0xBEEF;

@@ -22,6 +22,26 @@ void test_trace()
     check_equal(format_trace_record(record), from_hex("0102030405060708 2303 1007 000a0123 aabbcc0000000000"),
                 "record header and payload padded to 8 bytes");
 
+    // CAN records tell the two ID formats apart by IDE in bit 31
+    TraceRecord can_record;
+    can_record.timestamp = 0x10;
+    can_record.source = 9;
+    can_record.id = trace_can_id(0x123, false);
+    check_equal(format_trace_record(can_record), from_hex("0000000000000010 0900 0000 00000123"),
+                "11-bit CAN ID 0x123 with IDE clear");
+    can_record.id = trace_can_id(0x123, true);
+    check_equal(format_trace_record(can_record), from_hex("0000000000000010 0900 0000 80000123"),
+                "29-bit CAN ID 0x123 with IDE in bit 31");
+    check_equal(trace_can_id(0x1FFFFFFF, true), 0x9FFFFFFFu, "largest 29-bit ID");
+    check(trace_can_id(0x7FF, false) != trace_can_id(0x7FF, true), "the same ID in the two formats differs");
+    bool refused = false;
+    try {
+        trace_can_id(0x800, false);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    check(refused, "an 11-bit ID above 0x7FF is refused");
+
     record.payload.clear();
     record.state_record = true;
     record.transmitted = false;

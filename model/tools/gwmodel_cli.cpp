@@ -389,6 +389,7 @@ int command_can_encode(const std::vector<std::string>& args)
 // Arrival lines: CYCLE UPLINK prio|bulk, then one of
 //   fr SOURCE FRAME_ID CYCLE_COUNT MESSAGE_ID|- PAYLOAD
 //   can SOURCE ID std|ext FLAGS|- PAYLOAD     (FLAGS a comma list of fd, brs, esi, rtr)
+// A remote frame (rtr) gives its DLC in place of the payload.
 std::vector<PackArrival> parse_arrivals(const std::string& text)
 {
     std::vector<PackArrival> arrivals;
@@ -419,7 +420,6 @@ std::vector<PackArrival> parse_arrivals(const std::string& text)
             PackEntry& entry = arrival.entry;
             entry.source = static_cast<unsigned>(number(fields[4], "source"));
             entry.id = static_cast<uint32_t>(number(fields[5], "ID"));
-            entry.payload = fields[8] == "-" ? Bytes() : from_hex(fields[8]);
             if (fields[3] == "fr") {
                 entry.cycle = static_cast<uint8_t>(number(fields[6], "cycle count"));
                 entry.message_id_valid = fields[7] != "-";
@@ -443,6 +443,14 @@ std::vector<PackArrival> parse_arrivals(const std::string& text)
                     else
                         throw UsageError("unknown CAN flag '" + flag + "'");
                 }
+            }
+            if (entry.remote()) {
+                uint64_t dlc = fields[8] == "-" ? 0 : number(fields[8], "DLC");
+                if (dlc > 15)
+                    throw UsageError("DLC " + fields[8] + " does not fit 4 bits");
+                entry.remote_dlc = static_cast<uint8_t>(dlc);
+            } else {
+                entry.payload = fields[8] == "-" ? Bytes() : from_hex(fields[8]);
             }
             encode_entry(entry);
             arrivals.push_back(arrival);
@@ -491,7 +499,7 @@ int command_unpack(const std::vector<std::string>& args)
         std::cout << (entry.can ? "can " : "fr ") << entry.source << " " << id;
         if (entry.can)
             std::cout << (entry.ide ? " ext" : " std") << (entry.fdf ? " fd" : "") << (entry.brs ? " brs" : "")
-                      << (entry.esi ? " esi" : "") << (entry.rtr ? " rtr" : "");
+                      << (entry.esi ? " esi" : "") << (entry.rtr ? " rtr dlc " + std::to_string(entry.remote_dlc) : "");
         else if (entry.message_id_valid) {
             std::snprintf(id, sizeof id, "0x%04x", entry.message_id);
             std::cout << " cycle " << unsigned{entry.cycle} << " message_id " << id;

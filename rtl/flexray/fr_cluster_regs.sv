@@ -74,11 +74,22 @@ module fr_cluster_regs
     else                  table_index = {1'b0, reg_addr[4:2]};
   end
 
+  // Hold off configuration writes after RUN clears. halted can still read high from before a short RUN pulse: the
+  // RUN flop reaches halted through three proto and two core flops, about 80 ns, so the count is eight core cycles.
+  localparam logic [3:0] RUN_SETTLE = 4'd8;
+
+  logic [3:0] run_settle;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) run_settle <= '0;
+    else if (run) run_settle <= RUN_SETTLE;
+    else if (run_settle != '0) run_settle <= 4'(decrement(16'(run_settle)));
+
   // Configuration changes only while the engine is halted
   logic parameter_store;
   logic table_store;
 
-  assign write_config    = local_access && reg_write && !run && halted && config_range;
+  assign write_config    = local_access && reg_write && !run && run_settle == '0 && halted && config_range;
   assign parameter_store = write_config && parameter_hit;
   assign table_store     = write_config && (slot_hit || static_hit || filter_hit);
 

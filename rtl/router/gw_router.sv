@@ -163,6 +163,7 @@ module gw_router
   logic                   from_can;
   logic [SOURCE_W-1:0]    source;
   logic [7:0]             payload_length;
+  logic [7:0]             header_length;
   logic                   long_format;
   logic [15:0]            message_id;
   logic [ROUTE_KEY_W-1:0] key;
@@ -178,18 +179,21 @@ module gw_router
     message_id = fr_status.message_id_valid && stage_valid ? {stage_data[7:0], stage_data[15:8]} : 16'h0000;
 
     if (from_can) begin
-      payload_length = {1'b0, can_header.length};
+      // Send a remote frame without payload, with its DLC in the length field
+      payload_length = can_header.rtr ? 8'd0 : {1'b0, can_header.length};
+      header_length  = can_header.rtr ? {4'd0, can_header.dlc} : payload_length;
       long_format    = can_header.ide;
       key            = {source, can_header.ide, 3'b000, can_header.ide ? can_header.id : {18'd0, can_header.id[10:0]}};
-      header0        = {1'b0, source, can_header.id[10:0], payload_length,
+      header0        = {1'b0, source, can_header.id[10:0], header_length,
                         can_header.fdf, can_header.brs, can_header.esi, can_header.rtr, 3'b000};
       if (long_format) begin
-        header0 = {1'b1, source, payload_length, 6'd0, can_header.fdf, can_header.brs, can_header.esi,
+        header0 = {1'b1, source, header_length, 6'd0, can_header.fdf, can_header.brs, can_header.esi,
                    can_header.rtr, 1'b1, 1'b0, 6'd0};
       end
       header1 = {3'b000, can_header.id};
     end else begin
       payload_length = {fr_header.payload_words, 1'b0};
+      header_length  = payload_length;
       long_format    = fr_status.message_id_valid;
       key            = {source, fr_status.message_id_valid, 5'd0, fr_header.frame_id, message_id};
       header0        = {1'b0, source, fr_header.frame_id, payload_length, 1'b0, fr_header.cycle};

@@ -4,8 +4,9 @@ package gw_router_pkg;
 
   // CAN receive FIFO word 0, followed by the timestamp and the payload words
   typedef struct packed {
-    logic [22:0] reserved;  // 63:41
-    logic [6:0]  length;    // 40:34 payload bytes
+    logic [18:0] reserved;  // 63:45
+    logic [3:0]  dlc;       // 44:41 DLC as received
+    logic [6:0]  length;    // 40:34 payload bytes, 0 for a remote frame
     logic        esi;       // 33
     logic        brs;       // 32
     logic        fdf;       // 31

@@ -52,7 +52,8 @@ struct CanDecoded {
 // Decode a frame whose SOF is at bit position start
 CanDecoded can_decode(const Bits& bits, size_t start = 0);
 
-// Word 0 of a CAN receive FIFO entry: ID 28:0, IDE 29, RTR 30, FDF 31, BRS 32, ESI 33, payload length 40:34
+// Word 0 of a CAN receive FIFO entry: ID 28:0, IDE 29, RTR 30, FDF 31, BRS 32, ESI 33, payload length 40:34,
+// DLC 44:41. A data frame's DLC is the one its length gives, so a classic frame received with DLC 9 to 15 shows 8.
 uint64_t can_fifo_word0(const CanFrame& frame);
 
 }  // namespace gwmodel

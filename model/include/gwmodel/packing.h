@@ -18,8 +18,8 @@ constexpr uint16_t DEFAULT_ETHERTYPE = 0x88B5;
 constexpr unsigned MAX_CONTAINER_ENTRIES = 255;
 
 // One bus frame as carried in a container. For CAN, id is the 11- or 29-bit ID. For FlexRay, id is the frame ID and
-// the payload is the whole frame payload, message ID bytes included. A remote frame carries no payload and its
-// length field is 0.
+// the payload is the whole frame payload, message ID bytes included. A CAN remote frame carries no payload, and its
+// entry header's length field holds remote_dlc.
 struct PackEntry {
     unsigned source = 0;
     bool can = false;
@@ -29,6 +29,7 @@ struct PackEntry {
     bool brs = false;
     bool esi = false;
     bool rtr = false;
+    uint8_t remote_dlc = 0;
     uint8_t cycle = 0;
     bool message_id_valid = false;
     uint16_t message_id = 0;
@@ -36,6 +37,7 @@ struct PackEntry {
 
     bool long_header() const { return can ? ide : message_id_valid; }
     unsigned header_bytes() const { return long_header() ? 8 : 4; }
+    bool remote() const { return can && rtr; }
     unsigned size() const;  // header and payload padded to 4 bytes
 };
 

@@ -27,6 +27,9 @@ bool operator==(const TraceRecord& left, const TraceRecord& right);
 uint32_t trace_flexray_id(uint8_t cycle, uint16_t frame_id);
 uint16_t trace_flexray_status(uint32_t descriptor);
 
+// CAN id field: the 11- or 29-bit ID, with IDE in bit 31
+uint32_t trace_can_id(uint32_t id, bool ide);
+
 // Header and payload padded to 8 bytes, multi-byte fields big-endian
 Bytes format_trace_record(const TraceRecord& record);
 

@@ -22,8 +22,11 @@ case "$fault" in
     sed -i "s/assign table_high_select = table_select \&\& !slot_hit;/assign table_high_select = table_select;/" "$regs"
     check=tx_slot_fields ;;
   run_ignores_halted)
-    sed -i "s/reg_write \&\& !run \&\& halted \&\& config_range;/reg_write \&\& !run \&\& config_range;/" "$regs"
+    sed -i "s/run_settle == '0 \&\& halted \&\& config_range;/run_settle == '0 \&\& config_range;/" "$regs"
     check=config_refused_unless_halted ;;
+  no_run_settle)
+    sed -i "s/\&\& !run \&\& run_settle == '0 \&\& halted/\&\& !run \&\& halted/" "$regs"
+    check=config_refused_from_run_write ;;
   status_swap)
     sed -i "s/4'd4:    status_word = {16'd0, status.staging_drops};/4'd4:    status_word = {16'd0, status.tx_discards};/" "$regs"
     check=status_fields ;;

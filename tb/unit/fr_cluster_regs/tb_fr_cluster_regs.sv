@@ -8,6 +8,9 @@ module tb_fr_cluster_regs;
   localparam int PARAMETERS = 22;
   localparam int TIMEOUT    = 256;
 
+  // Core cycles after the write that clears RUN in which configuration writes are still refused
+  localparam int RUN_SETTLE = 8;
+
   // Cluster parameter fields in register order, with their widths
   localparam int WIDTHS [PARAMETERS] = '{2, 1, 4, 8, 14, 11, 10, 6, 13, 6, 5, 2, 8, 14, 7, 8, 8, 8, 12, 12, 5, 4};
   localparam string NAMES [PARAMETERS] = '{
@@ -41,13 +44,14 @@ module tb_fr_cluster_regs;
   typedef enum int {
     CHECK_RESET, CHECK_WALK, CHECK_RUN, CHECK_STATUS, CHECK_READ_ONLY, CHECK_PARAMETERS, CHECK_TX_SLOTS,
     CHECK_STATIC, CHECK_FILTERS, CHECK_REFUSED, CHECK_FILTER_STAGING_REFUSED, CHECK_UNMAPPED, CHECK_BM_WINDOW,
-    CHECK_BACK_TO_BACK, CHECK_RANDOM, CHECK_LATENCY, CHECK_COUNT
+    CHECK_BACK_TO_BACK, CHECK_RANDOM, CHECK_LATENCY, CHECK_RUN_WRITE, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
     "reset_values", "reset_walk_clears_copies", "run_register", "status_fields", "read_only_registers",
     "parameter_fields", "tx_slot_fields", "static_receive_words", "filter_staging_and_write",
     "config_refused_unless_halted", "filter_staging_refused_while_running", "unmapped_offsets",
-    "buffer_manager_window", "write_then_read_next_access", "random_copy_against_cfg", "access_latency"};
+    "buffer_manager_window", "write_then_read_next_access", "random_copy_against_cfg", "access_latency",
+    "config_refused_from_run_write"};
 
   int errors [CHECK_COUNT];
   int compares [CHECK_COUNT];
@@ -86,6 +90,30 @@ module tb_fr_cluster_regs;
     .bm_reg_req, .bm_reg_ack, .bm_reg_rdata, .bm_reg_error,
     .cfg, .filter_write, .filter_channel, .filter_address, .filter_data, .run, .halted, .status
   );
+
+  // Core edges, with halted and the modelled engine state as the block saw them at each edge
+  int   core_cycles;
+  logic halted_at [64];
+  logic active_at [64];
+
+  // Engine model for the RUN race, used only by that test: the engine leaves halt two cycles after the RUN flop is
+  // set and halts again hold_cycles after it clears, and halted follows the engine state three cycles later.
+  bit          engine_model;
+  int          hold_cycles;
+  logic [31:0] run_history;
+  logic [31:0] active_history;
+
+  always @(posedge core_clk) begin
+    logic active;
+    core_cycles++;
+    run_history = {run_history[30:0], run};
+    active = 1'b0;
+    for (int k = 2; k <= 2 + hold_cycles && k < 32; k++) active |= run_history[k];
+    active_history = {active_history[30:0], active};
+    halted_at[core_cycles % 64] = halted;
+    active_at[core_cycles % 64] = engine_model ? active : !halted;
+    if (engine_model) halted <= !active_history[2];
+  end
 
   // Report one comparison
   function automatic void expect_equal(input check_e check, input string what, input logic [63:0] got,
@@ -147,6 +175,7 @@ module tb_fr_cluster_regs;
   // Requests are driven on the falling edge and held through the acknowledge cycle, as the host bridge does.
   int last_latency;
   int worst_latency;
+  int last_decoded;
 
   task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] data,
                         output logic [31:0] rdata, output logic error);
@@ -163,6 +192,7 @@ module tb_fr_cluster_regs;
     end while (!reg_ack && waited < TIMEOUT);
     rdata = reg_rdata;
     error = reg_error;
+    last_decoded = core_cycles;
     last_latency = waited;
     if (waited > worst_latency) worst_latency = waited;
     compares[CHECK_LATENCY]++;
@@ -194,6 +224,7 @@ module tb_fr_cluster_regs;
 
   // Expected state of every readable configuration word
   logic        model_run;
+  int          run_cleared;
   logic [31:0] model_parameter [PARAMETERS];
   logic [31:0] model_slot [FR_TX_SLOTS];
   logic [31:0] model_static [4];
@@ -206,6 +237,7 @@ module tb_fr_cluster_regs;
 
   function automatic void model_clear();
     model_run = 1'b0;
+    run_cleared = -1000;
     foreach (model_parameter[i]) model_parameter[i] = '0;
     foreach (model_slot[i]) model_slot[i] = '0;
     foreach (model_static[i]) model_static[i] = '0;
@@ -277,37 +309,68 @@ module tb_fr_cluster_regs;
     read_word(check, FILTER_FRAME, model_filter_frame, FILTER_FRAME_FIELDS);
   endtask
 
+  // A configuration write decoded at this edge is allowed when RUN is 0, RUN_SETTLE cycles have passed since it was
+  // cleared and halted is high
+  function automatic logic config_allowed(input int decoded);
+    return !model_run && decoded - run_cleared > RUN_SETTLE && halted_at[decoded % 64];
+  endfunction
+
+  function automatic logic [15:0] config_address(input int kind, input int index);
+    case (kind)
+      0:       return PARAMETER_BASE + 16'(4 * index);
+      1:       return TX_SLOT_BASE + 16'(4 * index);
+      2:       return STATIC_BASE + 16'(4 * index);
+      3:       return FILTER_MESSAGE;
+      4:       return FILTER_FRAME;
+      default: return FILTER_WRITE;
+    endcase
+  endfunction
+
+  int filter_writes_allowed;
+  int taken_while_running;
+
+  // Judge a configuration write by the state at its decode edge and update the model when it was allowed
+  function automatic void config_outcome(input check_e check, input int kind, input int index,
+                                         input logic [31:0] data, input int decoded, input logic error);
+    logic allowed;
+    allowed = config_allowed(decoded);
+    expect_equal(check, $sformatf("error of the write to %h, %0d cycles after RUN cleared", config_address(kind, index),
+                                  decoded - run_cleared), 64'(error), 64'(!allowed));
+    if (!error && active_at[decoded % 64]) begin
+      taken_while_running++;
+      expect_equal(check, $sformatf("write to %h taken while the engine runs", config_address(kind, index)), 64'(1),
+                   64'(0));
+    end
+    if (allowed && kind == 5) filter_writes_allowed++;
+    if (allowed) begin
+      case (kind)
+        0: model_parameter[index] = data & field_mask(index);
+        1: model_slot[index] = data & 32'h07FF_FFFF;
+        2: model_static[index] = data;
+        3: model_filter_message = data;
+        4: model_filter_frame = data;
+        default: ;
+      endcase
+    end
+  endfunction
+
   // Write one configuration word and update the model when the write is allowed
   task automatic write_config(input check_e check, input int kind, input int index, input logic [31:0] data);
-    logic allowed;
-    allowed = !model_run && halted;
-    case (kind)
-      0: begin
-        write_word(check, PARAMETER_BASE + 16'(4 * index), data, !allowed);
-        if (allowed) model_parameter[index] = data & field_mask(index);
-      end
-      1: begin
-        write_word(check, TX_SLOT_BASE + 16'(4 * index), data, !allowed);
-        if (allowed) model_slot[index] = data & 32'h07FF_FFFF;
-      end
-      2: begin
-        write_word(check, STATIC_BASE + 16'(4 * index), data, !allowed);
-        if (allowed) model_static[index] = data;
-      end
-      3: begin
-        write_word(check, FILTER_MESSAGE, data, !allowed);
-        if (allowed) model_filter_message = data;
-      end
-      default: begin
-        write_word(check, FILTER_FRAME, data, !allowed);
-        if (allowed) model_filter_frame = data;
-      end
-    endcase
+    logic [31:0] rdata;
+    logic        error;
+    access(1'b1, config_address(kind, index), data, rdata, error);
+    config_outcome(check, kind, index, data, last_decoded, error);
   endtask
+
+  // Follow a RUN write in the model
+  function automatic void run_written(input logic value, input int decoded);
+    if (model_run && !value) run_cleared = decoded;
+    model_run = value;
+  endfunction
 
   task automatic set_run(input logic value);
     write_word(CHECK_RUN, RUN, {$urandom} & ~32'h1 | 32'(value), 1'b0);
-    model_run = value;
+    run_written(value, last_decoded);
   endtask
 
   task automatic core_reset();
@@ -616,6 +679,112 @@ module tb_fr_cluster_regs;
     read_all(CHECK_RANDOM);
   endtask
 
+  // RUN written, then configuration writes in the next accesses. Chained accesses keep the request up and change
+  // the address in the cycle of the answer, which is the shortest spacing the block takes (two cycles).
+  typedef struct {
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int          kind;
+    int          index;
+    logic        error;
+    int          decoded;
+  } request_t;
+
+  task automatic issue(inout request_t requests [$], input bit chained);
+    int          waited;
+    logic [31:0] rdata;
+    logic        error;
+    if (chained) @(negedge core_clk);
+    foreach (requests[i]) begin
+      if (chained) begin
+        reg_req   = 1'b1;
+        reg_write = requests[i].write;
+        reg_addr  = requests[i].addr;
+        reg_wdata = requests[i].data;
+        waited    = 0;
+        do begin
+          @(negedge core_clk);
+          waited++;
+        end while (!reg_ack && waited < TIMEOUT);
+        requests[i].error   = reg_error || !reg_ack;
+        requests[i].decoded = core_cycles;
+      end else begin
+        access(requests[i].write, requests[i].addr, requests[i].data, rdata, error);
+        requests[i].error   = error;
+        requests[i].decoded = last_decoded;
+      end
+      if (requests[i].addr == RUN) run_written(requests[i].data[0], requests[i].decoded);
+      else config_outcome(CHECK_RUN_WRITE, requests[i].kind, requests[i].index, requests[i].data,
+                          requests[i].decoded, requests[i].error);
+    end
+    if (chained) reg_req = 1'b0;
+  endtask
+
+  function automatic request_t run_request(input logic value);
+    return '{write: 1'b1, addr: RUN, data: 32'(value), kind: -1, index: 0, error: 1'b0, decoded: 0};
+  endfunction
+
+  function automatic request_t config_request();
+    request_t request;
+    request.kind  = $urandom_range(0, 5);
+    request.index = request.kind == 0 ? $urandom_range(0, PARAMETERS - 1)
+                    : request.kind == 1 ? $urandom_range(0, FR_TX_SLOTS - 1)
+                    : request.kind == 2 ? $urandom_range(0, 3) : 0;
+    request.write = 1'b1;
+    request.addr  = config_address(request.kind, request.index);
+    request.data  = request.kind == 5 ? 32'($urandom_range(0, 31)) : $urandom;
+    return request;
+  endfunction
+
+  task automatic test_run_write();
+    request_t requests [$];
+    int       pulses;
+    int       refused_after_clear;
+    int       taken;
+    $display("run write: configuration writes in the accesses after a RUN write, halted from an engine model");
+    engine_model = 1'b1;
+    repeat (40) @(negedge core_clk);
+    refused_after_clear = 0;
+    taken = 0;
+    for (int round = 0; round < 160; round++) begin
+      bit chained;
+      int cleared_at;
+      chained = round % 2 == 0;
+      hold_cycles = $urandom_range(0, 8);
+
+      // Set RUN, on every other pair of rounds write the configuration, clear RUN, then write until a write is taken
+      requests = {run_request(1'b1)};
+      if (round % 4 >= 2) begin
+        requests.push_back(config_request());
+        requests.push_back(config_request());
+      end
+      cleared_at = requests.size();
+      requests.push_back(run_request(1'b0));
+      for (int n = 0; n < 12; n++) requests.push_back(config_request());
+      pulses = filter_pulses;
+      filter_writes_allowed = 0;
+      issue(requests, chained);
+      for (int n = cleared_at + 1; n < requests.size(); n++) begin
+        if (requests[n].error) refused_after_clear++;
+        else taken++;
+      end
+      repeat (2) @(negedge core_clk);
+      expect_equal(CHECK_RUN_WRITE, "filter writes of the round", 64'(filter_pulses - pulses),
+                   64'(filter_writes_allowed));
+      check_cfg(CHECK_RUN_WRITE, $sformatf("after round %0d", round));
+      repeat ($urandom_range(0, 12)) @(negedge core_clk);
+    end
+    $display("  %0d writes refused after RUN cleared, %0d taken, %0d taken while the engine ran (whole run)",
+             refused_after_clear, taken, taken_while_running);
+    expect_equal(CHECK_RUN_WRITE, "some writes taken after RUN cleared", 64'(taken > 0), 64'(1));
+    engine_model = 1'b0;
+    hold_cycles = 0;
+    @(negedge core_clk);
+    halted = 1'b1;
+    read_all(CHECK_RUN_WRITE);
+  endtask
+
   // Fill every word, then reset and expect zeros again
   task automatic test_walk();
     $display("walk: every word written with ones, then a core reset");
@@ -655,6 +824,7 @@ module tb_fr_cluster_regs;
     test_bm_window();
     test_back_to_back();
     test_random();
+    test_run_write();
     test_walk();
 
     $display("  longest access %0d cycles, bus time-out %0d", worst_latency, TIMEOUT);

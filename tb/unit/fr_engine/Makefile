@@ -9,11 +9,12 @@ RTL   := $(addprefix $(ROOT)/,rtl/common/gw_pkg.sv rtl/flexray/fr_engine_regs_pk
            rtl/flexray/fr_clock_sync.sv rtl/flexray/fr_filter.sv rtl/flexray/fr_mac.sv \
            rtl/flexray/fr_staging.sv rtl/flexray/fr_tx_staging.sv rtl/flexray/fr_engine.sv)
 SIM   := $(BUILD)/sim/Vtb_fr_engine
+PAIR  := $(BUILD)/pair/Vtb_fr_engine
 
-.PHONY: all lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault trace-compare \
-        trace-compare-bad synth pnr clean
+.PHONY: all lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault \
+        trace-compare trace-compare-bad synth pnr clean
 
-all: lint sim sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr
+all: lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr
 
 lint:
 	@echo "lint: verilator -Wall"
@@ -26,8 +27,25 @@ $(SIM): $(RTL) tb_fr_engine.sv
 	verilator --binary --timing --timescale 1ns/1fs --sched-zero-delay -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fr_engine \
 	  -Mdir $(BUILD)/sim $(RTL) $(CURDIR)/tb_fr_engine.sv > $(BUILD)/sim_build.log 2>&1
 
+# Two engines on shared clocks, each with its own cluster
+$(PAIR): $(RTL) tb_fr_engine.sv
+	@mkdir -p $(BUILD)/pair
+	verilator --binary --timing --timescale 1ns/1fs --sched-zero-delay -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fr_engine \
+	  -GENGINES=2 -Mdir $(BUILD)/pair $(RTL) $(CURDIR)/tb_fr_engine.sv > $(BUILD)/pair_build.log 2>&1
+
 sim: $(SIM)
 	$(SIM) +cycles=24 | tee $(BUILD)/sim.log; grep -q "^PASS" $(BUILD)/sim.log
+
+sim-pair: $(PAIR)
+	$(PAIR) +cycles=24 | tee $(BUILD)/sim_pair.log; grep -q "^PASS" $(BUILD)/sim_pair.log
+
+# The second engine written with the first one's filter table must fail, on the second engine only
+sim-pair-bad: $(PAIR)
+	$(PAIR) +cycles=12 +bad=4 > $(BUILD)/sim_pair_bad.log 2>&1 || true
+	@if grep -q "^PASS" $(BUILD)/sim_pair_bad.log; then echo "sim-pair-bad: passed"; exit 1; fi
+	@if grep -q "ERROR engine 0" $(BUILD)/sim_pair_bad.log; then echo "sim-pair-bad: engine 0 failed too"; exit 1; fi
+	grep "^engine 1: [0-9]* errors in\|^FAIL" $(BUILD)/sim_pair_bad.log
+	grep -m 2 "ERROR engine 1" $(BUILD)/sim_pair_bad.log
 
 sim-tight: $(SIM)
 	$(SIM) +tight +cycles=12 | tee $(BUILD)/sim_tight.log; grep -q "^PASS" $(BUILD)/sim_tight.log

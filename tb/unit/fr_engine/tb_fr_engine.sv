@@ -2,14 +2,27 @@
 
 `timescale 1ns / 1fs
 
-module tb_fr_engine;
+module fr_engine_bench #(
+  parameter int INDEX   = 0,
+  parameter int ENGINES = 1
+) (
+  input  logic proto_clk,
+  input  logic core_clk,
+  output bit   finished,
+  output int   errors,
+  output int   checks
+);
   import gw_pkg::*;
   import fr_engine_regs_pkg::*;
 
-  // Clocks against nominal: the cluster runs 400 ppm fast, proto_clk 350 ppm slow
-  localparam real PROTO_PERIOD = 12.5 * (1.0 + 350.0e-6);
-  localparam real CORE_PERIOD  = 20.0 * (1.0 - 120.0e-6);
-  localparam real MACROTICK    = 1000.0 * (1.0 - 400.0e-6);
+  // Cluster clock against nominal: the first cluster runs 400 ppm fast, each further one 170 ppm slower
+  localparam real MACROTICK = 1000.0 * (1.0 - (400.0 - 170.0 * INDEX) * 1.0e-6);
+
+  // Each further cluster starts later, at another phase of the engine clocks
+  localparam real START_DELAY = 1234.0 + 211_713.7 * INDEX;
+
+  // Engine name in messages when there are several
+  string label = ENGINES > 1 ? $sformatf("engine %0d: ", INDEX) : "";
 
   // Cluster schedule in macroticks, short by default; +tight selects 64 static slots of 65 us in a 5 ms cycle
   int STATIC_SLOTS  = 10;
@@ -33,23 +46,20 @@ module tb_fr_engine;
   localparam int KEY_SLOT   = 7;
   localparam int EXTRA_SLOT = 9;
 
+  // Channel A filter of this engine, different on each so that a table shared between engines is seen
+  localparam int FILTER_RANGE_A = INDEX == 0 ? 10 : 5;
+  localparam int FILTER_INDEX_A = INDEX == 0 ? 0 : 2;
+
   int cycles_to_run;
   int bad_mode;
   real max_offset = -1.0e9;
   real min_offset = 1.0e9;
   bit  reset_active;
-  int errors;
-  int checks;
 
-  // Clocks and resets
-  logic proto_clk = 1'b0;
-  logic core_clk = 1'b0;
+  // Resets
   logic proto_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   logic microtick_en = 1'b0;
-
-  always #(PROTO_PERIOD / 2.0) proto_clk = !proto_clk;
-  always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
 
   always_ff @(posedge proto_clk or negedge proto_rst_n)
     if (!proto_rst_n) microtick_en <= 1'b0;
@@ -87,7 +97,7 @@ module tb_fr_engine;
 
   initial begin
     string trace_name;
-    if ($value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
+    if (INDEX == 0 && $value$plusargs("trace=%s", trace_name)) trace_file = $fopen(trace_name, "w");
   end
 
   always @(txd or txen_n or bden or halted or status or stg_valid[0] or stg_valid[1] or stg_data[0] or stg_data[1]
@@ -306,11 +316,13 @@ module tb_fr_engine;
     frame.optional = 1'b0;
     frame.expect_filter = 0;
     frame.expect_accept = 1'b0;
-    // Filters: channel A takes the first ten dynamic IDs with message IDs 0x12xx, channel B the third, and the
-    // fourth with 0xABCD
-    if (channel == 0)
-      frame.expect_accept = id > STATIC_SLOTS && id <= STATIC_SLOTS + 10 && (!ppi || message_id[15:8] == 8'h12);
-    else if (id == STATIC_SLOTS + 3) frame.expect_accept = 1'b1;
+    // Filters: channel A takes the first ten dynamic IDs with message IDs 0x12xx (the first five on a second engine,
+    // in another filter), channel B the third, and the fourth with 0xABCD
+    if (channel == 0) begin
+      frame.expect_accept = id > STATIC_SLOTS && id <= STATIC_SLOTS + FILTER_RANGE_A
+                            && (!ppi || message_id[15:8] == 8'h12);
+      frame.expect_filter = FILTER_INDEX_A;
+    end else if (id == STATIC_SLOTS + 3) frame.expect_accept = 1'b1;
     else if (id == STATIC_SLOTS + 4 && (!ppi || message_id == 16'hABCD)) begin
       frame.expect_accept = 1'b1;
       frame.expect_filter = 1;
@@ -498,11 +510,22 @@ module tb_fr_engine;
   endtask
 
   task automatic write_filters();
+    int range_a, index_a;
+    range_a = FILTER_RANGE_A;
+    index_a = FILTER_INDEX_A;
+
+    // The bad input: the last engine gets the first engine's table
+    if (bad_mode == 4 && INDEX == ENGINES - 1) begin
+      $display("  bad input: %sthe filter table of engine 0", label);
+      range_a = 10;
+      index_a = 0;
+    end
+
     for (int c = 0; c < 2; c++)
       for (int i = 0; i < FR_FILTERS; i++) write_filter(c, i, '0);
-    write_filter(0, 0, '{enable: 1'b1, frame_id_low: 11'(STATIC_SLOTS + 1), frame_id_high: 11'(STATIC_SLOTS + 10),
-                        message_id: 16'h1200,
-                        message_mask: 16'hFF00});
+    write_filter(0, index_a, '{enable: 1'b1, frame_id_low: 11'(STATIC_SLOTS + 1),
+                              frame_id_high: 11'(STATIC_SLOTS + range_a), message_id: 16'h1200,
+                              message_mask: 16'hFF00});
     write_filter(1, 0, '{enable: 1'b1, frame_id_low: 11'(STATIC_SLOTS + 3), frame_id_high: 11'(STATIC_SLOTS + 3),
                         message_id: 16'h0000,
                         message_mask: 16'h0000});
@@ -581,7 +604,7 @@ module tb_fr_engine;
 
   task automatic fail(input string message);
     errors++;
-    $display("[%0.1f us] ERROR %s", $realtime / 1000.0, message);
+    $display("[%0.1f us] ERROR %s%s", $realtime / 1000.0, label, message);
   endtask
 
   function automatic int payload_words(input int bytes);
@@ -1005,8 +1028,8 @@ module tb_fr_engine;
   fr_poc_state_e last_state;
   always @(posedge core_clk) begin
     if (status.poc_state != last_state) begin
-      $display("[%0.1f us] POC state %s, cycle %0d, offset %0d, rate %0d", $realtime / 1000.0, status.poc_state.name(),
-               status.cycle, status.offset_correction, status.rate_correction);
+      $display("[%0.1f us] %sPOC state %s, cycle %0d, offset %0d, rate %0d", $realtime / 1000.0, label,
+               status.poc_state.name(), status.cycle, status.offset_correction, status.rate_correction);
       last_state = status.poc_state;
     end
     if (status.poc_state == POC_NORMAL_ACTIVE) normal_seen = 1'b1;
@@ -1016,8 +1039,8 @@ module tb_fr_engine;
   initial begin
     forever begin
       #(CYCLE * MACROTICK);
-      $display("[%0.1f us] cycle %0d state %s offset %0d rate %0d, staged A %0d B %0d, gateway frames A %0d B %0d",
-               $realtime / 1000.0, status.cycle, status.poc_state.name(), status.offset_correction, status.rate_correction,
+      $display("[%0.1f us] %scycle %0d state %s offset %0d rate %0d, staged A %0d B %0d, gateway frames A %0d B %0d",
+               $realtime / 1000.0, label, status.cycle, status.poc_state.name(), status.offset_correction, status.rate_correction,
                received[0], received[1], gateway_frames[0], gateway_frames[1]);
     end
   end
@@ -1058,7 +1081,7 @@ module tb_fr_engine;
     end
     configure();
     run = 1'b0;
-    $display("tb_fr_engine: %0d cycles of %0d us, decoding correction %.1f microticks", cycles_to_run, CYCLE,
+    $display("tb_fr_engine: %s%0d cycles of %0d us, decoding correction %.1f microticks", label, cycles_to_run, CYCLE,
              decoding_correction);
 
     #100;
@@ -1070,7 +1093,7 @@ module tb_fr_engine;
     run = 1'b1;
 
     // The cluster is already running when the gateway joins
-    cluster_start = $realtime + 1234.0;
+    cluster_start = $realtime + START_DELAY;
     if (reset_cycle >= 0) begin
       reset_window_start = cycle_time(reset_cycle) + 130000.0;
       reset_window_end = reset_window_start + 4.0 * CYCLE * MACROTICK;
@@ -1131,11 +1154,11 @@ module tb_fr_engine;
   task automatic report_and_finish();
     fr_engine_status_t s;
     s = status;
-    $display("gateway start from the cluster action point: %.1f to %.1f ns", min_offset, max_offset);
-    $display("staged frames A %0d B %0d, skipped A %0d B %0d, gateway frames A %0d B %0d", received[0],
+    $display("%sgateway start from the cluster action point: %.1f to %.1f ns", label, min_offset, max_offset);
+    $display("%sstaged frames A %0d B %0d, skipped A %0d B %0d, gateway frames A %0d B %0d", label, received[0],
              received[1], skipped[0], skipped[1], gateway_frames[0], gateway_frames[1]);
-    $display("status: null frames %0d/%0d, discards %0d/%0d, drops %0d/%0d, slot mismatches %0d/%0d, frame errors %0d/%0d, sync losses %0d, correction failures %0d",
-             s.null_frames[0], s.null_frames[1], s.tx_discards[0], s.tx_discards[1], s.staging_drops[0],
+    $display("%sstatus: null frames %0d/%0d, discards %0d/%0d, drops %0d/%0d, slot mismatches %0d/%0d, frame errors %0d/%0d, sync losses %0d, correction failures %0d",
+             label, s.null_frames[0], s.null_frames[1], s.tx_discards[0], s.tx_discards[1], s.staging_drops[0],
              s.staging_drops[1], s.slot_mismatches[0], s.slot_mismatches[1], s.frame_errors[0], s.frame_errors[1],
              s.sync_losses, s.correction_failures);
     if (!normal_seen) fail("the engine never reached normal active");
@@ -1153,7 +1176,7 @@ module tb_fr_engine;
       if (skipped[0] + skipped[1] != 0) fail("frames were lost");
     end
     if (gateway_frames[0] < cycles_to_run / 2 || received[0] < 4 * cycles_to_run) fail("too little traffic");
-    $display("Gray pointer steps checked: %0d", gray_steps);
+    $display("%sGray pointer steps checked: %0d", label, gray_steps);
     if (gray_steps == 0) fail("no Gray pointer step was checked");
     if (check_ftm) begin
       $display("ftm: %0d correction runs checked, k = 0/1/2 seen %0d/%0d/%0d times, %0d odd offset sums", ftm_runs,
@@ -1169,12 +1192,49 @@ module tb_fr_engine;
         fail($sformatf("ftm: gateway start %.1f to %.1f ns from the action point, not within 100 ns of 15 ns",
                        min_offset, max_offset));
     end
-    if (errors == 0) begin
-      $display("PASS tb_fr_engine: %0d checks", checks);
-    end else begin
-      $display("FAIL tb_fr_engine: %0d errors in %0d checks", errors, checks);
-    end
-    $finish;
+    finished = 1'b1;
   endtask
+
+endmodule
+
+// Top level: one engine, or several on shared engine clocks as in the subsystem, each with its own cluster
+module tb_fr_engine #(
+  parameter int ENGINES = 1
+);
+
+  // Engine clocks against nominal: proto_clk 350 ppm slow, core_clk 120 ppm fast
+  localparam real PROTO_PERIOD = 12.5 * (1.0 + 350.0e-6);
+  localparam real CORE_PERIOD  = 20.0 * (1.0 - 120.0e-6);
+
+  logic proto_clk = 1'b0;
+  logic core_clk = 1'b0;
+
+  always #(PROTO_PERIOD / 2.0) proto_clk = !proto_clk;
+  always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
+
+  bit finished [ENGINES];
+  int errors [ENGINES];
+  int checks [ENGINES];
+
+  for (genvar i = 0; i < ENGINES; i++) begin : g_engine
+    fr_engine_bench #(.INDEX(i), .ENGINES(ENGINES)) bench (
+      .proto_clk(proto_clk), .core_clk(core_clk), .finished(finished[i]), .errors(errors[i]), .checks(checks[i]));
+  end
+
+  // Give the verdict once every engine has finished
+  initial begin
+    int error_total, check_total;
+    for (int i = 0; i < ENGINES; i++) wait (finished[i]);
+    error_total = 0;
+    check_total = 0;
+    for (int i = 0; i < ENGINES; i++) begin
+      if (ENGINES > 1) $display("engine %0d: %0d errors in %0d checks", i, errors[i], checks[i]);
+      error_total += errors[i];
+      check_total += checks[i];
+    end
+    if (error_total == 0) $display("PASS tb_fr_engine: %0d checks", check_total);
+    else $display("FAIL tb_fr_engine: %0d errors in %0d checks", error_total, check_total);
+    $finish;
+  end
 
 endmodule

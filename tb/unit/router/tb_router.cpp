@@ -109,6 +109,16 @@ void fail(const std::string& what) {
     failures++;
 }
 
+// DLC of a CAN data frame as a receiver reports it. A classic 8-byte frame may have been sent with DLC 9 to 15.
+unsigned received_dlc(const gwmodel::PackEntry& e, std::mt19937_64& rng) {
+    static const unsigned fd_lengths[16] = {0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24, 32, 48, 64};
+    if (e.rtr) return e.remote_dlc;
+    if (!e.fdf && e.payload.size() == 8) return 8 + rng() % 8;
+    for (unsigned dlc = 0; dlc < 16; dlc++)
+        if (fd_lengths[dlc] == e.payload.size()) return dlc;
+    return 0;
+}
+
 // Frame words as the buffer manager or a CAN receive FIFO presents them
 void build_words(BusFrame& frame, std::mt19937_64& rng) {
     const gwmodel::PackEntry& e = frame.entry;
@@ -121,7 +131,8 @@ void build_words(BusFrame& frame, std::mt19937_64& rng) {
                 (rng() & 0xFFFF) << 24 | uint64_t(2 + payload_words) << 40 | status << 48;
     } else {
         word0 = uint64_t(e.id) | uint64_t(e.ide) << 29 | uint64_t(e.rtr) << 30 | uint64_t(e.fdf) << 31 |
-                uint64_t(e.brs) << 32 | uint64_t(e.esi) << 33 | uint64_t(length) << 34;
+                uint64_t(e.brs) << 32 | uint64_t(e.esi) << 33 | uint64_t(length) << 34 |
+                uint64_t(received_dlc(e, rng)) << 41;
     }
     frame.words = {word0, rng()};
 
@@ -163,7 +174,7 @@ BusFrame make_fr(int port, uint64_t start, unsigned frame_id, unsigned length, b
 }
 
 BusFrame make_can(int channel, uint64_t start, uint32_t id, bool ide, unsigned length, std::mt19937_64& rng,
-                  int tag, bool rtr = false) {
+                  int tag, bool rtr = false, int remote_dlc = -1) {
     BusFrame f;
     f.port = FR_PORTS + channel;
     f.start = start;
@@ -176,6 +187,7 @@ BusFrame make_can(int channel, uint64_t start, uint32_t id, bool ide, unsigned l
     f.entry.fdf = !rtr && (length > 8 || (rng() & 1));
     f.entry.brs = f.entry.fdf && (rng() & 1);
     f.entry.esi = f.entry.fdf && (rng() % 8 == 0);
+    f.entry.remote_dlc = rtr ? (remote_dlc >= 0 ? remote_dlc : rng() % 16) : 0;
     f.entry.payload.resize(rtr ? 0 : length);
     for (auto& b : f.entry.payload) b = rng();
     if (f.entry.payload.size() >= 4) {
@@ -438,16 +450,22 @@ public:
     }
 
     // Run until every frame is taken and every container has left
+    // The transmitter side must stay quiet for some cycles, because the packer leaves frame_valid low for a cycle
+    // between two queued frames.
     void run_to_end(uint64_t limit) {
         uint64_t last_arrival_end = 0;
+        unsigned quiet_cycles = 0;
         while (cycle < limit) {
             step();
+            bool busy = false;
+            for (int u = 0; u < UPLINKS; u++)
+                busy = busy || mac_in_frame[u] || dut->frame_valid[u] || dut->word_valid[u] ||
+                       cycle < base + settings.stall_until[u];
+            quiet_cycles = busy ? 0 : quiet_cycles + 1;
             if (!idle()) continue;
             if (last_arrival_end == 0) last_arrival_end = cycle;
             uint64_t quiet = std::max(settings.priority_flush, settings.bulk_flush) + 400;
-            if (cycle > last_arrival_end + quiet && !mac_in_frame[0] && !mac_in_frame[1] && !dut->frame_valid[0] &&
-                !dut->frame_valid[1])
-                break;
+            if (cycle > last_arrival_end + quiet && quiet_cycles >= 16) break;
         }
         if (!idle()) fail("frames still waiting at the ports at the end");
         std::printf("  ran to cycle %llu, %llu entries taken\n", (unsigned long long)cycle,
@@ -738,6 +756,42 @@ void scenario_full(Bench& b) {
     if (full != 3) fail("expected three full closes (priority, bulk by size, bulk by count)");
 }
 
+// Remote frames with every DLC in short and long headers, between data frames of the same sources
+void scenario_remote(Bench& b) {
+    b.load_table({route(gwmodel::can_route_key(11, 0x321, false), 2, 1),
+                  route(gwmodel::can_route_key(12, 0x1234567, true), 1, 2),
+                  route(gwmodel::can_route_key(11, 0x322, false), 1, 0)});
+    b.configure();
+    uint64_t t = 0;
+    for (int dlc = 0; dlc < 16; dlc++) {
+        b.add(make_can(3, t, 0x321, false, 0, b.rng, 2 * dlc, true, dlc));
+        b.add(make_can(4, t + 20, 0x1234567, true, 0, b.rng, 2 * dlc + 1, true, dlc));
+        b.add(make_can(3, t + 40, 0x322, false, 8, b.rng, 100 + dlc));
+        b.add(make_can(4, t + 60, 0x1234567, true, dlc < 8 ? dlc : 8, b.rng, 200 + dlc));
+        t += 400;
+    }
+    b.queue_frames(cycle);
+    b.run_to_end(cycle + 200000);
+    b.check();
+
+    // Read the remote entries back from the uplink frames
+    for (int u = 0; u < UPLINKS; u++) {
+        unsigned short_dlcs = 0, long_dlcs = 0, with_payload = 0;
+        for (auto& f : b.mac[u]) {
+            gwmodel::Unpacked up = gwmodel::unpack_container(f.bytes);
+            for (auto& e : up.entries) {
+                if (!e.rtr) continue;
+                if (!e.payload.empty()) with_payload++;
+                (e.ide ? long_dlcs : short_dlcs) |= 1u << e.remote_dlc;
+            }
+        }
+        std::printf("  uplink %d: remote DLCs seen, short headers %04x, long headers %04x\n", u, short_dlcs,
+                    long_dlcs);
+        if (short_dlcs != 0xFFFF || long_dlcs != 0xFFFF || with_payload)
+            fail("uplink " + std::to_string(u) + ": remote entries do not carry every DLC without payload");
+    }
+}
+
 // An entry arrives in the cycle in which the flush timer closes its container
 uint64_t tie_second_arrival = 0;
 void scenario_timer_tie(Bench& b) {
@@ -920,6 +974,12 @@ int main(int argc, char** argv) {
     s = Settings();
     s.name = "full";
     failed += run(s, scenario_full);
+
+    s = Settings();
+    s.name = "remote";
+    s.priority_flush = 200;
+    s.bulk_flush = 1000;
+    failed += run(s, scenario_remote);
 
     // Measure the arrival spacing, then set the flush time to it
     s = Settings();

@@ -135,16 +135,16 @@ Routed clocks of commit 872bffc in MHz (`runs/2026-12-21-pnr-timing-fixes.md`, f
 | Buffer manager gaps | Transmitted frames are not traced, secured frames of one channel are verified one at a time, and a host write to a transmit freshness counter between its increment and read-back gives the frame the host's value. An ECC error on a ring word read back, a key that is never written and a missed slot event are not tested. |
 | Message RAM waiting bounds | The bounds on waiting (45 cycles for a read, one more than before the write register) are derived by argument and checked by the `bound` test only, and the Murphi model checks liveness only. Its variant without the new refusal stops on a stale read, so the lost update through a read-modify-write is shown only by the testbench fault. A single-bit error is corrected on read but not scrubbed. |
 | Packer sweep not covered | Disabling the background sweep of the packer's per-source bulk numbers is caught by a lockstep comparison with the previous packer but not by the router testbench. |
-| Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. Three accesses in a row (RUN set, RUN cleared, a configuration write) take about 80 ns, as long as `halted` can take to fall, so a configuration write can be accepted just after the engine left halt; the host's USB FIFO port cannot issue accesses that fast, but the register bus can. The quasi-static argument is checked on the core side only. |
+| Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, which limited bulk traffic to about 62 % of line rate with 1500-byte frames, above the specified upstream load. That figure was measured before the transmitter rework, which shortened the gap between back-to-back frames from at least 17 to exactly 12 bytes, and it has not been measured again. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), the 180° SDRAM clock phase is reasoned only, and the PLL loop filter settings are typical values. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
-| Reference model limits | The routing table builder fills about 1,100 routes reliably. The fourth configuration checker rule (bus-source burst) is not implemented. CAN remote frames lose their DLC in containers, and a CAN trace record cannot tell 11-bit from 29-bit IDs. |
+| Reference model limits | The routing table builder fills about 1,100 routes reliably. The fourth configuration checker rule (bus-source burst) is not implemented. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
 | Timing margins | On the final run (commit 872bffc) seeds 2, 3 and 4 meet every clock and seed 1 misses proto_clk at 79.86 MHz; the committed seed was moved to 2 after that run. The committed seed has 1.5 % margin on core_clk and 1.4 % on gtx_clk. core_clk ends at a message RAM bank's read address or a CMAC tag (15 ns of routing), proto_clk in the engine's timing unit and clock synchronization, which the engine rework left as its limit out of context (109 to 117 MHz), and gtx_clk at the gtx reset (`runs/2026-12-21-pnr-timing-fixes.md`). |
 | Reset distribution | nextpnr carries only clocks on the global networks, so each domain reset is one net on general routing. The proto reset is now staggered into the four clusters through a shift register, each cluster released one proto edge after the one before. The core and gtx resets are still single nets, and the gtx reset is the gtx_clk limit on every seed of the final run. Putting the resets on global buffers from a pre-pack script was tried and dropped: the eight globals that reach fabric pins went to the clocks first (`runs/2026-12-21-pnr-timing-fixes.md`). |
-| Transmitter and engine rework checks | The MAC transmitter's one-cycle-later close on a core reset is not exercised, because its unit testbench has no core resets, and the block RAM read without its output register caps the transmitter at about 197 MHz out of context. The engine rework is shown cycle-exact by comparing every engine output over the nine unit testbench modes (`make -C tb/unit/fr_engine trace-compare`, about 6 minutes, not in CI), not by a formal proof; its room-compare assumption is covered by a simulation assertion. A unit testbench with two engine instances failed 66 filter checks identically in both and was not investigated. |
+| Transmitter and engine rework checks | The MAC transmitter's one-cycle-later close on a core reset is not exercised, because its unit testbench has no core resets, and the block RAM read without its output register caps the transmitter at about 197 MHz out of context. The engine rework is shown cycle-exact by comparing every engine output over the nine unit testbench modes (`make -C tb/unit/fr_engine trace-compare`, about 6 minutes, not in CI), not by a formal proof; its room-compare assumption is covered by a simulation assertion. The earlier result of a two-engine testbench (66 failed filter checks in both engines) did not reproduce: 66 is exactly the number of failures when a filter table is never written, and the rebuilt case (`make -C tb/unit/fr_engine sim-pair`, two engines with their own clusters, drift and filter tables, in `make unit-cases`) passes 726 checks. Its bad variant gives engine 1 the table of engine 0 and fails on engine 1 only. |
 | Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
 | Clock synchronization coverage | The engine testbench checks the fault-tolerant midpoint with k = 0, 1 and 2 (`make -C tb/unit/fr_engine sim-ftm`, five extra sync nodes with early and late outliers). A full table, clipping and damping are not exercised, and odd midpoint sums are accepted with either rounding because the specification does not fix it. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
 | Cluster register block | The unit testbench (`tb/unit/fr_cluster_regs`) assumes what the interface document leaves open: an error for unmapped offsets and for writes to status words, and reserved bits reading as zero. It prints but does not check FILTER_FRAME bits 15:11 and 30:27, which read back as written. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait. On the chip the copies add 960 storage bits per cluster. |

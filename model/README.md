@@ -31,7 +31,7 @@ and include `gwmodel/gwmodel.h`.
 | `canfd.h` | `can_encode`, `can_decode`, DLC mapping, `can_fifo_word0` |
 | `routing.h` | key builders, `route_hash1`, `route_hash2`, `build_route_table`, `RouteTable::lookup`, `parse_route_text` |
 | `packing.h` | `encode_entry`, `Packer`, `pack`, `unpack_container`, `uplink_frame` |
-| `trace.h` | `format_trace_record`, `trace_pages`, `parse_trace_pages` |
+| `trace.h` | `trace_flexray_id`, `trace_can_id`, `format_trace_record`, `trace_pages`, `parse_trace_pages` |
 
 Functions throw `std::invalid_argument` on arguments that no frame or table can hold, such as a 12-bit frame ID.
 Results that depend on the data, such as a decode with a CRC error or a table that cannot be built, come back in a
