@@ -31,8 +31,8 @@ SDRAM                           --    39     ``dq[15:0]``, ``a[12:0]``, ``ba[1:0
                                              ``ras_n``, ``cas_n``, ``we_n``, ``cke``, ``ck``
 ==============================  ====  =====  =========================================================
 
-Outputs of the units that are not built sit at safe levels: CAN TXD recessive with STB asserted, SDRAM CKE low with
-CS# high, MDC low with MDIO released. The FlexRay bus drivers are enabled by ``bden`` only while the protocol engine
+Outputs of the units that are not built sit at safe levels: CAN TXD recessive with STB asserted, MDC low with MDIO
+released. The FlexRay bus drivers are enabled by ``bden`` only while the protocol engine
 runs.
 
 Subsystem
@@ -70,9 +70,9 @@ Port                                    Dir   Width  Clock         Meaning
 ``usb_rd_n``, ``usb_wr_n``              out   1      host          USB FIFO read and write strobes
 ``usb_oe_n``                            out   1      host          USB FIFO output enable
 ``usb_siwu_n``                          out   1      static        high
-``sdram_*``                             --    --     sdram         held idle with CKE low
-``trigger_in``                          in    1      async         not used
-``trigger_out``                         out   1      static        low
+``sdram_*``                             --    --     sdram         SDRAM commands and data, from I/O registers
+``trigger_in``                          in    1      async         trace trigger, synchronized
+``trigger_out``                         out   1      core          trace trigger pulse
 ``led``                                 out   4      core          status
 ======================================  ====  =====  ============  ==========================================
 
@@ -95,6 +95,7 @@ Window         Contents                                   Registers
 0x0030         router and routing table                   the router and packer section
 0x0031         packers                                    the router and packer section
 0x0040-0x0041  uplink transmitter 0 and 1                 below
+0x0060         trace capture and SDRAM                    below
 =============  =========================================  ======================================
 
 Global, window 0x0000
@@ -218,6 +219,38 @@ Offset   Register          Type  Meaning
 0x0028   DROPPED           r     frames dropped by the transmitter
 =======  ================  ====  ==============================================================
 
+Trace, window 0x0060
+--------------------
+
+=======  ================  ====  ==============================================================
+Offset   Register          Type  Meaning
+=======  ================  ====  ==============================================================
+0x0000   CONTROL           rw    bit 0 ENABLE, bits 5:4 TRIGGER_MODE: 0 TRIGGER writes only,
+                                 1 rising edge of the trigger pin, 2 falling edge, 3 either
+0x0004   TRIGGER           w     1 in bit 0 triggers the running capture
+0x0008   AFTER_TRIGGER     rw    record bytes to keep after the trigger, 0 after reset
+0x000C   RING_START        rw    first page of the ring, bits 14:0, 0 after reset
+0x0010   RING_END          rw    last page of the ring, bits 14:0, 0x7FFF after reset
+0x0014   STATUS            r     bit 0 running, 1 triggered, 2 stopped, 3 complete, 4 SDRAM
+                                 initialized, 5 capture FIFO open, bits 26:16 FINAL_FILL
+0x0018   WRITE_PAGE        r     page that follows the last page written
+0x001C   PAGE_COUNT        r     pages written since the capture began
+0x0020   RECORDS           r     records kept since the capture began
+0x0024   DROPPED           r     records dropped since the capture began
+=======  ================  ====  ==============================================================
+
+A write of 1 to ENABLE starts a capture after ENABLE has read 0, and clears RECORDS, DROPPED and the trigger.
+Clearing ENABLE, or the stop rule after a trigger, ends the capture at the next record boundary. Stopped is set
+when the capture side has ended, and complete when the writer has also written the last page. FINAL_FILL is the
+length of the last page in bytes with its header, 1024 when it is full. WRITE_PAGE and PAGE_COUNT restart when the
+first record of a capture reaches the writer. The page format, the ring and the way to decode it are given in the
+trace section of the specification.
+
+A write that sets ENABLE while RING_END is below RING_START is refused with an error and changes nothing. A write to
+RING_START or RING_END is refused with an error while ENABLE is 1, while a capture runs or closes, and until the last
+capture is complete. A read of an offset that holds no register, a read of TRIGGER and a write to a read-only
+register are refused with an error, and reserved bits read as zero.
+
 Requests that meet
 ==================
 
@@ -259,4 +292,14 @@ Packer entry in the cycle a flush timer        the container is closed first, th
 expires
 Transmit queue write in the cycle of a         ordered by arrival cycle, as the packing is
 snapshot
+Trace page read and page write both waiting    served in turn, a read after a write and a write after a read
+A refresh due while a trace page waits         the refresh goes first
+Trace page read and page write of one page     the SDRAM moves one page at a time, so the read returns the whole
+                                               old or the whole new page, and its page sequence tells which
+Trigger pin edge and TRIGGER write in one      one trigger
+cycle
+Trace record start in the cycle the capture    the record is not kept and not counted
+stops
+Trace record while the SDRAM domain is in      dropped and counted
+reset
 =============================================  ==================================================================

@@ -27,7 +27,7 @@ Host bridge, register bus, time base          1      host, core   ``rtl/host``
 Clock and reset unit                          1      all          ``rtl/clkrst``
 CAN-FD controller                             16     proto, core  not built
 Uplink receiver, unpacker, downstream table   2      rx0/1, core  not built
-Trace capture and SDRAM controller            1      core, sdram  not built
+Trace capture and SDRAM controller            1      core, sdram  ``rtl/trace/gw_trace.sv``
 ============================================  =====  ===========  ===================================
 
 ============  =========  ===================================================================
@@ -436,8 +436,9 @@ Bytes    Field        Meaning
 4-7      page         page sequence number
 =======  ===========  ================================================================
 
-After the ring has wrapped, you start decoding at the oldest complete page, at its first record. The trace unit is
-not built yet.
+After the ring has wrapped, you start decoding at the oldest complete page, at its first record. The records of the
+four clusters are merged a record at a time, in round robin, into the capture port. CAN-FD records, transmitted
+frames and the state sampler do not reach the trace yet.
 
 Host port
 ---------
@@ -668,4 +669,5 @@ Unit details
 .. include:: cmac.rst
 .. include:: router.rst
 .. include:: mac.rst
+.. include:: trace.rst
 .. include:: cdc.rst

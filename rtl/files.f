@@ -52,6 +52,12 @@ rtl/wrap/gw_clock_div.sv
 rtl/wrap/gw_clock_gate.sv
 rtl/wrap/gw_sram_1r1w.sv
 rtl/wrap/gw_sram_2rw.sv
+rtl/trace/gw_sdram_ctrl.sv
+rtl/trace/gw_trace_capture.sv
+rtl/trace/gw_trace_writer.sv
+rtl/trace/gw_trace_regs.sv
+rtl/trace/gw_trace.sv
+rtl/trace/gw_trace_merge.sv
 rtl/flexray/gw_fr_cluster.sv
 rtl/flexray/fr_mram.sv
 rtl/flexray/fr_mram_arbiter.sv

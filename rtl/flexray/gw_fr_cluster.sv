@@ -41,7 +41,13 @@ module gw_fr_cluster
   input  logic         entry_ready   [2],
   output logic [63:0]  entry_data    [2],
   output logic         entry_last    [2],
-  input  logic         entry_release [2]
+  input  logic         entry_release [2],
+
+  // Trace records
+  output logic         trace_valid,
+  input  logic         trace_ready,
+  output logic [63:0]  trace_data,
+  output logic         trace_last
 );
 
   // Register windows
@@ -183,7 +189,7 @@ module gw_fr_cluster
     .bm_reg_ack, .bm_reg_rdata, .bm_reg_error,
     .mram_reg_ack, .mram_reg_rdata, .mram_reg_error,
     .entry_valid, .entry_ready, .entry_data, .entry_last, .entry_release,
-    .trace_valid(), .trace_ready(1'b1), .trace_data(), .trace_last()
+    .trace_valid, .trace_ready, .trace_data, .trace_last
   );
 
 endmodule

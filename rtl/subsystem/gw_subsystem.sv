@@ -80,7 +80,7 @@ module gw_subsystem
   output logic [3:0]  led
 );
 
-  localparam int SLAVES = 11;
+  localparam int SLAVES = 12;
   localparam int SLAVE_GLOBAL  = 0;
   localparam int SLAVE_CLKRST  = 1;
   localparam int SLAVE_CLUSTER = 2;  // 2 to 5, registers and message RAM of each cluster
@@ -88,11 +88,14 @@ module gw_subsystem
   localparam int SLAVE_ROUTER  = 7;
   localparam int SLAVE_PACKER  = 8;
   localparam int SLAVE_MAC     = 9;  // 9 and 10
+  localparam int SLAVE_TRACE   = 11;
 
   localparam logic [16*SLAVES-1:0] WINDOW_BASE = {
-    16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h0030, 16'h0031, 16'h0040, 16'h0041};
+    16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h0030, 16'h0031, 16'h0040, 16'h0041,
+    16'h0060};
   localparam logic [16*SLAVES-1:0] WINDOW_MASK = {
-    16'hFFFF, 16'hFFFF, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+    16'hFFFF, 16'hFFFF, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
+    16'hFFFF};
 
   // Domain resets
   logic       core_rst_n;
@@ -213,6 +216,10 @@ module gw_subsystem
   logic [63:0] entry_data    [FR_CHANNELS];
   logic        entry_last    [FR_CHANNELS];
   logic        entry_release [FR_CHANNELS];
+  logic        cluster_trace_valid [FR_CLUSTERS];
+  logic        cluster_trace_ready [FR_CLUSTERS];
+  logic [63:0] cluster_trace_data  [FR_CLUSTERS];
+  logic        cluster_trace_last  [FR_CLUSTERS];
 
   // Stagger the proto reset into the clusters
   // Each cluster releases one proto_clk edge after the one before it, from a flop of its own that the placer can
@@ -245,7 +252,9 @@ module gw_subsystem
       .reg_ack(slave_ack[SLAVE_CLUSTER + cluster]), .reg_rdata(slave_rdata[SLAVE_CLUSTER + cluster]),
       .reg_error(slave_error[SLAVE_CLUSTER + cluster]),
       .entry_valid(cluster_entry_valid), .entry_ready(cluster_entry_ready), .entry_data(cluster_entry_data),
-      .entry_last(cluster_entry_last), .entry_release(cluster_entry_release)
+      .entry_last(cluster_entry_last), .entry_release(cluster_entry_release),
+      .trace_valid(cluster_trace_valid[cluster]), .trace_ready(cluster_trace_ready[cluster]),
+      .trace_data(cluster_trace_data[cluster]), .trace_last(cluster_trace_last[cluster])
     );
 
     // Connect the channels one by one
@@ -354,7 +363,7 @@ module gw_subsystem
   logic unused_inputs;
   assign unused_inputs = ^{rgmii_rxd_rise[0], rgmii_rxd_rise[1], rgmii_rxd_fall[0], rgmii_rxd_fall[1],
                            rgmii_rx_ctl_rise, rgmii_rx_ctl_fall, phy_mdio_in, phy_int_n, fr_rxen_n, fr_errn,
-                           can_rxd, sdram_dq_in, trigger_in, rx_rst_n, sdram_rst_n,
+                           can_rxd, rx_rst_n,
                            status_loss_count};
 
   // PHY management idle, PHYs out of reset
@@ -367,19 +376,40 @@ module gw_subsystem
   assign can_txd = '1;
   assign can_stb = '1;
 
-  // SDRAM held idle with CKE low
-  assign sdram_dq_out = '0;
-  assign sdram_dq_oe  = 1'b0;
-  assign sdram_a      = '0;
-  assign sdram_ba     = '0;
-  assign sdram_dqm    = '1;
-  assign sdram_cs_n   = 1'b1;
-  assign sdram_ras_n  = 1'b1;
-  assign sdram_cas_n  = 1'b1;
-  assign sdram_we_n   = 1'b1;
-  assign sdram_cke    = 1'b0;
+  // Trace records of the clusters, merged a record at a time
+  logic        trace_record_valid;
+  logic        trace_record_ready;
+  logic [63:0] trace_record_data;
+  logic        trace_record_last;
 
-  assign trigger_out = 1'b0;
+  gw_trace_merge #(.SOURCES(FR_CLUSTERS)) trace_merge (
+    .core_clk, .core_rst_n,
+    .in_valid(cluster_trace_valid), .in_ready(cluster_trace_ready), .in_data(cluster_trace_data),
+    .in_last(cluster_trace_last),
+    .out_valid(trace_record_valid), .out_ready(trace_record_ready), .out_data(trace_record_data),
+    .out_last(trace_record_last)
+  );
+
+  // Trace capture and SDRAM
+  // The page read port waits for the host readout, so it is held idle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        trace_page_read_ready;
+  logic        trace_page_word_valid;
+  logic [63:0] trace_page_word;
+  logic        trace_page_word_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  gw_trace trace (
+    .core_clk, .core_rst_n, .sdram_clk, .sdram_rst_n,
+    .reg_req(slave_req[SLAVE_TRACE]), .reg_write(slave_write), .reg_addr(slave_addr), .reg_wdata(slave_wdata),
+    .reg_ack(slave_ack[SLAVE_TRACE]), .reg_rdata(slave_rdata[SLAVE_TRACE]), .reg_error(slave_error[SLAVE_TRACE]),
+    .record_valid(trace_record_valid), .record_ready(trace_record_ready), .record_data(trace_record_data),
+    .record_last(trace_record_last), .trigger_in, .trigger_out,
+    .page_read_valid(1'b0), .page_read_ready(trace_page_read_ready), .page_read_page(15'd0),
+    .page_word_valid(trace_page_word_valid), .page_word(trace_page_word), .page_word_last(trace_page_word_last),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm,
+    .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
   assign led = {status_clock_lost[2], |status_clock_lost[1:0], !core_rst_n, !proto_rst_n};
 
 endmodule

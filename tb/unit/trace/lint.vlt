@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -rule PINCONNECTEMPTY
+lint_off -rule SYNCASYNCNET
