@@ -25,7 +25,10 @@ Unit                                   Contents
 
 The five units that read the RAM (two rings, two verifiers, the snapshot) share one read port, and the five that
 write it share one write port. Each shared request is registered, so the clients' logic stays out of the RAM's
-one-cycle arbitration path. Service is round robin, and each request adds one cycle of latency.
+one-cycle arbitration path. Service is round robin, and each request adds one cycle of latency. A ring offers its
+write data as three registers (the time stamp, the payload word and word 0 of the entry) with a one-hot select, and
+the write port picks among every source of every client in one AND-OR, so no client has a data multiplexer of its
+own.
 
 Ports
 ~~~~~
@@ -254,6 +257,26 @@ core_clk Fmax                77.3 MHz (67 MHz required)      80.5 MHz (67 MHz re
 Before the changes the critical path ran in the message RAM, from the host address register through the encoder to
 the bank write data (12.93 ns). It still starts at the host address register of the message RAM. Only seed 1 was
 run with this flow.
+
+Three later changes keep every cycle of the buffer manager. The message RAM clears the outputs of the banks that a
+read does not address, in place of selecting the bank read, and keeps the old high half of the host data in a flush
+(see the message RAM). The rings offer their write data by source to the write port, as described above. The buffer
+manager testbench printed the same figures after each of them. The table gives
+``make -C tb/unit/fr_buffer_manager pnr`` on seed 1. That flow synthesizes with wide multiplexers (PFUMX and
+L6MUX21), unlike the whole design, so its cell count moves by about 200 with small changes. The cluster figures in
+the run record are taken with ``-nowidelut``.
+
+=============================  =========  ====================  ====================  ===============
+Figure                         872bffc    bank outputs cleared  write data by source  host flush data
+=============================  =========  ====================  ====================  ===============
+logic cells (TRELLIS_COMB)     6,482      6,343                 6,100                 6,288
+flip-flops                     3,067      3,067                 3,201                 3,201
+core_clk Fmax                  90.5 MHz   85.6 MHz              87.3 MHz              95.3 MHz
+=============================  =========  ====================  ====================  ===============
+
+In the second and third runs the critical path ran through the read grant of the message RAM to the synchronous
+output reset of a bank (3.21 ns of logic and 8.24 ns of routing in the third). In the last it ends at a bank read
+address.
 
 The whole design is synthesized with ``synth_ecp5 -nowidelut``. With that setting and only the changes listed
 below, without those of the ring and the verifier, the buffer manager packed into 7,470 logic cells instead of

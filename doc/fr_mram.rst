@@ -263,7 +263,7 @@ Testbench, 14 tests on seeds 1 to 4         56 runs passed
 Planted faults                              8 of 8 caught
 ``verilator --lint-only -Wall``, Yosys      no warning
 ``read_slang``
-Out of context at 67 MHz, seed 1            67.97 MHz, 16 DP16KD, 3908 logic cells, 938 flip-flops
+Out of context at 67 MHz, seed 1            68.00 MHz, 16 DP16KD, 3697 logic cells, 938 flip-flops
 Out of context at 67 MHz, seed 2            67.60 MHz before the write register, not run again
 ==========================================  ======================================================
 
@@ -274,13 +274,14 @@ were not checked.
 Implementation
 ~~~~~~~~~~~~~~
 
-The RAM was reworked for area with no change to any cycle of the behavior above. The bank select is an AND-OR
-over the one-hot bank of T1, one SECDED encoder serves both the write-back and the host's full write, and the merge
-is a byte select followed by one adder. The array write code is an AND-OR of its sources, and the error counters
-saturate on the carry out of their increment and are cleared synchronously, on the first edge after reset and on a
-register write. The table compares the RAM with 1 read port and 1 write port, as the buffer manager uses it,
-synthesized alone with ``synth_ecp5 -nowidelut``, and the default RAM placed out of context (logic cells are
-TRELLIS_COMB after packing).
+The RAM was reworked for area with no change to any cycle of the behavior above. Every bank that is not read in
+cycle 0 clears its output register at that edge (``gw_sram_1r1w_clear``, the block RAM's synchronous output reset on
+the FPGA), so the bank select in T1 is an OR of the 8 outputs. One SECDED encoder serves both the write-back and the
+host's full write, and the merge is a byte select followed by one adder. The array write code is an AND-OR of its
+sources, and the error counters saturate on the carry out of their increment and are cleared synchronously, on the
+first edge after reset and on a register write. The first table below was taken before the bank outputs were
+cleared. It compares the RAM with 1 read port and 1 write port, as the buffer manager uses it, synthesized alone with
+``synth_ecp5 -nowidelut``, and the default RAM placed out of context (logic cells are TRELLIS_COMB after packing).
 
 =======================================  ==============  ==============
 Figure                                   daa1056         changed
@@ -313,3 +314,20 @@ The critical path of the default RAM runs, before and after the area changes, fr
 stall compare and the read arbiter to a bank row address. It lost about 2 MHz with the area changes, and seed 1 then
 missed 67 MHz by 0.3 MHz, before the write register was added. The buffer manager uses 1 read and 1 write port, and there it meets the target with a wide
 margin (see the buffer manager's results).
+
+The bank outputs were later cleared instead of selected. The read grant now reaches the synchronous output reset of
+every block RAM as well as its read address, one LUT level more than the row address. The table gives the RAM
+alone, synthesized with ``synth_ecp5 -nowidelut -cmp2softlogic`` with adders of up to 8 bits in LUTs as the whole
+design is, and the default RAM placed out of context with ``make -C tb/unit/fr_mram pnr`` on seed 1. Its critical
+path now runs from a T1 address through the stall compare and the read arbiter to the output reset of a bank
+(3.36 ns of logic and 11.34 ns of routing). Seeds 2 and 3 were not run. The host's flush of a held low half also
+keeps the old high half in the request register instead of zero, because its byte enables leave that half out of the
+merge. That saves 22 LUT4 in the RAM alone with 1 and 1 ports, and it was not in the out-of-context run above.
+
+======================================  ===============  ====================
+Figure                                  AND-OR select    bank outputs cleared
+======================================  ===============  ====================
+1 read, 1 write port, LUT4 and CCU2C    1,935 and 83     1,787 and 83
+4 read, 4 write ports, logic cells      3,908            3,697
+4 read, 4 write ports, Fmax seed 1      67.97 MHz        68.00 MHz
+======================================  ===============  ====================

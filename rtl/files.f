@@ -51,6 +51,7 @@ rtl/subsystem/gw_system_regs.sv
 rtl/wrap/gw_clock_div.sv
 rtl/wrap/gw_clock_gate.sv
 rtl/wrap/gw_sram_1r1w.sv
+rtl/wrap/gw_sram_1r1w_clear.sv
 rtl/wrap/gw_sram_2rw.sv
 rtl/trace/gw_sdram_ctrl.sv
 rtl/trace/gw_trace_capture.sv

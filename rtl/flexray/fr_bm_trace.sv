@@ -16,6 +16,7 @@ module fr_bm_trace
   input  logic           abandon [2],
   input  logic [63:0]    data    [2],
   input  fr_descriptor_t desc    [2],
+  output logic           word_room [2],
 
   // Record stream
   output logic           trace_valid,
@@ -35,7 +36,8 @@ module fr_bm_trace
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0]     status [2];
   logic [7:0]      length [2];
-  logic [63:0]     stored_word [2];
+  logic            store_write [2];
+  logic [4:0]      store_row [2];
 
   logic            emitting;
   logic            current;
@@ -90,15 +92,8 @@ module fr_bm_trace
     assign staged_bytes = stored[5] ? 8'd254 : {stored[4:0], 3'b000};
     assign header_bytes = {frame_header.payload_words, 1'b0};
 
-    // Store the payload in block RAM
-    // The buffer has 64 rows, half of them unused, because Yosys places a 32-row buffer in LUT RAM. A channel
-    // is read only while its record waits, and it takes no words then, so no row is read as it is written.
-    gw_sram_1r1w #(.ADDR_W(6), .DATA_W(64)) payload (
-      .wr_clk(core_clk), .wr_en(word[c] && capturing && stored != 6'd32), .wr_addr({1'b0, stored[4:0]}),
-      .wr_data(data[c]),
-      .rd_clk(core_clk), .rd_en(emitting && current == 1'(c)), .rd_addr({1'b0, fetch_index}),
-      .rd_data(stored_word[c])
-    );
+    assign store_write[c] = word[c] && capturing && stored != 6'd32;
+    assign store_row[c]   = stored[4:0];
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -149,6 +144,33 @@ module fr_bm_trace
   end
 
   assign drop_event = |drops;
+
+  // Store the payload of both channels in one block RAM
+  // Each channel owns 32 rows. The write port goes to channel A when both have a word, and channel B's ring holds
+  // its word until the port is free, so no word waits here. A channel is read only while its record waits, and it
+  // takes no words then, so no row is read as it is written.
+  logic        payload_write;
+  logic [5:0]  payload_address;
+  logic [63:0] payload_data;
+  logic [63:0] payload_word;
+
+  assign word_room[0]    = 1'b1;
+  assign word_room[1]    = !store_write[0];
+  assign payload_write   = store_write[0] || store_write[1];
+  assign payload_address = store_write[0] ? {1'b0, store_row[0]} : {1'b1, store_row[1]};
+  assign payload_data    = store_write[0] ? data[0] : data[1];
+
+`ifndef SYNTHESIS
+  // Check that channel B never takes a word while channel A writes
+  always_ff @(posedge core_clk) begin
+    if (store_write[0] && store_write[1]) $error("fr_bm_trace: payload words of both channels in one cycle");
+  end
+`endif
+
+  gw_sram_1r1w #(.ADDR_W(6), .DATA_W(64)) payload (
+    .wr_clk(core_clk), .wr_en(payload_write), .wr_addr(payload_address), .wr_data(payload_data),
+    .rd_clk(core_clk), .rd_en(emitting), .rd_addr({current, fetch_index}), .rd_data(payload_word)
+  );
 
   // Emit records, channels in turn
   // Icarus selects no member of an element of an unpacked structure array, so the header is copied first.
@@ -202,9 +224,9 @@ module fr_bm_trace
     end else if (position == 6'd1) begin
       trace_data = second_word;
     end else if (trace_last) begin
-      trace_data = stored_word[current] & last_mask;
+      trace_data = payload_word & last_mask;
     end else begin
-      trace_data = stored_word[current];
+      trace_data = payload_word;
     end
   end
 

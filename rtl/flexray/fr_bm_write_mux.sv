@@ -1,7 +1,8 @@
 // Message RAM write port sharing
 
 module fr_bm_write_mux #(
-  parameter int CLIENTS = 5
+  parameter int CLIENTS = 5,
+  parameter int SOURCES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -9,7 +10,8 @@ module fr_bm_write_mux #(
   // Clients
   input  logic        client_req         [CLIENTS],
   input  logic [11:0] client_addr        [CLIENTS],
-  input  logic [63:0] client_data        [CLIENTS],
+  input  logic [SOURCES-1:0]    client_source [CLIENTS],
+  input  logic [64*SOURCES-1:0] client_data   [CLIENTS],
   input  logic [7:0]  client_byte_enable [CLIENTS],
   input  logic        client_increment   [CLIENTS],
   output logic        client_grant       [CLIENTS],
@@ -32,6 +34,7 @@ module fr_bm_write_mux #(
   logic [TAG_W-1:0] chosen;
   logic             found;
   logic             load;
+  logic [63:0]      picked_data;
   logic [TAG_W-1:0] pending [8];
   logic [2:0]       push_index;
   logic [2:0]       pop_index;
@@ -63,6 +66,18 @@ module fr_bm_write_mux #(
     end
   end
 
+  // Select the data of the chosen client
+  // Each client offers its data by source with a one-hot select, and every source of every client enters one
+  // AND-OR. This replaces a multiplexer in each client followed by a second one here.
+  always_comb begin
+    picked_data = '0;
+    for (int i = 0; i < CLIENTS; i++) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        picked_data |= chosen == TAG_W'(i) && client_source[i][k] ? client_data[i][64*k +: 64] : '0;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       wr_req         <= 1'b0;
@@ -75,7 +90,7 @@ module fr_bm_write_mux #(
     end else if (load) begin
       wr_req         <= 1'b1;
       wr_addr        <= client_addr[chosen];
-      wr_data        <= client_data[chosen];
+      wr_data        <= picked_data;
       wr_byte_enable <= client_byte_enable[chosen];
       wr_increment   <= client_increment[chosen];
       tag            <= chosen;

@@ -101,7 +101,9 @@ module fr_buffer_manager
   logic        rd_double_error [READ_PORTS];
   logic        wr_req          [WRITE_PORTS];
   logic [11:0] wr_addr         [WRITE_PORTS];
-  logic [63:0] wr_data         [WRITE_PORTS];
+  logic [2:0]  wr_source       [WRITE_PORTS];
+  logic [191:0] wr_sources     [WRITE_PORTS];
+  logic [63:0] verify_wr_data  [2];
   logic [7:0]  wr_byte_enable  [WRITE_PORTS];
   logic        wr_increment    [WRITE_PORTS];
   logic        wr_grant        [WRITE_PORTS];
@@ -159,6 +161,7 @@ module fr_buffer_manager
   logic        trace_word [2];
   logic        trace_end [2];
   logic        trace_abandon [2];
+  logic        trace_room [2];
   logic        committed_event [2];
   logic        dropped_event [2];
   logic        pass_event [2];
@@ -200,7 +203,8 @@ module fr_buffer_manager
 
   fr_bm_write_mux #(.CLIENTS(WRITE_PORTS)) write_mux (
     .core_clk, .core_rst_n,
-    .client_req(wr_req), .client_addr(wr_addr), .client_data(wr_data), .client_byte_enable(wr_byte_enable),
+    .client_req(wr_req), .client_addr(wr_addr), .client_source(wr_source), .client_data(wr_sources),
+    .client_byte_enable(wr_byte_enable),
     .client_increment(wr_increment), .client_grant(wr_grant), .client_done(wr_done),
     .wr_req(port_wr_req[0]), .wr_addr(port_wr_addr[0]), .wr_data(port_wr_data[0]),
     .wr_byte_enable(port_wr_byte_enable[0]), .wr_increment(port_wr_increment[0]), .wr_grant(port_wr_grant[0]),
@@ -232,7 +236,8 @@ module fr_buffer_manager
       .core_clk, .core_rst_n, .time_base, .enable(receive_enable),
       .stg_valid(stg_valid[c]), .stg_ready(stg_ready[c]), .stg_data(stg_data[c]),
       .desc_valid(desc_valid[c]), .desc_ready(desc_ready[c]), .desc(desc[c]), .staging_up,
-      .wr_req(wr_req[c]), .wr_addr(wr_addr[c]), .wr_data(wr_data[c]), .wr_grant(wr_grant[c]),
+      .wr_req(wr_req[c]), .wr_addr(wr_addr[c]), .wr_source(wr_source[c]), .wr_stamp(wr_sources[c][63:0]),
+      .wr_word(wr_sources[c][127:64]), .wr_entry(wr_sources[c][191:128]), .wr_grant(wr_grant[c]),
       .wr_done(wr_done[c]),
       .rd_req(rd_req[c]), .rd_addr(rd_addr[c]), .rd_grant(rd_grant[c]), .rd_valid(rd_valid[c]),
       .rd_data(rd_data[c]), .rd_single_error(rd_single_error[c]), .rd_double_error(rd_double_error[c]),
@@ -245,7 +250,7 @@ module fr_buffer_manager
       .verifier_idle(verifier_idle[c]), .verifier_scanning(verifier_scanning[c]),
       .verifier_secured(verifier_secured[c]), .verdict_valid(verdict_valid[c]), .verdict_pass(verdict_pass[c]),
       .trace_header(trace_header[c]), .trace_word(trace_word[c]), .trace_end(trace_end[c]),
-      .trace_abandon(trace_abandon[c]),
+      .trace_abandon(trace_abandon[c]), .trace_room(trace_room[c]),
       .committed_event(committed_event[c]), .dropped_event(dropped_event[c]),
       .single_error_event(ring_single[c]), .double_error_event(ring_double[c]),
       .used_words(used_words[c])
@@ -264,7 +269,7 @@ module fr_buffer_manager
       .rd_req(rd_req[2 + c]), .rd_addr(rd_addr[2 + c]), .rd_grant(rd_grant[2 + c]), .rd_valid(rd_valid[2 + c]),
       .rd_data(rd_data[2 + c]), .rd_single_error(rd_single_error[2 + c]),
       .rd_double_error(rd_double_error[2 + c]),
-      .wr_req(wr_req[2 + c]), .wr_addr(wr_addr[2 + c]), .wr_data(wr_data[2 + c]),
+      .wr_req(wr_req[2 + c]), .wr_addr(wr_addr[2 + c]), .wr_data(verify_wr_data[c]),
       .wr_byte_enable(wr_byte_enable[2 + c]), .wr_grant(wr_grant[2 + c]), .wr_done(wr_done[2 + c]),
       .cmac_start_valid(cmac_rx_start_valid[c]), .cmac_start_ready(cmac_rx_start_ready[c]),
       .cmac_key_index(cmac_rx_key_index[c]), .cmac_data_id(cmac_rx_data_id[c]), .cmac_length(cmac_rx_length[c]),
@@ -278,6 +283,8 @@ module fr_buffer_manager
     );
 
     assign wr_increment[2 + c] = 1'b0;
+    assign wr_source[2 + c]    = 3'b001;
+    assign wr_sources[2 + c]   = {128'd0, verify_wr_data[c]};
   end
 
   // Transmit snapshots
@@ -301,7 +308,8 @@ module fr_buffer_manager
     .single_error_event(snapshot_single), .double_error_event(snapshot_double)
   );
 
-  assign wr_data[SNAPSHOT]        = '0;
+  assign wr_source[SNAPSHOT]      = 3'b001;
+  assign wr_sources[SNAPSHOT]     = '0;
   assign wr_byte_enable[SNAPSHOT] = 8'h00;
   assign wr_increment[SNAPSHOT]   = 1'b1;
 
@@ -309,7 +317,7 @@ module fr_buffer_manager
   fr_bm_trace #(.CLUSTER(CLUSTER)) trace (
     .core_clk, .core_rst_n, .time_base,
     .header(trace_header), .word(trace_word), .finish(trace_end), .abandon(trace_abandon),
-    .data(stg_data), .desc,
+    .data(stg_data), .desc, .word_room(trace_room),
     .trace_valid, .trace_ready, .trace_data, .trace_last,
     .drop_event(trace_drop)
   );

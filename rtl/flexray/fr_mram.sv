@@ -92,7 +92,6 @@ module fr_mram
   logic [63:0]         stage4_data;
 
   logic                read_any;
-  logic [MRAM_BANKS-1:0] stage1_bank;
   logic [CODE_W-1:0]   bank_code;
   logic [63:0]         decoded;
   logic                single_error;
@@ -341,7 +340,7 @@ module fr_mram
 
   // Bank array
   // Every bank reads whenever any read request is present, so the enable does not wait for the grant. A read
-  // that nobody was granted is never used.
+  // that nobody was granted is never used. The banks not addressed by the issued read clear their outputs.
   always_comb begin
     read_any = 1'b0;
     for (int k = 0; k < READERS; k++) begin
@@ -349,16 +348,9 @@ module fr_mram
     end
   end
 
-  // Decode the bank read in T1
-  always_comb begin
-    for (int bank = 0; bank < MRAM_BANKS; bank++) begin
-      stage1_bank[bank] = stage1.addr[BANK_W-1:0] == BANK_W'(bank);
-    end
-  end
-
   fr_mram_banks #(.BANKS(MRAM_BANKS), .BANK_ADDR_W(MRAM_BANK_ADDR_W), .CODE_W(CODE_W)) banks (
     .clk(core_clk), .rst_n(core_rst_n),
-    .rd_en(read_any), .rd_row(issued.addr[ADDR_W-1:BANK_W]), .rd_select(stage1_bank),
+    .rd_en(read_any), .rd_row(issued.addr[ADDR_W-1:BANK_W]), .rd_bank(issued.addr[BANK_W-1:0]),
     .rd_code(bank_code),
     .wr_en(array_write), .wr_all(init_write), .wr_addr(array_addr), .wr_code(array_code)
   );

@@ -12,7 +12,7 @@ module fr_mram_banks #(
 
   input  logic                   rd_en,
   input  logic [BANK_ADDR_W-1:0] rd_row,
-  input  logic [BANKS-1:0]       rd_select,
+  input  logic [BANK_W-1:0]      rd_bank,
   output logic [CODE_W-1:0]      rd_code,
 
   input  logic                   wr_en,
@@ -26,12 +26,13 @@ module fr_mram_banks #(
   logic [BANK_ADDR_W-1:0] write_row;
   logic [CODE_W-1:0]      write_code;
 
-  // Select the bank read in the cycle before
-  // The select is one-hot, so it is an AND-OR that is cheaper than a binary multiplexer.
+  // Merge the bank outputs
+  // Every bank but the one read clears its output register in the read cycle, so an OR selects the word and no
+  // multiplexer follows the banks.
   always_comb begin
     rd_code = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      rd_code |= rd_select[bank] ? bank_code[bank] : '0;
+      rd_code |= bank_code[bank];
     end
   end
 
@@ -55,13 +56,14 @@ module fr_mram_banks #(
 
   // Banks, low address bits select
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    gw_sram_1r1w #(.ADDR_W(BANK_ADDR_W), .DATA_W(CODE_W)) sram (
+    gw_sram_1r1w_clear #(.ADDR_W(BANK_ADDR_W), .DATA_W(CODE_W)) sram (
       .wr_clk(clk),
       .wr_en(write_enable[bank]),
       .wr_addr(write_row),
       .wr_data(write_code),
       .rd_clk(clk),
       .rd_en(rd_en),
+      .rd_clear(rd_bank != BANK_W'(bank)),
       .rd_addr(rd_row),
       .rd_data(bank_code[bank])
     );

@@ -143,9 +143,10 @@ module fr_mram_host #(
   end
 
   always_ff @(posedge clk) begin
+    // A flush keeps the old high half of the data, which its byte enables leave out of the merge.
     if (flush_hold) begin
       host_addr        <= hold_addr;
-      host_data        <= {32'b0, hold_low};
+      host_data[31:0]  <= hold_low;
       host_byte_enable <= 8'h0F;
     end else if (take_high) begin
       host_addr        <= word;

@@ -23,7 +23,10 @@ module fr_ring
   // Ring writes
   output logic           wr_req,
   output logic [11:0]    wr_addr,
-  output logic [63:0]    wr_data,
+  output logic [2:0]     wr_source,
+  output logic [63:0]    wr_stamp,
+  output logic [63:0]    wr_word,
+  output logic [63:0]    wr_entry,
   input  logic           wr_grant,
   input  logic           wr_done,
 
@@ -63,6 +66,7 @@ module fr_ring
   output logic           trace_word,
   output logic           trace_end,
   output logic           trace_abandon,
+  input  logic           trace_room,
 
   // Events and status
   output logic           committed_event,
@@ -195,7 +199,8 @@ module fr_ring
   assign writes_idle    = writes_open == 3'd0 && !write_pending;
   assign words_complete = desc_valid && at_least(words_taken, desc.word_count);
   assign header_take    = write_state == WRITE_IDLE && stg_valid && staging_up && writes_idle && verifier_idle;
-  assign word_take      = write_state == WRITE_WORDS && stg_valid && staging_up && !write_pending && !words_complete;
+  assign word_take      = write_state == WRITE_WORDS && stg_valid && staging_up && !write_pending && !words_complete
+                          && trace_room;
   assign word_write     = claimed && !at_least(words_taken, frame_words);
   assign desc_take      = write_state == WRITE_WORDS && words_complete && staging_up && writes_idle
                           && !verifier_scanning;
@@ -209,7 +214,9 @@ module fr_ring
       write_pending   <= 1'b0;
       writes_open     <= '0;
       wr_addr         <= '0;
-      wr_data         <= '0;
+      wr_source       <= '0;
+      wr_stamp        <= '0;
+      wr_word         <= '0;
       claimed         <= 1'b0;
       claim_secured   <= 1'b0;
       claim_start     <= '0;
@@ -262,7 +269,8 @@ module fr_ring
               tail          <= new_end;
               write_pending <= 1'b1;
               wr_addr       <= {RING_BASE[11:8], 8'(plus_one(9'(new_start)))};
-              wr_data       <= time_base;
+              wr_source     <= 3'b001;
+              wr_stamp      <= time_base;
               verify_start  <= 1'b1;
             end
           end
@@ -275,7 +283,8 @@ module fr_ring
             if (word_write) begin
               write_pending <= 1'b1;
               wr_addr       <= {RING_BASE[11:8], 8'(plus_one(9'(wr_addr[7:0])))};
-              wr_data       <= stg_data;
+              wr_source     <= 3'b010;
+              wr_word       <= stg_data;
             end
           end
 
@@ -284,7 +293,7 @@ module fr_ring
             if (frame_commit) begin
               write_pending <= 1'b1;
               wr_addr       <= {RING_BASE[11:8], claim_start};
-              wr_data       <= {8'h00, status_byte, 2'b00, reserve, header[39:0]};
+              wr_source     <= 3'b100;
               claim_secured <= verifier_secured;
               verify_status <= status_byte;
               write_state   <= WRITE_COMMIT;
@@ -346,7 +355,11 @@ module fr_ring
     end
   end
 
+  // Offer the write data by source
+  // The write port's own multiplexer picks the stamp, the payload word or word 0, so the ring has no data
+  // multiplexer in front of a write register. Word 0 is formed from registers that hold until its write is done.
   assign wr_req               = write_pending;
+  assign wr_entry             = {8'h00, verify_status, 2'b00, reserve, header[39:0]};
   assign verify_frame_id      = header.frame_id;
   assign verify_payload_words = header.payload_words;
   assign verify_entry_start   = claim_start;

@@ -3,8 +3,8 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/fr_bm
 RTL   := $(addprefix $(ROOT)/rtl/, common/gw_pkg.sv common/gw_secded_pkg.sv common/gw_secded_encode.sv \
-           common/gw_secded_decode.sv wrap/gw_sram_1r1w.sv flexray/fr_mram_arbiter.sv flexray/fr_mram_banks.sv \
-           flexray/fr_mram_init.sv flexray/fr_mram_host.sv flexray/fr_mram.sv flexray/fr_ring.sv \
+           common/gw_secded_decode.sv wrap/gw_sram_1r1w.sv wrap/gw_sram_1r1w_clear.sv flexray/fr_mram_arbiter.sv \
+           flexray/fr_mram_banks.sv flexray/fr_mram_init.sv flexray/fr_mram_host.sv flexray/fr_mram.sv flexray/fr_ring.sv \
            flexray/fr_secoc_verify.sv flexray/fr_snapshot.sv flexray/fr_bm_host_gate.sv flexray/fr_bm_trace.sv \
            flexray/fr_bm_regs.sv flexray/fr_bm_read_mux.sv flexray/fr_bm_write_mux.sv \
            flexray/fr_buffer_manager.sv)

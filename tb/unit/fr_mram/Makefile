@@ -4,7 +4,7 @@ ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/fr_mram
 PKG    := $(ROOT)/rtl/common/gw_pkg.sv
 SECDED := $(addprefix $(ROOT)/rtl/common/,gw_secded_pkg.sv gw_secded_encode.sv gw_secded_decode.sv)
-RTL    := $(PKG) $(SECDED) $(ROOT)/rtl/wrap/gw_sram_1r1w.sv \
+RTL    := $(PKG) $(SECDED) $(ROOT)/rtl/wrap/gw_sram_1r1w.sv $(ROOT)/rtl/wrap/gw_sram_1r1w_clear.sv \
           $(addprefix $(ROOT)/rtl/flexray/,fr_mram_banks.sv fr_mram_init.sv fr_mram_arbiter.sv fr_mram_host.sv \
             fr_mram.sv)
 TB     := $(CURDIR)/tb_fr_mram.sv

@@ -6,8 +6,8 @@ fault=${1:?usage: plant_fault.sh FAULT OUTPUT_DIR}
 out=${2:?usage: plant_fault.sh FAULT OUTPUT_DIR}
 root=../../..
 files="rtl/common/gw_pkg.sv rtl/common/gw_secded_pkg.sv rtl/common/gw_secded_encode.sv rtl/common/gw_secded_decode.sv
-  rtl/wrap/gw_sram_1r1w.sv rtl/flexray/fr_mram_banks.sv rtl/flexray/fr_mram_init.sv rtl/flexray/fr_mram_arbiter.sv
-  rtl/flexray/fr_mram_host.sv rtl/flexray/fr_mram.sv"
+  rtl/wrap/gw_sram_1r1w.sv rtl/wrap/gw_sram_1r1w_clear.sv rtl/flexray/fr_mram_banks.sv rtl/flexray/fr_mram_init.sv
+  rtl/flexray/fr_mram_arbiter.sv rtl/flexray/fr_mram_host.sv rtl/flexray/fr_mram.sv"
 mkdir -p "$out/rtl"
 rtl=""
 for file in $files; do

@@ -1,0 +1,141 @@
+# FlexRay cluster area, third round
+
+The area plan gives the four FlexRay clusters 37,000 logic cells, about 9,250 a cluster, against 43,206 in the
+routed run of 872bffc (`runs/2026-12-21-pnr-full-routed.md`). This round gave back 403 cells a cluster, about 1,610
+over the four, so the budget is not met. The moves below were measured on one cluster alone, synthesized as the whole
+design is and packed:
+
+    yosys: read_slang -D SYNTHESIS <rtl/files.f> --top gw_fr_cluster
+           synth_ecp5 -top gw_fr_cluster -nowidelut -cmp2softlogic, $alu up to 8 bits mapped to LUTs
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only
+
+The count includes the two CMAC engines of the cluster, which were not changed. The CMAC share cannot be read from
+the names of the packed cells, because a LUT takes the name of whatever net it is attached to, so the figures are
+compared as cluster totals. Two runs of logically identical RTL differed by 8 cells, so a change of a few cells is
+noise. Units marked alone were synthesized by themselves with the same settings.
+
+| Move | Unit | TRELLIS_COMB before | after | Change | Kept |
+|---|---|---|---|---|---|
+| bank outputs cleared instead of selected | `fr_mram_banks` | 14,449 | 14,284 | -165 | yes |
+| ring write data offered by source | `fr_ring`, `fr_bm_write_mux` | 14,284 | 14,052 | -232 | yes |
+| flush keeps the old high half of the host data | `fr_mram_host` | 14,052 | 14,046 | -6 (-22 LUT4 in `fr_mram` alone) | yes |
+| header word loaded into the assembly register | `fr_snapshot` | 14,284 | 14,279 | -5 | no, too small |
+| one-hot AND-OR in place of the indexed select | `fr_bm_write_mux` alone | 472 LUT4 | 475 LUT4 | +3 | no |
+| one-hot walk for the tag byte | `fr_snapshot` alone | 833 | 830 | -3 | no |
+| flip mask built one byte a cycle | `fr_mram` alone, 1 and 1 ports | 1,953 | 1,923 | -30 | no, delays the INJECT_BITS acknowledge by 9 cycles |
+
+The flip-flops of the cluster went from 9,087 to 9,221, because each ring keeps its time stamp and payload word in
+registers of their own.
+
+## Bank outputs
+
+A message RAM read went through an AND-OR of the 8 bank outputs under the one-hot bank of T1, about five LUTs for
+each of the 72 code bits. Every bank that the issued read does not address now clears its output register at the
+read edge, which the PDPW16KD does with its synchronous output reset (`gw_sram_1r1w_clear`). The select in T1 is
+then an OR of the outputs, and no cycle of the RAM changes. Alone with 1 read and 1 write port, the RAM went from
+1,935 LUT4 to 1,787 LUT4.
+
+The clear is decoded from the granted address, so the read grant now also reaches the reset pins of the blocks.
+The buffer manager out of context (`make -C tb/unit/fr_buffer_manager pnr`, seed 1) has its critical path there:
+
+    Info:                          Sink mram.banks.g_bank[0].sram.memory.0.1.RSTB
+    Info: 3.20 ns logic, 8.48 ns routing
+    timing: PASS, core_clk 85.6 MHz, 67.0 MHz required
+
+| Buffer manager out of context, seed 1 | 872bffc | bank outputs cleared |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 6,482 | 6,343 |
+| flip-flops | 3,067 | 3,067 |
+| core_clk Fmax | 90.5 MHz | 85.6 MHz |
+
+The default message RAM (4 read and 4 write ports, `make -C tb/unit/fr_mram pnr`, seed 1) went from 3,908 to 3,697
+logic cells and still meets 67 MHz:
+
+    Info: Max frequency for clock 'core_clk': 68.00 MHz (PASS at 67.00 MHz)
+
+## Ring write data
+
+Each ring wrote through one data register loaded from the time stamp, the payload word or word 0 of the entry, a
+three-way multiplexer of about 100 cells, and the write port then chose among four clients with a second one. The
+ring now keeps the stamp and the payload word in registers of their own, forms word 0 from the registers that already
+held its fields, and offers all three with a one-hot select. The write port takes every source of every client into
+one AND-OR. No grant, address or cycle changes, and the buffer manager testbench printed the same figures before and
+after. Flattened alone, the buffer manager went from 5,985 to 5,700 cells.
+
+The buffer manager out of context (`make -C tb/unit/fr_buffer_manager pnr`, seed 1) then took 6,100 logic cells and
+3,201 flip-flops and reached 87.3 MHz. Its critical path still ends at the output reset of a bank:
+
+    Info:                          Sink mram.banks.g_bank[7].sram.memory.0.0.RSTB
+    Info: 3.21 ns logic, 8.24 ns routing
+    timing: PASS, core_clk 87.3 MHz, 67.0 MHz required
+
+After the host flush change the same flow gave 6,288 logic cells, 3,201 flip-flops and 95.3 MHz, with the critical
+path at a bank read address. The unit flow synthesizes with wide multiplexers, unlike the whole design, so its cell
+count moves by about 200 between runs of nearly the same RTL.
+
+## Where the cells are
+
+Synthesized with the hierarchy kept (`read_slang --best-effort-hierarchy`, `synth_ecp5 -noflatten`), one cluster
+of 872bffc holds these units, as LUT4 plus two cells for each CCU2C and each TRELLIS_DPR16X4. Constants do not cross the
+boundaries here, so the sum is higher than the flat count.
+
+| Unit | Cells | | Unit | Cells |
+|---|---|---|---|---|
+| `fr_clock_sync` | 1,128 | | `fr_bm_write_mux` | 478 |
+| `fr_mram` own logic | 909 | | `fr_bm_regs` | 405 |
+| `fr_snapshot` | 833 | | `fr_staging` | 402 |
+| `fr_timing` | 605 | | `fr_mram_host` | 380 |
+| `fr_secoc_verify`, each | 545, 555 | | `fr_mram_banks` | 373 |
+| `fr_ring`, each | 484 | | `fr_cluster_regs` | 371 |
+| `fr_mac`, each | 460, 463 | | `gw_secded_decode` | 260 |
+| `fr_codec` with its CRCs, each | 502 | | `fr_tx_staging` | 252 |
+
+The 485 cells that the routed run lists under `engine.halted_sync` are not in the synchronizer, which holds two
+flip-flops and one LUT in this run. A packed cell is named after a net attached to it, and `halted` enters the
+configuration store decode of the cluster registers, so those cells most likely belong there. The two media access
+controls and codecs come out equal here (460 and 463, 502 each), so the difference between the two copies in the
+routed run is also one of names. Both run at bit rate in proto_clk, and both channels receive and transmit in the
+same slot, so they cannot be shared.
+
+The plan names a receive ring writer and SecOC verifier shared by both channels as the first move. Each channel's
+ring and verifier hold 650 flip-flops of state (228 and 422) and take about 1,030 cells. A shared datapath must read
+the state of the channel it serves, which costs a 2:1 multiplexer per bit (about 650 cells) or distributed RAM, where
+a TRELLIS_DPR16X4 packs into 6 logic cells for 4 bits whatever its depth (about 975 cells). The MAC compare (128
+cells of each verifier) takes the channel's own CMAC tag and received MAC, so it cannot be shared without a
+multiplexer of its own. Both channels carry frames in the same slot, so the shared unit must also interleave them.
+The saving is therefore at most about 380 cells a cluster before the interleaving is paid for, and it needs a
+rewrite of both units. It was not built in this round.
+
+## Structures measured
+
+Each structure below was removed from a copy of its unit, the unit synthesized alone, and the difference taken. None
+of them can go without a change to a format or to specified behavior, and none has a cheaper equivalent that was
+found in this round.
+
+| Structure | Unit | Cells |
+|---|---|---|
+| tag byte picked from either CMAC transmit context | `fr_snapshot` | 234 |
+| saturating error counters | `fr_mram`, 1 and 1 ports | 181 |
+| flip mask decode and its XOR into the array code | `fr_mram`, 1 and 1 ports | 172 |
+| masked compare of the truncated MAC | `fr_secoc_verify` | 128 |
+| payload byte and freshness byte selects | `fr_snapshot` | 68 and 61 |
+| 64-bit increment of the merge | `fr_mram`, 1 and 1 ports | 57 |
+
+The snapshot computes a tag on the transmit context of channel A, or of channel B when the buffer does not use
+channel A, which the buffer manager section of the documents specifies. With every tag on channel A's context the
+cluster packed into 13,919 cells instead of 14,284 (both with the bank outputs cleared), because the tag select
+narrows and the transmit context of channel B's engine is removed by synthesis. That move changes specified
+behavior and moves CMAC load between the engines, so it was not taken.
+
+## Checks
+
+After the last change these passed: `make -C tb/unit/fr_mram` (56 runs, every planted fault caught),
+`make -C tb/unit/fr_buffer_manager lint sim bad cases cases-bad faults`, `make lint`, `make tb-short` (18 passed,
+the 4 known misses as listed) and `scripts/four_state.sh` (no unknown value on the RTL or the elaborated design).
+`make -C tb/unit/fr_engine sim sim-ftm`, `make -C tb/unit/fr_cluster_regs` and `scripts/mutants.py run --jobs 2`
+(11 passed) ran after the second change. None of the files they read changed after that.
+
+## Not run
+
+The cluster was not placed and routed as a whole, and the whole design was not synthesized again. The engine was not
+changed, so its trace comparison and out-of-context flow were not run. Hold time was not checked.
