@@ -84,6 +84,97 @@ A FlexRay frame routed to a CAN channel is sent with its frame ID as an 11-bit I
 when it has more than 8 payload bytes. A FlexRay frame of more than 64 payload bytes is dropped for that destination
 and counted.
 
+FIFO bank
+=========
+
+Each group has one ``gw_can_fifo_bank``. Its receive RAM holds the group's receive FIFOs of 128 words in four DP16KD,
+and its transmit RAM the transmit FIFOs of 512 words in sixteen DP16KD. Both are ``gw_sram_1r1w`` with the write
+port on one clock and the read port on the other. Channel *c* of the group owns words 128 *c* to 128 *c* + 127 of
+the receive RAM and 512 *c* to 512 *c* + 511 of the transmit RAM.
+
+Receive path
+------------
+
+The frame processor writes a frame word by word behind the channel's last committed frame. A commit moves the
+committed pointer past the frame and steps the channel's frame count by one. The count crosses to core_clk as a
+7-bit Gray code, so a frame of any length becomes visible in a single step, and only after all of its words are in
+the RAM. An abort drops the words of the open frame.
+
+The core side delivers one frame at a time. It picks the next channel after the last one served whose frame count
+differs from the frames it has taken, then reads the header, the time stamp and as many payload words as the
+header's length gives, and offers them on that channel's ``rx_valid``. Two words wait between the RAM and the router,
+so the router can take a word in two of every three cycles. The read pointer crosses back to proto_clk word by word
+as a Gray code. A sweep in proto_clk visits one channel a cycle and sets ``rx_room`` when the words in use leave room
+for 10 more. A commit clears its channel's flag at once and the next round of the sweep sets it again.
+
+Because two words of the head frame wait outside the RAM, a receive FIFO whose reader has stopped takes thirteen
+frames of 10 words before it reports no room, not twelve.
+
+Transmit path
+-------------
+
+Two writers share the transmit RAM's write port, one word a cycle. The bus writer writes each word from the router
+to every channel of ``bus_mask`` in the group, the lowest channel first, so a frame to *k* channels of one group
+takes *k* cycles a word. ``bus_ready`` rises in the cycle in which both groups have written the word. The uplink
+writer writes to one channel and waits in any cycle in which the bus writer writes. Neither writer starts a frame on
+a channel on which the other has a frame open, so every frame lies whole in its FIFO. The bank sets bit 63 of word 0
+to show the writer, 1 for the bus writer and 0 for the uplink writer, whatever the writer sent in that bit.
+
+The last word of a frame commits it. A sweep visits one channel a core cycle and steps the channel's published Gray
+pointer by one word towards the committed one, so a frame of 9 words is published within 72 cycles. ``tx_pending``
+is set while the published pointer differs from the head, and every word of a frame is in the RAM before its first
+word is published. The frame processor can therefore read a whole frame as soon as ``tx_pending`` is set. A read
+registers its address and the RAM registers its data, so ``tx_data`` carries the word exactly two cycles after
+``tx_read``.
+
+When the frame processor reads word 0, the bank notes bit 63 of the header. ``tx_release`` moves the head by
+``tx_release_words`` and sends the channel, the noted share and the word count to core_clk through a 16-entry
+``gw_cdc_fifo``, which credits the share.
+
+Share accounting
+----------------
+
+Each channel has a count of the words in use in each share, kept in LUT RAM. A commit adds the frame's words to
+the share of its writer, and a credit subtracts the released words from the share noted in the header. One count
+changes per core cycle, one cycle after the request, and a credit waits in its crossing while a commit is made. The
+room flag of a share is set when the words in use plus 9 are at most the share in bytes divided by 8 and rounded
+down. It is set again with every change of its count, and a sweep refreshes every flag within 16 idle cycles after
+SHARES is written.
+
+A share can be changed only while its channel is halted, but frames can still be in the FIFO then. The flags follow
+the new shares at once, while the frames already stored stay where they are, so you should change the shares of a
+channel while its transmit FIFO is empty (TX_LEVEL reads 0).
+
+Flush
+-----
+
+The two halves of the bank run ``gw_cdc_flush`` as every bridge does, and a reset of either side flushes both. While
+a half is not open, its ports behave as follows.
+
+==============================  =====================================================================================
+Port                            Behaviour while the bank is flushed
+==============================  =====================================================================================
+``rx_room``, ``tx_pending``     low
+``rx_write``, ``rx_commit``,    ignored. A frame that was open during the flush is dropped up to its commit or
+``rx_abort``                    abort, which acts as an abort.
+``tx_release``                  ignored, so no credit is returned for a frame from before the flush
+``bus_*``, ``uplink_*``         every word is taken and dropped, so a writer never waits on a reset. A frame that
+                                was open during the flush is dropped up to its last word. The room flags are low,
+                                so a writer that checks them starts no frame.
+``rx_valid``                    the frame that was being delivered is finished from the RAM. The core half stays in
+                                its drain state until the router has taken the last word (``finish_hold``), so the
+                                proto half cannot reopen and overwrite it. No other frame is offered.
+==============================  =====================================================================================
+
+After the flush every pointer, count and flag is zero and the frames that were in the FIFOs are lost. The state kept
+in LUT RAM is not cleared. Each row has a valid flag that the flush clears, and a row reads as zero until it has been
+written again.
+
+The bank expects the frame processor to read word 0 of a frame before it releases the frame, to release only a
+frame that ``tx_pending`` shows, to start a receive frame only while ``rx_room`` is set and to end every frame with
+a commit or an abort. Simulation reports a release without a pending frame, a release that the full credit crossing
+refuses and a frame started without room.
+
 Ports
 =====
 
@@ -105,6 +196,9 @@ Port                                       Dir   Width       Clock  Meaning
 ``uplink_channel``, ``uplink_data``,                                channel's uplink share
 ``uplink_last``
 ``uplink_room``                            out   CHANNELS    core   the channel's uplink share has room for 72 bytes
+``bus_dropped``, ``uplink_dropped``        in    CHANNELS    core   pulse for each channel whose frame the writer
+                                                                    dropped for want of room, counted in
+                                                                    BUS_DROPPED and UPLINK_DROPPED
 =========================================  ====  ==========  =====  ===============================================
 
 A writer checks the room flag of each destination before the first word of a frame and keeps the mask of the frame
@@ -150,7 +244,7 @@ Offset   Register        Type  Meaning
 0x10     TDC             c     offset in cycles in 6:0, bit 7 enable
 0x14     SHARES          c     uplink share in bytes in 12:0, bus share in bytes in 28:16, refused with an error
                                when their sum exceeds 4096
-0x18     STATUS          r     ``can_status_t`` in 28:0, bit 31 halted
+0x18     STATUS          r     ``can_status_t`` in 28:0, bit 31 halted (a configuration write is taken)
 0x1C     TX_LEVEL        r     uplink share bytes in use in 12:0, bus share bytes in use in 28:16
 0x20     RX_FRAMES       r     frames received and committed, 16 bits, saturating
 0x24     RX_DROPPED      r     frames dropped for want of receive FIFO room
@@ -163,7 +257,41 @@ Offset   Register        Type  Meaning
 =======  ==============  ====  ==================================================================================
 
 After a core reset RUN is clear, MODE is 0, the timings are the defaults above, TDC is enabled with offset 12, and the
-shares are 1728 bytes (uplink) and 2368 bytes (bus).
+shares are 1728 bytes (uplink) and 2368 bytes (bus). The jump widths after reset equal tseg2, 20 quanta in the
+nominal phase and 4 in the data phase, so NOMINAL_TIMING reads 0x13133A00 and DATA_TIMING 0x03030A00.
+
+Register details
+----------------
+
+``gw_can_regs`` answers a write in the cycle after the request and a read of a register below 0x20 likewise. A
+counter read waits for a free cycle of the counter RAM, which follows any event or drop that is waiting, so it is
+answered within a few cycles. After a core reset every access waits for 128 cycles while the counters and the copies
+below are cleared.
+
+A configuration write (MODE to SHARES) is refused with an error while any of these holds for the channel:
+
+* RUN is 1.
+* RUN was written, with either value, less than 9 core cycles ago (up to 16, with the phase of an 8-cycle tick).
+* The channel has not reported halted with RUN clear in proto_clk.
+
+The flag that crosses to core_clk is the engine's ``halted`` output gated by RUN as synchronized into proto_clk, so
+it falls as soon as proto_clk sees RUN set. The wait after a RUN write covers the trip of RUN into proto_clk and of
+the flag back (about 110 ns at most), so the flag seen after it always answers the latest RUN write. Without the
+wait, a write that follows RUN set and cleared within 80 ns could still see the flag from before RUN was set. STATUS
+bit 31 is set exactly when a configuration write would be taken, so you can clear RUN and poll STATUS until bit 31
+is set before you configure the channel.
+
+DATA_TIMING is refused when (prescaler) x (1 + tseg1 + tseg2 - SJW) < 10, with the values one above the fields. A
+jump width of tseg1 + tseg2 + 1 or more makes the bracket zero or less and is refused too. SHARES is refused when
+the two shares add up to more than 4096 bytes. A refused write leaves the register unchanged. A write to a read-only
+register is refused. An access to an offset that is not listed or to a channel at or above ``CHANNELS`` is refused,
+and such a read returns 0.
+
+STATUS shows a copy of ``can_status_t`` in core_clk. Each group sends the status of one channel at a time through a
+request-acknowledge crossing, the channels in turn, so a copy is at most about 2 µs old. The counters count the
+frame processor's events (RX_FRAMES, RX_DROPPED, TX_FRAMES, TX_ABANDONED, ARBITRATION and, for BUS_ERRORS, the bit,
+stuff, form, CRC and acknowledge errors) and the drop pulses of the writers. They stop at 0xFFFF and are cleared by
+a core reset only. TX_LEVEL gives the words in use of each share times 8, so it counts the padding of each payload.
 
 Resets
 ======
@@ -171,3 +299,120 @@ Resets
 A proto reset stops every channel, drives TXD recessive and flushes both sides of every FIFO, so frames in them are
 lost. The error counters return to zero. RUN keeps its value, and a running channel integrates again after the
 reset by waiting for 11 recessive bits. A core reset clears the registers as well.
+
+A core reset alone clears RUN, so every channel leaves the bus, and flushes the FIFOs from the core side. The proto
+side of the time base, the run and halted synchronizers and the status and event crossings are reset with their own
+domain and restart by themselves.
+
+Clock crossings
+===============
+
+``gw_can`` copies the core time base into proto_clk as a Gray code. Because the time base steps by one per core
+cycle, its Gray code changes in one bit per core edge. Two synchronizer stages and two pipeline stages, which decode
+each byte and then fold in the bytes above it, make ``proto_time``. It lags the time base by 4 counts (80 ns) at most,
+one copy for both groups. Every other crossing of the unit is listed in the crossing table of the clock-domain
+chapter (doc/cdc.rst).
+
+Area and timing
+===============
+
+``tb/unit/can_fifo/ooc.sh`` synthesizes the FIFO bank (8 channels) and the register block (16 channels) alone with
+the mapping of the whole-design flow and places and routes each out of context with nextpnr-ecp5, with core_clk
+aimed at 67 MHz and proto_clk at 107 MHz. The figures are from seed 1.
+
+====================  ============  ==========  ========  ======  ================  =================
+Unit                  TRELLIS_COMB  DPR16X4     FF        DP16KD  core_clk          proto_clk
+====================  ============  ==========  ========  ======  ================  =================
+``gw_can_fifo_bank``  1,484         41          1,330     20      93.8 MHz          113.6 MHz
+``gw_can_regs``       1,558         67          1,450     0       91.9 MHz          253.5 MHz
+====================  ============  ==========  ========  ======  ================  =================
+
+Two banks and the register block come to 4,526 logic cells, about 283 a channel, and the time base copy adds a
+little over a hundred. The area plan gives a channel about 200 cells for pointers, synchronizers and registers
+besides its front end, plus a share of about 900 for the core-side ports and the register decoder, about 4,100 in
+all, so this part is about 500 cells above its plan. The uplink writer is tied off in the subsystem until the
+downstream path is built, which removes part of each bank there.
+
+The first version of the bank synthesized to 2,111 LUT4 and 136 CCU2C. These changes brought it to the figures
+above, each measured with the script on seed 1.
+
+=================================================================  ============  ==========  ===========
+Change                                                             TRELLIS_COMB  core_clk    proto_clk
+=================================================================  ============  ==========  ===========
+indexed writes into channel vectors written as loops, pointers     1,901         61.8 MHz    84.9 MHz
+cleared synchronously only, share counters and limits in LUT RAM
+share update and room sweep registered                             1,877         91.8 MHz    110.4 MHz
+state used by one channel at a time in LUT RAM with valid flags,   1,484         93.8 MHz    113.6 MHz
+whole frames published
+=================================================================  ============  ==========  ===========
+
+The register block went from 3,066 LUT4 after synthesis to 1,558 cells when its configuration writes got one
+enable per channel in place of a multiplexer over the whole array, its counters became one read-modify-write of LUT
+RAM per cycle in place of a flag per counter, and its configuration copy became one LUT RAM per register.
+
+The seventeenth channel doubles the RAMs of the second group, because a channel's region is addressed by its index
+(8 + 32 DP16KD instead of 4 + 16). The plan allows three more blocks for it, so the second group needs its own small
+RAMs for the ninth channel before the seventeenth channel is built.
+
+Testbench
+=========
+
+``make -C tb/unit/can_fifo`` lints the unit with 16 and 17 channels and runs two testbenches. ``tb_can_fifo`` drives
+``gw_can`` with 16 channels from the router's and the host's side. A stand-in for the frame processor in
+``tb/unit/can_fifo/gw_can_engine.sv`` sends the head frame of each running channel and, in loopback mode, writes it
+back into the channel's receive FIFO with its time stamp, aborting frames with the 11-bit ID 0x7FF. The proto clock
+runs at 80.01 MHz so that the phases of the two clocks drift.
+
+=========================  =============================================================================================
+Check                      What is checked
+=========================  =============================================================================================
+``reset_values``           every register of channels 0, 5, 10 and 15 and the room and standby outputs after reset
+``time_base_lag``          ``proto_time`` lags the time base by 0 to 4 counts at every proto edge
+``frame_order``            250 frames of random length to random masks come back on every channel of the mask, in
+                           order and unchanged, with rising time stamps, while the reader stalls at random
+``counters``               RX_FRAMES and TX_FRAMES against the frames sent
+``status_copy``            STATUS of every channel against the stand-in's status
+``receive_abort``          aborted frames are sent and counted but never received
+``bus_share_room``         a 720-byte bus share takes exactly ten 72-byte frames, TX_LEVEL and ``bus_room`` follow,
+                           and every frame is sent when RUN is set
+``uplink_share_room``      a 144-byte uplink share takes two frames while the bus writer writes the same channel,
+                           and the frames of each writer arrive whole and in order
+``receive_room``           a stopped reader gets thirteen 10-word frames and RX_DROPPED counts the rest
+``run_write_refusal``      a configuration write right after RUN is set, right after RUN is cleared and after a RUN
+                           pulse is refused, and taken once STATUS shows halted, at six phases of the clocks
+``data_timing_refusal``    ten timings on both sides of the limit, and a write while running
+``shares_refusal``         4097 bytes refused, 4096 taken
+``proto_reset_flush``      three proto resets in mid-traffic: frames may be lost but never repeated, reordered or
+                           changed, every frame after the reset arrives, and RUN is read in the first cycles after.
+                           A bus write in the first cycle after a reset without traffic is dropped.
+``core_reset_flush``       a core reset in mid-traffic: no old frame comes back, a bus write and a register read in
+                           the first cycle after it, the reset values, and new traffic after RUN is set again
+=========================  =============================================================================================
+
+``tb_router_bus`` puts ``gw_router_top`` in front of the unit, programs routes into the table's overflow store and
+checks the bus port.
+
+=========================  =============================================================================================
+Check                      What is checked
+=========================  =============================================================================================
+``can_to_can``             a standard frame with FDF, BRS, ESI and a DLC to three channels of both groups, and an
+                           extended remote frame, arrive with ESI cleared and everything else kept
+``flexray_to_can``         FlexRay entries of 20 and 8 bytes arrive with the frame ID as an 11-bit ID, FDF and BRS
+                           only above 8 bytes, and zero bytes past the length
+``flexray_oversize``       a 70-byte FlexRay entry reaches no CAN channel, counts in UNAVAILABLE and not in
+                           BUS_DROPPED
+``room_drop``              a halted channel with a 72-byte bus share takes one frame, drops the next one and counts
+                           it in both registers, while the other channel of the route gets both
+``order_and_masks``        30 CAN and 30 FlexRay entries of random length to overlapping masks arrive whole and in
+                           order per source, while the FlexRay entries also go to uplink 0
+``uplink_beside_bus``      uplink 0 receives frames and drops none
+=========================  =============================================================================================
+
+``make bad`` corrupts one expected value in each testbench, and ``frame_order`` and ``can_to_can`` must fail. ``make
+faults`` plants seven faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
+synchronized halted flag (``run_write_refusal``), a receive frame count that crosses in binary (``frame_order``), a
+flush that cuts the frame in delivery (``proto_reset_flush``), a data timing limit of 8 cycles
+(``data_timing_refusal``), every credit given to the bus share (``uplink_share_room``), FlexRay frames of up to 72
+bytes sent to CAN (``flexray_oversize``) and no zeroing past the payload length (``flexray_to_can``). The stand-in
+is not the frame processor, so these runs say nothing about bit timing or the protocol. The independent testbench of
+the whole unit covers those.

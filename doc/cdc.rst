@@ -100,7 +100,8 @@ a flop cleared asynchronously from another domain is named ``*_cdc_async``. The 
 
 A register that another clock reads without a synchronizer, because it changes only while its reader is halted, is
 named ``*_cdc_static`` and is assigned in an ``always_ff`` block of its own. The cluster configuration
-(``cfg_cdc_static`` in ``fr_cluster_regs``) is the only such register. Yosys often names a flop after a net of its
+(``cfg_cdc_static`` in ``fr_cluster_regs``) and the CAN channel configuration (``config_cdc_static`` in
+``gw_can_regs``) are the only such registers. Yosys often names a flop after a net of its
 consumer, so the whole-design check below finds these flops by the block that their ``src`` attribute points to.
 
 ``tb/unit/cdc/cdc_paths.py`` reads nextpnr's JSON report (``--detailed-timing-report``), finds every net into a
@@ -178,6 +179,51 @@ Domain reset status                6      two-flop     each         core        
 
 The nine reset synchronizers are the seven domain resets and three monitor resets, less the core's own, which takes
 the pin directly.
+
+Crossings of the CAN-FD unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts are for 16 channels in two groups. Bounds are the periods of the faster clock for synchronizer inputs
+and follow the kinds of the whole-design check below otherwise.
+
+======================================  =====  ===========  ===========  ===========  ============================
+Crossing                                Count  Kind         From         To           Width and source
+======================================  =====  ===========  ===========  ===========  ============================
+Receive frame counts                    16     Gray         proto        core         7 bits,
+                                                                                      ``rx_frames_gray_cdc_src``
+Receive read pointers                   16     Gray         core         proto        8 bits, ``rx_read_gray_cdc_src``
+Transmit published pointers             16     Gray         core         proto        10 bits,
+                                                                                      ``tx_published_gray_cdc_src``
+Transmit release credits                2      FIFO         proto        core         9 bits, ``gw_cdc_fifo``
+FIFO bank flush flags                   2x4    two-flop     proto, core  core, proto  ``gw_cdc_flush``
+FIFO bank close                         2x2    async clear  proto, core  core, proto  ``peer_live_cdc_async``
+Receive and transmit RAMs               2x2    block RAM    proto, core  core, proto  ``rx_ram``, ``tx_ram``
+Time base                               1      Gray         core         proto        64 bits, ``time_gray_cdc_src``
+RUN                                     16     two-flop     core         proto        ``run_cdc_src``
+Halted with RUN clear                   16     two-flop     proto        core         ``halted_cdc_src``
+Channel status                          2      handshake    proto        core         33 bits
+Frame processor events                  2      FIFO         proto        core         8 bits, ``gw_cdc_fifo``
+Channel configuration                   16     static       core         proto        70 bits, ``config_cdc_static``
+======================================  =====  ===========  ===========  ===========  ============================
+
+Each Gray pointer steps by one per edge of its clock. The receive side steps its frame count once per commit, so a
+frame of any length crosses in one step, and its words are in the RAM one proto edge before the step. The transmit
+side steps the published pointer of one channel per core cycle towards the committed one. The RAM words behind a
+pointer are written on or before the edge that steps it, as in ``gw_cdc_fifo``.
+
+The configuration of a CAN channel is written only while the channel is halted, and the register block closes the
+race that the FlexRay guard below leaves open. The flag that crosses back is ``halted`` gated by RUN as proto_clk sees
+it, and a configuration write also waits at least 9 core cycles after any RUN write. RUN reaches the engine within
+three proto periods plus routing (about 40 ns), the gated flag falls one proto edge later, and two core edges bring
+it to the register block, about 110 ns in all, which is less than the 9 cycles (180 ns). A configuration write can
+therefore not meet an engine that has just left halt. ``tb_can_fifo`` checks a write right after RUN is set, right
+after it is cleared and after a RUN pulse at six clock phases, and its planted fault ``only_halted`` is caught. The
+configuration reaches the engine no earlier than the RUN write that follows it, so its bound is the same 44.7 ns as
+the cluster configuration's.
+
+A reset of either side flushes a FIFO bank as it flushes any bridge. The frame that the bank is delivering to the
+router at that moment is read to its end from the RAM, and the core half is held in reset until the router has taken
+its last word. The proto half cannot reopen during that time, so the frame processor cannot overwrite the words.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -326,12 +372,13 @@ is high. No check looks at the engine state in ``proto_clk`` itself.
 Block RAM crossings
 ^^^^^^^^^^^^^^^^^^^
 
-Four block RAMs have their write and read ports on different clocks: the receive filter table (core to proto,
-written only while the engine is halted), the receive staging RAM (proto to core), the transmit staging RAM (core to
-proto) and the MAC transmit bridge storage (core to gtx). The crossing is inside the RAM, where the report has no
-path. Each word is written on or before the edge that advances the pointer that the reader synchronizes, and the
-reader addresses it two of its own edges later at the earliest, as in ``gw_cdc_fifo``. The check lists these RAMs
-without a bound.
+Four block RAMs of the FlexRay and MAC units have their write and read ports on different clocks: the receive filter
+table (core to proto, written only while the engine is halted), the receive staging RAM (proto to core), the
+transmit staging RAM (core to proto) and the MAC transmit bridge storage (core to gtx). Each CAN FIFO bank adds its
+receive RAM (proto to core) and its transmit RAM (core to proto). The crossing is inside the RAM, where the report
+has no path. Each word is written on or before the edge that advances the pointer that the reader synchronizes, and
+the reader addresses it two of its own edges later at the earliest, as in ``gw_cdc_fifo``. The check lists these
+RAMs without a bound.
 
 Crossings of the first routed design
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -3,7 +3,7 @@ Floorplan
 =========
 
 The prototype is floorplanned by its block RAMs alone. ``fpga/floorplan.py`` runs in nextpnr-ecp5 before placement
-(``--pre-place``, added by ``scripts/pnr.sh``) and fixes 140 DP16KD to chosen sites. Every other cell is left to the
+(``--pre-place``, added by ``scripts/pnr.sh``) and fixes 180 DP16KD to chosen sites. Every other cell is left to the
 placer, which draws each unit's logic towards the block RAMs that it uses. You can place without the floorplan by
 setting ``GW_FLOORPLAN=none``, which is only useful for a comparison.
 
@@ -33,6 +33,13 @@ message RAM, the ring FIFO of channel B and the snapshot copy. The low half of e
 72-bit word) is on row 46 and the high half on row 70 in the same column. The top row holds the engine's receive
 staging RAM, receive filter table and transmit staging RAM, and the bottom row the key tables of the cluster's two
 CMAC engines. Each MAC keeps its bridge and its two queues at the right end of an outer row.
+
+The 40 block RAMs of the two CAN FIFO banks take the sites that are left, column by column from the left edge,
+where the CAN pins of bank 6 are. Within a column the rows are filled from the top. The first group's receive RAM
+and transmit RAM come first and the second group's follow, so the first group fills the free sites of cluster 0's
+strip and the start of cluster 1's, and the second group the rest of cluster 1's strip, the free site of the router
+column in each outer row and the first column of cluster 2's strip (sites 0 to 28). Every CAN RAM has one port in
+proto_clk, beside the frame processors at the left edge, and one in core_clk towards the router.
 
 The placed result is a vertical strip per cluster: the protocol engine in the upper band, near the FlexRay pins on
 the left and top, the buffer manager between the two centre rows, and the CMAC engines in the lower band. The router
@@ -64,4 +71,6 @@ Constraints
 The floorplan names cells by their hierarchical names after synthesis (for example
 ``subsystem.g_cluster[0].fr_cluster.buffer_manager.mram.banks.g_bank[3].sram.memory.0.1``), so a change to the
 hierarchy or to the memory mapping of a wrapper must be followed here. The script fails when a named cell is
-missing or is not a DP16KD, and when the device does not have the four rows that it expects.
+missing or is not a DP16KD, when the device does not have the four rows that it expects, when a block RAM under
+``subsystem.can.`` is not in its list (a seventeenth channel changes the RAMs of the second group) and when fewer
+sites are free than the CAN banks need.

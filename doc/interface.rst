@@ -31,9 +31,9 @@ SDRAM                           --    39     ``dq[15:0]``, ``a[12:0]``, ``ba[1:0
                                              ``ras_n``, ``cas_n``, ``we_n``, ``cke``, ``ck``
 ==============================  ====  =====  =========================================================
 
-Outputs of the units that are not built sit at safe levels: CAN TXD recessive with STB asserted, MDC low with MDIO
-released. The FlexRay bus drivers are enabled by ``bden`` only while the protocol engine
-runs.
+Outputs of the units that are not built sit at safe levels: TXD of the reserved CAN channel 16 recessive with STB
+asserted, MDC low with MDIO released. A CAN channel asserts STB while it is halted. The FlexRay bus drivers are
+enabled by ``bden`` only while the protocol engine runs.
 
 Subsystem
 =========
@@ -55,8 +55,9 @@ Port                                    Dir   Width  Clock         Meaning
 ``fr_rxd``, ``fr_rxen_n``, ``fr_errn``  in    8      async         FlexRay bus driver outputs
 ``fr_txd``, ``fr_txen_n``, ``fr_bden``  out   8      proto         FlexRay bus driver inputs
 ``fr_stbn``                             out   8      static        bus drivers awake
-``can_rxd``                             in    17     async         not used
-``can_txd``, ``can_stb``                out   17     static        recessive, standby
+``can_rxd``                             in    17     async         CAN receive data, bit 16 not used
+``can_txd``, ``can_stb``                out   17     proto         CAN transmit data and standby, bit 16
+                                                                   recessive and in standby
 ``rgmii_txd_rise``, ``_fall``           out   2x4    gtx           nibble for the rising and falling edge
 ``rgmii_tx_ctl_rise``, ``_fall``        out   2      gtx           TX_EN, and TX_EN xor TX_ER
 ``rgmii_rxd_rise``, ``_fall``           in    2x4    rx0, rx1      not used
@@ -95,6 +96,7 @@ Window         Contents                                   Registers
 0x0030         router and routing table                   the router and packer section
 0x0031         packers                                    the router and packer section
 0x0040-0x0041  uplink transmitter 0 and 1                 below
+0x0050         CAN-FD channels 0 to 15, 0x100 a channel   below
 0x0060         trace capture and SDRAM                    below
 =============  =========================================  ======================================
 
@@ -222,7 +224,7 @@ Offset   Register          Type  Meaning
 Trace, window 0x0060
 --------------------
 
-=======  ================  ====  ==============================================================
+=======  ================  ====  =======================================================
 Offset   Register          Type  Meaning
 =======  ================  ====  ==============================================================
 0x0000   CONTROL           rw    bit 0 ENABLE, bits 5:4 TRIGGER_MODE: 0 TRIGGER writes only,
@@ -250,6 +252,13 @@ A write that sets ENABLE while RING_END is below RING_START is refused with an e
 RING_START or RING_END is refused with an error while ENABLE is 1, while a capture runs or closes, and until the last
 capture is complete. A read of an offset that holds no register, a read of TRIGGER and a write to a read-only
 register are refused with an error, and reserved bits read as zero.
+=======
+CAN-FD channels, window 0x0050
+------------------------------
+
+Channel *c* has its registers at 0x100 *c*. The registers, their reset values and the rules that refuse a
+configuration write are in the Registers section and its Register details of the CAN-FD controllers chapter
+(``doc/can.rst``). An access to a channel at or above 16 is refused with an error.
 
 Requests that meet
 ==================
@@ -302,4 +311,13 @@ Trace record start in the cycle the capture    the record is not kept and not co
 stops
 Trace record while the SDRAM domain is in      dropped and counted
 reset
+CAN configuration write against a RUN write    refused until RUN is 0, 9 to 16 core cycles have passed since the
+of the same channel                            latest RUN write and the channel reports halted
+Router and downstream writer on one CAN        frames are never interleaved: a writer waits until the other's
+transmit FIFO                                  frame on that channel has ended, and in one cycle the router's
+                                               word is written first
+Commit and release credit of one CAN share in  the commit is counted first and the credit one cycle later
+one cycle
+CAN frame in delivery to the router during a   the frame is finished from the FIFO, and the FIFO reopens after its
+proto reset                                    last word is taken
 =============================================  ==================================================================

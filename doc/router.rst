@@ -21,10 +21,17 @@ Port                        Dir   Width  Meaning
 ``entry_data`` [8]          in    64     ring word 0, timestamp, then payload words
 ``entry_last`` [8]          in    1      last word of the entry
 ``entry_release`` [8]       out   1      pulse, the entry has been taken and may be freed
-``can_valid`` [16]          in    1      CAN receive FIFO word valid (tied off until the CAN unit exists)
+``can_valid`` [16]          in    1      CAN receive FIFO word valid
 ``can_ready`` [16]          out   1      word taken
 ``can_data`` [16]           in    64     CAN word 0 (below), timestamp, then payload words
 ``can_last`` [16]           in    1      last word of the frame
+``bus_valid``               out   1      word for the CAN transmit FIFOs of ``bus_mask``
+``bus_ready``               in    1      every channel of the mask has the word
+``bus_mask``                out   16     CAN channels of the frame, held from its first word to its last
+``bus_data``                out   64     transmit header (``can_tx_header_t``), then the payload words
+``bus_last``                out   1      last word of the frame
+``bus_room``                in    16     the channel's bus share has room for 72 bytes
+``bus_dropped``             out   16     pulse per CAN channel dropped for want of room
 ``router_reg_*``            both  --     register slave of window 0x0030
 ``packer_reg_*``            both  --     register slave of window 0x0031
 ``frame_valid`` [2]         out   1      a closed frame is offered to the transmitter
@@ -70,10 +77,22 @@ clears both arrays in 1024 cycles, and the router serves no port until the clear
 
 A miss drains the entry and counts it. For a hit, each uplink whose class is bulk or priority gets the entry if its
 packer has room for the whole entry in that class, which is a free queue slot and enough ring words. Otherwise the
-entry is dropped for that uplink alone and counted. The class value 3 is treated as none. Each bit of the bus mask is
-counted as "destination not available", because the transmit queues are not built yet. The router then streams the
+entry is dropped for that uplink alone and counted. The class value 3 is treated as none. The router then streams the
 entry header and payload as 32-bit words to the chosen packers, drains any words left in the entry and pulses
 ``entry_release`` for a FlexRay port. Bytes past the payload length are sent as zeros.
+
+Bits 8 to 23 of the bus mask name CAN channels 0 to 15. At the route decision the router keeps the CAN channels
+whose ``bus_room`` is set and sends the entry to them through the bus port, as a transmit header and the payload
+words with the bytes past the payload length set to zero. Each channel without room is dropped, counted and pulsed
+on ``bus_dropped``. A CAN entry keeps its ID, IDE, RTR, FDF, BRS and the DLC in bits 44:41, and its ESI is not sent.
+A FlexRay entry becomes an 11-bit ID equal to its frame ID, with FDF and BRS set when it has more than 8 payload
+bytes. A FlexRay entry of more than 64 payload bytes is dropped for every CAN channel and counted. Bits 0 to 7 of the
+bus mask (the FlexRay transmit queues, not built yet) and bit 24 are counted as "destination not available" for every
+hit.
+
+The bus words are written as the send step passes the entry. The step takes a payload word out of the stage only
+after the CAN unit has it, so an entry to *k* CAN channels of one group holds the stream to the packers for *k*
+cycles for each 8 bytes. An entry that goes only to CAN channels runs the same send step with the packers idle.
 
 Packing
 ~~~~~~~
@@ -125,8 +144,8 @@ Offset      Register            Type  Meaning
 0x1C        DROP_COUNT0         R     entries dropped for uplink 0 because its packer was full
 0x20        DROP_COUNT1         R     entries dropped for uplink 1
 0x24        OVERFLOW_HIT_COUNT  R     hits in the overflow store
-0x40-0x70   UNAVAILABLE         R     destination not available at offset 0x40 + 4\ *i*, source 2\ *i* in 15:0
-                                      and 2\ *i* + 1 in 31:16
+0x40-0x70   UNAVAILABLE         R     destination not available or dropped at offset 0x40 + 4\ *i*, destination
+                                      2\ *i* in 15:0 and 2\ *i* + 1 in 31:16
 ==========  ==================  ====  ============================================================================
 
 A table write waits for a cycle in which no lookup starts and is acknowledged after it is done. The lookup that
@@ -179,10 +198,11 @@ the first word. A bulk frame is offered at its own length, which can be below 46
 Area and timing
 ~~~~~~~~~~~~~~~
 
-The cells per module come from ``synth_ecp5 -nowidelut -noflatten`` after ``read_slang --keep-hierarchy`` with
-``gw_router_top`` as the top. A DPR16X4 is a 16x4 LUT RAM that takes four LUT sites and a RAMW site when placed, so
-you compare whole-unit totals with the TRELLIS_COMB count from nextpnr. The figures were taken on commit daa1056 with
-the changes listed below.
+The figures below predate the bus port, which adds the CAN header, the word masking and the hold of the send step,
+and they have not been taken again. The cells per module come from ``synth_ecp5 -nowidelut -noflatten`` after
+``read_slang --keep-hierarchy`` with ``gw_router_top`` as the top. A DPR16X4 is a 16x4 LUT RAM that takes four LUT
+sites and a RAMW site when placed, so you compare whole-unit totals with the TRELLIS_COMB count from nextpnr. The
+figures were taken on commit daa1056 with the changes listed below.
 
 =========================  ======  ======  ========  ======  ======
 Module                     LUT4    CCU2C   DPR16X4   FF      DP16KD
@@ -239,5 +259,8 @@ reference model's table builder and stalls the transmitter ports at random. It c
 input, every container, its close cycle and reason with the reference model (``gwmodel::pack``), fed with the
 arrival cycles that it observes. It also checks the order of each source at the transmitter, the barriers, the
 counters and a reset in mid-traffic. Its ``remote`` scenario sends remote frames with every DLC in short and long
-headers between data frames, and CAN data frames carry a DLC in word 0 that the router must ignore. ``make faults`` shows that both testbenches fail on a wrong hash and on arrival
+headers between data frames, and CAN data frames carry a DLC in word 0 that the router must ignore. It leaves
+``bus_room`` low, so every CAN destination is dropped there. The bus port is checked with the CAN unit behind it by
+``tb_router_bus`` in ``tb/unit/can_fifo``, described in the CAN-FD chapter. ``make faults`` shows that both
+testbenches fail on a wrong hash and on arrival
 cycles that are one cycle off.

@@ -33,6 +33,13 @@ ROUTER_ROWS = (
 MAC_CELLS = ["mac_tx.u_bridge.u_storage.memory.0.0", "mac_tx.u_bulk_queue.u_words.memory.0.0",
              "mac_tx.u_priority_queue.u_words.memory.0.0"]
 
+# CAN FIFO banks in the free sites nearest the left edge, beside the CAN pins; one list of cells for each group
+CAN_GROUPS = [
+    [f"subsystem.can.g_group[{group}].fifo.rx_ram.memory.0.{part}" for part in range(4)]
+    + [f"subsystem.can.g_group[{group}].fifo.tx_ram.memory.0.{part}" for part in range(16)]
+    for group in range(2)
+]
+
 # Leave every block RAM to the placer when asked, to compare a run without the floorplan
 if os.environ.get("GW_FLOORPLAN") == "none":
     print("floorplan: none, GW_FLOORPLAN=none")
@@ -57,12 +64,17 @@ else:
         cells[name] = cell
 
     # Fix one cell to a site
+    used = set()
+
     def fix(name, row_y, index):
         if name not in cells:
             raise RuntimeError(f"floorplan: no cell {name}")
         if cells[name].type != "DP16KD":
             raise RuntimeError(f"floorplan: {name} is {cells[name].type}, not DP16KD")
+        if (row_y, index) in used:
+            raise RuntimeError(f"floorplan: site {index} of row {row_y} is taken twice")
         cells[name].setAttr("BEL", rows[row_y][index][2])
+        used.add((row_y, index))
 
     fixed = 0
     for cluster in range(4):
@@ -95,4 +107,20 @@ else:
             fix(f"subsystem.g_mac[{mac}].{name}", row_y, len(rows[row_y]) - len(MAC_CELLS) + index)
             fixed += 1
     print("floorplan: router in the centre columns, MACs at the right ends of the outer rows")
+
+    # Place the CAN FIFO banks column by column from the left edge in the sites left free
+    can_names = [name for group in CAN_GROUPS for name in group]
+    stray = [name for name, cell in cells.items()
+             if name.startswith("subsystem.can.") and cell.type == "DP16KD" and name not in can_names]
+    if stray:
+        raise RuntimeError(f"floorplan: CAN block RAM {stray[0]} is not in the floorplan")
+    free = sorted((index, row_y) for row_y in row_ys for index in range(len(rows[row_y])) if (row_y, index) not in used)
+    if len(free) < len(can_names):
+        raise RuntimeError(f"floorplan: {len(free)} free block RAM sites for {len(can_names)} CAN block RAMs")
+    for name, (index, row_y) in zip(can_names, free):
+        fix(name, row_y, index)
+        fixed += 1
+    last = free[len(can_names) - 1][0]
+    print(f"floorplan: CAN FIFO banks in sites 0 to {last} of the rows, columns {rows[row_ys[0]][0][0]} to "
+          f"{rows[row_ys[0]][last][0]}")
     print(f"floorplan: {fixed} block RAMs fixed")

@@ -4,6 +4,7 @@ rtl/common/gw_pkg.sv
 rtl/common/gw_secded_pkg.sv
 rtl/flexray/fr_engine_regs_pkg.sv
 rtl/router/gw_router_pkg.sv
+rtl/can/gw_can_pkg.sv
 rtl/clkrst/gw_clkrst.sv
 rtl/clkrst/gw_clock_monitor.sv
 rtl/clkrst/gw_reset_sync.sv
@@ -72,3 +73,7 @@ rtl/flexray/fr_bm_read_mux.sv
 rtl/flexray/fr_bm_write_mux.sv
 rtl/flexray/fr_bm_trace.sv
 rtl/flexray/fr_bm_regs.sv
+rtl/can/gw_can.sv
+rtl/can/gw_can_fifo_bank.sv
+rtl/can/gw_can_regs.sv
+tb/unit/can_fifo/gw_can_engine.sv

@@ -32,6 +32,14 @@ module gw_router
   input  logic [10:0]             space_priority [UPLINKS],
   input  logic [10:0]             space_bulk     [UPLINKS],
 
+  output logic                    bus_valid,
+  input  logic                    bus_ready,
+  output logic [CAN_PORTS-1:0]    bus_mask,
+  output logic [63:0]             bus_data,
+  output logic                    bus_last,
+  input  logic [CAN_PORTS-1:0]    bus_room,
+  output logic [CAN_PORTS-1:0]    bus_dropped,
+
   input  logic                    reg_req,
   input  logic                    reg_write,
   input  logic [15:0]             reg_addr,
@@ -260,6 +268,101 @@ module gw_router
     end
   end
 
+  // CAN bus destinations
+  // An entry goes to every CAN channel of the result whose bus share has room at the decision, which the CAN unit
+  // keeps until the frame's last word. The others are dropped and counted. Its words are written as the send step
+  // passes them, and a stage word is taken only after the CAN unit has it.
+  localparam int BUS_FIRST = 8;
+
+  logic                 decided;
+  logic [CAN_PORTS-1:0] bus_wanted;
+  logic [CAN_PORTS-1:0] bus_accepted;
+  logic                 bus_oversize;
+  logic [63:0]          bus_header;
+  logic [63:0]          bus_header_q;
+  logic                 bus_send;
+  logic                 bus_header_sent;
+  logic                 bus_stage_written;
+  logic                 bus_all_written;
+  logic [3:0]           bus_payload_words;
+  logic [3:0]           bus_stage_index;
+  logic [7:0]           bus_last_bytes;
+  logic                 bus_header_pending;
+  logic                 bus_word_pending;
+  logic                 bus_handshake;
+  logic                 bus_holds_stage;
+  logic                 bus_finishing;
+
+  always_comb begin
+    bus_wanted   = result_hit ? CAN_PORTS'(result.bus_mask >> BUS_FIRST) : '0;
+    bus_oversize = !from_can && entry_length > 8'd64;
+    bus_accepted = bus_oversize ? '0 : bus_wanted & bus_room;
+
+    // Build the transmit header, ESI is never sent
+    if (from_can) begin
+      bus_header = {1'b1, 18'd0, header_word[44:34], 1'b0, header_word[32:0]};
+    end else begin
+      bus_header = {1'b1, 18'd0, 4'd0, entry_length[6:0], 1'b0, {2{entry_length > 8'd8}}, 2'b00, 18'd0,
+                    fr_header.frame_id};
+    end
+  end
+
+  assign bus_header_pending = bus_send && !bus_header_sent;
+  assign bus_word_pending   = bus_send && bus_stage_index < bus_payload_words && !bus_stage_written;
+  assign bus_valid          = state == S_SEND && (bus_header_pending || (bus_word_pending && (stage_valid || ended)));
+  assign bus_handshake      = bus_valid && bus_ready;
+  assign bus_holds_stage    = bus_word_pending && !(bus_handshake && !bus_header_pending);
+  assign bus_finishing      = !bus_send || bus_all_written || (bus_handshake && bus_last);
+
+  always_comb begin
+    bus_last = bus_header_pending ? bus_payload_words == 4'd0 : bus_stage_index == bus_payload_words - 1'b1;
+    bus_data = bus_header_pending ? bus_header_q : stage_valid ? stage_data : 64'd0;
+    if (!bus_header_pending && bus_last) begin
+      for (int i = 0; i < 8; i++) if (!bus_last_bytes[i]) bus_data[8 * i +: 8] = 8'h00;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_send          <= 1'b0;
+      bus_mask          <= '0;
+      bus_dropped       <= '0;
+      bus_header_q      <= '0;
+      bus_header_sent   <= 1'b0;
+      bus_stage_written <= 1'b0;
+      bus_all_written   <= 1'b0;
+      bus_payload_words <= '0;
+      bus_stage_index   <= '0;
+      bus_last_bytes    <= '0;
+    end else begin
+      bus_dropped <= (decided && !bus_oversize) ? bus_wanted & ~bus_room : '0;
+      if (decided) begin
+        bus_send          <= bus_accepted != '0;
+        bus_mask          <= bus_accepted;
+        bus_header_q      <= bus_header;
+        bus_header_sent   <= 1'b0;
+        bus_stage_written <= 1'b0;
+        bus_all_written   <= 1'b0;
+        bus_payload_words <= 4'((entry_length + 8'd7) >> 3);
+        bus_stage_index   <= '0;
+        bus_last_bytes    <= entry_length[2:0] == 3'd0 ? 8'hFF : ~(8'hFF << entry_length[2:0]);
+      end else begin
+        // Pad an entry that ended short of its length with zero words
+        if (bus_handshake) begin
+          if (bus_header_pending) bus_header_sent   <= 1'b1;
+          else if (!stage_valid)  bus_stage_index   <= bus_stage_index + 1'b1;
+          else                    bus_stage_written <= 1'b1;
+          if (bus_last)           bus_all_written   <= 1'b1;
+        end
+        if (state == S_SEND && take) begin
+          bus_stage_index   <= bus_stage_index + 1'b1;
+          bus_stage_written <= 1'b0;
+        end
+        if (state == S_RELEASE) bus_send <= 1'b0;
+      end
+    end
+  end
+
   // Payload word of the send step
   // Both halves of a ring word are read from the stage, which is taken with the upper half or the last word.
   logic [6:0]  word_index;
@@ -276,7 +379,8 @@ module gw_router
     payload_index = word_index - header_words;
     from_stage    = word_index >= header_words && !ended;
     final_word    = word_index == entry_words - 1'b1;
-    word_ready    = !from_stage || stage_valid;
+    word_ready    = (!from_stage || stage_valid) && !(from_stage && (payload_index[0] || final_word) && bus_holds_stage)
+                    && !(final_word && !bus_finishing);
 
     if (!from_stage)           payload_half = 32'h0;
     else if (payload_index[0]) payload_half = stage_data[63:32];
@@ -297,7 +401,7 @@ module gw_router
     case (state)
       S_HEAD:  take = stage_valid;
       S_STAMP: take = stage_valid && !ended;
-      S_SEND:  take = from_stage && stage_valid && (payload_index[0] || final_word);
+      S_SEND:  take = word_ready && from_stage && (payload_index[0] || final_word);
       S_DRAIN: take = stage_valid && !ended;
       default: take = 1'b0;
     endcase
@@ -371,7 +475,7 @@ module gw_router
               send[u]     <= want[u] && fits[u];
               to_priority[u] <= ((u == 0) ? result.uplink0 : result.uplink1) == UPLINK_PRIORITY;
             end
-            state <= state_e'(((want[0] && fits[0]) || (want[1] && fits[1])) ? S_SEND : S_DRAIN);
+            state <= state_e'(((want[0] && fits[0]) || (want[1] && fits[1]) || bus_accepted != '0) ? S_SEND : S_DRAIN);
           end
         end
 
@@ -466,7 +570,6 @@ module gw_router
   logic             counter_address;
   logic [3:0]       counter_word;
   logic             counter_visit;
-  logic             decided;
 
   assign counter_address = reg_addr[15:7] == '0 && reg_addr[1:0] == 2'b00
                            && (reg_addr[6] ? 32'(reg_addr[5:2]) < PAIRS
@@ -478,10 +581,12 @@ module gw_router
 
   // Flag events
   always_comb begin
-    logic [DESTS-1:0] bus_mask;
-    bus_mask = result.bus_mask;
-    steps    = '0;
-    for (int d = 0; d < DESTS; d++) steps[d] = decided && result_hit && bus_mask[d];
+    logic [DESTS-1:0] route_mask;
+    logic [DESTS-1:0] sent_mask;
+    route_mask = result.bus_mask;
+    sent_mask  = DESTS'(bus_accepted) << BUS_FIRST;
+    steps      = '0;
+    for (int d = 0; d < DESTS; d++) steps[d] = decided && result_hit && route_mask[d] && !sent_mask[d];
     steps[4 * WIDE_FIRST]      = state == S_HEAD && stage_valid;
     steps[4 * WIDE_FIRST + 2]  = decided && result_hit;
     steps[4 * WIDE_FIRST + 4]  = decided && !result_hit;

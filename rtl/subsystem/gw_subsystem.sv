@@ -80,7 +80,7 @@ module gw_subsystem
   output logic [3:0]  led
 );
 
-  localparam int SLAVES = 12;
+  localparam int SLAVES = 13;
   localparam int SLAVE_GLOBAL  = 0;
   localparam int SLAVE_CLKRST  = 1;
   localparam int SLAVE_CLUSTER = 2;  // 2 to 5, registers and message RAM of each cluster
@@ -89,13 +89,14 @@ module gw_subsystem
   localparam int SLAVE_PACKER  = 8;
   localparam int SLAVE_MAC     = 9;  // 9 and 10
   localparam int SLAVE_TRACE   = 11;
+  localparam int SLAVE_CAN     = 12;
 
   localparam logic [16*SLAVES-1:0] WINDOW_BASE = {
     16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h0030, 16'h0031, 16'h0040, 16'h0041,
-    16'h0060};
+    16'h0060, 16'h0050};
   localparam logic [16*SLAVES-1:0] WINDOW_MASK = {
     16'hFFFF, 16'hFFFF, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
-    16'hFFFF};
+    16'hFFFF, 16'hFFFF};
 
   // Domain resets
   logic       core_rst_n;
@@ -272,20 +273,49 @@ module gw_subsystem
   // Bus drivers awake, transceivers enabled
   assign fr_stbn = '1;
 
-  // Router and packers
-  logic        can_valid [CAN_CHANNELS];
+  // CAN-FD channels
+  logic                    can_valid [CAN_CHANNELS];
+  logic                    can_ready [CAN_CHANNELS];
+  logic [63:0]             can_data  [CAN_CHANNELS];
+  logic                    can_last  [CAN_CHANNELS];
+  logic                    bus_valid;
+  logic                    bus_ready;
+  logic [CAN_CHANNELS-1:0] bus_mask;
+  logic [63:0]             bus_data;
+  logic                    bus_last;
+  logic [CAN_CHANNELS-1:0] bus_room;
+  logic [CAN_CHANNELS-1:0] bus_dropped;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        can_ready [CAN_CHANNELS];
+  logic                    uplink_ready;
+  logic [CAN_CHANNELS-1:0] uplink_room;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] can_data  [CAN_CHANNELS];
-  logic        can_last  [CAN_CHANNELS];
 
-  for (genvar channel = 0; channel < CAN_CHANNELS; channel++) begin : g_can_idle
-    assign can_valid[channel] = 1'b0;
-    assign can_data[channel]  = '0;
-    assign can_last[channel]  = 1'b0;
+  // Release the proto reset of the CAN unit one edge after the last cluster, from a flop of its own
+  logic can_proto_rst_n;
+
+  always_ff @(posedge proto_clk or negedge proto_rst_n) begin
+    if (!proto_rst_n) can_proto_rst_n <= 1'b0;
+    else              can_proto_rst_n <= cluster_proto_rst_n[FR_CLUSTERS-1];
   end
 
+  // Downstream writer idle until the uplink receivers are built
+  gw_can #(.CHANNELS(CAN_CHANNELS)) can (
+    .core_clk, .core_rst_n, .proto_clk, .proto_rst_n(can_proto_rst_n),
+    .time_base,
+    .can_rxd(can_rxd[CAN_CHANNELS-1:0]), .can_txd(can_txd[CAN_CHANNELS-1:0]), .can_stb(can_stb[CAN_CHANNELS-1:0]),
+    .reg_req(slave_req[SLAVE_CAN]), .reg_write(slave_write), .reg_addr(slave_addr), .reg_wdata(slave_wdata),
+    .reg_ack(slave_ack[SLAVE_CAN]), .reg_rdata(slave_rdata[SLAVE_CAN]), .reg_error(slave_error[SLAVE_CAN]),
+    .rx_valid(can_valid), .rx_ready(can_ready), .rx_data(can_data), .rx_last(can_last),
+    .bus_valid, .bus_ready, .bus_mask, .bus_data, .bus_last, .bus_room, .bus_dropped,
+    .uplink_valid(1'b0), .uplink_ready, .uplink_channel(5'd0), .uplink_data(64'd0), .uplink_last(1'b0),
+    .uplink_room, .uplink_dropped('0)
+  );
+
+  // Seventeenth channel reserved, recessive and in standby
+  assign can_txd[16] = 1'b1;
+  assign can_stb[16] = 1'b1;
+
+  // Router and packers
   logic        frame_valid    [UPLINKS];
   logic        frame_ready    [UPLINKS];
   logic        frame_priority [UPLINKS];
@@ -313,6 +343,7 @@ module gw_subsystem
     .core_clk, .core_rst_n,
     .entry_valid, .entry_ready, .entry_data, .entry_last, .entry_release,
     .can_valid, .can_ready, .can_data, .can_last,
+    .bus_valid, .bus_ready, .bus_mask, .bus_data, .bus_last, .bus_room, .bus_dropped,
     .router_reg_req(slave_req[SLAVE_ROUTER]), .router_reg_write(slave_write), .router_reg_addr(slave_addr),
     .router_reg_wdata(slave_wdata), .router_reg_ack(slave_ack[SLAVE_ROUTER]),
     .router_reg_rdata(slave_rdata[SLAVE_ROUTER]), .router_reg_error(slave_error[SLAVE_ROUTER]),
@@ -363,7 +394,7 @@ module gw_subsystem
   logic unused_inputs;
   assign unused_inputs = ^{rgmii_rxd_rise[0], rgmii_rxd_rise[1], rgmii_rxd_fall[0], rgmii_rxd_fall[1],
                            rgmii_rx_ctl_rise, rgmii_rx_ctl_fall, phy_mdio_in, phy_int_n, fr_rxen_n, fr_errn,
-                           can_rxd, rx_rst_n,
+                           can_rxd[16], rx_rst_n,
                            status_loss_count};
 
   // PHY management idle, PHYs out of reset
@@ -371,10 +402,6 @@ module gw_subsystem
   assign phy_mdio_out = '0;
   assign phy_mdio_oe  = '0;
   assign phy_reset_n  = {2{core_rst_n}};
-
-  // CAN transceivers in standby, transmitters recessive
-  assign can_txd = '1;
-  assign can_stb = '1;
 
   // Trace records of the clusters, merged a record at a time
   logic        trace_record_valid;

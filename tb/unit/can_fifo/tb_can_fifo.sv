@@ -1,0 +1,786 @@
+// CAN FIFO bank and register testbench
+
+`timescale 1ns / 1ps
+
+module tb_can_fifo;
+  import gw_can_pkg::*;
+
+  localparam int CHANNELS = 16;
+
+  // Register offsets
+  localparam logic [7:0] CONTROL      = 8'h00;
+  localparam logic [7:0] MODE         = 8'h04;
+  localparam logic [7:0] NOMINAL      = 8'h08;
+  localparam logic [7:0] DATA_TIMING  = 8'h0C;
+  localparam logic [7:0] TDC          = 8'h10;
+  localparam logic [7:0] SHARES       = 8'h14;
+  localparam logic [7:0] STATUS       = 8'h18;
+  localparam logic [7:0] TX_LEVEL     = 8'h1C;
+  localparam logic [7:0] RX_FRAMES    = 8'h20;
+  localparam logic [7:0] RX_DROPPED   = 8'h24;
+  localparam logic [7:0] TX_FRAMES    = 8'h28;
+
+  // Checks, each with its own error count
+  typedef enum int {
+    CHECK_RESET, CHECK_TIME, CHECK_ORDER, CHECK_COUNTERS, CHECK_STATUS, CHECK_ABORT, CHECK_SHARES,
+    CHECK_UPLINK, CHECK_RX_ROOM, CHECK_RUN_REFUSAL, CHECK_DATA_TIMING, CHECK_SHARES_REFUSAL,
+    CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_COUNT
+  } check_e;
+  localparam string CHECK_NAMES [CHECK_COUNT] = '{
+    "reset_values", "time_base_lag", "frame_order", "counters", "status_copy", "receive_abort",
+    "bus_share_room", "uplink_share_room", "receive_room", "run_write_refusal", "data_timing_refusal",
+    "shares_refusal", "proto_reset_flush", "core_reset_flush"};
+
+  int     errors   [CHECK_COUNT];
+  int     compares [CHECK_COUNT];
+  int     bad_mode;
+  check_e running = CHECK_RESET;
+
+  // Print every check, a check without comparisons counts as failed
+  task automatic report();
+    int failed;
+    failed = 0;
+    for (int k = 0; k < CHECK_COUNT; k++) begin
+      if (compares[k] == 0) errors[k]++;
+      $display("CHECK %s %s, %0d comparisons, %0d errors", CHECK_NAMES[k], errors[k] == 0 ? "PASS" : "FAIL",
+               compares[k], errors[k]);
+      if (errors[k] != 0) failed++;
+    end
+    $display("%s tb_can_fifo, %0d of %0d checks failed", failed == 0 ? "PASS" : "FAIL", failed, CHECK_COUNT);
+  endtask
+
+  // Compare one value
+  task automatic expect_equal(input check_e check, input logic [63:0] seen, input logic [63:0] wanted,
+                              input string what);
+    compares[check]++;
+    if (seen !== wanted) begin
+      errors[check]++;
+      if (errors[check] <= 5) $display("ERROR %s: %s is 0x%0h, expected 0x%0h", CHECK_NAMES[check], what, seen, wanted);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Clocks, resets and the time base
+  //--------------------------------------------------------------------------------------------------------------
+
+  logic core_clk  = 1'b0;
+  logic proto_clk = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic proto_rst_n = 1'b0;
+  logic [63:0] time_base;
+
+  // Run the proto clock slightly off 80 MHz so that the phases drift
+  always #10 core_clk = !core_clk;
+  always #6.2493 proto_clk = !proto_clk;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) time_base <= '0;
+    else             time_base <= time_base + 1'b1;
+  end
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Unit
+  //--------------------------------------------------------------------------------------------------------------
+
+  logic                reg_req = 1'b0;
+  logic                reg_write = 1'b0;
+  logic [15:0]         reg_addr = '0;
+  logic [31:0]         reg_wdata = '0;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
+  logic                reg_error;
+  logic                rx_valid [CHANNELS];
+  logic                rx_ready [CHANNELS];
+  logic [63:0]         rx_data  [CHANNELS];
+  logic                rx_last  [CHANNELS];
+  logic                bus_valid = 1'b0;
+  logic                bus_ready;
+  logic [CHANNELS-1:0] bus_mask = '0;
+  logic [63:0]         bus_data = '0;
+  logic                bus_last = 1'b0;
+  logic [CHANNELS-1:0] bus_room;
+  logic                uplink_valid = 1'b0;
+  logic                uplink_ready;
+  logic [4:0]          uplink_channel = '0;
+  logic [63:0]         uplink_data = '0;
+  logic                uplink_last = 1'b0;
+  logic [CHANNELS-1:0] uplink_room;
+  logic [CHANNELS-1:0] can_txd;
+  logic [CHANNELS-1:0] can_stb;
+  logic [CHANNELS-1:0] bus_dropped = '0;
+  logic [CHANNELS-1:0] uplink_dropped = '0;
+
+  gw_can #(.CHANNELS(CHANNELS)) dut (
+    .core_clk, .core_rst_n, .proto_clk, .proto_rst_n, .time_base,
+    .can_rxd('1), .can_txd, .can_stb,
+    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
+    .rx_valid, .rx_ready, .rx_data, .rx_last,
+    .bus_valid, .bus_ready, .bus_mask, .bus_data, .bus_last, .bus_room, .bus_dropped,
+    .uplink_valid, .uplink_ready, .uplink_channel, .uplink_data, .uplink_last, .uplink_room, .uplink_dropped
+  );
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Register master
+  //--------------------------------------------------------------------------------------------------------------
+
+  // One access, issued at a falling edge and answered at a later one
+  task automatic access(input logic write, input int channel, input logic [7:0] offset, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic error);
+    @(negedge core_clk);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = {8'(channel), offset};
+    reg_wdata = wdata;
+    do @(negedge core_clk); while (!reg_ack);
+    rdata   = reg_rdata;
+    error   = reg_error;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic write_register(input int channel, input logic [7:0] offset, input logic [31:0] wdata,
+                                output logic error);
+    logic [31:0] unused;
+    access(1'b1, channel, offset, wdata, unused, error);
+  endtask
+
+  task automatic read_register(input int channel, input logic [7:0] offset, output logic [31:0] rdata);
+    logic error;
+    access(1'b0, channel, offset, 32'd0, rdata, error);
+  endtask
+
+  // Write and expect the answer
+  task automatic write_expect(input check_e check, input int channel, input logic [7:0] offset,
+                              input logic [31:0] wdata, input logic refused, input string what);
+    logic error;
+    write_register(channel, offset, wdata, error);
+    expect_equal(check, 64'(error), 64'(refused), what);
+  endtask
+
+  // Wait until the channel reports halted with RUN clear
+  task automatic wait_halted(input int channel);
+    logic [31:0] value;
+    for (int tries = 0; tries < 200; tries++) begin
+      read_register(channel, STATUS, value);
+      if (value[31]) return;
+    end
+    $display("ERROR channel %0d never reported halted", channel);
+    errors[CHECK_RUN_REFUSAL]++;
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Frames
+  //--------------------------------------------------------------------------------------------------------------
+
+  typedef logic [63:0] words_t [$];
+
+  // Expected and received frames of each channel
+  words_t expected [CHANNELS][$];
+  words_t received [CHANNELS][$];
+  words_t partial  [CHANNELS];
+  logic [CHANNELS-1:0] reader_blocked = '0;
+  int ready_percent = 70;
+
+  // Transmit header of a random frame, stamp follows on reception
+  function automatic logic [63:0] tx_header(input int length, input logic [28:0] id, input logic ide);
+    logic [63:0] header;
+    header        = '0;
+    header[28:0]  = ide ? id : {18'd0, id[10:0]};
+    header[29]    = ide;
+    header[31]    = length > 8;
+    header[32]    = length > 8;
+    header[40:34] = 7'(length);
+    return header;
+  endfunction
+
+  // Receive word 0 that the stand-in engine makes from a transmit header
+  function automatic logic [63:0] rx_header(input logic [63:0] header);
+    return {19'd0, header[44:34], 1'b0, header[32:0]};
+  endfunction
+
+  // Collect received words on every channel with random stalls
+  always @(posedge core_clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!core_rst_n) begin
+        partial[c] = {};
+      end else if (rx_valid[c] && rx_ready[c]) begin
+        partial[c].push_back(rx_data[c]);
+        if (rx_last[c]) begin
+          received[c].push_back(partial[c]);
+          partial[c] = {};
+        end
+      end
+      rx_ready[c] <= !reader_blocked[c] && ($urandom_range(99) < ready_percent);
+    end
+  end
+
+  // Send one frame through the bus writer to the channels of the mask that have room, as the router does
+  task automatic send_bus(input logic [CHANNELS-1:0] mask, input logic [63:0] header, input words_t payload,
+                          input logic loop_expected, output logic [CHANNELS-1:0] sent);
+    words_t frame;
+    logic   ready_sample;
+    frame = payload;
+    frame.push_front(header);
+    @(negedge core_clk);
+    sent = mask & bus_room;
+    for (int i = 0; i < frame.size(); i++) begin
+      bus_valid = sent != '0;
+      bus_mask  = sent;
+      bus_data  = frame[i];
+      bus_last  = i == frame.size() - 1;
+      if (sent == '0) break;
+      forever begin
+        #1 ready_sample = bus_ready;
+        @(posedge core_clk);
+        if (ready_sample) break;
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+    end
+    bus_valid = 1'b0;
+    if (loop_expected) begin
+      words_t looped;
+      looped = payload;
+      looped.push_front(64'd0);
+      looped.push_front(rx_header(header));
+      for (int c = 0; c < CHANNELS; c++) if (sent[c]) expected[c].push_back(looped);
+    end
+  endtask
+
+  // Send one frame through the uplink writer, with a gap before some words
+  task automatic send_uplink(input int channel, input logic [63:0] header, input words_t payload,
+                             input logic loop_expected, output logic sent);
+    words_t frame;
+    logic   ready_sample;
+    frame = payload;
+    frame.push_front(header);
+    @(negedge core_clk);
+    sent = uplink_room[channel];
+    if (!sent) return;
+    for (int i = 0; i < frame.size(); i++) begin
+      if ($urandom_range(3) == 0) begin
+        uplink_valid = 1'b0;
+        @(negedge core_clk);
+      end
+      uplink_valid   = 1'b1;
+      uplink_channel = 5'(channel);
+      uplink_data    = frame[i];
+      uplink_last    = i == frame.size() - 1;
+      forever begin
+        #1 ready_sample = uplink_ready;
+        @(posedge core_clk);
+        if (ready_sample) break;
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+    end
+    uplink_valid = 1'b0;
+    if (loop_expected) begin
+      words_t looped;
+      looped = payload;
+      looped.push_front(64'd0);
+      looped.push_front(rx_header({1'b0, header[62:0]}));
+      expected[channel].push_back(looped);
+    end
+  endtask
+
+  // Write a frame to the channels of the mask without looking at the room flags, as a writer that is out of step
+  // with a reset would
+  task automatic force_bus(input logic [CHANNELS-1:0] mask, input logic [63:0] header);
+    logic ready_sample;
+    for (int i = 0; i < 2; i++) begin
+      bus_valid = 1'b1;
+      bus_mask  = mask;
+      bus_data  = i == 0 ? header : 64'h5A5A_5A5A_5A5A_5A5A;
+      bus_last  = i == 1;
+      forever begin
+        #1 ready_sample = bus_ready;
+        @(posedge core_clk);
+        if (ready_sample) break;
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+    end
+    bus_valid = 1'b0;
+  endtask
+
+  // Random payload of a length
+  function automatic words_t random_payload(input int length);
+    words_t payload;
+    for (int w = 0; w < (length + 7) / 8; w++) payload.push_back({$urandom, $urandom});
+    return payload;
+  endfunction
+
+  function automatic int random_length();
+    int lengths [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24, 32, 48, 64};
+    return lengths[$urandom_range(15)];
+  endfunction
+
+  // Wait until every expected frame has been received, or time out
+  task automatic wait_received(input int cycles);
+    for (int t = 0; t < cycles; t++) begin
+      logic done;
+      done = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) if (received[c].size() < expected[c].size()) done = 1'b0;
+      if (done) return;
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Compare the received frames of every channel with the expected ones, in order. The time stamp is checked
+  // for its order only. With lossy set, a frame may be missing but never repeated, reordered or changed.
+  task automatic compare_frames(input check_e check, input logic lossy);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [63:0] last_stamp;
+      int          next;
+      last_stamp = '0;
+      next       = 0;
+      foreach (received[c][f]) begin
+        words_t got;
+        int     match;
+        got   = received[c][f];
+        match = -1;
+        for (int e = next; e < expected[c].size() && (lossy || e == next); e++) begin
+          words_t want;
+          logic   same;
+          want = expected[c][e];
+          if (bad_mode == 1 && check == CHECK_ORDER && c == 3 && e == 2) want[0] ^= 64'd1;
+          same = got.size() == want.size();
+          for (int w = 0; w < got.size() && same; w++) if (w != 1 && got[w] !== want[w]) same = 1'b0;
+          if (same) begin
+            match = e;
+            break;
+          end
+        end
+        compares[check]++;
+        if (match < 0) begin
+          errors[check]++;
+          if (errors[check] <= 5) begin
+            $display("ERROR %s: channel %0d frame %0d (header 0x%0h, %0d words) matches no expected frame",
+                     CHECK_NAMES[check], c, f, got[0], got.size());
+          end
+        end else begin
+          next = match + 1;
+          compares[check]++;
+          if (got[1] < last_stamp) begin
+            errors[check]++;
+            $display("ERROR %s: channel %0d time stamp went back", CHECK_NAMES[check], c);
+          end
+          last_stamp = got[1];
+        end
+      end
+      if (!lossy) begin
+        expect_equal(check, 64'(received[c].size()), 64'(expected[c].size()), $sformatf("frames of channel %0d", c));
+      end
+      expected[c] = {};
+      received[c] = {};
+    end
+  endtask
+
+  // Set loopback and RUN on every channel
+  task automatic start_channels(input logic [CHANNELS-1:0] channels);
+    logic error;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c]) begin
+        write_register(c, MODE, 32'h4, error);
+        write_register(c, CONTROL, 32'h1, error);
+      end
+    end
+  endtask
+
+  task automatic stop_channels(input logic [CHANNELS-1:0] channels);
+    logic error;
+    for (int c = 0; c < CHANNELS; c++) if (channels[c]) write_register(c, CONTROL, 32'h0, error);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Checks of the time base and the ports
+  //--------------------------------------------------------------------------------------------------------------
+
+  // The stamp must lag the core time base by less than 100 ns (5 counts)
+  logic check_time = 1'b0;
+  logic stop_sending = 1'b0;
+
+  always @(posedge proto_clk) begin
+    if (check_time && proto_rst_n && core_rst_n) begin
+      longint lag;
+      lag = longint'(time_base) - longint'(dut.proto_time);
+      compares[CHECK_TIME]++;
+      if (lag < 0 || lag >= 5) begin
+        errors[CHECK_TIME]++;
+        if (errors[CHECK_TIME] <= 5) $display("ERROR time_base_lag: proto_time lags by %0d counts", lag);
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------------------------
+  // Test sequence
+  //--------------------------------------------------------------------------------------------------------------
+
+  initial begin
+    logic [31:0]         value;
+    logic                error;
+    logic [CHANNELS-1:0] sent;
+    logic                uplink_sent;
+    int                  accepted;
+
+    if (!$value$plusargs("bad=%d", bad_mode)) bad_mode = 0;
+    for (int c = 0; c < CHANNELS; c++) rx_ready[c] = 1'b0;
+
+    // Release both resets
+    #95 core_rst_n = 1'b1;
+    #30 proto_rst_n = 1'b1;
+    repeat (60) @(posedge core_clk);
+
+    // Reset values
+    $display("tb_can_fifo: reset values");
+    running = CHECK_RESET;
+    for (int c = 0; c < CHANNELS; c += 5) begin
+      read_register(c, CONTROL, value);     expect_equal(CHECK_RESET, value, 32'h0, "CONTROL");
+      read_register(c, MODE, value);        expect_equal(CHECK_RESET, value, 32'h0, "MODE");
+      read_register(c, NOMINAL, value);     expect_equal(CHECK_RESET, value, 32'h1313_3A00, "NOMINAL_TIMING");
+      read_register(c, DATA_TIMING, value); expect_equal(CHECK_RESET, value, 32'h0303_0A00, "DATA_TIMING");
+      read_register(c, TDC, value);         expect_equal(CHECK_RESET, value, 32'h0000_008C, "TDC");
+      read_register(c, SHARES, value);      expect_equal(CHECK_RESET, value, {16'd2368, 16'd1728}, "SHARES");
+      read_register(c, STATUS, value);      expect_equal(CHECK_RESET, value[31], 1'b1, "STATUS halted");
+      read_register(c, TX_LEVEL, value);    expect_equal(CHECK_RESET, value, 32'h0, "TX_LEVEL");
+      for (int k = 0; k < 8; k++) begin
+        read_register(c, RX_FRAMES + 8'(4 * k), value);
+        expect_equal(CHECK_RESET, value, 32'h0, "counter");
+      end
+    end
+    expect_equal(CHECK_RESET, 64'(bus_room), 64'hFFFF, "bus_room");
+    expect_equal(CHECK_RESET, 64'(uplink_room), 64'hFFFF, "uplink_room");
+    expect_equal(CHECK_RESET, 64'(can_stb), 64'hFFFF, "can_stb");
+
+    // Frames through both crossings in order, with aborted frames among them
+    $display("tb_can_fifo: frame order");
+    running = CHECK_ORDER;
+    check_time = 1'b1;
+    start_channels('1);
+    repeat (40) @(posedge core_clk);
+    expect_equal(CHECK_ORDER, 64'(can_stb), 64'h0, "can_stb while running");
+    begin
+      int frames_sent [CHANNELS];
+      int aborted_sent [CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        frames_sent[c]  = 0;
+        aborted_sent[c] = 0;
+      end
+      for (int n = 0; n < 250; n++) begin
+        logic [CHANNELS-1:0] mask;
+        logic [28:0]         id;
+        logic                abort;
+        int                  length;
+        mask   = CHANNELS'($urandom) & CHANNELS'($urandom);
+        if (mask == '0) mask = CHANNELS'(1) << $urandom_range(CHANNELS - 1);
+        length = random_length();
+        abort  = $urandom_range(9) == 0;
+        id     = abort ? 29'h7FF : 29'($urandom_range(29'h7FE));
+        send_bus(mask, tx_header(length, id, 1'b0), random_payload(length), !abort, sent);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (sent[c]) begin
+            if (abort) aborted_sent[c]++;
+            else       frames_sent[c]++;
+          end
+        end
+        if ($urandom_range(3) == 0) repeat ($urandom_range(30)) @(posedge core_clk);
+      end
+      wait_received(150000);
+      repeat (200) @(posedge core_clk);
+      compare_frames(CHECK_ORDER, 1'b0);
+
+      // Counters and the status copy
+      $display("tb_can_fifo: counters and status");
+      running = CHECK_COUNTERS;
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_register(c, RX_FRAMES, value);
+        expect_equal(CHECK_COUNTERS, value, 32'(frames_sent[c]), $sformatf("RX_FRAMES of %0d", c));
+        read_register(c, TX_FRAMES, value);
+        expect_equal(CHECK_COUNTERS, value, 32'(frames_sent[c] + aborted_sent[c]), $sformatf("TX_FRAMES of %0d", c));
+        read_register(c, STATUS, value);
+        expect_equal(CHECK_STATUS, value[16:8], 9'(c % 8), $sformatf("STATUS tec of %0d", c));
+        expect_equal(CHECK_STATUS, value[7:0], 8'(frames_sent[c]), $sformatf("STATUS rec of %0d", c));
+        expect_equal(CHECK_STATUS, value[31], 1'b0, $sformatf("STATUS halted of %0d", c));
+        compares[CHECK_ABORT]++;
+        if (aborted_sent[c] == 0 && c < 4) $display("tb_can_fifo: note, no aborted frame on channel %0d", c);
+      end
+      // Aborted frames were sent and counted as transmitted but never received
+      begin
+        int total_aborted;
+        total_aborted = 0;
+        for (int c = 0; c < CHANNELS; c++) total_aborted += aborted_sent[c];
+        expect_equal(CHECK_ABORT, 64'(total_aborted > 10), 64'd1, "aborted frames sent");
+      end
+    end
+    check_time = 1'b0;
+
+    // Bus share room on a halted channel: 720 bytes take ten 72-byte frames, the last one reaching the share
+    $display("tb_can_fifo: bus share room");
+    running = CHECK_SHARES;
+    stop_channels(CHANNELS'(1) << 3);
+    wait_halted(3);
+    write_expect(CHECK_SHARES, 3, SHARES, {16'd720, 16'd1728}, 1'b0, "SHARES 720 bus");
+    repeat (20) @(posedge core_clk);
+    accepted = 0;
+    for (int n = 0; n < 14; n++) begin
+      send_bus(CHANNELS'(1) << 3, tx_header(64, 29'(n), 1'b0), random_payload(64), 1'b1, sent);
+      if (sent[3]) accepted++;
+      repeat (4) @(posedge core_clk);
+    end
+    expect_equal(CHECK_SHARES, 64'(accepted), 64'd10, "frames accepted into 720 bytes");
+    expect_equal(CHECK_SHARES, 64'(bus_room[3]), 64'd0, "bus_room when full");
+    read_register(3, TX_LEVEL, value);
+    expect_equal(CHECK_SHARES, value, {16'd720, 16'd0}, "TX_LEVEL when full");
+    write_register(3, CONTROL, 32'h1, error);
+    wait_received(150000);
+    repeat (100) @(posedge core_clk);
+    read_register(3, TX_LEVEL, value);
+    expect_equal(CHECK_SHARES, value, 32'h0, "TX_LEVEL after sending");
+    expect_equal(CHECK_SHARES, 64'(bus_room[3]), 64'd1, "bus_room after sending");
+    compare_frames(CHECK_SHARES, 1'b0);
+
+    // Uplink share beside bus frames on the same channels
+    $display("tb_can_fifo: uplink share room");
+    running = CHECK_UPLINK;
+    stop_channels(CHANNELS'(1) << 9);
+    wait_halted(9);
+    write_expect(CHECK_UPLINK, 9, SHARES, {16'd2368, 16'd144}, 1'b0, "SHARES 144 uplink");
+    repeat (20) @(posedge core_clk);
+    accepted = 0;
+    for (int n = 0; n < 4; n++) begin
+      fork
+        send_uplink(9, tx_header(64, 29'h100 + 29'(n), 1'b1), random_payload(64), 1'b1, uplink_sent);
+        send_bus(CHANNELS'(1) << 9 | CHANNELS'(1) << 10, tx_header(8, 29'h200 + 29'(n), 1'b0), random_payload(8),
+                 1'b1, sent);
+      join
+      if (uplink_sent) accepted++;
+    end
+    expect_equal(CHECK_UPLINK, 64'(accepted), 64'd2, "uplink frames accepted into 144 bytes");
+    read_register(9, TX_LEVEL, value);
+    expect_equal(CHECK_UPLINK, value, {16'd64, 16'd144}, "TX_LEVEL with both shares");
+    write_register(9, CONTROL, 32'h1, error);
+    wait_received(150000);
+    repeat (100) @(posedge core_clk);
+    read_register(9, TX_LEVEL, value);
+    expect_equal(CHECK_UPLINK, value, 32'h0, "TX_LEVEL after sending");
+    // The two writers' frames on channel 9 may interleave by frame, so compare each writer's frames in order
+    begin
+      words_t from_uplink [$];
+      words_t from_bus [$];
+      words_t got_uplink [$];
+      words_t got_bus [$];
+      foreach (expected[9][e]) if (expected[9][e][0][29]) from_uplink.push_back(expected[9][e]);
+                               else from_bus.push_back(expected[9][e]);
+      foreach (received[9][f]) if (received[9][f][0][29]) got_uplink.push_back(received[9][f]);
+                               else got_bus.push_back(received[9][f]);
+      expected[9] = from_bus;
+      received[9] = got_bus;
+      compare_frames(CHECK_UPLINK, 1'b0);
+      expected[9] = from_uplink;
+      received[9] = got_uplink;
+      compare_frames(CHECK_UPLINK, 1'b0);
+    end
+
+    // Receive room: with the reader stopped, twelve 10-word frames fill 120 of the 128 words. The two words of
+    // the head frame that wait outside the RAM for the router make room for a thirteenth, and the rest are dropped.
+    $display("tb_can_fifo: receive room");
+    running = CHECK_RX_ROOM;
+    reader_blocked[5] = 1'b1;
+    for (int n = 0; n < 15; n++) begin
+      send_bus(CHANNELS'(1) << 5, tx_header(64, 29'h300 + 29'(n), 1'b0), random_payload(64), n < 13, sent);
+      repeat (150) @(posedge core_clk);
+    end
+    read_register(5, RX_DROPPED, value);
+    expect_equal(CHECK_RX_ROOM, value, 32'd2, "RX_DROPPED");
+    reader_blocked[5] = 1'b0;
+    wait_received(150000);
+    repeat (100) @(posedge core_clk);
+    compare_frames(CHECK_RX_ROOM, 1'b0);
+
+    // RUN-write refusal, with the accesses back to back and at several phases of the proto clock
+    $display("tb_can_fifo: RUN write refusal");
+    running = CHECK_RUN_REFUSAL;
+    for (int phase = 0; phase < 6; phase++) begin
+      stop_channels(CHANNELS'(1) << 2);
+      wait_halted(2);
+      repeat (phase) @(posedge proto_clk);
+      write_expect(CHECK_RUN_REFUSAL, 2, CONTROL, 32'h1, 1'b0, "RUN set");
+      write_expect(CHECK_RUN_REFUSAL, 2, TDC, 32'h85, 1'b1, "TDC right after RUN set");
+      write_expect(CHECK_RUN_REFUSAL, 2, CONTROL, 32'h0, 1'b0, "RUN cleared");
+      write_expect(CHECK_RUN_REFUSAL, 2, TDC, 32'h86, 1'b1, "TDC right after RUN cleared");
+      wait_halted(2);
+      write_expect(CHECK_RUN_REFUSAL, 2, TDC, 32'h87, 1'b0, "TDC once halted");
+      read_register(2, TDC, value);
+      expect_equal(CHECK_RUN_REFUSAL, value, 32'h87, "TDC value");
+      // Short RUN pulse followed at once by a configuration write
+      write_expect(CHECK_RUN_REFUSAL, 2, CONTROL, 32'h1, 1'b0, "RUN pulse set");
+      write_expect(CHECK_RUN_REFUSAL, 2, CONTROL, 32'h0, 1'b0, "RUN pulse cleared");
+      write_expect(CHECK_RUN_REFUSAL, 2, MODE, 32'h4, 1'b1, "MODE right after a RUN pulse");
+      wait_halted(2);
+    end
+    write_expect(CHECK_RUN_REFUSAL, 2, TDC, 32'h8C, 1'b0, "TDC restored");
+    write_expect(CHECK_RUN_REFUSAL, 2, MODE, 32'h4, 1'b0, "MODE restored");
+
+    // Data timing refusal: prescaler x (1 + tseg1 + tseg2 - SJW) under 10 cycles
+    $display("tb_can_fifo: data timing refusal");
+    running = CHECK_DATA_TIMING;
+    begin
+      // prescaler, tseg1, tseg2, sjw as values, not fields
+      int cases [10][4] = '{
+        '{1, 5, 3, 1}, '{1, 6, 3, 1}, '{2, 3, 2, 1}, '{2, 2, 2, 1}, '{3, 2, 2, 1},
+        '{5, 1, 1, 1}, '{10, 1, 1, 1}, '{1, 1, 1, 16}, '{32, 1, 1, 4}, '{1, 32, 16, 16}};
+      write_expect(CHECK_DATA_TIMING, 12, DATA_TIMING, 32'h0303_0A00, 1'b1, "DATA_TIMING while running");
+      stop_channels(CHANNELS'(1) << 12);
+      wait_halted(12);
+      foreach (cases[i]) begin
+        int   bit_less_jump;
+        logic refuse;
+        bit_less_jump = cases[i][0] * (1 + cases[i][1] + cases[i][2] - cases[i][3]);
+        refuse        = bit_less_jump < 10;
+        write_expect(CHECK_DATA_TIMING, 12, DATA_TIMING,
+                     {4'd0, 4'(cases[i][3] - 1), 4'd0, 4'(cases[i][2] - 1), 3'd0, 5'(cases[i][1] - 1), 3'd0,
+                      5'(cases[i][0] - 1)}, refuse, $sformatf("DATA_TIMING case %0d", i));
+        read_register(12, DATA_TIMING, value);
+        if (!refuse) begin
+          expect_equal(CHECK_DATA_TIMING, value, {4'd0, 4'(cases[i][3] - 1), 4'd0, 4'(cases[i][2] - 1), 3'd0,
+                       5'(cases[i][1] - 1), 3'd0, 5'(cases[i][0] - 1)}, "DATA_TIMING kept");
+        end
+      end
+      write_expect(CHECK_DATA_TIMING, 12, DATA_TIMING, 32'h0303_0A00, 1'b0, "DATA_TIMING restored");
+    end
+
+    // Shares refusal above 4096 bytes in all
+    $display("tb_can_fifo: shares refusal");
+    running = CHECK_SHARES_REFUSAL;
+    write_expect(CHECK_SHARES_REFUSAL, 12, SHARES, {16'd2369, 16'd1728}, 1'b1, "SHARES 4097");
+    write_expect(CHECK_SHARES_REFUSAL, 12, SHARES, {16'd2048, 16'd2048}, 1'b0, "SHARES 4096");
+    read_register(12, SHARES, value);
+    expect_equal(CHECK_SHARES_REFUSAL, value, {16'd2048, 16'd2048}, "SHARES kept");
+    write_expect(CHECK_SHARES_REFUSAL, 12, SHARES, {16'd2368, 16'd1728}, 1'b0, "SHARES restored");
+    write_register(12, CONTROL, 32'h1, error);
+    start_channels(CHANNELS'(1) << 2 | CHANNELS'(1) << 3 | CHANNELS'(1) << 9);
+    repeat (50) @(posedge core_clk);
+
+    // Proto reset alone in mid-traffic, then a bus write and a register read in the first cycle after it
+    $display("tb_can_fifo: proto reset flush");
+    running = CHECK_PROTO_RESET;
+    for (int round = 0; round < 3; round++) begin
+      fork
+        begin
+          for (int n = 0; n < 60; n++) begin
+            int length;
+            length = random_length();
+            send_bus(CHANNELS'($urandom) | 16'h0101, tx_header(length, 29'($urandom_range(29'h7FE)), 1'b0),
+                     random_payload(length), 1'b1, sent);
+          end
+        end
+        begin
+          repeat (200 + 97 * round) @(posedge core_clk);
+          #3 proto_rst_n = 1'b0;
+          repeat (5 + round) @(posedge proto_clk);
+          proto_rst_n = 1'b1;
+          @(negedge core_clk);
+          read_register(0, CONTROL, value);
+          expect_equal(CHECK_PROTO_RESET, value, 32'h1, "RUN kept across a proto reset");
+        end
+      join
+      wait_received(150000);
+      repeat (300) @(posedge core_clk);
+      compare_frames(CHECK_PROTO_RESET, 1'b1);
+
+      // Every frame sent after the reset must arrive
+      for (int n = 0; n < 20; n++) begin
+        int length;
+        length = random_length();
+        send_bus(CHANNELS'($urandom) | 16'h0101, tx_header(length, 29'($urandom_range(29'h7FE)), 1'b0),
+                 random_payload(length), 1'b1, sent);
+      end
+      wait_received(150000);
+      repeat (300) @(posedge core_clk);
+      compare_frames(CHECK_PROTO_RESET, 1'b0);
+    end
+
+    // A proto reset without traffic, with a bus write in the first core cycle after its release
+    repeat (100) @(posedge core_clk);
+    #3 proto_rst_n = 1'b0;
+    repeat (4) @(posedge proto_clk);
+    @(posedge core_clk);
+    #2 proto_rst_n = 1'b1;
+    @(negedge core_clk);
+    force_bus(16'h0011, tx_header(8, 29'h5A5, 1'b0));
+    read_register(4, CONTROL, value);
+    expect_equal(CHECK_PROTO_RESET, value, 32'h1, "RUN read in the first cycles after a proto reset");
+    repeat (50) @(posedge core_clk);
+    for (int n = 0; n < 10; n++) begin
+      send_bus(16'h0011, tx_header(8, 29'(n), 1'b0), random_payload(8), 1'b1, sent);
+    end
+    wait_received(150000);
+    repeat (300) @(posedge core_clk);
+    compare_frames(CHECK_PROTO_RESET, 1'b0);
+
+    // Core reset alone in mid-traffic: every register returns to its reset value and no old frame comes back
+    $display("tb_can_fifo: core reset flush");
+    running = CHECK_CORE_RESET;
+    stop_sending = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 40 && !stop_sending; n++) begin
+          int length;
+          length = random_length();
+          send_bus(CHANNELS'($urandom) | 16'h8001, tx_header(length, 29'($urandom_range(29'h7FE)), 1'b0),
+                   random_payload(length), 1'b0, sent);
+        end
+      end
+      begin
+        repeat (250) @(posedge core_clk);
+        #3 core_rst_n = 1'b0;
+        stop_sending = 1'b1;
+        repeat (3) @(posedge core_clk);
+        for (int c = 0; c < CHANNELS; c++) received[c] = {};
+        wait (!bus_valid);
+        #3 core_rst_n = 1'b1;
+        // A bus write and a register access in the first cycle after the reset
+        @(negedge core_clk);
+        fork
+          force_bus(16'h0011, tx_header(8, 29'h5A5, 1'b0));
+          begin
+            read_register(4, SHARES, value);
+            expect_equal(CHECK_CORE_RESET, value, {16'd2368, 16'd1728}, "SHARES after a core reset");
+          end
+        join
+        read_register(4, CONTROL, value);
+        expect_equal(CHECK_CORE_RESET, value, 32'h0, "RUN after a core reset");
+      end
+    join
+    repeat (300) @(posedge core_clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_equal(CHECK_CORE_RESET, 64'(received[c].size()), 64'd0, $sformatf("old frames on channel %0d", c));
+      expected[c] = {};
+      received[c] = {};
+    end
+    start_channels('1);
+    repeat (40) @(posedge core_clk);
+    for (int n = 0; n < 40; n++) begin
+      int length;
+      length = random_length();
+      send_bus(CHANNELS'($urandom) | 16'h8001, tx_header(length, 29'($urandom_range(29'h7FE)), 1'b0),
+               random_payload(length), 1'b1, sent);
+    end
+    wait_received(150000);
+    repeat (300) @(posedge core_clk);
+    compare_frames(CHECK_CORE_RESET, 1'b0);
+
+    report();
+    $finish;
+  end
+
+  // Give up on a hung run, failing the check that was running
+  initial begin
+    #20ms;
+    $display("ERROR %s: the run hung", CHECK_NAMES[running]);
+    errors[running]++;
+    report();
+    $finish;
+  end
+
+endmodule
