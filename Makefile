@@ -18,6 +18,7 @@ unit-cases:
 	$(MAKE) -C tb/unit/fr_cluster_regs lint sim bad
 	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad sim-pair sim-pair-bad
 	$(MAKE) -C tb/unit/trace lint model-test sim bad
+	$(MAKE) -C tb/unit/mac_rx lint sim bad
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test
@@ -74,6 +75,7 @@ ooc:
 	$(MAKE) -C tb/unit/fr_buffer_manager pnr
 	$(MAKE) -C tb/unit/router pnr
 	bash tb/unit/mac/ooc.sh 1
+	bash tb/unit/mac_rx/ooc.sh 1
 	bash tb/unit/cdc/ooc.sh 1
 	bash tb/unit/trace/ooc.sh 1
 

@@ -107,7 +107,7 @@ consumer, so the whole-design check below finds these flops by the block that th
 ``tb/unit/cdc/cdc_paths.py`` reads nextpnr's JSON report (``--detailed-timing-report``), finds every net into a
 ``*_cdc_meta`` flop and checks that its routed delay plus the clock-to-output time stays within the period of the
 faster clock. It fails when it finds no crossing, and it failed as expected when it was given a bound of 0.9 ns.
-Synchronizers fed from top-level ports, such as the link-down inputs, have no source flop and are not listed.
+Synchronizers fed from top-level ports, such as the PHY management data and interrupt, have no source flop and are not listed.
 Handshake data paths are listed with their first routed hop only. The unit runs use it alone. The whole design is checked by ``scripts/check_cdc_delays.py``, described at the end of this
 chapter.
 
@@ -173,7 +173,12 @@ MAC sent-frame handshake           2      handshake    gtx          core        
 Reset synchronizers                9      two-flop     core         each        asynchronous assertion
 Clock-activity monitors            3      two-flop     rx0, rx1,    core        8 ns (rx), 16.7 ns (host)
                                                        host
-Link down, PLL B lock              3      two-flop     pins         core        asynchronous inputs
+MAC receive bridge pointers        2x2    Gray         rx, core     core, rx    8 ns, 11 bits each way
+MAC receive frame count            2      Gray         rx           core        8 ns, 11 bits
+MAC receive flush flags            2x4    two-flop     rx, core     core, rx    8 ns
+MAC receive bridge close           2x2    async clear  rx, core     core, rx    none needed, see above
+PHY management data, interrupt     2x2    two-flop     pins         core        asynchronous inputs
+Link down, PLL B lock              3      two-flop     core, pin    core        link down from a core register
 Domain reset status                6      two-flop     each         core        status only
 =================================  =====  ===========  ===========  ==========  ========================================
 
@@ -372,13 +377,13 @@ is high. No check looks at the engine state in ``proto_clk`` itself.
 Block RAM crossings
 ^^^^^^^^^^^^^^^^^^^
 
-Four block RAMs of the FlexRay and MAC units have their write and read ports on different clocks: the receive filter
-table (core to proto, written only while the engine is halted), the receive staging RAM (proto to core), the
-transmit staging RAM (core to proto) and the MAC transmit bridge storage (core to gtx). Each CAN FIFO bank adds its
-receive RAM (proto to core) and its transmit RAM (core to proto). The crossing is inside the RAM, where the report
-has no path. Each word is written on or before the edge that advances the pointer that the reader synchronizes, and
-the reader addresses it two of its own edges later at the earliest, as in ``gw_cdc_fifo``. The check lists these
-RAMs without a bound.
+Six block RAMs of the FlexRay, MAC and CAN-FD units have their write and read ports on different clocks: the receive
+filter table (core to proto, written only while the engine is halted), the receive staging RAM (proto to core), the
+transmit staging RAM (core to proto), the MAC transmit bridge storage (core to gtx), the MAC receive bridge storage
+(rx to core), and in each CAN FIFO bank the receive RAM (proto to core) and the transmit RAM (core to proto). The
+crossing is inside the RAM, where the report has no path. Each word is written on or before the edge that advances
+the pointer that the reader synchronizes, and the reader addresses it two of its own edges later at the earliest, as
+in ``gw_cdc_fifo``. The check lists these RAMs without a bound.
 
 Crossings of the first routed design
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

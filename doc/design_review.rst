@@ -73,7 +73,8 @@ Findings
        during the synchronizer delay are lost.
      - serious
      - A reset of either side flushes both halves, and neither half accepts until it has seen the other leave reset.
-     - ``tb/unit/cdc`` random resets of either side; ``tb/unit/fr_engine`` ``sim-reset``; top-level
+     - ``tb/unit/cdc`` random resets of either side; ``tb/unit/fr_engine`` ``sim-reset``; ``tb/unit/mac_rx``
+       ``reset_clock``, ``reset_register`` and ``reset_link``; top-level
        ``reset_host_clock``, ``reset_rx_clock``, ``reset_register_domains``, ``reset_proto_traffic``,
        ``reset_host_clock_traffic``, ``reset_rx_clock_traffic``
    * - DR-9

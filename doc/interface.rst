@@ -32,8 +32,8 @@ SDRAM                           --    39     ``dq[15:0]``, ``a[12:0]``, ``ba[1:0
 ==============================  ====  =====  =========================================================
 
 Outputs of the units that are not built sit at safe levels: TXD of the reserved CAN channel 16 recessive with STB
-asserted, MDC low with MDIO released. A CAN channel asserts STB while it is halted. The FlexRay bus drivers are
-enabled by ``bden`` only while the protocol engine runs.
+asserted. Between PHY accesses MDC is low and MDIO is released. A CAN channel asserts STB while it is halted. The
+FlexRay bus drivers are enabled by ``bden`` only while the protocol engine runs.
 
 Subsystem
 =========
@@ -60,11 +60,11 @@ Port                                    Dir   Width  Clock         Meaning
                                                                    recessive and in standby
 ``rgmii_txd_rise``, ``_fall``           out   2x4    gtx           nibble for the rising and falling edge
 ``rgmii_tx_ctl_rise``, ``_fall``        out   2      gtx           TX_EN, and TX_EN xor TX_ER
-``rgmii_rxd_rise``, ``_fall``           in    2x4    rx0, rx1      not used
-``rgmii_rx_ctl_rise``, ``_fall``        in    2      rx0, rx1      not used
-``phy_mdc``, ``phy_mdio_out``, ``_oe``  out   2      static        idle
-``phy_mdio_in``, ``phy_int_n``          in    2      async         not used
-``phy_reset_n``                         out   2      core          released with the core reset
+``rgmii_rxd_rise``, ``_fall``           in    2x4    rx0, rx1      nibble of the rising and the falling edge
+``rgmii_rx_ctl_rise``, ``_fall``        in    2      rx0, rx1      RX_DV, and RX_DV xor RX_ER
+``phy_mdc``, ``phy_mdio_out``, ``_oe``  out   2      core          management clock, data and its enable
+``phy_mdio_in``, ``phy_int_n``          in    2      async         management data and PHY interrupt
+``phy_reset_n``                         out   2      core          low in a core reset and on request
 ``usb_data_in``, ``usb_data_out``       both  8      host          USB FIFO data, registered in the shell
 ``usb_data_oe``                         out   1      host          drive the data bus
 ``usb_rxf_n``, ``usb_txe_n``            in    1      host          USB FIFO flags
@@ -95,7 +95,7 @@ Window         Contents                                   Registers
 0x0020         CMAC keys                                  below
 0x0030         router and routing table                   the router and packer section
 0x0031         packers                                    the router and packer section
-0x0040-0x0041  uplink transmitter 0 and 1                 below
+0x0040-0x0041  uplink 0 and 1                             below
 0x0050         CAN-FD channels 0 to 15, 0x100 a channel   below
 0x0060         trace capture and SDRAM                    below
 =============  =========================================  ======================================
@@ -205,21 +205,55 @@ Offset   Register          Type  Meaning
 
 Keys cannot be read back. A core reset clears every key.
 
-Uplink transmitter, windows 0x0040 and 0x0041
----------------------------------------------
+Uplinks, windows 0x0040 and 0x0041
+-----------------------------------
 
-=======  ================  ====  ==============================================================
-Offset   Register          Type  Meaning
-=======  ================  ====  ==============================================================
-0x0000   DESTINATION_HIGH  rw    destination address bytes 0 to 3, 0xFFFFFFFF after reset
-0x0004   DESTINATION_LOW   rw    destination address bytes 4 and 5 in bits 15:0
-0x0008   SOURCE_HIGH       rw    source address bytes 0 to 3, 0x02000000 after reset
-0x000C   SOURCE_LOW        rw    source address bytes 4 and 5, the uplink number after reset
-0x0010   ETHERTYPE         rw    0x88B5 after reset
-0x0020   SENT_PRIORITY     r     priority frames sent
-0x0024   SENT_BULK         r     bulk frames sent
-0x0028   DROPPED           r     frames dropped by the transmitter
-=======  ================  ====  ==============================================================
+Each uplink has one window for its transmitter, its receiver and its PHY management. The transmitter sends from the
+SOURCE address, and the receiver keeps only frames addressed to it. Broadcast and multicast frames are not accepted.
+A write to a read-only register or to an offset that holds no register is refused with an error, and reserved bits
+read as zero.
+
+=======  ==================  ====  ============================================================================
+Offset   Register            Type  Meaning
+=======  ==================  ====  ============================================================================
+0x0000   DESTINATION_HIGH    rw    destination address bytes 0 to 3, 0xFFFFFFFF after reset
+0x0004   DESTINATION_LOW     rw    destination address bytes 4 and 5 in bits 15:0
+0x0008   SOURCE_HIGH         rw    own address bytes 0 to 3, 0x02000000 after reset
+0x000C   SOURCE_LOW          rw    own address bytes 4 and 5, the uplink number after reset
+0x0010   ETHERTYPE           rw    EtherType sent and accepted, 0x88B5 after reset
+0x0020   SENT_PRIORITY       r     priority frames sent
+0x0024   SENT_BULK           r     bulk frames sent
+0x0028   DROPPED             r     frames dropped by the transmitter
+0x0030   RECEIVED            r     frames passed on by the receiver, wrapping at 2\ :sup:`32`
+0x0040   FCS_ERRORS          r     frames discarded for their FCS
+0x0044   RUNTS               r     frames discarded as shorter than 64 bytes
+0x0048   TOO_LONG            r     frames discarded as longer than 1518 bytes
+0x004C   SYMBOL_ERRORS       r     frames discarded for RX_ER or a bad preamble
+0x0050   OVERFLOWS           r     frames that did not fit into the receive FIFO
+0x0054   RESET_DROPS         r     frames lost to a reset of the receive domain
+0x0058   ADDRESS_DISCARDS    r     frames addressed to another station
+0x005C   ETHERTYPE_DISCARDS  r     frames of another EtherType
+0x0060   MDIO_COMMAND        rw    bits 15:0 write data, 20:16 PHY register, 25:21 PHY address, 26 read: a write
+                                   starts a clause 22 access, and a read returns the last command
+0x0064   MDIO_STATUS         r     bit 0 access running, bit 1 no PHY answered the last read, bits 31:16 data of
+                                   the last read
+0x0068   PHY_CONTROL         rw    bit 0 holds the PHY in reset, bit 1 reports the link down and holds the receive
+                                   domain in reset, both 0 after reset
+0x006C   PHY_STATUS          r     bit 0 PHY interrupt pin asserted
+=======  ==================  ====  ============================================================================
+
+The discard reasons are those of the Downstream section of the specification, and a frame is counted under the
+first reason that applies. The discard counters hold 16 bits in bits 15:0 and stop at 0xFFFF. Every counter is
+cleared by a core reset only.
+
+A PHY access takes 64 MDC periods of 440 ns (MDC at 2.27 MHz, below the 2.5 MHz of clause 22), so about 28 µs. You
+start it by writing MDIO_COMMAND and poll MDIO_STATUS until bit 0 is clear. A read that finds the turnaround bit high
+sets bit 1, and its data is 0xFFFF. The PHY reset pin is low during a core reset and while PHY_CONTROL bit 0 is set.
+
+The receive domain is reset while PHY_CONTROL bit 1 is set, as for a lost receive clock, and it rejoins after
+RX_REJOIN core cycles with the bit clear and the clock running. The firmware reads the link state from the PHY over
+MDIO, usually on the PHY interrupt, and sets the bit while the link is down. STATUS bits 11:10 in the clock and reset
+window show the bit after its synchronizer.
 
 Trace, window 0x0060
 --------------------
@@ -299,6 +333,11 @@ Configuration write in the accesses after a    refused with an error until RUN i
 RUN write                                      since the access that cleared it, and halted is high
 Packer entry in the cycle a flush timer        the container is closed first, the entry opens a new one
 expires
+MDIO_COMMAND write while an access runs        refused with an error, the running access goes on unchanged
+Discard counter read in the cycle of its       returns the count before the update
+update
+Receive reset while a frame is passed on       the stream ends that frame with a word that has last and cut set,
+to the downstream path                         and the frame is counted under RESET_DROPS
 Transmit queue write in the cycle of a         ordered by arrival cycle, as the packing is
 snapshot
 Trace page read and page write both waiting    served in turn, a read after a write and a write after a read

@@ -23,10 +23,11 @@ FlexRay buffer manager and 32 KB message RAM  4      core         ``rtl/flexray/
 AES-128 CMAC engine                           8      core         ``rtl/cmac``
 Router, routing table, packer                 1      core         ``rtl/router``
 Gigabit MAC transmitter and bridge            2      core, gtx    ``rtl/mac``
+Gigabit MAC receiver and PHY management       2      rx0/1, core  ``rtl/mac``
 Host bridge, register bus, time base          1      host, core   ``rtl/host``
 Clock and reset unit                          1      all          ``rtl/clkrst``
-CAN-FD controller                             16     proto, core  not built
-Uplink receiver, unpacker, downstream table   2      rx0/1, core  not built
+CAN-FD controller                             16     proto, core  ``rtl/can/gw_can.sv``
+Unpacker, downstream table                    2      core         not built
 Trace capture and SDRAM controller            1      core, sdram  ``rtl/trace/gw_trace.sv``
 ============================================  =====  ===========  ===================================
 
@@ -392,10 +393,42 @@ gap is at least 12 bytes.
 Downstream
 ----------
 
-Each uplink receiver passes frames through a 125 MHz to 50 MHz FIFO. The core discards frames whose FCS, EtherType or
-destination address does not match, unpacks the container and looks up each entry by {uplink, destination bus,
-frame ID} in the downstream table, which has the upstream table's structure with the two choice arrays built from
-1024x18 true dual-port blocks, port A for uplink 0 and port B for uplink 1.
+Each uplink receiver (``gw_mac_rx``) takes the RGMII byte of every RXC cycle from the input DDR cells, with RX_DV
+from the rising edge and RX_ER as the exclusive or of the two edges. It checks the preamble and start delimiter, the
+FCS and the length, and writes each frame into a 4 KB FIFO of two block RAMs that crosses from the receive clock to
+the core. A frame is committed to the FIFO only at its end, so a bad or cut frame is dropped whole and counted by its
+reason. The core side reads whole frames at one word a cycle, keeps those whose destination address equals the
+uplink's own address (the SOURCE registers of its window) and whose EtherType equals its ETHERTYPE register, and
+passes on their payload, which starts with the container header. Broadcast and multicast frames are discarded as
+address mismatches, because the backbone is point to point and carries only containers. The core path reads 200 MB/s
+against 125 MB/s on the wire (1.6 times), so no frame is lost at line rate while the downstream path accepts every
+word. The receiver is described in detail under Gigabit MAC receiver below.
+
+Every received frame is passed on or counted once, under the first of these reasons that applies. The counters are
+registers of the uplink's window.
+
+==========  ==================  ==================================================================================
+Counter     Reason              Frame
+==========  ==================  ==================================================================================
+RESET       receive reset       lost to a reset of its receive domain, on the wire, in the FIFO or being passed on,
+                                or begun before the FIFO reopened
+OVERFLOW    FIFO overflow       did not fit into the FIFO
+SYMBOL      symbol error        RX_ER asserted with RX_DV, a preamble byte other than 0x55, or no start delimiter
+TOO_LONG    too long            more than 1518 bytes from destination address to FCS
+RUNT        runt                fewer than 64 bytes from destination address to FCS
+FCS         FCS error           FCS does not match
+ADDRESS     address mismatch    destination address is not the uplink's own
+ETHERTYPE   EtherType mismatch  EtherType is not the uplink's own
+RECEIVED    passed on           none of the above
+==========  ==================  ==================================================================================
+
+A lost receive clock, a link reported down by the LINK_DOWN bit and the register request each reset the receive
+domain alone. The FIFO is flushed on both sides, and the port rejoins when its clock has run and its link has been up
+for the programmed time.
+
+The unpacker takes the containers from the receivers and looks up each entry by {uplink, destination bus, frame ID}
+in the downstream table, which has the upstream table's structure with the two choice arrays built from 1024x18 true
+dual-port blocks, port A for uplink 0 and port B for uplink 1.
 
 A downstream entry uses the entry formats above, with the source field naming the destination bus. Downstream traffic
 to one bus is specified as a token bucket: over any interval of length *t* the entries that the uplinks send to bus
@@ -404,7 +437,7 @@ to one bus is specified as a token bucket: over any interval of length *t* the e
 buses are bounded by a second bucket with burst *B*\ :sub:`bus`, derived from the routing table by the configuration
 checker. Each transmit queue holds *B*\ :sub:`d` + *B*\ :sub:`bus` entries, with *B*\ :sub:`bus` entries reserved for
 the router. A CAN transmit FIFO has 32 entries, 24 for uplink bursts and 8 reserved for bus sources. The combined
-rate must stay within what the bus can carry. The downstream path is not built yet.
+rate must stay within what the bus can carry. The unpacker and the downstream table are not built yet.
 
 Trace
 -----
@@ -670,4 +703,5 @@ Unit details
 .. include:: router.rst
 .. include:: mac.rst
 .. include:: trace.rst
+.. include:: mac_rx.rst
 .. include:: cdc.rst

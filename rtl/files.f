@@ -5,6 +5,7 @@ rtl/common/gw_secded_pkg.sv
 rtl/flexray/fr_engine_regs_pkg.sv
 rtl/router/gw_router_pkg.sv
 rtl/can/gw_can_pkg.sv
+rtl/mac/gw_mac_rx_pkg.sv
 rtl/clkrst/gw_clkrst.sv
 rtl/clkrst/gw_clock_monitor.sv
 rtl/clkrst/gw_reset_sync.sv
@@ -42,6 +43,11 @@ rtl/mac/gw_mac_bridge.sv
 rtl/mac/gw_mac_queue.sv
 rtl/mac/gw_mac_tx.sv
 rtl/mac/gw_mac_tx_gtx.sv
+rtl/mac/gw_mac_rx.sv
+rtl/mac/gw_mac_rx_bridge.sv
+rtl/mac/gw_mac_rx_core.sv
+rtl/mac/gw_mac_rx_line.sv
+rtl/mac/gw_mdio.sv
 rtl/router/gw_packer.sv
 rtl/router/gw_packer_regs.sv
 rtl/router/gw_route_table.sv

@@ -116,9 +116,10 @@ module gw_subsystem
   logic [1:0]  status_link_down;
   logic [1:0]  status_rx_waiting;
   logic [3:0][7:0] status_loss_count;
+  logic [1:0]  phy_link_down;
 
   gw_clkrst clkrst (
-    .reset_pin_n, .pll_a_locked, .pll_b_locked, .link_down(2'b00),
+    .reset_pin_n, .pll_a_locked, .pll_b_locked, .link_down(phy_link_down),
     .core_clk, .proto_clk, .gtx_clk, .rx_clk, .sdram_clk, .host_clk,
     .request_proto_reset, .request_rx_reset, .request_sdram_reset, .request_host_reset, .rx_rejoin_cycles,
     .core_rst_n, .proto_rst_n, .gtx_rst_n, .rx_rst_n, .sdram_rst_n, .host_rst_n,
@@ -186,6 +187,12 @@ module gw_subsystem
   logic [31:0]  mac_sent_bulk [UPLINKS];
   logic [15:0]  mac_dropped [UPLINKS];
   logic [31:0]  mac_rdata [UPLINKS];
+  logic [31:0]  mac_received [UPLINKS];
+  logic [2:0]   mac_discard_select;
+  logic [15:0]  mac_discard_count [UPLINKS];
+  logic [1:0]   mdio_start, mdio_busy, mdio_no_answer, phy_reset_request, phy_interrupt;
+  logic [26:0]  mdio_command [UPLINKS];
+  logic [15:0]  mdio_read_data [UPLINKS];
 
   always_comb begin
     key_ready_all = '1;
@@ -204,6 +211,8 @@ module gw_subsystem
     .mac_req(slave_req[SLAVE_MAC +: 2]), .mac_ack(slave_ack[SLAVE_MAC +: 2]), .mac_rdata,
     .mac_error(slave_error[SLAVE_MAC +: 2]),
     .mac_destination, .mac_source, .mac_ethertype, .mac_sent_priority, .mac_sent_bulk, .mac_dropped,
+    .mac_received, .mac_discard_select, .mac_discard_count, .mdio_start, .mdio_command, .mdio_busy,
+    .mdio_no_answer, .mdio_read_data, .phy_reset_request, .phy_link_down, .phy_interrupt,
     .key_req(slave_req[SLAVE_KEYS]), .key_ack(slave_ack[SLAVE_KEYS]), .key_rdata(slave_rdata[SLAVE_KEYS]),
     .key_error(slave_error[SLAVE_KEYS]),
     .key_write, .key_write_index, .key_write_data, .key_ready(key_ready_all)
@@ -388,20 +397,42 @@ module gw_subsystem
       .txd_rise(rgmii_txd_rise[uplink]), .txd_fall(rgmii_txd_fall[uplink]),
       .tx_ctl_rise(rgmii_tx_ctl_rise[uplink]), .tx_ctl_fall(rgmii_tx_ctl_fall[uplink])
     );
+
+    // Receive, with a sink that takes every word until the downstream path is built
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        rx_valid, rx_last, rx_cut;
+    logic [31:0] rx_data;
+    logic [10:0] rx_length;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    gw_mac_rx mac_rx (
+      .core_clk, .core_rst_n, .rx_clk(rx_clk[uplink]), .rx_rst_n(rx_rst_n[uplink]),
+      .rxd_rise(rgmii_rxd_rise[uplink]), .rxd_fall(rgmii_rxd_fall[uplink]),
+      .rx_ctl_rise(rgmii_rx_ctl_rise[uplink]), .rx_ctl_fall(rgmii_rx_ctl_fall[uplink]),
+      .cfg_address(mac_source[uplink]), .cfg_ethertype(mac_ethertype[uplink]),
+      .out_valid(rx_valid), .out_ready(1'b1), .out_data(rx_data), .out_last(rx_last), .out_length(rx_length),
+      .out_cut(rx_cut),
+      .count_received(mac_received[uplink]), .discard_select(mac_discard_select),
+      .discard_count(mac_discard_count[uplink])
+    );
+
+    // Manage the PHY
+    gw_mdio mdio (
+      .clk(core_clk), .rst_n(core_rst_n),
+      .command_valid(mdio_start[uplink]), .command_read(mdio_command[uplink][26]),
+      .command_phy(mdio_command[uplink][25:21]), .command_register(mdio_command[uplink][20:16]),
+      .command_data(mdio_command[uplink][15:0]),
+      .busy(mdio_busy[uplink]), .no_answer(mdio_no_answer[uplink]), .read_data(mdio_read_data[uplink]),
+      .mdc(phy_mdc[uplink]), .mdio_out(phy_mdio_out[uplink]), .mdio_oe(phy_mdio_oe[uplink]),
+      .mdio_in(phy_mdio_in[uplink]),
+      .phy_reset_request(phy_reset_request[uplink]), .phy_reset_n(phy_reset_n[uplink]),
+      .phy_int_n(phy_int_n[uplink]), .phy_interrupt(phy_interrupt[uplink])
+    );
   end
 
-  // Uplink receivers are not built, so their inputs are only kept for the clock monitors
+  // Inputs of units that are not built
   logic unused_inputs;
-  assign unused_inputs = ^{rgmii_rxd_rise[0], rgmii_rxd_rise[1], rgmii_rxd_fall[0], rgmii_rxd_fall[1],
-                           rgmii_rx_ctl_rise, rgmii_rx_ctl_fall, phy_mdio_in, phy_int_n, fr_rxen_n, fr_errn,
-                           can_rxd[16], rx_rst_n,
-                           status_loss_count};
-
-  // PHY management idle, PHYs out of reset
-  assign phy_mdc      = '0;
-  assign phy_mdio_out = '0;
-  assign phy_mdio_oe  = '0;
-  assign phy_reset_n  = {2{core_rst_n}};
+  assign unused_inputs = ^{fr_rxen_n, fr_errn, can_rxd[16], status_loss_count};
 
   // Trace records of the clusters, merged a record at a time
   logic        trace_record_valid;

@@ -35,6 +35,17 @@ module gw_system_regs (
   input  logic [31:0]  mac_sent_priority [2],
   input  logic [31:0]  mac_sent_bulk [2],
   input  logic [15:0]  mac_dropped [2],
+  input  logic [31:0]  mac_received [2],
+  output logic [2:0]   mac_discard_select,
+  input  logic [15:0]  mac_discard_count [2],
+  output logic [1:0]   mdio_start,
+  output logic [26:0]  mdio_command [2],
+  input  logic [1:0]   mdio_busy,
+  input  logic [1:0]   mdio_no_answer,
+  input  logic [15:0]  mdio_read_data [2],
+  output logic [1:0]   phy_reset_request,
+  output logic [1:0]   phy_link_down,
+  input  logic [1:0]   phy_interrupt,
 
   // Key window
   input  logic         key_req,
@@ -88,20 +99,31 @@ module gw_system_regs (
     end
   end
 
-  // MAC registers
+  // MAC registers. The discard counters are read from the receiver's counter RAM by address.
+  assign mac_discard_select = reg_addr[4:2];
+
   for (genvar uplink = 0; uplink < 2; uplink++) begin : g_mac
+    logic writable;
+
+    assign writable = reg_addr <= 16'h0010 || reg_addr == 16'h0060 || reg_addr == 16'h0068;
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        mac_ack[uplink]         <= 1'b0;
-        mac_rdata[uplink]       <= '0;
-        mac_error[uplink]       <= 1'b0;
-        mac_destination[uplink] <= 48'hFFFF_FFFF_FFFF;
-        mac_source[uplink]      <= {40'h02_00_00_00_00, 8'(uplink)};
-        mac_ethertype[uplink]   <= 16'h88B5;
+        mac_ack[uplink]           <= 1'b0;
+        mac_rdata[uplink]         <= '0;
+        mac_error[uplink]         <= 1'b0;
+        mac_destination[uplink]   <= 48'hFFFF_FFFF_FFFF;
+        mac_source[uplink]        <= {40'h02_00_00_00_00, 8'(uplink)};
+        mac_ethertype[uplink]     <= 16'h88B5;
+        mdio_start[uplink]        <= 1'b0;
+        mdio_command[uplink]      <= '0;
+        phy_reset_request[uplink] <= 1'b0;
+        phy_link_down[uplink]     <= 1'b0;
       end else begin
-        mac_ack[uplink]   <= mac_req[uplink] && !mac_ack[uplink];
-        mac_rdata[uplink] <= '0;
-        mac_error[uplink] <= 1'b0;
+        mac_ack[uplink]    <= mac_req[uplink] && !mac_ack[uplink];
+        mac_rdata[uplink]  <= '0;
+        mac_error[uplink]  <= 1'b0;
+        mdio_start[uplink] <= 1'b0;
         if (mac_req[uplink] && !mac_ack[uplink]) begin
           case (reg_addr)
             16'h0000: begin
@@ -127,9 +149,29 @@ module gw_system_regs (
             16'h0020: mac_rdata[uplink] <= mac_sent_priority[uplink];
             16'h0024: mac_rdata[uplink] <= mac_sent_bulk[uplink];
             16'h0028: mac_rdata[uplink] <= {16'd0, mac_dropped[uplink]};
+            16'h0030: mac_rdata[uplink] <= mac_received[uplink];
+            16'h0040, 16'h0044, 16'h0048, 16'h004C, 16'h0050, 16'h0054, 16'h0058, 16'h005C:
+              mac_rdata[uplink] <= {16'd0, mac_discard_count[uplink]};
+
+            // Start a PHY access, refused while one runs
+            16'h0060: begin
+              mac_rdata[uplink] <= {5'd0, mdio_command[uplink]};
+              if (reg_write && mdio_busy[uplink]) begin
+                mac_error[uplink] <= 1'b1;
+              end else if (reg_write) begin
+                mdio_command[uplink] <= reg_wdata[26:0];
+                mdio_start[uplink]   <= 1'b1;
+              end
+            end
+            16'h0064: mac_rdata[uplink] <= {mdio_read_data[uplink], 14'd0, mdio_no_answer[uplink], mdio_busy[uplink]};
+            16'h0068: begin
+              mac_rdata[uplink] <= {30'd0, phy_link_down[uplink], phy_reset_request[uplink]};
+              if (reg_write) {phy_link_down[uplink], phy_reset_request[uplink]} <= reg_wdata[1:0];
+            end
+            16'h006C: mac_rdata[uplink] <= {31'd0, phy_interrupt[uplink]};
             default:  mac_error[uplink] <= 1'b1;
           endcase
-          if (reg_write && reg_addr > 16'h0010) mac_error[uplink] <= 1'b1;
+          if (reg_write && !writable) mac_error[uplink] <= 1'b1;
         end
       end
     end

@@ -15,10 +15,11 @@ CABGA756.
 | AES-128 CMAC engine, 8 | `rtl/cmac/gw_cmac.sv` | built |
 | Router, routing table, priority and bulk packers | `rtl/router/gw_router_top.sv` | built |
 | Gigabit MAC transmitter with its 125 MHz bridge, 2 | `rtl/mac/gw_mac_tx.sv` | built |
+| Gigabit MAC receiver with its receive bridge, and PHY management, 2 | `rtl/mac/gw_mac_rx.sv`, `gw_mdio.sv` | built, frames end in a sink |
 | Host bridge, register bus, time base | `rtl/host/` | built |
 | Clock and reset unit, clock-crossing library | `rtl/clkrst/`, `rtl/common/` | built |
 | Prototype shell: pins, PLLs, I/O cells | `fpga/` | built |
-| CAN-FD controllers, uplink receivers and downstream path, trace capture and SDRAM controller | | not built, pins held at safe levels |
+| CAN-FD controllers, unpacker and downstream table, trace capture and SDRAM controller | | not built, pins held at safe levels |
 
 ## Documents
 
@@ -115,7 +116,7 @@ Routed clocks of commit 872bffc in MHz (`runs/2026-12-21-pnr-timing-fixes.md`, f
 - Seed 1 misses proto_clk by 0.14 MHz, and the margins of the committed seed are small (core_clk 50.73 MHz,
   gtx_clk 126.69 MHz). The remaining limits are the message RAM read address and the CMAC tag path in core_clk, the
   timing unit and clock synchronization in proto_clk, and the gtx reset net in gtx_clk (`runs/2026-12-21-pnr-timing-fixes.md`, final run of commit 872bffc).
-- The CAN-FD controllers, the uplink receive and downstream path and the trace unit are not built, and the logic
+- The CAN-FD controllers, the unpacker and downstream table and the trace unit are not built, and the logic
   left (about 17,300 logic cells) is less than their estimates. The known issues below list these and every other open
   item.
 
@@ -124,7 +125,8 @@ Routed clocks of commit 872bffc in MHz (`runs/2026-12-21-pnr-timing-fixes.md`, f
 | Item | Reason |
 |---|---|
 | CAN-FD controllers not built | The sixteen controllers and their FIFOs are not written. Their pins sit at safe levels (TXD recessive, STB asserted), and the top-level cases `dr2_can_extended_ids` and `dr6_canfd_64_bytes` run as listed misses. |
-| Uplink receivers, unpacker and downstream table not built | DR-5 and the second-review transmit-queue case (SR-4) are specified but not built. `dr5_downstream_line_rate` runs as a listed miss. |
+| Unpacker and downstream table not built | DR-5 and the second-review transmit-queue case (SR-4) are specified but not built. `dr5_downstream_line_rate` runs as a listed miss. The uplink receivers are built, and their frames end in a sink that takes every word. |
+| MAC receivers above the MAC area budget | Out of context, with the settings of the full synthesis, a receiver takes 830 logic cells and its PHY management 66 (`doc/mac_rx.rst`), so the receive side of both uplinks takes 1,792 cells, where 1,299 remain of the MAC budget of 4,000 after the transmitters' 2,701. In the packed whole design the MAC unit takes 4,389 logic cells and 10 DP16KD, 389 cells over its budget. Three rounds of area work took the receiver from 1,142 to 843 cells in the plain flow. |
 | Trace capture and SDRAM controller not built | Every frame reaches the buffer manager's trace port, but no record is written. DR-12, SR-6 and the every-frame trace requirement are untested at the top level, and `trace_readout` runs as a listed miss. The SDRAM pins are idle with CKE low. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only. |
 | Unit areas above their estimates | The estimates are not targets. After two rounds of area work the design fills 78.8 % of the logic cells and 140 of 208 block RAMs, and the FlexRay clusters alone hold 43,206 logic cells against an estimate of 16,800 LUTs (`runs/2026-12-21-pnr-full-routed.md`, unit table). That leaves about 17,700 cells, less than the CAN-FD controllers (estimated at 14,400 LUTs) and the trace unit (3,300) need at their estimates, on a die that now routes at 79 % only with a floorplan. |
