@@ -3,7 +3,7 @@ Floorplan
 =========
 
 The prototype is floorplanned by its block RAMs alone. ``fpga/floorplan.py`` runs in nextpnr-ecp5 before placement
-(``--pre-place``, added by ``scripts/pnr.sh``) and fixes 180 DP16KD to chosen sites. Every other cell is left to the
+(``--pre-place``, added by ``scripts/pnr.sh``) and fixes 176 DP16KD to chosen sites. Every other cell is left to the
 placer, which draws each unit's logic towards the block RAMs that it uses. You can place without the floorplan by
 setting ``GW_FLOORPLAN=none``, which is only useful for a comparison.
 
@@ -24,15 +24,17 @@ Sites                       0 to 11            12 to 23           24 to 27  28 t
                             bits 35:0          bits 35:0          array 0   bits 35:0          bits 35:0
 70                          message RAM,       message RAM,       table     message RAM,       message RAM,
                             bits 71:36         bits 71:36         array 1   bits 71:36         bits 71:36
-82                          CMAC key tables    CMAC key tables    uplink 1  CMAC key tables    CMAC key tables,
-                                                                  packer                       MAC 1 (49 to 51)
+82                          free               key store words    uplink 1  key store K1       MAC 1 (49 to 51)
+                                               (sites 22, 23)     packer    (sites 28, 29)
 ==========================  =================  =================  ========  =================  =================
 
 In each strip the two centre rows hold, in column order, the receive ring FIFO of channel A, the eight banks of the
 message RAM, the ring FIFO of channel B and the snapshot copy. The low half of each of these (bits 35:0 of the
 72-bit word) is on row 46 and the high half on row 70 in the same column. The top row holds the engine's receive
-staging RAM, receive filter table and transmit staging RAM, and the bottom row the key tables of the cluster's two
-CMAC engines. Each MAC keeps its bridge and its two queues at the right end of an outer row.
+staging RAM, receive filter table and transmit staging RAM. The bottom row holds the shared CMAC key store on
+both sides of the router's sites, its two key word blocks on the left and its two K1 blocks on the right, so that
+every CMAC engine reaches it over half the die at most. Each MAC keeps its bridge and its two queues at the right
+end of an outer row.
 
 The 40 block RAMs of the two CAN FIFO banks take the sites that are left, column by column from the left edge,
 where the CAN pins of bank 6 are. Within a column the rows are filled from the top. The first group's receive RAM
@@ -57,8 +59,8 @@ Reasons
 Without a floorplan the placer put each message RAM's sixteen blocks where it liked, often fifteen in a row in one
 run of columns, and the buffer manager around them became the densest routing of the die. Router2 never brought its
 overuse to zero (best 3,151 overused wires). Splitting every 72-bit word across two rows halves the write fanout and
-the read gather that each row carries, and the logic between the rows serves both. Fixing the engine's and the
-CMAC engines' blocks in the outer rows keeps those units out of the band that the buffer manager needs.
+the read gather that each row carries, and the logic between the rows serves both. Fixing the engine's blocks in the
+top row keeps that unit out of the band that the buffer manager needs.
 
 With the strips alone one seed in three routed, and the rest stalled at a few hundred overused wires in the strip
 that the router's inputs from the other clusters crossed. Fixing the router's blocks in the centre columns gives

@@ -191,19 +191,36 @@ FlexRay protocol engine section of the specification.
 CMAC keys, window 0x0020
 ------------------------
 
-=======  ================  ====  ==============================================================
-Offset   Register          Type  Meaning
-=======  ================  ====  ==============================================================
-0x0000   KEY_WORD0         w     key bytes 0 to 3, byte 0 in bits 31:24
-0x0004   KEY_WORD1         w     key bytes 4 to 7
-0x0008   KEY_WORD2         w     key bytes 8 to 11
-0x000C   KEY_WORD3         w     key bytes 12 to 15
-0x0010   KEY_WRITE         w     bits 3:0 key index: writes the four words into that key of
-                                 every CMAC engine, which then derives its subkey
-0x0014   KEY_READY         r     bit *k* set when key *k* is ready in every engine
-=======  ================  ====  ==============================================================
+Every key slot has two copies and an active bit, and every CMAC engine reads the one key store. You write a key
+into the inactive copy of its slot and then make that copy active with one register write, so a message never sees
+half a key. To load or change the key of slot *k*:
 
-Keys cannot be read back. A core reset clears every key.
+#. Write the four words of the key to 0x0010 *k* + 0x0 to 0x0010 *k* + 0xC, word 3 last. Each word write clears bit
+   *k* of ``KEY_STATUS``, and the write of word 3 starts the K1 derivation.
+#. Read ``KEY_STATUS`` until bit *k* is set (the derivation takes about 70 core cycles while engine 0 has no receive
+   block).
+#. Write *k* to ``KEY_ACTIVATE``. Bit *k* of ``KEY_READY`` is then set, and bit *k* of ``KEY_ACTIVE`` has changed.
+
+An engine takes the active copy when the first block of a message starts and keeps it to the end of the message.
+After an activation the previous key stays in the inactive copy, so a second activation returns to it.
+
+=============  ================  ====  ==============================================================
+Offset         Register          Type  Meaning
+=============  ================  ====  ==============================================================
+0x0000-0x00FC  KEY_WORD          w     word *w* of slot *k* at 0x0010 *k* + 4 *w*, key bytes 4 *w* to
+                                       4 *w* + 3 with the first in bits 31:24, written into the
+                                       inactive copy
+0x0100         KEY_READY         r     bit *k* set when the active copy of slot *k* holds a key and its K1
+0x0104         KEY_ACTIVATE      w     bits 3:0 slot, swaps its active and inactive copy; answered with
+                                       an error and ignored while bit *k* of KEY_STATUS is clear
+0x0108         KEY_STATUS        r     bit *k* set when the inactive copy of slot *k* holds a key and its
+                                       K1, bit 16 + *k* set while the K1 of slot *k* waits for derivation
+0x010C         KEY_ACTIVE        r     bit *k* is the number of the active copy of slot *k*, 0 after reset
+=============  ================  ====  ==============================================================
+
+Keys cannot be read back. A read of a key word and a write to a read-only register are answered with an error. A
+core reset clears every key and every flag and makes copy 0 active. The window holds the answer to any access for
+up to 20 core cycles while a key word waits for the store's write cycle.
 
 Uplinks, windows 0x0040 and 0x0041
 -----------------------------------
@@ -326,7 +343,10 @@ Verdict write against the router reading the   the verdict waits in its channel 
 previous entry
 Host routing table write against a lookup      the write waits for a cycle without a lookup, and a lookup in the
                                                cycle of the write sees the old entry
-Key write during a CMAC message                the engine flags the message, and its tag is not used
+Key activation during a CMAC message           a message whose first block started before the activation ends
+                                               under the old key, a later one under the new key
+Key word write into the copy that a CMAC       the engine flags the message, and its tag is not used
+message still uses
 Configuration write while a protocol engine    refused with an error
 runs
 Configuration write in the accesses after a    refused with an error until RUN is 0, 8 core cycles have passed

@@ -20,7 +20,7 @@ Unit                                          Count  Clocks       Source
 FlexRay protocol engine (codec, timing,       4      proto, core  ``rtl/flexray/fr_engine.sv``
 clock sync, media access, filters, staging)
 FlexRay buffer manager and 32 KB message RAM  4      core         ``rtl/flexray/fr_buffer_manager.sv``
-AES-128 CMAC engine                           8      core         ``rtl/cmac``
+AES-128 CMAC engine, shared key store         8, 1   core         ``rtl/cmac``
 Router, routing table, packer                 1      core         ``rtl/router``
 Gigabit MAC transmitter and bridge            2      core, gtx    ``rtl/mac``
 Gigabit MAC receiver and PHY management       2      rx0/1, core  ``rtl/mac``
@@ -225,8 +225,9 @@ Item                       Definition
 secured PDU                authentic PDU, then TFV bytes of freshness, then TMAC bytes of MAC
 data to authenticate       data ID (2 bytes, big-endian), authentic PDU, freshness value (8 bytes,
                            big-endian)
-MAC                        AES-128 CMAC of the data to authenticate, subkeys K1 and K2 derived
-                           when the key is written
+MAC                        AES-128 CMAC of the data to authenticate under the copy of the key
+                           that was active when the message's first block started, K1 derived
+                           when the key is written, K2 formed from K1
 truncated MAC              the first TMAC bytes of the MAC
 truncated freshness        the last TFV bytes of the big-endian freshness value
 authentic PDU length       payload length less TFV and TMAC

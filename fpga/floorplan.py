@@ -14,7 +14,11 @@ ENGINE_ROW = [
     "engine.filter.table_cdc_src.memory.0.0", "engine.filter.table_cdc_src.memory.0.1",
     "engine.tx_staging.ram.memory.0.0", "engine.tx_staging.ram.memory.0.1",
 ]
-CMAC_ROW = ["g_cmac[0].cmac.u_subkey_table.memory.0.0", "g_cmac[1].cmac.u_subkey_table.memory.0.0"]
+# Shared CMAC key store on the bottom row, its key words left and its K1 rows right of the router's sites
+KEY_STORE_CELLS = (
+    ["subsystem.key_store.key_memory.memory.0.0", "subsystem.key_store.key_memory.memory.0.1"],
+    ["subsystem.key_store.subkey_memory.memory.0.0", "subsystem.key_store.subkey_memory.memory.0.1"],
+)
 STRIP_SITES = 12
 
 # Router in the centre columns, between the strips of clusters 1 and 2, and each MAC at the right end of the
@@ -87,12 +91,11 @@ else:
                 fix(prefix + name, row_y, first + index)
                 fixed += 1
 
-        # Place the engine on the top row and the CMAC key tables on the bottom row, centred in the strip
-        for row_y, names in ((row_ys[0], ENGINE_ROW), (row_ys[3], CMAC_ROW)):
-            start = first + (0 if cluster == 3 else (STRIP_SITES - len(names)) // 2)
-            for index, name in enumerate(names):
-                fix(prefix + name, row_y, start + index)
-                fixed += 1
+        # Place the engine on the top row, centred in the strip
+        start = first + (0 if cluster == 3 else (STRIP_SITES - len(ENGINE_ROW)) // 2)
+        for index, name in enumerate(ENGINE_ROW):
+            fix(prefix + name, row_ys[0], start + index)
+            fixed += 1
 
         columns = (rows[row_ys[1]][first][0], rows[row_ys[1]][first + STRIP_SITES - 1][0])
         print(f"floorplan: cluster {cluster} in columns {columns[0]} to {columns[1]}")
@@ -107,6 +110,14 @@ else:
             fix(f"subsystem.g_mac[{mac}].{name}", row_y, len(rows[row_y]) - len(MAC_CELLS) + index)
             fixed += 1
     print("floorplan: router in the centre columns, MACs at the right ends of the outer rows")
+
+    # Place the key store beside the router on the bottom row, two sites on each side
+    for first, names in zip((2 * STRIP_SITES - 2, 2 * STRIP_SITES + ROUTER_SITES), KEY_STORE_CELLS):
+        for index, name in enumerate(names):
+            fix(name, row_ys[3], first + index)
+            fixed += 1
+    print(f"floorplan: key store on row {row_ys[3]}, sites {2 * STRIP_SITES - 2} to {2 * STRIP_SITES - 1} and "
+          f"{2 * STRIP_SITES + ROUTER_SITES} to {2 * STRIP_SITES + ROUTER_SITES + 1}")
 
     # Place the CAN FIFO banks column by column from the left edge in the sites left free
     can_names = [name for group in CAN_GROUPS for name in group]

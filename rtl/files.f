@@ -12,6 +12,7 @@ rtl/clkrst/gw_reset_sync.sv
 rtl/cmac/gw_cmac.sv
 rtl/cmac/gw_cmac_aes.sv
 rtl/cmac/gw_cmac_context.sv
+rtl/cmac/gw_cmac_key_store.sv
 rtl/cmac/gw_cmac_sbox.sv
 rtl/common/gw_cdc_fifo.sv
 rtl/common/gw_cdc_flush.sv

@@ -22,14 +22,18 @@ module gw_cmac_context #(
 
   input  logic                   drop,
 
-  input  logic                   key_write,
-  input  logic [KEY_INDEX_W-1:0] key_write_index,
+  input  logic                   key_notice,
+  input  logic [KEY_INDEX_W-1:0] key_notice_index,
+  input  logic                   key_notice_copy,
+  input  logic                   copy_write,
+  input  logic                   copy_value,
 
   output logic                   block_ready,
   output logic                   block_first,
   output logic                   block_last,
   output logic                   block_complete,
   output logic [KEY_INDEX_W-1:0] key_index,
+  output logic                   key_copy,
   output logic                   block_parity,
 
   output logic                   write_request,
@@ -54,6 +58,7 @@ module gw_cmac_context #(
   logic        end_parity;
   logic        end_complete;
   logic        marked;
+  logic        copy_known;
   logic [15:0] data_id;
   logic [1:0]  id_lane;
   logic [7:0]  word_lane;
@@ -103,6 +108,8 @@ module gw_cmac_context #(
     if (!rst_n) begin
       active          <= 1'b0;
       key_index       <= '0;
+      key_copy        <= 1'b0;
+      copy_known      <= 1'b0;
       pdu_left        <= 8'd0;
       position        <= 6'd0;
       oldest          <= 2'd0;
@@ -125,6 +132,7 @@ module gw_cmac_context #(
       end else if (start_accept) begin
         active          <= 1'b1;
         key_index       <= start_key_index;
+        copy_known      <= 1'b0;
         pdu_left        <= start_length;
         position        <= 6'd0;
         oldest          <= 2'd0;
@@ -135,7 +143,7 @@ module gw_cmac_context #(
         freshness_lane  <= 8'd0;
         block_first     <= 1'b1;
         block_ready     <= 1'b0;
-        key_changed     <= key_write && key_write_index == start_key_index;
+        key_changed     <= 1'b0;
       end else begin
         if (byte_step) begin
           position <= position + 6'd1;
@@ -167,7 +175,12 @@ module gw_cmac_context #(
           oldest      <= oldest + 2'd1;
           block_first <= 1'b0;
         end
-        if (active && key_write && key_write_index == key_index)
+        // Flag a write to the key copy in use
+        if (copy_write) begin
+          key_copy   <= copy_value;
+          copy_known <= 1'b1;
+        end
+        if (active && copy_known && key_notice && key_notice_index == key_index && key_notice_copy == key_copy)
           key_changed <= 1'b1;
 
         // Flag a ready block one cycle late, and never in the cycle after it finishes

@@ -20,11 +20,23 @@ module gw_fr_cluster
 
   input  logic [63:0]  time_base,
 
-  // Key writes, broadcast to every engine
-  input  logic         key_write,
-  input  logic [3:0]   key_write_index,
-  input  logic [127:0] key_write_data,
-  output logic [15:0]  key_ready [2],
+  // Key store, one request per channel, derivation on channel 0 of cluster 0
+  input  logic [15:0]     key_ready,
+  output logic [1:0]      key_request,
+  output logic [1:0][3:0] key_request_index,
+  output logic [1:0][1:0] key_request_select,
+  input  logic [1:0]      key_grant,
+  input  logic            key_grant_copy,
+  input  logic [31:0]     key_word,
+  input  logic [32:0]     subkey_word,
+  input  logic            key_notice,
+  input  logic [3:0]      key_notice_index,
+  input  logic            key_notice_copy,
+  input  logic            derive_request,
+  input  logic [3:0]      derive_index,
+  output logic            derive_result_valid,
+  output logic [31:0]     derive_result,
+  output logic            derive_done,
 
   // Register bus, registers or message RAM window
   input  logic         reg_req,
@@ -145,10 +157,26 @@ module gw_fr_cluster
   logic [127:0] cmac_tx_tag [2];
   logic         cmac_tx_key_changed [2];
 
+  // Only channel 0 can derive, so the derivation outputs of channel 1 stay open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  derive_valid_channel;
+  logic [31:0] derive_result_channel [2];
+  logic [1:0]  derive_done_channel;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign derive_result_valid = derive_valid_channel[0];
+  assign derive_result       = derive_result_channel[0];
+  assign derive_done         = derive_done_channel[0];
+
   for (genvar channel = 0; channel < 2; channel++) begin : g_cmac
-    gw_cmac cmac (
+    gw_cmac #(.DERIVE(CLUSTER == 0 && channel == 0)) cmac (
       .core_clk, .core_rst_n,
-      .key_write, .key_write_index, .key_write_data, .key_ready(key_ready[channel]),
+      .key_ready, .key_request(key_request[channel]), .key_request_index(key_request_index[channel]),
+      .key_request_select(key_request_select[channel]), .key_grant(key_grant[channel]), .key_grant_copy,
+      .key_word, .subkey_word, .key_notice, .key_notice_index, .key_notice_copy,
+      .derive_request, .derive_index,
+      .derive_result_valid(derive_valid_channel[channel]), .derive_result(derive_result_channel[channel]),
+      .derive_done(derive_done_channel[channel]),
       .rx_start_valid(cmac_rx_start_valid[channel]), .rx_start_ready(cmac_rx_start_ready[channel]),
       .rx_key_index(cmac_rx_key_index[channel]), .rx_data_id(cmac_rx_data_id[channel]),
       .rx_length(cmac_rx_length[channel]),

@@ -175,11 +175,17 @@ module gw_subsystem
   );
 
   // Clock, reset, MAC and key registers
-  logic         key_write;
-  logic [3:0]   key_write_index;
-  logic [127:0] key_write_data;
-  logic [15:0]  key_ready [FR_CLUSTERS][2];
-  logic [15:0]  key_ready_all;
+  logic         key_word_write;
+  logic [3:0]   key_word_index;
+  logic [1:0]   key_word_column;
+  logic [31:0]  key_word_data;
+  logic         key_activate;
+  logic [3:0]   key_activate_index;
+  logic         key_busy;
+  logic [15:0]  key_ready;
+  logic [15:0]  key_standby;
+  logic [15:0]  key_deriving;
+  logic [15:0]  key_active;
   logic [47:0]  mac_destination [UPLINKS];
   logic [47:0]  mac_source [UPLINKS];
   logic [15:0]  mac_ethertype [UPLINKS];
@@ -193,13 +199,6 @@ module gw_subsystem
   logic [1:0]   mdio_start, mdio_busy, mdio_no_answer, phy_reset_request, phy_interrupt;
   logic [26:0]  mdio_command [UPLINKS];
   logic [15:0]  mdio_read_data [UPLINKS];
-
-  always_comb begin
-    key_ready_all = '1;
-    for (int cluster = 0; cluster < FR_CLUSTERS; cluster++) begin
-      key_ready_all &= key_ready[cluster][0] & key_ready[cluster][1];
-    end
-  end
 
   gw_system_regs system_regs (
     .core_clk, .core_rst_n,
@@ -215,10 +214,42 @@ module gw_subsystem
     .mdio_no_answer, .mdio_read_data, .phy_reset_request, .phy_link_down, .phy_interrupt,
     .key_req(slave_req[SLAVE_KEYS]), .key_ack(slave_ack[SLAVE_KEYS]), .key_rdata(slave_rdata[SLAVE_KEYS]),
     .key_error(slave_error[SLAVE_KEYS]),
-    .key_write, .key_write_index, .key_write_data, .key_ready(key_ready_all)
+    .key_word_write, .key_word_index, .key_word_column, .key_word_data, .key_activate, .key_activate_index,
+    .key_busy, .key_ready, .key_standby, .key_deriving, .key_active
   );
   assign slave_rdata[SLAVE_MAC]     = mac_rdata[0];
   assign slave_rdata[SLAVE_MAC + 1] = mac_rdata[1];
+
+  // Shared CMAC key store
+  // Engine 2c + channel belongs to cluster c, so clusters 0 and 1 read on port 0 and clusters 2 and 3 on port 1.
+  localparam int ENGINES = 2 * FR_CLUSTERS;
+
+  logic [ENGINES-1:0] key_request;
+  logic [3:0]         key_request_index [ENGINES];
+  logic [1:0]         key_request_select [ENGINES];
+  logic [ENGINES-1:0] key_grant;
+  logic [1:0]         key_grant_copy;
+  logic [31:0]        key_word [2];
+  logic [32:0]        subkey_word [2];
+  logic               key_notice;
+  logic [3:0]         key_notice_index;
+  logic               key_notice_copy;
+  logic               derive_request;
+  logic [3:0]         derive_index;
+  logic               derive_result_valid;
+  logic [31:0]        derive_result;
+  logic               derive_done;
+
+  gw_cmac_key_store #(.ENGINES(ENGINES)) key_store (
+    .core_clk, .core_rst_n,
+    .word_write(key_word_write), .word_index(key_word_index), .word_column(key_word_column),
+    .word_data(key_word_data), .activate(key_activate), .activate_index(key_activate_index),
+    .busy(key_busy), .ready(key_ready), .standby(key_standby), .deriving(key_deriving), .active(key_active),
+    .request(key_request), .request_index(key_request_index), .request_select(key_request_select),
+    .grant(key_grant), .grant_copy(key_grant_copy), .key_word, .subkey_word,
+    .notice(key_notice), .notice_index(key_notice_index), .notice_copy(key_notice_copy),
+    .derive_request, .derive_index, .derive_result_valid, .derive_result, .derive_done
+  );
 
   // FlexRay clusters
   logic        entry_valid   [FR_CHANNELS];
@@ -244,7 +275,14 @@ module gw_subsystem
   end
 
   for (genvar cluster = 0; cluster < FR_CLUSTERS; cluster++) begin : g_cluster
-    logic [15:0] cluster_key_ready     [2];
+    logic [1:0]      cluster_key_request;
+    logic [1:0][3:0] cluster_key_request_index;
+    logic [1:0][1:0] cluster_key_request_select;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic            cluster_derive_valid;
+    logic [31:0]     cluster_derive_result;
+    logic            cluster_derive_done;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        cluster_entry_valid   [2];
     logic        cluster_entry_ready   [2];
     logic [63:0] cluster_entry_data    [2];
@@ -256,7 +294,12 @@ module gw_subsystem
       .rxd(fr_rxd[2*cluster +: 2]), .txd(fr_txd[2*cluster +: 2]), .txen_n(fr_txen_n[2*cluster +: 2]),
       .bden(fr_bden[2*cluster +: 2]),
       .time_base,
-      .key_write, .key_write_index, .key_write_data, .key_ready(cluster_key_ready),
+      .key_ready, .key_request(cluster_key_request), .key_request_index(cluster_key_request_index),
+      .key_request_select(cluster_key_request_select), .key_grant(key_grant[2*cluster +: 2]),
+      .key_grant_copy(key_grant_copy[cluster / 2]), .key_word(key_word[cluster / 2]),
+      .subkey_word(subkey_word[cluster / 2]), .key_notice, .key_notice_index, .key_notice_copy,
+      .derive_request, .derive_index, .derive_result_valid(cluster_derive_valid),
+      .derive_result(cluster_derive_result), .derive_done(cluster_derive_done),
       .reg_req(slave_req[SLAVE_CLUSTER + cluster]), .reg_write(slave_write), .reg_addr(slave_addr),
       .reg_window_mram(reg_addr[19]), .reg_wdata(slave_wdata),
       .reg_ack(slave_ack[SLAVE_CLUSTER + cluster]), .reg_rdata(slave_rdata[SLAVE_CLUSTER + cluster]),
@@ -270,7 +313,9 @@ module gw_subsystem
     // Connect the channels one by one
     // Icarus connects no slice of an unpacked array to a port, so each element is assigned alone.
     for (genvar channel = 0; channel < 2; channel++) begin : g_channel
-      assign key_ready[cluster][channel]        = cluster_key_ready[channel];
+      assign key_request[2*cluster + channel]        = cluster_key_request[channel];
+      assign key_request_index[2*cluster + channel]  = cluster_key_request_index[channel];
+      assign key_request_select[2*cluster + channel] = cluster_key_request_select[channel];
       assign entry_valid[2*cluster + channel]   = cluster_entry_valid[channel];
       assign cluster_entry_ready[channel]       = entry_ready[2*cluster + channel];
       assign entry_data[2*cluster + channel]    = cluster_entry_data[channel];
@@ -278,6 +323,11 @@ module gw_subsystem
       assign cluster_entry_release[channel]     = entry_release[2*cluster + channel];
     end
   end
+
+  // Take the derivation results from the engine that runs them
+  assign derive_result_valid = g_cluster[0].cluster_derive_valid;
+  assign derive_result       = g_cluster[0].cluster_derive_result;
+  assign derive_done         = g_cluster[0].cluster_derive_done;
 
   // Bus drivers awake, transceivers enabled
   assign fr_stbn = '1;

@@ -52,13 +52,18 @@ module gw_system_regs (
   output logic         key_ack,
   output logic [31:0]  key_rdata,
   output logic         key_error,
-  output logic         key_write,
-  output logic [3:0]   key_write_index,
-  output logic [127:0] key_write_data,
-  input  logic [15:0]  key_ready
+  output logic         key_word_write,
+  output logic [3:0]   key_word_index,
+  output logic [1:0]   key_word_column,
+  output logic [31:0]  key_word_data,
+  output logic         key_activate,
+  output logic [3:0]   key_activate_index,
+  input  logic         key_busy,
+  input  logic [15:0]  key_ready,
+  input  logic [15:0]  key_standby,
+  input  logic [15:0]  key_deriving,
+  input  logic [15:0]  key_active
 );
-
-  logic [127:0] key_staging;
 
   // Clock and reset registers
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -177,42 +182,54 @@ module gw_system_regs (
     end
   end
 
-  // Key registers: four data words, then the index write broadcasts the key
+  // Key registers
+  // A key word goes straight into the inactive copy of its slot, so the window holds every access while
+  // the store still has a word to write.
+  wire key_take = key_req && !key_ack && !key_busy;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      key_ack         <= 1'b0;
-      key_rdata       <= '0;
-      key_error       <= 1'b0;
-      key_write       <= 1'b0;
-      key_write_index <= '0;
-      key_write_data  <= '0;
-      key_staging     <= '0;
+      key_ack            <= 1'b0;
+      key_rdata          <= '0;
+      key_error          <= 1'b0;
+      key_word_write     <= 1'b0;
+      key_word_index     <= '0;
+      key_word_column    <= '0;
+      key_word_data      <= '0;
+      key_activate       <= 1'b0;
+      key_activate_index <= '0;
     end else begin
-      key_ack   <= key_req && !key_ack;
-      key_rdata <= '0;
-      key_error <= 1'b0;
-      key_write <= 1'b0;
-      if (key_req && !key_ack) begin
-        case (reg_addr)
-          16'h0000: if (reg_write) key_staging[127:96] <= reg_wdata; else key_error <= 1'b1;
-          16'h0004: if (reg_write) key_staging[95:64]  <= reg_wdata; else key_error <= 1'b1;
-          16'h0008: if (reg_write) key_staging[63:32]  <= reg_wdata; else key_error <= 1'b1;
-          16'h000C: if (reg_write) key_staging[31:0]   <= reg_wdata; else key_error <= 1'b1;
-          16'h0010: begin
-            if (reg_write) begin
-              key_write       <= 1'b1;
-              key_write_index <= reg_wdata[3:0];
-              key_write_data  <= key_staging;
-            end else begin
-              key_error <= 1'b1;
+      key_ack        <= key_take;
+      key_rdata      <= '0;
+      key_error      <= 1'b0;
+      key_word_write <= 1'b0;
+      key_activate   <= 1'b0;
+      if (key_take) begin
+        if (reg_addr[15:8] == 8'h00) begin
+          if (reg_write) begin
+            key_word_write  <= 1'b1;
+            key_word_index  <= reg_addr[7:4];
+            key_word_column <= reg_addr[3:2];
+            key_word_data   <= reg_wdata;
+          end else begin
+            key_error <= 1'b1;
+          end
+        end else begin
+          case (reg_addr)
+            16'h0100: key_rdata <= {16'd0, key_ready};
+            16'h0104: begin
+              if (reg_write && key_standby[reg_wdata[3:0]]) begin
+                key_activate       <= 1'b1;
+                key_activate_index <= reg_wdata[3:0];
+              end
+              if (!reg_write || !key_standby[reg_wdata[3:0]]) key_error <= 1'b1;
             end
-          end
-          16'h0014: begin
-            key_rdata <= {16'd0, key_ready};
-            if (reg_write) key_error <= 1'b1;
-          end
-          default: key_error <= 1'b1;
-        endcase
+            16'h0108: key_rdata <= {key_deriving, key_standby};
+            16'h010C: key_rdata <= {16'd0, key_active};
+            default:  key_error <= 1'b1;
+          endcase
+          if (reg_write && reg_addr != 16'h0104) key_error <= 1'b1;
+        end
       end
     end
   end

@@ -145,17 +145,20 @@ void GatewayConfig::write_secured_receive(unsigned cluster, unsigned entry, cons
 
 bool GatewayConfig::load_key(unsigned index, const gwmodel::Block& key)
 {
+    // Write the inactive copy of the slot, wait for its K1, then make it the active copy
     std::vector<uint32_t> words;
     for (unsigned i = 0; i < 4; i++) {
         words.push_back((static_cast<uint32_t>(key[4 * i]) << 24) | (key[4 * i + 1] << 16) | (key[4 * i + 2] << 8) |
                         key[4 * i + 3]);
     }
-    words.push_back(index & 15);
-    host_.burst_write(WINDOW_KEYS, words);
-    bool ready = board_.bench.run_until(
-        [&] { return (host_.reg_read(WINDOW_KEYS + 0x14) >> index) & 1; }, 100 * PS_PER_US);
-    board_.bench.check(ready, "key " + std::to_string(index) + " ready in every engine");
-    return ready;
+    host_.burst_write(WINDOW_KEYS + KEY_WORDS + 0x10 * (index & 15), words);
+    bool standby = board_.bench.run_until(
+        [&] { return (host_.reg_read(WINDOW_KEYS + KEY_STATUS) >> index) & 1; }, 100 * PS_PER_US);
+    board_.bench.check(standby, "key " + std::to_string(index) + " derived in its inactive copy");
+    host_.reg_write(WINDOW_KEYS + KEY_ACTIVATE, index & 15);
+    bool ready = (host_.reg_read(WINDOW_KEYS + KEY_READY) >> index) & 1;
+    board_.bench.check(ready, "key " + std::to_string(index) + " active and ready");
+    return standby && ready;
 }
 
 void GatewayConfig::load_route_table(const gwmodel::RouteTable& table)

@@ -57,6 +57,13 @@ constexpr uint32_t ROUTER_MISSES = WINDOW_ROUTER + 0x18;
 constexpr uint32_t PACKER_PRIORITY_FLUSH = WINDOW_PACKER + 0x00;
 constexpr uint32_t PACKER_BULK_FLUSH = WINDOW_PACKER + 0x04;
 
+// CMAC key window, slot k word w at KEY_WORDS + 0x10 k + 4 w
+constexpr uint32_t KEY_WORDS = 0x0000;
+constexpr uint32_t KEY_READY = 0x0100;
+constexpr uint32_t KEY_ACTIVATE = 0x0104;
+constexpr uint32_t KEY_STATUS = 0x0108;
+constexpr uint32_t KEY_ACTIVE = 0x010C;
+
 constexpr unsigned POC_NORMAL_ACTIVE = 4;
 
 inline uint32_t cluster_register(unsigned cluster, uint32_t offset)

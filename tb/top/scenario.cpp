@@ -21,7 +21,7 @@ gwmodel::ClusterParameters short_cluster()
 
 namespace {
 
-// Every CMAC engine shares one key table, so each index has one key for all clusters
+// Every CMAC engine reads the one key store, so each slot has one key for all clusters
 gwmodel::Block test_key(unsigned index)
 {
     gwmodel::Block key;
@@ -187,7 +187,7 @@ bool Scenario::units_present()
         {cluster_register(0, FR_STATE), "FlexRay cluster registers"},
         {cluster_register(0, BM_STATUS), "FlexRay buffer manager"},
         {mram_address(0, MRAM_STATUS), "message RAM"},
-        {WINDOW_KEYS + 0x14, "CMAC key registers"},
+        {WINDOW_KEYS + KEY_READY, "CMAC key registers"},
         {ROUTER_ENTRIES, "router"},
         {PACKER_PRIORITY_FLUSH, "packer"},
         {WINDOW_MAC + 0x10, "uplink transmitter"},

@@ -4,7 +4,7 @@
 import json
 import sys
 
-BLOCK_RAMS = 1
+BLOCK_RAMS = 4
 
 
 def main():
@@ -29,14 +29,14 @@ def main():
             return 1
         print(f"timing: {cell} {utilization[cell]['used']}")
 
-    # Require the key and K1 tables in block RAM and refuse multipliers
-    # The key table takes four blocks for its 128-bit rows and K1 one, so any other count means that a
-    # table went to distributed RAM or that another memory was mapped to block RAM.
+    # Require the key store in block RAM and refuse multipliers
+    # The key words and the K1 rows take two blocks each, so any other count means that a store memory
+    # went to distributed RAM or that another memory was mapped to block RAM.
     if utilization["DP16KD"]["used"] != BLOCK_RAMS:
-        print(f"timing: FAIL, the engine uses {utilization['DP16KD']['used']} DP16KD, expected {BLOCK_RAMS}")
+        print(f"timing: FAIL, the design uses {utilization['DP16KD']['used']} DP16KD, expected {BLOCK_RAMS}")
         return 1
     if utilization["MULT18X18D"]["used"] != 0:
-        print("timing: FAIL, the engine uses MULT18X18D")
+        print("timing: FAIL, the design uses MULT18X18D")
         return 1
 
     # Compare the achieved frequency with the requirement

@@ -4,10 +4,12 @@ module tb_cmac_reset;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
-  logic         key_write = 1'b0;
-  logic [3:0]   key_write_index = 4'd0;
-  logic [127:0] key_write_data = 128'h2b7e151628aed2a6abf7158809cf4f3c;
-  logic [15:0]  key_ready;
+  logic         word_write = 1'b0;
+  logic [1:0]   word_column = 2'd0;
+  logic [31:0]  word_data = 32'h0;
+  logic         activate = 1'b0;
+  logic         busy;
+  logic [15:0]  key_ready, standby, deriving, active;
   logic         rx_start_valid = 1'b0, tx_start_valid = 1'b0;
   logic         rx_start_ready, tx_start_ready;
   logic         rx_word_valid = 1'b0, tx_word_valid = 1'b0;
@@ -23,11 +25,46 @@ module tb_cmac_reset;
   logic         handshake;
 
   // Tag of data ID 0102, no PDU and freshness 0 under the RFC 4493 key, from the software model
+  logic [127:0] key = 128'h2b7e151628aed2a6abf7158809cf4f3c;
   logic [127:0] expected = 128'hb4a84dfa7d116f47d11bf8faee85f8f9;
 
-  gw_cmac dut (
+  logic [1:0]  request;
+  logic [3:0]  request_index [2];
+  logic [1:0]  request_select [2];
+  logic [1:0]  grant;
+  logic [1:0]  grant_copy;
+  logic [31:0] key_word [2];
+  logic [32:0] subkey_word [2];
+  logic        notice;
+  logic [3:0]  notice_index;
+  logic        notice_copy;
+  logic        derive_request;
+  logic [3:0]  derive_index;
+  logic        derive_valid;
+  logic [31:0] derive_result;
+  logic        derive_done;
+
+  // Key store with one engine on port 0 and none on port 1
+  assign request[1]        = 1'b0;
+  assign request_index[1]  = 4'd0;
+  assign request_select[1] = 2'b00;
+
+  gw_cmac_key_store #(.ENGINES(2)) key_store (
     .core_clk, .core_rst_n,
-    .key_write, .key_write_index, .key_write_data, .key_ready,
+    .word_write, .word_index(4'd0), .word_column, .word_data, .activate, .activate_index(4'd0),
+    .busy, .ready(key_ready), .standby, .deriving, .active,
+    .request, .request_index, .request_select, .grant, .grant_copy, .key_word, .subkey_word,
+    .notice, .notice_index, .notice_copy, .derive_request, .derive_index,
+    .derive_result_valid(derive_valid), .derive_result, .derive_done
+  );
+
+  gw_cmac #(.DERIVE(1'b1)) dut (
+    .core_clk, .core_rst_n,
+    .key_ready, .key_request(request[0]), .key_request_index(request_index[0]),
+    .key_request_select(request_select[0]), .key_grant(grant[0]), .key_grant_copy(grant_copy[0]),
+    .key_word(key_word[0]), .subkey_word(subkey_word[0]),
+    .key_notice(notice), .key_notice_index(notice_index), .key_notice_copy(notice_copy),
+    .derive_request, .derive_index, .derive_result_valid(derive_valid), .derive_result, .derive_done,
     .rx_start_valid, .rx_start_ready, .rx_key_index(4'd0), .rx_data_id(16'h0102), .rx_length(8'd0),
     .rx_word_valid, .rx_word_ready, .rx_word(64'h0),
     .rx_freshness_valid, .rx_freshness_ready, .rx_freshness(64'h0),
@@ -40,9 +77,10 @@ module tb_cmac_reset;
 
   always #10 core_clk = ~core_clk;
 
-  wire [25:0] controls = {key_ready, rx_start_ready, tx_start_ready, rx_word_ready, tx_word_ready,
+  wire [76:0] controls = {key_ready, standby, deriving, active, busy, grant, request,
+                          rx_start_ready, tx_start_ready, rx_word_ready, tx_word_ready,
                           rx_freshness_ready, tx_freshness_ready, rx_tag_valid, tx_tag_valid,
-                          rx_key_changed, tx_key_changed};
+                          rx_key_changed, tx_key_changed, notice, derive_request};
 
   // Check every control output for unknown bits
   task automatic check_known(input string when);
@@ -69,11 +107,26 @@ module tb_cmac_reset;
     @(posedge core_clk);
     #1 rx_start_valid = 1'b0;
 
-    // Write a key and finish the empty-PDU message
-    $display("reset: key write and a ten-byte message");
-    key_write = 1'b1;
+    // Write the key word by word, activate it and finish the empty-PDU message
+    $display("reset: key write, activation and a ten-byte message");
+    for (int column = 0; column < 4; column++) begin
+      while (busy) @(posedge core_clk);
+      #1 word_write = 1'b1;
+      word_column = 2'(column);
+      word_data = key[127 - 32*column -: 32];
+      @(posedge core_clk);
+      #1 word_write = 1'b0;
+      check_known("while writing the key");
+      @(posedge core_clk);
+      #1;
+    end
+    while (!standby[0]) begin
+      @(posedge core_clk);
+      #1 check_known("while deriving");
+    end
+    activate = 1'b1;
     @(posedge core_clk);
-    #1 key_write = 1'b0;
+    #1 activate = 1'b0;
     rx_freshness_valid = 1'b1;
     repeat (200) begin
       @(negedge core_clk);

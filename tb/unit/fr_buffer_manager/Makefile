@@ -3,12 +3,12 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/fr_bm
 RTL   := $(addprefix $(ROOT)/rtl/, common/gw_pkg.sv common/gw_secded_pkg.sv common/gw_secded_encode.sv \
-           common/gw_secded_decode.sv wrap/gw_sram_1r1w.sv wrap/gw_sram_1r1w_clear.sv flexray/fr_mram_arbiter.sv \
+           common/gw_secded_decode.sv wrap/gw_sram_1r1w.sv wrap/gw_sram_1r1w_clear.sv wrap/gw_sram_2rw.sv flexray/fr_mram_arbiter.sv \
            flexray/fr_mram_banks.sv flexray/fr_mram_init.sv flexray/fr_mram_host.sv flexray/fr_mram.sv flexray/fr_ring.sv \
            flexray/fr_secoc_verify.sv flexray/fr_snapshot.sv flexray/fr_bm_host_gate.sv flexray/fr_bm_trace.sv \
            flexray/fr_bm_regs.sv flexray/fr_bm_read_mux.sv flexray/fr_bm_write_mux.sv \
            flexray/fr_buffer_manager.sv)
-CMAC  := $(addprefix $(ROOT)/rtl/cmac/, gw_cmac_sbox.sv gw_cmac_aes.sv gw_cmac_context.sv gw_cmac.sv)
+CMAC  := $(addprefix $(ROOT)/rtl/cmac/, gw_cmac_sbox.sv gw_cmac_aes.sv gw_cmac_context.sv gw_cmac.sv gw_cmac_key_store.sv)
 MODEL := $(addprefix $(ROOT)/model/src/, aes.cpp secoc.cpp trace.cpp types.cpp)
 VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -O2 -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" \
           $(CURDIR)/lint.vlt

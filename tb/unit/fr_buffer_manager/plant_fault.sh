@@ -6,12 +6,12 @@ fault=${1:?usage: plant_fault.sh FAULT OUTPUT_DIR}
 out=${2:?usage: plant_fault.sh FAULT OUTPUT_DIR}
 root=$(cd ../../.. && pwd)
 files="rtl/common/gw_pkg.sv rtl/common/gw_secded_pkg.sv rtl/common/gw_secded_encode.sv rtl/common/gw_secded_decode.sv
-  rtl/wrap/gw_sram_1r1w.sv rtl/wrap/gw_sram_1r1w_clear.sv rtl/flexray/fr_mram_arbiter.sv rtl/flexray/fr_mram_banks.sv
+  rtl/wrap/gw_sram_1r1w.sv rtl/wrap/gw_sram_1r1w_clear.sv rtl/wrap/gw_sram_2rw.sv rtl/flexray/fr_mram_arbiter.sv rtl/flexray/fr_mram_banks.sv
   rtl/flexray/fr_mram_init.sv rtl/flexray/fr_mram_host.sv rtl/flexray/fr_mram.sv rtl/flexray/fr_ring.sv
   rtl/flexray/fr_secoc_verify.sv rtl/flexray/fr_snapshot.sv rtl/flexray/fr_bm_host_gate.sv rtl/flexray/fr_bm_trace.sv
   rtl/flexray/fr_bm_regs.sv rtl/flexray/fr_bm_read_mux.sv rtl/flexray/fr_bm_write_mux.sv
   rtl/flexray/fr_buffer_manager.sv rtl/cmac/gw_cmac_sbox.sv rtl/cmac/gw_cmac_aes.sv rtl/cmac/gw_cmac_context.sv
-  rtl/cmac/gw_cmac.sv"
+  rtl/cmac/gw_cmac.sv rtl/cmac/gw_cmac_key_store.sv"
 rm -rf "$out"
 mkdir -p "$out/rtl"
 rtl=""

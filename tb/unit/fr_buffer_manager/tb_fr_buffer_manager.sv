@@ -128,10 +128,93 @@ module tb_fr_buffer_manager
   assign start_taken  = {rx_start_valid[1] && rx_start_ready[1], rx_start_valid[0] && rx_start_ready[0]};
   assign abandon_seen = {dut.verify_abandon[1], dut.verify_abandon[0]};
 
+  // Load each key written at the port into the shared store: four words, then the activation
+  logic         load_busy;
+  logic         load_words;
+  logic [3:0]   load_index;
+  logic [1:0]   load_count;
+  logic [127:0] load_data;
+  logic         word_write;
+  logic [1:0]   word_column;
+  logic [31:0]  word_data;
+  logic         activate;
+  logic         store_busy;
+  logic [15:0]  store_ready;
+  logic [15:0]  store_standby;
+  logic [1:0]   request;
+  logic [3:0]   request_index [2];
+  logic [1:0]   request_select [2];
+  logic [1:0]   grant;
+  logic [1:0]   grant_copy;
+  logic [31:0]  key_word [2];
+  logic [32:0]  subkey_word [2];
+  logic         notice;
+  logic [3:0]   notice_index;
+  logic         notice_copy;
+  logic         derive_request;
+  logic [3:0]   derive_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]  store_deriving;
+  logic [15:0]  store_active;
+  logic [1:0]   derive_valid;
+  logic [31:0]  derive_result [2];
+  logic [1:0]   derive_done;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_busy   <= 1'b0;
+      load_words  <= 1'b0;
+      load_index  <= '0;
+      load_count  <= '0;
+      load_data   <= '0;
+      word_write  <= 1'b0;
+      word_column <= '0;
+      word_data   <= '0;
+      activate    <= 1'b0;
+    end else begin
+      word_write <= 1'b0;
+      activate   <= 1'b0;
+      if (key_write) begin
+        load_busy  <= 1'b1;
+        load_words <= 1'b1;
+        load_index <= key_write_index;
+        load_count <= 2'd0;
+        load_data  <= key_write_data;
+      end else if (load_words && !store_busy && !word_write) begin
+        word_write  <= 1'b1;
+        word_column <= load_count;
+        word_data   <= load_data[127 - 32*load_count -: 32];
+        load_count  <= load_count + 2'd1;
+        load_words  <= load_count != 2'd3;
+      end else if (load_busy && !load_words && !word_write && !store_busy && store_standby[load_index]) begin
+        activate  <= 1'b1;
+        load_busy <= 1'b0;
+      end
+    end
+  end
+
+  gw_cmac_key_store #(.ENGINES(2)) key_store (
+    .core_clk, .core_rst_n,
+    .word_write, .word_index(load_index), .word_column, .word_data, .activate, .activate_index(load_index),
+    .busy(store_busy), .ready(store_ready), .standby(store_standby), .deriving(store_deriving),
+    .active(store_active),
+    .request, .request_index, .request_select, .grant, .grant_copy, .key_word, .subkey_word,
+    .notice, .notice_index, .notice_copy, .derive_request, .derive_index,
+    .derive_result_valid(derive_valid[0]), .derive_result(derive_result[0]), .derive_done(derive_done[0])
+  );
+
+  assign key_ready_u = '{store_ready, store_ready};
+
   for (genvar c = 0; c < 2; c++) begin : g_cmac
-    gw_cmac cmac (
+    gw_cmac #(.DERIVE(c == 0)) cmac (
       .core_clk, .core_rst_n,
-      .key_write, .key_write_index, .key_write_data, .key_ready(key_ready_u[c]),
+      .key_ready(store_ready), .key_request(request[c]), .key_request_index(request_index[c]),
+      .key_request_select(request_select[c]), .key_grant(grant[c]), .key_grant_copy(grant_copy[c]),
+      .key_word(key_word[c]), .subkey_word(subkey_word[c]),
+      .key_notice(notice), .key_notice_index(notice_index), .key_notice_copy(notice_copy),
+      .derive_request, .derive_index,
+      .derive_result_valid(derive_valid[c]), .derive_result(derive_result[c]), .derive_done(derive_done[c]),
       .rx_start_valid(rx_start_valid[c]), .rx_start_ready(rx_start_ready[c]), .rx_key_index(rx_key_index[c]),
       .rx_data_id(rx_data_id[c]), .rx_length(rx_length[c]), .rx_word_valid(rx_word_valid[c]),
       .rx_word_ready(rx_word_ready[c]), .rx_word(rx_word[c]), .rx_freshness_valid(rx_freshness_valid[c]),
