@@ -19,6 +19,9 @@ unit-cases:
 	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad sim-pair sim-pair-bad
 	$(MAKE) -C tb/unit/trace lint model-test sim bad
 	$(MAKE) -C tb/unit/mac_rx lint sim bad
+	$(MAKE) -C tb/unit/host_readout lint cases bad limit faults
+	$(MAKE) -C tb/unit/can_fifo lint sim router bad
+	$(MAKE) -C tb/unit/downstream lint sim
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test
@@ -74,10 +77,13 @@ ooc:
 	$(MAKE) -C tb/unit/fr_mram pnr
 	$(MAKE) -C tb/unit/fr_buffer_manager pnr
 	$(MAKE) -C tb/unit/router pnr
+	$(MAKE) -C tb/unit/host_readout pnr
 	bash tb/unit/mac/ooc.sh 1
 	bash tb/unit/mac_rx/ooc.sh 1
 	bash tb/unit/cdc/ooc.sh 1
 	bash tb/unit/trace/ooc.sh 1
+	bash tb/unit/can_fifo/ooc.sh 1
+	$(MAKE) -C tb/unit/downstream ooc
 
 coverage:
 	bash scripts/coverage.sh

@@ -111,6 +111,26 @@ Synchronizers fed from top-level ports, such as the PHY management data and inte
 Handshake data paths are listed with their first routed hop only. The unit runs use it alone. The whole design is checked by ``scripts/check_cdc_delays.py``, described at the end of this
 chapter.
 
+Trace readout bridge
+~~~~~~~~~~~~~~~~~~~~
+
+``gw_readout_bridge`` in ``rtl/host`` carries page requests from host_clk to sdram_clk and page words back. Both
+directions share one pair of ``gw_cdc_flush`` halves, so a reset of either domain clears the request toggle, the
+acknowledge toggle and both FIFO pointers together, and no request can be served into a bridge that has reopened
+since it was made. The request is a toggle (``request_cdc_src``) with the page number held in ``data_cdc_src`` until
+the acknowledge toggle returns, as in ``gw_cdc_handshake``. The words are stored in ``gw_sram_1r1w`` (256 words of
+65 bits) behind Gray pointers, as in the MAC transmit bridge.
+
+The SDRAM side writes only while its synchronous open state is set, and it drops the rest of a page that was
+streaming when it left that state. The host side presents its word count through the asynchronous close, so the
+count is zero from the moment an SDRAM reset asserts, before the cleared write pointer can pass its synchronizer.
+The framer samples that count in one flop (``available_q``) and nothing else in the host domain looks at it. Reads
+and the read pointer follow the synchronous open state, so a read decided from the sample taken just before the
+close still takes a word written before the reset. The framer sees the open state fall within three host cycles
+and completes the packet with filler. The request port (``request_ready``) closes asynchronously as well. A request
+taken in the cycle of the close can be counted by the framer and not by the toggle, or the other way round, which
+does not matter because the close always ends the trace read.
+
 Clock and reset unit
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -163,24 +183,30 @@ domain is held in reset. A lost receive clock or link resets only its own receiv
 Crossings of these units
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  =====  ===========  ===========  ==========  ========================================
-Crossing                           Count  Kind         From         To          Bound
-=================================  =====  ===========  ===========  ==========  ========================================
-MAC transmit bridge pointers       2x2    Gray         core, gtx    gtx, core   8 ns, 10 bits each way
-MAC bridge flush flags             2x4    two-flop     core, gtx    gtx, core   8 ns
-MAC bridge close                   2x2    async clear  core, gtx    gtx, core   none needed, see above
-MAC sent-frame handshake           2      handshake    gtx          core        8 ns for the toggles
-Reset synchronizers                9      two-flop     core         each        asynchronous assertion
-Clock-activity monitors            3      two-flop     rx0, rx1,    core        8 ns (rx), 16.7 ns (host)
+=================================  =====  ===========  ===========  ============  ========================================
+Crossing                           Count  Kind         From         To            Bound
+=================================  =====  ===========  ===========  ============  ========================================
+MAC transmit bridge pointers       2x2    Gray         core, gtx    gtx, core     8 ns, 10 bits each way
+MAC bridge flush flags             2x4    two-flop     core, gtx    gtx, core     8 ns
+MAC bridge close                   2x2    async clear  core, gtx    gtx, core     none needed, see above
+MAC sent-frame handshake           2      handshake    gtx          core          8 ns for the toggles
+Readout bridge pointers            2      Gray         sdram, host  host, sdram   10 ns, 9 bits each way
+Readout request and acknowledge    2      two-flop     host, sdram  sdram, host   10 ns
+Readout page number                1      data         host         sdram         19.7 ns (two sdram periods)
+Readout bridge flush flags         4      two-flop     host, sdram  sdram, host   10 ns
+Readout bridge close               2      async clear  host, sdram  sdram, host   none needed, see above
+Readout storage                    1      block RAM    sdram        host          none, see block RAM crossings
+Reset synchronizers                9      two-flop     core         each          asynchronous assertion
+Clock-activity monitors            3      two-flop     rx0, rx1,    core          8 ns (rx), 16.7 ns (host)
                                                        host
-MAC receive bridge pointers        2x2    Gray         rx, core     core, rx    8 ns, 11 bits each way
-MAC receive frame count            2      Gray         rx           core        8 ns, 11 bits
-MAC receive flush flags            2x4    two-flop     rx, core     core, rx    8 ns
-MAC receive bridge close           2x2    async clear  rx, core     core, rx    none needed, see above
-PHY management data, interrupt     2x2    two-flop     pins         core        asynchronous inputs
-Link down, PLL B lock              3      two-flop     core, pin    core        link down from a core register
-Domain reset status                6      two-flop     each         core        status only
-=================================  =====  ===========  ===========  ==========  ========================================
+MAC receive bridge pointers        2x2    Gray         rx, core     core, rx      8 ns, 11 bits each way
+MAC receive frame count            2      Gray         rx           core          8 ns, 11 bits
+MAC receive flush flags            2x4    two-flop     rx, core     core, rx      8 ns
+MAC receive bridge close           2x2    async clear  rx, core     core, rx      none needed, see above
+PHY management data, interrupt     2x2    two-flop     pins         core          asynchronous inputs
+Link down, PLL B lock              3      two-flop     core, pin    core          link down from a core register
+Domain reset status                6      two-flop     each         core          status only
+=================================  =====  ===========  ===========  ============  ========================================
 
 The nine reset synchronizers are the seven domain resets and three monitor resets, less the core's own, which takes
 the pin directly.
@@ -377,13 +403,13 @@ is high. No check looks at the engine state in ``proto_clk`` itself.
 Block RAM crossings
 ^^^^^^^^^^^^^^^^^^^
 
-Six block RAMs of the FlexRay, MAC and CAN-FD units have their write and read ports on different clocks: the receive
-filter table (core to proto, written only while the engine is halted), the receive staging RAM (proto to core), the
-transmit staging RAM (core to proto), the MAC transmit bridge storage (core to gtx), the MAC receive bridge storage
-(rx to core), and in each CAN FIFO bank the receive RAM (proto to core) and the transmit RAM (core to proto). The
-crossing is inside the RAM, where the report has no path. Each word is written on or before the edge that advances
-the pointer that the reader synchronizes, and the reader addresses it two of its own edges later at the earliest, as
-in ``gw_cdc_fifo``. The check lists these RAMs without a bound.
+Seven block RAMs have their write and read ports on different clocks: the receive filter table (core to proto,
+written only while the engine is halted), the receive staging RAM (proto to core), the transmit staging RAM (core to
+proto), the MAC transmit bridge storage (core to gtx), the MAC receive bridge storage (rx to core), the trace readout
+storage (sdram to host), and in each CAN FIFO bank the receive RAM (proto to core) and the transmit RAM (core to
+proto). The crossing is inside the RAM, where the report has no path. Each word is written on or before the edge
+that advances the pointer that the reader synchronizes, and the reader addresses it two of its own edges later at
+the earliest, as in ``gw_cdc_fifo``. The check lists these RAMs without a bound.
 
 Crossings of the first routed design
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

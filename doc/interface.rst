@@ -77,6 +77,34 @@ Port                                    Dir   Width  Clock         Meaning
 ``led``                                 out   4      core          status
 ======================================  ====  =====  ============  ==========================================
 
+The USB FIFO pins carry the command and packet formats of the host port section of the specification. WR# is
+strobed in every cycle in which the port has a byte and its last TXE# sample is low. A refused byte is offered again
+ahead of every later byte, which holds as long as TXE# stays high for at least 3 cycles once it rises (an assumed
+figure of the chip).
+
+Trace page read port
+--------------------
+
+The host bridge reads trace pages from the trace unit over this port in sdram_clk. Until the trace unit is built,
+``page_read_ready`` is tied low in the subsystem, so the bridge gives up on every page after 2\ :sup:`17` cycles
+and the host receives it as not read.
+
+=====================  ====  =====  =================================================================================
+Port                   Dir   Width  Meaning
+=====================  ====  =====  =================================================================================
+``page_read_valid``    out   1      a page is requested
+``page_read_ready``    in    1      the trace unit takes the request at this edge
+``page_read_page``     out   15     page number in the ring, held while ``page_read_valid`` is high
+``page_word_valid``    in    1      a page word, 128 for every request taken, no backpressure
+``page_word``          in    64     page bytes 8\ *n* to 8\ *n* + 7 of word *n*, the lowest-numbered byte in bits 7:0
+``page_word_last``     in    1      with the 128th word
+=====================  ====  =====  =================================================================================
+
+The bridge holds at most one request at a time, and requests the next page only after the last word of the previous
+one. ``page_read_valid`` can fall without ``page_read_ready``, when the bridge gives up after 2\ :sup:`17` cycles or
+its half of the readout bridge is flushed. The trace unit must therefore not keep a request that it has not taken
+once ``page_read_valid`` has fallen. Words that arrive while the bridge is flushed are discarded up to ``page_word_last``.
+
 Register bus
 ============
 
@@ -95,6 +123,7 @@ Window         Contents                                   Registers
 0x0020         CMAC keys                                  below
 0x0030         router and routing table                   the router and packer section
 0x0031         packers                                    the router and packer section
+0x0032         downstream table and counters              below, and the downstream section
 0x0040-0x0041  uplink 0 and 1                             below
 0x0050         CAN-FD channels 0 to 15, 0x100 a channel   below
 0x0060         trace capture and SDRAM                    below
@@ -272,6 +301,14 @@ RX_REJOIN core cycles with the bit clear and the clock running. The firmware rea
 MDIO, usually on the PHY interrupt, and sets the bit while the link is down. STATUS bits 11:10 in the clock and reset
 window show the bit after its synchronizer.
 
+Downstream, window 0x0032
+-------------------------
+
+The registers, the table word and the rules that refuse a table command are in the Registers part of the downstream
+section of the router chapter (``doc/router.rst``). TABLE_DATA0 to TABLE_DATA2 are write-only, TABLE_COMMAND reads
+back its array, index and the table ready bit, and 0x10 to 0x3C hold the twelve 32-bit counters. A read of an
+offset without a register and a read of a data register are refused with an error.
+
 Trace, window 0x0060
 --------------------
 
@@ -347,6 +384,14 @@ Key activation during a CMAC message           a message whose first block start
                                                under the old key, a later one under the new key
 Key word write into the copy that a CMAC       the engine flags the message, and its tag is not used
 message still uses
+Host downstream table write against lookups    the write waits for a cycle in which neither uplink reads the
+of both uplinks                                arrays, or holds both unpackers after 16 cycles without one. A
+                                               lookup that read the arrays earlier sees the old entry, a later
+                                               one the new entry
+Accepted downstream entries of both uplinks    one frame at a time through one output register, round robin
+                                               between the uplinks frame by frame, entries of one uplink in order
+A downstream frame for a destination whose     decided no earlier than the second cycle after that frame's last
+previous frame has just been written           word was taken, so its room flag already counts it
 Configuration write while a protocol engine    refused with an error
 runs
 Configuration write in the accesses after a    refused with an error until RUN is 0, 8 core cycles have passed
@@ -379,4 +424,12 @@ Commit and release credit of one CAN share in  the commit is counted first and t
 one cycle
 CAN frame in delivery to the router during a   the frame is finished from the FIFO, and the FIFO reopens after its
 proto reset                                    last word is taken
+Trace read and later register commands         the commands run while the pages are read, and their replies
+                                               follow the last trace packet
+SDRAM reset by a register write during a       the page being sent is completed with filler and status 1, the rest
+trace read                                     of the command's pages come as 3-byte packets with status 2
+Trace read in the cycles after an SDRAM reset  each page is either complete or reported as not read (status 2),
+ends                                           and the stream stays framed
+Host or core reset during a trace packet       the stream is cut, and the next command after the reset is answered
+                                               in full
 =============================================  ==================================================================

@@ -264,3 +264,227 @@ headers between data frames, and CAN data frames carry a DLC in word 0 that the 
 ``tb_router_bus`` in ``tb/unit/can_fifo``, described in the CAN-FD chapter. ``make faults`` shows that both
 testbenches fail on a wrong hash and on arrival
 cycles that are one cycle off.
+
+Downstream path
+---------------
+
+The downstream path (``rtl/router/gw_downstream.sv``) takes the frame streams of the two uplink receivers, unpacks
+each container, looks up every entry in the downstream table (``gw_downstream_table.sv``) and writes the accepted
+entries into the CAN transmit FIFOs or the FlexRay transmit queues. Each uplink has its own unpacker
+(``gw_downstream_lane.sv``), and both share one output register and the register window 0x0032. The formats, the
+key and result layout and the rules for a malformed container are in the Downstream section of the specification.
+Everything runs in core_clk.
+
+Ports
+~~~~~
+
+Arrays marked [2] have one element per uplink. ``CAN_CHANNELS`` is 16, or 17 with the seventeenth channel.
+
+==========================  ====  ============  ================================================================
+Port                        Dir   Width         Meaning
+==========================  ====  ============  ================================================================
+``core_clk``                in    1             50 MHz core clock
+``core_rst_n``              in    1             core reset, asynchronous assertion, synchronized release
+``rx_valid`` [2]            in    1             frame stream word offered, from ``out_valid`` of ``gw_mac_rx``
+``rx_ready`` [2]            out   1             word taken
+``rx_data`` [2]             in    32            stream word, byte 4\ *k* + *i* of the payload in bits 8\ *i* + 7 down
+``rx_last`` [2]             in    1             last word of the frame
+``rx_length`` [2]           in    11            payload bytes of the frame, valid with every word
+``rx_cut`` [2]              in    1             with ``rx_last``: a receive reset cut the frame
+``uplink_valid``            out   1             word for the uplink share of a CAN transmit FIFO
+``uplink_ready``            in    1             word taken
+``uplink_channel``          out   5             CAN channel, held for the whole frame
+``uplink_data``             out   64            ``can_tx_header_t``, then the payload words
+``uplink_last``             out   1             last word of the frame
+``uplink_room``             in    CAN_CHANNELS  the channel's uplink share has room for a longest frame
+``uplink_dropped``          out   CAN_CHANNELS  pulse, an entry for that channel was dropped for want of room
+``flexray_valid``           out   1             word for a FlexRay transmit queue
+``flexray_ready``           in    1             word taken
+``flexray_cluster``         out   2             cluster, held for the whole frame
+``flexray_buffer``          out   5             transmit buffer, held for the whole frame
+``flexray_data``            out   64            FlexRay queue header, then the payload words
+``flexray_last``            out   1             last word of the frame
+``flexray_cut``             out   1             with ``flexray_last``: the entry was cut, drop the frame
+``flexray_query_cluster``   out   2             buffer whose room the path asks for
+``flexray_query_buffer``    out   5
+``flexray_query_room``      in    1             that buffer's queue has room for a longest frame, answered in
+                                                the same cycle
+``reg_*``                   both  --            register slave of window 0x0032
+==========================  ====  ============  ================================================================
+
+A word is taken in a cycle in which valid and ready are both high. ``rx_ready`` does not depend on ``rx_valid``. The
+CAN port follows the uplink writer rules of the CAN-FD controllers chapter, and the FlexRay port has the same rules.
+A room flag must reflect a frame from the second cycle after its last word was taken, as the CAN FIFO bank's flag
+does. Until the FlexRay transmit queues are built, the subsystem ties ``flexray_ready`` and ``flexray_query_room``
+high and drops what the port delivers.
+
+Unpacking and lookup
+~~~~~~~~~~~~~~~~~~~~
+
+An unpacker takes a stream word whenever its data FIFO has room and fewer than 15 of its entries wait for the output.
+It checks the container as the specification describes, counting whole 32-bit words left in the frame from
+``rx_length``, and writes the words of each entry into its data FIFO as they arrive: one 512x36 block RAM holding
+each 32-bit word with its last and cut flags. The first word of a long header is written before the second one is
+checked, and it is taken back if the entry turns out malformed. No reader sees it, because the entry has no record
+yet.
+
+A completion FIFO of one bit per entry notes, when the last word of an entry is written, whether a receive reset cut
+it, so the output knows before it starts a CAN entry.
+
+In the cycle after an entry's header is complete, the unpacker registers its key, and the table answers three cycles
+later. The table hashes the key in the first cycle, reads both arrays on the uplink's port in the second and compares
+the two buckets in the third. The answer, with the kind that the destination bus implies, goes into a record FIFO of
+16 entries in LUT RAM. A miss is skipped in the cycle in which its record arrives, its first word included, so
+one-word entries that miss leave at one a cycle, as fast as they arrive.
+
+After a reset the table clears both arrays through port A in 1024 cycles, and the unpackers take no word until the
+clear is done. The counters read 0 until then.
+
+Host writes
+~~~~~~~~~~~
+
+A table write goes through port A in a cycle in which neither uplink reads the arrays, because a block RAM returns
+undefined data to one port when the other writes the same address in that cycle. A write that finds no such cycle
+within 16 cycles holds both unpackers until it is done, which takes about four more cycles, so a write is
+acknowledged within about 21 cycles of its command. A lookup that reads the arrays before the write cycle sees the
+old entry, and one that reads them after it sees the new one.
+
+Output
+~~~~~~
+
+The output chooses the next entry from the heads of the two record FIFOs, round robin, and registers its choice. In
+the next cycle it reads the room flag of the destination (``uplink_room`` of the channel, or
+``flexray_query_room`` for the buffer on the query port). With room the frame starts, and without it the entry is
+dropped and counted and, for a CAN channel, ``uplink_dropped`` pulses. A CAN entry is chosen only once all its words
+are in the data FIFO, and an entry that a receive reset cut is skipped. A FlexRay entry is chosen as soon as its
+record arrives and streams, and a cut one ends with ``flexray_cut``.
+
+No entry for a destination is chosen while the last word of a frame to that destination waits in the output
+register, or in the cycle after that word was taken. The flag read in the following cycle therefore already counts
+the previous frame.
+
+The output translates the entry header into word 0 of the queue and pairs the 32-bit payload words into 64-bit
+words. It writes one 64-bit word every two cycles, and a frame takes two cycles more for the choice, so a one-word
+frame leaves every three cycles when the destinations change. Accepted traffic within the token buckets needs a
+small fraction of that.
+
+Registers
+~~~~~~~~~
+
+Downstream window 0x0032:
+
+==========  ==================  ====  ============================================================================
+Offset      Register            Type  Meaning
+==========  ==================  ====  ============================================================================
+0x00        TABLE_DATA0         w     table word bits 31:0 (result)
+0x04        TABLE_DATA1         w     table word bits 63:32
+0x08        TABLE_DATA2         w     table word bits 71:64 in 7:0
+0x0C        TABLE_COMMAND       rw    write: bit 30 array (0 first, 1 second), 9:0 index. Writes the three data
+                                      registers to that bucket. Read: bit 30 array, bit 29 table ready, 9:0 index
+0x10        CONTAINERS0         r     containers from uplink 0
+0x14        CONTAINERS1         r     containers from uplink 1
+0x18        ENTRIES0            r     entries of uplink 0 looked up
+0x1C        ENTRIES1            r     entries of uplink 1 looked up
+0x20        MISSES0             r     entries of uplink 0 dropped as misses
+0x24        MISSES1             r     entries of uplink 1 dropped as misses
+0x28        MALFORMED0          r     malformed containers from uplink 0
+0x2C        MALFORMED1          r     malformed containers from uplink 1
+0x30        CAN_FRAMES          r     frames written to CAN transmit FIFOs
+0x34        CAN_DROPPED         r     CAN entries dropped for want of room
+0x38        FLEXRAY_FRAMES      r     frames written to FlexRay transmit queues, cut ones not counted
+0x3C        FLEXRAY_DROPPED     r     FlexRay entries dropped for want of room
+==========  ==================  ====  ============================================================================
+
+The table word has the layout of the routing table word. A command is refused with an error when bit 31 or bits
+29:10 are set, when result bits 31:8 or word bit 32 are set, when result bit 7 does not match the kind of the
+destination bus in the key, or before the table is ready, and the write is acknowledged once it is done. The table
+and the data registers cannot be read back. Counters are 32 bits, wrap and are cleared by a core reset only. They
+sit in LUT RAM, and a sweep adds the events of each counter once every 12 cycles, so a counter read is acknowledged
+when the sweep reaches it, at most 12 cycles after the request.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+``tb/unit/downstream/ooc.sh SEED`` synthesizes ``gw_downstream`` with the settings of ``scripts/synth.sh`` and
+places and routes it out of context against 67 MHz. The figures below come from seeds 1 to 3 of that script. The
+synthesis gives 1,443 LUT4, 85 CCU2C, 16 DPR16X4, 863 flip-flops and 6 DP16KD.
+
+=====  ===========  ==========  ======  ==============
+Seed   Logic cells  Flip-flops  DP16KD  core_clk (MHz)
+=====  ===========  ==========  ======  ==============
+1      1,775        863         6       96.7
+2      1,775        863         6       97.0
+3      1,775        863         6       103.1
+=====  ===========  ==========  ======  ==============
+
+The slowest path runs from the output of an unpacker's FIFO block RAM, which comes 4.1 ns after the clock, through
+the output's word choice and the pop back into the read address of the same block. Synthesized with
+``--keep-hierarchy`` and ``-noflatten``, the modules come out as follows.
+
+===========================  ======  ======  ========  ======  ======
+Module                       LUT4    CCU2C   DPR16X4   FF      DP16KD
+===========================  ======  ======  ========  ======  ======
+``gw_downstream_lane`` (2)   282     32      4         186     1
+``gw_downstream_table``      379     5       0         199     4
+``gw_downstream``            556     16      8         311     0
+===========================  ======  ======  ========  ======  ======
+
+The two CRC hashes take about 220 LUTs of the table and the four bucket compares about 80. The bucket compares are
+written as kept two-bit compares, because synthesis otherwise maps each into about twice the LUTs. In the output,
+the counters take about 160 LUTs, 16 CCU2C and the 8 DPR16X4, and the header translation about 105 LUTs.
+
+The unit takes 1,775 cells against the roughly 1,500 that the router row of the area plan leaves next to the router
+and packers, so it is about 275 cells over its share. It uses 6 of its 8 DP16KD: the compressed bucket words need two
+blocks per array instead of four, and the two blocks saved hold the unpackers' data FIFOs, which would otherwise take
+34 DPR16X4. The first complete version took 2,633 cells with three blocks per array, an overflow store of two
+entries and 16-word LUT RAM FIFOs of 64-bit words. Dropping the overflow store, storing 32-bit words in block RAM,
+translating headers once at the output, asking the FlexRay queue for the room of one buffer instead of selecting
+from 128 flags, the kept compares and a completion FIFO in place of per-entry cut flags brought it to 1,775. The
+counters (about 200 cells) are the next place to look.
+
+Testbench
+~~~~~~~~~
+
+``make -C tb/unit/downstream`` lints the unit and runs ``tb_downstream``, a Verilator testbench driven by the
+reference model (``unpack_downstream``, ``build_downstream_table``, ``downstream_lookup``). It programs the table
+through the register window with the model's table builder, feeds both uplinks with containers as the receiver
+delivers them and compares every frame on the CAN and FlexRay ports, in order, with the model's words. A CAN FIFO
+model gives the room flags two cycles after each change and frees frames as the bus would send them.
+
+=========================  ===========================================================================================
+Scenario                   What it does
+=========================  ===========================================================================================
+dr5_line_rate              40 containers of 255 four-byte entries on each uplink at line rate, one entry in 16
+                           accepted, every port ready and every queue with room
+mixed                      150 containers per uplink with short and long headers and payloads up to the limits, 30 %
+                           of them malformed in one of eight ways or cut, ports ready 70 % of cycles, FlexRay room
+                           refused now and then
+can_room                   80 containers per uplink, 80 % accepted, CAN uplink shares of 30 words drained one frame
+                           in 300 cycles
+table_writes               traffic at line rate while new routes are written and old ones rewritten, then traffic
+                           to the new routes
+table_writes_saturated     every container waits at the start, so both uplinks look up in every cycle while the
+                           routes are written
+=========================  ===========================================================================================
+
+=================================  ====================================================================================
+Check                              Passes when
+=================================  ====================================================================================
+dr5_downstream_line_rate_unit      at line rate no accepted entry is dropped or lost and the backlog of each uplink
+                                   stays within the receiver's 1024-word FIFO
+accepted_entries_delivered         every accepted entry comes out once, in order, at the destination and with the
+                                   words of the model, or is dropped where its destination had no room
+counters_match_model               every counter of the window equals the model's count
+can_room_respected                 no uplink share is ever overrun, no entry is dropped while its channel had room,
+                                   and ``uplink_dropped`` pulses once for each CAN drop
+table_writes_during_traffic        no table write is refused and each is acknowledged within 40 cycles
+=================================  ====================================================================================
+
+``make -C tb/unit/downstream faults`` plants one fault at a time in a copy of the RTL, and the run fails in the check
+named: one lookup in two cycles per uplink (dr5_downstream_line_rate_unit), the CAN room flag ignored
+(can_room_respected), a cut CAN entry sent (accepted_entries_delivered), misses not counted and padding words not
+checked (counters_match_model), and a table write never forced (table_writes_during_traffic).
+
+The testbench is a zero-delay simulation, in which a block RAM read of the address written on the other port returns
+the old data. The rule that keeps host writes off cycles with lookups is therefore shown by the write latency, not by
+a corrupted lookup. A core reset in mid-traffic is not exercised.

@@ -27,7 +27,7 @@ Gigabit MAC receiver and PHY management       2      rx0/1, core  ``rtl/mac``
 Host bridge, register bus, time base          1      host, core   ``rtl/host``
 Clock and reset unit                          1      all          ``rtl/clkrst``
 CAN-FD controller                             16     proto, core  ``rtl/can/gw_can.sv``
-Unpacker, downstream table                    2      core         not built
+Unpacker, downstream table                    2      core         ``rtl/router/gw_downstream.sv``
 Trace capture and SDRAM controller            1      core, sdram  ``rtl/trace/gw_trace.sv``
 ============================================  =====  ===========  ===================================
 
@@ -427,18 +427,115 @@ A lost receive clock, a link reported down by the LINK_DOWN bit and the register
 domain alone. The FIFO is flushed on both sides, and the port rejoins when its clock has run and its link has been up
 for the programmed time.
 
-The unpacker takes the containers from the receivers and looks up each entry by {uplink, destination bus, frame ID}
-in the downstream table, which has the upstream table's structure with the two choice arrays built from 1024x18 true
-dual-port blocks, port A for uplink 0 and port B for uplink 1.
+Each uplink receiver passes the payload of every good frame addressed to the gateway to the downstream path
+(``rtl/router/gw_downstream.sv``). The path unpacks the container, looks up each entry in the downstream table and
+writes the entries that the table accepts into the transmit queue that it names: the uplink share of a CAN transmit
+FIFO, or the transmit queue of a FlexRay transmit buffer. A downstream entry has the formats of the Packing section,
+with the source field naming the destination bus.
 
-A downstream entry uses the entry formats above, with the source field naming the destination bus. Downstream traffic
-to one bus is specified as a token bucket: over any interval of length *t* the entries that the uplinks send to bus
-*d* must not exceed *r*\ :sub:`d`\ ·\ *t* + *B*\ :sub:`d`, where *r*\ :sub:`d` is no more than the bus can carry and
-*B*\ :sub:`d` is the uplink share of the destination queue. Frames that the router sends to the same bus from other
-buses are bounded by a second bucket with burst *B*\ :sub:`bus`, derived from the routing table by the configuration
-checker. Each transmit queue holds *B*\ :sub:`d` + *B*\ :sub:`bus` entries, with *B*\ :sub:`bus` entries reserved for
-the router. A CAN transmit FIFO has 32 entries, 24 for uplink bursts and 8 reserved for bus sources. The combined
-rate must stay within what the bus can carry. The unpacker and the downstream table are not built yet.
+Downstream key and result
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key has the layout of the routing key, with the destination bus as the source and the uplink in ID bit 31, which
+neither a 29-bit CAN ID nor a FlexRay frame and message ID uses.
+
+=======  ========  ====================================================================
+Bits     Field     Meaning
+=======  ========  ====================================================================
+37:33    bus       destination bus, the entry's source field
+32       ext       CAN: IDE. FlexRay: message ID present (long header)
+31       uplink    uplink that carried the container
+30:0     id        CAN: the 29-bit ID, or the 11-bit ID in 10:0. FlexRay: frame ID in 26:16 and
+                   message ID in 15:0, the message ID zero in a short header
+=======  ========  ====================================================================
+
+The result is bits 31:0 of the 72-bit table word, whose layout is that of the routing table.
+
+=======  ========  ====================================================================
+Bits     Field     Meaning
+=======  ========  ====================================================================
+31:8     reserved  zero
+7        flexray   1 for a FlexRay transmit buffer, 0 for a CAN channel. It must be 1 exactly
+                   when the bus is a FlexRay channel (0 to 7)
+6:5      cluster   FlexRay cluster, zero for a CAN channel
+4:0      target    CAN channel 0 to 16, or FlexRay transmit buffer 0 to 31
+=======  ========  ====================================================================
+
+The table hashes the key as the routing table does and has its two arrays of 1024 single-entry buckets, without an
+overflow store. An array stores a word in 36 bits, two 1024x18 blocks: the valid bit, 28 key bits and result bits
+6:0. The ten key bits that it leaves out are determined by the bucket index, because the index bits restricted to
+them form an invertible matrix over GF(2). They are bits 9:0 for the first array and bits 11:9 and 6:0 for the
+second. Two keys that hash to one bucket and agree in the stored bits are therefore equal. A word written into a
+bucket that its key does not hash to can answer for a different key, so you write every key at its own hash index,
+as the table builder does. ``build_downstream_table`` in the reference model checks the kind, the CAN channel and the
+reserved bits, places the keys with up to 500 relocations each and stops with an error when a key finds no bucket.
+
+Unpacking
+~~~~~~~~~
+
+Each uplink has its own unpacker. It takes one 32-bit word of the frame stream in each cycle and looks up each entry
+in the cycle after its header is complete, so an uplink makes at most one lookup a cycle. Both choice arrays are read
+on the uplink's own port (port A for uplink 0, port B for uplink 1), which gives 50 million lookups a second per
+uplink against the 30.4 million of the Budgets section. A container of 4-byte entries holds at most 255 of them, so
+a line-rate uplink carries at most 30.0 million entries a second.
+
+A container is malformed from the first point where it breaks one of these rules. The entries before that point are
+passed on, the rest of the frame is dropped and the container is counted once as malformed.
+
+* The container header has version 1 and bits 26:24 clear. Otherwise nothing of the container is passed on.
+* An entry header lies in whole 32-bit words of the frame, and its payload, padded to 4 bytes, ends within them.
+* Reserved header bits are clear: info bits 2:0 of a short CAN header, info bit 6 of a short FlexRay header and bits
+  37:32 of a long header. A long header for a CAN bus has IDE set and the message ID bit clear, and one for a FlexRay
+  bus the reverse.
+* A CAN entry carries at most 64 payload bytes, and a CAN remote frame a DLC of at most 15.
+* Only zero words follow the last entry. This fault comes after every entry, so all of them are passed on.
+* A frame that a receive reset cuts (``out_cut``) is malformed. An entry whose words all came before the cut word is
+  passed on. An entry whose header came before it is looked up and counted, and then dropped if it goes to a CAN
+  channel or passed on with the cut flag on its last word if it goes to a FlexRay buffer.
+
+The unpacker does not check the padding bytes inside an entry. They reach the transmit queue in the last payload
+word, where the queue ignores them because of the length field.
+
+An entry is a miss when its key is not in the table, or when the result names a CAN channel that is not built or a
+cluster other than zero for a CAN channel. A miss is dropped and counted.
+
+Transmit queues
+~~~~~~~~~~~~~~~
+
+Accepted entries leave the path in their order within each uplink. The two uplinks take turns frame by frame, and a
+frame is written whole before the next one starts. A CAN entry starts only once all its words have arrived, because
+the CAN port cannot take back a frame. A FlexRay entry is passed on as its words arrive. Before the first word of a
+frame the path reads the room flag of the destination, and a destination without room drops that entry alone and
+counts it, so one full queue never holds up the others.
+
+A CAN entry is written as ``can_tx_header_t`` followed by its payload, eight bytes a word, byte *k* in bits
+[8(*k* mod 8) + 7 : 8(*k* mod 8)]. A remote frame carries its DLC in the header and no payload. A FlexRay entry is
+written as the header below followed by its payload in the same byte order.
+
+=======  =================  ============================================================
+Bits     Field              Meaning
+=======  =================  ============================================================
+63:52    reserved           zero
+51       uplink             uplink that carried the entry
+50:45    cycle              cycle count from the entry header
+44:42    reserved           zero
+41:34    length             payload bytes
+33:30    reserved           zero
+29       message_id_valid   the entry had a long header with a message ID
+28:27    reserved           zero
+26:16    frame_id           frame ID from the entry header
+15:0     message_id         message ID, zero without one
+=======  =================  ============================================================
+
+The fields sit where ``can_tx_header_t`` has the like ones, and the frame and message IDs are placed as in the key.
+
+Downstream traffic is specified as a token bucket per destination: over any interval of length *t* the entries that
+the uplinks send to destination *d* must not exceed *r*\ :sub:`d`\ ·\ *t* + *B*\ :sub:`d`. For a CAN channel
+*r*\ :sub:`d` bounds the uplink and bus-routed traffic together and stays within what the bus can carry, and
+*B*\ :sub:`d` is the channel's uplink share in bytes, which the CAN-FD controllers chapter sets beside the bus share.
+For a FlexRay transmit buffer the rate is one frame per cycle that the buffer transmits in, and the burst is its
+queue depth, which ``check_flexray_buffer_bucket`` in the reference model checks. Traffic within the bound is never
+dropped for want of room.
 
 Trace
 -----
@@ -487,6 +584,7 @@ Opcode   Command          Bytes after the opcode
 0x02     read             tag (1), address (4)
 0x03     burst write      tag (1), address (4), count (2), count data words (4 each)
 0x04     burst read       tag (1), address (4), count (2)
+0x05     trace read       tag (1), first page (2), count (2)
 =======  ===============  ============================================================
 
 =======  ===============  ============================================================
@@ -494,18 +592,128 @@ Type     Packet           Bytes after the type
 =======  ===============  ============================================================
 0x81     read reply       tag (1), length (2) = 4·count + 1, data words, status (1)
 0x82     write reply      tag (1), length (2) = 1, status (1)
-0x90     trace data       tag 0 (1), length (2), trace bytes
+0x90     trace page       tag (1), length (2) = 1027 or 3, page (2), 1024 page bytes
+                          when the length is 1027, status (1)
 0xEF     error            the unknown opcode (1), length (2) = 1, code 1 (1)
 =======  ===============  ============================================================
 
-A burst moves count words to or from consecutive addresses, and a count of 0 moves none. The top two bits of the count are ignored, so a burst moves at most 16383 words and the reply length fits its field. The status byte comes last,
+A burst moves count words to or from consecutive addresses, and a count of 0 moves none. The top two bits of the count
+are ignored, so a burst moves at most 16383 words and the reply length fits its field. The status byte comes last,
 because it covers every access of the command. Status 0 means every access was acknowledged, 1 means a register
 returned an error and 2 means a register did not answer within 256 core cycles. An unknown opcode is answered with an
 error packet, and the next byte is taken as an opcode.
 
-The port reads from the chip in bursts of up to 64 bytes at one byte a cycle. It writes one byte every fourth cycle,
-because the strobe reaches the pin through an output register and TXE# comes back through two input registers, and a
-byte must not be strobed before the fate of the previous one is known. The write rate is therefore 15 Mbyte/s.
+Trace read
+~~~~~~~~~~
+
+A trace read returns count pages of the SDRAM trace ring, starting at the first page, as one trace page packet per
+page in page order. Page numbers have 15 bits (bit 15 of the field is ignored) and run from 0x7FFF on to 0, so you
+split a read that passes the end of the ring into two commands. A count of 0 sends no packet. The page bytes are in
+ring order, byte *k* of the page being bits 8(*k* mod 8) + 7 : 8(*k* mod 8) of page word *k*/8.
+
+The packets of a trace read follow the replies to earlier commands and come before the replies to later ones.
+Later commands are executed while the pages are read, though, and only their replies wait. A write that resets the
+SDRAM domain therefore acts on a trace read that was sent before it.
+
+=======  ======  =====================================================================================
+Status   Length  Meaning
+=======  ======  =====================================================================================
+0        1027    complete
+1        1027    truncated: the readout path was flushed while the page was sent, and every byte from
+                 the flush on is filler (0x00)
+2        3       not read: the readout path was not open when the command arrived or was flushed earlier
+                 in the command, or the trace unit did not take the page request within 2\ :sup:`17`
+                 sdram_clk cycles (1.31 ms)
+=======  ======  =====================================================================================
+
+The host side of the bridge builds the trace packets itself, so the stream stays framed when a reset of the SDRAM
+domain flushes the readout path. The packet in progress is completed to its announced length with filler and ends
+with status 1, and every later page of the command is sent as a 3-byte packet with status 2. Bytes that were sent
+before the flush are genuine. The readout path reopens a few host cycles after the SDRAM reset ends, so a trace read
+that arrives in those cycles reports its pages as not read, and you repeat it. A core reset resets the host domain
+too, and a host reset empties the host side of the bridge, so either of them cuts the stream where it is. You purge
+the chip's receive buffer after such a reset has ended, not while it is asserted, because a byte strobed in the
+cycle before the reset still reaches the chip through the output register of the shell.
+
+Readout path
+~~~~~~~~~~~~
+
+The host side requests the pages of a trace read from the trace unit one at a time over a toggle handshake into
+sdram_clk, and the next page is requested while one is sent. The trace unit returns each page as
+128 words of 64 bits without backpressure, so the SDRAM side takes a request only while its FIFO can hold a whole
+page. The FIFO holds 256 words of 65 bits in 2 DP16KD, which are counted in the trace unit's 8. Bit 64 of a word
+marks a page that the trace unit did not take in time. While one page is sent at 60 Mbyte/s, the next one arrives at
+up to 200 Mbyte/s, so the port is never kept waiting inside a packet. A reset of either domain flushes the request
+and the FIFO together, because they share one flush handshake, and the SDRAM side discards the rest of a page that
+was streaming when its half left the open state.
+
+USB timing
+~~~~~~~~~~
+
+The port reads from the chip in bursts of up to 64 bytes at one byte a cycle. It writes one byte in every CLKOUT
+cycle in which TXE# allows. A write strobe reaches the pin through the shell's output register, and the TXE# sample
+that belongs to it comes back through the shell's input register, so the port learns whether the chip took a byte
+three cycles after it set the strobe in its own register. It keeps every byte in an 8-byte replay buffer until then. When a
+strobe comes back refused, the two strobes behind it are cancelled, and once TXE# reads low the refused byte is
+offered again, followed by the rest in order.
+
+This is exact only if TXE# stays high for at least 3 CLKOUT cycles once it has risen. After a shorter pulse, the chip
+takes a cancelled byte ahead of the refused one, and no port whose strobe and flag both pass I/O registers can avoid
+that at one byte a cycle. The 3-cycle minimum is an assumed figure of the chip until a part's timing is checked.
+
+After every TXE# stall, three cycles with TXE# low pass before the next byte reaches the chip. A write burst gives
+the bus up only when a read waits and it has written for 64 cycles or has no byte left. The peak write rate is
+therefore 60 Mbyte/s (480 Mbit/s), the rate that the SDRAM budget assumes, less three cycles for every stall.
+
+Host port tests
+~~~~~~~~~~~~~~~
+
+``tb/unit/host_readout`` runs the host bridge under Verilator with the shell's pin registers, a register slave and a
+stand-in page server in sdram_clk. The server waits 300 cycles after its reset, takes a request after up to 15
+cycles and returns a page word every fourth cycle, byte *k* of page *p* being (7\ *k* + 29\ *p* + 3(*p* >> 8) +
+(*k* >> 8)) mod 256. The chip model raises TXE# for stalls of 3 to 12 cycles, starting one in 1 % of the cycles, and
+RXF# in 5 %. It checks that the first byte taken after a refusal is the refused byte. ``make -C tb/unit/host_readout
+all`` runs the cases, a run with corrupted expectations, the single-cycle limit and the planted faults.
+
+=============================  ======================================================================================
+Case                           What it checks
+=============================  ======================================================================================
+``full_rate_readout``          8 pages at full rate while TXE# stalls, every page complete, no more than 3 TXE#-low
+                               cycles lost per stall and 4 per packet, page numbers wrapping at 0x7FFF, count 0
+``dr17_sdram_reset_readout``   SDRAM reset 300 bytes into the second of 6 pages: that page truncated with its bytes
+                               correct up to the cut and filler after it, the other 4 not read, register accesses
+                               during the reset, a trace read queued in the first sdram_clk cycle after the reset
+                               ends (framed, complete or not read), then 3 complete pages
+``host_reset_readout``         host reset 100 bytes into the first page with a burst reply waiting in the core, a
+                               read queued in the first host cycle after the reset ends, then 4 complete pages
+``sdram_idle_timeout``         a trace unit that never takes a request: both pages not read, then a complete page
+=============================  ======================================================================================
+
+In the run of this tree with seed 3, every case passed. ``full_rate_readout`` moved 8,248 bytes of trace packets in
+8,491 cycles with TXE# low (97.1 %). The 243 cycles lost are within the 246 allowed at the ends of its 82 stalls.
+With
+``--txe-min 1`` the same case fails ``replay_order``, as stated above. Seeds 1 to 13 of the reset cases also passed.
+Each planted fault below was caught by its check in that run, and the corrupted expectations failed the data and
+register checks of every case.
+
+=================  ====================================================  ===========================================
+Fault              Change                                                Caught by
+=================  ====================================================  ===========================================
+``replay_skip``    replay resumes one byte after the refused byte        ``replay_order``
+``wait_for_fate``  each strobe waits for the fate of the one before it   ``write_rate`` (1,031 bytes in 4,173 cycles)
+``old_port``       the one-in-four port of commit 2d97429                ``write_rate`` (1,031 bytes in 4,231 cycles)
+``no_filler``      no filler after a flush                               ``dr17_framing``
+``no_cut_status``  a cut page keeps status 0                             ``dr17_truncated``
+``no_discard``     words of a page in flight reach a reopened bridge     ``host_reset_data``
+``reply_kept``     the core keeps sending a reply through a host reset   ``host_reset_first_access``
+``no_give_up``     the SDRAM side waits for ever                         ``timeout_framing``
+=================  ====================================================  ===========================================
+
+``make -C tb/unit/host_readout pnr`` places and routes the host bridge alone out of context with host_clk at 80 MHz,
+core_clk at 67 MHz and sdram_clk at 133 MHz (seed 1, static placer). It reached 117.5, 157.7 and 163.5 MHz with
+1,256 logic cells, 619 flip-flops and 2 DP16KD, and every crossing was within its bound (worst 1.72 ns). The
+readout bridge and framer are about 500 of those cells and belong to the trace row of the area plan, though the
+unit table counts them with the host bridge. The rest of the host bridge grew by about 50 cells.
 
 Clock crossings
 ===============
@@ -531,6 +739,7 @@ MAC receive FIFO                       2      Gray FIFO      rx0, rx1     core
 CAN receive and transmit FIFOs         32     Gray FIFO      proto, core  core, proto
 Trace capture FIFO                     1      Gray FIFO      core         sdram
 Trace readout FIFO                     1      Gray FIFO      sdram        host
+Trace page request                     1      handshake      host         sdram
 Register request FIFO                  1      Gray FIFO      host         core
 Register reply FIFO                    1      Gray FIFO      core         host
 Reset synchronizers                    7      two-flop       any          each domain

@@ -113,7 +113,11 @@ Case                           Shows
 ``checker_selftest``           the FCS, preamble, reply, sequence, gap and order checks refuse bad input
 ``host_registers``             device ID 0x4D434757, scratch, bursts, count 0 and ignored count bits, unknown
                                opcode, status 1 for an unmapped address, time base at 50 MHz
-``host_stalls``                150 mixed commands and six queued reads under stalls of up to 40 cycles
+``host_stalls``                150 mixed commands and six queued reads under stalls of up to 40 cycles, TXE#
+                               stalls of 3 to 40 cycles, and every byte taken after a refused write is that byte
+``host_trace_page_read``       a trace read of two pages from the SDRAM ring: two framed 1031-byte packets with
+                               status 0, then the reply of the read sent after it (the page contents are not
+                               checked, because the board model has no SDRAM)
 ``reset_pin``                  core reset by the pin during commands, scratch cleared, first access answered
 ``reset_host_clock``           CLKOUT lost in mid-command: host reset alone, the write in flight lands at most
                                once and its reply never comes, no replay, loss counted

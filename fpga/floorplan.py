@@ -50,9 +50,11 @@ if os.environ.get("GW_FLOORPLAN") == "none":
 else:
     # Block RAM sites by row, in column order
     rows = {}
+    grid_y = 0
     for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        grid_y = max(grid_y, location.y)
         if ctx.getBelType(bel) == "DP16KD":
-            location = ctx.getBelLocation(bel)
             rows.setdefault(location.y, []).append((location.x, location.z, bel))
     if len(rows) != 4:
         raise RuntimeError(f"floorplan: expected four block RAM rows, found {sorted(rows)}")
@@ -99,6 +101,20 @@ else:
 
         columns = (rows[row_ys[1]][first][0], rows[row_ys[1]][first + STRIP_SITES - 1][0])
         print(f"floorplan: cluster {cluster} in columns {columns[0]} to {columns[1]}")
+
+        # Keep the cluster's CMAC engines in its columns when asked, since no block RAM holds them there
+        margin = os.environ.get("GW_CMAC_REGION")
+        if margin is not None:
+            region = f"cmac_cluster{cluster}"
+            ctx.createRectangularRegion(region, columns[0] - int(margin), 0, columns[1] + int(margin),
+                                        grid_y)
+            held = 0
+            for name, cell in cells.items():
+                if name.startswith(prefix + "g_cmac[") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                    ctx.constrainCellToRegion(name, region)
+                    held += 1
+            print(f"floorplan: {held} CMAC cells of cluster {cluster} held in columns {columns[0] - int(margin)} to "
+                  f"{columns[1] + int(margin)}")
 
     # Place the router in the centre columns and the MACs at the right ends of the outer rows
     for row_y, names in zip(row_ys, ROUTER_ROWS):

@@ -6,6 +6,7 @@ rtl/flexray/fr_engine_regs_pkg.sv
 rtl/router/gw_router_pkg.sv
 rtl/can/gw_can_pkg.sv
 rtl/mac/gw_mac_rx_pkg.sv
+rtl/router/gw_downstream_pkg.sv
 rtl/clkrst/gw_clkrst.sv
 rtl/clkrst/gw_clock_monitor.sv
 rtl/clkrst/gw_reset_sync.sv
@@ -38,6 +39,8 @@ rtl/flexray/fr_tx_staging.sv
 rtl/host/gw_global_regs.sv
 rtl/host/gw_host_bridge.sv
 rtl/host/gw_host_command.sv
+rtl/host/gw_readout_bridge.sv
+rtl/host/gw_readout_framer.sv
 rtl/host/gw_regbus_decoder.sv
 rtl/host/gw_usb_fifo.sv
 rtl/mac/gw_mac_bridge.sv
@@ -54,6 +57,9 @@ rtl/router/gw_packer_regs.sv
 rtl/router/gw_route_table.sv
 rtl/router/gw_router.sv
 rtl/router/gw_router_top.sv
+rtl/router/gw_downstream_table.sv
+rtl/router/gw_downstream_lane.sv
+rtl/router/gw_downstream.sv
 rtl/subsystem/gw_subsystem.sv
 rtl/subsystem/gw_system_regs.sv
 rtl/wrap/gw_clock_div.sv

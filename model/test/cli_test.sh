@@ -74,6 +74,16 @@ status "route-lookup misses CAN 0x124" 1 "$cli" route-lookup "$work/image.hex" 0
 status "route-build refuses a bad line" 1 "$cli" route-build "$cases/routes_bad.txt" "$work/bad.hex"
 expect "route-build names the line" "gwmodel_cli: $cases/routes_bad.txt: line 3: CAN ID 0x800 is larger than 2047" \
     "$cli" route-build "$cases/routes_bad.txt" "$work/bad.hex"
+status "downstream-build writes the sample image" 0 \
+    "$cli" downstream-build "$cases/downstream_routes.txt" "$work/down.hex"
+expect "route-lookup finds uplink 1, bus 10, CAN 0x123 at channel 2" "hit 0x00000002" \
+    "$cli" route-lookup "$work/down.hex" 0x1480000123
+expect "route-lookup finds the same ID from uplink 0 at channel 3" "hit 0x00000003" \
+    "$cli" route-lookup "$work/down.hex" 0x1400000123
+status "route-lookup misses the same ID for bus 11" 1 "$cli" route-lookup "$work/down.hex" 0x1600000123
+expect "downstream-build refuses a CAN bus routed to a FlexRay buffer" \
+    "gwmodel_cli: $cases/downstream_routes_bad.txt: entry 2: a FlexRay bus needs a FlexRay transmit buffer and a CAN bus a CAN channel" \
+    "$cli" downstream-build "$cases/downstream_routes_bad.txt" "$work/down_bad.hex"
 
 # The CRC-15 value was computed separately, bit by bit, over SOF, ID 0x123, RTR, IDE, r0, DLC 1 and 0xA5
 echo "cli: CAN"

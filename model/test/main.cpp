@@ -15,6 +15,7 @@ void test_canfd();
 void test_routing();
 void test_packing();
 void test_trace();
+void test_downstream();
 
 namespace gwtest {
 
@@ -59,6 +60,7 @@ int main(int argc, char** argv)
         {"aes", test_aes},         {"secoc", test_secoc},     {"crc", test_crc},
         {"flexray", test_flexray}, {"schedule", test_schedule}, {"canfd", test_canfd},
         {"routing", test_routing}, {"packing", test_packing}, {"trace", test_trace},
+        {"downstream", test_downstream},
     };
 
     // Run each group and report as it finishes

@@ -28,6 +28,7 @@ const char* usage_text =
     "  check-config [NAME=VALUE ...]\n"
     "  route-build TABLE_TEXT IMAGE\n"
     "  route-lookup IMAGE KEY\n"
+    "  downstream-build TABLE_TEXT IMAGE\n"
     "  can-encode [--ext] [--fd] [--brs] [--esi] ID DATA\n"
     "  pack ARRIVALS [priority_flush=CYCLES] [bulk_flush=CYCLES]\n"
     "  unpack CONTAINER\n"
@@ -322,6 +323,35 @@ int command_route_build(const std::vector<std::string>& args)
     return 0;
 }
 
+int command_downstream_build(const std::vector<std::string>& args)
+{
+    need(args, 2, 2);
+    RouteParse parse = parse_downstream_text(read_text(args[0]));
+    if (!parse.ok) {
+        std::cerr << "gwmodel_cli: " << args[0] << ": " << parse.error << "\n";
+        return 1;
+    }
+    RouteBuild build = build_downstream_table(parse.entries);
+    if (!build.ok) {
+        std::cerr << "gwmodel_cli: " << args[0] << ": " << build.error << "\n";
+        return 1;
+    }
+
+    // Write the image in the routing table's format, with its overflow words empty
+    std::ofstream output(args[1]);
+    for (const std::string& line : build.table.image())
+        output << line << "\n";
+    output.close();
+    if (!output) {
+        std::cerr << "gwmodel_cli: cannot write " << args[1] << "\n";
+        return 1;
+    }
+    std::cout << parse.entries.size() << " routes: " << build.first_choice << " first choice, "
+              << build.second_choice << " second choice, " << build.relocations << " relocations\n";
+    std::cout << "wrote " << args[1] << "\n";
+    return 0;
+}
+
 int command_route_lookup(const std::vector<std::string>& args)
 {
     need(args, 2, 2);
@@ -532,6 +562,7 @@ int main(int argc, char** argv)
         {"check-config", command_check_config},
         {"route-build", command_route_build},
         {"route-lookup", command_route_lookup},
+        {"downstream-build", command_downstream_build},
         {"can-encode", command_can_encode},
         {"pack", command_pack},
         {"unpack", command_unpack},

@@ -1,10 +1,14 @@
 // Host bridge
 
-module gw_host_bridge (
+module gw_host_bridge #(
+  parameter int READOUT_TIMEOUT_LOG2 = 17
+) (
   input  logic        host_clk,
   input  logic        host_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        sdram_clk,
+  input  logic        sdram_rst_n,
 
   // USB FIFO pins
   input  logic [7:0]  usb_data_in,
@@ -26,7 +30,15 @@ module gw_host_bridge (
   input  logic [31:0] reg_rdata,
   input  logic [1:0]  reg_status,
 
-  output logic [15:0] bad_opcode_count
+  output logic [15:0] bad_opcode_count,
+
+  // Trace page reads, sdram_clk
+  output logic        page_read_valid,
+  input  logic        page_read_ready,
+  output logic [14:0] page_read_page,
+  input  logic        page_word_valid,
+  input  logic [63:0] page_word,
+  input  logic        page_word_last
 );
 
   logic       rx_valid;
@@ -44,8 +56,18 @@ module gw_host_bridge (
   logic [7:0] cmd_data;
   logic       reply_valid;
   logic       reply_ready;
-  logic [7:0] reply_data;
+  logic [8:0] reply_data;
+  logic       framer_valid;
+  logic       framer_ready;
+  logic [8:0] framer_data;
   logic       host_running_core;
+  logic       path_open;
+  logic       request_valid;
+  logic       request_ready;
+  logic [14:0] request_page;
+  logic [8:0]  word_available;
+  logic        word_read;
+  logic [64:0] word_data;
 
   gw_usb_fifo usb (
     .host_clk, .host_rst_n,
@@ -72,11 +94,26 @@ module gw_host_bridge (
     .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data(cmd_data)
   );
 
-  gw_cdc_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) reply_fifo (
+  gw_cdc_fifo #(.WIDTH(9), .DEPTH_LOG2(4)) reply_fifo (
     .wr_clk(core_clk), .wr_rst_n(core_rst_n),
     .wr_valid(reply_valid), .wr_ready(reply_ready), .wr_data(reply_data),
     .rd_clk(host_clk), .rd_rst_n(host_rst_n),
-    .rd_valid(tx_valid), .rd_ready(tx_ready), .rd_data(tx_data)
+    .rd_valid(framer_valid), .rd_ready(framer_ready), .rd_data(framer_data)
+  );
+
+  // Trace readout, framed on the host side
+  gw_readout_bridge #(.TIMEOUT_LOG2(READOUT_TIMEOUT_LOG2)) readout (
+    .host_clk, .host_rst_n, .host_open(path_open),
+    .request_valid, .request_ready, .request_page, .word_available, .word_read, .word_data,
+    .sdram_clk, .sdram_rst_n,
+    .page_read_valid, .page_read_ready, .page_read_page, .page_word_valid, .page_word, .page_word_last
+  );
+
+  gw_readout_framer framer (
+    .host_clk, .host_rst_n,
+    .reply_valid(framer_valid), .reply_ready(framer_ready), .reply_data(framer_data),
+    .path_open, .request_valid, .request_ready, .request_page, .word_available, .word_read, .word_data,
+    .tx_valid, .tx_ready, .tx_data
   );
 
   // See the host reset in the core domain

@@ -10,10 +10,10 @@ module gw_host_command (
   output logic        cmd_ready,
   input  logic [7:0]  cmd_data,
 
-  // Reply bytes to the host
+  // Reply bytes to the host, bit 8 marks the fields of a trace read
   output logic        reply_valid,
   input  logic        reply_ready,
-  output logic [7:0]  reply_data,
+  output logic [8:0]  reply_data,
 
   // Register bus master
   output logic        reg_req,
@@ -30,6 +30,7 @@ module gw_host_command (
   localparam logic [7:0] OP_WRITE       = 8'h01;
   localparam logic [7:0] OP_BURST_WRITE = 8'h03;
   localparam logic [7:0] OP_BURST_READ  = 8'h04;
+  localparam logic [7:0] OP_TRACE_READ  = 8'h05;
   localparam logic [7:0] TYPE_READ      = 8'h81;
   localparam logic [7:0] TYPE_WRITE     = 8'h82;
   localparam logic [7:0] TYPE_ERROR     = 8'hEF;
@@ -43,7 +44,8 @@ module gw_host_command (
     ACCESS,
     REPLY_HEADER,
     REPLY_WORD,
-    REPLY_STATUS
+    REPLY_STATUS,
+    TRACE_FIELDS
   } state_e;
 
   state_e      state;
@@ -58,11 +60,13 @@ module gw_host_command (
   logic [1:0]  header_index;
   logic        is_write;
   logic        is_burst;
+  logic        is_trace;
   logic        header_sent;
   logic [15:0] reply_length;
 
   assign is_write = opcode == OP_WRITE || opcode == OP_BURST_WRITE;
   assign is_burst = opcode == OP_BURST_WRITE || opcode == OP_BURST_READ;
+  assign is_trace = opcode == OP_TRACE_READ;
 
   // Accept command bytes only while parsing
   assign cmd_ready = !host_in_reset &&
@@ -73,24 +77,27 @@ module gw_host_command (
   assign reply_length = (opcode == TYPE_ERROR || is_write) ? 16'd1 : {count[13:0], 2'b00} + 16'd1;
 
   // Build the reply byte for the current state
+  // A trace read is answered by the host side, so its tag, first page and count are passed on marked.
   always_comb begin
-    reply_data = 8'h00;
+    reply_data = 9'h000;
     case (state)
       REPLY_HEADER: begin
         case (header_index)
-          2'd0: reply_data = (opcode == TYPE_ERROR) ? TYPE_ERROR : is_write ? TYPE_WRITE : TYPE_READ;
-          2'd1: reply_data = tag;
-          2'd2: reply_data = reply_length[15:8];
-          default: reply_data = reply_length[7:0];
+          2'd0: reply_data[7:0] = (opcode == TYPE_ERROR) ? TYPE_ERROR : is_write ? TYPE_WRITE : TYPE_READ;
+          2'd1: reply_data[7:0] = tag;
+          2'd2: reply_data[7:0] = reply_length[15:8];
+          default: reply_data[7:0] = reply_length[7:0];
         endcase
       end
-      REPLY_WORD:   reply_data = word[31:24];
-      REPLY_STATUS: reply_data = (opcode == TYPE_ERROR) ? 8'h01 : {6'd0, status};
-      default:      reply_data = 8'h00;
+      REPLY_WORD:   reply_data[7:0] = word[31:24];
+      REPLY_STATUS: reply_data[7:0] = (opcode == TYPE_ERROR) ? 8'h01 : {6'd0, status};
+      TRACE_FIELDS: reply_data      = {1'b1, header_sent ? address[31:24] : tag};
+      default:      reply_data      = 9'h000;
     endcase
   end
 
-  assign reply_valid = state == REPLY_HEADER || state == REPLY_WORD || state == REPLY_STATUS;
+  assign reply_valid = state == REPLY_HEADER || state == REPLY_WORD || state == REPLY_STATUS ||
+                       state == TRACE_FIELDS;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -119,7 +126,7 @@ module gw_host_command (
           header_sent <= 1'b0;
           if (cmd_valid && cmd_ready) begin
             opcode <= cmd_data;
-            if (cmd_data >= OP_WRITE && cmd_data <= OP_BURST_READ) begin
+            if (cmd_data >= OP_WRITE && cmd_data <= OP_TRACE_READ) begin
               state <= TAG;
             end else begin
               // Answer an unknown opcode with an error packet and resynchronize on the next byte
@@ -145,7 +152,9 @@ module gw_host_command (
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
               byte_index <= '0;
-              if (is_burst) begin
+              if (is_trace) begin
+                state <= TRACE_FIELDS;
+              end else if (is_burst) begin
                 state <= COUNT;
               end else if (is_write) begin
                 state <= WRITE_DATA;
@@ -251,6 +260,21 @@ module gw_host_command (
         REPLY_STATUS: begin
           if (host_in_reset || reply_ready) begin
             state <= OPCODE;
+          end
+        end
+
+        // Pass the tag, then first page and count as they came
+        TRACE_FIELDS: begin
+          if (host_in_reset) begin
+            state <= OPCODE;
+          end else if (reply_ready) begin
+            if (!header_sent) begin
+              header_sent <= 1'b1;
+            end else begin
+              address    <= {address[23:0], 8'h00};
+              byte_index <= byte_index + 2'd1;
+              if (byte_index == 2'd3) state <= OPCODE;
+            end
           end
         end
 

@@ -31,70 +31,96 @@ module gw_usb_fifo (
     READ_TURN,
     READ,
     READ_DRAIN,
-    WRITE_STROBE,
-    WRITE_WAIT,
-    WRITE_CHECK,
-    WRITE_END
+    WRITE,
+    WRITE_DRAIN
   } state_e;
 
   state_e     state;
   logic [7:0] data_in_q;
   logic       rxf_n_q;
-  logic       txe_n_q;
   logic [2:0] rd_n_q;
-  logic [2:0] wr_n_q;
-  logic       wait_count;
-  logic       hold_valid;
-  logic [7:0] hold_data;
   logic [5:0] burst;
   logic [1:0] drain;
+  logic       prefer_read;
 
-  // Register the inputs
+  // Register the read-side inputs
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       data_in_q <= '0;
       rxf_n_q   <= 1'b1;
-      txe_n_q   <= 1'b1;
       rd_n_q    <= '1;
-      wr_n_q    <= '1;
     end else begin
       data_in_q <= usb_data_in;
       rxf_n_q   <= usb_rxf_n;
-      txe_n_q   <= usb_txe_n;
       rd_n_q    <= {rd_n_q[1:0], usb_rd_n};
-      wr_n_q    <= {wr_n_q[1:0], usb_wr_n};
     end
   end
 
   // A byte moved at an edge where the strobe and the chip's flag were both low.
-  // The strobes reach the pins through the shell's output register and the flags come back through its input
-  // register and ours, so a strobe is paired with the flags three edges later.
+  // RD# reaches the pin through the shell's output register and RXF# comes back through its input register and
+  // ours, so a read strobe is paired with the flag three edges later.
   logic read_taken;
-  logic write_taken;
+  logic read_wanted;
   assign read_taken  = !rd_n_q[2] && !rxf_n_q;
-  assign write_taken = !wr_n_q[2] && !txe_n_q;
+  assign read_wanted = !rxf_n_q && rx_room;
 
   assign rx_valid   = read_taken;
   assign rx_data    = data_in_q;
-  assign tx_ready   = !hold_valid || (state == WRITE_CHECK && write_taken);
   assign usb_siwu_n = 1'b1;
 
-  // Hold one byte for the chip
+  // Replay buffer
+  // Bytes stay here from the upstream handshake until the chip is known to have taken them. Fill runs ahead of
+  // offer, offer ahead of confirm, and offer minus confirm is the number of strobes in flight.
+  logic [7:0] replay [8];
+  logic [3:0] fill_pointer;
+  logic [3:0] offer_pointer;
+  logic [3:0] confirm_pointer;
+  logic [2:0] in_flight;
+  logic       have_byte;
+
+  assign tx_ready  = (fill_pointer - confirm_pointer) != 4'd8;
+  assign have_byte = offer_pointer != fill_pointer;
+
+  always_ff @(posedge host_clk) begin
+    if (tx_valid && tx_ready) replay[fill_pointer[2:0]] <= tx_data;
+  end
+
+  // Pair each write strobe with its TXE# sample.
+  // A strobe set in our flop at edge k reaches the chip at edge k + 2, and the TXE# that the chip used there
+  // arrives from the shell's input register for edge k + 3. TXE# is taken from that register without another
+  // flop, so exactly two strobes are still unresolved when a refusal is seen. Both are cancelled and re-offered,
+  // which is exact as long as TXE# stays high for at least three cycles once it rises.
+  logic write_taken;
+  logic write_refused;
+  logic write_stop;
+  logic strobe;
+  assign write_taken   = in_flight[2] && !usb_txe_n;
+  assign write_refused = in_flight[2] && usb_txe_n;
+  assign write_stop    = read_wanted && (!have_byte || &burst);
+  assign strobe        = state == WRITE && have_byte && !usb_txe_n && !write_stop;
+
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
-      hold_valid <= 1'b0;
-      hold_data  <= '0;
-    end else if (tx_valid && tx_ready) begin
-      hold_valid <= 1'b1;
-      hold_data  <= tx_data;
-    end else if (state == WRITE_CHECK && write_taken) begin
-      hold_valid <= 1'b0;
+      fill_pointer    <= '0;
+      offer_pointer   <= '0;
+      confirm_pointer <= '0;
+      in_flight       <= '0;
+    end else begin
+      if (tx_valid && tx_ready) fill_pointer <= fill_pointer + 4'd1;
+      if (write_taken) confirm_pointer <= confirm_pointer + 4'd1;
+
+      // Go back to the refused byte, or offer the next one
+      if (write_refused) begin
+        offer_pointer <= confirm_pointer;
+        in_flight     <= '0;
+      end else begin
+        in_flight <= {in_flight[1:0], strobe};
+        if (strobe) offer_pointer <= offer_pointer + 4'd1;
+      end
     end
   end
 
-  // Sequence the half-duplex bus.
-  // A write strobe is followed by three cycles until its TXE# sample is back, because strobing the next
-  // byte blindly could reorder bytes if TXE# rose for a single cycle.
+  // Sequence the half-duplex bus
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       state        <= IDLE;
@@ -105,19 +131,21 @@ module gw_usb_fifo (
       usb_data_out <= '0;
       burst        <= '0;
       drain        <= '0;
-      wait_count   <= 1'b0;
+      prefer_read  <= 1'b0;
     end else begin
+      usb_wr_n <= !strobe;
+      if (strobe) usb_data_out <= replay[offer_pointer[2:0]];
+
       case (state)
         IDLE: begin
           burst <= '0;
-          if (hold_valid && !txe_n_q) begin
-            usb_data_oe  <= 1'b1;
-            usb_data_out <= hold_data;
-            usb_wr_n     <= 1'b0;
-            state        <= WRITE_STROBE;
-          end else if (!rxf_n_q && rx_room) begin
-            usb_oe_n <= 1'b0;
-            state    <= READ_TURN;
+          if (have_byte && !usb_txe_n && !(read_wanted && prefer_read)) begin
+            usb_data_oe <= 1'b1;
+            state       <= WRITE;
+          end else if (read_wanted) begin
+            usb_oe_n    <= 1'b0;
+            prefer_read <= 1'b0;
+            state       <= READ_TURN;
           end
         end
 
@@ -145,35 +173,21 @@ module gw_usb_fifo (
           end
         end
 
-        WRITE_STROBE: begin
-          usb_wr_n   <= 1'b1;
-          wait_count <= 1'b0;
-          state      <= WRITE_WAIT;
-        end
-
-        WRITE_WAIT: begin
-          wait_count <= 1'b1;
-          if (wait_count) state <= WRITE_CHECK;
-        end
-
-        // Send the next byte, repeat a refused one, or give the bus back
-        WRITE_CHECK: begin
-          burst <= burst + 6'd1;
-          if (write_taken && tx_valid && !txe_n_q && !(&burst)) begin
-            usb_data_out <= tx_data;
-            usb_wr_n     <= 1'b0;
-            state        <= WRITE_STROBE;
-          end else if (!write_taken && !txe_n_q && !(&burst)) begin
-            usb_wr_n <= 1'b0;
-            state    <= WRITE_STROBE;
-          end else begin
-            state <= WRITE_END;
+        // Stream bytes, and give the bus up only when a read waits
+        WRITE: begin
+          if (!(&burst)) burst <= burst + 6'd1;
+          if (write_stop) begin
+            prefer_read <= 1'b1;
+            state       <= WRITE_DRAIN;
           end
         end
 
-        WRITE_END: begin
-          usb_data_oe <= 1'b0;
-          state       <= IDLE;
+        // Resolve the strobes in flight before the chip may drive the bus
+        WRITE_DRAIN: begin
+          if (in_flight == '0) begin
+            usb_data_oe <= 1'b0;
+            state       <= IDLE;
+          end
         end
 
         default: state <= IDLE;

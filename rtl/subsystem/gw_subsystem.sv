@@ -80,7 +80,7 @@ module gw_subsystem
   output logic [3:0]  led
 );
 
-  localparam int SLAVES = 13;
+  localparam int SLAVES = 14;
   localparam int SLAVE_GLOBAL  = 0;
   localparam int SLAVE_CLKRST  = 1;
   localparam int SLAVE_CLUSTER = 2;  // 2 to 5, registers and message RAM of each cluster
@@ -90,13 +90,14 @@ module gw_subsystem
   localparam int SLAVE_MAC     = 9;  // 9 and 10
   localparam int SLAVE_TRACE   = 11;
   localparam int SLAVE_CAN     = 12;
+  localparam int SLAVE_DOWNSTREAM = 13;
 
   localparam logic [16*SLAVES-1:0] WINDOW_BASE = {
     16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0020, 16'h0030, 16'h0031, 16'h0040, 16'h0041,
-    16'h0060, 16'h0050};
+    16'h0060, 16'h0050, 16'h0032};
   localparam logic [16*SLAVES-1:0] WINDOW_MASK = {
     16'hFFFF, 16'hFFFF, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFF7, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
-    16'hFFFF, 16'hFFFF};
+    16'hFFFF, 16'hFFFF, 16'hFFFF};
 
   // Domain resets
   logic       core_rst_n;
@@ -140,12 +141,21 @@ module gw_subsystem
   logic [1:0]  reg_status;
   logic [15:0] bad_opcode_count;
 
+  // Trace page reads, sdram_clk
+  logic        page_read_valid;
+  logic        page_read_ready;
+  logic [14:0] page_read_page;
+  logic        page_word_valid;
+  logic [63:0] page_word;
+  logic        page_word_last;
+
   gw_host_bridge host_bridge (
-    .host_clk, .host_rst_n, .core_clk, .core_rst_n,
+    .host_clk, .host_rst_n, .core_clk, .core_rst_n, .sdram_clk, .sdram_rst_n,
     .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
-    .bad_opcode_count
+    .bad_opcode_count,
+    .page_read_valid, .page_read_ready, .page_read_page, .page_word_valid, .page_word, .page_word_last
   );
 
   logic [SLAVES-1:0] slave_req;
@@ -344,10 +354,21 @@ module gw_subsystem
   logic                    bus_last;
   logic [CAN_CHANNELS-1:0] bus_room;
   logic [CAN_CHANNELS-1:0] bus_dropped;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic                    uplink_valid;
   logic                    uplink_ready;
+  logic [4:0]              uplink_channel;
+  logic [63:0]             uplink_data;
+  logic                    uplink_last;
   logic [CAN_CHANNELS-1:0] uplink_room;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CAN_CHANNELS-1:0] uplink_dropped;
+
+  // Frames of the uplink receivers, to the downstream path
+  logic        down_rx_valid  [UPLINKS];
+  logic        down_rx_ready  [UPLINKS];
+  logic [31:0] down_rx_data   [UPLINKS];
+  logic        down_rx_last   [UPLINKS];
+  logic [10:0] down_rx_length [UPLINKS];
+  logic        down_rx_cut    [UPLINKS];
 
   // Release the proto reset of the CAN unit one edge after the last cluster, from a flop of its own
   logic can_proto_rst_n;
@@ -357,7 +378,6 @@ module gw_subsystem
     else              can_proto_rst_n <= cluster_proto_rst_n[FR_CLUSTERS-1];
   end
 
-  // Downstream writer idle until the uplink receivers are built
   gw_can #(.CHANNELS(CAN_CHANNELS)) can (
     .core_clk, .core_rst_n, .proto_clk, .proto_rst_n(can_proto_rst_n),
     .time_base,
@@ -366,8 +386,33 @@ module gw_subsystem
     .reg_ack(slave_ack[SLAVE_CAN]), .reg_rdata(slave_rdata[SLAVE_CAN]), .reg_error(slave_error[SLAVE_CAN]),
     .rx_valid(can_valid), .rx_ready(can_ready), .rx_data(can_data), .rx_last(can_last),
     .bus_valid, .bus_ready, .bus_mask, .bus_data, .bus_last, .bus_room, .bus_dropped,
-    .uplink_valid(1'b0), .uplink_ready, .uplink_channel(5'd0), .uplink_data(64'd0), .uplink_last(1'b0),
-    .uplink_room, .uplink_dropped('0)
+    .uplink_valid, .uplink_ready, .uplink_channel, .uplink_data, .uplink_last, .uplink_room, .uplink_dropped
+  );
+
+  // Downstream path
+  // The FlexRay transmit queues in the message RAMs are not built, so their port takes every word.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        flexray_queue_valid;
+  logic        flexray_queue_last;
+  logic        flexray_queue_cut;
+  logic [1:0]  flexray_queue_cluster;
+  logic [1:0]  flexray_query_cluster;
+  logic [4:0]  flexray_queue_buffer;
+  logic [4:0]  flexray_query_buffer;
+  logic [63:0] flexray_queue_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  gw_downstream #(.CAN_CHANNELS(CAN_CHANNELS)) downstream (
+    .core_clk, .core_rst_n,
+    .rx_valid(down_rx_valid), .rx_ready(down_rx_ready), .rx_data(down_rx_data), .rx_last(down_rx_last),
+    .rx_length(down_rx_length), .rx_cut(down_rx_cut),
+    .uplink_valid, .uplink_ready, .uplink_channel, .uplink_data, .uplink_last, .uplink_room, .uplink_dropped,
+    .flexray_valid(flexray_queue_valid), .flexray_ready(1'b1), .flexray_cluster(flexray_queue_cluster),
+    .flexray_buffer(flexray_queue_buffer), .flexray_data(flexray_queue_data), .flexray_last(flexray_queue_last),
+    .flexray_cut(flexray_queue_cut), .flexray_query_cluster, .flexray_query_buffer, .flexray_query_room(1'b1),
+    .reg_req(slave_req[SLAVE_DOWNSTREAM]), .reg_write(slave_write), .reg_addr(slave_addr), .reg_wdata(slave_wdata),
+    .reg_ack(slave_ack[SLAVE_DOWNSTREAM]), .reg_rdata(slave_rdata[SLAVE_DOWNSTREAM]),
+    .reg_error(slave_error[SLAVE_DOWNSTREAM])
   );
 
   // Seventeenth channel reserved, recessive and in standby
@@ -448,20 +493,15 @@ module gw_subsystem
       .tx_ctl_rise(rgmii_tx_ctl_rise[uplink]), .tx_ctl_fall(rgmii_tx_ctl_fall[uplink])
     );
 
-    // Receive, with a sink that takes every word until the downstream path is built
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        rx_valid, rx_last, rx_cut;
-    logic [31:0] rx_data;
-    logic [10:0] rx_length;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Receive
 
     gw_mac_rx mac_rx (
       .core_clk, .core_rst_n, .rx_clk(rx_clk[uplink]), .rx_rst_n(rx_rst_n[uplink]),
       .rxd_rise(rgmii_rxd_rise[uplink]), .rxd_fall(rgmii_rxd_fall[uplink]),
       .rx_ctl_rise(rgmii_rx_ctl_rise[uplink]), .rx_ctl_fall(rgmii_rx_ctl_fall[uplink]),
       .cfg_address(mac_source[uplink]), .cfg_ethertype(mac_ethertype[uplink]),
-      .out_valid(rx_valid), .out_ready(1'b1), .out_data(rx_data), .out_last(rx_last), .out_length(rx_length),
-      .out_cut(rx_cut),
+      .out_valid(down_rx_valid[uplink]), .out_ready(down_rx_ready[uplink]), .out_data(down_rx_data[uplink]),
+      .out_last(down_rx_last[uplink]), .out_length(down_rx_length[uplink]), .out_cut(down_rx_cut[uplink]),
       .count_received(mac_received[uplink]), .discard_select(mac_discard_select),
       .discard_count(mac_discard_count[uplink])
     );
@@ -499,13 +539,6 @@ module gw_subsystem
   );
 
   // Trace capture and SDRAM
-  // The page read port waits for the host readout, so it is held idle.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        trace_page_read_ready;
-  logic        trace_page_word_valid;
-  logic [63:0] trace_page_word;
-  logic        trace_page_word_last;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   gw_trace trace (
     .core_clk, .core_rst_n, .sdram_clk, .sdram_rst_n,
@@ -513,8 +546,7 @@ module gw_subsystem
     .reg_ack(slave_ack[SLAVE_TRACE]), .reg_rdata(slave_rdata[SLAVE_TRACE]), .reg_error(slave_error[SLAVE_TRACE]),
     .record_valid(trace_record_valid), .record_ready(trace_record_ready), .record_data(trace_record_data),
     .record_last(trace_record_last), .trigger_in, .trigger_out,
-    .page_read_valid(1'b0), .page_read_ready(trace_page_read_ready), .page_read_page(15'd0),
-    .page_word_valid(trace_page_word_valid), .page_word(trace_page_word), .page_word_last(trace_page_word_last),
+    .page_read_valid, .page_read_ready, .page_read_page, .page_word_valid, .page_word, .page_word_last,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm,
     .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );

@@ -130,11 +130,55 @@ void host_stalls(Board& board)
     }
     bench.check(host.partial_bytes() == 0, "no stray reply bytes");
 
-    char text[120];
-    std::snprintf(text, sizeof text, "%u commands, %llu bytes in, %llu bytes out", host.commands(),
-                  static_cast<unsigned long long>(board.usb.bytes_to_device()),
-                  static_cast<unsigned long long>(board.usb.bytes_from_device()));
+    char text[160];
+    std::snprintf(text, sizeof text, "%u commands, %llu bytes in, %llu bytes out, %llu writes refused, %llu replays",
+                  host.commands(), static_cast<unsigned long long>(board.usb.bytes_to_device()),
+                  static_cast<unsigned long long>(board.usb.bytes_from_device()),
+                  static_cast<unsigned long long>(board.usb.refused_writes()),
+                  static_cast<unsigned long long>(board.usb.replays_checked()));
     bench.note(text);
+    bench.check(board.usb.replays_checked() > 0, "TXE# stalls refused no write, the replay was not exercised");
+}
+
+// The trace unit is not built, so the SDRAM side gives up on each page and the host gets it as not read
+void host_trace_page_read(Board& board)
+{
+    Bench& bench = board.bench;
+    HostPort& host = board.host;
+    if (!board.power_up()) return;
+
+    // Send a trace read of two pages between two register accesses
+    host.reg_write(REG_SCRATCH, 0x7ACE0001);
+    uint8_t trace_tag = host.send_trace_read(0x0123, 2);
+    uint8_t read_tag = host.send_read(REG_SCRATCH);
+    std::deque<uint8_t>& in = board.usb.from_device();
+    const size_t packet_bytes = 6 + 1024 + 1;
+    for (unsigned page = 0x0123; page < 0x0125; page++) {
+        bool complete = bench.run_until([&in, packet_bytes] { return in.size() >= packet_bytes; }, 3 * PS_PER_MS);
+        if (!complete) {
+            bench.fail("no complete trace packet for page " + std::to_string(page));
+            return;
+        }
+        std::vector<uint8_t> head(in.begin(), in.begin() + 6);
+        uint8_t status = in[packet_bytes - 1];
+        in.erase(in.begin(), in.begin() + packet_bytes);
+        uint8_t expected_status = bench.options().flip ? 0x02 : 0x00;
+        char text[160];
+        std::snprintf(text, sizeof text,
+                      "trace packet %02X %02X %02X %02X %02X %02X status %02X, expected 90 %02X 04 03 %02X %02X status %02X",
+                      head[0], head[1], head[2], head[3], head[4], head[5], status, trace_tag, page >> 8, page & 0xFF,
+                      expected_status);
+        bench.check(head == std::vector<uint8_t>{TYPE_TRACE, trace_tag, 0x04, 0x03, static_cast<uint8_t>(page >> 8),
+                                                 static_cast<uint8_t>(page)} && status == expected_status,
+                    text);
+    }
+    bench.note("both trace pages read in full, framed and complete");
+
+    // The read sent after the trace read is answered after its packets
+    HostReply reply = host.receive(host.reply_timeout);
+    if (host.check_reply(reply, TYPE_READ, read_tag, 1, 0, "read after the trace read")) {
+        expect_value(bench, "scratch after the trace read", reply.words[0], 0x7ACE0001);
+    }
 }
 
 }  // namespace
@@ -144,6 +188,7 @@ std::vector<TestCase> host_tests()
     return {
         {"host_registers", 2000, host_registers},
         {"host_stalls", 8000, host_stalls},
+        {"host_trace_page_read", 4000, host_trace_page_read},
     };
 }
 

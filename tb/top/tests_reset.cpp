@@ -79,6 +79,9 @@ void reset_pin(Board& board)
     board.pulse_reset_pin(1 * PS_PER_US);
     bench.run_until([&board] { return !board.resets_released().core; }, 1 * PS_PER_US);
     bench.check(!board.resets_released().core, "core domain reset by the pin");
+
+    // Purge after the strobe already in the pin register has landed
+    bench.run_for(50 * PS_PER_NS);
     board.usb.flush_to_device();
     board.usb.from_device().clear();
     access.arm();

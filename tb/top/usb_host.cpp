@@ -2,6 +2,7 @@
 
 #include "usb_host.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -32,7 +33,7 @@ void UsbFifoChip::rising_edge()
 {
     Vgw_top& top = bench_.top();
 
-    // Ignore the pins for the first cycles after power-up, before the reset pin has reached the I/O registers
+    // Ignore the pins for the first cycles after CLKOUT starts, with both flags high
     if (settle_cycles_ > 0) {
         settle_cycles_--;
         bench_.after(CLOCK_TO_OUTPUT_PS, [this] { update_outputs(); });
@@ -57,10 +58,28 @@ void UsbFifoChip::rising_edge()
         bytes_to_device_++;
     }
 
-    // Take a byte from the gateway when WR# and TXE# are both low
+    // Take a byte from the gateway when WR# and TXE# are both low.
+    // The first byte taken after a refused one must be that byte again, so no byte is lost or moved ahead.
+    if (wr && txe_n_) {
+        refused_writes_++;
+        if (!refusal_open_) first_refused_ = top.usb_data__out;
+        refusal_open_ = true;
+    }
     if (wr && !txe_n_) {
         if (dut_enable != 0xFF) bench_.fail("USB WR# strobed with the data bus not driven");
-        from_device_.push_back(top.usb_data__out);
+        uint8_t byte = top.usb_data__out;
+        if (refusal_open_) {
+            replays_checked_++;
+            if (byte != first_refused_ && replay_reported_ < 3) {
+                replay_reported_++;
+                char text[120];
+                std::snprintf(text, sizeof text, "USB byte 0x%02X taken after byte 0x%02X was refused", byte,
+                              first_refused_);
+                bench_.fail(text);
+            }
+            refusal_open_ = false;
+        }
+        from_device_.push_back(byte);
         bytes_from_device_++;
     }
     if (wr && oe) bench_.fail("USB WR# and OE# asserted together");
@@ -68,6 +87,7 @@ void UsbFifoChip::rising_edge()
     // Draw the next stalls
     std::uniform_real_distribution<double> chance(0.0, 1.0);
     std::uniform_int_distribution<unsigned> length(1, stall_cycles);
+    std::uniform_int_distribution<unsigned> tx_length(txe_min_cycles, std::max(txe_min_cycles, stall_cycles));
     if (rx_stall_ > 0) {
         rx_stall_--;
     } else if (chance(bench_.random()) < stall_probability) {
@@ -76,7 +96,7 @@ void UsbFifoChip::rising_edge()
     if (tx_stall_ > 0) {
         tx_stall_--;
     } else if (chance(bench_.random()) < stall_probability) {
-        tx_stall_ = length(bench_.random());
+        tx_stall_ = tx_length(bench_.random());
     }
 
     bench_.after(CLOCK_TO_OUTPUT_PS, [this] { update_outputs(); });
@@ -85,8 +105,8 @@ void UsbFifoChip::rising_edge()
 void UsbFifoChip::update_outputs()
 {
     Vgw_top& top = bench_.top();
-    rxf_n_ = (to_device_.empty() || rx_stall_ > 0) ? 1 : 0;
-    txe_n_ = tx_stall_ > 0 ? 1 : 0;
+    rxf_n_ = (to_device_.empty() || rx_stall_ > 0 || settle_cycles_ > 0) ? 1 : 0;
+    txe_n_ = (tx_stall_ > 0 || settle_cycles_ > 0) ? 1 : 0;
     // OE# enables the chip's data drivers directly, a few nanoseconds after it falls
     driving_ = !top.usb_oe_n;
     top.usb_rxf_n = rxf_n_;
@@ -144,6 +164,14 @@ uint8_t HostPort::send_burst_write(uint32_t address, uint16_t count_field, const
     bytes.push_back(static_cast<uint8_t>(count_field));
     for (uint32_t word : data) put32(bytes, word);
     chip_.send(bytes);
+    return tag;
+}
+
+uint8_t HostPort::send_trace_read(uint16_t first_page, uint16_t count)
+{
+    uint8_t tag = next_tag();
+    chip_.send({OPCODE_TRACE_READ, tag, static_cast<uint8_t>(first_page >> 8), static_cast<uint8_t>(first_page),
+                static_cast<uint8_t>(count >> 8), static_cast<uint8_t>(count)});
     return tag;
 }
 

@@ -4,6 +4,7 @@
 #include "gwmodel/aes.h"
 #include "gwmodel/canfd.h"
 #include "gwmodel/crc.h"
+#include "gwmodel/downstream.h"
 #include "gwmodel/flexray.h"
 #include "gwmodel/packing.h"
 #include "gwmodel/routing.h"

@@ -131,7 +131,7 @@ Routed clocks of commit 872bffc in MHz (`runs/2026-12-21-pnr-timing-fixes.md`, f
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only. |
 | Unit areas above their estimates | The estimates are not targets. After two rounds of area work the design fills 78.8 % of the logic cells and 140 of 208 block RAMs, and the FlexRay clusters alone hold 43,206 logic cells against an estimate of 16,800 LUTs (`runs/2026-12-21-pnr-full-routed.md`, unit table). That leaves about 17,700 cells, less than the CAN-FD controllers (estimated at 14,400 LUTs) and the trace unit (3,300) need at their estimates, on a die that now routes at 79 % only with a floorplan. |
 | Block RAM padding | Memories of 16 or 32 rows are declared 64 rows deep so that Yosys maps them to block RAM, because the wrapper has no memory-style parameter. On the chip this wastes SRAM area. |
-| USB FIFO write rate | The host port writes one byte every fourth cycle (15 Mbyte/s), because TXE# is seen three edges after the strobe through the I/O registers. The SDRAM budget assumed 480 Mbit/s of readout. |
+| USB FIFO TXE# pulses | The host port writes one byte in every cycle that TXE# allows and replays refused bytes, which is exact only if TXE# stays high for at least 3 CLKOUT cycles once it rises (an assumed figure of the chip). A shorter pulse reorders bytes, and `make -C tb/unit/host_readout limit` shows it. A byte strobed in the cycle before a host or core reset still reaches the chip, because the shell's strobe registers have no asynchronous preset, so the host purges after the reset. Trace readout is tested against a stand-in page server only. |
 | Codec glitch tolerance | Two 2-sample glitches that touch bit edges in one byte can move the strobe out of its bit. Glitches away from edges are filtered. |
 | CMAC transmit starvation | Receive blocks displace transmit work, so a transmit tag waits while receive blocks come at least every 102 cycles. At bus rate they come every 640 cycles or more. K2 is formed from K1 at each load rather than stored. |
 | Buffer manager gaps | Transmitted frames are not traced, secured frames of one channel are verified one at a time, and a host write to a transmit freshness counter between its increment and read-back gives the frame the host's value. An ECC error on a ring word read back, a key that is never written and a missed slot event are not tested. |

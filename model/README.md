@@ -31,6 +31,7 @@ and include `gwmodel/gwmodel.h`.
 | `canfd.h` | `can_encode`, `can_decode`, DLC mapping, `can_fifo_word0` |
 | `routing.h` | key builders, `route_hash1`, `route_hash2`, `build_route_table`, `RouteTable::lookup`, `parse_route_text` |
 | `packing.h` | `encode_entry`, `Packer`, `pack`, `unpack_container`, `uplink_frame` |
+| `downstream.h` | `unpack_downstream`, `downstream_entry_key`, `build_downstream_table`, `parse_downstream_text`, `downstream_lookup`, `can_queue_words`, `flexray_queue_words` |
 | `trace.h` | `trace_flexray_id`, `trace_can_id`, `format_trace_record`, `trace_pages`, `parse_trace_pages` |
 
 Functions throw `std::invalid_argument` on arguments that no frame or table can hold, such as a 12-bit frame ID.
@@ -67,6 +68,7 @@ gwmodel_cli fr-schedule [NAME=VALUE ...] [--frame SLOT:BYTES ...]
 gwmodel_cli check-config [NAME=VALUE ...]
 gwmodel_cli route-build TABLE_TEXT IMAGE
 gwmodel_cli route-lookup IMAGE KEY
+gwmodel_cli downstream-build TABLE_TEXT IMAGE
 gwmodel_cli can-encode [--ext] [--fd] [--brs] [--esi] ID DATA
 gwmodel_cli pack ARRIVALS [priority_flush=CYCLES] [bulk_flush=CYCLES]
 gwmodel_cli unpack CONTAINER
@@ -75,7 +77,9 @@ gwmodel_cli unpack CONTAINER
 Hex arguments take no prefix and may be empty. Numbers take `0x` for hex. Cluster parameters default to the
 tightest schedule (64 static slots of 65 µs in a 5 ms cycle), and `check-config` exits with 1 when it refuses the
 configuration. The route table and arrival formats are shown in `tests/cases/model/routes.txt` and
-`tests/cases/model/arrivals.txt`. The image has one 72-bit word
+`tests/cases/model/arrivals.txt`, and the downstream table format in `tests/cases/model/downstream_routes.txt`.
+`downstream-build` writes its image in the routing table's format with the overflow words empty, so `route-lookup`
+reads it too. The image has one 72-bit word
 (18 hex digits) a line: the 1024 words of the first array, the 1024 of the second and the 8 overflow entries.
 
 ## Tests
