@@ -22,6 +22,8 @@ unit-cases:
 	$(MAKE) -C tb/unit/host_readout lint cases bad limit faults
 	$(MAKE) -C tb/unit/can_fifo lint sim router bad
 	$(MAKE) -C tb/unit/downstream lint sim
+	$(MAKE) -C tb/unit/can_engine lint sim
+	$(MAKE) -C tb/unit/can sim
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test

@@ -58,6 +58,245 @@ cycles, and compares each sent bit at the secondary sample point, which lies the
 configured offset after the bit's start. A receiver, and a transmitter without compensation, compares at the sample
 point.
 
+Front end
+=========
+
+RXD passes through two flip-flops, and every timing figure below is counted on the synchronized value, so the
+pin is seen two cycles late. In internal loopback the receiver sees the transmit register instead, with no delay.
+
+A bit starts with the synchronization quantum. Phase 1 is the synchronization quantum and the tseg1 quanta, the
+bit is sampled in the last cycle of phase 1, and phase 2 is the tseg2 quanta. A falling edge is used for
+synchronization only when the last sampled bit was recessive, at most once between two sample points, never while
+the channel itself drives a dominant bit, and never by a transmitter in the data phase with delay compensation on.
+
+Hard synchronization is done in the bits that the frame processor marks for it: bus idle, integration, bus off,
+suspend transmission, the third bit of intermission and the channel's own SOF. The edge restarts the current bit
+when it falls in phase 1, and it ends the bit when it falls in phase 2. The new bit starts in the cycle after the
+edge. A transmitter hard-synchronizes on the edge of its own SOF as it comes back from the bus.
+
+Resynchronization measures the phase error in quanta. In phase 1 an edge less than one jump width after the bit
+start restarts the bit, which moves the sample point exactly as far as lengthening by the phase error would, and a
+later edge lengthens phase 1 by one jump width. In phase 2 an edge that leaves no more than the jump width of the
+bit ends the bit at once, and an earlier one shortens phase 2 by one jump width. A restart also realigns the
+quantum prescaler to the edge.
+
+The timing changes to the data phase at the sample point of the BRS bit when it is sampled recessive and FD is
+enabled, so phase 2 of the BRS bit already has the data length. It changes back at the sample point of the CRC
+delimiter, and at the sample point of any error.
+
+Transmitter delay compensation
+------------------------------
+
+A transmitter with TDC enabled counts the cycles from the first cycle of its res bit to the first cycle in which
+the synchronized bus shows the dominant level. The count saturates at 127 and is shown as ``tdc_value`` in the
+status. Every bit that starts in the data phase, except the CRC delimiter, is then compared at its secondary
+sample point, which lies the measured delay plus ``tdc_offset`` cycles after the bit's first cycle. Up to three
+bits can wait for their secondary sample point, so the point must lie less than three data bits after the bit
+start. A transmitter in the data phase reports its own bits to the frame processor as sampled, and it does not
+compare at the primary sample point. The CRC delimiter is compared at neither point, because the receivers'
+acknowledge may already be on the bus when its secondary sample point comes. Set the offset to about the
+position of the sample point in the data bit.
+
+Modes
+-----
+
+In listen-only mode TXD stays recessive, the channel compares no bit, sends no acknowledge and no flag, and
+transmits no frame. The error counters do not change. Frames and errors on the bus are received and reported as
+usual. In internal loopback the TXD pin stays recessive and the receiver sees the channel's own transmit value. A
+channel in loopback acknowledges its own frames and writes them to its receive FIFO, so each frame it sends gives
+an ``RX_FRAME`` and a ``TX_FRAME`` event.
+
+Frame processor
+===============
+
+A visit to a channel takes three cycles, one stage each, and the stages of three channels overlap. The first cycle
+takes the sampled bit from the front end, together with a bit sampled in that very cycle, reads the context row of
+the channel and steps the field sequence and the CRCs. The second cycle does the rest of the work of the bit. The
+third cycle describes the bit after the next one, hands it to the front end and writes the row back. The context
+is one row of 234 bits per channel in a LUT RAM of 16 rows, and rows beyond ``CHANNELS`` stay unused.
+
+Handing over the bits
+---------------------
+
+The frame processor answers the bit sampled at sample point *k* with the description of bit *k* + 2. The
+description holds the bit twice, once for each value of bit *k* + 1, because whether bit *k* + 2 is a stuff bit, an
+identifier bit of the extended format or the first identifier bit after a SOF seen in the third bit of
+intermission depends on that value. Each form gives the value to send, whether to compare it, whether a lost
+arbitration is possible, the check to make at the sample point (stuff, form, acknowledge or overload) and the
+timing changes at that point. The front end picks the form at sample point *k* + 1, or, when the description comes
+later, in the cycle it arrives. A description carries the parity of the sampled bit it answers, so a late answer
+is never taken for the next one.
+
+At most one sampled bit waits for a visit. A sample point of a channel falls at most ``CHANNELS`` - 1 cycles before
+the channel's visit starts, and the description leaves the third stage registered, so it reaches the front end at
+most ``CHANNELS`` + 2 cycles after the sample point. The front end can take it up to the last cycle of phase 2 of
+bit *k* + 1, which is at least one cycle after sample point *k* + 1. Two sample points are at least the data bit
+less its jump width apart, which is at least 10 cycles, so the description is in time when ``CHANNELS`` + 2 <= 11,
+that is for 8 and 9 channels, and sample *k* is always taken before sample point *k* + 1. The nominal timing must
+keep the same distance: its bit less its jump width must be at least 10 cycles, and so must the synchronization
+quantum and tseg1 plus one cycle, the distance after a hard synchronization in phase 2. The register block does
+not check the nominal timing, and the default timing meets both. The front end checks the argument with two
+simulation assertions: a sampled bit is never replaced before it is taken, and the description of a bit is there
+before the bit starts.
+
+Transmit words
+--------------
+
+The transmit FIFO is read for the channel that is in the second stage two cycles later, so the word arrives in
+that stage. Before a frame the header word is read at every visit. Once the channel has decided to send, payload
+word 1 is read while the header goes out, to load the first two payload bits, and in the data field each visit
+reads the word that holds the payload bit two ahead of the bus. The decision to send is taken only at a visit
+whose header word was read while ``tx_pending`` was set. After ``tx_release`` the FIFO must show the next head frame
+on ``tx_pending`` and ``tx_data`` within ``CHANNELS`` - 3 cycles.
+
+A channel starts a frame in the bit after the third bit of intermission, after suspend transmission, or in bus idle
+one bit after the frame became pending. The identifier, format, DLC and length are loaded into the context from the
+header at that decision. A header with FDF set is sent as an FD frame, with BRS as given, the RTR bit ignored and
+ESI recessive when the channel is error passive. A classic header with RTR set sends a remote frame with the DLC
+field of the header and no data. A payload length that no DLC gives is sent with the next DLC length and zero
+bytes. The frame is released with ``TX_ABANDONED`` and not sent when its header asks for FD while ``fd_enable`` is
+0, when a classic data frame has more than 8 bytes, or when the length is over 64. A frame always occupies 1 +
+ceil(length / 8) words, which ``tx_release_words`` gives.
+
+Receive words
+-------------
+
+The receive FIFO gets word 0 at the visit that takes the last DLC bit. Word 1, the time stamp, is written at the
+channel's next visit, so it holds ``proto_time`` from between ``CHANNELS`` + 1 and 2 ``CHANNELS`` cycles after the
+sample point of the last DLC bit. Each payload word is written when its last byte is complete, and the last word
+of a frame carries zero in its unused bytes. The frame is committed at the sixth bit of EOF and aborted on any error
+or when RUN is cleared. A frame that finds no room at its SOF is received and acknowledged, nothing is written,
+and ``RX_DROPPED`` is reported at the sixth bit of EOF. A transmitter writes its own frame only in loopback. A
+transmitter that loses arbitration receives the winning frame like any receiver.
+
+Fault confinement
+-----------------
+
+The counters follow ISO 11898-1 fault confinement, with these choices.
+
+* A receiver adds 1 for an error, and 8 for a bit error in its own active error flag or overload flag, and 8 when
+  the first bit after its error flag is dominant.
+* A transmitter adds 8 for an error, except for an acknowledge error while it is error passive.
+* Every node adds 8 after 8 consecutive dominant bits that follow its flag, and after every further 8.
+* A frame sent without error takes 1 from TEC at the last bit of EOF, and a frame received without error takes 1
+  from REC at the sixth bit of EOF, or sets REC to 127 when it was above 127.
+* The channel is error passive when either counter is above 127 and goes bus off when TEC passes 255. In bus off
+  REC counts the sequences of 11 recessive bits, and after 128 of them both counters return to 0.
+
+The error flag of the error that makes the channel bus off has already started when the counter passes 255, so
+the channel sends one dominant bit of it before it leaves the bus. A channel in one-shot mode releases a frame that
+lost arbitration or met an error, with ``TX_ABANDONED``, at its next chance to send, and otherwise a frame is sent
+again until it succeeds. The error counters keep their values when RUN is cleared. A channel started with TEC
+above 255 resumes in bus off.
+
+Timing of reactions
+===================
+
+====================================  ===========================================================================
+Condition                             Reaction on the bus
+====================================  ===========================================================================
+arbitration lost                      TXD recessive from the bit after the lost one, the lost bit was recessive
+bit, stuff, form or acknowledge       error flag from the next bit, dominant when error active
+error
+CRC error                             error flag from the bit after the ACK delimiter
+bit error at the secondary sample     error flag from the bit after the next sample point
+point
+dominant bit in the first or second   overload flag from the next bit
+bit of intermission, the seventh
+bit of EOF (receiver) or the last
+bit of a delimiter
+RUN cleared                           TXD recessive in the next cycle
+====================================  ===========================================================================
+
+Events
+======
+
+==================  ==========================================================================================
+Event               Raised at
+==================  ==========================================================================================
+``RX_FRAME``        the sixth bit of EOF of a frame written to the receive FIFO
+``RX_DROPPED``      the sixth bit of EOF of a frame that found no room
+``TX_FRAME``        the last bit of EOF of a frame sent without error
+``TX_ABANDONED``    the release of a frame that is not sent (header refused, or one-shot after a loss or error)
+``ARBITRATION``     the sample point of the bit that lost arbitration
+``BIT_ERROR``,      the sample point of the error, one event per error frame that the channel starts
+``STUFF_ERROR``,
+``FORM_ERROR``,
+``ACK_ERROR``
+``CRC_ERROR``       the ACK delimiter of a frame with a wrong CRC or stuff count
+``OVERLOAD``        the bit before the overload flag
+``ERROR_PASSIVE``   the change to error passive
+``BUS_OFF``         the change to bus off
+``RECOVERED``       the end of the 128th sequence of 11 recessive bits in bus off
+==================  ==========================================================================================
+
+Events come at the channel's visit, a few cycles after the bit. When a change of state meets another event at the
+same visit, the change is reported at the next visit without another event.
+
+Limits
+======
+
+* A dominant bit in the ACK delimiter of an FD frame is accepted as the second bit of the acknowledge, but a CRC
+  delimiter of two bits is not.
+* A stuff bit in the arbitration field that is sent recessive and seen dominant is a bit error, not a lost
+  arbitration. Two nodes that agree up to that bit send the same stuff bit, so this arises only from a fault.
+* An error-passive transmitter adds nothing for an acknowledge error, whether or not a dominant bit is seen during
+  its passive error flag.
+
+Development testbench
+=====================
+
+The unit testbench in ``tb/unit/can_engine`` drives ``gw_can_engine`` under Verilator from C++. Each bus is the
+wired AND of the channels on it, each channel's TXD reaching the bus and the bus reaching its RXD through a
+delay, a model node that sends the reference model's encoding of a frame with exact bit timing (optionally with
+a longer or shorter bit, or with bits cut short to force resynchronization), and a monitor node that follows the
+bus with its own bit timing, records the bits of every frame and can acknowledge or destroy a given bit. Every
+frame on the bus is compared bit by bit with ``can_encode`` of the reference model, stuff bits and CRC included,
+and every receive FIFO entry with the model's word 0, the DLC and the payload. The testbench also plays the
+transmit and receive FIFOs, with the read data two cycles after ``tx_read`` and the release checked against the
+stored frame. The cases are listed in ``tests/cases/can_engine/cases.txt``.
+
+You run the flow from ``tb/unit/can_engine``.
+
+==================  ==============================================================================
+Target              What it does
+==================  ==============================================================================
+``make lint``       Verilator ``-Wall`` and Yosys ``read_slang`` with 8 and 9 channels
+``make sim``        builds the testbench with 8 channels and runs every case, exit status 1 on any failure
+``make sim9``       the same with 9 channels
+``make mutants``    breaks 8 copies of the RTL one way each and fails unless the testbench catches all
+``make pnr``        ``synth_ecp5`` of one front end and of the engine with 8 channels, each placed and
+                    routed alone by nextpnr at 107 MHz, with a summary
+==================  ==============================================================================
+
+Results
+-------
+
+The figures below come from ``make pnr`` (Yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5 for the LFE5U-85F, speed
+grade 8, CABGA756, static placer, seed 1), from the same engine netlist placed with seeds 2 and 3, and from
+``make sim``, ``make sim9`` and ``make mutants``.
+
+==========================  ==========================================================================
+Item                        Result
+==========================  ==========================================================================
+Front end                   371 LUT4, 83 CCU2C, 149 flip-flops, 619 logic cells placed
+Front end alone             134.1 MHz against 107 MHz, met
+Engine, 8 channels          4,657 LUT4, 737 CCU2C, 61 TRELLIS_DPR16X4, 1,917 flip-flops, 7,219 logic cells
+Engine alone                88.1 MHz (seed 1), 95.4 MHz (seed 2), 87.8 MHz (seed 3) against 107 MHz,
+                            missed
+Frame processor             about 1,690 LUT4, 73 CCU2C, 61 TRELLIS_DPR16X4 and 725 flip-flops (the
+                            engine less eight front ends)
+Testbench                   27 cases, all pass with 8 and with 9 channels
+Mutants                     8 of 8 caught
+==========================  ==========================================================================
+
+The engine misses the 107 MHz target, and all three runs meet the 80 MHz clock. Its worst paths lie in the third
+stage of a visit, which steps the field sequence for both values of the next bit and forms both descriptions, about
+14 LUT levels with routing as the larger part of the delay, and in some placements in a front end's choice of the
+next bit. The front end is also above its aim of about 150 cells, mainly for the
+three-entry queue of the secondary sample point, the jump-width comparisons for both phases and the held
+descriptions, and the frame processor is above its aim of 1,000 to 1,200 cells.
+
 Frame FIFOs
 ===========
 

@@ -790,7 +790,18 @@ these rules.
    the tightest schedule allows *P* = 44 bytes.
 #. The shortest interval that follows a secured receive slot must be at least the worst verification latency.
 #. The priority flush time must be at most 55 µs (2750 core cycles).
-#. Routes into one bus must keep the bus-source burst within the queue share reserved for the router.
+#. The bus share of each CAN transmit FIFO must hold 72 bytes (one longest frame) for every bus source that the
+   routing table routes into the channel, and what arrives while the channel sends its longest frame. Sources on
+   independent clocks drift into phase, so each can deliver a frame within one frame time of the channel. Uplink
+   and routed traffic together stay within what the channel can send, so during the channel's longest frame
+   (extended ID, 64 bytes, every stuff bit it can have) at most that time's worth of the densest frame arrives, the
+   frame that stores the most bytes per unit of bus time (base ID, no stuff bits, 8 bytes of header and the payload
+   rounded up to 8). The checker takes both at the channel's own bit timing and rounds the arrivals up to whole 8-byte
+   words. At 1 and 5 Mbit/s the longest frame is a 64-byte FD frame without BRS (736 nominal bits, 138 of them stuff bits)
+   and the densest a 64-byte FD frame with BRS (11,056 cycles for 72 bytes), so 384 bytes arrive. With all 23
+   other bus sources routed into one channel the bus share must be 23 x 72 + 384 = 2040 bytes, within the 2368
+   bytes of the default split. The shares must not add up to more than 4096 bytes, and a data timing with
+   (prescaler) x (1 + tseg1 + tseg2 - SJW) < 10 cycles is refused.
 
 Budgets
 =======

@@ -143,8 +143,17 @@ Case                           Shows
 ``dr7_static_payload_limit``   the model allows 44 bytes in the 65 µs slot, refuses 46, and refuses a secured
                                last slot whose following interval is shorter than the verification latency
 ``dr10_pll_offset``            core and proto clocks at 50 and 80 MHz from an oscillator at -50 ppm
-``dr2_can_extended_ids``       not run: CAN-FD controller not built
-``dr6_canfd_64_bytes``         not run: CAN-FD controller not built
+``dr2_can_extended_ids``       29-bit CAN IDs from a bus node in long headers on both uplinks against the model's
+                               packer, and the first three copied to a second CAN channel bit for bit (DR-2).
+                               Not run while the CAN-FD window answers with an error
+``dr6_canfd_64_bytes``         64-byte FD priority frames sent alone while another channel keeps routing (DR-6).
+                               Not run while the CAN-FD window answers with an error
+``can_loop_delay``             FD frames of 20 to 64 bytes at 5 Mbit/s through a 255 ns loop on both channels,
+                               routed from one to the other without an error frame, measured delay 20 to 26
+                               cycles. Not run while the CAN-FD window answers with an error
+``dr13_can_bus_share``         15 CAN channels send a 64-byte FD frame to channel 0 within one bit of each other:
+                               all 15 leave channel 0 bit for bit and none is dropped (DR-13, without the FlexRay
+                               sources and the uplink share). Not run while the CAN-FD window answers with an error
 ``dr5_downstream_line_rate``   not run: uplink receiver and downstream table not built
 ``trace_readout``              not run: trace unit not built
 =============================  =================================================================================
@@ -178,3 +187,131 @@ compared with the model, and rejected frames are checked through the buffer mana
 in mid-traffic is run with register traffic only, because it clears the whole configuration. The PLL model has no
 VCO range, so DR-10 is shown by place and route and not here. The MAC transmitter's pins are sampled right after
 each TXC edge, so setup and hold at the PHY are not checked.
+
+CAN bus model
+-------------
+
+The CAN bus model (``tb/common/can_bus.h``) models one CAN-FD channel on the testbench's picosecond time line. The
+top-level testbench and the CAN unit testbench both use it. A bench gives it a ``CanTimeline`` (the current time and
+a way to schedule an action), reports the gateway's TXD after every evaluation and applies the RXD level that the
+model hands back through ``set_rxd``.
+
+The bus is the wired-AND of its nodes and of the gateway's TXD. TXD reaches the bus after the TXD delay, and the bus
+reaches RXD after the RXD delay. The two make up the transceiver loop delay (half each unless you set the TXD share),
+and you choose it per channel from 100 to 255 ns. The nodes see the bus without delay. Each node is a controller
+with its own clock offset. It integrates on 11 recessive bits, hard-synchronizes at a start of frame and
+resynchronizes on recessive-to-dominant edges within its jump width, switches to the data bit time at the BRS sample
+point and back at the CRC delimiter, and sends frames from a queue with automatic retransmission, or once when a
+frame is marked one-shot. Frames come from the model's ``can_encode``. A node arbitrates bit by bit, acknowledges a
+frame whose CRC and stuff count are good, and detects bit, stuff, form, CRC and ACK errors. On an error it sends an
+active error flag from the next bit (after the ACK delimiter for a CRC error), then the 8-bit delimiter and the
+intermission. The nodes are always error active, and they send no overload frames.
+
+A monitor node with an unlimited jump width follows every frame on the bus without driving it. For each frame it
+records the sampled bus bits, the gateway's TXD at the same instants shifted by the TXD delay, the bus start of every
+bit (error flag bits included), the first error it saw and the position of the ACK slot. A frame counts as the
+gateway's when its TXD was dominant in the arbitration field, and as lost by the gateway when its TXD was recessive
+there while the bus was dominant. A transmitting node reports its frame as acknowledged at the ACK delimiter, before
+the receivers take it at the sixth EOF bit, so a scoreboard can announce the frame in time.
+
+==============================  ===================================================================================
+Function                        Use
+==============================  ===================================================================================
+``add_node(ppm)``               a node with its own clock offset, with ``queue``, ``acknowledge``, ``events``
+``force_gateway_view(bit, v)``  the gateway sees level *v* on RXD during frame bit *bit* of the next frame, while
+                                the nodes see the true bus: injects stuff, CRC and form errors at the gateway
+                                alone, and bit errors of both kinds while it transmits
+``inject_dominant(first, n)``   a node drives dominant during *n* bits of the next frame it receives
+``can_compare_gateway``         the gateway's bits of a frame against ``can_encode`` of the expected frame, from
+                                SOF to the last EOF bit with stuff bits and CRC, or up to a lost arbitration with
+                                recessive after it outside the ACK slot. A recessive SOF is accepted when a node's
+                                SOF came first, because the gateway then joins at the first ID bit
+``can_gateway_flag``            start and end of the gateway's error flag against the next bit boundary as the
+                                gateway sees it (bus plus the RXD delay when it receives, bus less the TXD delay
+                                when it transmits) and six nominal bits later
+``can_gateway_edges``           every TXD edge of a frame that the gateway started, up to the ACK slot, against
+                                the bit grid of the gateway's own clock, with the BRS bit and the CRC delimiter
+                                split between the two phases, after the stretch of the SOF bit
+==============================  ===================================================================================
+
+``make -C tb/unit/can bus-check`` runs the model against a node that stands in for the gateway behind the
+transceiver: seven frame formats compared bit for bit with their edges on the stand-in's grid (and a grid 1000 ppm
+off refused), an arbitration loss at the last ID bit with the retransmission, a stuff error flagged at the next bit,
+an ACK error flagged at the ACK delimiter, a one-shot frame sent once, and a 64-byte FD frame at 5 Mbit/s.
+``bus-check-flip`` inverts every check and passes only if all of them fail.
+
+CAN unit testbench
+------------------
+
+The CAN unit testbench (``tb/unit/can``) drives ``gw_can`` under Verilator from C++. Its kernel runs proto_clk at
+80 MHz and core_clk at 50 MHz with their own ppm offsets, a register agent that holds ``reg_req`` until the answer, a
+router side that takes received words with random stalls, and the bus and uplink writers. A writer decides the
+destinations of a frame from the room flags before its first word, drops the frame for a channel without room and
+reports it on ``bus_dropped`` or ``uplink_dropped``. Each channel that a case uses gets its own bus model.
+
+You build it with ``make -C tb/unit/can build`` and run the short list with ``make -C tb/unit/can sim``, the long list
+with ``long``, and the short list with one expected value corrupted with ``flip``, which passes only if every case
+fails. ``RTL=DIR`` takes the RTL from another tree. The lists are in ``tests/cases/can_unit``, logs go to
+``build/unit_can/logs``, and ``tb_can --test NAME`` runs one case with ``--seed``, ``--core-ppm``, ``--proto-ppm``,
+``--frames``, ``--flip``, ``--dump`` (every bus frame at the end) and ``--trace``. The X values of the design start
+random, so a reset that leaves state unset shows up with some seeds.
+
+=====================  ===========================================================================================
+Case                   Shows
+=====================  ===========================================================================================
+``classic_base``       classic frames of 0 to 8 bytes both ways, sent bits against ``can_encode``, received words
+                       against ``can_fifo_word0`` and the payload, the stamp within the end of the control field
+                       plus 100 ns, the acknowledge, ``TX_FRAMES`` and ``RX_FRAMES``
+``classic_extended``   the same with 29-bit IDs, including 0 and 0x1FFFFFFF
+``remote_frames``      remote frames with every DLC both ways, the DLC kept
+``fd_1m``              FD frames of every length without BRS at 1 Mbit/s
+``fd_brs_5m``          FD frames of every length with BRS at 5 Mbit/s, a header with ESI set sent with ESI
+                       dominant by the error active channel, and a 10-byte frame sent as 12 bytes with zero padding
+``fd_brs_2m``          FD frames with BRS at 500 kbit/s and 2 Mbit/s (long list)
+``arbitration``        a loss at the last ID bit with the retransmission after the winner, the winner received,
+                       ``ARBITRATION`` counted, a base ID winning over an extended ID with the same base part
+``one_shot``           an unacknowledged one-shot frame sent once, released and counted in ``TX_ABANDONED``
+``error_stuff``        a stuff error seen by the gateway alone: flag from the next bit, stuff code, REC, one error
+                       frame counted, the repeated frame received once
+``error_crc``          a CRC error, classic and FD with CRC-21: no acknowledge, flag after the ACK delimiter
+``error_form``         a dominant CRC delimiter and a dominant ACK delimiter: flag from the next bit
+``error_ack``          no acknowledge: flag from the ACK delimiter, TEC up by 8 per attempt and down by 1 on success
+``error_bit``          both bit errors while transmitting, and one in the data phase at 5 Mbit/s
+``error_passive``      error passive at TEC 128, TEC held on ACK errors, recessive flag, 8 bits of suspend
+                       transmission, ESI sent, active again after one success
+``bus_off``            32 bit errors to bus off, no dominant bit for 128 x 11 recessive bits, then the frame sent
+                       and both counters at 0
+``listen_only``        frames between nodes received, TXD never dominant
+``loopback``           internal loopback: nothing on the pin or the bus, the frames leave the FIFO
+``tdc_255ns``          255 ns loop delay at 5 Mbit/s with compensation: frames without errors and the measured delay
+                       in ``STATUS``, and errors once compensation is off
+``timing_refusal``     data timings at 10 and 9 cycles less the jump width, share sums of 4096 and 4097 bytes
+``config_after_run``   configuration writes refused right after RUN is set and right after it is cleared, then
+                       accepted once the channel is seen halted
+``shares``             24 frames fill the uplink share and 32 the bus share, room flags, ``TX_LEVEL``, drops counted
+                       for the full channel alone, every frame sent in write order
+``proto_reset``        a proto reset while the gateway sends: TXD recessive, frames flushed and never replayed,
+                       an uplink write and a register write in the first core cycle after the reset, counters
+                       cleared, RUN kept, the new frame sent
+``full_load``          all 16 channels busy both ways at once, no frame lost
+``rx_full``            the router side holds off while 14 frames of 10 words arrive: every frame acknowledged, the
+                       ones beyond the 1 KB FIFO (12, or 13 with words in the output stage) dropped and counted,
+                       the stored ones delivered in order afterwards
+``stuff_boundaries``   FD frames of ID 0x7F4 with all-zero and all-one payloads, with and without BRS, behind a
+                       230 ns loop, so that stuff bits fall at the DLC and data field boundary, both ways
+``soak``               all 16 channels with random frames of every format both ways, loop delays of 100 to 250 ns,
+                       data at 5 or 2 Mbit/s, and a wrong bit seen by the gateway alone after 6 % of the bus
+                       frames: every frame that completed on a bus received once and in order, every written frame
+                       sent once and in order (``--frames N`` per channel and direction, 12 by default). The two
+                       nodes and the gateway use IDs of their own, since two senders of one ID with different
+                       contents collide after the arbitration field for ever
+=====================  ===========================================================================================
+
+Every frame that the gateway sends is compared bit for bit with ``can_encode`` and its TXD edges are checked against
+the bit grid of its own proto_clk up to the ACK slot, within 20 ns. The SOF bit may be longer by up to the loop delay
+and 60 ns, because a transmitter hard-synchronizes on its own SOF as RXD shows it. An error flag must start within
+80 ns of the next bit boundary as the gateway sees it, and last six bits. A transmitter that sees an unexpected
+dominant edge may resynchronize on it, so after a bit error its flag may come up to SJW later.
+
+The testbench does not check overload frames, the reaction to a wrong fixed stuff bit, receive error counting beyond
+its first step, or what internal loopback returns on the receive side, which the specification does not give.

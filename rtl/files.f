@@ -89,4 +89,7 @@ rtl/flexray/fr_bm_regs.sv
 rtl/can/gw_can.sv
 rtl/can/gw_can_fifo_bank.sv
 rtl/can/gw_can_regs.sv
-tb/unit/can_fifo/gw_can_engine.sv
+rtl/can/gw_can_engine_standin.sv
+rtl/can/gw_can_front_end.sv
+rtl/can/gw_can_frame_proc.sv
+rtl/can/gw_can_engine.sv

@@ -244,6 +244,12 @@ ConfigurationReport check_configuration(const GatewayConfiguration& configuratio
                                     " core cycles (" + microseconds(flush_ns) + ") exceeds the limit of " +
                                     microseconds(PRIORITY_FLUSH_LIMIT_NS));
     }
+
+    // Check the CAN channels against the routes into them
+    for (const CanChannelConfiguration& channel : configuration.can_channels) {
+        std::vector<std::string> errors = check_can_channel(channel, configuration.routes);
+        report.errors.insert(report.errors.end(), errors.begin(), errors.end());
+    }
     return report;
 }
 

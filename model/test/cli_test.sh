@@ -66,6 +66,23 @@ expect "check-config names the flush limit" \
     "error: priority flush time of 2751 core cycles (55.02 us) exceeds the limit of 55 us" \
     "$cli" check-config flush_cycles=2751
 
+echo "cli: CAN channels"
+expect "check-config counts 23 sources into channel 0 (design review DR-13)" \
+    "CAN channel 0 bus share   2368 bytes, 2040 needed by 23 routed sources and 384 bytes of arrivals" \
+    "$cli" check-config routes="$cases/routes_can0.txt"
+status "check-config accepts a bus share of 2040 bytes" 0 \
+    "$cli" check-config routes="$cases/routes_can0.txt" can0_bus_share=2040
+expect "check-config refuses a bus share of 2039 bytes" \
+    "error: CAN channel 0: bus share of 2039 bytes is smaller than the 2040 bytes that 23 routed bus sources need (72 bytes for each and 384 bytes of arrivals in one frame time)" \
+    "$cli" check-config routes="$cases/routes_can0.txt" can0_bus_share=2039
+status "check-config accepts a 10-cycle data bit less SJW" 0 "$cli" check-config can3_data=2:4:1:1
+expect "check-config refuses a 9-cycle data bit less SJW" \
+    "error: CAN channel 3: data bit less its jump width is 9 cycles (prescaler 1, tseg1 8, tseg2 2, SJW 2), shorter than the 10 cycles between visits of the frame processor" \
+    "$cli" check-config can3_data=1:8:2:2
+status "check-config refuses shares over 4096 bytes" 1 "$cli" check-config can5_uplink_share=2000
+status "check-config needs can_channels=17 for channel 16" 2 "$cli" check-config can16_bus_share=100
+status "check-config checks channel 16 when built" 0 "$cli" check-config can_channels=17 can16_bus_share=384
+
 echo "cli: routing"
 status "route-build writes the sample image" 0 "$cli" route-build "$cases/routes.txt" "$work/image.hex"
 expect "image has 2056 words" 2056 sh -c "wc -l < '$work/image.hex' | tr -d ' '"

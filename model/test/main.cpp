@@ -12,6 +12,7 @@ void test_crc();
 void test_flexray();
 void test_schedule();
 void test_canfd();
+void test_canconfig();
 void test_routing();
 void test_packing();
 void test_trace();
@@ -57,10 +58,10 @@ int main(int argc, char** argv)
     }
 
     const std::pair<const char*, std::function<void()>> groups[] = {
-        {"aes", test_aes},         {"secoc", test_secoc},     {"crc", test_crc},
-        {"flexray", test_flexray}, {"schedule", test_schedule}, {"canfd", test_canfd},
-        {"routing", test_routing}, {"packing", test_packing}, {"trace", test_trace},
-        {"downstream", test_downstream},
+        {"aes", test_aes},           {"secoc", test_secoc},       {"crc", test_crc},
+        {"flexray", test_flexray},   {"schedule", test_schedule}, {"canfd", test_canfd},
+        {"canconfig", test_canconfig}, {"routing", test_routing}, {"packing", test_packing},
+        {"trace", test_trace},       {"downstream", test_downstream},
     };
 
     // Run each group and report as it finishes

@@ -35,7 +35,9 @@ const char* usage_text =
     "Hex arguments may be empty (\"\"). Cluster names: macrotick_ns bit_ns static_slot static_slots\n"
     "action_point_offset minislot minislot_action_point_offset minislots dynamic_slot_idle_phase symbol_window\n"
     "network_idle_time cycle tss_bits propagation_delay_ns. check-config also takes static_payload, secured\n"
-    "(comma list of slots), latency_ns, core_clock_hz and flush_cycles. Defaults are the tightest schedule.\n";
+    "(comma list of slots), latency_ns, core_clock_hz and flush_cycles. Defaults are the tightest schedule.\n"
+    "check-config CAN names: routes (route table text), can_channels (16 or 17), and per channel N\n"
+    "canN_uplink_share, canN_bus_share (bytes), canN_nominal and canN_data (PRESCALER:TSEG1:TSEG2:SJW).\n";
 
 struct UsageError : std::runtime_error {
     using std::runtime_error::runtime_error;
@@ -240,12 +242,59 @@ int command_fr_schedule(const std::vector<std::string>& args)
     return 0;
 }
 
+CanBitTiming timing_from(const std::string& text, const std::string& what)
+{
+    std::vector<unsigned> fields;
+    std::stringstream list(text);
+    for (std::string item; std::getline(list, item, ':');)
+        fields.push_back(static_cast<unsigned>(number(item, what)));
+    if (fields.size() != 4)
+        throw UsageError(what + " takes PRESCALER:TSEG1:TSEG2:SJW");
+    return CanBitTiming{fields[0], fields[1], fields[2], fields[3]};
+}
+
+// Set one per-channel CAN field, named canN_FIELD
+bool set_can_channel(std::vector<CanChannelConfiguration>& channels, const std::string& name,
+                     const std::string& value)
+{
+    size_t underscore = name.find('_');
+    if (name.compare(0, 3, "can") != 0 || underscore == std::string::npos || underscore == 3)
+        return false;
+    std::string index = name.substr(3, underscore - 3);
+    if (index.find_first_not_of("0123456789") != std::string::npos)
+        return false;
+    unsigned channel = static_cast<unsigned>(number(index, "CAN channel"));
+    if (channel >= CAN_CHANNELS_MAX)
+        throw UsageError("CAN channel " + index + " does not exist");
+    while (channels.size() <= channel) {
+        channels.emplace_back();
+        channels.back().channel = static_cast<unsigned>(channels.size() - 1);
+    }
+    CanChannelConfiguration& target = channels[channel];
+    std::string field = name.substr(underscore + 1);
+    if (field == "uplink_share")
+        target.uplink_share = static_cast<unsigned>(number(value, name));
+    else if (field == "bus_share")
+        target.bus_share = static_cast<unsigned>(number(value, name));
+    else if (field == "nominal")
+        target.nominal = timing_from(value, name);
+    else if (field == "data")
+        target.data = timing_from(value, name);
+    else
+        throw UsageError("unknown CAN channel field '" + field + "'");
+    return true;
+}
+
+std::string read_text(const std::string& path);
+
 int command_check_config(const std::vector<std::string>& args)
 {
     GatewayConfiguration configuration;
     configuration.cluster = tightest_schedule();
     configuration.static_payload_bytes = max_static_payload_bytes(configuration.cluster);
     configuration.priority_flush_cycles = 2750;
+    unsigned can_channels = CAN_CHANNELS;
+    std::vector<CanChannelConfiguration> channels;
     for (const std::string& arg : args) {
         size_t equals = arg.find('=');
         if (equals == std::string::npos)
@@ -265,10 +314,30 @@ int command_check_config(const std::vector<std::string>& args)
             configuration.verification.core_clock_hz = configuration.core_clock_hz;
         } else if (name == "flush_cycles") {
             configuration.priority_flush_cycles = static_cast<uint32_t>(number(value, name));
+        } else if (name == "routes") {
+            RouteParse parse = parse_route_text(read_text(value));
+            if (!parse.ok)
+                throw std::runtime_error(value + ": " + parse.error);
+            configuration.routes = parse.entries;
+        } else if (name == "can_channels") {
+            can_channels = static_cast<unsigned>(number(value, name));
+            if (can_channels != CAN_CHANNELS && can_channels != CAN_CHANNELS_MAX)
+                throw UsageError("can_channels must be 16 or 17");
+        } else if (set_can_channel(channels, name, value)) {
+            continue;
         } else {
             set_cluster(configuration.cluster, name, static_cast<uint32_t>(number(value, name)));
         }
     }
+
+    // Check every built channel, with the register defaults where no field was given
+    if (channels.size() > can_channels)
+        throw UsageError("CAN channel " + std::to_string(channels.size() - 1) + " needs can_channels=17");
+    while (channels.size() < can_channels) {
+        channels.emplace_back();
+        channels.back().channel = static_cast<unsigned>(channels.size() - 1);
+    }
+    configuration.can_channels = channels;
 
     ConfigurationReport report = check_configuration(configuration);
     std::cout << "static payload          " << configuration.static_payload_bytes << " bytes of "
@@ -278,6 +347,14 @@ int command_check_config(const std::vector<std::string>& args)
         std::cout << "shortest following slot " << report.shortest_following_interval_ns << " ns after slot "
                   << report.shortest_following_slot << "\n";
     std::cout << "priority flush          " << configuration.priority_flush_cycles << " core cycles\n";
+    for (const CanChannelConfiguration& channel : channels) {
+        size_t sources = can_routed_sources(configuration.routes, channel.channel).size();
+        if (sources)
+            std::cout << "CAN channel " << channel.channel << " bus share   " << channel.bus_share << " bytes, "
+                      << can_required_bus_share(static_cast<unsigned>(sources), channel.nominal, channel.data)
+                      << " needed by " << sources << " routed sources and "
+                      << can_arrival_bytes(channel.nominal, channel.data) << " bytes of arrivals\n";
+    }
     for (const std::string& error : report.errors)
         std::cout << "error: " << error << "\n";
     std::cout << (report.ok() ? "configuration accepted" : "configuration refused") << "\n";

@@ -3,7 +3,8 @@
 module gw_can
   import gw_can_pkg::*;
 #(
-  parameter int CHANNELS = 16
+  parameter int CHANNELS         = 16,
+  parameter bit FRAME_PROCESSORS = 1'b1
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -182,22 +183,42 @@ module gw_can
       assign rx_last[FIRST + i]     = group_rx_last;
     end
 
-    gw_can_engine #(.CHANNELS(GROUP_CHANNELS)) engine (
-      .proto_clk, .proto_rst_n, .proto_time,
-      .channel_config (group_config),
-      .run            (run[FIRST +: GROUP_CHANNELS]),
-      .halted         (group_halted),
-      .rxd            (can_rxd[FIRST +: GROUP_CHANNELS]),
-      .txd            (can_txd[FIRST +: GROUP_CHANNELS]),
-      .rx_write, .rx_commit, .rx_abort, .rx_channel, .rx_word, .rx_room,
-      .tx_read, .tx_channel, .tx_offset, .tx_data, .tx_pending,
-      .tx_release, .tx_release_channel, .tx_release_words,
-      .status         (group_status),
-      .status_channel (group_status_channel),
-      .event_valid    (group_event_valid),
-      .event_channel  (group_event_channel),
-      .event_code     (group_event_code)
-    );
+    // Build the frame processors, or the stand-in that sends each queued frame without a bus
+    if (FRAME_PROCESSORS) begin : g_engine
+      gw_can_engine #(.CHANNELS(GROUP_CHANNELS)) engine (
+        .proto_clk, .proto_rst_n, .proto_time,
+        .channel_config (group_config),
+        .run            (run[FIRST +: GROUP_CHANNELS]),
+        .halted         (group_halted),
+        .rxd            (can_rxd[FIRST +: GROUP_CHANNELS]),
+        .txd            (can_txd[FIRST +: GROUP_CHANNELS]),
+        .rx_write, .rx_commit, .rx_abort, .rx_channel, .rx_word, .rx_room,
+        .tx_read, .tx_channel, .tx_offset, .tx_data, .tx_pending,
+        .tx_release, .tx_release_channel, .tx_release_words,
+        .status         (group_status),
+        .status_channel (group_status_channel),
+        .event_valid    (group_event_valid),
+        .event_channel  (group_event_channel),
+        .event_code     (group_event_code)
+      );
+    end else begin : g_standin
+      gw_can_engine_standin #(.CHANNELS(GROUP_CHANNELS)) engine (
+        .proto_clk, .proto_rst_n, .proto_time,
+        .channel_config (group_config),
+        .run            (run[FIRST +: GROUP_CHANNELS]),
+        .halted         (group_halted),
+        .rxd            (can_rxd[FIRST +: GROUP_CHANNELS]),
+        .txd            (can_txd[FIRST +: GROUP_CHANNELS]),
+        .rx_write, .rx_commit, .rx_abort, .rx_channel, .rx_word, .rx_room,
+        .tx_read, .tx_channel, .tx_offset, .tx_data, .tx_pending,
+        .tx_release, .tx_release_channel, .tx_release_words,
+        .status         (group_status),
+        .status_channel (group_status_channel),
+        .event_valid    (group_event_valid),
+        .event_channel  (group_event_channel),
+        .event_code     (group_event_code)
+      );
+    end
 
     assign status[g]         = group_status;
     assign status_channel[g] = group_status_channel;

@@ -88,4 +88,45 @@ package gw_can_pkg;
     logic [28:0] id;         // 28:0  an 11-bit ID sits in 10:0
   } can_tx_header_t;
 
+  // Checks that the front end applies at a bit's sample point
+  typedef enum logic [2:0] {
+    CAN_CHECK_NONE     = 3'd0,
+    CAN_CHECK_STUFF    = 3'd1,   // a stuff bit, expected value in expect_value
+    CAN_CHECK_FORM     = 3'd2,   // a fixed-form bit, expected value in expect_value
+    CAN_CHECK_ACK      = 3'd3,   // the transmitter's ACK slot, dominant expected
+    CAN_CHECK_OVERLOAD = 3'd4    // recessive expected, a dominant bit starts an overload flag
+  } can_check_e;
+
+  // One bit as the frame processor hands it to the front end
+  typedef struct packed {
+    logic       tx;              // value to send, 1 = recessive
+    logic       compare;         // bit error when the bus differs from tx
+    logic       arbitration;     // recessive sent and dominant seen is a lost arbitration
+    can_check_e check;
+    logic       expect_value;
+    logic       hard_sync;       // a falling edge restarts the bit
+    logic       brs;             // switch to the data timing at the sample point when recessive
+    logic       crc_delimiter;   // switch back to the nominal timing at the sample point
+    logic       tdc_measure;     // measure the transmitter delay from this bit's start
+  } can_bit_spec_t;
+
+  // Two forms of a bit, chosen by the value of the bit before it. The parity is that of the sampled bit the
+  // description answers, so the front end can tell a late answer from an early one.
+  typedef struct packed {
+    logic          parity;
+    can_bit_spec_t after_recessive;
+    can_bit_spec_t after_dominant;
+  } can_bit_desc_t;
+
+  // Outcome of a sample point, reported with the sampled bit
+  typedef enum logic [2:0] {
+    CAN_BIT_OK       = 3'd0,
+    CAN_BIT_ERROR    = 3'd1,
+    CAN_BIT_STUFF    = 3'd2,
+    CAN_BIT_FORM     = 3'd3,
+    CAN_BIT_ACK      = 3'd4,
+    CAN_BIT_OVERLOAD = 3'd5,
+    CAN_BIT_LOST     = 3'd6
+  } can_bit_event_e;
+
 endpackage

@@ -378,7 +378,11 @@ module gw_subsystem
     else              can_proto_rst_n <= cluster_proto_rst_n[FR_CLUSTERS-1];
   end
 
-  gw_can #(.CHANNELS(CAN_CHANNELS)) can (
+  // Build the CAN unit with its stand-in engine
+  // The front ends and frame processors take about 14,400 logic cells for sixteen channels, which the device does
+  // not have beside the other units yet, so the subsystem sends each queued frame without a bus until their area
+  // rework. The engine itself is checked in tb/unit/can_engine.
+  gw_can #(.CHANNELS(CAN_CHANNELS), .FRAME_PROCESSORS(1'b0)) can (
     .core_clk, .core_rst_n, .proto_clk, .proto_rst_n(can_proto_rst_n),
     .time_base,
     .can_rxd(can_rxd[CAN_CHANNELS-1:0]), .can_txd(can_txd[CAN_CHANNELS-1:0]), .can_stb(can_stb[CAN_CHANNELS-1:0]),

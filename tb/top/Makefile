@@ -12,9 +12,9 @@ OBJ       := $(BUILD)/$(if $(filter 1,$(TRACE)),obj-trace,obj)
 DESIGN    := $(OBJ)/design
 DESIGN_LIB := $(DESIGN)/Vgw_top__ALL.a
 BINARY    := $(OBJ)/gw_tb
-SOURCES   := $(wildcard *.cpp)
-HEADERS   := $(wildcard *.h)
-OBJECTS   := $(SOURCES:%.cpp=$(OBJ)/tb/%.o)
+SOURCES   := $(wildcard *.cpp) ../common/can_bus.cpp
+HEADERS   := $(wildcard *.h) ../common/can_bus.h
+OBJECTS   := $(patsubst %.cpp,$(OBJ)/tb/%.o,$(notdir $(SOURCES)))
 RTL_DEPS  := $(wildcard $(REPO)/rtl/*/*.sv $(REPO)/rtl/*.vlt $(REPO)/fpga/*.sv $(REPO)/fpga/sim/*.sv $(REPO)/fpga/*.f) \
              $(REPO)/$(RTL_FILES) gw_top.vlt
 VERILATOR_ROOT := $(shell verilator --getenv VERILATOR_ROOT)
@@ -29,7 +29,7 @@ endif
 
 TB_FLAGS := -std=c++17 -O2 -fcoroutines -faligned-new -DVM_TRACE=$(TRACE) -DVM_TRACE_FST=$(TRACE) \
 	-DVM_COVERAGE=0 -DVM_SC=0 -DVM_TIMING=1 -I$(DESIGN) -I$(VERILATOR_ROOT)/include \
-	-I$(VERILATOR_ROOT)/include/vltstd -I$(REPO)/model/include
+	-I$(VERILATOR_ROOT)/include/vltstd -I$(REPO)/model/include -I$(REPO)/tb/common
 
 .PHONY: all clean
 
@@ -46,6 +46,10 @@ $(DESIGN_LIB): $(RTL_DEPS)
 
 # Compile the harness against the design's headers
 $(OBJ)/tb/%.o: %.cpp $(HEADERS) $(DESIGN_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(TB_FLAGS) -c $< -o $@
+
+$(OBJ)/tb/%.o: ../common/%.cpp $(HEADERS) $(DESIGN_LIB)
 	@mkdir -p $(dir $@)
 	$(CXX) $(TB_FLAGS) -c $< -o $@
 

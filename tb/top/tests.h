@@ -19,6 +19,7 @@ std::vector<TestCase> uplink_tests();
 std::vector<TestCase> flexray_tests();
 std::vector<TestCase> reset_tests();
 std::vector<TestCase> selftest_tests();
+std::vector<TestCase> can_tests();
 
 std::vector<TestCase> all_tests();
 

@@ -260,8 +260,6 @@ void not_built(Board& board, const char* unit, uint32_t address)
     board.bench.fail(std::string(unit) + " window answers, but this test has no checks for it yet");
 }
 
-void dr2_can_extended_ids(Board& board) { not_built(board, "CAN-FD controller", WINDOW_CAN); }
-void dr6_canfd_64_bytes(Board& board) { not_built(board, "CAN-FD controller", WINDOW_CAN); }
 void dr5_downstream_line_rate(Board& board)
 {
     board.bench.not_run("the uplink receiver and downstream table are not built and have no register window");
@@ -444,8 +442,6 @@ std::vector<TestCase> flexray_tests()
         {"mram_init_repair", 4000, mram_init_repair},
         {"dr7_static_payload_limit", 10, dr7_static_payload_limit},
         {"dr10_pll_offset", 2000, dr10_pll_offset},
-        {"dr2_can_extended_ids", 2000, dr2_can_extended_ids},
-        {"dr6_canfd_64_bytes", 2000, dr6_canfd_64_bytes},
         {"dr5_downstream_line_rate", 2000, dr5_downstream_line_rate},
         {"trace_readout", 2000, trace_readout},
         {"reset_proto_traffic", 40000, reset_proto_traffic},

@@ -2,6 +2,7 @@
 #pragma once
 
 #include "gwmodel/aes.h"
+#include "gwmodel/canconfig.h"
 #include "gwmodel/canfd.h"
 #include "gwmodel/crc.h"
 #include "gwmodel/downstream.h"

@@ -4,6 +4,8 @@
 #include <string>
 #include <vector>
 
+#include "gwmodel/canconfig.h"
+#include "gwmodel/routing.h"
 #include "gwmodel/types.h"
 
 namespace gwmodel {
@@ -98,6 +100,8 @@ struct GatewayConfiguration {
     int64_t verification_latency_ns = -1;     // the budget's latency when negative
     uint32_t core_clock_hz = 50000000;
     uint32_t priority_flush_cycles = 0;
+    std::vector<RouteEntry> routes;                 // upstream routing table, for the CAN bus shares
+    std::vector<CanChannelConfiguration> can_channels;
 };
 
 constexpr int64_t PRIORITY_FLUSH_LIMIT_NS = 55000;

@@ -5,7 +5,8 @@ BUILD := $(ROOT)/build/can_fifo
 RTL   := $(addprefix $(ROOT)/rtl/, common/gw_pkg.sv can/gw_can_pkg.sv common/gw_cdc_sync.sv common/gw_cdc_flush.sv \
            common/gw_cdc_fifo.sv common/gw_cdc_handshake.sv wrap/gw_sram_1r1w.sv can/gw_can_fifo_bank.sv \
            can/gw_can_regs.sv can/gw_can.sv)
-ENGINE := $(CURDIR)/gw_can_engine.sv
+ENGINE := $(addprefix $(ROOT)/rtl/can/, gw_can_engine_standin.sv gw_can_front_end.sv gw_can_frame_proc.sv \
+            gw_can_engine.sv)
 SIM   := $(BUILD)/sim/Vtb_can_fifo
 FAULTS := only_halted binary_pointer no_finish_hold timing_limit release_share oversize_limit no_byte_mask
 

@@ -56,7 +56,8 @@ diff "$original" "$target" || true
 echo "plant_fault: building $fault"
 rtl="$root/rtl/common/gw_pkg.sv $root/rtl/can/gw_can_pkg.sv $root/rtl/common/gw_cdc_sync.sv
   $root/rtl/common/gw_cdc_flush.sv $root/rtl/common/gw_cdc_fifo.sv $root/rtl/common/gw_cdc_handshake.sv
-  $root/rtl/wrap/gw_sram_1r1w.sv $bank $regs $root/rtl/can/gw_can.sv $PWD/gw_can_engine.sv"
+  $root/rtl/wrap/gw_sram_1r1w.sv $bank $regs $root/rtl/can/gw_can.sv $root/rtl/can/gw_can_engine_standin.sv
+  $root/rtl/can/gw_can_front_end.sv $root/rtl/can/gw_can_frame_proc.sv $root/rtl/can/gw_can_engine.sv"
 if [ "$bench" = tb_router_bus ]; then
   rtl="$rtl $root/rtl/router/gw_router_pkg.sv $root/rtl/router/gw_route_table.sv $router
     $root/rtl/router/gw_packer.sv $root/rtl/router/gw_packer_regs.sv $root/rtl/router/gw_router_top.sv"

@@ -110,7 +110,7 @@ module tb_can_fifo;
   logic [CHANNELS-1:0] bus_dropped = '0;
   logic [CHANNELS-1:0] uplink_dropped = '0;
 
-  gw_can #(.CHANNELS(CHANNELS)) dut (
+  gw_can #(.CHANNELS(CHANNELS), .FRAME_PROCESSORS(1'b0)) dut (
     .core_clk, .core_rst_n, .proto_clk, .proto_rst_n, .time_base,
     .can_rxd('1), .can_txd, .can_stb,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,

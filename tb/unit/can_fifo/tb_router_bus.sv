@@ -128,7 +128,7 @@ module tb_router_bus;
   logic [CHANNELS-1:0] uplink_room;
   logic [CHANNELS-1:0] can_txd, can_stb;
 
-  gw_can #(.CHANNELS(CHANNELS)) can (
+  gw_can #(.CHANNELS(CHANNELS), .FRAME_PROCESSORS(1'b0)) can (
     .core_clk, .core_rst_n, .proto_clk, .proto_rst_n, .time_base,
     .can_rxd('1), .can_txd, .can_stb,
     .reg_req(can_req), .reg_write(can_write), .reg_addr(can_addr), .reg_wdata(can_wdata),

@@ -1,10 +1,10 @@
-// Frame processor stand-in for the FIFO tests
+// CAN-FD engine stand-in
 
 // Sends the head frame of each running channel in turn, one frame a microsecond in each group, which is still
 // far faster than a bus. In loopback mode the frame comes back into the channel's
 // receive FIFO with the time stamp, and an 11-bit ID of 0x7FF is aborted there instead of committed. STATUS shows
 // the channel index as tec and the frames received as rec.
-module gw_can_engine
+module gw_can_engine_standin
   import gw_can_pkg::*;
 #(
   parameter int CHANNELS = 8

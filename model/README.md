@@ -29,6 +29,7 @@ and include `gwmodel/gwmodel.h`.
 | `flexray.h` | `flexray_encode`, `flexray_decode`, `flexray_waveform`, `flexray_strobe`, `match_message_id`, `receive_filter`, staging header, payload and descriptor words |
 | `schedule.h` | `static_schedule`, `dynamic_schedule`, `max_static_payload_bytes`, `check_configuration` |
 | `canfd.h` | `can_encode`, `can_decode`, DLC mapping, `can_fifo_word0` |
+| `canconfig.h` | `can_routed_sources`, `can_arrival_bytes`, `can_required_bus_share`, `check_can_channel` |
 | `routing.h` | key builders, `route_hash1`, `route_hash2`, `build_route_table`, `RouteTable::lookup`, `parse_route_text` |
 | `packing.h` | `encode_entry`, `Packer`, `pack`, `unpack_container`, `uplink_frame` |
 | `downstream.h` | `unpack_downstream`, `downstream_entry_key`, `build_downstream_table`, `parse_downstream_text`, `downstream_lookup`, `can_queue_words`, `flexray_queue_words` |
@@ -50,7 +51,11 @@ number of bulk frames of its uplink that must be sent before it.
 The configuration checker refuses a static payload that does not fit the static slot, a secured receive slot whose
 following slot is shorter than the worst verification latency (4.1 µs by default, three blocks of 65 cycles and 10
 cycles for the verdict at 50 MHz, or `latency_ns` when given), a priority flush time over 55 µs and a minislot with
-no more than 1.3 µs after its action point.
+no more than 1.3 µs after its action point. For each CAN channel it refuses a bus share smaller than 72 bytes for
+every bus source that the routing table routes into the channel plus what can arrive while the channel sends its
+longest frame (`can_arrival_bytes`, 384 bytes at 1 and 5 Mbit/s), shares that add up to more than the 4096-byte
+transmit FIFO, a data timing whose bit less its jump width is under 10 proto_clk cycles, and timing fields outside
+their register ranges (`canconfig.h`).
 
 The dynamic segment model starts a frame at the minislot action point, holds the DTS low until the next minislot
 action point at least one bit after the FES and high for one bit, and ends the slot after the idle phase, rounded up
@@ -76,7 +81,10 @@ gwmodel_cli unpack CONTAINER
 
 Hex arguments take no prefix and may be empty. Numbers take `0x` for hex. Cluster parameters default to the
 tightest schedule (64 static slots of 65 µs in a 5 ms cycle), and `check-config` exits with 1 when it refuses the
-configuration. The route table and arrival formats are shown in `tests/cases/model/routes.txt` and
+configuration. For the CAN channels `check-config` takes `routes=FILE` (the route table text), `can_channels=16` or
+`17`, and per channel *N* `canN_uplink_share` and `canN_bus_share` in bytes and `canN_nominal` and `canN_data` as
+`PRESCALER:TSEG1:TSEG2:SJW`, with the segments in quanta as counted. Channels without a field take the register
+defaults. The route table and arrival formats are shown in `tests/cases/model/routes.txt` and
 `tests/cases/model/arrivals.txt`, and the downstream table format in `tests/cases/model/downstream_routes.txt`.
 `downstream-build` writes its image in the routing table's format with the overflow words empty, so `route-lookup`
 reads it too. The image has one 72-bit word
