@@ -86,6 +86,7 @@ ooc:
 	bash tb/unit/trace/ooc.sh 1
 	bash tb/unit/can_fifo/ooc.sh 1
 	$(MAKE) -C tb/unit/downstream ooc
+	$(MAKE) -C tb/unit/can_engine pnr
 
 coverage:
 	bash scripts/coverage.sh

@@ -198,8 +198,8 @@ The bound with the store loaded is two blocks of 55 cycles, up to ten cycles for
 the tag, 39 cycles before the first block and 17 before the second. At 50 MHz it is 3.5 µs after the freshness
 handshake, against 2.5 µs (124 cycles) for an engine with its own keys, so the store adds at most 52 cycles (1.04 µs)
 to the verification latency of a frame, 40 cycles (0.8 µs) on port 1. The configuration checker of the reference
-model takes 4.1 µs as the worst verification latency (three blocks of 65 cycles and 10 for the verdict), and a
-schedule must leave at least that much after a secured receive slot. The testbench sweeps every PDU length from 0 to
+model takes 5.44 µs as the worst verification latency (three blocks of 70 cycles, 10 for the verdict and 52 for the
+key store), and a schedule must leave at least that much after a secured receive slot. The testbench sweeps every PDU length from 0 to
 254 against transmit blocks and fails above 158 cycles for one engine, and every fifth length with all eight engines
 streaming 254-byte messages on both contexts and fails above 188 cycles. It checks the measured worst cases, not the
 derived bounds.

@@ -168,7 +168,7 @@ DynamicSegment dynamic_schedule(const ClusterParameters& cluster, const std::vec
 int64_t VerificationBudget::latency_ns() const
 {
     int64_t cycles = int64_t{blocks_after_frame_end + transmit_blocks_ahead} * (block_cycles + ecc_cycles_per_block) +
-                     verdict_cycles;
+                     verdict_cycles + key_store_cycles;
     return cycles * 1000000000 / core_clock_hz;
 }
 

@@ -84,12 +84,15 @@ void test_schedule()
     check(late.not_sent.size() == 1 && late.not_sent[0] == 210 && !late.slots[145].has_frame,
           "254-byte frame in slot 210 does not fit the rest of the segment");
 
-    // Verification latency: 3 blocks of 65 cycles and 10 for the verdict at 50 MHz
-    check_equal(VerificationBudget{}.latency_ns(), 4100, "default worst verification latency");
+    // Verification latency: 3 blocks of 70 cycles, 10 for the verdict and 52 for the key store at 50 MHz
+    check_equal(VerificationBudget{}.latency_ns(), 5440, "default worst verification latency");
     configuration.secured_receive_slots = {10, 64};
     report = check_configuration(configuration);
-    check(report.ok() && report.shortest_following_slot == 64 && report.shortest_following_interval_ns == 5000,
-          "secured slot 64 followed by a 5 us minislot passes");
+    check(!report.ok() && report.shortest_following_slot == 64 && report.shortest_following_interval_ns == 5000,
+          "secured slot 64 followed by a 5 us minislot refused");
+    configuration.verification_latency_ns = 5000;
+    check(check_configuration(configuration).ok(), "secured slot 64 followed by a 5 us minislot passes at 5 us");
+    configuration.verification_latency_ns = -1;
 
     ClusterParameters short_minislot = cluster;
     short_minislot.minislot = 3;

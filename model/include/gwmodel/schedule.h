@@ -83,11 +83,12 @@ DynamicSegment dynamic_schedule(const ClusterParameters& cluster, const std::vec
 // Worst time from the end of a secured frame to its verdict
 struct VerificationBudget {
     uint32_t core_clock_hz = 50000000;
-    uint32_t block_cycles = 50;               // one AES block on the 32-bit round datapath
+    uint32_t block_cycles = 55;               // one AES block on the 32-bit round datapath
     uint32_t ecc_cycles_per_block = 15;       // message RAM read and SECDED decode per block
     uint32_t blocks_after_frame_end = 2;
     uint32_t transmit_blocks_ahead = 1;       // transmit block that may hold the engine at the frame end
     uint32_t verdict_cycles = 10;             // compare and verdict write
+    uint32_t key_store_cycles = 52;           // wait for the shared key store's read port
 
     int64_t latency_ns() const;
 };

@@ -49,8 +49,8 @@ first, and `Packer::finish` closes the rest at their flush times. A priority con
 number of bulk frames of its uplink that must be sent before it.
 
 The configuration checker refuses a static payload that does not fit the static slot, a secured receive slot whose
-following slot is shorter than the worst verification latency (4.1 µs by default, three blocks of 65 cycles and 10
-cycles for the verdict at 50 MHz, or `latency_ns` when given), a priority flush time over 55 µs and a minislot with
+following slot is shorter than the worst verification latency (5.44 µs by default at 50 MHz: three blocks of 70
+cycles, 10 cycles for the verdict and 52 for the key store, or `latency_ns` when given), a priority flush time over 55 µs and a minislot with
 no more than 1.3 µs after its action point. For each CAN channel it refuses a bus share smaller than 72 bytes for
 every bus source that the routing table routes into the channel plus what can arrive while the channel sends its
 longest frame (`can_arrival_bytes`, 384 bytes at 1 and 5 Mbit/s), shares that add up to more than the 4096-byte

@@ -139,3 +139,88 @@ the 4 known misses as listed) and `scripts/four_state.sh` (no unknown value on t
 
 The cluster was not placed and routed as a whole, and the whole design was not synthesized again. The engine was not
 changed, so its trace comparison and out-of-context flow were not run. Hold time was not checked.
+
+## Second attempt: one verifier for both channels
+
+The SecOC verifier of a cluster is now one unit with a context for each channel and one datapath. The datapath
+takes short jobs for one channel at a time (the secured entry scan, the read of *L*, one payload word, the freshness
+value, the verdict writes), so the words of two frames that are verified together interleave. The verifier has one
+read and one write client on the message RAM in place of two of each. The count below is the cluster alone with the
+flow given at the top of this record, on the same commit before and after:
+
+| Step | TRELLIS_COMB | TRELLIS_FF | Change |
+|---|---|---|---|
+| two verifiers, one per channel | 14,363 | 9,453 | |
+| one verifier, per-channel state in arrays indexed by the served channel | 14,359 | 9,439 | -4 |
+| MAC and freshness registers shifted by their own channel | 14,196 | 9,439 | -167 |
+| scan with seven reads in flight, store asked for at the status grant | 14,237 | 9,440 | -126 |
+| MAC byte mask registered per channel, status byte as a write source | 14,188 | 9,470 | -175 |
+
+Both runs pack 32 DP16KD, and distributed RAM went from 166 to 162 TRELLIS_RAMW. Synthesized alone with the same
+settings, the two old verifiers took 2 x 573 logic cells and 2 x 422 flip-flops, and the new one takes 982 and 864.
+
+The first step gave nothing back. Yosys reads an array element indexed by the served channel through a
+multiplexer even where the element is written only when that channel is served, so every shift register read its
+own bits through a 2:1 multiplexer. The MAC and freshness registers now shift in a loop over the channels, each with
+its own enable. The scan change was made for latency and cost about 40 cells, which is near the noise of this flow.
+
+The buffer manager out of context (`make -C tb/unit/fr_buffer_manager pnr`, seed 1) went from 6,428 to 6,261 logic
+cells and from 3,201 to 3,220 flip-flops, and it reaches 87.1 MHz (96.3 MHz before). Its critical path is still in
+the message RAM:
+
+    Info:                          Sink mram.banks.g_bank[5].sram.memory.0.1.RSTB
+    Info: 3.28 ns logic, 8.20 ns routing
+    timing: PASS, core_clk 87.1 MHz, 67.0 MHz required
+
+### Timing
+
+A channel now waits for the other channel's job when both have one, and two scans run one after the other. The
+testbench stages frames much faster than the bus, so most of a frame is verified after its descriptor and the waits
+add up:
+
+| Figure, buffer manager testbench | before | after |
+|---|---|---|
+| descriptor to verdict, main run (seed 7) | 180 | 217 |
+| descriptor to verdict, main run, seeds 1 to 10 | | 198 to 281 |
+| secured entry scan and read of *L*, main run (seed 7) | 133 | 197 |
+| descriptor to verdict, `secoc_profiles`, seeds 1 to 20 | 334 to 634 | 389 to 712 |
+
+At bus rate the scans end long before the first payload word, and after the frame end only the last word, the
+freshness value and the verdict remain. Each can wait for one job of the other channel, about 45 cycles (0.9 µs) at
+most in all. That bound was derived from the job lengths and not measured. The configuration checker's default
+verification latency (4.1 µs, three CMAC blocks and 10 cycles) has no margin for it.
+
+### What limits further savings
+
+The tag compare takes about 128 cells a channel and stays in each channel, because a shared compare needs the
+channel's tag and MAC register through 256 bits of multiplexers. The rest of a channel's context is read by the
+shared datapath through a 2:1 multiplexer a bit, which costs about as much as the small counters and compares that
+read it. Only the byte-wide parts pay: the byte sorter, the freshness forming, the two byte RAMs, the scan compare,
+the read address and the write data, together with the removed RAM clients.
+
+The ring writers were not merged. Each receives its frame's words in the same cycles as the other, and nearly all
+of its logic works on its own write position, claim registers and entry table, so a merged writer would read that
+state through the same multiplexers. The room arithmetic of the header word (two 9-bit sums) is the one part that
+could be shared, about 30 cells, and the header words of both channels arrive in the same cycle in a static slot.
+
+### Checks
+
+These passed on the final RTL: `make -C tb/unit/fr_buffer_manager lint sim bad cases cases-bad faults` (five planted
+verifier faults, two of them new: the bytes of *L* of both channels written to channel A's rows, and a scan that
+resumes at entry 0), `make -C tb/unit/fr_buffer_manager pnr`, `secoc_profiles` on seeds 1 to 20,
+`secoc_abandon_start` on seeds 1 to 12, the main run on seeds 1 to 10, `make lint`, `make tb-short` (18 passed, the
+4 known misses as listed) and `scripts/mutants.py run --jobs 2` (11 passed). The verifier alone, placed and routed
+out of context (`--placer static`, seed 1), packs into 1,009 logic cells and reaches 113.6 MHz, with its critical
+path from the served channel register into the read of the bytes of *L*.
+
+The whole design was not synthesized or placed again, and the message RAM testbench was not run because its files
+did not change. Hold time was not checked.
+
+### Not taken
+
+The shared verifier was not merged. It gives back 175 logic cells a cluster (700 in all, 1.6 % of the clusters), and
+it can hold a channel's last verification job for up to 45 more cycles (0.9 µs) behind the other channel's. The
+shared key store already added up to 52 cycles, and the configuration checker's verification latency, which a
+schedule must leave after a secured receive slot, now reaches 5.44 µs without it and would reach 6.34 µs with it.
+The cells do not decide whether the design fits, so the latency was kept. The RTL of this attempt is described here
+and is not in the repository.
