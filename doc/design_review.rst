@@ -4,7 +4,7 @@ Design review
 
 The architecture was reviewed before any design work by readers who had no part in it and saw only the requirements
 and the plan. Each worked concrete cases through the plan and reported the faults that they could show. A second
-reading of the plan added six cases (SR-1 to SR-6). The table gives each failing case, its severity, the fix and the
+reading of the plan added six cases (SR-1 to SR-6), and a review of the revised plan added DR-13 to DR-17. The table gives each failing case, its severity, the fix and the
 test or run that covers it. A test marked *not yet* does not exist or cannot run because its unit is not built, and
 the README lists it among the known issues.
 
@@ -54,7 +54,8 @@ Findings
      - A two-choice downstream lookup with one read port per uplink gives 25 M lookups/s against 30.4 M/s needed.
      - serious
      - Separate 1024x18 true dual-port choice arrays, port A for uplink 0 and port B for uplink 1.
-     - top-level ``dr5_downstream_line_rate`` *not yet*, the downstream path is not built
+     - ``tb/unit/downstream`` scenario ``dr5_line_rate``; top-level ``dr5_downstream_line_rate`` (both uplinks at
+       line rate through the RGMII pins) and ``dr5_downstream_line_rate_full`` (long list)
    * - DR-6
      - A 64-byte CAN-FD priority frame makes a 68-byte entry that fits no empty priority payload, so the packer loops
        or blocks the router.
@@ -76,7 +77,9 @@ Findings
      - ``tb/unit/cdc`` random resets of either side; ``tb/unit/fr_engine`` ``sim-reset``; ``tb/unit/mac_rx``
        ``reset_clock``, ``reset_register`` and ``reset_link``; top-level
        ``reset_host_clock``, ``reset_rx_clock``, ``reset_register_domains``, ``reset_proto_traffic``,
-       ``reset_host_clock_traffic``, ``reset_rx_clock_traffic``
+       ``reset_host_clock_traffic``, ``reset_rx_clock_traffic``, ``rx0_reset_mid_traffic`` and
+       ``rx1_reset_mid_traffic`` (register request and LINK_DOWN in mid-frame, a frame in the first RXC cycle
+       after each), ``uplink_clock_lost_mid_frame`` (long list)
    * - DR-9
      - Two back-to-back 32-bit host writes to one word lose the first, a host write can lose a freshness increment,
        and a partial write over a double-bit error hides it behind new check bits.
@@ -102,6 +105,45 @@ Findings
      - minor
      - The budget is 253 Mbit/s, still inside 400 Mbit/s.
      - top-level ``trace_readout`` *not yet*, the trace unit is not built
+   * - DR-13
+     - Each of 23 other bus sources routes one frame to CAN channel 0. Their clocks drift into phase, so all 23 reach
+       the router within one slot while the uplink share holds its 24 frames, and the 8 reserved places drop 14
+       accepted frames.
+     - serious
+     - A 4 KB transmit FIFO that stores frames at their own length, split into an uplink share and a bus share set
+       per channel in bytes, and configuration checker rule 4, which computes the bus share from the routing table.
+     - ``tb/unit/can`` case ``shares``; ``tb/unit/can_fifo`` shares and room checks; ``model/test/test_canconfig.cpp``
+       (rule 4 refuses a small bus share); top-level ``dr13_can_bus_share`` is a listed miss while the subsystem
+       holds the CAN stand-in engine
+   * - DR-14
+     - The CAN-FD budget of 7,000 cells did not close at about 450 cells a channel, and the total came near 89 %.
+     - serious
+     - The budget is built up from its parts (8,500 cells), and the FlexRay and CMAC budgets were tightened to keep
+       the total at 73,000 cells.
+     - the unit table of ``make pack`` against the area plan; the FlexRay clusters, the CAN-FD engine and the MACs
+       miss their budgets, as the README lists
+   * - DR-15
+     - A static-slot transmit buffer sends one frame a cycle, so a downstream token bucket at a tenth of the bus
+       rate overflows its queue in the first cycle.
+     - moderate
+     - The bound is stated per transmit buffer (one frame a cycle that it transmits in, burst no larger than its
+       queue), and for a CAN channel over uplink and bus-routed traffic together.
+     - ``check_flexray_buffer_bucket`` in ``model/test/test_downstream.cpp``; the FlexRay transmit queues are
+       *not yet* built, so no top-level case sends into them
+   * - DR-16
+     - The host rewrites a key while an engine verifies a four-block frame under it, so the tag mixes the old and
+       the new key, an authentic frame fails and a transmit tag across the write is rejected by every receiver.
+     - moderate
+     - Two copies and an active bit per key slot. The host writes the inactive copy, its K1 is derived there, one
+       register write activates it, and an engine samples the active bit at the first block of a message.
+     - ``tb/unit/cmac`` key switch cases and ``make fault-check``; top-level ``dr16_key_switch`` (long list)
+   * - DR-17
+     - The host bridge has sent the length and 300 bytes of a 1,024-byte trace packet when the host resets the SDRAM
+       domain. The rest never comes, and every later packet is misframed.
+     - moderate
+     - Packets are framed on the host side, and a flush in mid-packet completes the packet to its announced length
+       with filler and a truncated status.
+     - ``tb/unit/host_readout`` case ``dr17_sdram_reset_readout``
    * - SR-1
      - Block RAM powers up with random contents on the chip, so a host write narrower than 64 bits reads a double-bit
        error about half the time and is aborted, and the word can never be configured or repaired.
@@ -131,7 +173,9 @@ Findings
      - moderate
      - Each transmit queue holds the uplink burst plus a share reserved for frames from other buses, and the
        configuration checker bounds the bus-source burst.
-     - *not yet*, the CAN controllers and the downstream path are not built
+     - the bus and uplink shares of DR-13; ``tb/unit/can`` case ``shares``; top-level
+       ``dr5_downstream_line_rate`` (uplink share only). The case with a FlexRay frame routed into a full CAN queue
+       is *not yet* written
    * - SR-5
      - A valid dynamic frame that no filter accepts never leaves the protocol domain, so the trace misses it.
      - moderate

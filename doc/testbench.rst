@@ -9,9 +9,12 @@ transmission bit for bit.
 You run it with ``make -C tb short`` (the CI set) or ``make -C tb long`` (full-length runs). Each test case runs in
 its own process, and ``tb/top/run_tests.py`` runs three at a time, prints one line per case and ends with
 ``N passed, N failed``. A case that fails, crashes, times out or cannot run counts as failed. ``make -C tb flip``
-runs cases with one expected value corrupted and passes only if every one of them fails. Build outputs and one log
-per case go to ``build/tb/top``. The design is verilated into a library once per RTL change (about two and a half
-minutes with four jobs), and the harness is compiled and linked against it in seconds.
+runs cases with one expected value corrupted and passes only if every one of them fails. ``make -C tb/top faults``
+plants two faults in a copy of the RTL, a CMAC engine that takes the active key copy at every block and an unpacker
+that looks up one entry in two cycles, and passes only if ``dr16_key_switch`` and ``dr5_downstream_line_rate`` fail
+on that copy with a mixed-key tag and with receive FIFO overflows. It runs outside CI and takes about ten minutes.
+Build outputs and one log per case go to ``build/tb/top``. The design is verilated into a library once per RTL
+change (about two and a half minutes with four jobs), and the harness is compiled and linked against it in seconds.
 
 ========================  ================================================================================
 Option of ``gw_tb``       Meaning
@@ -57,6 +60,12 @@ RGMII receiver      one per uplink: low nibble and TX_EN on the rising TXC edge,
                     TX_ER on the falling edge, preamble, SFD, length, FCS and inter-frame gap checked. The
                     pins are ideal, so a data change between TXC edges is an error and the value after an
                     edge is the mid-bit value
+RGMII PHY           one per uplink, on the receive pins: RXC at 125 MHz with its own ppm offset, which a case
+                    can stop and start. The low nibble and RX_DV change a quarter period before the rising RXC
+                    edge, the high nibble and RX_DV xor RX_ER a quarter period before the falling edge. A frame
+                    is 7 preamble bytes, the start delimiter and the model's uplink frame with its FCS, sent
+                    after a gap of 12 idle bytes, or in the next RXC cycle when a case asks for it. Stopping
+                    RXC cuts the frame on the wire and leaves the pins idle
 FlexRay cluster     nodes with their own oscillator (up to 150 ppm) and schedule offset (up to 150 ns) on a
                     cluster time with its own rate. Two coldstart nodes send sync and startup frames in
                     slots 1 and 2. Frames come from the model's encoder, the bus is the wired-AND of the nodes
@@ -100,6 +109,13 @@ Gateway transmissions                  CRCs, position within 1.5 µs of the acti
                                        payload, and for secured frames the model's SecOC frame with a
                                        freshness value one above the previous one
 Gateway slots                          a frame (not a null frame) in each of its slots on both channels
+Downstream                             containers packed by the model's packer, every entry looked up in the
+                                       model's downstream table: RECEIVED, CONTAINERS, ENTRIES, MISSES and
+                                       CAN_FRAMES equal the sums over the frames that must pass, every other
+                                       discard counter and CAN_DROPPED stay 0 (RESET_DROPS counts the cut
+                                       frames), and the uplink share of every CAN channel holds exactly the
+                                       accepted entries (TX_LEVEL) with UPLINK_DROPPED 0, because no channel
+                                       runs and the frames stay in the FIFOs
 Resets                                 the domain reset alone, no other domain touched, a register read in the
                                        first cycle after release answered correctly, no stale reply bytes
 =====================================  ========================================================================
@@ -154,9 +170,44 @@ Case                           Shows
 ``dr13_can_bus_share``         15 CAN channels send a 64-byte FD frame to channel 0 within one bit of each other:
                                all 15 leave channel 0 bit for bit and none is dropped (DR-13, without the FlexRay
                                sources and the uplink share). Not run while the CAN-FD window answers with an error
-``dr5_downstream_line_rate``   not run: uplink receiver and downstream table not built
+``dr16_key_switch``            cluster 0 alone with 40-byte static frames, so every secured message takes three
+                               CMAC blocks. Both new keys are written into the inactive copies under traffic
+                               and derived, then eight cycles each switch the transmit key (slot 7, snapshot
+                               in slot 5) at 1 µs before to 2.5 µs after the start of slot 5 and the receive
+                               key 30 to 36 µs after the action point of slot 6, with the nodes following.
+                               Every gateway tag matches exactly one key, the old one before its switch cycle
+                               and the new one after it, both channels alike, the switch cycles show both
+                               outcomes, no secured frame fails (FAIL_A and FAIL_B 0) and all are routed
+                               (long run)
 ``trace_readout``              not run: trace unit not built
 =============================  =================================================================================
+
+Uplink receive cases
+~~~~~~~~~~~~~~~~~~~~
+
+These cases drive the receive pins through the RGMII PHY model and load the downstream table through window
+0x0032 with the model's table builder. Their traffic goes to CAN channels only and stays within the uplink shares.
+
+==================================  =================================================================================
+Case                                Shows
+==================================  =================================================================================
+``dr5_downstream_line_rate``        both uplinks at line rate, 40 containers each of 255 four-byte entries, 16 of
+                                    them accepted for CAN channels, one for the unbuilt channel 16 and the rest
+                                    misses. The wire load is checked at 0.999 or more, no frame overflows and no
+                                    accepted entry is lost
+``dr5_downstream_line_rate_full``   the same with 200 containers per uplink and 4 accepted entries each (long run)
+``rx0_reset_mid_traffic``           both uplinks at line rate with short containers, the receive domain of one
+                                    uplink reset by RESET_REQUEST and then by LINK_DOWN, each 2 to 4 µs into a
+                                    1042-byte frame, with a long frame in the first RXC cycle after the release.
+                                    Both frames of each reset are counted as RESET and not passed on, every other
+                                    frame passes once, the other uplink and every other domain are untouched, and
+                                    LINK_DOWN rejoins after RX_REJOIN
+``rx1_reset_mid_traffic``           the same for uplink 1
+``uplink_clock_lost_mid_frame``     RXC 0 stopped in mid-frame while four clusters run: rx0 alone reset, its clock
+                                    loss counted, rejoin no earlier than an RX_REJOIN of 1500 cycles after RXC
+                                    restarts, a frame in the first RXC cycle after it, downstream counts as above,
+                                    no sync loss, every routed FlexRay frame on the uplinks (long run)
+==================================  =================================================================================
 
 Planned cases
 ~~~~~~~~~~~~~
@@ -180,11 +231,10 @@ Case                            Shows
 Not yet possible
 ~~~~~~~~~~~~~~~~
 
-The CAN-FD controller, the uplink receiver with the downstream table and the trace unit are not built, so their
-cases report that they did not run, and the runner counts them as listed misses from
-``tests/cases/top/known_misses.txt``. For the same reason the trace records themselves are not
-compared with the model, and rejected frames are checked through the buffer manager's counters only. A core reset
-in mid-traffic is run with register traffic only, because it clears the whole configuration. The PLL model has no
+The CAN-FD frame processors and the trace unit are not built, so their cases report that they did not run, and the
+runner counts them as listed misses from ``tests/cases/top/known_misses.txt``. For the same reason the trace records
+themselves are not compared with the model, and rejected frames are checked through the buffer manager's counters
+only. A core reset in mid-traffic is run with register traffic only, because it clears the whole configuration. The PLL model has no
 VCO range, so DR-10 is shown by place and route and not here. The MAC transmitter's pins are sampled right after
 each TXC edge, so setup and hold at the PHY are not checked.
 
@@ -315,3 +365,8 @@ dominant edge may resynchronize on it, so after a bit error its flag may come up
 
 The testbench does not check overload frames, the reaction to a wrong fixed stuff bit, receive error counting beyond
 its first step, or what internal loopback returns on the receive side, which the specification does not give.
+Downstream frames are counted in the CAN transmit FIFOs through TX_LEVEL, and their words are not compared, which
+the unit testbench of the downstream path does. The FlexRay transmit queues are not built, so no downstream case
+routes to a FlexRay buffer. The receive reset cases follow the receiver's rule that the frame in the first RXC cycle
+after a reset is counted as RESET, and they send a 1042-byte frame there so that it is still on the wire when the
+bridge reopens.

@@ -31,7 +31,7 @@ TB_FLAGS := -std=c++17 -O2 -fcoroutines -faligned-new -DVM_TRACE=$(TRACE) -DVM_T
 	-DVM_COVERAGE=0 -DVM_SC=0 -DVM_TIMING=1 -I$(DESIGN) -I$(VERILATOR_ROOT)/include \
 	-I$(VERILATOR_ROOT)/include/vltstd -I$(REPO)/model/include -I$(REPO)/tb/common
 
-.PHONY: all clean
+.PHONY: all clean faults
 
 all: $(BINARY)
 
@@ -55,6 +55,10 @@ $(OBJ)/tb/%.o: ../common/%.cpp $(HEADERS) $(DESIGN_LIB)
 
 $(BINARY): $(OBJECTS) $(DESIGN_LIB) $(MODEL_LIB)
 	$(CXX) -o $@ $(OBJECTS) $(DESIGN_LIB) $(DESIGN)/libverilated.a $(MODEL_LIB) $(LIBRARIES)
+
+# Plant faults in a copy of the RTL and require their top-level cases to fail, outside CI
+faults:
+	sh faults.sh
 
 clean:
 	rm -rf $(BUILD)

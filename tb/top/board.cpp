@@ -14,6 +14,8 @@ Board::Board(Bench& bench_)
     rxc[1] = std::make_unique<Clock>(bench, "rgmii1_rxc", 125.0, bench.options().rxc_ppm[1], &bench.top().rgmii1_rxc);
     uplink[0] = std::make_unique<RgmiiMonitor>(bench, 0);
     uplink[1] = std::make_unique<RgmiiMonitor>(bench, 1);
+    phy[0] = std::make_unique<RgmiiPhy>(bench, 0, *rxc[0]);
+    phy[1] = std::make_unique<RgmiiPhy>(bench, 1, *rxc[1]);
     usb.stall_probability = bench.options().usb_stall;
 }
 

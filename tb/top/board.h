@@ -6,6 +6,7 @@
 
 #include "bench.h"
 #include "rgmii_monitor.h"
+#include "rgmii_phy.h"
 #include "usb_host.h"
 
 namespace tb {
@@ -50,6 +51,7 @@ public:
     UsbFifoChip usb;
     HostPort host;
     std::array<std::unique_ptr<RgmiiMonitor>, 2> uplink;
+    std::array<std::unique_ptr<RgmiiPhy>, 2> phy;
 
     // Start every clock, hold the reset pin and wait for the core and host domains to leave reset
     bool power_up();

@@ -135,6 +135,7 @@ void FlexRayCluster::run_cycle(uint64_t cycle_index)
             info.corrupted = corrupted;
             info.bad_mac = bad_mac;
             info.setup = &setup;
+            info.key = setup.key;
             info.frame = frame;
             info.start_ps = start;
             info.slot_end_ps = static_slot_end_ps(cycle_index, setup.slot);

@@ -57,6 +57,7 @@ struct BusFrame {
     bool corrupted = false;         // CRC error injected
     bool bad_mac = false;           // secured frame with a wrong tag
     const StaticFrameSetup* setup = nullptr;
+    gwmodel::Block key{};           // key that tagged a secured frame
     gwmodel::FlexRayFrame frame;
     uint64_t start_ps = 0;
     uint64_t end_ps = 0;

@@ -368,6 +368,7 @@ void Scenario::bus_frame(unsigned cluster, const BusFrame& frame)
     if (!accepted && !frame.corrupted) rejected_frames++;
     auto receiver = receivers_.find({cluster, frame.frame.frame_id, frame.channel});
     if (accepted && receiver != receivers_.end()) {
+        if (frame.setup && frame.setup->secured) receiver->second.key = frame.key;
         gwmodel::SecocVerdict verdict = receiver->second.receive(frame.frame.payload);
         if (!verdict.accepted) {
             if (frame.bad_mac) injected_mac_errors++;
@@ -459,6 +460,17 @@ void Scenario::gateway_frame(unsigned cluster, const GatewayFrame& frame)
                             std::to_string(state.last_freshness[channel]));
         }
         expected = gwmodel::secoc_secure(state.key, buffer.profile, buffer.payload, freshness);
+
+        // Take the one candidate key whose tag the frame carries, when the slot's key is being switched
+        auto choices = key_choices.find(buffer.key_index);
+        for (size_t k = 0; choices != key_choices.end() && k < choices->second.size(); k++) {
+            gwmodel::Bytes candidate =
+                gwmodel::secoc_secure(choices->second[k], buffer.profile, buffer.payload, freshness);
+            if (candidate != received.payload) continue;
+            expected = candidate;
+            if (on_key_choice) on_key_choice(cluster, frame, k);
+            break;
+        }
         state.last_freshness[channel] = freshness;
         state.seen[channel] = true;
     } else {

@@ -1,6 +1,7 @@
 // FlexRay to uplink scenario
 #pragma once
 
+#include <functional>
 #include <map>
 #include <memory>
 
@@ -78,6 +79,10 @@ public:
     // Frames that end in this window may be lost, because a reset falls into it
     uint64_t optional_from_ps = NEVER;
     uint64_t optional_until_ps = 0;
+
+    // Keys that a secured gateway frame may carry a tag under, by key slot, and the candidate that each one took
+    std::map<unsigned, std::vector<gwmodel::Block>> key_choices;
+    std::function<void(unsigned cluster, const GatewayFrame& frame, size_t choice)> on_key_choice;
 
     // Forget the gateway's last freshness values, after a reset that may have used some without sending
     void resync_transmitters();

@@ -7,7 +7,8 @@ namespace tb {
 std::vector<TestCase> all_tests()
 {
     std::vector<TestCase> cases;
-    for (auto group : {selftest_tests, host_tests, uplink_tests, flexray_tests, reset_tests, can_tests}) {
+    for (auto group : {selftest_tests, host_tests, uplink_tests, uplink_rx_tests, flexray_tests, reset_tests,
+                       can_tests}) {
         std::vector<TestCase> more = group();
         cases.insert(cases.end(), more.begin(), more.end());
     }

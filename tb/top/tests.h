@@ -16,6 +16,7 @@ struct TestCase {
 
 std::vector<TestCase> host_tests();
 std::vector<TestCase> uplink_tests();
+std::vector<TestCase> uplink_rx_tests();
 std::vector<TestCase> flexray_tests();
 std::vector<TestCase> reset_tests();
 std::vector<TestCase> selftest_tests();

@@ -1,6 +1,7 @@
 // FlexRay and uplink tests
 
 #include <cstdio>
+#include <map>
 #include <memory>
 
 #include "reset_watch.h"
@@ -260,10 +261,6 @@ void not_built(Board& board, const char* unit, uint32_t address)
     board.bench.fail(std::string(unit) + " window answers, but this test has no checks for it yet");
 }
 
-void dr5_downstream_line_rate(Board& board)
-{
-    board.bench.not_run("the uplink receiver and downstream table are not built and have no register window");
-}
 void trace_readout(Board& board) { not_built(board, "trace unit", WINDOW_TRACE); }
 
 void dr7_static_payload_limit(Board& board)
@@ -322,6 +319,186 @@ void dr10_pll_offset(Board& board)
                 "proto_clk gave " + std::to_string(counts->proto) + " cycles in 20 us");
     bench.check(board.resets_released().proto && board.resets_released().core, "both PLLs stay locked");
     bench.note("the PLL model has no VCO range, so the lock margin itself is shown by place and route only");
+}
+
+// Key words as the key window takes them, first byte in bits 31:24
+std::vector<uint32_t> key_words(const gwmodel::Block& key)
+{
+    std::vector<uint32_t> words;
+    for (unsigned i = 0; i < 4; i++) {
+        words.push_back((static_cast<uint32_t>(key[4 * i]) << 24) | (key[4 * i + 1] << 16) | (key[4 * i + 2] << 8) |
+                        key[4 * i + 3]);
+    }
+    return words;
+}
+
+// Switch the active keys of the transmit and the receive key slot while secured frames are in flight on both
+// channels of cluster 0, one switch of each slot per cycle
+void dr16_key_switch(Board& board)
+{
+    Bench& bench = board.bench;
+    HostPort& host = board.host;
+    Scenario scenario(board);
+    for (unsigned c = 0; c < 4; c++) {
+        scenario.plans[c] = standard_plan(c, short_cluster(), bench.random());
+        scenario.plans[c].active = c == 0;
+    }
+
+    // Widen the static payload to 40 bytes, so every secured message takes three CMAC blocks and the first block
+    // of a received one starts while its frame is still on the bus
+    ClusterPlan& plan = scenario.plans[0];
+    const unsigned payload = 40;
+    plan.engine.static_payload_bytes = payload;
+    for (StaticFrameSetup& setup : plan.statics) {
+        setup.crc_error_rate = 0.0;
+        setup.mac_error_rate = 0.0;
+    }
+    for (TransmitBuffer& buffer : plan.buffers) {
+        unsigned trailer = buffer.secured ? buffer.profile.freshness_bytes + buffer.profile.mac_bytes : 0;
+        buffer.payload_bytes = payload;
+        buffer.payload.clear();
+        for (unsigned i = 0; i < payload - trailer; i++) buffer.payload.push_back(static_cast<uint8_t>(0x40 + 3 * i));
+    }
+    scenario.add_standard_routes();
+    if (!scenario.bring_up()) return;
+    scenario.route_from_now();
+    FlexRayCluster& cluster = *scenario.clusters[0];
+    unsigned last = plan.parameters.static_slots;
+
+    // The gateway tags slot 7 under key slot 1, and the nodes tag slot 6 and the last static slot under key slot 2
+    constexpr unsigned TRANSMIT_KEY = 1;
+    constexpr unsigned RECEIVE_KEY = 2;
+    StaticFrameSetup* receive_early = nullptr;
+    StaticFrameSetup* receive_late = nullptr;
+    for (StaticFrameSetup& setup : cluster.statics) {
+        if (setup.secured && setup.slot == 6) receive_early = &setup;
+        if (setup.secured && setup.slot == last) receive_late = &setup;
+    }
+    if (!receive_early || !receive_late || receive_early->key_index != RECEIVE_KEY ||
+        plan.buffers[1].key_index != TRANSMIT_KEY) {
+        bench.fail("standard plan no longer has the secured slots and key slots that this test switches");
+        return;
+    }
+    std::array<gwmodel::Block, 2> transmit_keys = {scenario.keys[TRANSMIT_KEY], {}};
+    std::array<gwmodel::Block, 2> receive_keys = {scenario.keys[RECEIVE_KEY], {}};
+    for (unsigned i = 0; i < 16; i++) {
+        transmit_keys[1][i] = static_cast<uint8_t>(bench.random()());
+        receive_keys[1][i] = static_cast<uint8_t>(bench.random()());
+    }
+    scenario.key_choices[TRANSMIT_KEY] = {transmit_keys[0], transmit_keys[1]};
+    struct Tagged {
+        uint64_t cycle;
+        unsigned channel;
+        size_t choice;
+    };
+    std::vector<Tagged> tagged;
+    scenario.on_key_choice = [&](unsigned, const GatewayFrame& frame, size_t choice) {
+        tagged.push_back({cluster.cycle_index_at(frame.start_ps + 2 * PS_PER_US), frame.channel, choice});
+    };
+    scenario.run_cycles(0, 1);
+
+    // Write both new keys into the inactive copies under traffic and wait for their K1
+    uint32_t active_before = host.reg_read(WINDOW_KEYS + KEY_ACTIVE);
+    host.burst_write(WINDOW_KEYS + KEY_WORDS + 0x10 * TRANSMIT_KEY, key_words(transmit_keys[1]));
+    host.burst_write(WINDOW_KEYS + KEY_WORDS + 0x10 * RECEIVE_KEY, key_words(receive_keys[1]));
+    uint32_t both = (1u << TRANSMIT_KEY) | (1u << RECEIVE_KEY);
+    uint64_t written_ps = bench.now();
+    bool derived = bench.run_until(
+        [&] {
+            uint32_t status = host.reg_read(WINDOW_KEYS + KEY_STATUS);
+            return (status & both) == both && ((status >> 16) & both) == 0;
+        },
+        100 * PS_PER_US);
+    bench.check(derived, "both new keys derived in their inactive copies");
+    bench.note("new keys derived " + std::to_string((bench.now() - written_ps) / PS_PER_NS) + " ns after the writes");
+
+    // One switch of each slot per cycle: the transmit key across the snapshot of slot 7, which starts with slot 5,
+    // and the receive key while the slot 6 frames are in their later blocks
+    unsigned switches = 8;
+    std::vector<uint64_t> switch_cycles;
+    std::uniform_int_distribution<int64_t> jitter(-100, 100);
+    uint64_t cycle = cluster.cycle_index_at(bench.now()) + 2;
+    for (unsigned j = 0; j < switches && !bench.stopped(); j++, cycle++) {
+        // The last static slot comes after this cycle's receive switch, so its node takes the new key from now on
+        bench.run_until(cluster.dynamic_end_ps(cycle - 1) + 10 * PS_PER_US);
+        receive_late->key = receive_keys[(j + 1) % 2];
+
+        int64_t transmit_ns = -1000 + 500 * static_cast<int64_t>(j) + jitter(bench.random());
+        bench.run_until(static_cast<uint64_t>(static_cast<int64_t>(cluster.static_slot_end_ps(cycle, 4)) +
+                                              transmit_ns * static_cast<int64_t>(PS_PER_NS)));
+        host.reg_write(WINDOW_KEYS + KEY_ACTIVATE, TRANSMIT_KEY);
+
+        uint64_t receive_us = 30 + 3 * (j % 3);
+        bench.run_until(cluster.static_action_point_ps(cycle, 6) + receive_us * PS_PER_US);
+        host.reg_write(WINDOW_KEYS + KEY_ACTIVATE, RECEIVE_KEY);
+
+        uint32_t active = host.reg_read(WINDOW_KEYS + KEY_ACTIVE);
+        uint32_t expected = (j % 2 == 0) ? active_before ^ both : active_before;
+        bench.check((active & both) == (expected & both),
+                    "KEY_ACTIVE " + hex32(active) + " after switch " + std::to_string(j + 1));
+        char text[160];
+        std::snprintf(text, sizeof text,
+                      "switch %u in cycle %llu: transmit key %lld ns into slot 5, receive key %llu us after the slot 6 "
+                      "action point",
+                      j + 1, static_cast<unsigned long long>(cycle), static_cast<long long>(transmit_ns),
+                      static_cast<unsigned long long>(receive_us));
+        bench.note(text);
+
+        bench.run_until(cluster.dynamic_end_ps(cycle) + 10 * PS_PER_US);
+        receive_early->key = receive_keys[(j + 1) % 2];
+        switch_cycles.push_back(cycle);
+    }
+    scenario.run_cycles(0, 1);
+    scenario.finish();
+    if (switch_cycles.size() != switches) return;
+
+    // Every tag matched one key: the old one before each switch, the new one after it, either in its cycle
+    unsigned old_in_switch = 0, new_in_switch = 0;
+    std::map<uint64_t, size_t> choice_of_cycle;
+    for (const Tagged& frame : tagged) {
+        size_t before = 0;
+        bool either = false;
+        for (unsigned j = 0; j < switches; j++) {
+            if (frame.cycle > switch_cycles[j]) before = (j + 1) % 2;
+            if (frame.cycle == switch_cycles[j]) {
+                before = j % 2;
+                either = true;
+            }
+        }
+        std::string where = "gateway frame of cycle " + std::to_string(frame.cycle) + (frame.channel ? " B" : " A");
+        bool allowed = frame.choice == before || (either && frame.choice == (before + 1) % 2);
+        bench.check(allowed, where + " tagged under key " + std::to_string(frame.choice));
+        auto found = choice_of_cycle.find(frame.cycle);
+        if (found != choice_of_cycle.end()) {
+            bench.check(found->second == frame.choice, where + " under a different key than the other channel");
+        } else {
+            choice_of_cycle[frame.cycle] = frame.choice;
+            if (either) (frame.choice == before ? old_in_switch : new_in_switch)++;
+        }
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%zu secured gateway frames, each under one key; in the switch cycles %u took "
+                  "the old key and %u the new one", tagged.size(), old_in_switch, new_in_switch);
+    bench.note(text);
+    bench.check(tagged.size() >= 2 * (switches + 2), "secured gateway frames seen on both channels in every cycle");
+    bench.check(old_in_switch > 0 && new_in_switch > 0,
+                "the transmit switches fell on both sides of a message's first block");
+
+    // No received frame failed for a switch, and every transmit tag was staged in time
+    uint32_t pass_a = host.reg_read(cluster_register(0, BM_PASS_A));
+    uint32_t pass_b = host.reg_read(cluster_register(0, BM_PASS_A + 4));
+    uint32_t fail_a = host.reg_read(cluster_register(0, BM_FAIL_A));
+    uint32_t fail_b = host.reg_read(cluster_register(0, BM_FAIL_A + 4));
+    uint32_t late = host.reg_read(cluster_register(0, BM_TAGS_LATE));
+    std::snprintf(text, sizeof text, "cluster 0: passed %u on A and %u on B, failed %u and %u, %u tags late", pass_a,
+                  pass_b, fail_a, fail_b, late);
+    bench.note(text);
+    uint32_t allowed_failures = bench.options().flip ? 1 : 0;
+    bench.check(fail_a == allowed_failures && fail_b == allowed_failures, "no secured frame failed for a key switch");
+    bench.check(pass_a >= 2 * switches && pass_b >= 2 * switches, "secured frames verified on both channels");
+    bench.check(late == 0, std::to_string(late) + " transmit tags late");
+    uint32_t ready = host.reg_read(WINDOW_KEYS + KEY_READY);
+    bench.check((ready & both) == both, "KEY_READY " + hex32(ready) + " after the switches");
 }
 
 enum class Disturbance { proto_register, host_clock, rx_clock };
@@ -442,7 +619,7 @@ std::vector<TestCase> flexray_tests()
         {"mram_init_repair", 4000, mram_init_repair},
         {"dr7_static_payload_limit", 10, dr7_static_payload_limit},
         {"dr10_pll_offset", 2000, dr10_pll_offset},
-        {"dr5_downstream_line_rate", 2000, dr5_downstream_line_rate},
+        {"dr16_key_switch", 40000, dr16_key_switch},
         {"trace_readout", 2000, trace_readout},
         {"reset_proto_traffic", 40000, reset_proto_traffic},
         {"reset_host_clock_traffic", 30000, reset_host_clock_traffic},

@@ -64,10 +64,10 @@ module tb_mac_rx_top (
   assign rx_rst_n = both_rx_rst_n[0];
 
   // Serve both windows from the subsystem's register block, uplink 1 idle
-  logic        clkrst_ack, clkrst_error, key_ack, key_error, key_write;
-  logic [31:0] clkrst_rdata, key_rdata;
-  logic [3:0]  key_write_index;
-  logic [127:0] key_write_data;
+  logic        clkrst_ack, clkrst_error, key_ack, key_error, key_word_write, key_activate;
+  logic [31:0] clkrst_rdata, key_rdata, key_word_data;
+  logic [3:0]  key_word_index, key_activate_index;
+  logic [1:0]  key_word_column;
   logic [1:0]  mac_ack, mac_error;
   logic [31:0] mac_rdata [2];
   logic [47:0] mac_destination [2], mac_source [2];
@@ -89,8 +89,9 @@ module tb_mac_rx_top (
     .mac_sent_priority('{32'd0, 32'd0}), .mac_sent_bulk('{32'd0, 32'd0}), .mac_dropped('{16'd0, 16'd0}),
     .mac_received, .mac_discard_select, .mac_discard_count, .mdio_start, .mdio_command, .mdio_busy,
     .mdio_no_answer, .mdio_read_data, .phy_reset_request, .phy_link_down, .phy_interrupt,
-    .key_req(1'b0), .key_ack, .key_rdata, .key_error, .key_write, .key_write_index, .key_write_data,
-    .key_ready(16'd0)
+    .key_req(1'b0), .key_ack, .key_rdata, .key_error, .key_word_write, .key_word_index, .key_word_column,
+    .key_word_data, .key_activate, .key_activate_index, .key_busy(1'b0), .key_ready(16'd0), .key_standby(16'd0),
+    .key_deriving(16'd0), .key_active(16'd0)
   );
 
   assign reg_ack   = clkrst_ack || mac_ack[0];

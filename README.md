@@ -125,7 +125,7 @@ Routed clocks of commit 872bffc in MHz (`runs/2026-12-21-pnr-timing-fixes.md`, f
 | Item | Reason |
 |---|---|
 | CAN-FD controllers not built | The sixteen controllers and their FIFOs are not written. Their pins sit at safe levels (TXD recessive, STB asserted), and the top-level cases `dr2_can_extended_ids` and `dr6_canfd_64_bytes` run as listed misses. |
-| Unpacker and downstream table not built | DR-5 and the second-review transmit-queue case (SR-4) are specified but not built. `dr5_downstream_line_rate` runs as a listed miss. The uplink receivers are built, and their frames end in a sink that takes every word. |
+| Downstream path tested into CAN FIFOs only | The top-level downstream cases (`dr5_downstream_line_rate`, the receive reset cases) count accepted entries in the CAN uplink shares through TX_LEVEL, because the CAN frame processors are a stand-in and the FlexRay transmit queues are not built. The second-review transmit-queue case (SR-4) is not tested. |
 | MAC receivers above the MAC area budget | Out of context, with the settings of the full synthesis, a receiver takes 830 logic cells and its PHY management 66 (`doc/mac_rx.rst`), so the receive side of both uplinks takes 1,792 cells, where 1,299 remain of the MAC budget of 4,000 after the transmitters' 2,701. In the packed whole design the MAC unit takes 4,389 logic cells and 10 DP16KD, 389 cells over its budget. Three rounds of area work took the receiver from 1,142 to 843 cells in the plain flow. |
 | Trace capture and SDRAM controller not built | Every frame reaches the buffer manager's trace port, but no record is written. DR-12, SR-6 and the every-frame trace requirement are untested at the top level, and `trace_readout` runs as a listed miss. The SDRAM pins are idle with CKE low. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only. |
