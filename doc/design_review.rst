@@ -104,7 +104,8 @@ Findings
      - The trace budget took empty FlexRay frames as the worst case, while 2-byte frames give 16.4 Mbit/s a channel.
      - minor
      - The budget is 253 Mbit/s, still inside 400 Mbit/s.
-     - top-level ``trace_readout`` *not yet*, the trace unit is not built
+     - ``tb/unit/trace`` ``full_rate`` (records at 400 Mbit/s with readout, nothing dropped); the top-level run at
+       full bus load ``dr12_trace_rate`` *not yet*
    * - DR-13
      - Each of 23 other bus sources routes one frame to CAN channel 0. Their clocks drift into phase, so all 23 reach
        the router within one slot while the uplink share holds its 24 frames, and the 8 reserved places drop 14
@@ -143,7 +144,7 @@ Findings
      - moderate
      - Packets are framed on the host side, and a flush in mid-packet completes the packet to its announced length
        with filler and a truncated status.
-     - ``tb/unit/host_readout`` case ``dr17_sdram_reset_readout``
+     - ``tb/unit/host_readout`` case ``dr17_sdram_reset_readout``; top-level ``dr17_sdram_reset_readout``
    * - SR-1
      - Block RAM powers up with random contents on the chip, so a host write narrower than 64 bits reads a double-bit
        error about half the time and is aborted, and the word can never be configured or repaired.
@@ -182,11 +183,12 @@ Findings
      - Every decoded frame is staged with the filter result in its descriptor. The core traces all of them and
        commits only accepted frames to the ring.
      - ``tb/unit/fr_engine`` ``sim`` (rejected frames staged with their descriptor); ``tb/unit/fr_buffer_manager``;
-       the trace record itself *not yet*
+       top-level ``trace_rejected_frames`` (the records of rejected frames read back from the SDRAM)
    * - SR-6
      - After the 32 MB trace ring wraps, the oldest byte usually lies inside a record whose header is gone, and no
        marker shows where the next record starts.
      - moderate
      - Each 1 KB SDRAM page begins with the offset of its first record header, and you start decoding at the oldest
        complete page.
-     - ``model/test/test_trace.cpp`` (page formatting and parsing); the trace unit *not yet*
+     - ``model/test/test_trace.cpp`` (page formatting and parsing); ``tb/unit/trace`` ``full_rate`` and
+       ``trigger_pin``; top-level ``trace_ring_wrap``

@@ -340,7 +340,7 @@ A write that sets ENABLE while RING_END is below RING_START is refused with an e
 RING_START or RING_END is refused with an error while ENABLE is 1, while a capture runs or closes, and until the last
 capture is complete. A read of an offset that holds no register, a read of TRIGGER and a write to a read-only
 register are refused with an error, and reserved bits read as zero.
-=======
+
 CAN-FD channels, window 0x0050
 ------------------------------
 

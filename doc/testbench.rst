@@ -71,6 +71,12 @@ FlexRay cluster     nodes with their own oscillator (up to 150 ppm) and schedule
                     slots 1 and 2. Frames come from the model's encoder, the bus is the wired-AND of the nodes
                     and of the gateway's TxD while TxEN is low, and RxD follows it after 100 ns
 Gateway frames      TxD between the edges of TxEN is sampled eight times a bit and decoded by the model
+SDRAM               the device model of ``tb/common/sdram_model.cpp`` on the SDRAM pins. It takes the command,
+                    address, mask and data pins at each rising edge of the CK pin and stores the data. Read data
+                    of a CK edge is driven from 3 ns after that edge to 3 ns after the next (the assumed tOH),
+                    and the bus carries noise whenever neither side drives it. Every timing or protocol violation
+                    that the model reports fails the case. After a reset of the SDRAM domain it expects the whole
+                    initialization again from the first CK edge with CKE low
 ==================  ============================================================================================
 
 Most cases use four clusters of 8 static slots of 65 µs, 40 minislots and an 80 µs NIT (0.8 ms cycle), and
@@ -118,6 +124,13 @@ Downstream                             containers packed by the model's packer, 
                                        runs and the frames stay in the FIFOs
 Resets                                 the domain reset alone, no other domain touched, a register read in the
                                        first cycle after release answered correctly, no stale reply bytes
+Trace                                  pages come in framed trace packets and equal the SDRAM contents. The
+                                       ring is decoded with the model's parser from its oldest page, and each
+                                       source's records match its bus frames one for one and in bus order:
+                                       ID and cycle, length, payload as received, the descriptor status bits
+                                       that the frame fixes, rising timestamps, and a timestamp no earlier
+                                       than 1 µs before the frame starts and no later than 10 µs after it
+                                       ends
 =====================================  ========================================================================
 
 Test cases
@@ -132,8 +145,8 @@ Case                           Shows
 ``host_stalls``                150 mixed commands and six queued reads under stalls of up to 40 cycles, TXE#
                                stalls of 3 to 40 cycles, and every byte taken after a refused write is that byte
 ``host_trace_page_read``       a trace read of two pages from the SDRAM ring: two framed 1031-byte packets with
-                               status 0, then the reply of the read sent after it (the page contents are not
-                               checked, because the board model has no SDRAM)
+                               status 0, then the reply of the read sent after it (the pages were never written,
+                               so their contents are not compared)
 ``reset_pin``                  core reset by the pin during commands, scratch cleared, first access answered
 ``reset_host_clock``           CLKOUT lost in mid-command: host reset alone, the write in flight lands at most
                                once and its reply never comes, no replay, loss counted
@@ -179,7 +192,30 @@ Case                           Shows
                                and the new one after it, both channels alike, the switch cycles show both
                                outcomes, no secured frame fails (FAIL_A and FAIL_B 0) and all are routed
                                (long run)
-``trace_readout``              not run: trace unit not built
+``trace_readout``              four clusters for two cycles, the capture enabled and stopped while every bus is
+                               quiet: every frame on the buses appears once as a record, RECORDS equals the
+                               records decoded and nothing is dropped
+``trace_rejected_frames``      two clusters with a CRC error in 60 % of the slot 4 frames: dynamic frames that
+                               no filter accepts are traced with accepted clear and message_id_valid set, and
+                               CRC errors with frame_crc_ok clear and the payload as received (SR-5)
+``trace_tag_failures``         listed miss: records of frames whose tag fails carry the same status as records
+                               of frames whose tag passes, so the trace does not show the failure (long list)
+``trace_ring_wrap``            a ring of four pages at 0x7FFC to 0x7FFF wraps and a TRIGGER write stops it
+                               1200 bytes later. Read in ring order from WRITE_PAGE and decoded at its
+                               first-record offset, each source's records continue its frames to the stop, the
+                               bytes before the first record equal the records that were overwritten, and the
+                               stop rule holds (SR-6)
+``dr17_sdram_reset_readout``   SDRAM reset by register 300 bytes into the second of six pages: the first page
+                               complete, the second genuine up to the cut and filler after it with status 1,
+                               four 3-byte packets with status 2, then the write reply. Register accesses and
+                               a trace read (not read) during the reset, a trace read queued in the first cycle
+                               after the reset ends (each page complete or not read), a second full
+                               initialization before any access, and a new ring from sequence 0 that holds
+                               every record after the reopening, with RECORDS and DROPPED adding up to the
+                               frames of the capture (DR-17)
+``sdram_read_window``          listed miss: two pages read back equal the SDRAM contents with read data valid
+                               from 3 ns after each CK edge, and again with the assumed tAC of 5.4 ns and noise
+                               before it
 =============================  =================================================================================
 
 Uplink receive cases
@@ -209,6 +245,34 @@ Case                                Shows
                                     no sync loss, every routed FlexRay frame on the uplinks (long run)
 ==================================  =================================================================================
 
+Trace cases
+~~~~~~~~~~~
+
+The trace cases bring the standard clusters through their integration (4.9 ms of simulated time) and then capture
+one to three cycles, so each covers 6.5 to 7.6 ms of simulated time. In the ``make tb-short`` run of this tree, two
+cases at a time on a shared machine, they passed in 50 to 60 s of wall time each. The figures of that run are below.
+The trace cases of the long list, with USB stalls in 20 and 30 % of the cycles, passed as well.
+
+=============================  ==================================================================================
+Case                           Result
+=============================  ==================================================================================
+``trace_readout``              116 records in 4 pages, every one matched to its frame. Every timestamp lies
+                               6.3 µs or more after its frame's start and 13.3 µs or more before its end
+``trace_rejected_frames``      58 records, of which 4 were rejected by the filters and 5 had a CRC error
+``trace_ring_wrap``            7 pages into a ring of 4, read from 0x7FFF and then from 0x7FFC, first record at
+                               offset 32, 94 records decoded of the 181 kept
+``dr17_sdram_reset_readout``   cut page genuine up to byte 312, SDRAM domain in reset for 28.7 µs, both pages of
+                               the first-cycle read complete after the new initialization, 112 records kept and 4
+                               dropped against 116 frames, 48 of them in the new ring
+=============================  ==================================================================================
+
+Each of the four cases failed with ``--flip`` in ``make -C tb flip``. Two builds with a planted fault showed the
+other checks at work. A device model that needs a tRCD of 3 cycles failed ``host_trace_page_read`` with two tRCD
+violations, and ``trace_readout`` with read data valid from 5.4 ns after CK failed on the contents and the headers of
+all four pages. ``trace_tag_failures`` and ``sdram_read_window`` fail as listed in
+``tests/cases/top/known_misses.txt``. Records of frames whose tag passes and of frames whose tag fails both carry
+status 0x0023 in slot 6, and read data that is valid only from 5.4 ns after CK is sampled as noise.
+
 Planned cases
 ~~~~~~~~~~~~~
 
@@ -220,10 +284,6 @@ Case                            Shows
 ``bus_queue_shared_burst``      an uplink burst of 24 entries to one CAN bus together with 8 FlexRay frames
                                 routed to the same bus within one bus frame time: no accepted frame dropped, the
                                 router's 8 reserved entries used, the uplink share refused beyond 24
-``trace_rejected_frames``       a dynamic frame that no filter accepts produces a trace record with its filter
-                                result, and is not forwarded
-``trace_ring_wrap``             the trace ring wraps and stops on a trigger; decoding from the oldest complete
-                                page finds every record that starts after it, using the first-record offsets
 ``dr12_trace_rate``             every bus at full load with 2-byte FlexRay frames, trace input measured at 253
                                 Mbit/s or less with no record dropped
 ==============================  ================================================================================
@@ -231,12 +291,15 @@ Case                            Shows
 Not yet possible
 ~~~~~~~~~~~~~~~~
 
-The CAN-FD frame processors and the trace unit are not built, so their cases report that they did not run, and the
-runner counts them as listed misses from ``tests/cases/top/known_misses.txt``. For the same reason the trace records
-themselves are not compared with the model, and rejected frames are checked through the buffer manager's counters
-only. A core reset in mid-traffic is run with register traffic only, because it clears the whole configuration. The PLL model has no
-VCO range, so DR-10 is shown by place and route and not here. The MAC transmitter's pins are sampled right after
-each TXC edge, so setup and hold at the PHY are not checked.
+The subsystem holds the CAN stand-in engine, so the top-level CAN cases fail as listed misses from
+``tests/cases/top/known_misses.txt``. Only received FlexRay frames reach the trace so far, so the trace cases check
+those alone. A core reset in mid-traffic is run with register traffic only, because it clears the whole
+configuration. The PLL model has no VCO range, so DR-10 is shown by place and route and not here. The MAC
+transmitter's pins are sampled right after each TXC edge, so setup and hold at the PHY are not checked. The SDRAM
+model drives read data 3 ns after each CK edge in every other case, earlier than the assumed tAC of 5.4 ns, so only
+``sdram_read_window`` times the read capture of the shell, and it fails (the trace chapter records the capture as not
+budgeted). The specification does not fix the point of a frame at which its record's timestamp is taken, so the trace
+cases check the timestamp against a window around the frame.
 
 CAN bus model
 -------------

@@ -13,8 +13,8 @@ DESIGN    := $(OBJ)/design
 DESIGN_LIB := $(DESIGN)/Vgw_top__ALL.a
 BINARY    := $(OBJ)/gw_tb
 SOURCES   := $(wildcard *.cpp) ../common/can_bus.cpp
-HEADERS   := $(wildcard *.h) ../common/can_bus.h
-OBJECTS   := $(patsubst %.cpp,$(OBJ)/tb/%.o,$(notdir $(SOURCES)))
+HEADERS   := $(wildcard *.h) ../common/can_bus.h $(REPO)/tb/common/sdram_model.h
+OBJECTS   := $(patsubst %.cpp,$(OBJ)/tb/%.o,$(notdir $(SOURCES))) $(OBJ)/common/sdram_model.o
 RTL_DEPS  := $(wildcard $(REPO)/rtl/*/*.sv $(REPO)/rtl/*.vlt $(REPO)/fpga/*.sv $(REPO)/fpga/sim/*.sv $(REPO)/fpga/*.f) \
              $(REPO)/$(RTL_FILES) gw_top.vlt
 VERILATOR_ROOT := $(shell verilator --getenv VERILATOR_ROOT)
@@ -50,6 +50,10 @@ $(OBJ)/tb/%.o: %.cpp $(HEADERS) $(DESIGN_LIB)
 	$(CXX) $(TB_FLAGS) -c $< -o $@
 
 $(OBJ)/tb/%.o: ../common/%.cpp $(HEADERS) $(DESIGN_LIB)
+	@mkdir -p $(dir $@)
+	$(CXX) $(TB_FLAGS) -c $< -o $@
+
+$(OBJ)/common/%.o: $(REPO)/tb/common/%.cpp $(REPO)/tb/common/%.h
 	@mkdir -p $(dir $@)
 	$(CXX) $(TB_FLAGS) -c $< -o $@
 

@@ -8,7 +8,8 @@ Board::Board(Bench& bench_)
     : bench(bench_),
       osc(bench_, "osc_clk", 25.0, bench_.options().osc_ppm, &bench_.top().osc_clk),
       usb(bench_, bench_.options().usb_ppm),
-      host(bench_, usb)
+      host(bench_, usb),
+      sdram(bench_)
 {
     rxc[0] = std::make_unique<Clock>(bench, "rgmii0_rxc", 125.0, bench.options().rxc_ppm[0], &bench.top().rgmii0_rxc);
     rxc[1] = std::make_unique<Clock>(bench, "rgmii1_rxc", 125.0, bench.options().rxc_ppm[1], &bench.top().rgmii1_rxc);

@@ -7,6 +7,7 @@
 #include "bench.h"
 #include "rgmii_monitor.h"
 #include "rgmii_phy.h"
+#include "sdram_device.h"
 #include "usb_host.h"
 
 namespace tb {
@@ -52,6 +53,7 @@ public:
     HostPort host;
     std::array<std::unique_ptr<RgmiiMonitor>, 2> uplink;
     std::array<std::unique_ptr<RgmiiPhy>, 2> phy;
+    SdramDevice sdram;
 
     // Start every clock, hold the reset pin and wait for the core and host domains to leave reset
     bool power_up();

@@ -21,6 +21,7 @@ std::vector<TestCase> flexray_tests();
 std::vector<TestCase> reset_tests();
 std::vector<TestCase> selftest_tests();
 std::vector<TestCase> can_tests();
+std::vector<TestCase> trace_tests();
 
 std::vector<TestCase> all_tests();
 

@@ -251,18 +251,6 @@ void mram_init_repair(Board& board)
     bench.check(config.read_mram(1, 0x100) == 0, "message RAM initialized again after a core reset");
 }
 
-void not_built(Board& board, const char* unit, uint32_t address)
-{
-    if (!board.power_up()) return;
-    if (!board.window_answers(address)) {
-        board.bench.not_run(std::string(unit) + " window at " + hex32(address) + " answers with an error");
-        return;
-    }
-    board.bench.fail(std::string(unit) + " window answers, but this test has no checks for it yet");
-}
-
-void trace_readout(Board& board) { not_built(board, "trace unit", WINDOW_TRACE); }
-
 void dr7_static_payload_limit(Board& board)
 {
     Bench& bench = board.bench;
@@ -620,7 +608,6 @@ std::vector<TestCase> flexray_tests()
         {"dr7_static_payload_limit", 10, dr7_static_payload_limit},
         {"dr10_pll_offset", 2000, dr10_pll_offset},
         {"dr16_key_switch", 40000, dr16_key_switch},
-        {"trace_readout", 2000, trace_readout},
         {"reset_proto_traffic", 40000, reset_proto_traffic},
         {"reset_host_clock_traffic", 30000, reset_host_clock_traffic},
         {"reset_rx_clock_traffic", 30000, reset_rx_clock_traffic},
