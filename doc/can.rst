@@ -397,13 +397,29 @@ Port                            Behaviour while the bank is flushed
 ``rx_write``, ``rx_commit``,    ignored. A frame that was open during the flush is dropped up to its commit or
 ``rx_abort``                    abort, which acts as an abort.
 ``tx_release``                  ignored, so no credit is returned for a frame from before the flush
-``bus_*``, ``uplink_*``         every word is taken and dropped, so a writer never waits on a reset. A frame that
-                                was open during the flush is dropped up to its last word. The room flags are low,
-                                so a writer that checks them starts no frame.
+``bus_room``, ``uplink_room``   low
+``bus_*``, ``uplink_*``, frame  refused, ``bus_ready`` and ``uplink_ready`` stay low. The frame waits and is written
+not started                     when both halves are open again.
+``bus_*``, ``uplink_*``, frame  every remaining word is taken at once and dropped, up to the last word, also after the
+started                         bank has reopened. The frame is lost, as the frames in the FIFOs are.
 ``rx_valid``                    the frame that was being delivered is finished from the RAM. The core half stays in
                                 its drain state until the router has taken the last word (``finish_hold``), so the
                                 proto half cannot reopen and overwrite it. No other frame is offered.
 ==============================  =====================================================================================
+
+The writer ports open only while both halves are open. The core half's own gate closes at once on a reset of either
+side, and the proto half's open flag reaches core_clk through a two-flop synchronizer, so the ports open a few core
+cycles after the later half. In ``tb_can_fifo`` (seed 1) the frames offered during a proto reset were taken 338 ns
+after the reset ended, and the whole-unit testbench (case ``proto_reset``, seed 21) reports 13 core cycles.
+
+A frame has started once its first word has been taken, or once that word was offered in the cycle after the room
+flags showed room on every channel of its mask and has been offered in every cycle since. The router decides a
+frame's channels from ``bus_room`` in the cycle before it offers the first word and then holds that word, so every
+frame that the router has decided on counts as started. A flush that begins between the decision and the first word
+therefore drops the frame instead of stalling the router, and frames from the other sources keep moving for as long
+as the reset lasts. To tell the two cases apart, the bank registers the room flags every cycle and holds a grant
+while a granted first word waits. The downstream path decides two or more cycles before it offers a first word. A frame that it decided just
+before a flush waits for the reopen and is written then, into a share that the flush has emptied.
 
 After the flush every pointer, count and flag is zero and the frames that were in the FIFOs are lost. The state kept
 in LUT RAM is not cleared. Each row has a valid flag that the flush clears, and a row reads as zero until it has been
@@ -562,11 +578,11 @@ aimed at 67 MHz and proto_clk at 107 MHz. The figures are from seed 1.
 ====================  ============  ==========  ========  ======  ================  =================
 Unit                  TRELLIS_COMB  DPR16X4     FF        DP16KD  core_clk          proto_clk
 ====================  ============  ==========  ========  ======  ================  =================
-``gw_can_fifo_bank``  1,484         41          1,330     20      93.8 MHz          113.6 MHz
+``gw_can_fifo_bank``  1,514         41          1,350     20      91.2 MHz          116.9 MHz
 ``gw_can_regs``       1,558         67          1,450     0       91.9 MHz          253.5 MHz
 ====================  ============  ==========  ========  ======  ================  =================
 
-Two banks and the register block come to 4,526 logic cells, about 283 a channel, and the time base copy adds a
+Two banks and the register block come to 4,586 logic cells, about 287 a channel, and the time base copy adds a
 little over a hundred. The area plan gives a channel about 200 cells for pointers, synchronizers and registers
 besides its front end, plus a share of about 900 for the core-side ports and the register decoder, about 4,100 in
 all, so this part is about 500 cells above its plan. The uplink writer is tied off in the subsystem until the
@@ -583,6 +599,7 @@ cleared synchronously only, share counters and limits in LUT RAM
 share update and room sweep registered                             1,877         91.8 MHz    110.4 MHz
 state used by one channel at a time in LUT RAM with valid flags,   1,484         93.8 MHz    113.6 MHz
 whole frames published
+writer ports refused while flushed, grant for started frames       1,514         91.2 MHz    116.9 MHz
 =================================================================  ============  ==========  ===========
 
 The register block went from 3,066 LUT4 after synthesis to 1,558 cells when its configuration writes got one
@@ -623,9 +640,16 @@ Check                      What is checked
 ``shares_refusal``         4097 bytes refused, 4096 taken
 ``proto_reset_flush``      three proto resets in mid-traffic: frames may be lost but never repeated, reordered or
                            changed, every frame after the reset arrives, and RUN is read in the first cycles after.
-                           A bus write in the first cycle after a reset without traffic is dropped.
+                           A bus write in the first cycle after a reset without traffic arrives.
 ``core_reset_flush``       a core reset in mid-traffic: no old frame comes back, a bus write and a register read in
-                           the first cycle after it, the reset values, and new traffic after RUN is set again
+                           the first cycle after it, the reset values, and new traffic after RUN is set again, led
+                           by the bus write. The bus writer gives up its frame at the reset, as the router does.
+``writer_refusal``         during a proto reset held for 300 core cycles, a bus frame to one channel of each group
+                           and an uplink frame offered without room are refused in every cycle, with every room flag
+                           low, and both arrive after the reset
+``started_frame_drop``     a bus frame and an uplink frame offered in the cycle after the room flags showed room,
+                           with a proto reset in that cycle and two cycles later: no word waits more than 2 cycles,
+                           the reset is still held when both frames end, neither arrives, and the next frames do
 =========================  =============================================================================================
 
 ``tb_router_bus`` puts ``gw_router_top`` in front of the unit, programs routes into the table's overflow store and
@@ -645,13 +669,18 @@ Check                      What is checked
 ``order_and_masks``        30 CAN and 30 FlexRay entries of random length to overlapping masks arrive whole and in
                            order per source, while the FlexRay entries also go to uplink 0
 ``uplink_beside_bus``      uplink 0 receives frames and drops none
+``flush_beside_router``    a proto reset held while a routed FlexRay entry is 0 to 23 cycles in: the router finishes
+                           it and a second entry during the reset, at least one decided frame is dropped as started,
+                           every frame that arrives is whole, and an entry after the resets arrives on both channels
 =========================  =============================================================================================
 
 ``make bad`` corrupts one expected value in each testbench, and ``frame_order`` and ``can_to_can`` must fail. ``make
-faults`` plants seven faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
+faults`` plants nine faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
 synchronized halted flag (``run_write_refusal``), a receive frame count that crosses in binary (``frame_order``), a
 flush that cuts the frame in delivery (``proto_reset_flush``), a data timing limit of 8 cycles
 (``data_timing_refusal``), every credit given to the bus share (``uplink_share_room``), FlexRay frames of up to 72
-bytes sent to CAN (``flexray_oversize``) and no zeroing past the payload length (``flexray_to_can``). The stand-in
+bytes sent to CAN (``flexray_oversize``), no zeroing past the payload length (``flexray_to_can``), a bus writer
+that is never refused during a flush (``writer_refusal``) and one whose started frames wait for the reopen
+(``started_frame_drop``). The stand-in
 is not the frame processor, so these runs say nothing about bit timing or the protocol. The independent testbench of
 the whole unit covers those.

@@ -228,6 +228,8 @@ Transmit published pointers             16     Gray         core         proto  
 Transmit release credits                2      FIFO         proto        core         9 bits, ``gw_cdc_fifo``
 FIFO bank flush flags                   2x4    two-flop     proto, core  core, proto  ``gw_cdc_flush``
 FIFO bank close                         2x2    async clear  proto, core  core, proto  ``peer_live_cdc_async``
+FIFO bank proto half open               2      two-flop     proto        core         ``u_proto_open_sync``, gates
+                                                                                      the writer ports
 Receive and transmit RAMs               2x2    block RAM    proto, core  core, proto  ``rx_ram``, ``tx_ram``
 Time base                               1      Gray         core         proto        64 bits, ``time_gray_cdc_src``
 RUN                                     16     two-flop     core         proto        ``run_cdc_src``

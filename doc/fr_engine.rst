@@ -353,7 +353,7 @@ Run                            Result    Notes
 ``sim-stall``                  pass      31 frames dropped on channel B, 31 counted, none corrupted
 ``sim-reset``, proto and core  pass      442 and 457 checks, reintegration after a proto reset
 ``sim-bad``, both modes        fail      as required, by a descriptor mismatch and by the assertion
-``sim-ftm``, 5 more sync nodes pass      fault-tolerant midpoint with k = 2 seen 23 times, offset and
+``sim-ftm`` with 5 sync nodes  pass      fault-tolerant midpoint with k = 2 seen 23 times, offset and
                                          rate terms recomputed from the committed deviations
 ``sim`` with ``+check_ftm``    pass      the same check with k = 1 (23 times) and k = 0 (once)
 ``sim-ftm-bad``                fail      as required, k = 1 expected where k = 2 applies

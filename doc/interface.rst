@@ -312,7 +312,7 @@ offset without a register and a read of a data register are refused with an erro
 Trace, window 0x0060
 --------------------
 
-=======  ================  ====  =======================================================
+=======  ================  ====  ==============================================================
 Offset   Register          Type  Meaning
 =======  ================  ====  ==============================================================
 0x0000   CONTROL           rw    bit 0 ENABLE, bits 5:4 TRIGGER_MODE: 0 TRIGGER writes only,
@@ -424,6 +424,14 @@ Commit and release credit of one CAN share in  the commit is counted first and t
 one cycle
 CAN frame in delivery to the router during a   the frame is finished from the FIFO, and the FIFO reopens after its
 proto reset                                    last word is taken
+CAN transmit frame offered by the router or    refused until both halves of the FIFO bank are open again, then
+the downstream path during a proto reset, not  written and sent. Room flags read 0 meanwhile
+yet started
+CAN transmit frame already started when a      its remaining words are taken and dropped without waiting, and
+proto reset flushes the FIFO bank              the frame is lost. A frame has started once its first word was
+                                               taken, or once that word was offered in the cycle after the room
+                                               flags showed room on every channel of its mask and has been offered
+                                               in every cycle since
 Trace read and later register commands         the commands run while the pages are read, and their replies
                                                follow the last trace packet
 SDRAM reset by a register write during a       the page being sent is completed with filler and status 1, the rest

@@ -479,8 +479,12 @@ module gw_can_fifo_bank
   logic [CHANNELS-1:0]     bus_claim;
   logic [3:0]              bus_words;
   logic                    bus_discard;
+  logic                    bus_refused;
   logic                    bus_blocked;
   logic                    bus_write;
+  logic [CHANNELS-1:0]     bus_room_shown;
+  logic                    bus_granted;
+  logic                    bus_granted_held;
 
   // Uplink writer
   logic                    uplink_in_frame;
@@ -489,8 +493,16 @@ module gw_can_fifo_bank
   logic                    uplink_in_range;
   logic [3:0]              uplink_words;
   logic                    uplink_discard;
+  logic                    uplink_refused;
   logic                    uplink_blocked;
   logic                    uplink_write;
+  logic [CHANNELS-1:0]     uplink_room_shown;
+  logic                    uplink_granted;
+  logic                    uplink_granted_held;
+
+  // Writer gate
+  logic                    proto_open_at_core;
+  logic                    writer_open;
 
   // Write port
   logic                    tx_write;
@@ -517,19 +529,39 @@ module gw_can_fifo_bank
     end
   end
 
+  // Open the writers only while both halves are open
+  gw_cdc_sync #(.WIDTH(1)) u_proto_open_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (proto_open),
+    .q     (proto_open_at_core)
+  );
+
+  assign writer_open = core_enable && proto_open_at_core;
+
+  // Grant a first word offered in the cycle after room was shown for all of its channels
+  // The router decides a frame's channels from the room flags one cycle before it offers the first word and
+  // then holds it. Such a frame counts as started, so a flush that begins in between drops it instead of
+  // stalling the router until the bank reopens. A first word offered without that room waits for the reopen.
+  assign bus_granted    = bus_granted_held || (bus_mask & ~bus_room_shown) == '0;
+  assign uplink_granted = uplink_granted_held || uplink_room_shown[uplink_index];
+
   // Keep the uplink writer off the channels of the bus frame, from its first word on
   assign bus_claim   = bus_in_frame ? bus_frame_mask : (bus_valid ? bus_mask : '0);
-  assign bus_discard = !core_enable || bus_spoiled;
+  assign bus_discard = bus_spoiled || (!writer_open && (bus_in_frame || bus_granted));
+  assign bus_refused = !writer_open && !bus_in_frame && !bus_granted;
   assign bus_blocked = !bus_in_frame && uplink_in_frame && bus_set[uplink_index];
-  assign bus_write   = bus_valid && !bus_discard && !bus_blocked && bus_set != '0;
-  assign bus_done    = bus_valid && (bus_discard || (!bus_blocked && (bus_set & ~bus_pick_bit) == '0));
+  assign bus_write   = bus_valid && !bus_discard && !bus_refused && !bus_blocked && bus_set != '0;
+  assign bus_done    = bus_valid && !bus_refused
+                       && (bus_discard || (!bus_blocked && (bus_set & ~bus_pick_bit) == '0));
 
   assign uplink_index    = uplink_channel[CHANNEL_BITS-1:0];
   assign uplink_in_range = 32'(uplink_channel) < CHANNELS;
-  assign uplink_discard  = !core_enable || uplink_spoiled || !uplink_in_range;
+  assign uplink_discard  = uplink_spoiled || !uplink_in_range || (!writer_open && (uplink_in_frame || uplink_granted));
+  assign uplink_refused  = !writer_open && uplink_in_range && !uplink_in_frame && !uplink_granted;
   assign uplink_blocked  = !uplink_in_frame && bus_claim[uplink_index];
-  assign uplink_write    = uplink_valid && !uplink_discard && !uplink_blocked && !bus_write;
-  assign uplink_ready    = uplink_discard || (!uplink_blocked && !bus_write);
+  assign uplink_write    = uplink_valid && !uplink_discard && !uplink_refused && !uplink_blocked && !bus_write;
+  assign uplink_ready    = !uplink_refused && (uplink_discard || (!uplink_blocked && !bus_write));
 
   // Select the writer of this cycle
   // The first word of a frame gets its share bit, so the release credits the share that it was charged to.
@@ -556,9 +588,20 @@ module gw_can_fifo_bank
       uplink_in_frame <= 1'b0;
       uplink_spoiled  <= 1'b0;
       uplink_words    <= '0;
+      bus_room_shown      <= '0;
+      uplink_room_shown   <= '0;
+      bus_granted_held    <= 1'b0;
+      uplink_granted_held <= 1'b0;
     end else begin
+      // Note the room shown and hold a grant while its first word waits
+      bus_room_shown      <= bus_room;
+      uplink_room_shown   <= uplink_room;
+      bus_granted_held    <= bus_valid && !bus_take && !bus_in_frame && bus_granted;
+      uplink_granted_held <= uplink_valid && !uplink_ready && !uplink_in_frame && uplink_granted;
+
       // Step through the mask of one word
-      if (bus_take) begin
+      // A flush loses the channels already written, so a waiting first word starts again on its whole mask.
+      if (bus_take || !writer_open) begin
         bus_loaded <= 1'b0;
       end else if (bus_write) begin
         bus_loaded    <= 1'b1;
@@ -571,8 +614,8 @@ module gw_can_fifo_bank
         bus_in_frame <= !bus_last;
         bus_words    <= bus_last ? 4'd0 : bus_words + 1'b1;
         if (bus_last)                  bus_spoiled <= 1'b0;
-        else if (!core_enable)         bus_spoiled <= 1'b1;
-      end else if (bus_in_frame && !core_enable) begin
+        else if (!writer_open)         bus_spoiled <= 1'b1;
+      end else if (bus_in_frame && !writer_open) begin
         bus_spoiled <= 1'b1;
       end
 
@@ -581,8 +624,8 @@ module gw_can_fifo_bank
         uplink_in_frame <= !uplink_last;
         uplink_words    <= uplink_last ? 4'd0 : uplink_words + 1'b1;
         if (uplink_last)         uplink_spoiled <= 1'b0;
-        else if (!core_enable)   uplink_spoiled <= 1'b1;
-      end else if (uplink_in_frame && !core_enable) begin
+        else if (!writer_open)   uplink_spoiled <= 1'b1;
+      end else if (uplink_in_frame && !writer_open) begin
         uplink_spoiled <= 1'b1;
       end
     end
@@ -734,8 +777,8 @@ module gw_can_fifo_bank
     end
   end
 
-  assign bus_room    = core_enable ? bus_room_flag : '0;
-  assign uplink_room = core_enable ? uplink_room_flag : '0;
+  assign bus_room    = writer_open ? bus_room_flag : '0;
+  assign uplink_room = writer_open ? uplink_room_flag : '0;
 
   // Read the level of one channel for the registers
   logic [CHANNEL_BITS-1:0] level_index;

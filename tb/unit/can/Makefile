@@ -46,14 +46,14 @@ build: $(BINARY)
 
 # Short list for CI, then the full-length list
 sim: bus-check $(BINARY)
-	sh run_cases.sh $(BINARY) $(CASES)/short.txt $(BUILD)/logs $(JOBS)
+	bash run_cases.sh $(BINARY) $(CASES)/short.txt $(BUILD)/logs $(JOBS)
 
 long: bus-check $(BINARY)
-	sh run_cases.sh $(BINARY) $(CASES)/long.txt $(BUILD)/logs $(JOBS)
+	bash run_cases.sh $(BINARY) $(CASES)/long.txt $(BUILD)/logs $(JOBS)
 
 # Every case must fail with one expected value corrupted
 flip: bus-check-flip $(BINARY)
-	sh run_cases.sh $(BINARY) $(CASES)/short.txt $(BUILD)/logs-flip $(JOBS) --flip
+	bash run_cases.sh $(BINARY) $(CASES)/short.txt $(BUILD)/logs-flip $(JOBS) --flip
 
 clean:
 	rm -rf $(BUILD)

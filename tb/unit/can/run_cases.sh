@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 # Run the cases of a list, a few at a time, and summarize
 
 binary=${1:?usage: run_cases.sh BINARY LIST LOGS JOBS [--flip]}

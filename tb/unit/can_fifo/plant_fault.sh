@@ -43,6 +43,14 @@ case "$fault" in
     # Send the bytes past the payload length as they came
     sed -i "s/for (int i = 0; i < 8; i++) if (!bus_last_bytes\[i\]) bus_data\[8 \* i +: 8\] = 8'h00;/bus_data = bus_data;/" "$router"
     target=$router; check=flexray_to_can; bench=tb_router_bus ;;
+  no_refusal)
+    # Let the bus writer start a frame while the bank is flushed
+    sed -i "s/assign bus_refused = !writer_open \&\& !bus_in_frame \&\& !bus_granted;/assign bus_refused = 1'b0;/" "$bank"
+    target=$bank; check=writer_refusal ;;
+  no_grant)
+    # Hold a started bus frame until the bank reopens
+    sed -i "s/assign bus_granted    = bus_granted_held || (bus_mask \& ~bus_room_shown) == '0;/assign bus_granted    = 1'b0;/" "$bank"
+    target=$bank; check=started_frame_drop ;;
   *) echo "plant_fault: unknown fault $fault" >&2; exit 2 ;;
 esac
 original=$(find "$root/rtl" -name "$(basename "$target")")

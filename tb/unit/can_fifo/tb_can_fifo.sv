@@ -24,12 +24,12 @@ module tb_can_fifo;
   typedef enum int {
     CHECK_RESET, CHECK_TIME, CHECK_ORDER, CHECK_COUNTERS, CHECK_STATUS, CHECK_ABORT, CHECK_SHARES,
     CHECK_UPLINK, CHECK_RX_ROOM, CHECK_RUN_REFUSAL, CHECK_DATA_TIMING, CHECK_SHARES_REFUSAL,
-    CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_COUNT
+    CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_WRITER_REFUSAL, CHECK_STARTED_DROP, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
     "reset_values", "time_base_lag", "frame_order", "counters", "status_copy", "receive_abort",
     "bus_share_room", "uplink_share_room", "receive_room", "run_write_refusal", "data_timing_refusal",
-    "shares_refusal", "proto_reset_flush", "core_reset_flush"};
+    "shares_refusal", "proto_reset_flush", "core_reset_flush", "writer_refusal", "started_frame_drop"};
 
   int     errors   [CHECK_COUNT];
   int     compares [CHECK_COUNT];
@@ -231,10 +231,13 @@ module tb_can_fifo;
       forever begin
         #1 ready_sample = bus_ready;
         @(posedge core_clk);
-        if (ready_sample) break;
+        if (ready_sample || !core_rst_n) break;
         @(negedge core_clk);
       end
       @(negedge core_clk);
+
+      // Give up the frame on a core reset, which resets the router as well
+      if (!core_rst_n) break;
     end
     bus_valid = 1'b0;
     if (loop_expected) begin
@@ -301,6 +304,49 @@ module tb_can_fifo;
       @(negedge core_clk);
     end
     bus_valid = 1'b0;
+  endtask
+
+  // Expect a frame written by a writer to come back on the channels of the mask
+  task automatic expect_loop(input logic [CHANNELS-1:0] mask, input logic [63:0] header, input words_t payload);
+    words_t looped;
+    looped = payload;
+    looped.push_front(64'd0);
+    looped.push_front(rx_header({1'b0, header[62:0]}));
+    for (int c = 0; c < CHANNELS; c++) if (mask[c]) expected[c].push_back(looped);
+  endtask
+
+  // Offer a frame on one writer from this cycle on, whatever the room, and give the longest wait of a word in
+  // cycles. A word waits 2,000 cycles at most, which counts as a stall.
+  task automatic offer_frame(input logic uplink, input logic [CHANNELS-1:0] mask, input words_t frame,
+                             output int longest_wait);
+    logic ready_sample;
+    longest_wait = 0;
+    for (int i = 0; i < frame.size(); i++) begin
+      int waited;
+      if (uplink) begin
+        uplink_valid   = 1'b1;
+        uplink_channel = 5'($clog2(mask));
+        uplink_data    = frame[i];
+        uplink_last    = i == frame.size() - 1;
+      end else begin
+        bus_valid = 1'b1;
+        bus_mask  = mask;
+        bus_data  = frame[i];
+        bus_last  = i == frame.size() - 1;
+      end
+      waited = 0;
+      forever begin
+        #1 ready_sample = uplink ? uplink_ready : bus_ready;
+        @(posedge core_clk);
+        if (ready_sample || waited == 2000) break;
+        waited++;
+        @(negedge core_clk);
+      end
+      if (waited > longest_wait) longest_wait = waited;
+      @(negedge core_clk);
+    end
+    if (uplink) uplink_valid = 1'b0;
+    else        bus_valid    = 1'b0;
   endtask
 
   // Random payload of a length
@@ -708,6 +754,7 @@ module tb_can_fifo;
     #2 proto_rst_n = 1'b1;
     @(negedge core_clk);
     force_bus(16'h0011, tx_header(8, 29'h5A5, 1'b0));
+    expect_loop(16'h0011, tx_header(8, 29'h5A5, 1'b0), '{64'h5A5A_5A5A_5A5A_5A5A});
     read_register(4, CONTROL, value);
     expect_equal(CHECK_PROTO_RESET, value, 32'h1, "RUN read in the first cycles after a proto reset");
     repeat (50) @(posedge core_clk);
@@ -717,6 +764,83 @@ module tb_can_fifo;
     wait_received(150000);
     repeat (300) @(posedge core_clk);
     compare_frames(CHECK_PROTO_RESET, 1'b0);
+
+    // Writers during a held proto reset: frames offered without room wait, every port shows no room
+    $display("tb_can_fifo: writer refusal");
+    running = CHECK_WRITER_REFUSAL;
+    #3 proto_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    begin
+      words_t bus_frame;
+      words_t uplink_frame;
+      int     bus_wait;
+      int     uplink_wait;
+      int     released_at;
+      bus_frame    = '{tx_header(16, 29'h3C1, 1'b0), 64'h0102_0304_0506_0708, 64'h1112_1314_1516_1718};
+      uplink_frame = '{tx_header(12, 29'h3C2, 1'b0), 64'h2122_2324_2526_2728, 64'h0000_0000_3132_3334};
+      @(negedge core_clk);
+      fork
+        offer_frame(1'b0, 16'h2020, bus_frame, bus_wait);
+        offer_frame(1'b1, 16'h0080, uplink_frame, uplink_wait);
+        begin
+          for (int t = 0; t < 300; t++) begin
+            @(negedge core_clk);
+            #2;
+            expect_equal(CHECK_WRITER_REFUSAL, 64'(bus_ready), 64'd0, "bus_ready during a proto reset");
+            expect_equal(CHECK_WRITER_REFUSAL, 64'(uplink_ready), 64'd0, "uplink_ready during a proto reset");
+            expect_equal(CHECK_WRITER_REFUSAL, 64'(bus_room), 64'd0, "bus_room during a proto reset");
+            expect_equal(CHECK_WRITER_REFUSAL, 64'(uplink_room), 64'd0, "uplink_room during a proto reset");
+          end
+          proto_rst_n = 1'b1;
+          released_at = $time;
+        end
+      join
+      $display("tb_can_fifo: frames offered during the reset taken %0d ns after its end", $time - released_at);
+      expect_equal(CHECK_WRITER_REFUSAL, 64'(bus_wait > 300 && bus_wait < 2000), 64'd1, "bus frame waited");
+      expect_equal(CHECK_WRITER_REFUSAL, 64'(uplink_wait > 300 && uplink_wait < 2000), 64'd1, "uplink frame waited");
+      expect_loop(16'h2020, bus_frame[0], bus_frame[1:2]);
+      expect_loop(16'h0080, uplink_frame[0], uplink_frame[1:2]);
+      wait_received(150000);
+      repeat (300) @(posedge core_clk);
+      compare_frames(CHECK_WRITER_REFUSAL, 1'b0);
+
+      // A frame whose first word is offered in the cycle after the room was shown has started, as the router
+      // offers it. A flush that begins before the word is taken drops the frame, no word waits for the reopen,
+      // and the next frame arrives whole.
+      $display("tb_can_fifo: started frame dropped by a flush");
+      running = CHECK_STARTED_DROP;
+      for (int round = 0; round < 2; round++) begin
+        @(negedge core_clk);
+        expect_equal(CHECK_STARTED_DROP, 64'(bus_room[6:5]), 64'd3, "bus room shown before the flush");
+        expect_equal(CHECK_STARTED_DROP, 64'(uplink_room[7]), 64'd1, "uplink room shown before the flush");
+        @(negedge core_clk);
+        fork
+          offer_frame(1'b0, 16'h0060, bus_frame, bus_wait);
+          offer_frame(1'b1, 16'h0080, uplink_frame, uplink_wait);
+          begin
+            // Flush in the first cycle of the offer, or after the bus writer's first word
+            if (round == 1) repeat (2) @(posedge core_clk);
+            #3 proto_rst_n = 1'b0;
+          end
+        join
+        expect_equal(CHECK_STARTED_DROP, 64'(proto_rst_n), 64'd0, "reset still held when the frames ended");
+        expect_equal(CHECK_STARTED_DROP, 64'(bus_wait <= 2), 64'd1, "a bus word waited at most 2 cycles");
+        expect_equal(CHECK_STARTED_DROP, 64'(uplink_wait <= 2), 64'd1, "an uplink word waited at most 2 cycles");
+        if (bus_wait > 2 || uplink_wait > 2) begin
+          $display("ERROR started_frame_drop: round %0d, words waited %0d (bus) and %0d (uplink) cycles", round,
+                   bus_wait, uplink_wait);
+        end
+        repeat (50) @(posedge core_clk);
+        proto_rst_n = 1'b1;
+        repeat (100) @(posedge core_clk);
+        send_bus(16'h0060, tx_header(8, 29'h3C3, 1'b0), '{64'h4142_4344_4546_4748}, 1'b1, sent);
+        send_uplink(7, tx_header(8, 29'h3C4, 1'b0), '{64'h5152_5354_5556_5758}, 1'b1, uplink_sent);
+        expect_equal(CHECK_STARTED_DROP, 64'({sent[6:5], uplink_sent}), 64'd7, "frames sent after the flush");
+        wait_received(150000);
+        repeat (300) @(posedge core_clk);
+        compare_frames(CHECK_STARTED_DROP, 1'b0);
+      end
+    end
 
     // Core reset alone in mid-traffic: every register returns to its reset value and no old frame comes back
     $display("tb_can_fifo: core reset flush");
@@ -758,6 +882,7 @@ module tb_can_fifo;
       expected[c] = {};
       received[c] = {};
     end
+    expect_loop(16'h0011, tx_header(8, 29'h5A5, 1'b0), '{64'h5A5A_5A5A_5A5A_5A5A});
     start_channels('1);
     repeat (40) @(posedge core_clk);
     for (int n = 0; n < 40; n++) begin

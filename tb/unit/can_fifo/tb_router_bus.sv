@@ -9,10 +9,12 @@ module tb_router_bus;
   localparam int CHANNELS = 16;
 
   typedef enum int {
-    CHECK_CAN_FRAME, CHECK_FLEXRAY_FRAME, CHECK_OVERSIZE, CHECK_ROOM_DROP, CHECK_ORDER, CHECK_UPLINK, CHECK_COUNT
+    CHECK_CAN_FRAME, CHECK_FLEXRAY_FRAME, CHECK_OVERSIZE, CHECK_ROOM_DROP, CHECK_ORDER, CHECK_UPLINK,
+    CHECK_FLUSH, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
-    "can_to_can", "flexray_to_can", "flexray_oversize", "room_drop", "order_and_masks", "uplink_beside_bus"};
+    "can_to_can", "flexray_to_can", "flexray_oversize", "room_drop", "order_and_masks", "uplink_beside_bus",
+    "flush_beside_router"};
 
   int     errors   [CHECK_COUNT];
   int     compares [CHECK_COUNT];
@@ -144,6 +146,7 @@ module tb_router_bus;
   words_t received [CHANNELS][$];
   words_t partial  [CHANNELS];
   int     uplink_frames [UPLINKS];
+  int     started_drops = 0;
 
   always @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -512,8 +515,90 @@ module tb_router_bus;
     router_access(1'b0, 16'h001C, 32'd0, value);
     expect_equal(CHECK_UPLINK, value, 32'd0, "DROP_COUNT0");
 
+    // Proto resets at every phase of a routed entry: the router never waits for the bank to reopen, and every
+    // frame that reaches a channel is whole
+    $display("tb_router_bus: flush beside the router");
+    running = CHECK_FLUSH;
+    // The overflow store holds eight routes, so this one replaces the oversize route
+    add_route(4, flexray_key(7, 11'h0AA), to_can(16'h0404, UPLINK_PRIORITY));
+    begin
+      words_t sent_frames [$];
+      int     dropped_started;
+      dropped_started = 0;
+      for (int round = 0; round < 24; round++) begin
+        header        = '0;
+        header[10:0]  = 11'h0AA;
+        header[17:11] = 7'd10;
+        payload = random_words(20, 1'b1);
+        entry   = payload;
+        entry.push_front(64'(round));
+        entry.push_front(header);
+        wanted = payload;
+        header        = '0;
+        header[10:0]  = 11'h0AA;
+        header[31]    = 1'b1;
+        header[32]    = 1'b1;
+        header[40:34] = 7'd20;
+        wanted.push_front(64'd0);
+        wanted.push_front(header);
+        sent_frames.push_back(wanted);
+
+        // Assert the reset a growing number of cycles after the entry starts and hold it. An entry that the
+        // router cannot finish hangs the run.
+        fork
+          offer_flexray(7, entry);
+          begin
+            repeat (round) @(posedge core_clk);
+            #3 proto_rst_n = 1'b0;
+          end
+        join
+
+        // A second entry passes the router while the reset is held, dropped for the channels without room
+        entry[1] = 64'(100 + round);
+        offer_flexray(7, entry);
+        expect_equal(CHECK_FLUSH, 64'(proto_rst_n), 64'd0, $sformatf("reset held after entry %0d", round));
+        repeat (100) @(posedge core_clk);
+        proto_rst_n = 1'b1;
+        repeat (200) @(posedge core_clk);
+      end
+
+      // Frames from the rounds may be lost but never arrive in part
+      repeat (3000) @(posedge core_clk);
+      for (int c = 2; c <= 10; c += 8) begin
+        foreach (received[c][f]) begin
+          int match;
+          match = -1;
+          foreach (sent_frames[e]) begin
+            logic same;
+            same = received[c][f].size() == sent_frames[e].size();
+            for (int w = 0; w < received[c][f].size() && same; w++) begin
+              if (w != 1 && received[c][f][w] !== sent_frames[e][w]) same = 1'b0;
+            end
+            if (same) match = e;
+          end
+          expect_equal(CHECK_FLUSH, 64'(match >= 0), 64'd1, $sformatf("frame %0d on channel %0d whole", f, c));
+        end
+        received[c] = {};
+      end
+
+      // A frame after the last reset arrives on both channels
+      offer_flexray(7, entry);
+      expect_frame(CHECK_FLUSH, 2, wanted, "entry after the resets to channel 2");
+      expect_frame(CHECK_FLUSH, 10, wanted, "entry after the resets to channel 10");
+      $display("tb_router_bus: %0d started first words dropped by a flush", started_drops);
+      expect_equal(CHECK_FLUSH, 64'(started_drops > 0), 64'd1, "a flush met a decided frame");
+    end
+
     report();
     $finish;
+  end
+
+  // Count first words that the bank drops because the router had decided on them before a flush
+  always @(posedge core_clk) begin
+    if (can.g_group[0].fifo.bus_valid && can.g_group[0].fifo.bus_take && !can.g_group[0].fifo.bus_in_frame
+        && !can.g_group[0].fifo.writer_open) begin
+      started_drops++;
+    end
   end
 
   initial begin
