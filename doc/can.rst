@@ -80,6 +80,13 @@ later edge lengthens phase 1 by one jump width. In phase 2 an edge that leaves n
 bit ends the bit at once, and an earlier one shortens phase 2 by one jump width. A restart also realigns the
 quantum prescaler to the edge.
 
+The front end keeps a quantum counter and one segment counter for both phases. The segment counter counts the
+quanta of phase 1 up from all ones, which marks the synchronization quantum, and the sample point is the end of
+the quantum in which the count equals tseg1. Phase 2 counts down from tseg2 to zero. Lengthening and shortening
+subtract one jump width from the count. The phase's tseg1 and SJW are selected by the current phase, the
+prescaler and tseg2 by the phase that follows the sample point, and a single difference of the count and SJW
+gives every jump-width comparison and the count after a jump, so no adder follows a comparison.
+
 The timing changes to the data phase at the sample point of the BRS bit when it is sampled recessive and FD is
 enabled, so phase 2 of the BRS bit already has the data length. It changes back at the sample point of the CRC
 delimiter, and at the sample point of any error.
@@ -90,9 +97,15 @@ Transmitter delay compensation
 A transmitter with TDC enabled counts the cycles from the first cycle of its res bit to the first cycle in which
 the synchronized bus shows the dominant level. The count saturates at 127 and is shown as ``tdc_value`` in the
 status. Every bit that starts in the data phase, except the CRC delimiter, is then compared at its secondary
-sample point, which lies the measured delay plus ``tdc_offset`` cycles after the bit's first cycle. Up to three
-bits can wait for their secondary sample point, so the point must lie less than three data bits after the bit
-start. A transmitter in the data phase reports its own bits to the frame processor as sampled, and it does not
+sample point, which lies the measured delay plus ``tdc_offset`` plus one cycles after the bit's first cycle. Up
+to three bits can wait for their secondary sample point, so the point must lie less than three data bits after
+the bit start.
+
+Each waiting bit holds its sent value and the 8-bit cycle count of its first cycle in a queue in LUT RAM. A second
+8-bit counter, the echo counter, is loaded with the cycle count less ``tdc_offset`` at the start of the res bit
+and stands still while the delay is counted, so it then runs exactly the delay plus the offset plus one cycle
+behind. The oldest bit is compared in the cycle in which the echo counter equals its stamp. The delay is at most
+255 cycles, so the 8-bit stamps never alias. A transmitter in the data phase reports its own bits to the frame processor as sampled, and it does not
 compare at the primary sample point. The CRC delimiter is compared at neither point, because the receivers'
 acknowledge may already be on the bus when its secondary sample point comes. Set the offset to about the
 position of the sample point in the data bit.
@@ -111,9 +124,15 @@ Frame processor
 
 A visit to a channel takes three cycles, one stage each, and the stages of three channels overlap. The first cycle
 takes the sampled bit from the front end, together with a bit sampled in that very cycle, reads the context row of
-the channel and steps the field sequence and the CRCs. The second cycle does the rest of the work of the bit. The
-third cycle describes the bit after the next one, hands it to the front end and writes the row back. The context
-is one row of 234 bits per channel in a LUT RAM of 16 rows, and rows beyond ``CHANNELS`` stay unused.
+the channel, reads the field sequence stepped for both values of the bit and steps the CRCs. The second cycle does
+the rest of the work of the bit. The third cycle describes the bit after the next one, hands it to the front end
+and writes the row back. The context is one row of 234 bits per channel in a LUT RAM of 16 rows, and rows beyond
+``CHANNELS`` stay unused.
+
+The third cycle steps the field sequence of the written-back context for both values of the next bit, because the
+description needs it. Those two steps are exactly the ones that the first cycle of the channel's next visit needs,
+so they are written to a step RAM of 16 rows of 32 bits beside the context instead of being formed again. The
+received data bits are shifted into the byte lane of the data index, so the first bit of a byte lands in its bit 7.
 
 Handing over the bits
 ---------------------
@@ -123,7 +142,22 @@ description holds the bit twice, once for each value of bit *k* + 1, because whe
 identifier bit of the extended format or the first identifier bit after a SOF seen in the third bit of
 intermission depends on that value. Each form gives the value to send, whether to compare it, whether a lost
 arbitration is possible, the check to make at the sample point (stuff, form, acknowledge or overload) and the
-timing changes at that point. The front end picks the form at sample point *k* + 1, or, when the description comes
+timing changes at that point. The frame processor works with the wide form (``can_bit_spec_t``) and packs each
+form into 8 bits (``can_bit_code_t``) for the front end.
+
+==========  ======  ==============================================================================
+Field       Bits    Values
+==========  ======  ==============================================================================
+``tx``      1       value to send, 1 = recessive
+``drive``   2       send only, compare, or compare with arbitration
+``test``    3       none, stuff (0 or 1 expected), form (0 or 1), acknowledge, overload, and res, the
+                    form check for dominant at which the transmitter delay is measured
+``shift``   2       none, hard synchronization, BRS or CRC delimiter
+==========  ======  ==============================================================================
+
+The front end holds one 17-bit description and one packed form. The form is that of the bit in progress up to
+its sample point and that of the next bit after it, and copies of the two fields that phase 2 still needs (hard
+synchronization and compare) are kept at the sample point. The front end picks the form at sample point *k* + 1, or, when the description comes
 later, in the cycle it arrives. A description carries the parity of the sampled bit it answers, so a late answer
 is never taken for the next one.
 
@@ -264,7 +298,7 @@ Target              What it does
 ``make lint``       Verilator ``-Wall`` and Yosys ``read_slang`` with 8 and 9 channels
 ``make sim``        builds the testbench with 8 channels and runs every case, exit status 1 on any failure
 ``make sim9``       the same with 9 channels
-``make mutants``    breaks 8 copies of the RTL one way each and fails unless the testbench catches all
+``make mutants``    breaks 10 copies of the RTL one way each and fails unless the testbench catches all
 ``make pnr``        ``synth_ecp5`` of one front end and of the engine with 8 channels, each placed and
                     routed alone by nextpnr at 107 MHz, with a summary
 ==================  ==============================================================================
@@ -279,23 +313,29 @@ grade 8, CABGA756, static placer, seed 1), from the same engine netlist placed w
 ==========================  ==========================================================================
 Item                        Result
 ==========================  ==========================================================================
-Front end                   371 LUT4, 83 CCU2C, 149 flip-flops, 619 logic cells placed
-Front end alone             134.1 MHz against 107 MHz, met
-Engine, 8 channels          4,657 LUT4, 737 CCU2C, 61 TRELLIS_DPR16X4, 1,917 flip-flops, 7,219 logic cells
-Engine alone                88.1 MHz (seed 1), 95.4 MHz (seed 2), 87.8 MHz (seed 3) against 107 MHz,
+Front end                   246 LUT4, 35 CCU2C, 3 TRELLIS_DPR16X4, 102 flip-flops, 368 logic cells placed
+Front end alone             120.7 MHz against 107 MHz, met
+Engine, 8 channels          3,698 LUT4, 352 CCU2C, 93 TRELLIS_DPR16X4, 1,535 flip-flops, 5,294 logic cells
+Engine alone                89.9 MHz (seed 1), 88.8 MHz (seed 2), 88.3 MHz (seed 3) against 107 MHz,
                             missed
-Frame processor             about 1,690 LUT4, 73 CCU2C, 61 TRELLIS_DPR16X4 and 725 flip-flops (the
-                            engine less eight front ends)
+Frame processor alone       1,766 LUT4, 72 CCU2C, 69 TRELLIS_DPR16X4, 719 flip-flops, 2,402 logic cells,
+                            97.6 MHz (``gw_can_frame_proc`` with 8 channels as its own top, seed 1)
 Testbench                   27 cases, all pass with 8 and with 9 channels
-Mutants                     8 of 8 caught
+Mutants                     10 of 10 caught
 ==========================  ==========================================================================
 
-The engine misses the 107 MHz target, and all three runs meet the 80 MHz clock. Its worst paths lie in the third
-stage of a visit, which steps the field sequence for both values of the next bit and forms both descriptions, about
-14 LUT levels with routing as the larger part of the delay, and in some placements in a front end's choice of the
-next bit. The front end is also above its aim of about 150 cells, mainly for the
-three-entry queue of the secondary sample point, the jump-width comparisons for both phases and the held
-descriptions, and the frame processor is above its aim of 1,000 to 1,200 cells.
+The engine misses the 107 MHz target, and all three runs meet the 80 MHz clock. Its worst path lies in the third
+stage of a visit, from the described field through the field step for the next bit into the description register,
+about 14 LUT levels with routing as the larger part of the delay. The second stage is close behind, because flags
+compared from the next count in the second stage moved the worst path there when they were tried. A front end alone meets 107 MHz with
+room, and none of its paths is the engine's worst.
+
+The front end is above the area plan's aim of about 150 cells. About 100 of its cells are the secondary sample
+point (the stamp queue, the cycle and echo counters and the comparison) and the delay measurement, and most
+of the rest are the two timing counters with the selection of the phase's configuration, and the description
+register with the path for a late description. The frame processor is above its aim of 1,000 to 1,200 cells with
+its context RAM. Sixteen channels with both processors take about 10,600 cells at these figures, against about
+4,000 in the CAN-FD row of the area plan. The moves and their figures are in ``runs/2026-12-22-can-engine-area.md``.
 
 Frame FIFOs
 ===========

@@ -486,8 +486,10 @@ module gw_can_frame_proc
     visit[slot] = 1'b1;
   end
 
-  // Context RAM and fetch RAM, read without a clock
+  // Context RAM, step RAM and fetch RAM, read without a clock
   context_t   context_ram [16];
+  step_t      step_ram [16][2];
+  step_t      step_next [2];
   logic [5:0] fetch_ram [16];
   logic [CHANNELS-1:0] fresh;
 
@@ -510,10 +512,10 @@ module gw_can_frame_proc
     end
   end
 
-  // Step the field sequence and the CRCs in the first cycle already, for both values of the sampled bit, so this
-  // cycle depends on the context RAM alone and the front end only feeds registers
+  // Take the field steps for both values of the sampled bit from the step RAM, where the third stage of the last
+  // visit left them, and step the CRCs in the first cycle already, so this cycle depends on the RAMs alone and the
+  // front end only feeds registers
   context_t    ctx_read;
-  logic        passive_read;
   /* verilator lint_off UNUSEDSIGNAL */
   step_t       stepped, stepped_dominant, stepped_recessive;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -522,13 +524,12 @@ module gw_can_frame_proc
   logic [20:0] crc21_base, crc21_fed;
   logic [1:0]  crc15_zero, crc17_zero, crc21_zero;
 
-  assign ctx_read     = context_ram[4'(slot)];
-  assign passive_read = ctx_read.tec > 9'd127 || ctx_read.rec > 8'd127;
+  assign ctx_read = context_ram[4'(slot)];
 
   always_ff @(posedge proto_clk) begin
     ctx               <= ctx_read;
-    stepped_dominant  <= step_field(ctx_read, 1'b0, passive_read);
-    stepped_recessive <= step_field(ctx_read, 1'b1, passive_read);
+    stepped_dominant  <= step_ram[4'(slot)][0];
+    stepped_recessive <= step_ram[4'(slot)][1];
     crc15_base        <= crc15_feed(ctx_read.crc15, 1'b0);
     crc17_base        <= crc17_feed(ctx_read.crc17, 1'b0);
     crc21_base        <= crc21_feed(ctx_read.crc21, 1'b0);
@@ -571,7 +572,7 @@ module gw_can_frame_proc
   logic [9:0]      fetch_index;
   logic [5:0]      fetch_position;
   logic            fetch_bit;
-  logic [5:0]      word_position;
+  logic [63:0]     word_shifted;
   logic            tec_plus8;
   logic            rec_plus8, rec_plus1;
   logic            count_errors;
@@ -607,7 +608,11 @@ module gw_can_frame_proc
     stuff_now      = ctx.run_length == 3'd5;
     fixed_region   = ctx.fdf && ctx.field inside {ST_STUFF_COUNT, ST_CRC};
     length_now     = 7'd0;
-    word_position  = {ctx.data_index[5:3], 3'd7 - ctx.data_index[2:0]};
+
+    // Shift a received bit into the byte lane of the data index, so the first bit of a byte ends in its bit 7
+    for (int lane = 0; lane < 8; lane++)
+      word_shifted[8*lane +: 8] = ctx.data_index[5:3] == 3'(lane) ? {ctx.word[8*lane +: 7], value} :
+                                                                  ctx.word[8*lane +: 8];
 
     // Take the word fetched for this visit
     fetch_index    = 10'(ctx.data_index) + 10'd2;
@@ -770,7 +775,7 @@ module gw_can_frame_proc
               end
             end
             ST_DATA: begin
-              next.word[word_position] = value;
+              next.word                = word_shifted;
               next.data_index          = ctx.data_index + 9'd1;
               next.lookahead           = {fetch_bit, ctx.lookahead[1]};
               if (ctx.data_index[5:0] == 6'd63 || stepped.field != ST_DATA) begin
@@ -940,13 +945,12 @@ module gw_can_frame_proc
 
   /* verilator lint_off UNUSEDSIGNAL */
   // Describe the bit after the next one, for each value of the next one
-  function automatic can_bit_spec_t next_spec(input context_t c, input logic bit_value, input logic passive,
-                                              input can_config_t settings);
-    step_t         s, target;
+  function automatic can_bit_spec_t next_spec(input context_t c, input step_t s, input logic bit_value,
+                                              input logic passive, input can_config_t settings);
+    step_t         target;
     logic          next_is_stuff, dynamic_stuff;
     can_bit_spec_t spec;
     next_is_stuff = c.run_length == 3'd5;
-    s             = step_field(c, bit_value, passive);
     dynamic_stuff = (c.field == ST_SOF || header_or_data(c.field) || (c.field == ST_CRC && !c.fdf)) &&
                     c.run_length == 3'd4 && c.run_value == bit_value;
 
@@ -1004,19 +1008,41 @@ module gw_can_frame_proc
     end
   end
 
+  // Pack a bit spec for the front end
+  function automatic can_bit_code_t encode_spec(input can_bit_spec_t spec);
+    can_bit_code_t code;
+    code.tx    = spec.tx;
+    code.drive = spec.arbitration ? CAN_DRIVE_ARBITER : spec.compare ? CAN_DRIVE_COMPARE : CAN_DRIVE_ONLY;
+    case (spec.check)
+      CAN_CHECK_STUFF:    code.test = spec.expect_value ? CAN_TEST_STUFF_1 : CAN_TEST_STUFF_0;
+      CAN_CHECK_FORM:     code.test = spec.tdc_measure ? CAN_TEST_RES :
+                                      spec.expect_value ? CAN_TEST_FORM_1 : CAN_TEST_FORM_0;
+      CAN_CHECK_ACK:      code.test = CAN_TEST_ACK;
+      CAN_CHECK_OVERLOAD: code.test = CAN_TEST_OVERLOAD;
+      default:            code.test = CAN_TEST_NONE;
+    endcase
+    code.shift = spec.hard_sync ? CAN_SHIFT_HARD_SYNC : spec.brs ? CAN_SHIFT_BRS :
+                 spec.crc_delimiter ? CAN_SHIFT_CRC_DELIMITER : CAN_SHIFT_NONE;
+    return code;
+  endfunction
+
   always_comb begin
     desc_next.parity          = describe_parity;
-    desc_next.after_dominant  = next_spec(described, 1'b0, describe_passive, describe_config);
-    desc_next.after_recessive = next_spec(described, 1'b1, describe_passive, describe_config);
+    step_next[0]              = step_field(described, 1'b0, describe_passive);
+    step_next[1]              = step_field(described, 1'b1, describe_passive);
+    desc_next.after_dominant  = encode_spec(next_spec(described, step_next[0], 1'b0, describe_passive, describe_config));
+    desc_next.after_recessive = encode_spec(next_spec(described, step_next[1], 1'b1, describe_passive,
+                                                      describe_config));
     if (describe_off) begin
-      desc_next.after_dominant  = RECESSIVE_SPEC;
-      desc_next.after_recessive = RECESSIVE_SPEC;
+      desc_next.after_dominant  = encode_spec(RECESSIVE_SPEC);
+      desc_next.after_recessive = encode_spec(RECESSIVE_SPEC);
     end
   end
 
   // Write back the context and register every output
   always_ff @(posedge proto_clk) begin
     context_ram[4'(slot_describe)]    <= described;
+    step_ram[4'(slot_describe)]       <= step_next;
     fetch_ram[4'(slot_describe)]      <= {fetch_valid, fetch_load, fetch_offset};
   end
 

@@ -110,12 +110,45 @@ package gw_can_pkg;
     logic       tdc_measure;     // measure the transmitter delay from this bit's start
   } can_bit_spec_t;
 
+  // A bit spec in the form the front end stores. The timing changes exclude each other, and each check has one
+  // expected value except the stuff and form checks, which take two codes each.
+  typedef enum logic [1:0] {
+    CAN_DRIVE_ONLY    = 2'd0,   // send, never compare
+    CAN_DRIVE_COMPARE = 2'd1,
+    CAN_DRIVE_ARBITER = 2'd2    // compare, and recessive sent with dominant seen loses arbitration
+  } can_drive_e;
+
+  typedef enum logic [2:0] {
+    CAN_TEST_NONE     = 3'd0,
+    CAN_TEST_STUFF_0  = 3'd1,
+    CAN_TEST_STUFF_1  = 3'd2,
+    CAN_TEST_FORM_0   = 3'd3,
+    CAN_TEST_FORM_1   = 3'd4,
+    CAN_TEST_ACK      = 3'd5,   // dominant expected
+    CAN_TEST_OVERLOAD = 3'd6,   // recessive expected
+    CAN_TEST_RES      = 3'd7    // form check for dominant, and the transmitter delay is measured from here
+  } can_test_e;
+
+  typedef enum logic [1:0] {
+    CAN_SHIFT_NONE          = 2'd0,
+    CAN_SHIFT_HARD_SYNC     = 2'd1,
+    CAN_SHIFT_BRS           = 2'd2,
+    CAN_SHIFT_CRC_DELIMITER = 2'd3
+  } can_shift_e;
+
+  typedef struct packed {
+    logic       tx;
+    can_drive_e drive;
+    can_test_e  test;
+    can_shift_e shift;
+  } can_bit_code_t;
+
   // Two forms of a bit, chosen by the value of the bit before it. The parity is that of the sampled bit the
   // description answers, so the front end can tell a late answer from an early one.
   typedef struct packed {
     logic          parity;
-    can_bit_spec_t after_recessive;
-    can_bit_spec_t after_dominant;
+    can_bit_code_t after_recessive;
+    can_bit_code_t after_dominant;
   } can_bit_desc_t;
 
   // Outcome of a sample point, reported with the sampled bit

@@ -379,7 +379,7 @@ module gw_subsystem
   end
 
   // Build the CAN unit with its stand-in engine
-  // The front ends and frame processors take about 14,400 logic cells for sixteen channels, which the device does
+  // The front ends and frame processors take about 10,600 logic cells for sixteen channels, which the device does
   // not have beside the other units yet, so the subsystem sends each queued frame without a bus until their area
   // rework. The engine itself is checked in tb/unit/can_engine.
   gw_can #(.CHANNELS(CAN_CHANNELS), .FRAME_PROCESSORS(1'b0)) can (

@@ -12,12 +12,14 @@ sources="gw_can_pkg.sv gw_can_front_end.sv gw_can_frame_proc.sv gw_can_engine.sv
 mutants=(
   "no_resync|8|gw_can_front_end.sv|s/assign resync    = sync_edge .*/assign resync    = 1'b0;/"
   "no_tdc|8|gw_can_front_end.sv|s/assign ssp_mode  = data_phase .*/assign ssp_mode  = 1'b0;/"
-  "no_late_bit|9|gw_can_front_end.sv|s/held        <= !flag_now \&\& !take_now;/held        <= 1'b0;/"
+  "no_late_bit|9|gw_can_front_end.sv|s/held           <= !flag_now \&\& !take_now;/held           <= 1'b0;/"
   "no_stuff_check|8|gw_can_frame_proc.sv|s/spec.check        = CAN_CHECK_STUFF;/spec.check        = CAN_CHECK_NONE;/"
   "crc17_poly|8|gw_can_frame_proc.sv|s/CRC17_POLY = 17'h3685B/CRC17_POLY = 17'h3685A/"
   "no_ack|8|gw_can_frame_proc.sv|s/end else if ((sending || c.crc_ok) \&\& !settings.listen_only) begin/end else if (1'b0) begin/"
   "no_stamp|8|gw_can_frame_proc.sv|s/        write_word         = 1'b1;/        write_word         = 1'b0;/"
   "tec_step|8|gw_can_frame_proc.sv|s/next.tec = ctx.tec + 9'd8;/next.tec = ctx.tec + 9'd4;/"
+  "ssp_late|8|gw_can_front_end.sv|s/echo_time <= cycle_time_next - 8'(channel_config.tdc_offset);/echo_time <= cycle_time_next - 8'(channel_config.tdc_offset) - 8'd24;/"
+  "jump_short|8|gw_can_front_end.sv|s/{{8{phase2 .. !quantum_end}}, !quantum_end}/{{8{phase2 \\&\\& !quantum_end}}, !quantum_end}/"
 )
 
 missed=0

@@ -123,7 +123,7 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
 PNRSTATUS
 - The FlexRay clusters miss their area budget by 6,433 cells after three attempts, and the router, MAC and host rows
   are over theirs as well, so the design is above the plan's total of 73,000 cells.
-- The CAN-FD front ends and frame processors are built and unit-tested, but they need about 14,400 logic cells, so
+- The CAN-FD front ends and frame processors are built and unit-tested, but they need about 10,600 logic cells, so
   the subsystem holds a stand-in engine and the top-level CAN cases run as listed misses.
 - FlexRay transmission of downstream frames (transmit queues, dynamic segment), trace records of CAN frames,
   transmitted frames and internal state, and the full-load top-level run are not built. The known issues below list
@@ -135,8 +135,8 @@ PNRSTATUS
 |---|---|
 | Design does not route | PNRROW |
 | Area budgets missed | The unit table of `make pack` (commit d667897, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,433 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,887 against 10,700, the router row at 7,198 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,751 against 4,000 and the host row at 1,452 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks (THIRDATTEMPT). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
-| CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 24 of 25 cases (`tb/unit/can`), but out of context a front end takes 619 logic cells and an engine of eight channels 7,219, so sixteen channels need about 14,400 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88 to 95 MHz), and its known protocol limits are listed in `doc/can.rst`. CANAREA |
-| CAN FIFO writes during a proto reset | CANFIX |
+| CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 24 of 25 cases (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
+| CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. A frame that the downstream path has decided on just before a flush waits for the reopening, which was not simulated. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
 | Trace gaps | Only received FlexRay frames reach the trace: CAN frames, transmitted frames and the state sampler are not built, and the DR-12 run at full bus load is not written. A FlexRay record carries the staging descriptor's status, which has no verification result, so a frame whose tag fails is traced like one whose tag passes (`trace_tag_failures`, listed miss); the specification's trace table has no field for it. The specification does not fix the point of a frame at which its timestamp is taken. |
 | Verification latency budget | The configuration checker takes 5.44 µs as the worst verification latency after a secured frame (three blocks of 70 cycles, 10 for the verdict and 52 for the key store's read port), so a secured frame in the last static slot needs a following interval of at least that. The 5 µs minislot after slot 64 of the tightest schedule is now refused, where 4.1 µs had passed before the key store. The figure stacks worst cases and is not measured at bus rate. |
