@@ -402,6 +402,12 @@ configuration writes two cycles apart. Its planted fault ``no_run_settle`` (the 
 by it. ``fr_engine`` reports an error in simulation when the configuration changes while ``halted`` is low or RUN
 is high. No check looks at the engine state in ``proto_clk`` itself.
 
+Each FlexRay engine keeps its owned slot table (``slot_storage_cdc_src`` in ``fr_engine``) and its static receive
+enables (``static_storage_cdc_src`` in ``fr_filter``) in LUT RAM. The register block writes them in core_clk with
+the stores of the configuration words, under the same guard, and the engine reads them asynchronously in proto_clk.
+The routed check finds them as storage and bounds them by 2 *T*\ :sub:`dst` - *t*\ :sub:`su`, which is tighter than
+the bound of the configuration registers.
+
 Block RAM crossings
 ^^^^^^^^^^^^^^^^^^^
 

@@ -34,6 +34,12 @@ Port                  Dir  Width  Clock  Meaning
 ``filter_channel``    in   1      core   channel of the filter written (*added*)
 ``filter_address``    in   4      core   filter index (*added*)
 ``filter_data``       in   55     core   ``fr_filter_t`` (*added*)
+``slot_write``        in   1      core   write one entry of the owned slot table (*added*)
+``slot_address``      in   3      core   slot table entry (*added*)
+``slot_data``         in   27     core   ``fr_tx_slot_t`` (*added*)
+``static_write``      in   1      core   write one row of the static receive enables (*added*)
+``static_address``    in   3      core   row, channel in bit 2 and bits 5:4 of the slot less one below it (*added*)
+``static_data``       in   16     core   enables of 16 slots, lowest slot in bit 0 (*added*)
 ``run``               in   1      core   1 runs the engine, 0 halts it (*added*)
 ``halted``            out  1      core   engine in configuration or halt, two-flop synchronized (*added*)
 ``status``            out  153    core   ``fr_engine_status_t`` snapshot (*added*)
@@ -86,10 +92,18 @@ offset_correction_out          12     pOffsetCorrectionOut in microticks
 rate_correction_out            12     pRateCorrectionOut in microticks per cycle
 cluster_drift_damping          5      pClusterDriftDamping
 max_without_correction         4      gMaxWithoutClockCorrectionFatal in double cycles
-tx_slots[8]                    27     enable, slot, channel mask, cycle base, cycle mask, sync (key slot)
-static_receive[2]              2x64   receive enable of static slots 1 to 64 per channel
+tx_slots[8]                    27     not read by the engine, see the slot table
+static_receive[2]              2x64   not read by the engine, see the static receive table
+slot table (RAM)               8      enable, slot, channel mask, cycle base, cycle mask, sync (key slot)
+static receive table (RAM)     8x16   receive enable of static slots 1 to 64 per channel
 filters (RAM)                  2x16   enable, frame ID low and high, message ID value and mask
 =============================  =====  ================================================================
+
+The three tables are LUT or block RAM inside the engine, written through their own ports under the same rule as the
+configuration. They have no reset, so you must write every entry before the first run. The cluster's register block
+copies every slot word and static receive word into them as it stores the word, and it clears them in the walk that
+follows its own reset. The walk waits until ``halted`` is high, so after a core reset a register access of the block
+waits for the engine to halt and then for the 32 cycles of the walk.
 
 For the codec of this design, pDecodingCorrection is 4(gdTSSTransmitter + 2) + 5.5 microticks, rounded down (53 for
 a 10-bit TSS). The testbench settles to an offset correction of 0 with this value.
@@ -154,7 +168,7 @@ before that word, so take ``word_count`` words for each descriptor.
 Transmit
 ~~~~~~~~
 
-The engine sends in the static slots of its ``tx_slots`` table in normal active only. At the action point of an owned
+The engine sends in the static slots of its slot table in normal active only. At the action point of an owned
 slot it sends the frame at the head of the channel's transmit staging if that frame's header word names this slot,
 this cycle and the static payload length. Otherwise it sends a null frame of the static length and counts it in
 ``null_frames``. The engine sets the sync bit on every channel of a slot whose table entry has the sync flag, when
@@ -165,6 +179,13 @@ block RAM pair, so when both offer a word in the same core cycle they take turns
 engine only after its last word, and it must be visible at least four proto_clk cycles before the action point. A word
 takes two cycles from the RAM to the head register, one more when the other channel reads at the same time, and the
 engine judges the head a cycle ahead. gdActionPointOffset must be at least 1 for the same reason.
+
+The slot table is scanned one entry a proto_clk cycle for the static slot that starts next, which is slot 1 of the
+next cycle after the last static slot, and the scan begins again whenever that slot changes. The ownership of a slot
+is therefore ready nine cycles after the start of the slot before it, so a static slot must last at least ten
+proto_clk cycles (gdStaticSlot of three macroticks or more at any pMicroPerMacroNom of 4 or more), and the static
+segment must end within the cycle. The first slot after a schedule load can start before its scan ends, but the
+engine does not transmit before normal active.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -178,7 +199,7 @@ slot events              handshake; an event that finds it busy is counted and d
 status                   handshake, refreshed continuously, registered in core_clk
 halted                   two-flop synchronizer
 run                      two-flop synchronizer into proto_clk
-configuration, filters   quasi-static, unsynchronized, checked by assertion
+configuration, tables    quasi-static, unsynchronized, checked by assertion
 =======================  =============================================================
 
 The transmit staging publishes a count of committed frames rather than a word pointer, because a pointer that jumps to
@@ -359,5 +380,28 @@ Run                            Result    Notes
 ``sim-ftm-bad``                fail      as required, k = 1 expected where k = 2 applies
 ``trace-compare``, f2002b4     pass      all nine modes identical, 3584 to 8072 output changes each
 ``trace-compare-bad``          fail      as required, all nine modes differ with the late strobe
+``table-faults``               fail      as required, a slot scan that never begins again and static
+                                         receive rows read for the other channel are both caught
 =============================  ========  ==============================================================
 
+Configuration tables
+~~~~~~~~~~~~~~~~~~~~
+
+The owned slot match and the static receive select took 204 and 120 cells, because each picked from configuration
+flip-flops. Both tables are now LUT RAM inside the engine, the slot table is scanned one entry a cycle ahead of the
+slot, and the static receive enable is read as a 16-bit row. ``make -C tb/unit/fr_engine pnr`` with the default seed
+gave these figures on 10661aa and with the tables:
+
+============================  ===============  ===============
+Figure                        10661aa          with the tables
+============================  ===============  ===============
+TRELLIS_COMB (LUTs)           5192             5074
+TRELLIS_FF                    3452             3479
+TRELLIS_RAMW                  28               39
+proto_clk Fmax                111.4 MHz        110.7 MHz
+core_clk Fmax                 109.6 MHz        120.6 MHz
+============================  ===============  ===============
+
+The scan adds 27 flip-flops to the engine. The engine no longer reads the ``tx_slots`` and ``static_receive`` fields
+of ``cfg``, so synthesis removes their flip-flops from the cluster's register block, and the cluster has 316
+flip-flops fewer. ``trace-compare`` with ``REF=10661aa`` found the traces of all nine modes identical.

@@ -26,6 +26,12 @@ module fr_cluster_regs
   output logic              filter_channel,
   output logic [3:0]        filter_address,
   output fr_filter_t        filter_data,
+  output logic              slot_write,
+  output logic [2:0]        slot_address,
+  output fr_tx_slot_t       slot_data,
+  output logic              static_write,
+  output logic [2:0]        static_address,
+  output logic [15:0]       static_data,
   output logic              run,
   input  logic              halted,
   input  fr_engine_status_t status
@@ -131,24 +137,29 @@ module fr_cluster_regs
   logic [31:0] table_copy [16];
   logic        parameter_pending;
   logic        table_pending;
+  logic        static_low;
+  logic        static_high_pending;
   logic [4:0]  store_index;
   logic [13:0] store_parameter;
   logic [31:0] store_table;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      clearing          <= 1'b1;
-      parameter_pending <= 1'b0;
-      table_pending     <= 1'b0;
-      store_index       <= '0;
-      store_parameter   <= '0;
-      store_table       <= '0;
+      clearing            <= 1'b1;
+      parameter_pending   <= 1'b0;
+      table_pending       <= 1'b0;
+      static_high_pending <= 1'b0;
+      store_index         <= '0;
+      store_parameter     <= '0;
+      store_table         <= '0;
     end else begin
-      parameter_pending <= parameter_store;
-      table_pending     <= table_store;
+      parameter_pending   <= parameter_store;
+      table_pending       <= table_store;
+      static_high_pending <= static_low;
 
-      // Walk every word once after reset
-      if (clearing) begin
+      // Walk every word once after reset. Wait for halted, because the walk also clears the engine's tables, which
+      // may change only while the engine is halted, and halted reads low for two cycles after a core reset.
+      if (clearing && halted) begin
         store_index <= 5'(increment(16'(store_index)));
         if (store_index == 5'd31) clearing <= 1'b0;
       end
@@ -168,6 +179,24 @@ module fr_cluster_regs
 
   always_ff @(posedge core_clk)
     if (clearing || table_pending) table_copy[store_index[3:0]] <= store_table;
+
+  // Copy the owned slot words into the engine's slot table with the same stores, the reset walk included
+  assign slot_write              = (clearing && halted || table_pending) && store_index[4:3] == 2'b00;
+  assign slot_address            = store_index[2:0];
+  assign slot_data.enable        = store_table[0];
+  assign slot_data.slot          = store_table[11:1];
+  assign slot_data.channels      = store_table[13:12];
+  assign slot_data.cycle_base    = store_table[19:14];
+  assign slot_data.cycle_mask    = store_table[25:20];
+  assign slot_data.sync          = store_table[26];
+
+  // Copy each static receive word into the engine's enable table as two 16-bit rows, the low half with the store and
+  // the high half a cycle later. The next store comes at the end of that cycle at the earliest, so both halves come
+  // from the same word. The reset walk clears the eight rows at store indices 8 to 15.
+  assign static_low     = table_pending && store_index[4:2] == 3'b010;
+  assign static_write   = (clearing && halted && store_index[4:3] == 2'b01) || static_low || static_high_pending;
+  assign static_address = clearing ? store_index[2:0] : {store_index[1:0], static_high_pending};
+  assign static_data    = static_high_pending ? store_table[31:16] : store_table[15:0];
 
   // Select the read data
   logic [31:0] status_word;

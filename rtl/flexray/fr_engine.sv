@@ -22,6 +22,12 @@ module fr_engine
   input  logic              filter_channel,
   input  logic [3:0]        filter_address,
   input  fr_filter_t        filter_data,
+  input  logic              slot_write,
+  input  logic [2:0]        slot_address,
+  input  fr_tx_slot_t       slot_data,
+  input  logic              static_write,
+  input  logic [2:0]        static_address,
+  input  logic [15:0]       static_data,
   input  logic              run,
   output logic              halted,
   output fr_engine_status_t status,
@@ -160,24 +166,66 @@ module fr_engine
 
   assign dynamic_first_slot = 11'(increment(16'(cfg.cluster.static_slots)));
 
-  // Owned static slots, the same table for both channels
-  logic [1:0] slot_owned;
-  logic       slot_sync;
+  // Owned static slots, the same table for both channels. The table is LUT RAM written from core_clk while the
+  // engine is halted and read in proto_clk, like the filter table.
+  fr_tx_slot_t slot_storage_cdc_src [FR_TX_SLOTS];
+  fr_tx_slot_t slot_entry;
 
-  // Icarus takes no variable select into a structure member, so the slot table is copied first.
-  always_comb begin
-    fr_tx_slot_t [FR_TX_SLOTS-1:0] tx_slots;
-    tx_slots   = cfg.tx_slots;
-    slot_owned = 2'b00;
-    slot_sync  = 1'b0;
-    for (int i = 0; i < FR_TX_SLOTS; i++) begin
-      if (tx_slots[i].enable && tx_slots[i].slot == static_slot
-          && (cycle & tx_slots[i].cycle_mask) == (tx_slots[i].cycle_base & tx_slots[i].cycle_mask)) begin
-        slot_owned = slot_owned | tx_slots[i].channels;
-        slot_sync  = slot_sync | tx_slots[i].sync;
+  always_ff @(posedge core_clk)
+    if (slot_write) slot_storage_cdc_src[slot_address] <= slot_data;
+
+  // Scan the table one entry a cycle for the static slot that starts next, so that the result is ready at its
+  // start. After the last static slot that is slot 1 of the next cycle. The scan begins again whenever the slot
+  // ahead changes and while the timing stands, which takes the table fresh after every schedule load.
+  logic [10:0] slot_ahead;
+  logic [5:0]  cycle_ahead;
+  logic        last_static;
+  logic [10:0] scan_slot;
+  logic [5:0]  scan_cycle;
+  logic [3:0]  scan_index;
+  logic [1:0]  scan_owned;
+  logic        scan_sync;
+  logic        scan_restart;
+  logic        entry_match;
+  logic [1:0]  slot_owned;
+  logic        slot_sync;
+
+  assign last_static  = static_slot >= cfg.cluster.static_slots;
+  assign slot_ahead   = last_static ? 11'd1 : static_slot + 11'd1;
+  assign cycle_ahead  = last_static ? 6'(increment(16'(cycle))) : cycle;
+  assign scan_restart = !timing_running || slot_ahead != scan_slot || cycle_ahead != scan_cycle;
+  assign slot_entry   = slot_storage_cdc_src[scan_index[2:0]];
+  assign entry_match  = slot_entry.enable && slot_entry.slot == scan_slot
+                        && ((scan_cycle ^ slot_entry.cycle_base) & slot_entry.cycle_mask) == '0;
+
+  always_ff @(posedge proto_clk or negedge proto_rst_n)
+    if (!proto_rst_n) begin
+      scan_slot  <= '0;
+      scan_cycle <= '0;
+      scan_index <= '0;
+      scan_owned <= '0;
+      scan_sync  <= 1'b0;
+      slot_owned <= '0;
+      slot_sync  <= 1'b0;
+    end else if (scan_restart) begin
+      scan_slot  <= slot_ahead;
+      scan_cycle <= cycle_ahead;
+      scan_index <= '0;
+      scan_owned <= '0;
+      scan_sync  <= 1'b0;
+    end else if (!scan_index[3]) begin
+      scan_index <= 4'(increment(16'(scan_index)));
+      if (entry_match) begin
+        scan_owned <= scan_owned | slot_entry.channels;
+        scan_sync  <= scan_sync | slot_entry.sync;
+      end
+
+      // Publish the result with the last entry. It stays until the next scan ends, past the slot start.
+      if (scan_index[2:0] == 3'(FR_TX_SLOTS - 1)) begin
+        slot_owned <= scan_owned | (entry_match ? slot_entry.channels : 2'b00);
+        slot_sync  <= scan_sync | (entry_match && slot_entry.sync);
       end
     end
-  end
 
   // Media access per channel
   logic [1:0]      transmit_enable;
@@ -193,8 +241,9 @@ module fr_engine
 
   fr_filter filter (
     .core_clk(core_clk), .table_write(filter_write), .table_channel(filter_channel), .table_address(filter_address),
-    .table_data(filter_data),
-    .clk(proto_clk), .rst_n(proto_rst_n), .static_receive(cfg.static_receive), .start(filter_start),
+    .table_data(filter_data), .static_write(static_write), .static_address(static_address),
+    .static_data(static_data),
+    .clk(proto_clk), .rst_n(proto_rst_n), .start(filter_start),
     .frame_id(filter_frame_id), .dynamic_segment(filter_dynamic), .message_id_valid(filter_message_id_valid),
     .message_id(filter_message_id), .done(filter_done), .accepted(filter_accepted), .filter_index(filter_index));
 
@@ -327,7 +376,7 @@ module fr_engine
     end else begin
       cfg_previous <= cfg;
       cfg_checked  <= 1'b1;
-      if (cfg_checked && (cfg != cfg_previous || filter_write) && !(halted && !run))
+      if (cfg_checked && (cfg != cfg_previous || filter_write || slot_write || static_write) && !(halted && !run))
         $error("fr_engine: configuration changed while the engine runs");
     end
 `endif
@@ -335,6 +384,6 @@ module fr_engine
   logic unused;
   assign unused = ^{rx_activity, rx_symbol, rx_byte_count, tx_underrun, macrotick, minislot_index,
                     minislot_action_point, symbol_start, nit_start, offset_window, status_src_ready,
-                    staging_proto_up, channel_slot};
+                    staging_proto_up, channel_slot, cfg.tx_slots, cfg.static_receive};
 
 endmodule

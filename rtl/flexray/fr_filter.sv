@@ -10,10 +10,15 @@ module fr_filter
   input  logic [3:0]                          table_address,
   input  fr_filter_t                          table_data,
 
+  // Static receive enables, written from core_clk while the engine is halted, 16 to a row: rows 0 to 3 hold slots 1
+  // to 64 of channel A, rows 4 to 7 those of channel B
+  input  logic                                static_write,
+  input  logic [2:0]                          static_address,
+  input  logic [15:0]                         static_data,
+
   // Frames under test, one per channel
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic [1:0][FR_STATIC_ENABLES-1:0]   static_receive,
   input  logic [1:0]                          start,
   input  logic [1:0][10:0]                    frame_id,
   input  logic [1:0]                          dynamic_segment,
@@ -69,14 +74,23 @@ module fr_filter
   assign scan_message_id       = message_id[channel];
 
   // Test the frame, registering the range and message ID results apart to keep the RAM output path short
-  logic [FR_STATIC_ENABLES-1:0] scan_static_receive;
-  logic                         static_hit;
-  logic                         range_hit, message_hit;
+  logic        static_hit;
+  logic        range_hit, message_hit;
 
-  assign scan_static_receive = channel ? static_receive[1] : static_receive[0];
-  assign static_hit          = !scan_dynamic && scan_frame_id != 11'd0
-                               && (scan_frame_id[10:6] == '0 || scan_frame_id == 11'(FR_STATIC_ENABLES))
-                               && scan_static_receive[6'(decrement(16'(scan_frame_id)))];
+  // Keep the enables in LUT RAM, which is read in proto_clk like the filter table. A select from flip-flops would
+  // take a 128-input multiplexer.
+  logic [15:0] static_storage_cdc_src [8];
+  logic [5:0]  static_bit;
+  logic [15:0] static_row;
+
+  always_ff @(posedge core_clk)
+    if (static_write) static_storage_cdc_src[static_address] <= static_data;
+
+  assign static_bit = 6'(decrement(16'(scan_frame_id)));
+  assign static_row = static_storage_cdc_src[{channel, static_bit[5:4]}];
+  assign static_hit = !scan_dynamic && scan_frame_id != 11'd0
+                      && (scan_frame_id[10:6] == '0 || scan_frame_id == 11'(FR_STATIC_ENABLES))
+                      && static_row[static_bit[3:0]];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

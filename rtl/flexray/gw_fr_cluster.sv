@@ -87,6 +87,12 @@ module gw_fr_cluster
   logic              filter_channel;
   logic [3:0]        filter_address;
   fr_filter_t        filter_data;
+  logic              slot_write;
+  logic [2:0]        slot_address;
+  fr_tx_slot_t       slot_data;
+  logic              static_write;
+  logic [2:0]        static_address;
+  logic [15:0]       static_data;
   logic              run;
   logic              halted;
   fr_engine_status_t status;
@@ -96,7 +102,8 @@ module gw_fr_cluster
     .reg_req(regs_req), .reg_write, .reg_addr, .reg_wdata,
     .reg_ack(regs_ack), .reg_rdata(regs_rdata), .reg_error(regs_error),
     .bm_reg_req, .bm_reg_ack, .bm_reg_rdata, .bm_reg_error,
-    .cfg, .filter_write, .filter_channel, .filter_address, .filter_data, .run, .halted, .status
+    .cfg, .filter_write, .filter_channel, .filter_address, .filter_data, .slot_write, .slot_address, .slot_data,
+    .static_write, .static_address, .static_data, .run, .halted, .status
   );
 
   // Protocol engine
@@ -119,7 +126,7 @@ module gw_fr_cluster
   fr_engine engine (
     .proto_clk, .proto_rst_n, .microtick_en, .rxd, .txd, .txen_n, .bden,
     .core_clk, .core_rst_n, .cfg, .filter_write, .filter_channel, .filter_address, .filter_data,
-    .run, .halted, .status,
+    .slot_write, .slot_address, .slot_data, .static_write, .static_address, .static_data, .run, .halted, .status,
     .stg_valid, .stg_ready, .stg_data, .desc_valid, .desc_ready, .desc, .staging_up,
     .txs_valid, .txs_ready, .txs_data, .txs_last,
     .slot_event_valid, .slot_event_ready, .slot_event_cycle, .slot_event_slot

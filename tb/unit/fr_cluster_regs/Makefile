@@ -4,7 +4,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/fr_cluster_regs
 RTL   := $(addprefix $(ROOT)/rtl/flexray/, fr_engine_regs_pkg.sv fr_cluster_regs.sv)
 SIM   := $(BUILD)/sim/Vtb_fr_cluster_regs
-FAULTS := no_walk short_field slot_high_bits run_ignores_halted no_run_settle status_swap
+FAULTS := no_walk short_field slot_high_bits run_ignores_halted no_run_settle status_swap static_low_half
 
 .PHONY: all lint sim bad faults clean
 

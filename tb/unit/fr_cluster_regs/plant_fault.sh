@@ -13,7 +13,7 @@ regs=$out/rtl/fr_cluster_regs.sv
 # Plant the fault
 case "$fault" in
   no_walk)
-    sed -i "s/clearing          <= 1'b1;/clearing          <= 1'b0;/" "$regs"
+    sed -i "s/clearing            <= 1'b1;/clearing            <= 1'b0;/" "$regs"
     check=reset_walk_clears_copies ;;
   short_field)
     sed -i "s/5'd13:   width = 4'd14;/5'd13:   width = 4'd13;/" "$regs"
@@ -27,6 +27,9 @@ case "$fault" in
   no_run_settle)
     sed -i "s/\&\& !run \&\& run_settle == '0 \&\& halted/\&\& !run \&\& halted/" "$regs"
     check=config_refused_from_run_write ;;
+  static_low_half)
+    sed -i "s/assign static_data    = static_high_pending ? store_table\[31:16\] : store_table\[15:0\];/assign static_data    = store_table[15:0];/" "$regs"
+    check=engine_tables_follow_words ;;
   status_swap)
     sed -i "s/4'd4:    status_word = {16'd0, status.staging_drops};/4'd4:    status_word = {16'd0, status.tx_discards};/" "$regs"
     check=status_fields ;;

@@ -9,7 +9,7 @@ CHECKS = [
     "parameter_fields", "tx_slot_fields", "static_receive_words", "filter_staging_and_write",
     "config_refused_unless_halted", "filter_staging_refused_while_running", "unmapped_offsets",
     "buffer_manager_window", "write_then_read_next_access", "random_copy_against_cfg", "access_latency",
-    "config_refused_from_run_write",
+    "config_refused_from_run_write", "engine_tables_follow_words",
 ]
 LINE = re.compile(r"^CHECK (\S+)\s+(PASS|FAIL), (\d+) comparisons, (\d+) errors$")
 

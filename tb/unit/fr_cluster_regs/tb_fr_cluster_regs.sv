@@ -44,14 +44,14 @@ module tb_fr_cluster_regs;
   typedef enum int {
     CHECK_RESET, CHECK_WALK, CHECK_RUN, CHECK_STATUS, CHECK_READ_ONLY, CHECK_PARAMETERS, CHECK_TX_SLOTS,
     CHECK_STATIC, CHECK_FILTERS, CHECK_REFUSED, CHECK_FILTER_STAGING_REFUSED, CHECK_UNMAPPED, CHECK_BM_WINDOW,
-    CHECK_BACK_TO_BACK, CHECK_RANDOM, CHECK_LATENCY, CHECK_RUN_WRITE, CHECK_COUNT
+    CHECK_BACK_TO_BACK, CHECK_RANDOM, CHECK_LATENCY, CHECK_RUN_WRITE, CHECK_ENGINE_TABLES, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
     "reset_values", "reset_walk_clears_copies", "run_register", "status_fields", "read_only_registers",
     "parameter_fields", "tx_slot_fields", "static_receive_words", "filter_staging_and_write",
     "config_refused_unless_halted", "filter_staging_refused_while_running", "unmapped_offsets",
     "buffer_manager_window", "write_then_read_next_access", "random_copy_against_cfg", "access_latency",
-    "config_refused_from_run_write"};
+    "config_refused_from_run_write", "engine_tables_follow_words"};
 
   int errors [CHECK_COUNT];
   int compares [CHECK_COUNT];
@@ -80,6 +80,12 @@ module tb_fr_cluster_regs;
   logic              filter_channel;
   logic [3:0]        filter_address;
   fr_filter_t        filter_data;
+  logic              slot_write;
+  logic [2:0]        slot_address;
+  fr_tx_slot_t       slot_data;
+  logic              static_write;
+  logic [2:0]        static_address;
+  logic [15:0]       static_data;
   logic              run;
   logic              halted = 1'b1;
   fr_engine_status_t status = '0;
@@ -88,8 +94,18 @@ module tb_fr_cluster_regs;
     .core_clk, .core_rst_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
     .bm_reg_req, .bm_reg_ack, .bm_reg_rdata, .bm_reg_error,
-    .cfg, .filter_write, .filter_channel, .filter_address, .filter_data, .run, .halted, .status
+    .cfg, .filter_write, .filter_channel, .filter_address, .filter_data, .slot_write, .slot_address, .slot_data,
+    .static_write, .static_address, .static_data, .run, .halted, .status
   );
+
+  // Engine slot and static receive tables, as the engine's LUT RAM would hold them
+  fr_tx_slot_t engine_slot [FR_TX_SLOTS];
+  logic [15:0] engine_static [8];
+
+  always @(posedge core_clk) begin
+    if (slot_write) engine_slot[slot_address] <= slot_data;
+    if (static_write) engine_static[static_address] <= static_data;
+  end
 
   // Core edges, with halted and the modelled engine state as the block saw them at each edge
   int   core_cycles;
@@ -296,6 +312,20 @@ module tb_fr_cluster_regs;
                    64'(model_static[i]));
   endfunction
 
+  // Compare the engine tables with the model once the last store has reached them
+  task automatic check_tables(input string when);
+    fr_tx_slot_t s;
+    repeat (2) @(negedge core_clk);
+    for (int i = 0; i < FR_TX_SLOTS; i++) begin
+      s = engine_slot[i];
+      expect_equal(CHECK_ENGINE_TABLES, $sformatf("engine slot table %0d %s", i, when),
+                   64'({5'd0, s.sync, s.cycle_mask, s.cycle_base, s.channels, s.slot, s.enable}), 64'(model_slot[i]));
+    end
+    for (int i = 0; i < 4; i++)
+      expect_equal(CHECK_ENGINE_TABLES, $sformatf("engine static rows %0d and %0d %s", 2 * i, 2 * i + 1, when),
+                   64'({engine_static[2 * i + 1], engine_static[2 * i]}), 64'(model_static[i]));
+  endtask
+
   // Read every readable configuration word and compare it with the model
   task automatic read_all(input check_e check);
     read_word(check, RUN, {31'd0, model_run}, 32'hFFFF_FFFF);
@@ -394,6 +424,7 @@ module tb_fr_cluster_regs;
     expect_equal(CHECK_RESET, "first read after reset", 64'(rdata), 64'(0));
     expect_equal(CHECK_RESET, "error of the first read after reset", 64'(error), 64'(0));
     check_cfg(CHECK_RESET, "after reset");
+    check_tables("after reset");
     expect_equal(CHECK_RESET, "filter writes after reset", 64'(filter_pulses), 64'(0));
     read_all(CHECK_RESET);
   endtask
@@ -482,6 +513,7 @@ module tb_fr_cluster_regs;
     end
     for (int i = 0; i < FR_TX_SLOTS; i++) write_config(CHECK_TX_SLOTS, 1, i, $urandom);
     check_cfg(CHECK_TX_SLOTS, "after random slots");
+    check_tables("after random slots");
     read_all(CHECK_TX_SLOTS);
   endtask
 
@@ -490,10 +522,12 @@ module tb_fr_cluster_regs;
     for (int i = 0; i < 4; i++) begin
       write_config(CHECK_STATIC, 2, i, 32'hFFFF_FFFF);
       check_cfg(CHECK_STATIC, $sformatf("after word %0d all ones", i));
+      check_tables($sformatf("after static word %0d all ones", i));
       write_config(CHECK_STATIC, 2, i, 32'h0);
     end
     for (int i = 0; i < 4; i++) write_config(CHECK_STATIC, 2, i, $urandom);
     check_cfg(CHECK_STATIC, "after random words");
+    check_tables("after random static words");
     read_all(CHECK_STATIC);
   endtask
 
@@ -671,11 +705,15 @@ module tb_fr_cluster_regs;
       end else begin
         read_all(CHECK_RANDOM);
       end
-      if (n % 500 == 499) check_cfg(CHECK_RANDOM, $sformatf("after %0d accesses", n + 1));
+      if (n % 500 == 499) begin
+        check_cfg(CHECK_RANDOM, $sformatf("after %0d accesses", n + 1));
+        check_tables($sformatf("after %0d random accesses", n + 1));
+      end
     end
     halted = 1'b1;
     if (model_run) set_run(1'b0);
     check_cfg(CHECK_RANDOM, "at the end");
+    check_tables("after the random accesses");
     read_all(CHECK_RANDOM);
   endtask
 
@@ -793,10 +831,14 @@ module tb_fr_cluster_regs;
     for (int i = 0; i < 4; i++) write_config(CHECK_WALK, 2, i, 32'hFFFF_FFFF);
     write_config(CHECK_WALK, 3, 0, 32'hFFFF_FFFF);
     write_config(CHECK_WALK, 4, 0, 32'hFFFF_FFFF);
+    check_tables("with every word written with ones");
     set_run(1'b1);
     read_all(CHECK_WALK);
     core_reset();
     check_cfg(CHECK_WALK, "after the second reset");
+    // The walk runs while the first access waits, so read once before looking at the tables
+    read_all(CHECK_WALK);
+    check_tables("after the second reset");
     read_all(CHECK_WALK);
   endtask
 

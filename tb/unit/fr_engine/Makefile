@@ -11,10 +11,11 @@ RTL   := $(addprefix $(ROOT)/,rtl/common/gw_pkg.sv rtl/flexray/fr_engine_regs_pk
 SIM   := $(BUILD)/sim/Vtb_fr_engine
 PAIR  := $(BUILD)/pair/Vtb_fr_engine
 
-.PHONY: all lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault \
+.PHONY: all lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault table-faults \
         trace-compare trace-compare-bad synth pnr clean
 
-all: lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault synth pnr
+all: lint sim sim-pair sim-pair-bad sim-tight sim-stall sim-reset sim-bad sim-ftm sim-ftm-bad ftm-fault table-faults \
+     synth pnr
 
 lint:
 	@echo "lint: verilator -Wall"
@@ -82,6 +83,11 @@ sim-ftm-bad: $(SIM)
 # A midpoint that never drops two values from each end must fail
 ftm-fault:
 	./plant_fault.sh k_never_2 $(BUILD)/fault_k_never_2
+
+# A slot scan that never begins again, and static receive rows read for the other channel, must fail
+table-faults:
+	./plant_fault.sh scan_never_restarts $(BUILD)/fault_scan_never_restarts
+	./plant_fault.sh static_rows_swapped $(BUILD)/fault_static_rows_swapped
 
 # Every engine output of every mode against a reference commit, for changes that must keep the ports cycle-exact
 REF ?= HEAD

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Plant one fault in a copy of the clock synchronization and check that the midpoint case fails
+# Plant one fault in a copy of the engine and check that the testbench fails
 set -euo pipefail
 cd "$(dirname "$0")"
 fault=${1:?usage: plant_fault.sh FAULT OUTPUT_DIR}
@@ -17,20 +17,31 @@ for file in $files; do
   cp "$root/$file" "$out/rtl/"
   rtl="$rtl $out/rtl/$(basename $file)"
 done
-sync=$out/rtl/fr_clock_sync.sv
 
 # Plant the fault
 case "$fault" in
   k_never_2)
-    sed -i "s/if (ftm_count\[INDEX_W:3\] != '0) ftm_passes = 2'd2;/if (ftm_count[INDEX_W:3] != '0) ftm_passes = 2'd1;/" "$sync"
+    target=fr_clock_sync.sv
+    sed -i "s/if (ftm_count\[INDEX_W:3\] != '0) ftm_passes = 2'd2;/if (ftm_count[INDEX_W:3] != '0) ftm_passes = 2'd1;/" \
+      "$out/rtl/$target"
+    ;;
+  scan_never_restarts)
+    target=fr_engine.sv
+    sed -i "s/assign scan_restart = !timing_running || slot_ahead != scan_slot || cycle_ahead != scan_cycle;/assign scan_restart = !timing_running;/" \
+      "$out/rtl/$target"
+    ;;
+  static_rows_swapped)
+    target=fr_filter.sv
+    sed -i "s/static_storage_cdc_src\[{channel, static_bit\[5:4\]}\]/static_storage_cdc_src[{!channel, static_bit[5:4]}]/" \
+      "$out/rtl/$target"
     ;;
   *) echo "plant_fault: unknown fault $fault" >&2; exit 2 ;;
 esac
-if cmp -s "$root/rtl/flexray/fr_clock_sync.sv" "$sync"; then
+if cmp -s "$root/rtl/flexray/$target" "$out/rtl/$target"; then
   echo "plant_fault: $fault changed nothing" >&2
   exit 1
 fi
-diff "$root/rtl/flexray/fr_clock_sync.sv" "$sync" || true
+diff "$root/rtl/flexray/$target" "$out/rtl/$target" || true
 
 # Build the faulty copy
 echo "plant_fault: building $fault"
@@ -38,14 +49,18 @@ verilator --binary --timing --timescale 1ns/1fs --sched-zero-delay -j 2 -O2 -Wno
   --top-module tb_fr_engine -Mdir "$out/sim" $rtl "$PWD/tb_fr_engine.sv" > "$out/build.log" 2>&1 ||
   { tail -20 "$out/build.log"; exit 1; }
 
-# The k = 2 case must fail, the k = 1 case still passes
-"$out/sim/Vtb_fr_engine" +cycles=24 +sync_nodes=5 > "$out/sim_ftm.log" 2>&1 || true
-"$out/sim/Vtb_fr_engine" +cycles=24 +check_ftm > "$out/sim_ftm_k1.log" 2>&1 || true
-echo "plant_fault: k = 1 case $(grep -E '^(PASS|FAIL)' "$out/sim_ftm_k1.log" || echo 'gave no result')"
-if grep -q "^FAIL" "$out/sim_ftm.log"; then
-  echo "plant_fault: $fault caught: $(grep -m 1 'ERROR' "$out/sim_ftm.log" || true)"
+# The k = 2 case must fail, the k = 1 case still passes. A table fault must fail the main run.
+if [ "$fault" = k_never_2 ]; then
+  "$out/sim/Vtb_fr_engine" +cycles=24 +sync_nodes=5 > "$out/sim.log" 2>&1 || true
+  "$out/sim/Vtb_fr_engine" +cycles=24 +check_ftm > "$out/sim_ftm_k1.log" 2>&1 || true
+  echo "plant_fault: k = 1 case $(grep -E '^(PASS|FAIL)' "$out/sim_ftm_k1.log" || echo 'gave no result')"
+else
+  "$out/sim/Vtb_fr_engine" +cycles=12 > "$out/sim.log" 2>&1 || true
+fi
+if grep -q "^FAIL" "$out/sim.log"; then
+  echo "plant_fault: $fault caught: $(grep -m 1 'ERROR' "$out/sim.log" || true)"
 else
   echo "plant_fault: $fault not caught"
-  tail -3 "$out/sim_ftm.log"
+  tail -3 "$out/sim.log"
   exit 1
 fi

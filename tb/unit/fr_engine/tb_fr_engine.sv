@@ -72,6 +72,12 @@ module fr_engine_bench #(
   logic              filter_channel = 1'b0;
   logic [3:0]        filter_address = '0;
   fr_filter_t        filter_data = '0;
+  logic              slot_write = 1'b0;
+  logic [2:0]        slot_address = '0;
+  fr_tx_slot_t       slot_data = '0;
+  logic              static_write = 1'b0;
+  logic [2:0]        static_address = '0;
+  logic [15:0]       static_data = '0;
   logic              run;
   logic              halted;
   fr_engine_status_t status;
@@ -507,6 +513,30 @@ module fr_engine_bench #(
     filter_data <= value;
     @(posedge core_clk);
     filter_write <= 1'b0;
+  endtask
+
+  // Owned slot table, the same entries as cfg.tx_slots, written while the engine is halted
+  task automatic write_slots();
+    for (int index = 0; index < FR_TX_SLOTS; index++) begin
+      @(posedge core_clk);
+      slot_write <= 1'b1;
+      slot_address <= 3'(index);
+      slot_data <= cfg.tx_slots[index];
+    end
+    @(posedge core_clk);
+    slot_write <= 1'b0;
+  endtask
+
+  // Static receive enables, the same bits as cfg.static_receive, 16 to a row
+  task automatic write_static_receive();
+    for (int row = 0; row < 8; row++) begin
+      @(posedge core_clk);
+      static_write <= 1'b1;
+      static_address <= 3'(row);
+      static_data <= cfg.static_receive[row / 4][16 * (row % 4) +: 16];
+    end
+    @(posedge core_clk);
+    static_write <= 1'b0;
   endtask
 
   task automatic write_filters();
@@ -1090,6 +1120,8 @@ module fr_engine_bench #(
     core_rst_n = 1'b1;
     #2000;
     write_filters();
+    write_slots();
+    write_static_receive();
     run = 1'b1;
 
     // The cluster is already running when the gateway joins

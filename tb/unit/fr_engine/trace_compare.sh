@@ -54,8 +54,11 @@ for index in "${!modes[@]}"; do
     "$out/$side/sim/Vtb_fr_engine" $mode +trace="$out/$side/trace_$index.txt" > "$out/$side/sim_$index.log" 2>&1 || true
   done
   lines=$(wc -l < "$out/new/trace_$index.txt")
-  verdict_ref=$(grep -m 1 -E "^(PASS|FAIL) tb_fr_engine|Assertion failed" "$out/ref/sim_$index.log" || true)
-  verdict_new=$(grep -m 1 -E "^(PASS|FAIL) tb_fr_engine|Assertion failed" "$out/new/sim_$index.log" || true)
+  # Drop the source line of an assertion, which moves with any edit above it
+  verdict_ref=$(grep -m 1 -E "^(PASS|FAIL) tb_fr_engine|Assertion failed" "$out/ref/sim_$index.log" |
+                sed -E 's/\.sv:[0-9]+:/.sv:/' || true)
+  verdict_new=$(grep -m 1 -E "^(PASS|FAIL) tb_fr_engine|Assertion failed" "$out/new/sim_$index.log" |
+                sed -E 's/\.sv:[0-9]+:/.sv:/' || true)
   if [ "$lines" -eq 0 ] || [ -z "$verdict_ref" ] || [ -z "$verdict_new" ]; then
     echo "trace_compare: $mode: empty trace or no testbench verdict"
     differ=$((differ + 1))

@@ -44,6 +44,12 @@ module engine_regs
   logic              filter_write, filter_channel;
   logic [3:0]        filter_address;
   fr_filter_t        filter_data;
+  logic              slot_write;
+  logic [2:0]        slot_address;
+  fr_tx_slot_t       slot_data;
+  logic              static_write;
+  logic [2:0]        static_address;
+  logic [15:0]       static_data;
   logic              run, halted;
   fr_engine_status_t status;
   logic              bm_reg_req;
@@ -54,7 +60,9 @@ module engine_regs
     .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata), .reg_error(reg_error),
     .bm_reg_req(bm_reg_req), .bm_reg_ack(bm_reg_req), .bm_reg_rdata('0), .bm_reg_error(1'b1),
     .cfg(cfg), .filter_write(filter_write), .filter_channel(filter_channel), .filter_address(filter_address),
-    .filter_data(filter_data), .run(run), .halted(halted), .status(status));
+    .filter_data(filter_data), .slot_write(slot_write), .slot_address(slot_address), .slot_data(slot_data),
+    .static_write(static_write), .static_address(static_address), .static_data(static_data),
+    .run(run), .halted(halted), .status(status));
 
   // Engine, with its unpacked ports packed at the boundary
   logic           stg_valid_port [2], stg_ready_port [2], desc_valid_port [2], desc_ready_port [2];
@@ -79,7 +87,9 @@ module engine_regs
     .proto_clk(proto_clk), .proto_rst_n(proto_rst_n), .microtick_en(microtick_en), .rxd(rxd), .txd(txd),
     .txen_n(txen_n), .bden(bden),
     .core_clk(core_clk), .core_rst_n(core_rst_n), .cfg(cfg), .filter_write(filter_write),
-    .filter_channel(filter_channel), .filter_address(filter_address), .filter_data(filter_data), .run(run),
+    .filter_channel(filter_channel), .filter_address(filter_address), .filter_data(filter_data),
+    .slot_write(slot_write), .slot_address(slot_address), .slot_data(slot_data),
+    .static_write(static_write), .static_address(static_address), .static_data(static_data), .run(run),
     .halted(halted), .status(status),
     .stg_valid(stg_valid_port), .stg_ready(stg_ready_port), .stg_data(stg_data_port), .desc_valid(desc_valid_port),
     .desc_ready(desc_ready_port), .desc(desc_port), .staging_up(staging_up),

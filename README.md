@@ -87,7 +87,8 @@ Figures name the run record in `runs/` or the command that they come from.
 - The short top-level testbench passes 26 cases at the pins, with every uplink frame compared bit for bit against the
   reference model, every gateway FlexRay transmission and tag checked, the downstream path at line rate on both
   uplinks, the trace read back from an SDRAM model over the USB port, and resets of each domain in mid-traffic
-  (`doc/testbench.rst`, `make tb-short` on commit d667897). Six cases run as listed misses, each with its reason.
+  (`doc/testbench.rst`, `make tb-short`). Five cases of the short list and one of the long list run as listed misses,
+  each with its reason in `tests/cases/top/known_misses.txt`.
 - The unit testbenches of the CAN engine (27 cases with 8 and 9 channels), the CAN unit (24 of 25 cases with one
   listed miss), the CAN FIFO banks, the downstream path, the uplink receivers, the trace unit and the host readout
   pass in `make unit-cases`, each with its bad inputs or planted faults.
@@ -139,7 +140,7 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
 | Item | Reason |
 |---|---|
 | Design does not route | The place and route of commit d667897 (75,494 logic cells, 90.3 %, 200 DP16KD) stopped in router2 on all four seeds after the overuse had grown for three to five iterations from a low of 33,505 to 34,426 wires (`runs/2026-12-22-pnr-full-design.md`). The build of bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (41.88 to 49.33 MHz), proto_clk, sdram_clk and rx1_clk on every seed. |
-| Area budgets missed | The unit table of `make pack` (commit d667897, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,433 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,887 against 10,700, the router row at 7,198 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,751 against 4,000 and the host row at 1,452 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks (THIRDATTEMPT). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
+| Area budgets missed | The unit table of `make pack` (commit d667897, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,433 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,887 against 10,700, the router row at 7,198 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,751 against 4,000 and the host row at 1,452 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken after this table, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
 | CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 24 of 25 cases (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. A frame that the downstream path has decided on just before a flush waits for the reopening, which was not simulated. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
@@ -164,7 +165,7 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
 | Protocol model reductions | The message RAM pipeline model has two words, three read and two write requesters, and checks reads at grant only. The ring model has one source and fixed-size entries. Each model's omissions are listed in the specification. |
 | Reset distribution | nextpnr carries only clocks on the global networks, so each domain reset is one net on general routing. The proto reset is staggered into the four clusters and the CAN unit through a shift register, and each uplink transmitter now takes the gtx reset from a flop of its own. The core reset is still a single net. Putting the resets on global buffers from a pre-pack script was tried and dropped: the eight globals that reach fabric pins went to the clocks first (`runs/2026-12-21-pnr-timing-fixes.md`). |
 | Transmitter and engine rework checks | The MAC transmitter's one-cycle-later close on a core reset is not exercised, because its unit testbench has no core resets, and the block RAM read without its output register caps the transmitter at about 197 MHz out of context. The engine rework is shown cycle-exact by comparing every engine output over the nine unit testbench modes (`make -C tb/unit/fr_engine trace-compare`, about 6 minutes, not in CI), not by a formal proof; its room-compare assumption is covered by a simulation assertion. The earlier result of a two-engine testbench (66 failed filter checks in both engines) did not reproduce: 66 is exactly the number of failures when a filter table is never written, and the rebuilt case (`make -C tb/unit/fr_engine sim-pair`, two engines with their own clusters, drift and filter tables, in `make unit-cases`) passes 726 checks. Its bad variant gives engine 1 the table of engine 0 and fails on engine 1 only. |
-| Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. |
+| Area rework checked by testbenches | The area rework changed internal timing that no port specifies: the filter result of a cluster can come 39 proto_clk cycles after the test starts when both channels start together (19 before), a verdict up to 184 cycles after its descriptor (156), the last staged word of a secured frame 259 cycles after the slot event (243), a CMAC block takes 55 cycles (53), and a router counter read takes up to 11 cycles. Each is inside its bound. The rewritten clock synchronization, cluster registers and SecOC verifier were also compared with their previous versions by testbenches kept outside the repository. The third FlexRay area attempt keeps the slot table and the static receive enables in LUT RAM inside the engine: the register block's reset walk now waits for `halted`, so the first register access after a core reset waits a few cycles longer, and a static slot must last at least 10 proto_clk cycles (3 macroticks) for the engine's scan of the slot table, which is derived, not simulated with a short slot. |
 | Clock synchronization coverage | The engine testbench checks the fault-tolerant midpoint with k = 0, 1 and 2 (`make -C tb/unit/fr_engine sim-ftm`, five extra sync nodes with early and late outliers). A full table, clipping and damping are not exercised, and odd midpoint sums are accepted with either rounding because the specification does not fix it. The merge pairing relies on each table holding ascending, unique frame IDs, which the media access unit ensures. |
 | Cluster register block | The unit testbench (`tb/unit/fr_cluster_regs`) assumes what the interface document leaves open: an error for unmapped offsets and for writes to status words, and reserved bits reading as zero. It prints but does not check FILTER_FRAME bits 15:11 and 30:27, which read back as written. Its read-back copies in LUT RAM are cleared by a 32-cycle walk after a core reset, during which register accesses wait. On the chip the copies add 960 storage bits per cluster. |
 | Router details | A container keeps the flush time that was set when it opened, and no test changes a flush time while containers are open. The counter sweep visits every counter every 10 cycles and a counter steps at most once in 11, which a simulation assertion guards. A key written into two overflow slots (a programming error) gives an OR of their slot numbers. |

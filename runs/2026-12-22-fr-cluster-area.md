@@ -224,3 +224,106 @@ shared key store already added up to 52 cycles, and the configuration checker's 
 schedule must leave after a secured receive slot, now reaches 5.44 µs without it and would reach 6.34 µs with it.
 The cells do not decide whether the design fits, so the latency was kept. The RTL of this attempt is described here
 and is not in the repository.
+
+## Third attempt: configuration tables in the engine
+
+This round looked at the protocol engine and the cluster register block. Every structure was first removed from a
+copy of the engine, which was then synthesized alone with the settings at the top of this record, and the
+difference was taken. The count is LUT4 plus two cells for each CCU2C and each TRELLIS_DPR16X4.
+
+| Structure | Unit alone | Cells |
+|---|---|---|
+| owned slot match, eight entries against the slot and cycle | `fr_engine` | 204 |
+| status counters and their crossing | `fr_engine` | 149 |
+| shadow time of both channels for the schedule load | `fr_clock_sync` | 124 |
+| static receive enable picked from 128 bits | `fr_filter` | 120 |
+| transmit head judged stale, both channels | `fr_engine` | 94 |
+| deviation of a sync frame, both subtractions and the clip | `fr_clock_sync` | 76 |
+
+The two largest pick from configuration flip-flops. A sequential form does not help while the table is in
+flip-flops, because selecting one entry a cycle takes a multiplexer as large as the compares. Both tables were
+therefore moved into LUT RAM inside the engine, where a read costs no multiplexer.
+
+The owned slot table is an 8 x 27 LUT RAM in `fr_engine`, scanned one entry a proto_clk cycle with one compare. The
+scan works on the static slot that starts next, which is the current slot plus one, or slot 1 of the next cycle after
+the last static slot, and it begins again whenever that slot changes or the timing stands. Its result is registered
+after the eighth entry and latched by the media access at the slot start, as the combinational result was. The static
+receive enables are an 8 x 16 LUT RAM in `fr_filter`, read with the channel and bits 5:4 of the frame ID less one.
+The register block writes both tables from the stores that already fill its read-back copy, so a slot word goes in
+with its store and a static receive word goes in as two 16-bit rows in the store cycle and the one after. The next
+store comes at the end of that cycle at the earliest, so no register access waits, and the reset walk clears the
+rows. The engine gained six ports for this, and the `tx_slots` and `static_receive` fields of its configuration are
+no longer read, so their flip-flops in the register block are removed by synthesis.
+
+| Move, cluster alone on 10661aa | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Change | Kept |
+|---|---|---|---|---|---|
+| before | 13,608 | 8,801 | 102 | | |
+| owned slot table in LUT RAM, scanned | 13,558 | 8,612 | 109 | -50 | yes |
+| static receive enables in LUT RAM as well | 13,478 | 8,485 | 113 | -130 in all | yes |
+| reset walk waits for `halted` (see below) | 13,487 | 8,485 | 113 | -121 in all | yes |
+| rate magnitude and offset limit as complement and carry (`fr_timing`) | 13,613 | 8,801 | 102 | +5 | no |
+
+The four clusters therefore give back about 480 cells, which leaves them near 43,850 against the plan's 37,000. The
+whole design was not synthesized again. Both runs pack 30 DP16KD. Alone, the engine went from 4,757 to
+4,552 cells, more than the cluster shows, because each TRELLIS_DPR16X4 of the new tables packs into more logic cells
+than the two counted here. The `fr_timing` change took 599 cells to 576 alone, by removing two negating carry
+chains, but the cluster count did not follow it, so it was not kept. Frame ID bits that select the static receive
+bit without the decrement, by rotating the enables, took `fr_filter` from 242 to 234 cells alone, which is noise at
+cluster level, and it became moot with the LUT RAM.
+
+### Behavior
+
+The engine is cycle-exact against 10661aa in all nine modes of `make -C tb/unit/fr_engine trace-compare`. The
+comparison script now drops the source line from an assertion message before comparing verdicts, because the
+assertion of the `+bad=2` mode moved down the file and the verdicts differed in its line number only.
+
+The scan needs the slot before to last nine proto_clk cycles and the static segment to end within the cycle, which
+`doc/fr_engine.rst` now states. Any gdStaticSlot of three macroticks or more gives ten cycles. After a schedule load
+the first slot can start before its scan ends, and its ownership is then stale, but the engine cannot transmit
+before normal active, so no output changes. These limits were derived and not simulated with a short slot.
+
+The tables are written in core_clk and read in proto_clk without synchronization, under the same guard as the
+configuration. They are named `slot_storage_cdc_src` and `static_storage_cdc_src` so that the routed crossing
+check bounds them as storage.
+
+The first `make tb-short` failed 17 of its 19 cases within 0.2 s each. The log of `flexray_uplink` shows the
+engine's configuration assertion, because the register block's reset walk wrote the tables while `halted` still
+read low from its synchronizer's reset. The walk now waits for `halted`, so after a core reset the first register
+access of the block also waits for it, a few cycles longer than before. The second run passed.
+
+### Checks
+
+These passed on the final RTL: `make -C tb/unit/fr_engine trace-compare` (all nine modes identical with 10661aa),
+`trace-compare-bad` (nine of nine modes differ with the late strobe), `sim`, `sim-ftm`, `sim-pair`, `sim-pair-bad`, `sim-bad`, `sim-ftm-bad`, `ftm-fault` and the new `table-faults`
+(a slot scan that never begins again and static receive rows read for the other channel, both caught),
+`make -C tb/unit/fr_cluster_regs lint sim bad faults` with a new check `engine_tables_follow_words` and its planted
+fault `static_low_half`, `make -C tb/unit/fr_buffer_manager lint sim cases`, `make lint`, `make tb-short` (19 passed,
+the 6 known misses as listed) and `scripts/mutants.py run --jobs 2` (11 passed). `make -C tb/unit/fr_engine pnr`
+(default seed) meets both clocks:
+
+    pnr: proto_clk 110.7 MHz against 107 MHz, PASS
+    pnr: core_clk 120.6 MHz against 67 MHz, PASS
+
+The same flow on 10661aa gave 111.4 and 109.6 MHz and 5,192 logic cells, against 5,074 now. The routed crossing
+check of the engine and register block (`tests/cases/cdc/engine_regs.sh 1`) passed and lists both tables as
+storage:
+
+    storage  LUT RAM engine.slot_storage_cdc_src           core_clk>proto_clk  8.330  24.713  16.383
+    storage  LUT RAM engine.filter.static_storage_cdc_src  core_clk>proto_clk  8.255  24.713  16.458
+
+The engine's simulations, planted faults and out-of-context run and the buffer manager tests ran before the reset
+walk was made to wait for `halted`, and none of them reads the register block. The trace comparison, the register
+block tests, `make lint`, `make tb-short`, the mutants, the crossing check and the cluster count ran after it. The register block's reset value of
+`clearing` was realigned with that change, so the sed line of the planted fault `no_walk` follows it. The whole
+design was not synthesized or placed again, the four-state run was not made, and hold time was not checked.
+
+### What limits further savings
+
+What is left in the engine is mostly logic that works on every cycle's own data: the codecs at bit rate, the
+media access of each channel, the timing's carry chains and the clock synchronization's single adder. The status
+counters (149 cells) could live in a counter bank like that of the buffer manager, but the status snapshot would
+then lag by a bank round, which changes what a register read returns in a given cycle. The shadow counters (124
+cells) must run for both channels, because the channel whose startup frame loads the schedule is known only at the
+frame's end. The stale judgement of the transmit head could be shared by the channels only by judging each every
+other cycle, which moves discards by a cycle. The parallel compares of the timing (`static_slot >= static_slots`
+and the interval end) and the masks of the register block are a few cells each.
