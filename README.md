@@ -55,8 +55,8 @@ synchronization, trace unit, uplink receivers, host readout, CAN FIFO banks, dow
 with their bad inputs, runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`, packs it
 with `nextpnr-ecp5 --pack-only` and prints the unit table against the area plan (`build/pack/unit_table.md`). The
 tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and g++ 12 as installed on the build machine. Synthesis
-alone takes about 20 minutes, and it runs beside the other checks, so a full CI run on a clean checkout takes about
-21 minutes.
+alone takes 18 to 20 minutes, and it runs beside the other checks, so a full CI run on a clean checkout takes about
+20 minutes.
 
 Runs outside CI are make targets as well.
 
@@ -98,26 +98,26 @@ Figures name the run record in `runs/` or the command that they come from.
   (`runs/2026-12-21-model-*.md`).
 - Every planted fault of the mutant table is caught, and the equivalent and removed rows are listed with their
   reasons (`tests/cases/mutants/table.tsv`).
-- The whole design synthesizes and packs in CI: 75,494 of 83,640 logic cells (90.3 %) and 200 of 208 DP16KD, with
-  the CAN unit's stand-in engine (`make pack` on commit d667897, unit table below).
+- The whole design synthesizes and packs in CI: 74,903 of 83,640 logic cells (89.6 %) and 200 of 208 DP16KD, with
+  the CAN unit's stand-in engine (`make pack` in the CI run of commit 0006055, 19 minutes, unit table below).
 - Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
   its section of the specification or its chapter.
 
-Unit table of the full synthesis against the area plan (`make pack` on commit d667897):
+Unit table of the full synthesis against the area plan (`make pack` in the CI run of commit 0006055):
 
 | Unit | Logic cells | LUT4 | Carry | Distributed RAM | Flip-flops | DP16KD | Budget cells | Budget DP16KD | Within budget |
 |---|---|---|---|---|---|---|---|---|---|
-| FlexRay cluster controllers (4) | 43,433 | 37,743 | 4,010 | 1,680 | 29,117 | 120 | 37,000 | 112 | no, +6,433 cells and +8 DP16KD |
-| CAN-FD controllers with FIFOs (16) | 6,094 | 4,904 | 326 | 864 | 4,086 | 40 | 8,500 | 40 | yes |
-| AES-CMAC engines (8) and shared key store | 10,887 | 10,061 | 58 | 768 | 6,434 | 4 | 10,700 | 4 | no, +187 cells |
-| Router, tables, packers, unpacker, downstream lookups | 7,198 | 5,598 | 1,096 | 504 | 4,154 | 20 | 6,000 | 22 | no, +1,198 cells |
-| Gigabit MACs transmit and receive (2) | 4,751 | 3,277 | 1,258 | 216 | 2,621 | 10 | 4,000 | 10 | no, +751 cells |
-| Trace capture, SDRAM controller, readout | 1,352 | 1,004 | 348 | 0 | 1,215 | 4 | 3,300 | 8 | yes |
-| Host bridge, register bus, time base | 1,452 | 1,016 | 382 | 54 | 832 | 2 | 900 | 0 | no, +552 cells and +2 DP16KD |
-| Clock, reset, interface bridges and glue | 327 | 215 | 112 | 0 | 189 | 0 | 2,600 | 0 | yes |
-| Total | 75,494 | 63,818 | 7,590 | 4,086 | 48,648 | 200 | 73,000 | 196 | no |
+| FlexRay cluster controllers (4) | 43,088 | 37,138 | 4,006 | 1,944 | 27,789 | 120 | 37,000 | 112 | no, +6,088 cells and +8 DP16KD |
+| CAN-FD controllers with FIFOs (16) | 5,707 | 4,489 | 354 | 864 | 4,021 | 40 | 8,500 | 40 | yes |
+| AES-CMAC engines (8) and shared key store | 10,714 | 9,872 | 74 | 768 | 6,460 | 4 | 10,700 | 4 | no, +14 cells |
+| Router, tables, packers, unpacker, downstream lookups | 7,415 | 5,817 | 1,094 | 504 | 4,190 | 20 | 6,000 | 22 | no, +1,415 cells |
+| Gigabit MACs transmit and receive (2) | 4,954 | 3,464 | 1,274 | 216 | 2,712 | 10 | 4,000 | 10 | no, +954 cells |
+| Trace capture, SDRAM controller, readout | 1,339 | 991 | 348 | 0 | 1,219 | 4 | 3,300 | 8 | yes |
+| Host bridge, register bus, time base | 1,600 | 1,092 | 454 | 54 | 938 | 2 | 900 | 0 | no, +700 cells and +2 DP16KD |
+| Clock, reset, interface bridges and glue | 86 | 86 | 0 | 0 | 95 | 0 | 2,600 | 0 | yes |
+| Total | 74,903 | 62,949 | 7,604 | 4,350 | 47,424 | 200 | 73,000 | 196 | no |
 
-Cells without an instance path: 3,066 given to the unit of the cells around them, 4 counted as glue.
+Cells without an instance path: 3,049 given to the unit of the cells around them, 4 counted as glue.
 
 ### Open
 
@@ -127,7 +127,7 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
   design that routed and met every clock on the committed seed was 872bffc at 79.3 %, before the CAN-FD unit, the
   downstream path, the uplink receivers, the trace unit and the key store were added
   (`runs/2026-12-21-pnr-timing-fixes.md`).
-- The FlexRay clusters miss their area budget by 6,433 cells after three attempts, and the router, MAC and host rows
+- The FlexRay clusters miss their area budget by 6,088 cells after three attempts, and the router, MAC and host rows
   are over theirs as well, so the design is above the plan's total of 73,000 cells.
 - The CAN-FD front ends and frame processors are built and unit-tested, but they need about 10,600 logic cells, so
   the subsystem holds a stand-in engine and the top-level CAN cases run as listed misses.
@@ -140,7 +140,7 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
 | Item | Reason |
 |---|---|
 | Design does not route | The place and route of commit d667897 (75,494 logic cells, 90.3 %, 200 DP16KD) stopped in router2 on all four seeds after the overuse had grown for three to five iterations from a low of 33,505 to 34,426 wires (`runs/2026-12-22-pnr-full-design.md`). The build of bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (41.88 to 49.33 MHz), proto_clk, sdram_clk and rx1_clk on every seed. |
-| Area budgets missed | The unit table of `make pack` (commit d667897, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,433 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,887 against 10,700, the router row at 7,198 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,751 against 4,000 and the host row at 1,452 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken after this table, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
+| Area budgets missed | The unit table of `make pack` (CI run of commit 0006055, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,088 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,714 against 10,700, the router row at 7,415 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,954 against 4,000 and the host row at 1,600 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
 | CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 24 of 25 cases (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. A frame that the downstream path has decided on just before a flush waits for the reopening, which was not simulated. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
@@ -173,4 +173,4 @@ Cells without an instance path: 3,066 given to the unit of the cells around them
 | Message RAM timing out of context | The message RAM built alone with four read and four write ports reaches 67.97 MHz on seed 1 after its write register (66.72 MHz before, aim 67 MHz); seed 2 was not rerun. The buffer manager uses one read and one write port and reaches 90.50 and 86.39 MHz on seeds 1 and 2. |
 | Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
 | Floorplan by block RAMs only | The floorplan fixes 176 block RAMs and leaves every logic cell to the placer (`doc/floorplan.rst`). It names cells by their synthesized names, so a change of hierarchy or memory mapping must be followed in `fpga/floorplan.py`, which fails when a name is missing. The earlier attempts without a floorplan, with quadrants and with strips alone are in `runs/2026-12-21-pnr-floorplan-strips.md`. The CAN FIFO blocks take the free sites from the left edge, which reaches column 64 on the outer rows. Holding the CMAC engines in their cluster's columns (`GW_CMAC_REGION`) did not change router2's overuse at 87 % (`runs/2026-12-22-pnr-key-store-can-fifos.md`). |
-| CI time | A clean CI run of commit d667897 took 20.5 minutes, about the aim of twenty; the synthesis of the larger design alone takes 18 to 20 minutes. |
+| CI time | Clean CI runs of commits d667897 and 0006055 took 20.5 and 19.2 minutes, about the aim of twenty; the synthesis of the larger design alone takes 18 to 20 minutes. |
