@@ -151,8 +151,8 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-21  commit f897170               94.8 %, met. 18 cases passed and 4 ran as
-                                                                listed misses
+Line coverage          2026-12-22  commit 0d8bbf3               92.6 %, met. 26 cases passed and 5 ran as
+                                                                listed misses, in 8 minutes 26 seconds
 Four-state run         2026-12-21  commit 872bffc               passed. No unknown value in 1,501 samples
                                                                 of every output, in the RTL and in the
                                                                 elaborated design, about 8 minutes for
@@ -167,17 +167,24 @@ The coverage run by directory:
 =================  =======  =======  =======
 Directory          Lines    Covered  Percent
 =================  =======  =======  =======
+``rtl/can``        651      504      77.4
 ``rtl/clkrst``     55       55       100.0
-``rtl/cmac``       285      235      82.5
+``rtl/cmac``       384      334      87.0
 ``rtl/common``     109      108      99.1
-``rtl/flexray``    2867     2741     95.6
-``rtl/host``       282      273      96.8
-``rtl/mac``        331      310      93.7
-``rtl/router``     661      631      95.5
-``rtl/subsystem``  104      98       94.2
-``rtl/wrap``       16       16       100.0
-Total              4710     4467     94.8
+``rtl/flexray``    2903     2772     95.5
+``rtl/host``       451      440      97.6
+``rtl/mac``        689      626      90.9
+``rtl/router``     1132     1045     92.3
+``rtl/subsystem``  132      116      87.9
+``rtl/trace``      466      452      97.0
+``rtl/wrap``       34       33       97.1
+Total              7006     6485     92.6
 =================  =======  =======  =======
+
+The coverage counts the lines of the modules that the subsystem elaborates. The CAN unit runs with its stand-in
+engine, so the front ends and frame processors are not in the count, and their lines are covered by their own
+unit testbenches only. The run on commit f897170 gave 94.8 % of 4,710 lines. The four-state run and the netlist
+smoke test were not rerun on the units added since commit 872bffc.
 
 Earlier smoke runs on the netlists of commits f5cf045 and 3725468 passed too (the second with 54 checks in 11
 minutes 33 seconds). After the rewrites, lint, the unit testbenches of the

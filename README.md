@@ -100,6 +100,9 @@ Figures name the run record in `runs/` or the command that they come from.
   reasons (`tests/cases/mutants/table.tsv`).
 - The whole design synthesizes and packs in CI: 74,903 of 83,640 logic cells (89.6 %) and 200 of 208 DP16KD, with
   the CAN unit's stand-in engine (`make pack` in the CI run of commit 0006055, 19 minutes, unit table below).
+- The short top-level list covers 92.6 % of the RTL's lines that the subsystem elaborates (6,485 of 7,006), above
+  the 90 % target (`make coverage` on commit 0d8bbf3, `doc/release_checks.rst`). The CAN engine is not in that count,
+  because the subsystem holds its stand-in.
 - Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
   its section of the specification or its chapter.
 
@@ -158,7 +161,7 @@ Cells without an instance path: 3,049 given to the unit of the cells around them
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, which limited bulk traffic to about 62 % of line rate with 1500-byte frames, above the specified upstream load. That figure was measured before the transmitter rework, which shortened the gap between back-to-back frames from at least 17 to exactly 12 bytes, and it has not been measured again. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), the 180° SDRAM clock phase is reasoned only, and the PLL loop filter settings are typical values. With the assumed tAC of 5.4 ns and tOH of 3.0 ns, no sdram_clk edge falls inside the SDRAM's read data window at CAS latency 2 with the 180° CK phase; a 270° phase with one more read pipeline stage would fit. This is reasoned, not budgeted with pad delays, and the unit testbench ignores the clock phase. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
-| Release checks not rerun | Coverage (94.8 % on f897170), the netlist smoke test (f897170) and the four-state run (872bffc) were not rerun on the units added since, and the routed crossing check has no routed design of the current commit. |
+| Release checks not rerun | The netlist smoke test (f897170) and the four-state run (872bffc) were not rerun on the units added since, and the routed crossing check has no routed design of the current commit. Line coverage was rerun (92.6 %), but without the CAN engine's lines. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. Configuration checker rule 4 computes the CAN bus share from the routing table and each channel's bit timing (72 bytes a source plus the arrivals during the channel's longest frame); the FlexRay per-buffer bound of DR-15 is a separate model function with no top-level case. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
