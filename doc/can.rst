@@ -239,7 +239,7 @@ dominant bit in the first or second   overload flag from the next bit
 bit of intermission, the seventh
 bit of EOF (receiver) or the last
 bit of a delimiter
-RUN cleared                           TXD recessive in the next cycle
+RUN cleared                           TXD recessive within 110 ns of the write's answer
 ====================================  ===========================================================================
 
 Events
@@ -547,7 +547,7 @@ Offset   Register        Type  Meaning
 0x2C     TX_ABANDONED    r     one-shot frames released without acknowledge
 0x30     UPLINK_DROPPED  r     frames refused for want of uplink share room
 0x34     BUS_DROPPED     r     frames refused for want of bus share room
-0x38     BUS_ERRORS      r     error frames of this node
+0x38     BUS_ERRORS      r     errors detected by this node, counted in listen-only mode too
 0x3C     ARBITRATION     r     arbitrations lost
 =======  ==============  ====  ==================================================================================
 

@@ -209,7 +209,9 @@ Offset   Register            Dir   Contents
 0x1038   TAGS_LATE           r/c   snapshots not staged before the target slot
 0x103C   SNAPSHOTS_MISSED    r/c   slot events lost because the previous one still waited
 0x1040   ECC_CORRECTED       r/c   single-bit errors on the buffer manager's reads
-0x1044   ECC_DOUBLE          r/c   double-bit errors on the buffer manager's reads
+0x1044   ECC_DOUBLE          r/c   double-bit errors on the buffer manager's reads. A freshness
+                                     increment aborted on a double-bit error is counted by the
+                                     message RAM only, and its frame is not staged
 0x1048   TRACE_DROPS         r/c   staged frames without a trace record
 0x104C   TRACE_RECORDS       r/c   trace records sent
 =======  ==================  ====  ==============================================================

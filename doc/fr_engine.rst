@@ -126,7 +126,9 @@ A sync frame gives one deviation per channel, the secondary time reference point
 pDelayCompensation and the microtick of the slot's action point. When both channels have one, the smaller is kept.
 The offset term is the fault-tolerant midpoint of the odd cycle's deviations. The rate term is the fault-tolerant
 midpoint of the differences between the odd and even deviations of each sync frame ID and is added to the rate
-correction, which is then reduced by pClusterDriftDamping. A node that sends its own sync frame enters a deviation of
+correction, which is then moved toward zero by pClusterDriftDamping, and set to zero when its magnitude is within
+it. A midpoint halves the sum of its two extremes by an arithmetic shift, so an odd sum rounds toward minus
+infinity. A node that sends its own sync frame enters a deviation of
 zero for it. Terms beyond their limits are clipped and counted in ``correction_failures``. Both tables are emptied when
 a startup frame loads the schedule, so deviations measured against an earlier schedule are never used.
 

@@ -185,7 +185,8 @@ answers with ``reg_error``.
 ======  =================  ==========================================================================
 Offset  Register           Fields
 ======  =================  ==========================================================================
-0x8000  STATUS             bit 0 ``init_done``, bit 1 a low half is held, read only
+0x8000  STATUS             bit 0 ``init_done``, bit 1 a low half is held. A write is ignored and answered
+                           without error
 0x8004  CORRECTED_COUNT    reads that found a single-bit error, read-modify-writes included
 0x8008  DETECTED_COUNT     reads that found a double-bit error, read-modify-writes included
 0x800C  ABORTED_COUNT      read-modify-writes aborted on a double-bit error, host ones included

@@ -18,8 +18,9 @@ Group                           Dir   Pins   Signals
 ==============================  ====  =====  =========================================================
 Oscillator                      in    1      ``osc_clk``, 25 MHz, PLL A and PLL B reference
 Reset and trigger               --    3      ``reset_n`` in, ``trigger_in`` in, ``trigger_out`` out
-Status LEDs                     out   4      ``led[3:0]``: proto reset, core reset, uplink clock lost,
-                                             host clock lost
+Status LEDs                     out   4      ``led[0]`` proto reset, ``led[1]`` core reset, ``led[2]`` an
+                                             uplink receive clock lost, ``led[3]`` host clock lost, each
+                                             high while it holds
 FlexRay, 8 channels             --    56     per channel ``txd``, ``txen_n``, ``rxd``, ``rxen_n``, ``bden``
                                              on bank 7, ``stbn``, ``errn`` on bank 4
 CAN-FD, 17 channels             --    51     per channel ``txd``, ``rxd``, ``stb``; channel 16 reserved
@@ -158,8 +159,8 @@ Offset   Register          Type  Meaning
 0x0008   STATUS            r     bits 6:1 in reset (proto, gtx, rx0, rx1, sdram, host), bits 9:7
                                  clock lost (rx0, rx1, host), bits 11:10 link down, bits 13:12
                                  receive domain waiting to rejoin
-0x000C   LOSS_COUNT        r     one byte each: losses of the rx0, rx1 and host clocks and of the
-                                 links, saturating
+0x000C   LOSS_COUNT        r     one byte each, from byte 0: losses of the rx0, rx1 and host clocks
+                                 and of the lock of PLL B, saturating
 =======  ================  ====  ==============================================================
 
 Writing bit 4 of RESET_REQUEST resets the host domain, which carries the register bus itself, so the write reply is
@@ -175,19 +176,23 @@ answers with an error and changes nothing. The 8 cycles are there because ``halt
 engine's clock crossing and takes up to about 80 ns to fall. Without them, a write that came just after a short RUN
 pulse could see ``halted`` from before the pulse and be taken while the engine leaves halt. A read of an offset that
 holds no register and a write to a read-only register are refused with an error too, and reserved bits read as zero.
-The buffer manager's registers occupy 0x1000 to 0x1FFF of the same window.
+The 8-bit counters stop at 255. The buffer manager's registers occupy 0x1000 to 0x1FFF of the same window.
 
 =============  ======================  ====  ======================================================
 Offset         Register                Type  Meaning
 =============  ======================  ====  ======================================================
 0x0000         RUN                     rw    bit 0 runs the protocol engine, 0 halts it
-0x0004         STATE                   r     bits 2:0 POC state, bits 13:8 cycle counter, bit 16
-                                             halted
+0x0004         STATE                   r     bits 2:0 POC state (0 configuration, 1 integration
+                                             listen, 2 initialize schedule, 3 integration check,
+                                             4 normal active, 5 halt), bits 13:8 cycle counter,
+                                             bit 16 halted
 0x0008         CORRECTION              r     bits 15:0 offset correction, bits 31:16 rate
                                              correction, microticks, signed
-0x000C         SYNC                    r     bits 3:0 sync frames in the even cycle, 7:4 in the odd
-                                             cycle, 15:8 sync losses, 23:16 clipped corrections,
-                                             31:24 slot events lost
+0x000C         SYNC                    r     bits 3:0 (7:4) sync frame IDs received so far in the
+                                             current even (odd) cycle, held through the other
+                                             cycle, a frame on both channels counting once, 15:8
+                                             sync losses, 23:16 clipped corrections, 31:24 slot
+                                             events lost
 0x0010         STAGING_DROPS           r     bits 7:0 channel A, 15:8 channel B
 0x0014         TX_DISCARDS             r     the same layout
 0x0018         NULL_FRAMES             r     the same layout
@@ -263,7 +268,7 @@ read as zero.
 Offset   Register            Type  Meaning
 =======  ==================  ====  ============================================================================
 0x0000   DESTINATION_HIGH    rw    destination address bytes 0 to 3, 0xFFFFFFFF after reset
-0x0004   DESTINATION_LOW     rw    destination address bytes 4 and 5 in bits 15:0
+0x0004   DESTINATION_LOW     rw    destination address bytes 4 and 5 in bits 15:0, 0xFFFF after reset
 0x0008   SOURCE_HIGH         rw    own address bytes 0 to 3, 0x02000000 after reset
 0x000C   SOURCE_LOW          rw    own address bytes 4 and 5, the uplink number after reset
 0x0010   ETHERTYPE           rw    EtherType sent and accepted, 0x88B5 after reset

@@ -381,8 +381,8 @@ Offset      Register            Type  Meaning
 0x08        TABLE_DATA2         w     table word bits 71:64 in 7:0
 0x0C        TABLE_COMMAND       rw    write: bit 30 array (0 first, 1 second), 9:0 index. Writes the three data
                                       registers to that bucket. Read: bit 30 array, bit 29 table ready, 9:0 index
-0x10        CONTAINERS0         r     containers from uplink 0
-0x14        CONTAINERS1         r     containers from uplink 1
+0x10        CONTAINERS0         r     containers from uplink 0, malformed ones included
+0x14        CONTAINERS1         r     containers from uplink 1, malformed ones included
 0x18        ENTRIES0            r     entries of uplink 0 looked up
 0x1C        ENTRIES1            r     entries of uplink 1 looked up
 0x20        MISSES0             r     entries of uplink 0 dropped as misses

@@ -556,7 +556,7 @@ Bytes    Field        Meaning
 =======  ===========  ================================================================
 
 Records are written back to back in 1 KB SDRAM pages. Each page begins with an 8-byte page header, and records
-continue across page boundaries after it.
+continue across page boundaries after it. Multi-byte fields are big-endian.
 
 =======  ===========  ================================================================
 Bytes    Field        Meaning

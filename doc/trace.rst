@@ -146,7 +146,7 @@ Refresh
 The device needs 8192 refreshes in 64 ms, one every 7.8125 µs (781 cycles). The controller counts the cycles since
 its last AUTO REFRESH and asks for the next one after ``REFRESH_PERIOD`` cycles. A request can wait for a whole page
 write that started just before it, 520 cycles from ACTIVATE to the end of tRP, so the period is 781 - 520 = 261
-cycles, and no two refreshes are more than 779 cycles apart. The model fails a run in which they are more than 781.25
+cycles, and no two refreshes are more than 781 cycles apart. The model fails a run in which they are more than 781.25
 cycles apart.
 
 Assumed SDRAM timing
