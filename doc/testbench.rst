@@ -335,6 +335,8 @@ Function                        Use
                                 the nodes see the true bus: injects stuff, CRC and form errors at the gateway
                                 alone, and bit errors of both kinds while it transmits
 ``inject_dominant(first, n)``   a node drives dominant during *n* bits of the next frame it receives
+``hold_dominant(from, to)``     the bus is dominant between two times whatever the nodes and the gateway send, for
+                                a run of dominant bits after an error flag
 ``can_compare_gateway``         the gateway's bits of a frame against ``can_encode`` of the expected frame, from
                                 SOF to the last EOF bit with stuff bits and CRC, or up to a lost arbitration with
                                 recessive after it outside the ACK slot. A recessive SOF is accepted when a node's
@@ -360,65 +362,89 @@ The CAN unit testbench (``tb/unit/can``) drives ``gw_can`` under Verilator from 
 80 MHz and core_clk at 50 MHz with their own ppm offsets, a register agent that holds ``reg_req`` until the answer, a
 router side that takes received words with random stalls, and the bus and uplink writers. A writer decides the
 destinations of a frame from the room flags before its first word, drops the frame for a channel without room and
-reports it on ``bus_dropped`` or ``uplink_dropped``. Each channel that a case uses gets its own bus model.
+reports it on ``bus_dropped`` or ``uplink_dropped``. A writer decides at most one frame a cycle, so every drop has a
+pulse of its own, and a case can hold a frame's decision until a given core cycle to set the writer's pace. Each
+channel that a case uses gets its own bus model. A failed simulation assertion of the design counts as an error of
+the case, and the case runs on so that its own checks still report.
 
 You build it with ``make -C tb/unit/can build`` and run the short list with ``make -C tb/unit/can sim``, the long list
 with ``long``, and the short list with one expected value corrupted with ``flip``, which passes only if every case
-fails. ``RTL=DIR`` takes the RTL from another tree. The lists are in ``tests/cases/can_unit``, logs go to
+fails. ``RTL=DIR`` takes the RTL from another tree. ``make -C tb/unit/can sim17`` builds the unit with 17 channels in
+``build/unit_can17`` and runs the list ``channels17.txt``. The lists are in ``tests/cases/can_unit``, logs go to
 ``build/unit_can/logs``, and ``tb_can --test NAME`` runs one case with ``--seed``, ``--core-ppm``, ``--proto-ppm``,
 ``--frames``, ``--flip``, ``--dump`` (every bus frame at the end) and ``--trace``. The X values of the design start
 random, so a reset that leaves state unset shows up with some seeds.
 
-=====================  ===========================================================================================
-Case                   Shows
-=====================  ===========================================================================================
-``classic_base``       classic frames of 0 to 8 bytes both ways, sent bits against ``can_encode``, received words
-                       against ``can_fifo_word0`` and the payload, the stamp within the end of the control field
-                       plus 100 ns, the acknowledge, ``TX_FRAMES`` and ``RX_FRAMES``
-``classic_extended``   the same with 29-bit IDs, including 0 and 0x1FFFFFFF
-``remote_frames``      remote frames with every DLC both ways, the DLC kept
-``fd_1m``              FD frames of every length without BRS at 1 Mbit/s
-``fd_brs_5m``          FD frames of every length with BRS at 5 Mbit/s, a header with ESI set sent with ESI
-                       dominant by the error active channel, and a 10-byte frame sent as 12 bytes with zero padding
-``fd_brs_2m``          FD frames with BRS at 500 kbit/s and 2 Mbit/s (long list)
-``arbitration``        a loss at the last ID bit with the retransmission after the winner, the winner received,
-                       ``ARBITRATION`` counted, a base ID winning over an extended ID with the same base part
-``one_shot``           an unacknowledged one-shot frame sent once, released and counted in ``TX_ABANDONED``
-``error_stuff``        a stuff error seen by the gateway alone: flag from the next bit, stuff code, REC, one error
-                       frame counted, the repeated frame received once
-``error_crc``          a CRC error, classic and FD with CRC-21: no acknowledge, flag after the ACK delimiter
-``error_form``         a dominant CRC delimiter and a dominant ACK delimiter: flag from the next bit
-``error_ack``          no acknowledge: flag from the ACK delimiter, TEC up by 8 per attempt and down by 1 on success
-``error_bit``          both bit errors while transmitting, and one in the data phase at 5 Mbit/s
-``error_passive``      error passive at TEC 128, TEC held on ACK errors, recessive flag, 8 bits of suspend
-                       transmission, ESI sent, active again after one success
-``bus_off``            32 bit errors to bus off, no dominant bit for 128 x 11 recessive bits, then the frame sent
-                       and both counters at 0
-``listen_only``        frames between nodes received, TXD never dominant
-``loopback``           internal loopback: nothing on the pin or the bus, the frames leave the FIFO
-``tdc_255ns``          255 ns loop delay at 5 Mbit/s with compensation: frames without errors and the measured delay
-                       in ``STATUS``, and errors once compensation is off
-``timing_refusal``     data timings at 10 and 9 cycles less the jump width, share sums of 4096 and 4097 bytes
-``config_after_run``   configuration writes refused right after RUN is set and right after it is cleared, then
-                       accepted once the channel is seen halted
-``shares``             24 frames fill the uplink share and 32 the bus share, room flags, ``TX_LEVEL``, drops counted
-                       for the full channel alone, every frame sent in write order
-``proto_reset``        a proto reset while the gateway sends: TXD recessive, frames flushed and never replayed,
-                       an uplink write and a register write in the first core cycle after the reset, counters
-                       cleared, RUN kept, the new frame sent
-``full_load``          all 16 channels busy both ways at once, no frame lost
-``rx_full``            the router side holds off while 14 frames of 10 words arrive: every frame acknowledged, the
-                       ones beyond the 1 KB FIFO (12, or 13 with words in the output stage) dropped and counted,
-                       the stored ones delivered in order afterwards
-``stuff_boundaries``   FD frames of ID 0x7F4 with all-zero and all-one payloads, with and without BRS, behind a
-                       230 ns loop, so that stuff bits fall at the DLC and data field boundary, both ways
-``soak``               all 16 channels with random frames of every format both ways, loop delays of 100 to 250 ns,
-                       data at 5 or 2 Mbit/s, and a wrong bit seen by the gateway alone after 6 % of the bus
-                       frames: every frame that completed on a bus received once and in order, every written frame
-                       sent once and in order (``--frames N`` per channel and direction, 12 by default). The two
-                       nodes and the gateway use IDs of their own, since two senders of one ID with different
-                       contents collide after the arbitration field for ever
-=====================  ===========================================================================================
+=================================  =====================================================================================
+Case                               Shows
+=================================  =====================================================================================
+``classic_base``                   classic frames of 0 to 8 bytes both ways, sent bits against ``can_encode``, received
+                                   words against ``can_fifo_word0`` and the payload, the stamp within the end of the
+                                   control field plus 100 ns, the acknowledge, ``TX_FRAMES`` and ``RX_FRAMES``
+``classic_extended``               the same with 29-bit IDs, including 0 and 0x1FFFFFFF
+``remote_frames``                  remote frames with every DLC both ways, the DLC kept
+``fd_1m``                          FD frames of every length without BRS at 1 Mbit/s
+``fd_brs_5m``                      FD frames of every length with BRS at 5 Mbit/s, a header with ESI set sent with ESI
+                                   dominant by the error active channel, and a 10-byte frame sent as 12 bytes with zero
+                                   padding
+``fd_brs_2m``                      FD frames with BRS at 500 kbit/s and 2 Mbit/s (long list)
+``arbitration``                    a loss at the last ID bit with the retransmission after the winner, the winner
+                                   received, ``ARBITRATION`` counted, a base ID winning over an extended ID with the
+                                   same base part
+``one_shot``                       an unacknowledged one-shot frame sent once, released and counted in ``TX_ABANDONED``
+``error_stuff``                    a stuff error seen by the gateway alone: flag from the next bit, stuff code, REC, one
+                                   error frame counted, the repeated frame received once
+``error_crc``                      a CRC error, classic and FD with CRC-21: no acknowledge, flag after the ACK delimiter
+``error_form``                     a dominant CRC delimiter and a dominant ACK delimiter: flag from the next bit
+``error_ack``                      no acknowledge: flag from the ACK delimiter, TEC up by 8 per attempt and down by 1 on
+                                   success
+``error_bit``                      both bit errors while transmitting, and one in the data phase at 5 Mbit/s
+``error_passive``                  error passive at TEC 128, TEC held on ACK errors, recessive flag, 8 bits of suspend
+                                   transmission, ESI sent, active again after one success
+``bus_off``                        32 bit errors to bus off, no dominant bit for 128 x 11 recessive bits, then the frame
+                                   sent and both counters at 0
+``listen_only``                    frames between nodes received, TXD never dominant
+``loopback``                       internal loopback: nothing on the pin or the bus, the frames leave the FIFO
+``tdc_255ns``                      255 ns loop delay at 5 Mbit/s with compensation: frames without errors and the
+                                   measured delay in ``STATUS``, and errors once compensation is off
+``timing_refusal``                 data timings at 10 and 9 cycles less the jump width, share sums of 4096 and 4097
+                                   bytes
+``config_after_run``               configuration writes refused right after RUN is set and right after it is cleared,
+                                   then accepted once the channel is seen halted
+``shares``                         24 frames fill the uplink share and 32 the bus share, room flags, ``TX_LEVEL``, drops
+                                   counted for the full channel alone, every frame sent in write order
+``proto_reset``                    a proto reset while the gateway sends: TXD recessive, frames flushed and never
+                                   replayed, an uplink write and a register write in the first core cycle after the
+                                   reset, counters cleared, RUN kept, the new frame sent
+``full_load``                      all 16 channels busy both ways at once, no frame lost
+``rx_full``                        the router side holds off while 14 frames of 10 words arrive: every frame
+                                   acknowledged, the ones beyond the 1 KB FIFO (12, or 13 with words in the output
+                                   stage) dropped and counted, the stored ones delivered in order afterwards
+``stuff_boundaries``               FD frames of ID 0x7F4 with all-zero and all-one payloads, with and without BRS,
+                                   behind a 230 ns loop, so that stuff bits fall at the DLC and data field boundary,
+                                   both ways
+``soak``                           all 16 channels with random frames of every format both ways, loop delays of 100 to
+                                   250 ns, data at 5 or 2 Mbit/s, and a wrong bit seen by the gateway alone after 6 % of
+                                   the bus frames: every frame that completed on a bus received once and in order, every
+                                   written frame sent once and in order (``--frames N`` per channel and direction, 12 by
+                                   default). The two nodes and the gateway use IDs of their own, since two senders of
+                                   one ID with different contents collide after the arbitration field for ever
+``fd_ack_delimiter_dominant``      the node acknowledges the gateway's FD frame (BRS, 8 bytes, from the router port) in
+                                   the ACK slot and the ACK delimiter: the frame ends without an error flag and is sent
+                                   once, ``TX_FRAMES`` 1, ``BUS_ERRORS`` 0 and TEC 0
+``downstream_burst_within_share``  the uplink writer offers 108 classic 8-byte frames back to back, one decision every
+                                   three core cycles, which fill the reset uplink share of 1728 bytes exactly: none
+                                   dropped, ``UPLINK_DROPPED`` 0, ``TX_LEVEL`` 1728, every frame sent once and in order
+``error_flag_dominant_run``        seven rounds of a stuff error in the data field seen by the gateway alone, 15
+                                   dominant bits from the start of its flag, and the frame sent again: REC 17 higher
+                                   after each flag (1, 8 for the dominant first bit after the flag, 8 at the eighth) and
+                                   16 higher after each round, 113 after the seventh flag and still error active. An
+                                   eighth round of 22 dominant bits adds 25 (error passive at 137), and its good frame
+                                   sets REC to 127
+``drop_counts_all_channels``       every channel halted with shares of 72 bytes and its bus share filled, then 8 and 15
+                                   more frames to every channel, one every 13 core cycles: ``BUS_DROPPED`` of every
+                                   channel equals its drops (also in the 17-channel build)
+=================================  =====================================================================================
 
 Every frame that the gateway sends is compared bit for bit with ``can_encode`` and its TXD edges are checked against
 the bit grid of its own proto_clk up to the ACK slot, within 20 ns. The SOF bit may be longer by up to the loop delay
@@ -426,8 +452,9 @@ and 60 ns, because a transmitter hard-synchronizes on its own SOF as RXD shows i
 80 ns of the next bit boundary as the gateway sees it, and last six bits. A transmitter that sees an unexpected
 dominant edge may resynchronize on it, so after a bit error its flag may come up to SJW later.
 
-The testbench does not check overload frames, the reaction to a wrong fixed stuff bit, receive error counting beyond
-its first step, or what internal loopback returns on the receive side, which the specification does not give.
+The testbench does not check overload frames, the reaction to a wrong fixed stuff bit, receive error counting other
+than that of ``error_stuff`` and ``error_flag_dominant_run``, or what internal loopback returns on the receive side,
+which the specification does not give.
 Downstream frames are counted in the CAN transmit FIFOs through TX_LEVEL, and their words are not compared, which
 the unit testbench of the downstream path does. The FlexRay transmit queues are not built, so no downstream case
 routes to a FlexRay buffer. The receive reset cases follow the receiver's rule that the frame in the first RXC cycle

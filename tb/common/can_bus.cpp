@@ -546,7 +546,7 @@ void CanBus::gateway_txd(uint8_t level)
 
 void CanBus::update_bus()
 {
-    uint8_t level = gateway_on_bus_;
+    uint8_t level = gateway_on_bus_ && holds_ == 0;
     for (auto& node : nodes_) level &= node->driven();
     if (level == bus_level_) return;
     bus_level_ = level;
@@ -568,6 +568,18 @@ void CanBus::update_rxd()
     if (level == rxd_level_) return;
     rxd_level_ = level;
     if (set_rxd) set_rxd(level);
+}
+
+void CanBus::hold_dominant(uint64_t from, uint64_t to)
+{
+    timeline_.at(from, [this] {
+        holds_++;
+        update_bus();
+    });
+    timeline_.at(to, [this] {
+        holds_--;
+        update_bus();
+    });
 }
 
 void CanBus::force_gateway_view(size_t bit, uint8_t level)

@@ -221,6 +221,9 @@ public:
     void force_gateway_view(size_t bit, uint8_t level);
     void clear_forced() { force_pending_.clear(); }
 
+    // Drive the bus dominant from one time to another, whatever the nodes and the gateway send
+    void hold_dominant(uint64_t from, uint64_t to);
+
     // Frames the monitor has closed, oldest first
     std::function<void(const CanBusFrame&)> on_frame;
     std::vector<CanBusFrame> frames;
@@ -262,6 +265,7 @@ private:
     uint8_t rxd_bus_ = 1;
     uint8_t rxd_level_ = 1;
     int forced_level_ = -1;
+    unsigned holds_ = 0;
     std::vector<std::pair<size_t, uint8_t>> force_pending_;
     std::vector<std::pair<uint64_t, uint8_t>> gateway_changes_;
     std::vector<std::pair<uint64_t, uint8_t>> bus_changes_;

@@ -1,11 +1,13 @@
 # CAN unit testbench
 
 REPO    := $(abspath ../../..)
-BUILD   := $(REPO)/build/unit_can
+CHANNELS ?= 16
+BUILD   := $(REPO)/build/unit_can$(filter-out 16,$(CHANNELS))
 RTL     ?= $(REPO)/rtl
 JOBS    ?= 2
 TRACE   ?= 0
 CASES   := $(REPO)/tests/cases/can_unit
+CASE_LIST ?= $(CASES)/short.txt
 
 RTL_FILES = $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/wrap/*.sv) $(RTL)/router/gw_router_pkg.sv \
             $(RTL)/can/gw_can_pkg.sv $(filter-out %/gw_can_pkg.sv,$(wildcard $(RTL)/can/*.sv))
@@ -13,14 +15,14 @@ SOURCES   := $(wildcard *.cpp) $(REPO)/tb/common/can_bus.cpp
 HEADERS   := $(wildcard *.h) $(REPO)/tb/common/can_bus.h
 MODEL_LIB ?= $(REPO)/build/model/libgwmodel.a
 BINARY    := $(BUILD)/obj/tb_can
-CFLAGS    := -std=c++17 -O2 -I$(REPO)/model/include -I$(REPO)/tb/common -DVM_TRACE=$(TRACE)
-VFLAGS    := --cc --exe --build -j $(JOBS) -O2 --top-module gw_can -Wno-fatal -Wno-lint -Wno-style \
+CFLAGS    := -std=c++17 -O2 -I$(REPO)/model/include -I$(REPO)/tb/common -DVM_TRACE=$(TRACE) -DTB_CHANNELS=$(CHANNELS)
+VFLAGS    := --cc --exe --build -j $(JOBS) -O2 --top-module gw_can -GCHANNELS=$(CHANNELS) -Wno-fatal -Wno-lint -Wno-style \
              --x-assign unique --x-initial unique -CFLAGS "$(CFLAGS)" -Mdir $(BUILD)/obj
 ifeq ($(TRACE),1)
 VFLAGS += --trace-fst
 endif
 
-.PHONY: all build bus-check bus-check-flip sim long flip clean
+.PHONY: all build bus-check bus-check-flip sim sim17 long flip clean
 
 all: sim
 
@@ -46,7 +48,11 @@ build: $(BINARY)
 
 # Short list for CI, then the full-length list
 sim: bus-check $(BINARY)
-	bash run_cases.sh $(BINARY) $(CASES)/short.txt $(BUILD)/logs $(JOBS)
+	bash run_cases.sh $(BINARY) $(CASE_LIST) $(BUILD)/logs $(JOBS)
+
+# Build with the seventeenth channel and run its own list
+sim17:
+	$(MAKE) CHANNELS=17 CASE_LIST=$(CASES)/channels17.txt sim
 
 long: bus-check $(BINARY)
 	bash run_cases.sh $(BINARY) $(CASES)/long.txt $(BUILD)/logs $(JOBS)

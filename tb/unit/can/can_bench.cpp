@@ -131,6 +131,10 @@ Bench::Bench(const Options& options) : options_(options), random_(options.seed)
     context_ = std::make_unique<VerilatedContext>();
     context_->randReset(2);
     context_->randSeed(static_cast<int>(options.seed & 0x7FFFFFFF));
+
+    // Let a failed assertion in the design count as an error instead of ending the run, so the case's own checks
+    // still report what went wrong
+    context_->errorLimit(1 << 30);
 #if VM_TRACE
     if (!options.trace_file.empty()) context_->traceEverOn(true);
 #endif
@@ -355,12 +359,14 @@ void Bench::drive_core()
         set_port_bit(dut.rx_ready, c, !core_reset_ && !rx_hold && chance(random_) >= options_.rx_stall);
 
     // Bus writer: the room flags decide the destinations before the first word
+    // A frame dropped for every destination ends the cycle's decisions, so each drop gets its own pulse.
     uint32_t bus_dropped = 0;
     uint32_t uplink_dropped = 0;
     bus_valid_ = false;
     while (!bus_writes.empty() && !core_reset_) {
         Write& write = bus_writes.front();
         if (!write.decided) {
+            if (core_cycles_ < write.not_before) break;
             uint32_t room = 0;
             for (unsigned c = 0; c < CHANNELS; ++c)
                 if (port_bit(dut.bus_room, c)) room |= 1u << c;
@@ -371,7 +377,7 @@ void Bench::drive_core()
             for (uint32_t m = write.mask & ~write.effective_mask; m; m &= m - 1) writer_drops++;
             if (!write.effective_mask) {
                 bus_writes.pop_front();
-                continue;
+                break;
             }
         }
         bus_valid_ = true;
@@ -386,6 +392,7 @@ void Bench::drive_core()
     while (!uplink_writes.empty() && !core_reset_) {
         Write& write = uplink_writes.front();
         if (!write.decided) {
+            if (core_cycles_ < write.not_before) break;
             bool room = port_bit(dut.uplink_room, write.channel);
             if (write.wait_room && !room) break;
             write.decided = true;
@@ -393,7 +400,7 @@ void Bench::drive_core()
                 uplink_dropped |= 1u << write.channel;
                 writer_drops++;
                 uplink_writes.pop_front();
-                continue;
+                break;
             }
         }
         uplink_valid_ = true;
@@ -593,6 +600,12 @@ uint64_t Bench::time_base_at(uint64_t time) const
     double back = (static_cast<double>(now_) - static_cast<double>(time)) / core_period_;
     double value = static_cast<double>(time_base_) - back;
     return value < 0 ? 0 : static_cast<uint64_t>(value);
+}
+
+void Bench::check_assertions()
+{
+    uint64_t fired = static_cast<uint64_t>(context_->errorCount());
+    if (fired) fail(std::to_string(fired) + " simulation assertions of the design failed");
 }
 
 void Bench::check(bool condition, const std::string& what)

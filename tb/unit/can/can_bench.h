@@ -24,7 +24,11 @@
 
 namespace unit {
 
-constexpr unsigned CHANNELS = 16;
+#ifndef TB_CHANNELS
+#define TB_CHANNELS 16
+#endif
+
+constexpr unsigned CHANNELS = TB_CHANNELS;
 constexpr uint64_t PS_PER_NS = 1000;
 constexpr uint64_t PS_PER_US = 1000000;
 
@@ -98,6 +102,7 @@ struct Write {
     std::vector<uint64_t> words;
     bool check_room = true;   // drop for the channels without room like a proper writer, or write regardless
     bool wait_room = false;   // hold the frame until every destination has room
+    uint64_t not_before = 0;  // core cycle before which the writer does not decide the frame
     bool decided = false;
     uint32_t effective_mask = 0;
 };
@@ -177,6 +182,8 @@ public:
 
     // Time base value that the core domain showed at a past time
     uint64_t time_base_at(uint64_t time) const;
+    // Count the design's own simulation assertions as errors
+    void check_assertions();
     unsigned errors() const { return errors_; }
     unsigned checks() const { return checks_; }
     bool stopped() const { return stopped_; }

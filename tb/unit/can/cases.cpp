@@ -1225,6 +1225,227 @@ void case_soak(Bench& bench)
     bench.check(errored > 0, "errors were injected");
 }
 
+// The node acknowledges the gateway's FD frame for two bits, the ACK slot and the ACK delimiter. The transmitter
+// must take the second bit as part of the acknowledge and finish the frame without an error frame.
+void case_fd_ack_delimiter_dominant(Bench& bench)
+{
+    Link link = open_channel(bench, 10, MODE_FD, Timing{}, DATA_5M, 150000, 1);
+    CanFrame frame = make_frame(bench, 0x2D1, false, true, true, 8);
+    gwmodel::CanEncoded encoded = gwmodel::can_encode(frame);
+    size_t delimiter = encoded.crc_delimiter + 2;
+    link.bus.node(0).inject_dominant(delimiter, 1);
+    size_t from = link.bus.frames.size();
+    send_bus(bench, 1u << link.channel, frame);
+    bench.run_until([&] { return !gateway_frames(link.bus, from, false).empty(); }, 500 * PS_PER_US);
+    bench.run_for(300 * PS_PER_US);
+
+    // Check the bus saw a two-bit acknowledge and the gateway sent its frame once, to the last EOF bit
+    std::vector<const CanBusFrame*> attempts = gateway_frames(link.bus, from, false);
+    uint64_t one = bench.expected(1);
+    bench.check(attempts.size() == one, "fd_ack_delimiter_dominant: " + std::to_string(attempts.size()) +
+                                            " gateway attempts of the frame, expected " + std::to_string(one) +
+                                            " (no retransmission)");
+    if (attempts.empty()) return;
+    const CanBusFrame& record = *attempts[0];
+    bench.check(record.bus_bits.size() > delimiter && !record.bus_bits[delimiter - 1] && !record.bus_bits[delimiter],
+                "fd_ack_delimiter_dominant: ACK slot and ACK delimiter dominant on the bus");
+    std::string difference = tb::can_compare_gateway(record, frame);
+    bench.check(difference.empty(), "fd_ack_delimiter_dominant: gateway TXD against can_encode up to the last EOF "
+                                    "bit, no error flag: " + difference);
+
+    // Check the counters: one frame sent, no error frame, TEC untouched
+    uint32_t status = bench.read(link.channel, STATUS);
+    uint32_t sent = bench.read(link.channel, TX_FRAMES);
+    uint32_t errors = bench.read(link.channel, BUS_ERRORS);
+    bench.note("fd_ack_delimiter_dominant: STATUS " + hex(status) + ", TX_FRAMES " + std::to_string(sent) +
+               ", BUS_ERRORS " + std::to_string(errors));
+    bench.check(sent == 1, "fd_ack_delimiter_dominant: TX_FRAMES " + std::to_string(sent) + ", expected 1");
+    bench.check(errors == 0, "fd_ack_delimiter_dominant: BUS_ERRORS " + std::to_string(errors) + ", expected 0");
+    bench.check(status_tec(status) == 0 && status_state(status) == STATE_ACTIVE,
+                "fd_ack_delimiter_dominant: TEC " + std::to_string(status_tec(status)) + ", expected 0, error active");
+    uint32_t level = bench.read(link.channel, TX_LEVEL);
+    bench.check(level == 0, "fd_ack_delimiter_dominant: frame released (TX_LEVEL " + hex(level) + ")");
+}
+
+// The downstream writer offers 108 classic 8-byte frames back to back, one decision every three core cycles.
+// Each frame takes two words, so the burst fills the reset uplink share of 1728 bytes exactly and lies within
+// the token bucket's burst. None may be dropped.
+void case_downstream_burst_within_share(Bench& bench)
+{
+    Link link = open_channel(bench, 3, MODE_FD);
+    uint32_t shares = bench.read(link.channel, SHARES);
+    bench.check((shares & 0x1FFF) == 1728, "downstream_burst_within_share: uplink share " +
+                                               std::to_string(shares & 0x1FFF) + " bytes after reset, expected 1728");
+    constexpr unsigned FRAMES = 108;
+    std::vector<CanFrame> frames;
+    uint64_t start = bench.core_cycle() + 4;
+    uint64_t words_before = bench.uplink_words_taken;
+    for (unsigned i = 0; i < FRAMES; ++i) {
+        frames.push_back(make_frame(bench, 0x100 + i, false, false, false, 8));
+        Write write;
+        write.channel = link.channel;
+        write.words = tx_words(frames.back(), false);
+        write.not_before = start + 3 * i;
+        bench.uplink_writes.push_back(write);
+    }
+    bench.note("downstream_burst_within_share: " + std::to_string(FRAMES) + " frames of 16 bytes offered");
+    bench.run_until([&] { return bench.idle_writers(); }, 50 * PS_PER_US);
+    bench.check(bench.idle_writers(), "downstream_burst_within_share: the writer finished the burst");
+
+    // Check that every frame was taken and the share holds all of them
+    uint64_t dropped_by_writer = bench.writer_drops;
+    uint64_t words = bench.uplink_words_taken - words_before;
+    uint32_t level = bench.read(link.channel, TX_LEVEL);
+    uint32_t dropped = bench.read(link.channel, UPLINK_DROPPED);
+    bench.note("downstream_burst_within_share: " + std::to_string(words) + " words taken, " +
+               std::to_string(dropped_by_writer) + " frames dropped for want of room, UPLINK_DROPPED " +
+               std::to_string(dropped) + ", TX_LEVEL " + hex(level));
+    uint64_t none = bench.expected(0);
+    bench.check(dropped_by_writer == none,
+                "downstream_burst_within_share: " + std::to_string(dropped_by_writer) +
+                    " frames within the uplink share dropped for want of room, expected " + std::to_string(none));
+    bench.check(dropped == 0, "downstream_burst_within_share: UPLINK_DROPPED " + std::to_string(dropped) +
+                                  ", expected 0");
+    bench.check(words == 2 * FRAMES, "downstream_burst_within_share: " + std::to_string(words) +
+                                         " words taken, expected " + std::to_string(2 * FRAMES));
+    bench.check((level & 0x1FFF) == 1728, "downstream_burst_within_share: uplink share holds " +
+                                              std::to_string(level & 0x1FFF) + " bytes, expected 1728");
+
+    // Check that every frame goes out once and in order
+    expect_gateway_frames(link, frames, 140 * FRAMES + 500);
+    bench.check(bench.read(link.channel, TX_FRAMES) == FRAMES, "downstream_burst_within_share: TX_FRAMES counts "
+                                                               "every frame");
+}
+
+// Each round the gateway sees a stuff error in the data field of a node's frame and sends an active error flag,
+// the bus stays dominant for 15 bits from the start of that flag, and the node then sends the frame again. A
+// receiver adds 1 for the error, 8 for the dominant first bit after its flag and 8 at the eighth dominant bit
+// after it, and takes 1 for the good frame: 17 up in the error and 16 a round. An eighth round holds the bus for
+// 22 bits, which adds 8 once more at the sixteenth dominant bit after the flag.
+void case_error_flag_dominant_run(Bench& bench)
+{
+    Link link = open_channel(bench, 6, MODE_FD, Timing{}, DATA_5M, 150000, 1);
+    CanFrame frame = make_frame(bench, 0x2B5, false, false, false, 8);
+    for (uint8_t& byte : frame.data) byte = 0;
+    gwmodel::CanEncoded encoded = gwmodel::can_encode(frame);
+    size_t bit = 0;
+    tb::CanFrameReader reader;
+    for (size_t i = 0; i < encoded.bits.size() && !bit; ++i) {
+        tb::CanFrameReader::Step step = reader.push(encoded.bits[i]);
+        if (step.stuff_bit && step.field == tb::CanField::data) bit = i;
+    }
+    bench.check(bit > 0, "error_flag_dominant_run: the frame has a stuff bit in its data field");
+    double bit_ps = link.bus.setup().nominal.bit_ps;
+
+    unsigned expected_rec = 0;
+    for (unsigned round = 1; round <= 8 && !bench.stopped(); ++round) {
+        std::string where = "error_flag_dominant_run round " + std::to_string(round);
+        unsigned dominant = round <= 7 ? 15 : 22;
+
+        // Send the frame with the gateway's view of one data stuff bit turned over
+        uint64_t begin = bench.now();
+        size_t received = bench.received[link.channel].size();
+        link.bus.force_gateway_view(bit, encoded.bits[bit - 1]);
+        link.bus.node(0).queue.push_back({frame, 0, false});
+        bool flagged = bench.run_until([&] { return link.bus.gateway_fall_after(begin) != UINT64_MAX; },
+                                       400 * PS_PER_US);
+        bench.check(flagged, where + ": the gateway sends an error flag");
+        if (!flagged) return;
+
+        // Hold the bus dominant from the start of the flag on the bus
+        uint64_t flag = link.bus.gateway_fall_after(begin) + link.bus.tx_delay();
+        uint64_t hold_end = flag + static_cast<uint64_t>(dominant * bit_ps);
+        link.bus.hold_dominant(flag, hold_end);
+        bench.run_until([&] { return bench.now() >= hold_end + 5 * PS_PER_US; }, 100 * PS_PER_US);
+        uint32_t status = bench.read(link.channel, STATUS);
+        unsigned after_flag = dominant - 6;
+        expected_rec += 1 + 8 + 8 * (after_flag / 8);
+        unsigned want = round == 1 ? static_cast<unsigned>(bench.expected(expected_rec)) : expected_rec;
+        unsigned state = want > 127 ? STATE_PASSIVE : STATE_ACTIVE;
+        std::string seen = " after the flag and " + std::to_string(after_flag) + " dominant bits";
+        bench.note(where + ":" + seen + " STATUS " + hex(status));
+        bench.check(status_last_error(status) == LEC_STUFF, where + ": last error code stuff (" + hex(status) + ")");
+        bench.check(status_rec(status) == want && status_state(status) == state,
+                    where + ": REC " + std::to_string(status_rec(status)) + seen + ", expected " +
+                        std::to_string(want) + (state == STATE_ACTIVE ? " and error active" : " and error passive") +
+                        " (STATUS " + hex(status) + ")");
+
+        // The node sends the frame again, and the gateway takes it
+        bool taken = bench.run_until([&] { return bench.received[link.channel].size() > received; },
+                                     400 * PS_PER_US);
+        bench.check(taken, where + ": the repeated frame reaches the router side");
+        if (taken) check_received(link, frame, nullptr);
+        bench.run_for(5 * PS_PER_US);
+        status = bench.read(link.channel, STATUS);
+        expected_rec = expected_rec > 127 ? 127 : expected_rec - 1;
+        bench.check(status_rec(status) == expected_rec && status_state(status) == STATE_ACTIVE,
+                    where + ": REC " + std::to_string(status_rec(status)) + " after the good frame, expected " +
+                        std::to_string(expected_rec) + " and error active (STATUS " + hex(status) + ")");
+    }
+    uint32_t errors = bench.read(link.channel, BUS_ERRORS);
+    bench.check(errors == 8, "error_flag_dominant_run: BUS_ERRORS " + std::to_string(errors) + ", expected 8");
+}
+
+// Every channel is halted with shares of 72 bytes, and one router frame to every channel fills each bus share.
+// Further frames to every channel follow at the router's pace, one every 13 core cycles, and every channel must
+// count each of its drops.
+void case_drop_counts_all_channels(Bench& bench)
+{
+    uint32_t all = (1u << CHANNELS) - 1;
+    for (unsigned c = 0; c < CHANNELS; ++c)
+        bench.check(bench.write(c, SHARES, 72 | 72u << 16), "drop_counts_all_channels: SHARES of channel " +
+                                                                std::to_string(c) + " written");
+    bench.run_for(2 * PS_PER_US);
+    send_bus(bench, all, make_frame(bench, 0x0C4, false, false, false, 8));
+    bench.run_until([&] { return bench.idle_writers(); }, 20 * PS_PER_US);
+    bench.run_for(1 * PS_PER_US);
+    unsigned full = 0;
+    for (unsigned c = 0; c < CHANNELS; ++c) full += bench.bus_room(c) ? 0 : 1;
+    bench.check(full == CHANNELS, "drop_counts_all_channels: " + std::to_string(full) + " of " +
+                                      std::to_string(CHANNELS) + " bus shares without room after the first frame");
+
+    // Two bursts, 8 frames and then 15, so the totals pass through both ends of the range
+    unsigned total = 0;
+    for (unsigned burst : {8u, 15u}) {
+        uint64_t start = bench.core_cycle() + 4;
+        uint64_t drops_before = bench.writer_drops;
+        for (unsigned i = 0; i < burst; ++i) {
+            Write write;
+            write.mask = all;
+            write.words = tx_words(make_frame(bench, 0x0C5 + total + i, false, false, false, 8), true);
+            write.not_before = start + 13 * i;
+            bench.bus_writes.push_back(write);
+        }
+        total += burst;
+        bench.note("drop_counts_all_channels: " + std::to_string(burst) + " frames to every channel, one every "
+                   "13 core cycles");
+        bench.run_until([&] { return bench.idle_writers(); }, 20 * PS_PER_US);
+        bench.run_for(2 * PS_PER_US);
+        bench.check(bench.writer_drops - drops_before == uint64_t{burst} * CHANNELS,
+                    "drop_counts_all_channels: the writer dropped " + std::to_string(bench.writer_drops - drops_before) +
+                        " destinations, expected " + std::to_string(burst * CHANNELS));
+
+        // Check every channel's count against its drops
+        unsigned wrong = 0;
+        for (unsigned c = 0; c < CHANNELS; ++c) {
+            uint32_t counted = bench.read(c, BUS_DROPPED);
+            uint32_t want = c == 0 && burst == 8 ? static_cast<uint32_t>(bench.expected(total)) : total;
+            if (counted != want) wrong++;
+            bench.check(counted == want, "drop_counts_all_channels: channel " + std::to_string(c) + " BUS_DROPPED " +
+                                             std::to_string(counted) + " after " + std::to_string(want) + " drops");
+            bench.check(bench.read(c, UPLINK_DROPPED) == 0, "drop_counts_all_channels: channel " + std::to_string(c) +
+                                                                " UPLINK_DROPPED 0");
+        }
+        bench.note("drop_counts_all_channels: " + std::to_string(CHANNELS - wrong) + " of " +
+                   std::to_string(CHANNELS) + " channels count " + std::to_string(total) + " drops");
+    }
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+        uint32_t level = bench.read(c, TX_LEVEL);
+        bench.check(level == 16u << 16, "drop_counts_all_channels: channel " + std::to_string(c) +
+                                            " holds the first frame alone (TX_LEVEL " + hex(level) + ")");
+    }
+}
+
 }  // namespace
 
 const std::vector<Case>& cases()
@@ -1256,6 +1477,10 @@ const std::vector<Case>& cases()
         {"rx_full", case_rx_full},
         {"stuff_boundaries", case_stuff_boundaries},
         {"soak", case_soak},
+        {"fd_ack_delimiter_dominant", case_fd_ack_delimiter_dominant},
+        {"downstream_burst_within_share", case_downstream_burst_within_share},
+        {"error_flag_dominant_run", case_error_flag_dominant_run},
+        {"drop_counts_all_channels", case_drop_counts_all_channels},
     };
     return list;
 }

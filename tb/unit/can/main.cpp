@@ -64,6 +64,7 @@ int main(int argc, char** argv)
     unit::Bench bench(options);
     bench.power_up();
     selected->run(bench);
+    bench.check_assertions();
     if (options.dump) bench.dump_buses();
     bool passed = bench.errors() == 0 && bench.checks() > 0 && !bench.stopped();
     if (options.flip && !bench.flipped()) {
