@@ -41,7 +41,9 @@ accumulator, so a ppm offset never drifts by rounding. A progress line is printe
 
 Two signals are read inside the design, both through ``tb/top/gw_top.vlt``: the domain resets of ``gw_subsystem``
 and the arrival strobe of ``gw_router_top`` (``arrival_valid``, ``arrival_priority``, ``arrival_source``,
-``arrival_size``). Everything else is observed at the pins.
+``arrival_size``). The internal ``core_clk`` and ``proto_clk`` are counted as well, the first by the kernel and the
+second by ``dr10_pll_offset`` and by ``rate_correction_applied``, which measures the gateway's cycle in microticks of
+its own clock. Everything else is observed at the pins.
 
 Models
 ~~~~~~
@@ -67,7 +69,8 @@ RGMII PHY           one per uplink, on the receive pins: RXC at 125 MHz with its
                     after a gap of 12 idle bytes, or in the next RXC cycle when a case asks for it. Stopping
                     RXC cuts the frame on the wire and leaves the pins idle
 FlexRay cluster     nodes with their own oscillator (up to 150 ppm) and schedule offset (up to 150 ns) on a
-                    cluster time with its own rate. Two coldstart nodes send sync and startup frames in
+                    cluster time with its own rate. A node can also be given a drift, a rate at which its
+                    schedule runs away from the cluster time. Two coldstart nodes send sync and startup frames in
                     slots 1 and 2. Frames come from the model's encoder, the bus is the wired-AND of the nodes
                     and of the gateway's TxD while TxEN is low, and RxD follows it after 100 ns
 Gateway frames      TxD between the edges of TxEN is sampled eight times a bit and decoded by the model
@@ -147,12 +150,16 @@ Case                           Shows
 ``host_trace_page_read``       a trace read of two pages from the SDRAM ring: two framed 1031-byte packets with
                                status 0, then the reply of the read sent after it (the pages were never written,
                                so their contents are not compared)
+``filter_frame_reserved``      FILTER_FRAME of every cluster written with all ones reads 0x87FF07FF, its
+                               reserved bits alone read 0, and FILTER_MESSAGE keeps all 32 bits
 ``reset_pin``                  core reset by the pin during commands, scratch cleared, first access answered
 ``reset_host_clock``           CLKOUT lost in mid-command: host reset alone, the write in flight lands at most
                                once and its reply never comes, no replay, loss counted
 ``reset_host_register``        host reset by register holds until a core reset, then the first access works
 ``reset_rx_clock``             RXC 0 lost: rx0 alone reset, rejoin time kept, loss counted
 ``reset_register_domains``     proto, rx1 and sdram each reset alone by register, first access after each
+``loss_count_power_up``        LOSS_COUNT reads 0 after power-up, 100 µs later and after a reset by the pin,
+                               because no clock and no PLL lock was lost
 ``flexray_uplink``             integration of four clusters, all routed traffic bit for bit, order of priority
                                A, bulk B, priority C from one source (DR-3), message IDs in long headers (DR-2),
                                the long dynamic frame alone (DR-6), secured frames on both channels, CRC and
@@ -192,6 +199,23 @@ Case                           Shows
                                and the new one after it, both channels alike, the switch cycles show both
                                outcomes, no secured frame fails (FAIL_A and FAIL_B 0) and all are routed
                                (long run)
+``secured_key_missing``        cluster 0 with 6 static slots of 27 MT and 12-byte payloads, the gateway (no sync
+                               node) owning slots 3 to 6 on both channels: slot 3 secured under a key slot that
+                               is never written, slots 4 and 5 plain, slot 6 secured under a loaded key. Over
+                               11 cycles in normal active slot 3 carries only null frames, slots 4 to 6 their
+                               data and slot 6 its tag with the freshness value one step up, TAGS_LATE and
+                               NULL_FRAMES (each channel) rise by 11, FRAMES_STAGED by 33, TAGS_STAGED by 11
+                               and SNAPSHOTS_MISSED not at all. Once the key is loaded, slot 3 carries tags
+                               under it
+``rate_correction_applied``    four clusters of 6 static slots of 15 MT in a 106 MT cycle of 4240 microticks, the
+                               gateway a sync node in slot 6 with pClusterDriftDamping 0. The three sync nodes
+                               run 1.3 to 1.6, 2.3 to 2.6 and 3.3 to 3.6 microticks a cycle slow and 2.3 to 2.6
+                               fast, with pRateCorrectionOut 2, 3, 4 and 3. Every gateway reaches normal active
+                               within 16 cycles. Over the next 12 cycles the spacing of its slot 6 frames from
+                               an even cycle to the next odd cycle, counted in proto_clk edges, is the nominal
+                               cycle plus the rate term R of CORRECTION within half a microtick, R settles at
+                               the two whole numbers next to the drift, and SYNC counts no sync loss and no
+                               clipped term
 ``trace_readout``              four clusters for two cycles, the capture enabled and stopped while every bus is
                                quiet: every frame on the buses appears once as a record, RECORDS equals the
                                records decoded and nothing is dropped

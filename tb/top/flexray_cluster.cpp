@@ -40,6 +40,16 @@ uint64_t FlexRayCluster::scaled(int64_t cycle_ns) const
     return static_cast<uint64_t>(std::llround(static_cast<double>(cycle_ns) * 1000.0 * scale_));
 }
 
+uint64_t FlexRayCluster::node_time(const FlexRayNode& node, uint64_t cluster_ps) const
+{
+    // Let the node's own schedule run away from the cluster time at its drift rate
+    int64_t time = static_cast<int64_t>(cluster_ps) + node.offset_ns * 1000;
+    if (node.drift_ppm != 0.0) {
+        time += std::llround(static_cast<double>(cluster_ps - start_ps_) * node.drift_ppm * 1e-6);
+    }
+    return static_cast<uint64_t>(time);
+}
+
 uint64_t FlexRayCluster::cycle_start_ps(uint64_t cycle_index) const
 {
     return start_ps_ + scaled(gwmodel::cycle_start_ns(parameters_, cycle_index));
@@ -116,7 +126,7 @@ void FlexRayCluster::run_cycle(uint64_t cycle_index)
             frame.payload = random_payload(static_payload_bytes);
         }
 
-        uint64_t start = static_action_point_ps(cycle_index, setup.slot) + node.offset_ns * 1000;
+        uint64_t start = node_time(node, static_action_point_ps(cycle_index, setup.slot));
         double bit_ps = parameters_.bit_ns * 1000.0 * (1.0 + node.ppm * 1e-6);
         for (unsigned channel = 0; channel < 2; channel++) {
             if (!(setup.channels & (1u << channel))) continue;
@@ -187,7 +197,7 @@ void FlexRayCluster::run_cycle(uint64_t cycle_index)
             int64_t dts_bits = (timing.dts_end_ns - timing.frame_end_ns) / parameters_.bit_ns - 1;
             coding.dts_low_bits = static_cast<unsigned>(std::max<int64_t>(1, dts_bits));
 
-            uint64_t start = cycle_start_ps(cycle_index) + scaled(timing.action_point_ns) + node.offset_ns * 1000;
+            uint64_t start = node_time(node, cycle_start_ps(cycle_index) + scaled(timing.action_point_ns));
             double bit_ps = parameters_.bit_ns * 1000.0 * (1.0 + node.ppm * 1e-6);
             for (unsigned channel = 0; channel < 2; channel++) {
                 if (!(setup->channels & (1u << channel))) continue;

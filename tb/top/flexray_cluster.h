@@ -16,6 +16,7 @@ namespace tb {
 struct FlexRayNode {
     double ppm = 0.0;
     int64_t offset_ns = 0;
+    double drift_ppm = 0.0;         // schedule rate against the cluster time, not removed by the node's correction
 };
 
 // A static frame that one node sends
@@ -135,6 +136,7 @@ private:
     void drive(unsigned channel, unsigned driver, uint8_t level);
     void watch_gateway();
     uint64_t scaled(int64_t cycle_ns) const;
+    uint64_t node_time(const FlexRayNode& node, uint64_t cluster_ps) const;
     gwmodel::Bytes random_payload(unsigned bytes);
 
     Bench& bench_;

@@ -15,7 +15,8 @@ std::vector<uint32_t> engine_parameter_words(const EngineSetup& setup)
     uint32_t cycle_microticks = cluster.cycle * micro_per_macro;
 
     // Leave the rate correction room for 600 ppm, and start the offset correction one macrotick into the NIT
-    uint32_t rate_limit = std::max<uint32_t>(16, cycle_microticks * 6 / 10000);
+    uint32_t rate_limit = setup.rate_correction_out ? setup.rate_correction_out
+                                                    : std::max<uint32_t>(16, cycle_microticks * 6 / 10000);
     uint32_t offset_start = cluster.cycle - cluster.network_idle_time + 1;
     return {
         3,
@@ -38,7 +39,7 @@ std::vector<uint32_t> engine_parameter_words(const EngineSetup& setup)
         setup.propagation_ns / 25,
         160,
         rate_limit,
-        1,
+        setup.cluster_drift_damping,
         2,
     };
 }

@@ -25,6 +25,7 @@ constexpr uint32_t FR_PARAMETERS = 0x0100;
 constexpr uint32_t FR_TX_SLOT = 0x0200;
 constexpr uint32_t FR_STATIC_RECEIVE = 0x0300;
 constexpr uint32_t FR_FILTER = 0x0400;
+constexpr uint32_t FR_FILTER_FRAME = 0x0404;
 constexpr uint32_t BM_CONTROL = 0x1000;
 constexpr uint32_t BM_SNAPSHOT_LEAD = 0x1004;
 constexpr uint32_t BM_STATUS = 0x1008;
@@ -35,6 +36,7 @@ constexpr uint32_t BM_FAIL_A = 0x1028;
 constexpr uint32_t BM_FRAMES_STAGED = 0x1030;
 constexpr uint32_t BM_TAGS_STAGED = 0x1034;
 constexpr uint32_t BM_TAGS_LATE = 0x1038;
+constexpr uint32_t BM_SNAPSHOTS_MISSED = 0x103C;
 constexpr uint32_t BM_ECC_CORRECTED = 0x1040;
 constexpr uint32_t BM_ECC_DOUBLE = 0x1044;
 constexpr uint32_t BM_TRACE_RECORDS = 0x104C;
@@ -100,6 +102,8 @@ struct EngineSetup {
     bool sync_node = true;
     unsigned static_payload_bytes = 8;
     unsigned propagation_ns = 100;
+    unsigned rate_correction_out = 0;      // microticks a cycle, 0 for room for 600 ppm
+    unsigned cluster_drift_damping = 1;
     std::vector<TransmitSlot> transmit_slots;
     uint64_t static_receive[2] = {0, 0};   // bit s-1 for slot s
     std::vector<ReceiveFilter> filters;

@@ -7,8 +7,8 @@ namespace tb {
 std::vector<TestCase> all_tests()
 {
     std::vector<TestCase> cases;
-    for (auto group : {selftest_tests, host_tests, uplink_tests, uplink_rx_tests, flexray_tests, reset_tests,
-                       can_tests, trace_tests}) {
+    for (auto group : {selftest_tests, host_tests, uplink_tests, uplink_rx_tests, flexray_tests, flexray_node_tests,
+                       reset_tests, can_tests, trace_tests}) {
         std::vector<TestCase> more = group();
         cases.insert(cases.end(), more.begin(), more.end());
     }

@@ -18,6 +18,7 @@ std::vector<TestCase> host_tests();
 std::vector<TestCase> uplink_tests();
 std::vector<TestCase> uplink_rx_tests();
 std::vector<TestCase> flexray_tests();
+std::vector<TestCase> flexray_node_tests();
 std::vector<TestCase> reset_tests();
 std::vector<TestCase> selftest_tests();
 std::vector<TestCase> can_tests();

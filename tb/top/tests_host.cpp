@@ -2,6 +2,7 @@
 
 #include <cstdio>
 
+#include "gateway_config.h"
 #include "tests.h"
 
 namespace tb {
@@ -181,6 +182,38 @@ void host_trace_page_read(Board& board)
     }
 }
 
+// FILTER_FRAME holds bits 10:0, 26:16 and 31, and its reserved bits read as zero
+void filter_frame_reserved(Board& board)
+{
+    Bench& bench = board.bench;
+    HostPort& host = board.host;
+    if (!board.power_up()) return;
+
+    for (unsigned cluster = 0; cluster < 4; cluster++) {
+        std::string name = "cluster " + std::to_string(cluster) + " ";
+        bool halted = bench.run_until(
+            [&] { return (host.reg_read(cluster_register(cluster, FR_STATE)) >> 16) & 1; }, 50 * PS_PER_US);
+        bench.check(halted, name + "engine reports halted after power-up");
+
+        // Write every bit, then only the reserved bits, then a pattern of the fields
+        struct Pattern {
+            uint32_t written, expected;
+        };
+        for (const Pattern& pattern : {Pattern{0xFFFFFFFF, 0x87FF07FF}, Pattern{0x7800F800, 0x00000000},
+                                       Pattern{0x80050003, 0x80050003}}) {
+            host.reg_write(cluster_register(cluster, FR_FILTER_FRAME), pattern.written);
+            expect_value(bench, name + "FILTER_FRAME written with " + hex32(pattern.written),
+                         host.reg_read(cluster_register(cluster, FR_FILTER_FRAME)), pattern.expected);
+        }
+
+        // FILTER_MESSAGE has no reserved bit
+        host.reg_write(cluster_register(cluster, FR_FILTER), 0xFFFFFFFF);
+        expect_value(bench, name + "FILTER_MESSAGE written with 0xFFFFFFFF",
+                     host.reg_read(cluster_register(cluster, FR_FILTER)), 0xFFFFFFFF);
+    }
+    bench.note("filter registers of four clusters read back");
+}
+
 }  // namespace
 
 std::vector<TestCase> host_tests()
@@ -189,6 +222,7 @@ std::vector<TestCase> host_tests()
         {"host_registers", 2000, host_registers},
         {"host_stalls", 8000, host_stalls},
         {"host_trace_page_read", 4000, host_trace_page_read},
+        {"filter_frame_reserved", 2000, filter_frame_reserved},
     };
 }
 

@@ -213,6 +213,33 @@ void reset_host_register(Board& board)
     check_first_access(board, access, 0, "host register reset cleared by the reset pin");
 }
 
+// No clock or PLL lock is lost in this run, so every byte of LOSS_COUNT stays 0
+void loss_count_power_up(Board& board)
+{
+    Bench& bench = board.bench;
+    HostPort& host = board.host;
+    if (!board.power_up()) return;
+
+    // Read the counts after power-up and again once every clock has run a while
+    uint32_t losses = host.reg_read(REG_LOSS_COUNT);
+    bench.check(losses == 0, "LOSS_COUNT reads " + hex32(losses) + " after power-up, expected 0");
+    bench.run_for(100 * PS_PER_US);
+    losses = host.reg_read(REG_LOSS_COUNT);
+    bench.check(losses == 0, "LOSS_COUNT reads " + hex32(losses) + " 100 us after power-up, expected 0");
+
+    // A reset by the pin leaves the PLLs locked, so the counts restart from 0 and stay there
+    board.pulse_reset_pin(1 * PS_PER_US);
+    bench.run_for(2 * PS_PER_US);
+    board.usb.flush_to_device();
+    board.usb.from_device().clear();
+    bool up = bench.run_until([&board] { return board.resets_released().host; }, 500 * PS_PER_US);
+    bench.check(up, "host domain out of reset after the reset pin");
+    bench.run_for(20 * PS_PER_US);
+    bench.check(board.resets_released().proto, "proto domain out of reset after the reset pin");
+    losses = host.reg_read(REG_LOSS_COUNT);
+    bench.check(losses == 0, "LOSS_COUNT reads " + hex32(losses) + " after the reset pin, expected 0");
+}
+
 }  // namespace
 
 std::vector<TestCase> reset_tests()
@@ -223,6 +250,7 @@ std::vector<TestCase> reset_tests()
         {"reset_rx_clock", 3000, reset_rx_clock},
         {"reset_register_domains", 4000, reset_register_domains},
         {"reset_host_register", 3000, reset_host_register},
+        {"loss_count_power_up", 1000, loss_count_power_up},
     };
 }
 
