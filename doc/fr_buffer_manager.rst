@@ -39,6 +39,7 @@ Port                                    Dir   Width            Meaning
 ``core_clk``, ``core_rst_n``            in    1                core clock and reset
 ``time_base``                           in    64               core time base, stamped into each entry
 ``static_slots``                        in    11               gNumberOfStaticSlots
+``key_ready``                           in    16               ready flags of the key store, per slot
 ``stg_*``, ``desc_*``, ``staging_up``   both  2 x 64, 2 x 32   receive staging of the engine
 ``txs_*``                               both  2 x 64           transmit staging of the engine
 ``slot_event_*``                        both  1, 6, 11         slot events, always taken (ready is high)
@@ -114,9 +115,11 @@ the first one is at the top, so they are compared with the tag in place. The fra
 bytes of the tag match, *F* > *L*, the key did not change during the message and no double-bit error was read.
 After the commit the verifier writes the status byte of word 0 with a byte-enable write (verdict_done,
 verdict_pass, ecc_error), and on a pass it writes *F* to 0x840 + *i*. A secured frame whose trailer is longer than
-its payload, whose TFV exceeds 8, or whose tag has not come 8191 cycles after the commit fails. When a frame is
-abandoned or times out in the cycle in which the CMAC context takes its start, the verifier aborts the context as
-well, because the context would otherwise wait for that message and refuse every later start.
+its payload, whose TFV exceeds 8, or whose tag has not come 8191 cycles after the commit fails. A frame whose key
+slot holds no ready key fails as well, without a start of the CMAC context, which would hold its first block until
+the key is activated. When a frame is abandoned or times out in the cycle in which the CMAC context takes its start,
+the verifier aborts the context as well, because the context would otherwise wait for that message and refuse every
+later start.
 
 Transmit snapshot
 ~~~~~~~~~~~~~~~~~
@@ -136,8 +139,11 @@ target cycle, nfi set, ppi and sync from the buffer) and the payload words assem
 the last TFV bytes of the freshness value and the first TMAC bytes of the tag.
 
 If a slot event at or after the target slot arrives before staging starts, the frame is not staged and is counted in
-``tags_late``, so the engine sends a null frame. A double-bit error in a buffer word or the counter, an aborted
-increment and a key change during the tag also leave the frame unstaged.
+``tags_late``, so the engine sends a null frame. A tag still being computed at that event is abandoned and the CMAC
+transmit context aborted, so no snapshot waits past its target slot. A secured buffer whose key slot holds no ready
+key when its copy ends is counted in ``tags_late`` at once, with its freshness counter unchanged. A double-bit error
+in a buffer word or the counter, an aborted increment and a key change during the tag also leave the frame
+unstaged.
 
 Host access against a snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +393,7 @@ The named cases run with ``make cases`` and fail on a corrupted expected value w
 faults`` plants three verifier faults (the original start-cycle abandon, a MAC count cut to 4 bits, the 16th MAC
 byte not compared), and each is caught by one of the cases.
 
-Not covered yet: an ECC error on a ring word read by the verifier or the router stream, a key that is never written
-(the 8191-cycle time-out), the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count differs from the header
-length, a four-state run, and a time-out in the cycle in which the CMAC context takes its start (only abandons
-are forced there).
+Not covered yet: an ECC error on a ring word read by the verifier or the router stream, a key slot that holds no
+ready key on either side, the 8191-cycle time-out, the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count
+differs from the header length, a four-state run, and a time-out in the cycle in which the CMAC context takes its
+start (only abandons are forced there).

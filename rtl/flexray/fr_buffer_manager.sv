@@ -9,6 +9,7 @@ module fr_buffer_manager
   input  logic           core_rst_n,
   input  logic [63:0]    time_base,
   input  logic [10:0]    static_slots,
+  input  logic [15:0]    key_ready,
 
   // Engine staging and slot events
   input  logic           stg_valid [2],
@@ -260,7 +261,7 @@ module fr_buffer_manager
     assign wr_increment[c]   = 1'b0;
 
     fr_secoc_verify #(.CHANNEL(c)) verify (
-      .core_clk, .core_rst_n, .enable(verify_enable),
+      .core_clk, .core_rst_n, .enable(verify_enable), .key_ready,
       .frame_start(verify_start[c]), .frame_id(verify_frame_id[c]), .payload_words(verify_payload_words[c]),
       .entry_start(verify_entry_start[c]), .words_done(verify_words_done[c]),
       .frame_commit(verify_commit[c]), .commit_status(verify_status[c]), .frame_abandon(verify_abandon[c]),
@@ -289,7 +290,7 @@ module fr_buffer_manager
 
   // Transmit snapshots
   fr_snapshot snapshot (
-    .core_clk, .core_rst_n, .enable(transmit_enable), .lead, .static_slots,
+    .core_clk, .core_rst_n, .enable(transmit_enable), .lead, .static_slots, .key_ready,
     .slot_event_valid, .slot_event_ready, .slot_event_cycle, .slot_event_slot,
     .lock_request, .lock_buffer, .lock_granted,
     .rd_req(rd_req[SNAPSHOT]), .rd_addr(rd_addr[SNAPSHOT]), .rd_grant(rd_grant[SNAPSHOT]),

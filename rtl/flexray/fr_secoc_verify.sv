@@ -9,6 +9,7 @@ module fr_secoc_verify
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          enable,
+  input  logic [15:0]   key_ready,
 
   // Ring writer
   input  logic          frame_start,
@@ -371,8 +372,10 @@ module fr_secoc_verify
           end
 
           // Start the CMAC context
+          // A frame whose key slot holds no ready key fails without a start. The context would hold its first
+          // block until the key is activated, and the ring takes no further frame while the verifier waits.
           VERIFY_START: begin
-            if (length_bad || ecc_bad) begin
+            if (length_bad || ecc_bad || !key_ready[matched.key_index]) begin
               state <= VERIFY_COMMIT;
             end else if (!cmac_start_valid) begin
               cmac_start_valid <= 1'b1;

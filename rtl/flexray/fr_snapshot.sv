@@ -8,6 +8,7 @@ module fr_snapshot
   input  logic          enable,
   input  logic [10:0]   lead,
   input  logic [10:0]   static_slots,
+  input  logic [15:0]   key_ready,
 
   // Slot events
   input  logic          slot_event_valid,
@@ -98,6 +99,7 @@ module fr_snapshot
   logic [5:0]   target_cycle;
   logic [10:0]  target_slot;
   logic         late;
+  logic         tagging;
   logic [11:0]  event_sum;
   logic         event_static;
 
@@ -368,12 +370,17 @@ module fr_snapshot
         end
 
         // Copy the buffer words, the whole payload or the authentic PDU only
+        // A secured buffer whose key slot holds no ready key is dropped as late here, before its counter moves,
+        // because the CMAC context would hold its first block until the key is activated.
         SNAP_COPY: begin
           if (returned_count == read_words && issued == read_words) lock_request <= 1'b0;
           if (returned_count == read_words && issued == read_words && inflight == 0) begin
             issued <= '0;
             if (bad_read) begin
               state <= SNAP_PICK;
+            end else if (config_word.secured && !key_ready[config_word.key_index]) begin
+              late_event <= 1'b1;
+              state      <= SNAP_PICK;
             end else if (config_word.secured) begin
               state <= SNAP_INCREMENT;
             end else begin
@@ -469,6 +476,12 @@ module fr_snapshot
 
         default: state <= SNAP_IDLE;
       endcase
+
+      // Give up the tag when the target slot begins
+      if (tagging && late) begin
+        late_event <= 1'b1;
+        state      <= SNAP_PICK;
+      end
     end
   end
 
@@ -483,6 +496,8 @@ module fr_snapshot
       late <= 1'b1;
     end
   end
+
+  assign tagging = state == SNAP_START || state == SNAP_WORDS || state == SNAP_FRESHNESS || state == SNAP_TAG;
 
   // Pick the tag byte from the context, which holds its tag until the next start
   assign tag_byte = cmac_tag[engine][8 * (15 - tag_index) +: 8];
@@ -505,7 +520,7 @@ module fr_snapshot
       cmac_word[c]            = copy_word;
       cmac_freshness_valid[c] = state == SNAP_FRESHNESS && engine == 1'(c);
       cmac_freshness[c]       = freshness;
-      cmac_abort[c]           = 1'b0;
+      cmac_abort[c]           = tagging && late && engine == 1'(c);
     end
   end
 

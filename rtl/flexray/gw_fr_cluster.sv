@@ -207,7 +207,7 @@ module gw_fr_cluster
 
   // Buffer manager with the message RAM
   fr_buffer_manager #(.CLUSTER(CLUSTER)) buffer_manager (
-    .core_clk, .core_rst_n, .time_base,
+    .core_clk, .core_rst_n, .time_base, .key_ready,
     .static_slots(cfg.cluster.static_slots),
     .stg_valid, .stg_ready, .stg_data, .desc_valid, .desc_ready, .desc, .staging_up,
     .txs_valid, .txs_ready, .txs_data, .txs_last,

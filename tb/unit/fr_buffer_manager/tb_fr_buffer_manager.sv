@@ -229,7 +229,7 @@ module tb_fr_buffer_manager
   end
 
   fr_buffer_manager #(.CLUSTER(1)) dut (
-    .core_clk, .core_rst_n, .time_base, .static_slots,
+    .core_clk, .core_rst_n, .time_base, .static_slots, .key_ready(store_ready),
     .stg_valid(stg_valid_u), .stg_ready(stg_ready_u), .stg_data(stg_data_u),
     .desc_valid(desc_valid_u), .desc_ready(desc_ready_u), .desc(desc_u), .staging_up,
     .txs_valid(txs_valid_u), .txs_ready(txs_ready_u), .txs_data(txs_data_u), .txs_last(txs_last_u),
