@@ -371,8 +371,8 @@ media access (seed 3).
 Run                            Result    Notes
 =============================  ========  ==============================================================
 ``lint``                       pass      Verilator -Wall and Yosys read_slang
-``sim`` (24 cycles)            pass      363 checks, normal active after 5.5 cycles, offset 0, rate -25
-``sim-tight`` (12 cycles)      pass      174 checks, rate -151 microticks per 5 ms cycle
+``sim`` (24 cycles)            pass      363 checks, normal active after 5.5 cycles, offset 0, rate -24
+``sim-tight`` (12 cycles)      pass      174 checks, rate -150 microticks per 5 ms cycle
 ``sim-stall``                  pass      31 frames dropped on channel B, 31 counted, none corrupted
 ``sim-reset``, proto and core  pass      442 and 457 checks, reintegration after a proto reset
 ``sim-bad``, both modes        fail      as required, by a descriptor mismatch and by the assertion

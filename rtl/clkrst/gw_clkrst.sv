@@ -165,7 +165,9 @@ module gw_clkrst #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      loss_previous     <= '0;
+      // Reset the previous flags high. PLL B can still be locking when the core leaves reset, and its synchronizer
+      // reads unlocked for two cycles even when it is locked, and neither is a loss.
+      loss_previous     <= '1;
       status_loss_count <= '0;
     end else begin
       loss_previous <= loss_now;

@@ -129,6 +129,13 @@ module fr_cluster_regs
     return ~(14'h3FFF << width);
   endfunction
 
+  // Field bits of each table word
+  function automatic logic [31:0] table_mask(input logic [3:0] index);
+    if (!index[3]) return 32'h07FF_FFFF;
+    if (index == 4'd13) return 32'h87FF_07FF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
   // Keep a copy of every readable configuration word in LUT RAM. Read-back then selects from two small RAMs instead
   // of from every configuration flip-flop. The RAM has no reset, so after a reset the store index walks every word
   // while the store data registers still hold their reset value of zero, and register accesses wait until the walk
@@ -170,7 +177,7 @@ module fr_cluster_regs
       end
       if (table_store) begin
         store_index <= 5'(table_index);
-        store_table <= reg_wdata;
+        store_table <= reg_wdata & table_mask(table_index);
       end
     end
 
@@ -220,17 +227,15 @@ module fr_cluster_regs
 
   logic parameter_select;
   logic table_select;
-  logic table_high_select;
 
-  assign parameter_select  = parameter_hit;
-  assign table_select      = slot_hit || static_hit || filter_hit;
-  assign table_high_select = table_select && !slot_hit;
-  assign parameter_word    = parameter_copy[parameter_index];
-  assign table_word        = table_copy[table_index];
+  assign parameter_select = parameter_hit;
+  assign table_select     = slot_hit || static_hit || filter_hit;
+  assign parameter_word   = parameter_copy[parameter_index];
+  assign table_word       = table_copy[table_index];
 
   assign read_data = ({32{status_hit}} & status_word)
                    | ({32{parameter_select}} & {18'd0, parameter_word})
-                   | ({{5{table_high_select}}, {27{table_select}}} & table_word);
+                   | ({32{table_select}} & table_word);
   assign refused   = !(status_hit || parameter_hit || slot_hit || static_hit || filter_hit || filter_write_hit);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -161,6 +161,12 @@ module fr_timing
 
   assign rate_magnitude = rate_applied < 0 ? 15'(-rate_applied) : 15'(rate_applied);
 
+  // Start each cycle's accumulator at the new rate's magnitude. Macrotick 0 keeps its nominal length, and this
+  // start lets the other gMacroPerCycle - 1 macroticks take the whole rate.
+  logic [13:0] new_rate_magnitude;
+
+  assign new_rate_magnitude = rate_correction < 0 ? 14'(-rate_correction) : 14'(rate_correction);
+
   // Register the accumulated rate of the next macrotick and take one cycle off it when it reaches gMacroPerCycle
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) rate_sum <= '0;
@@ -223,8 +229,7 @@ module fr_timing
       step_offset_window    <= in_offset_window;
       step_offset_rest      <= offset_rest;
       if (step_cycle_end) begin
-        step_rate_accumulator <= '0;
-        step_length           <= {1'b0, cfg.micro_per_macro};
+        step_length <= {1'b0, cfg.micro_per_macro};
       end else begin
         step_rate_accumulator <= rate_step ? rate_excess[13:0] : rate_sum[13:0];
         step_length <= 9'(cfg.micro_per_macro) + (rate_step ? (rate_applied < 0 ? -9'sd1 : 9'sd1) : 9'sd0)
@@ -311,6 +316,7 @@ module fr_timing
           macro_length     <= step_length;
           if (step_cycle_end) begin
             rate_applied     <= rate_correction;
+            rate_accumulator <= new_rate_magnitude;
             offset_remaining <= '0;
           end else begin
             if (step_offset_window) offset_remaining <= step_offset_rest;

@@ -19,7 +19,7 @@ case "$fault" in
     sed -i "s/5'd13:   width = 4'd14;/5'd13:   width = 4'd13;/" "$regs"
     check=parameter_fields ;;
   slot_high_bits)
-    sed -i "s/assign table_high_select = table_select \&\& !slot_hit;/assign table_high_select = table_select;/" "$regs"
+    sed -i "s/if (!index\[3\]) return 32'h07FF_FFFF;/if (!index[3]) return 32'hFFFF_FFFF;/" "$regs"
     check=tx_slot_fields ;;
   run_ignores_halted)
     sed -i "s/run_settle == '0 \&\& halted \&\& config_range;/run_settle == '0 \&\& config_range;/" "$regs"
