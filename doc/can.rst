@@ -352,12 +352,30 @@ of frame is received and acknowledged but dropped and counted.
 
 A transmitted frame is word 0 (``can_tx_header_t``) and the payload, stored at its own length. Frames are sent in
 order. A frame is retransmitted until it is acknowledged, or sent once in one-shot mode, and it is released after
-that. A payload length that no DLC gives is sent with the next DLC length, padded with zero bytes. The transmit FIFO
-is split into an uplink share and a bus share, set per channel in bytes. The router writes frames from other buses
-into the bus share and the downstream path writes frames from the uplinks into the uplink share. A writer may start a
-frame only when its share has room for a longest frame (72 bytes), so a full share drops the frame for that channel
-alone and counts it. The configuration checker computes the bus share that the routing table needs (72 bytes for
-every bus source routed to the channel plus one frame time of arrivals) and refuses a smaller one.
+that. A payload length that no DLC gives is sent with the next DLC length, padded with zero bytes.
+
+==========  ===========  ==========================================================================================
+Bits        Field        Meaning
+==========  ===========  ==========================================================================================
+63          bus_share    the frame belongs to the bus share, set by the FIFO bank and ignored as written
+62:45       reserved     zero
+44:41       dlc          DLC field of a remote frame
+40:34       length       payload bytes, 0 to 64
+33          esi          ignored on transmission
+32          brs          bit rate switch
+31          fdf          FD frame
+30          rtr          remote frame (classic frames only)
+29          ide          extended identifier
+28:0        id           identifier, an 11-bit ID in 10:0
+==========  ===========  ==========================================================================================
+
+The transmit FIFO is split into an uplink share and a bus share, set per channel in bytes. The router writes frames
+from other buses into the bus share and the downstream path writes frames from the uplinks into the uplink share. A
+writer may start a frame while its share has at least one free word, and the FIFO bank drops a frame at its first
+word when the header's length asks for more words than are free. A burst that adds up to no more than the share is
+therefore taken whole, whatever its frame sizes. A frame dropped by the writer or by the bank is dropped for that
+channel alone and counted. The configuration checker computes the bus share that the routing table needs (72 bytes
+for every bus source routed to the channel plus one frame time of arrivals) and refuses a smaller one.
 
 A FlexRay frame routed to a CAN channel is sent with its frame ID as an 11-bit ID, as an FD frame with bit rate switch
 when it has more than 8 payload bytes. A FlexRay frame of more than 64 payload bytes is dropped for that destination
@@ -415,10 +433,13 @@ Share accounting
 
 Each channel has a count of the words in use in each share, kept in LUT RAM. A commit adds the frame's words to
 the share of its writer, and a credit subtracts the released words from the share noted in the header. One count
-changes per core cycle, one cycle after the request, and a credit waits in its crossing while a commit is made. The
-room flag of a share is set when the words in use plus 9 are at most the share in bytes divided by 8 and rounded
-down. It is set again with every change of its count, and a sweep refreshes every flag within 16 idle cycles after
-SHARES is written.
+changes per core cycle, one cycle after the request, and a credit waits in its crossing while a commit is made. With
+every change of a count the bank stores the free words of the share, the share in bytes divided by 8 and rounded
+down less the words in use, up to 9. The room flag of a share is set while that figure is at least 1. A first word
+is written only when its frame's words, 1 + ceil(length / 8) from the header and 9 for a length above 64, are at
+most the free words of the channel. Otherwise the bank takes every word of the frame for that channel and drops
+it, and ``gw_can`` counts the drop with those of the writer. A sweep refreshes every flag within 16 idle cycles
+after SHARES is written.
 
 A share can be changed only while its channel is halted, but frames can still be in the FIFO then. The flags follow
 the new shares at once, while the frames already stored stay where they are, so you should change the shares of a
@@ -486,14 +507,17 @@ Port                                       Dir   Width       Clock  Meaning
 ``rx_last``                                                         cycle, ``rx_last`` on the final word
 ``bus_valid``, ``bus_ready``,              --    64          core   frames from the router into the bus shares of
 ``bus_mask``, ``bus_data``, ``bus_last``                            every channel in ``bus_mask``
-``bus_room``                               out   CHANNELS    core   the channel's bus share has room for 72 bytes
+``bus_room``                               out   CHANNELS    core   the channel's bus share has a free word
 ``uplink_valid``, ``uplink_ready``,        --    64          core   frames from the downstream path into one
 ``uplink_channel``, ``uplink_data``,                                channel's uplink share
 ``uplink_last``
-``uplink_room``                            out   CHANNELS    core   the channel's uplink share has room for 72 bytes
+``uplink_room``                            out   CHANNELS    core   the channel's uplink share has a free word
 ``bus_dropped``, ``uplink_dropped``        in    CHANNELS    core   pulse for each channel whose frame the writer
-                                                                    dropped for want of room, counted in
-                                                                    BUS_DROPPED and UPLINK_DROPPED
+                                                                    dropped for want of room, counted exactly in
+                                                                    BUS_DROPPED and UPLINK_DROPPED at up to one
+                                                                    pulse in 10 cycles per channel on
+                                                                    ``bus_dropped`` and one in 2 on
+                                                                    ``uplink_dropped``
 =========================================  ====  ==========  =====  ===============================================
 
 A writer checks the room flag of each destination before the first word of a frame and keeps the mask of the frame
@@ -539,17 +563,28 @@ Offset   Register        Type  Meaning
 0x10     TDC             c     offset in cycles in 6:0, bit 7 enable
 0x14     SHARES          c     uplink share in bytes in 12:0, bus share in bytes in 28:16, refused with an error
                                when their sum exceeds 4096
-0x18     STATUS          r     ``can_status_t`` in 28:0, bit 31 halted (a configuration write is taken)
+0x18     STATUS          r     ``can_status_t`` in 28:0 (below), bit 31 halted (a configuration write is taken)
 0x1C     TX_LEVEL        r     uplink share bytes in use in 12:0, bus share bytes in use in 28:16
 0x20     RX_FRAMES       r     frames received and committed, 16 bits, saturating
 0x24     RX_DROPPED      r     frames dropped for want of receive FIFO room
 0x28     TX_FRAMES       r     frames sent and acknowledged
 0x2C     TX_ABANDONED    r     one-shot frames released without acknowledge
-0x30     UPLINK_DROPPED  r     frames refused for want of uplink share room
-0x34     BUS_DROPPED     r     frames refused for want of bus share room
+0x30     UPLINK_DROPPED  r     frames dropped for want of uplink share room, by the writer or the FIFO bank
+0x34     BUS_DROPPED     r     frames dropped for want of bus share room, by the writer or the FIFO bank
 0x38     BUS_ERRORS      r     errors detected by this node, counted in listen-only mode too
 0x3C     ARBITRATION     r     arbitrations lost
 =======  ==============  ====  ==================================================================================
+
+==========  ====================================================================================================
+Bits        STATUS field
+==========  ====================================================================================================
+7:0         REC
+16:8        TEC
+18:17       error state: 0 error active, 1 error passive, 2 bus off
+21:19       last error: 0 none, 1 stuff, 2 form, 3 acknowledge, 4 bit error with recessive sent, 5 bit error with
+            dominant sent, 6 CRC
+28:22       measured transmitter delay in cycles
+==========  ====================================================================================================
 
 After a core reset RUN is clear, MODE is 0, the timings are the defaults above, TDC is enabled with offset 12, and the
 shares are 1728 bytes (uplink) and 2368 bytes (bus). The jump widths after reset equal tseg2, 20 quanta in the
@@ -559,8 +594,9 @@ Register details
 ----------------
 
 ``gw_can_regs`` answers a write in the cycle after the request and a read of a register below 0x20 likewise. A
-counter read waits for a free cycle of the counter RAM, which follows any event or drop that is waiting, so it is
-answered within a few cycles. After a core reset every access waits for 128 cycles while the counters and the copies
+counter read waits for a free cycle of the counter RAM, which follows any event that is waiting, so it is answered
+within a few cycles. A read of UPLINK_DROPPED or BUS_DROPPED adds the drops that wait for its counter, so it counts
+every drop before the read. After a core reset every access waits for 128 cycles while the counters and the copies
 below are cleared.
 
 A configuration write (MODE to SHARES) is refused with an error while any of these holds for the channel:
@@ -585,8 +621,15 @@ and such a read returns 0.
 STATUS shows a copy of ``can_status_t`` in core_clk. Each group sends the status of one channel at a time through a
 request-acknowledge crossing, the channels in turn, so a copy is at most about 2 µs old. The counters count the
 frame processor's events (RX_FRAMES, RX_DROPPED, TX_FRAMES, TX_ABANDONED, ARBITRATION and, for BUS_ERRORS, the bit,
-stuff, form, CRC and acknowledge errors) and the drop pulses of the writers. They stop at 0xFFFF and are cleared by
-a core reset only. TX_LEVEL gives the words in use of each share times 8, so it counts the padding of each payload.
+stuff, form, CRC and acknowledge errors) and the drop pulses of the writers and the FIFO banks. They stop at 0xFFFF
+and are cleared by a core reset only. TX_LEVEL gives the words in use of each share times 8, so it counts the
+padding of each payload.
+
+The drops wait in a count per channel and writer, 4 bits for the bus share and 6 bits for the uplink share. A scan
+visits one count in every cycle that no event or drop counter read takes and adds it to its counter, so a count
+waits for at most 2 x ``CHANNELS`` cycles and the cycles that events and those reads take meanwhile. At the paces
+given under Ports, the counts hold every drop while events and reads take up to 116 cycles (bus) or 92 cycles
+(uplink) of that wait. Simulation reports a drop that finds its count full.
 
 Resets
 ======

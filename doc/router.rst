@@ -30,7 +30,7 @@ Port                        Dir   Width  Meaning
 ``bus_mask``                out   16     CAN channels of the frame, held from its first word to its last
 ``bus_data``                out   64     transmit header (``can_tx_header_t``), then the payload words
 ``bus_last``                out   1      last word of the frame
-``bus_room``                in    16     the channel's bus share has room for 72 bytes
+``bus_room``                in    16     the channel's bus share has a free word
 ``bus_dropped``             out   16     pulse per CAN channel dropped for want of room
 ``router_reg_*``            both  --     register slave of window 0x0030
 ``packer_reg_*``            both  --     register slave of window 0x0031
@@ -296,7 +296,7 @@ Port                        Dir   Width         Meaning
 ``uplink_channel``          out   5             CAN channel, held for the whole frame
 ``uplink_data``             out   64            ``can_tx_header_t``, then the payload words
 ``uplink_last``             out   1             last word of the frame
-``uplink_room``             in    CAN_CHANNELS  the channel's uplink share has room for a longest frame
+``uplink_room``             in    CAN_CHANNELS  the channel's uplink share has a free word
 ``uplink_dropped``          out   CAN_CHANNELS  pulse, an entry for that channel was dropped for want of room
 ``flexray_valid``           out   1             word for a FlexRay transmit queue
 ``flexray_ready``           in    1             word taken

@@ -506,7 +506,9 @@ Accepted entries leave the path in their order within each uplink. The two uplin
 frame is written whole before the next one starts. A CAN entry starts only once all its words have arrived, because
 the CAN port cannot take back a frame. A FlexRay entry is passed on as its words arrive. Before the first word of a
 frame the path reads the room flag of the destination, and a destination without room drops that entry alone and
-counts it, so one full queue never holds up the others.
+counts it, so one full queue never holds up the others. A CAN channel shows room while its uplink share has a free
+word, and it drops and counts a frame that asks for more words than are free at its first word, so a burst of up to
+*B*\ :sub:`d` bytes is taken whole whatever its frame sizes.
 
 A CAN entry is written as ``can_tx_header_t`` followed by its payload, eight bytes a word, byte *k* in bits
 [8(*k* mod 8) + 7 : 8(*k* mod 8)]. A remote frame carries its DLC in the header and no payload. A FlexRay entry is
@@ -800,8 +802,9 @@ these rules.
    words. At 1 and 5 Mbit/s the longest frame is a 64-byte FD frame without BRS (736 nominal bits, 138 of them stuff bits)
    and the densest a 64-byte FD frame with BRS (11,056 cycles for 72 bytes), so 384 bytes arrive. With all 23
    other bus sources routed into one channel the bus share must be 23 x 72 + 384 = 2040 bytes, within the 2368
-   bytes of the default split. The shares must not add up to more than 4096 bytes, and a data timing with
-   (prescaler) x (1 + tseg1 + tseg2 - SJW) < 10 cycles is refused.
+   bytes of the default split. The bus share takes a frame whenever it fits the free part of the share, as the
+   uplink share does, so a share of exactly this size takes the whole load. The shares must not add up to more than
+   4096 bytes, and a data timing with (prescaler) x (1 + tseg1 + tseg2 - SJW) < 10 cycles is refused.
 
 Budgets
 =======

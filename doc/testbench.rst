@@ -435,8 +435,10 @@ Case                               Shows
                                    bytes
 ``config_after_run``               configuration writes refused right after RUN is set and right after it is cleared,
                                    then accepted once the channel is seen halted
-``shares``                         24 frames fill the uplink share and 32 the bus share, room flags, ``TX_LEVEL``, drops
-                                   counted for the full channel alone, every frame sent in write order
+``shares``                         24 frames fill the uplink share, 32 frames of 72 bytes and four of 16 the bus share,
+                                   a 72-byte frame that does not fit dropped by the FIFO bank and counted, room flags,
+                                   ``TX_LEVEL``, drops counted for the full channel alone, every frame sent in write
+                                   order
 ``proto_reset``                    a proto reset while the gateway sends: TXD recessive, frames flushed and never
                                    replayed, an uplink write and a register write in the first core cycle after the
                                    reset, counters cleared, RUN kept, the new frame sent
@@ -465,7 +467,7 @@ Case                               Shows
                                    16 higher after each round, 113 after the seventh flag and still error active. An
                                    eighth round of 22 dominant bits adds 25 (error passive at 137), and its good frame
                                    sets REC to 127
-``drop_counts_all_channels``       every channel halted with shares of 72 bytes and its bus share filled, then 8 and 15
+``drop_counts_all_channels``       every channel halted with shares of 72 bytes, its bus share filled by a 64-byte frame, then 8 and 15
                                    more frames to every channel, one every 13 core cycles: ``BUS_DROPPED`` of every
                                    channel equals its drops (also in the 17-channel build)
 =================================  =====================================================================================

@@ -130,7 +130,8 @@ std::vector<std::string> check_can_channel(const CanChannelConfiguration& channe
                          std::to_string(channel.bus_share) + " bytes exceed the " +
                          std::to_string(CAN_TX_FIFO_BYTES) + "-byte transmit FIFO");
 
-    // Check the bus share against the routes into the channel
+    // Check the bus share against the routes into the channel. The FIFO bank takes every frame that fits the free
+    // part of its share, so a share of exactly the figure takes the whole load.
     std::vector<unsigned> sources = can_routed_sources(routes, channel.channel);
     unsigned arrivals = can_arrival_bytes(channel.nominal, channel.data);
     unsigned required = can_required_bus_share(static_cast<unsigned>(sources.size()), channel.nominal, channel.data);

@@ -58,7 +58,8 @@ void test_canconfig()
     check_equal(can_required_bus_share(23, nominal, data), 2040, "23 sources need 23 x 72 + 384 bytes");
     check(check_can_channel(channel, routes).empty(), "default shares of 1728 and 2368 bytes pass");
 
-    // Bus share at and below the figure
+    // Bus share at and below the figure. The FIFO bank takes every frame that fits the free part of the share, so the
+    // figure itself is enough.
     channel.bus_share = 2040;
     check(check_can_channel(channel, routes).empty(), "bus share of exactly 2040 bytes passes");
     channel.bus_share = 2039;

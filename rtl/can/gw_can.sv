@@ -111,6 +111,8 @@ module gw_can
   logic [12:0]          share_bus;
   logic [4:0]           level_channel;
   logic                 level_group;
+  logic [CHANNELS-1:0]  uplink_unfit;
+  logic [CHANNELS-1:0]  bus_unfit;
   logic       first_bus_done, second_bus_done;
   logic       first_uplink_ready, second_uplink_ready;
   logic [9:0] first_level_uplink, second_level_uplink;
@@ -118,12 +120,16 @@ module gw_can
 
   assign level_group = level_channel >= 5'd8;
 
+  // Count the frames that a bank drops because they do not fit with the drops of their writer. The two never fall in
+  // one cycle, because a writer decides on a frame only while none of its own frames is being written.
   gw_can_regs #(.CHANNELS(CHANNELS)) regs (
     .core_clk, .core_rst_n, .proto_clk, .proto_rst_n,
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_error,
     .channel_config, .run, .halted,
     .status, .status_channel, .event_valid, .event_channel, .event_code,
-    .shares_ready, .share_write, .share_channel, .share_uplink, .share_bus, .uplink_dropped, .bus_dropped,
+    .shares_ready, .share_write, .share_channel, .share_uplink, .share_bus,
+    .uplink_dropped (uplink_dropped | uplink_unfit),
+    .bus_dropped    (bus_dropped | bus_unfit),
     .level_channel,
     .level_uplink_words (level_group ? second_level_uplink : first_level_uplink),
     .level_bus_words    (level_group ? second_level_bus : first_level_bus)
@@ -250,12 +256,14 @@ module gw_can
       .bus_done       (group_bus_done),
       .bus_take       (bus_valid && bus_ready),
       .bus_room       (bus_room[FIRST +: GROUP_CHANNELS]),
+      .bus_unfit      (bus_unfit[FIRST +: GROUP_CHANNELS]),
       .uplink_valid   (group_uplink_valid),
       .uplink_ready   (group_uplink_ready),
       .uplink_channel (group_uplink_channel),
       .uplink_data,
       .uplink_last,
       .uplink_room    (uplink_room[FIRST +: GROUP_CHANNELS]),
+      .uplink_unfit   (uplink_unfit[FIRST +: GROUP_CHANNELS]),
       .shares_ready,
       .share_write    (share_write && (share_channel >= 5'd8) == (g == 1)),
       .share_channel  (CHANNEL_W'(share_channel - 5'(FIRST))),

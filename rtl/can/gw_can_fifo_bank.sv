@@ -40,6 +40,7 @@ module gw_can_fifo_bank
   output logic                 bus_done,
   input  logic                 bus_take,
   output logic [CHANNELS-1:0]  bus_room,
+  output logic [CHANNELS-1:0]  bus_unfit,
 
   // Uplink share writer, one channel
   input  logic                 uplink_valid,
@@ -48,6 +49,7 @@ module gw_can_fifo_bank
   input  logic [63:0]          uplink_data,
   input  logic                 uplink_last,
   output logic [CHANNELS-1:0]  uplink_room,
+  output logic [CHANNELS-1:0]  uplink_unfit,
 
   // Shares in bytes, written one channel at a time, and the level of one channel
   input  logic                 shares_ready,
@@ -75,7 +77,11 @@ module gw_can_fifo_bank
 
   // Room for a longest frame, in words
   localparam logic [RX_PTR_W-1:0] RX_ROOM_LIMIT = RX_PTR_W'(RX_FIFO_WORDS - RX_FRAME_WORDS_MAX);
-  localparam logic [9:0]          TX_FRAME_WORDS = 10'(TX_FRAME_WORDS_MAX);
+
+  // Words of a transmit frame from the length in its header, a length over 64 bytes counting as a longest frame
+  function automatic logic [3:0] tx_header_words(input logic [6:0] length);
+    return length > 7'd64 ? 4'(TX_FRAME_WORDS_MAX) : 4'd1 + 4'((length + 7'd7) >> 3);
+  endfunction
 
   function automatic logic [RX_PTR_W-1:0] rx_to_gray(input logic [RX_PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -478,6 +484,9 @@ module gw_can_fifo_bank
   logic [CHANNEL_BITS-1:0] bus_pick;
   logic [CHANNELS-1:0]     bus_claim;
   logic [3:0]              bus_words;
+  logic [CHANNELS-1:0]     bus_skip;
+  logic                    bus_fits;
+  logic                    bus_step;
   logic                    bus_discard;
   logic                    bus_refused;
   logic                    bus_blocked;
@@ -492,6 +501,8 @@ module gw_can_fifo_bank
   logic [CHANNEL_BITS-1:0] uplink_index;
   logic                    uplink_in_range;
   logic [3:0]              uplink_words;
+  logic                    uplink_fits;
+  logic                    uplink_drop;
   logic                    uplink_discard;
   logic                    uplink_refused;
   logic                    uplink_blocked;
@@ -518,7 +529,7 @@ module gw_can_fifo_bank
 
   // Serve the lowest channel of the word's mask that is still to be written
   always_comb begin
-    bus_set      = bus_loaded ? bus_remaining : bus_mask;
+    bus_set      = bus_loaded ? bus_remaining : bus_mask & ~bus_skip;
     bus_pick     = '0;
     bus_pick_bit = '0;
     for (int c = CHANNELS - 1; c >= 0; c--) begin
@@ -551,17 +562,24 @@ module gw_can_fifo_bank
   assign bus_discard = bus_spoiled || (!writer_open && (bus_in_frame || bus_granted));
   assign bus_refused = !writer_open && !bus_in_frame && !bus_granted;
   assign bus_blocked = !bus_in_frame && uplink_in_frame && bus_set[uplink_index];
-  assign bus_write   = bus_valid && !bus_discard && !bus_refused && !bus_blocked && bus_set != '0;
+  assign bus_step    = bus_valid && !bus_discard && !bus_refused && !bus_blocked && bus_set != '0;
+  assign bus_write   = bus_step && (bus_in_frame || bus_fits);
   assign bus_done    = bus_valid && !bus_refused
                        && (bus_discard || (!bus_blocked && (bus_set & ~bus_pick_bit) == '0));
 
   assign uplink_index    = uplink_channel[CHANNEL_BITS-1:0];
   assign uplink_in_range = 32'(uplink_channel) < CHANNELS;
-  assign uplink_discard  = uplink_spoiled || !uplink_in_range || (!writer_open && (uplink_in_frame || uplink_granted));
+  assign uplink_drop     = writer_open && uplink_in_range && !uplink_in_frame && uplink_granted && !uplink_fits;
+  assign uplink_discard  = uplink_spoiled || !uplink_in_range || (!writer_open && (uplink_in_frame || uplink_granted))
+                           || uplink_drop;
   assign uplink_refused  = !writer_open && uplink_in_range && !uplink_in_frame && !uplink_granted;
   assign uplink_blocked  = !uplink_in_frame && bus_claim[uplink_index];
   assign uplink_write    = uplink_valid && !uplink_discard && !uplink_refused && !uplink_blocked && !bus_write;
   assign uplink_ready    = !uplink_refused && (uplink_discard || (!uplink_blocked && !bus_write));
+
+  // Drop a frame at its first word when it does not fit its share, and count it
+  assign uplink_unfit = (uplink_valid && uplink_drop) ? CHANNELS'(1) << uplink_index : '0;
+  assign bus_unfit    = (bus_step && !bus_in_frame && !bus_fits) ? bus_pick_bit : '0;
 
   // Select the writer of this cycle
   // The first word of a frame gets its share bit, so the release credits the share that it was charged to.
@@ -585,6 +603,7 @@ module gw_can_fifo_bank
       bus_remaining   <= '0;
       bus_frame_mask  <= '0;
       bus_words       <= '0;
+      bus_skip        <= '0;
       uplink_in_frame <= 1'b0;
       uplink_spoiled  <= 1'b0;
       uplink_words    <= '0;
@@ -603,10 +622,14 @@ module gw_can_fifo_bank
       // A flush loses the channels already written, so a waiting first word starts again on its whole mask.
       if (bus_take || !writer_open) begin
         bus_loaded <= 1'b0;
-      end else if (bus_write) begin
+      end else if (bus_step) begin
         bus_loaded    <= 1'b1;
         bus_remaining <= bus_set & ~bus_pick_bit;
       end
+
+      // Leave out the channels that dropped the frame at its first word
+      if ((bus_take && bus_last) || !writer_open) bus_skip <= '0;
+      else if (|bus_unfit)                        bus_skip <= bus_skip | bus_unfit;
 
       // Follow the bus frame
       if (bus_take) begin
@@ -623,8 +646,8 @@ module gw_can_fifo_bank
       if (uplink_valid && uplink_ready) begin
         uplink_in_frame <= !uplink_last;
         uplink_words    <= uplink_last ? 4'd0 : uplink_words + 1'b1;
-        if (uplink_last)         uplink_spoiled <= 1'b0;
-        else if (!writer_open)   uplink_spoiled <= 1'b1;
+        if (uplink_last)                      uplink_spoiled <= 1'b0;
+        else if (!writer_open || uplink_drop) uplink_spoiled <= 1'b1;
       end else if (uplink_in_frame && !writer_open) begin
         uplink_spoiled <= 1'b1;
       end
@@ -686,9 +709,11 @@ module gw_can_fifo_bank
   // Share accounting
   // A frame is charged to its share when it is committed and credited when the frame processor releases it. One
   // counter changes per cycle, so a release waits in its crossing while a commit is made, and the counters and
-  // the share limits sit in LUT RAM with one row per channel and share. The room flag of the changed counter is
-  // set again in the same cycle, and a sweep refreshes the others after a share is changed. A row reads as zero
-  // until it has been written since the half opened, which stands in for clearing the LUT RAM at a flush.
+  // the share limits sit in LUT RAM with one row per channel and share. The room flag and the free words of the
+  // changed counter are set again in the same cycle, and a sweep refreshes the others after a share is changed. A
+  // row reads as zero until it has been written since the half opened, which stands in for clearing the LUT RAM
+  // at a flush. The room flag shows a free word, and a frame whose header asks for more words than are free is
+  // dropped at its first word, so a burst that adds up to the share is taken whole whatever its frame sizes.
   localparam int ROWS = 2 << CHANNEL_BITS;
 
   logic [9:0]              used_words   [ROWS];
@@ -696,6 +721,8 @@ module gw_can_fifo_bank
   logic [9:0]              level_bus    [SLOTS];
   logic [9:0]              limit_uplink [SLOTS];
   logic [9:0]              limit_bus    [SLOTS];
+  logic [3:0]              free_uplink  [SLOTS];
+  logic [3:0]              free_bus     [SLOTS];
   logic [ROWS-1:0]         row_valid;
   logic [CHANNELS-1:0]     uplink_room_flag;
   logic [CHANNELS-1:0]     bus_room_flag;
@@ -713,6 +740,8 @@ module gw_can_fifo_bank
   logic [CHANNEL_BITS:0]   count_row;
   logic [9:0]              count_old;
   logic [9:0]              count_new;
+  logic [10:0]             count_free;
+  logic [3:0]              count_fit;
   logic                    count_room;
   logic [CHANNEL_BITS-1:0] count_channel;
   logic [9:0]              count_limit;
@@ -741,7 +770,10 @@ module gw_can_fifo_bank
     count_limit   = count_row[0] ? limit_bus[count_channel] : limit_uplink[count_channel];
     count_old     = row_valid[count_row] ? used_words[count_row] : '0;
     count_new     = count_add ? count_old + 10'(count_words) : count_old - 10'(count_words);
-    count_room    = shares_ready && 11'(count_new) + 11'(TX_FRAME_WORDS) <= 11'(count_limit);
+    count_free    = 11'(count_limit) - 11'(count_new);
+    count_fit     = !shares_ready || count_free[10] ? 4'd0
+                    : count_free >= 11'(TX_FRAME_WORDS_MAX) ? 4'(TX_FRAME_WORDS_MAX) : count_free[3:0];
+    count_room    = count_fit != 4'd0;
   end
 
   // Store the shares in words
@@ -752,12 +784,23 @@ module gw_can_fifo_bank
     end
   end
 
-  // Keep a copy of each counter for the level registers
+  // Keep a copy of each counter for the level registers, and the free words for the writers
   always_ff @(posedge core_clk) begin
     used_words[count_row] <= count_new;
-    if (count_row[0]) level_bus[count_channel]    <= count_new;
-    else              level_uplink[count_channel] <= count_new;
+    if (count_row[0]) begin
+      level_bus[count_channel] <= count_new;
+      free_bus[count_channel]  <= count_fit;
+    end else begin
+      level_uplink[count_channel] <= count_new;
+      free_uplink[count_channel]  <= count_fit;
+    end
   end
+
+  // Take a frame without the check into a share that has not been counted since the half opened, which is empty
+  assign bus_fits    = !row_valid[{bus_pick, 1'b1}]
+                       || tx_header_words(bus_data[40:34]) <= free_bus[bus_pick];
+  assign uplink_fits = !row_valid[{uplink_index, 1'b0}]
+                       || tx_header_words(uplink_data[40:34]) <= free_uplink[uplink_index];
 
   always_ff @(posedge core_clk) begin
     if (!core_open) begin

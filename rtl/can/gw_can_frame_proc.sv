@@ -332,7 +332,8 @@ module gw_can_frame_proc
           s.field = ST_DELIMITER;
           s.count = 9'd1;
         end else begin
-          s.count = {6'd0, c.count[2:0] + 3'd1};
+          // Bit 3 stays set from the eighth dominant bit on, so the count never returns to the first bit's zero
+          s.count = {5'd0, c.count[3] || c.count[2:0] == 3'd7, c.count[2:0] + 3'd1};
         end
       end
       ST_DELIMITER: begin
@@ -387,7 +388,8 @@ module gw_can_frame_proc
     if (!sending) spec.tx = 1'b1;
 
     spec.compare     = sending && (s.field == ST_SOF || header_or_data(s.field) ||
-                                   s.field inside {ST_STUFF_COUNT, ST_CRC, ST_CRC_DELIM, ST_ACK_DELIM, ST_EOF});
+                                   s.field inside {ST_STUFF_COUNT, ST_CRC, ST_CRC_DELIM, ST_EOF} ||
+                                   (s.field == ST_ACK_DELIM && !c.fdf));
     spec.arbitration = sending && s.field inside {ST_ID_BASE, ST_SRR_RTR, ST_IDE, ST_ID_EXT, ST_RTR_EXT};
     spec.hard_sync   = s.field inside {ST_OFF, ST_INTEGRATE, ST_BUS_OFF, ST_IDLE, ST_SUSPEND, ST_SOF} ||
                        (s.field == ST_INTERMISSION && s.closing);

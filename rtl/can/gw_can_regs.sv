@@ -271,33 +271,43 @@ module gw_can_regs
   logic             copy_fill;
 
   // Each counter is a 16-bit row of LUT RAM, eight rows per channel in register order. One row is read, stepped
-  // and written back each cycle: an event of group 0, an event of group 1, the drops waiting for one channel, or
-  // a register read, in that order. Events are a few per frame and wait in their crossings. A drop waits in a
-  // 2-bit count of its channel, and a drop decision of the router comes at most every ten core cycles, so a count
-  // is served before it can reach three. The first pass after a core reset clears every row, the status copy and
-  // the configuration copy.
+  // and written back each cycle: an event of group 0, an event of group 1, the drops waiting for one channel and
+  // writer, or a register read, in that order. Events are a few per frame and wait in their crossings. Drops wait
+  // in a count per channel and writer, and a scan serves one count in every cycle that no event takes. A read of
+  // a drop counter stops the scan and serves its own count instead, so it returns every drop before it. A count
+  // waits for at most 2 x CHANNELS cycles and the cycles that events and those reads take meanwhile. The router
+  // drops for a channel at most once in ten cycles and the downstream path at most once in two, so the 4-bit bus
+  // counts and 6-bit uplink counts hold every drop while events and reads take up to 116 and 92 of those cycles.
+  // The first pass after a core reset clears every row, the status copy and the configuration copy.
   localparam int COUNTER_ROWS = 8 * ROWS;
   localparam int COUNTER_W    = $clog2(COUNTER_ROWS);
+  localparam int SOURCES      = 2 * CHANNELS;
+  localparam int SOURCE_W     = $clog2(SOURCES);
 
   logic [15:0]          counter_ram [COUNTER_ROWS];
   logic [28:0]          status_copy [ROWS];
   logic [COUNTER_W-1:0] sweep_index;
   logic [COUNTER_W-1:0] counter_select;
-  logic [1:0]           counter_select_step;
+  logic [5:0]           counter_select_step;
   logic                 counter_select_read;
   logic [COUNTER_W-1:0] counter_row;
-  logic [1:0]           counter_step;
+  logic [5:0]           counter_step;
   logic                 counter_clear;
   logic [15:0]          counter_old;
   logic [15:0]          counter_new;
   logic                 counter_visit;
   logic [2:0]           event_counter [2];
   logic                 event_counted [2];
-  logic [1:0]           pending_uplink [CHANNELS];
-  logic [1:0]           pending_bus    [CHANNELS];
-  logic                 drop_found;
+  logic [5:0]           pending_uplink [CHANNELS];
+  logic [3:0]           pending_bus    [CHANNELS];
+  logic [SOURCE_W-1:0]  drop_scan;
+  logic [SOURCE_W-1:0]  drop_source;
   logic [ROW_W-1:0]     drop_channel;
   logic                 drop_bus;
+  logic [5:0]           drop_count;
+  logic                 drop_found;
+  logic                 drop_turn;
+  logic                 read_drop;
 
   // Map the events to counters
   always_comb begin
@@ -319,25 +329,14 @@ module gw_can_regs
     end
   end
 
-  // Pick the lowest channel with drops waiting, bus drops first
-  always_comb begin
-    drop_found   = 1'b0;
-    drop_channel = '0;
-    drop_bus     = 1'b0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (pending_uplink[c] != 2'd0) begin
-        drop_found   = 1'b1;
-        drop_channel = ROW_W'(c);
-      end
-    end
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (pending_bus[c] != 2'd0) begin
-        drop_found   = 1'b1;
-        drop_channel = ROW_W'(c);
-        drop_bus     = 1'b1;
-      end
-    end
-  end
+  // Look at the drops of the scanned channel and writer, or of the drop counter being read
+  assign read_drop    = access && !reg_write && channel_valid && offset[4:3] == 2'b10;
+  assign drop_source  = read_drop ? SOURCE_W'({row, offset[2]}) : drop_scan;
+  assign drop_channel = ROW_W'(drop_source[SOURCE_W-1:1]);
+  assign drop_bus     = drop_source[0];
+  assign drop_count   = drop_bus ? 6'(pending_bus[drop_channel]) : pending_uplink[drop_channel];
+  assign drop_found   = drop_count != 6'd0 || read_drop;
+  assign drop_turn    = initialized && !event_out_valid[0] && !event_out_valid[1];
 
   // Choose the row of the next cycle
   always_comb begin
@@ -349,13 +348,14 @@ module gw_can_regs
       counter_select = sweep_index;
     end else if (event_out_valid[0]) begin
       counter_select      = {ROW_W'(event_out_data[0][7:4]), event_counter[0]};
-      counter_select_step = {1'b0, event_counted[0]};
+      counter_select_step = 6'(event_counted[0]);
     end else if (event_out_valid[1]) begin
       counter_select      = {ROW_W'(5'(event_out_data[1][7:4]) + 5'd8), event_counter[1]};
-      counter_select_step = {1'b0, event_counted[1]};
+      counter_select_step = 6'(event_counted[1]);
     end else if (drop_found) begin
       counter_select      = {drop_channel, 2'b10, drop_bus};
-      counter_select_step = drop_bus ? pending_bus[drop_channel] : pending_uplink[drop_channel];
+      counter_select_step = drop_count;
+      counter_select_read = read_drop;
     end else begin
       counter_select      = {row, offset[4:2]};
       counter_select_read = 1'b1;
@@ -392,6 +392,7 @@ module gw_can_regs
     if (!core_rst_n) begin
       sweep_index <= '0;
       initialized <= 1'b0;
+      drop_scan   <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         pending_uplink[c] <= '0;
         pending_bus[c]    <= '0;
@@ -400,15 +401,19 @@ module gw_can_regs
       sweep_index <= sweep_index + 1'b1;
       if (sweep_index == COUNTER_W'(COUNTER_ROWS - 1)) initialized <= 1'b1;
 
-      // Note the drops until their channel is served
+      // Step the scan, which waits while a drop counter is read
+      if (drop_turn && !read_drop) drop_scan <= (32'(drop_scan) == SOURCES - 1) ? '0 : drop_scan + 1'b1;
+
+      // Note the drops until their count is served
       for (int c = 0; c < CHANNELS; c++) begin
-        logic served;
-        served = initialized && !event_out_valid[0] && !event_out_valid[1] && drop_found
-                 && drop_channel == ROW_W'(c);
-        if (served && !drop_bus)                          pending_uplink[c] <= {1'b0, uplink_dropped[c]};
-        else if (uplink_dropped[c] && pending_uplink[c] != 2'd3) pending_uplink[c] <= pending_uplink[c] + 1'b1;
-        if (served && drop_bus)                           pending_bus[c] <= {1'b0, bus_dropped[c]};
-        else if (bus_dropped[c] && pending_bus[c] != 2'd3)   pending_bus[c] <= pending_bus[c] + 1'b1;
+        logic uplink_served;
+        logic bus_served;
+        uplink_served = drop_turn && drop_found && !drop_bus && drop_channel == ROW_W'(c);
+        bus_served    = drop_turn && drop_found && drop_bus && drop_channel == ROW_W'(c);
+        if (uplink_served)                                     pending_uplink[c] <= 6'(uplink_dropped[c]);
+        else if (uplink_dropped[c] && pending_uplink[c] != '1) pending_uplink[c] <= pending_uplink[c] + 1'b1;
+        if (bus_served)                                        pending_bus[c] <= 4'(bus_dropped[c]);
+        else if (bus_dropped[c] && pending_bus[c] != '1)       pending_bus[c] <= pending_bus[c] + 1'b1;
       end
     end
   end
@@ -483,7 +488,7 @@ module gw_can_regs
       OFFSET_SHARES:  read_value = {3'd0, shares_copy[row][25:13], 3'd0, shares_copy[row][12:0]};
       OFFSET_STATUS:  read_value = {!locked, 2'd0, status_copy[row]};
       OFFSET_LEVEL:   read_value = {3'd0, level_bus_words, 3'd0, 3'd0, level_uplink_words, 3'd0};
-      default:        read_value = {16'd0, counter_old};
+      default:        read_value = {16'd0, counter_new};
     endcase
   end
 
@@ -528,8 +533,12 @@ module gw_can_regs
   // Check that no drop is lost to a full count
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (initialized && ((bus_dropped[c] && pending_bus[c] == 2'd3)
-                          || (uplink_dropped[c] && pending_uplink[c] == 2'd3))) begin
+      logic uplink_served;
+      logic bus_served;
+      uplink_served = drop_turn && drop_found && !drop_bus && drop_channel == ROW_W'(c);
+      bus_served    = drop_turn && drop_found && drop_bus && drop_channel == ROW_W'(c);
+      if (initialized && ((bus_dropped[c] && pending_bus[c] == '1 && !bus_served)
+                          || (uplink_dropped[c] && pending_uplink[c] == '1 && !uplink_served))) begin
         $error("gw_can_regs: drop count of channel %0d full", c);
       end
     end

@@ -886,36 +886,53 @@ void case_shares(Bench& bench)
     bench.check(bench.read(channel, UPLINK_DROPPED) == 1, "UPLINK_DROPPED counts the frame");
     bench.check((bench.read(channel, TX_LEVEL) & 0x1FFF) == 1728, "uplink share level unchanged");
 
-    // Fill the bus share of 2368 bytes until room goes low after 32 frames
-    size_t bus_frames = 0;
-    while (bench.bus_room(channel) && bus_frames < 40) {
-        CanFrame frame = make_frame(bench, 0x200 + static_cast<uint32_t>(bus_frames), false, true, true, 64);
+    // Fill the bus share of 2368 bytes with 32 frames of 72 bytes, which leave a free 64 bytes and the room flag high
+    for (uint32_t i = 0; i < 32; ++i) {
+        CanFrame frame = make_frame(bench, 0x200 + i, false, true, true, 64);
         send_bus(bench, 1u << channel, frame);
         sent.push_back(frame);
-        bus_frames++;
         bench.run_until([&] { return bench.idle_writers(); }, 50 * PS_PER_US);
         bench.run_for(1 * PS_PER_US);
     }
-    bench.check(bus_frames == 32, std::to_string(bus_frames) + " frames filled the bus share, expected 32");
     level = bench.read(channel, TX_LEVEL);
     bench.check((level >> 16 & 0x1FFF) == 32 * 72, "bus share holds 2304 bytes (" + hex(level) + ")");
+    bench.check(bench.bus_room(channel), "bus_room high with 64 bytes free");
+
+    // A frame of 72 bytes does not fit, so the FIFO bank drops it at its first word and the unit counts it
+    send_bus(bench, 1u << channel, make_frame(bench, 0x2FF, false, true, true, 64));
+    bench.run_until([&] { return bench.idle_writers(); }, 50 * PS_PER_US);
+    bench.run_for(1 * PS_PER_US);
+    bench.check(bench.read(channel, BUS_DROPPED) == 1, "BUS_DROPPED counts the frame that does not fit");
+    bench.check((bench.read(channel, TX_LEVEL) >> 16 & 0x1FFF) == 32 * 72, "bus share level unchanged");
+
+    // Four frames of 16 bytes fill the rest, and room goes low
+    for (uint32_t i = 0; i < 4; ++i) {
+        CanFrame frame = make_frame(bench, 0x280 + i, false, false, false, 8);
+        send_bus(bench, 1u << channel, frame);
+        sent.push_back(frame);
+        bench.run_until([&] { return bench.idle_writers(); }, 50 * PS_PER_US);
+        bench.run_for(1 * PS_PER_US);
+    }
+    level = bench.read(channel, TX_LEVEL);
+    bench.check((level >> 16 & 0x1FFF) == 2368, "bus share holds 2368 bytes (" + hex(level) + ")");
+    bench.check(!bench.bus_room(channel), "bus_room low with the share full");
 
     // One frame for both channels: the full one drops and counts it, the other takes it
     CanFrame both = make_frame(bench, 0x3FF, false, false, false, 8);
     send_bus(bench, 1u << channel | 1u << other, both);
     bench.run_until([&] { return bench.idle_writers(); }, 50 * PS_PER_US);
-    bench.check(bench.read(channel, BUS_DROPPED) == 1, "BUS_DROPPED counts the frame on the full channel");
+    bench.check(bench.read(channel, BUS_DROPPED) == 2, "BUS_DROPPED counts the frame on the full channel");
     bench.check(bench.read(other, BUS_DROPPED) == 0, "the other channel drops nothing");
     level = bench.read(other, TX_LEVEL);
     bench.check((level >> 16 & 0x1FFF) == 16, "the other channel holds the 16-byte frame (" + hex(level) + ")");
 
     // Every stored frame goes out in order, and the shares empty
     bench.run_channel(channel, true);
-    expect_gateway_frames(link, sent, 56 * 200);
+    expect_gateway_frames(link, sent, 60 * 200);
     level = bench.read(channel, TX_LEVEL);
     bench.check(level == 0, "both shares empty after sending (TX_LEVEL " + hex(level) + ")");
     bench.check(bench.uplink_room(channel) && bench.bus_room(channel), "room flags high again");
-    bench.check(bench.read(channel, TX_FRAMES) == 56, "TX_FRAMES counts 56 frames");
+    bench.check(bench.read(channel, TX_FRAMES) == 60, "TX_FRAMES counts 60 frames");
     (void)link_other;
 }
 
@@ -1386,7 +1403,8 @@ void case_error_flag_dominant_run(Bench& bench)
     bench.check(errors == 8, "error_flag_dominant_run: BUS_ERRORS " + std::to_string(errors) + ", expected 8");
 }
 
-// Every channel is halted with shares of 72 bytes, and one router frame to every channel fills each bus share.
+// Every channel is halted with shares of 72 bytes, and one 64-byte router frame to every channel fills each bus
+// share.
 // Further frames to every channel follow at the router's pace, one every 13 core cycles, and every channel must
 // count each of its drops.
 void case_drop_counts_all_channels(Bench& bench)
@@ -1396,7 +1414,7 @@ void case_drop_counts_all_channels(Bench& bench)
         bench.check(bench.write(c, SHARES, 72 | 72u << 16), "drop_counts_all_channels: SHARES of channel " +
                                                                 std::to_string(c) + " written");
     bench.run_for(2 * PS_PER_US);
-    send_bus(bench, all, make_frame(bench, 0x0C4, false, false, false, 8));
+    send_bus(bench, all, make_frame(bench, 0x0C4, false, true, true, 64));
     bench.run_until([&] { return bench.idle_writers(); }, 20 * PS_PER_US);
     bench.run_for(1 * PS_PER_US);
     unsigned full = 0;
@@ -1441,7 +1459,7 @@ void case_drop_counts_all_channels(Bench& bench)
     }
     for (unsigned c = 0; c < CHANNELS; ++c) {
         uint32_t level = bench.read(c, TX_LEVEL);
-        bench.check(level == 16u << 16, "drop_counts_all_channels: channel " + std::to_string(c) +
+        bench.check(level == 72u << 16, "drop_counts_all_channels: channel " + std::to_string(c) +
                                             " holds the first frame alone (TX_LEVEL " + hex(level) + ")");
     }
 }
