@@ -394,6 +394,6 @@ faults`` plants three verifier faults (the original start-cycle abandon, a MAC c
 byte not compared), and each is caught by one of the cases.
 
 Not covered yet: an ECC error on a ring word read by the verifier or the router stream, a key slot that holds no
-ready key on either side, the 8191-cycle time-out, the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count
+ready key on either side (top-level cases ``secured_key_missing`` and ``secured_rx_key_missing``), the 8191-cycle time-out, the ``SNAPSHOTS_MISSED`` path, a descriptor whose word count
 differs from the header length, a four-state run, and a time-out in the cycle in which the CMAC context takes its
 start (only abandons are forced there).

@@ -207,6 +207,12 @@ Case                           Shows
                                NULL_FRAMES (each channel) rise by 11, FRAMES_STAGED by 33, TAGS_STAGED by 11
                                and SNAPSHOTS_MISSED not at all. Once the key is loaded, slot 3 carries tags
                                under it
+``secured_rx_key_missing``     cluster 0 alone with 8 static slots of 27 MT and 12-byte payloads. A node sends
+                               slot 4 secured under a key slot that is never written, slot 5 plain and slots 6
+                               and 8 secured under a loaded key, on both channels. Over 10 cycles every slot 4
+                               frame fails and is not routed (FAIL_A and FAIL_B rise by 10), and every frame of
+                               slots 5, 6 and 8 reaches its packers within 6 µs of its end, in order and within
+                               its deadlines (PASS_A and PASS_B rise by 20). RING_FULL and STAGING_DROPS stay 0
 ``rate_correction_applied``    four clusters of 6 static slots of 15 MT in a 106 MT cycle of 4240 microticks, the
                                gateway a sync node in slot 6 with pClusterDriftDamping 0. The three sync nodes
                                run 1.3 to 1.6, 2.3 to 2.6 and 3.3 to 3.6 microticks a cycle slow and 2.3 to 2.6

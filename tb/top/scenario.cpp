@@ -227,7 +227,9 @@ bool Scenario::bring_up(unsigned max_cycles)
             if (plans[cluster].active && buffer.secured) keys[buffer.key_index] = test_key(buffer.key_index);
         }
     }
-    for (auto& [index, key] : keys) config.load_key(index, key);
+    for (auto& [index, key] : keys) {
+        if (!unloaded_keys.count(index)) config.load_key(index, key);
+    }
 
     for (unsigned cluster = 0; cluster < 4; cluster++) {
         ClusterPlan& plan = plans[cluster];
@@ -245,6 +247,9 @@ bool Scenario::bring_up(unsigned max_cycles)
             receiver.key = keys[plan.secured[e].key_index];
             receiver.profile = plan.secured[e].profile;
             receivers_[{cluster, plan.secured[e].frame_id, plan.secured[e].channel}] = receiver;
+            if (unloaded_keys.count(plan.secured[e].key_index)) {
+                keyless_entries_.insert({cluster, plan.secured[e].frame_id, plan.secured[e].channel});
+            }
         }
     }
 
@@ -367,7 +372,11 @@ void Scenario::bus_frame(unsigned cluster, const BusFrame& frame)
     bool accepted = !frame.corrupted && accepted_by_gateway(cluster, frame, message_id_valid, message_id);
     if (!accepted && !frame.corrupted) rejected_frames++;
     auto receiver = receivers_.find({cluster, frame.frame.frame_id, frame.channel});
-    if (accepted && receiver != receivers_.end()) {
+    if (accepted && keyless_entries_.count({cluster, frame.frame.frame_id, frame.channel})) {
+        // The gateway holds no key for this entry, so the frame fails and the last accepted value stays
+        keyless_frames++;
+        accepted = false;
+    } else if (accepted && receiver != receivers_.end()) {
         if (frame.setup && frame.setup->secured) receiver->second.key = frame.key;
         gwmodel::SecocVerdict verdict = receiver->second.receive(frame.frame.payload);
         if (!verdict.accepted) {

@@ -4,6 +4,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 
 #include "flexray_cluster.h"
 #include "gateway_config.h"
@@ -84,6 +85,10 @@ public:
     std::map<unsigned, std::vector<gwmodel::Block>> key_choices;
     std::function<void(unsigned cluster, const GatewayFrame& frame, size_t choice)> on_key_choice;
 
+    // Key slots that bring_up leaves empty, and the received frames whose entry named one of them
+    std::set<unsigned> unloaded_keys;
+    uint64_t keyless_frames = 0;
+
     // Forget the gateway's last freshness values, after a reset that may have used some without sending
     void resync_transmitters();
 
@@ -104,6 +109,7 @@ private:
     bool loading_ = false;
     uint64_t routing_from_ps_ = 0;
     std::map<std::tuple<unsigned, uint32_t, unsigned>, gwmodel::SecocReceiver> receivers_;
+    std::set<std::tuple<unsigned, uint32_t, unsigned>> keyless_entries_;
     std::map<std::pair<unsigned, uint32_t>, TransmitState> transmitters_;
 };
 

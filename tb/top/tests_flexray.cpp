@@ -1,5 +1,6 @@
 // FlexRay and uplink tests
 
+#include <algorithm>
 #include <cstdio>
 #include <map>
 #include <memory>
@@ -489,6 +490,200 @@ void dr16_key_switch(Board& board)
     bench.check((ready & both) == both, "KEY_READY " + hex32(ready) + " after the switches");
 }
 
+// Receive counters of one cluster, read when no secured frame of the cluster waits for its verdict
+struct ReceiveCounters {
+    uint32_t pass[2] = {0, 0};
+    uint32_t fail[2] = {0, 0};
+    uint32_t ring_full[2] = {0, 0};
+    uint32_t staging_drops = 0;
+};
+
+ReceiveCounters read_receive_counters(HostPort& host, unsigned cluster)
+{
+    ReceiveCounters counters;
+    for (unsigned channel = 0; channel < 2; channel++) {
+        counters.pass[channel] = host.reg_read(cluster_register(cluster, BM_PASS_A + 4 * channel));
+        counters.fail[channel] = host.reg_read(cluster_register(cluster, BM_FAIL_A + 4 * channel));
+        counters.ring_full[channel] = host.reg_read(cluster_register(cluster, BM_RING_FULL_A + 4 * channel));
+    }
+    counters.staging_drops = host.reg_read(cluster_register(cluster, FR_STAGING_DROPS));
+    return counters;
+}
+
+// Slot 4 of cluster 0 carries a secured frame on both channels whose receive entry names a key slot that is never
+// written. The frame must fail, and the frames of slots 5, 6 and 8 after it must keep the latency, order and
+// deadlines that the scoreboard checks for every routed frame.
+void secured_rx_key_missing(Board& board)
+{
+    Bench& bench = board.bench;
+    HostPort& host = board.host;
+    Scenario scenario(board);
+    const unsigned missing_key = 5;
+    const uint32_t keyless_slot = 4;
+    const unsigned cycles = 10;
+    const unsigned payload = 12;
+
+    // Eight static slots of 27 MT, four minislots and the NIT in a 254 us cycle, cluster 0 alone
+    gwmodel::ClusterParameters parameters;
+    parameters.static_slots = 8;
+    parameters.static_slot = 27;
+    parameters.minislots = 4;
+    parameters.minislot = 5;
+    parameters.network_idle_time = 18;
+    parameters.cycle = 8 * 27 + 4 * 5 + 18;
+    for (unsigned c = 0; c < 4; c++) {
+        scenario.plans[c] = standard_plan(c, parameters, bench.random());
+        scenario.plans[c].active = c == 0;
+    }
+
+    // Shorten every static payload to 12 bytes, drop the dynamic frames and inject no CRC or tag errors
+    ClusterPlan& plan = scenario.plans[0];
+    plan.engine.static_payload_bytes = payload;
+    plan.dynamics.clear();
+    for (TransmitBuffer& buffer : plan.buffers) {
+        unsigned trailer = buffer.secured ? buffer.profile.freshness_bytes + buffer.profile.mac_bytes : 0;
+        buffer.payload_bytes = payload;
+        buffer.payload.resize(payload - trailer);
+    }
+    StaticFrameSetup* keyless = nullptr;
+    for (StaticFrameSetup& setup : plan.statics) {
+        setup.crc_error_rate = 0.0;
+        setup.mac_error_rate = 0.0;
+        if (setup.slot == keyless_slot) keyless = &setup;
+    }
+    if (!keyless || keyless->secured) {
+        bench.fail("standard plan no longer has a plain frame in slot " + std::to_string(keyless_slot));
+        return;
+    }
+
+    // Secure slot 4 under key slot 5, which the node holds and the gateway never gets
+    keyless->secured = true;
+    keyless->profile.data_id = 0x0400;
+    keyless->profile.freshness_bytes = 1;
+    keyless->profile.mac_bytes = 4;
+    keyless->key_index = missing_key;
+    for (unsigned i = 0; i < 16; i++) keyless->key[i] = static_cast<uint8_t>(bench.random()());
+    for (unsigned channel = 0; channel < 2; channel++) {
+        SecuredReceive entry;
+        entry.frame_id = keyless_slot;
+        entry.channel = channel;
+        entry.key_index = missing_key;
+        entry.profile = keyless->profile;
+        plan.secured.push_back(entry);
+    }
+    scenario.unloaded_keys.insert(missing_key);
+
+    // Record every arrival at the packers from the two sources of cluster 0
+    struct Arrival {
+        uint64_t time_ps;
+        unsigned source;
+    };
+    auto arrivals = std::make_shared<std::vector<Arrival>>();
+    Vgw_top___024root& root = bench.root();
+    bench.on_core_rise([arrivals, &root, &bench] {
+        for (unsigned u = 0; u < 2; u++) {
+            if (!root.gw_top__DOT__subsystem__DOT__router__DOT__arrival_valid[u]) continue;
+            unsigned source = root.gw_top__DOT__subsystem__DOT__router__DOT__arrival_source[u];
+            if (source < 2) arrivals->push_back({bench.now(), source});
+        }
+    });
+
+    scenario.add_standard_routes();
+    if (!scenario.bring_up()) return;
+    uint32_t key_ready = host.reg_read(WINDOW_KEYS + KEY_READY);
+    bench.check(((key_ready >> missing_key) & 1) == 0,
+                "KEY_READY " + hex32(key_ready) + " shows no key in slot " + std::to_string(missing_key));
+    FlexRayCluster& cluster = *scenario.clusters[0];
+    bench.note("slot 4 secured under the empty key slot 5, slots 6 and 8 under key slot 2, slot 5 plain");
+
+    // Note the end of every bus frame of cluster 0 before the scenario announces it
+    auto frame_end_ps = std::make_shared<std::map<std::tuple<uint64_t, uint32_t, unsigned>, uint64_t>>();
+    auto announce = cluster.on_bus_frame;
+    cluster.on_bus_frame = [announce, frame_end_ps](const BusFrame& frame) {
+        (*frame_end_ps)[{frame.cycle_index, frame.frame.frame_id, frame.channel}] = frame.end_ps;
+        announce(frame);
+    };
+
+    // Each frame after slot 4 must reach its packers within 6 us of its end: slot 5 on both uplinks (bulk), slot 6
+    // on uplink 0 and slot 8 on uplink 1 (priority)
+    struct Following {
+        uint32_t slot;
+        unsigned arrivals;
+    };
+    const std::vector<Following> following = {{5, 2}, {6, 1}, {8, 1}};
+    const uint64_t bound_ps = 6 * PS_PER_US;
+    uint64_t worst_ps = 0;
+
+    // Read the counters at the start of a cycle, then load the routes after its slot 2, when no frame of an
+    // earlier cycle can still wait for its lookup
+    uint64_t first = cluster.cycle_index_at(bench.now()) + 1;
+    bench.run_until(cluster.cycle_start_ps(first));
+    ReceiveCounters before = read_receive_counters(host, 0);
+    uint64_t keyless_before = scenario.keyless_frames;
+    bench.run_until(cluster.static_slot_end_ps(first, 2));
+    scenario.route_from_now();
+    for (uint64_t cycle = first; cycle < first + cycles && !bench.stopped(); cycle++) {
+        for (const Following& next : following) {
+            bench.run_until(cluster.static_slot_end_ps(cycle, next.slot) + bound_ps);
+            for (unsigned channel = 0; channel < 2; channel++) {
+                std::string where = "cycle " + std::to_string(cycle) + " channel " + (channel ? "B" : "A") +
+                                    ": slot " + std::to_string(next.slot) + " frame";
+                auto end = frame_end_ps->find({cycle, next.slot, channel});
+                if (end == frame_end_ps->end()) {
+                    bench.fail(where + " not seen on the bus");
+                    continue;
+                }
+                unsigned seen = 0;
+                for (const Arrival& arrival : *arrivals) {
+                    if (arrival.source != channel || arrival.time_ps <= end->second ||
+                        arrival.time_ps > end->second + bound_ps) {
+                        continue;
+                    }
+                    seen++;
+                    worst_ps = std::max(worst_ps, arrival.time_ps - end->second);
+                }
+                bench.check(seen == next.arrivals,
+                            where + " made " + std::to_string(seen) + " arrivals at the packers within 6 us of its "
+                                    "end, expected " + std::to_string(next.arrivals) +
+                                    " after the slot 4 frame under the empty key slot");
+            }
+        }
+        bench.note("cycle " + std::to_string(cycle - first + 1) + " of " + std::to_string(cycles) + ", " +
+                   std::to_string(scenario.scoreboard->frames_checked()) + " uplink frames checked");
+    }
+    if (bench.stopped()) return;
+    bench.run_until(cluster.cycle_start_ps(first + cycles));
+    ReceiveCounters after = read_receive_counters(host, 0);
+    uint64_t keyless_sent = scenario.keyless_frames - keyless_before;
+    scenario.finish();
+    bench.note("slowest following frame at its packer " + std::to_string(worst_ps / PS_PER_NS) +
+               " ns after its end on the bus");
+
+    // Every slot 4 frame failed, every slot 6 and slot 8 frame passed, and no frame was dropped
+    char text[200];
+    for (unsigned channel = 0; channel < 2; channel++) {
+        std::string side = channel ? "B" : "A";
+        uint32_t failed = (after.fail[channel] - before.fail[channel]) & 0xFFFF;
+        uint32_t passed = (after.pass[channel] - before.pass[channel]) & 0xFFFF;
+        std::snprintf(text, sizeof text, "channel %s: FAIL %u to %u, PASS %u to %u, RING_FULL %u", side.c_str(),
+                      before.fail[channel], after.fail[channel], before.pass[channel], after.pass[channel],
+                      after.ring_full[channel]);
+        bench.note(text);
+        bench.check(failed == cycles, "FAIL_" + side + " rose by " + std::to_string(failed) + ", expected " +
+                                          std::to_string(cycles) + " for the slot 4 frames under the empty key slot");
+        bench.check(passed == 2 * cycles, "PASS_" + side + " rose by " + std::to_string(passed) + ", expected " +
+                                              std::to_string(2 * cycles) + " for the slot 6 and slot 8 frames");
+        bench.check(after.ring_full[channel] == 0,
+                    "RING_FULL_" + side + " reads " + std::to_string(after.ring_full[channel]) + ", expected 0");
+        uint32_t drops = ((after.staging_drops >> (8 * channel)) - (before.staging_drops >> (8 * channel))) & 0xFF;
+        bench.check(drops == 0, "STAGING_DROPS of channel " + side + " rose by " + std::to_string(drops) +
+                                    ", expected 0");
+    }
+    bench.check(keyless_sent == 2 * cycles, std::to_string(keyless_sent) +
+                                                " slot 4 frames on the buses in the counted cycles, expected " +
+                                                std::to_string(2 * cycles));
+}
+
 enum class Disturbance { proto_register, host_clock, rx_clock };
 
 // Run the standard traffic and disturb one domain in the middle of it
@@ -608,6 +803,7 @@ std::vector<TestCase> flexray_tests()
         {"dr7_static_payload_limit", 10, dr7_static_payload_limit},
         {"dr10_pll_offset", 2000, dr10_pll_offset},
         {"dr16_key_switch", 40000, dr16_key_switch},
+        {"secured_rx_key_missing", 12000, secured_rx_key_missing},
         {"reset_proto_traffic", 40000, reset_proto_traffic},
         {"reset_host_clock_traffic", 30000, reset_host_clock_traffic},
         {"reset_rx_clock_traffic", 30000, reset_rx_clock_traffic},
