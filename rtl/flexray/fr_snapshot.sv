@@ -100,6 +100,7 @@ module fr_snapshot
   logic [10:0]  target_slot;
   logic         late;
   logic         tagging;
+  logic         header_open;
   logic [11:0]  event_sum;
   logic         event_static;
 
@@ -247,7 +248,7 @@ module fr_snapshot
     case (state)
       SNAP_START:  if (cmac_start_ready[engine]) next_word_index = '0;
       SNAP_WORDS:  if (word_index != data_words && cmac_word_ready[engine]) next_word_index = plus_one(word_index);
-      SNAP_HEADER: if (!late && all_sent) next_word_index = '0;
+      SNAP_HEADER: if (header_open && all_sent) next_word_index = '0;
       SNAP_SEND:   if (all_sent) next_word_index = plus_one(word_index);
       default: ;
     endcase
@@ -429,7 +430,7 @@ module fr_snapshot
 
         // Stage the header word unless the slot has begun
         SNAP_HEADER: begin
-          if (late) begin
+          if (!header_open) begin
             late_event <= 1'b1;
             state      <= SNAP_PICK;
           end else begin
@@ -499,6 +500,10 @@ module fr_snapshot
 
   assign tagging = state == SNAP_START || state == SNAP_WORDS || state == SNAP_FRESHNESS || state == SNAP_TAG;
 
+  // Finish a frame whose header one channel has taken, even after its slot began. Dropping it there would leave
+  // that channel a header without its words, and the engine discards the late frame on both channels.
+  assign header_open = !late || sent != '0;
+
   // Pick the tag byte from the context, which holds its tag until the next start
   assign tag_byte = cmac_tag[engine][8 * (15 - tag_index) +: 8];
 
@@ -508,7 +513,7 @@ module fr_snapshot
     logic [1:0] channel_mask;
     channel_mask = config_word.channel_mask;
     for (int c = 0; c < 2; c++) begin
-      txs_valid[c] = channel_mask[c] && !sent[c] && (state == SNAP_HEADER && !late || state == SNAP_SEND);
+      txs_valid[c] = channel_mask[c] && !sent[c] && (state == SNAP_HEADER && header_open || state == SNAP_SEND);
       txs_data[c]  = state == SNAP_HEADER ? header_word : assembled;
       txs_last[c]  = state == SNAP_HEADER ? total_words == 6'd0 : send_last;
 
