@@ -388,6 +388,13 @@ core reset in mid-traffic                          the first access after it is 
 TFV 5 with TMAC 13, near the freshness wrap         model, worst verdict 473 cycles, seeds 1 to 20
 ``secoc_abandon_start``: abandon swept from 4       the next secured frame passes within one slot, after a bad
 cycles before to 4 after the CMAC context start     descriptor and after a staging flush, seeds 1 to 12
+``snapshot_late_header``: lead 1, the slot         every frame staged whole on both channels or on neither, never
+event of the target slot swept one cycle at a      after that event, counted in FRAMES_STAGED or TAGS_LATE, and
+time from 2 cycles after the event that starts     equal to the model, as are the frames staged after the sweep
+the snapshot to past the last staged word,
+plain and secured buffer on both channels,
+either channel first at the shared staging
+write port
 =================================================  ===============================================================
 
 The named cases run with ``make cases`` and fail on a corrupted expected value with ``make cases-bad``. ``make

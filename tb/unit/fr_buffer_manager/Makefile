@@ -13,7 +13,7 @@ MODEL := $(addprefix $(ROOT)/model/src/, aes.cpp secoc.cpp trace.cpp types.cpp)
 VFLAGS := --cc --exe --build -j 2 -Wall -Wno-fatal -O2 -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" \
           $(CURDIR)/lint.vlt
 
-CASES  := secoc_profiles secoc_abandon_start
+CASES  := secoc_profiles secoc_abandon_start snapshot_late_header
 FAULTS := abandon_start mac_count_4bit mac_mask_15
 
 .PHONY: all lint sim bad cases cases-bad faults synth pnr clean

@@ -124,6 +124,9 @@ public:
     std::vector<uint64_t> txs_words[2];
     std::vector<TxFrame> txs_frames[2];
     std::vector<uint64_t> txs_cycles[2];
+    std::vector<uint64_t> txs_word_cycles[2];
+    bool shared_write_port = false;
+    int write_turn = 0;
 
     // Slot events and verdict latency
     std::deque<std::pair<uint64_t, std::pair<unsigned, unsigned>>> slot_events;
@@ -142,6 +145,7 @@ public:
         drive();
         top.core_clk = 0;
         top.eval();
+        offer_write_port();
         observe();
         top.core_clk = 1;
         top.eval();
@@ -195,6 +199,16 @@ public:
             top.slot_event_cycle = slot_events.front().second.first;
             top.slot_event_slot = slot_events.front().second.second;
         }
+    }
+
+    // Give the staging write port to one channel a cycle, taking turns when both offer a word
+    void offer_write_port() {
+        if (!shared_write_port) return;
+        uint8_t ready = 0;
+        for (int c = 0; c < 2; ++c)
+            if (!(top.txs_valid >> (1 - c) & 1) || write_turn == c) ready |= 1 << c;
+        top.txs_ready = ready;
+        top.eval();
     }
 
     void observe() {
@@ -269,9 +283,12 @@ public:
             }
         }
 
+        uint8_t txs_accept = top.txs_valid & top.txs_ready;
+        if (txs_accept) write_turn = txs_accept & 1;
         for (int c = 0; c < 2; ++c) {
-            if ((top.txs_valid >> c & 1) && (top.txs_ready >> c & 1)) {
+            if (txs_accept >> c & 1) {
                 txs_words[c].push_back(c == 0 ? top.txs_data_a : top.txs_data_b);
+                txs_word_cycles[c].push_back(cycle);
                 if (top.txs_last >> c & 1) {
                     txs_frames[c].push_back(TxFrame{txs_words[c]});
                     txs_cycles[c].push_back(cycle);
@@ -303,6 +320,7 @@ public:
             drive();
             top.core_clk = 0;
             top.eval();
+            offer_write_port();
             bool ack = ram ? top.mram_reg_ack : top.bm_reg_ack;
             uint32_t rdata = ram ? top.mram_reg_rdata : top.bm_reg_rdata;
             bool err = ram ? top.mram_reg_error : top.bm_reg_error;
@@ -505,6 +523,31 @@ size_t pdu_length(const gwmodel::SecocProfile& profile, unsigned max_words) {
     unsigned trailer = profile.freshness_bytes + profile.mac_bytes;
     unsigned words = static_cast<unsigned>(random_int(static_cast<int>((trailer + 1) / 2), static_cast<int>(max_words)));
     return 2 * words - trailer;
+}
+
+// Transmit buffer, word 0 with ppi set and sync clear
+struct TxBuffer {
+    unsigned index, frame_id, payload_words, cycle_base, cycle_mask, channel_mask;
+    bool secured;
+    gwmodel::SecocProfile profile;
+    unsigned key_index;
+    Bytes data;
+    uint64_t counter;
+    uint64_t word0() const {
+        return frame_id | uint64_t{payload_words} << 11 | uint64_t{cycle_base} << 18 |
+               uint64_t{cycle_mask} << 24 | uint64_t{channel_mask} << 30 | uint64_t{1} << 32 |
+               uint64_t{secured} << 33 | uint64_t{1} << 35 | uint64_t{profile.freshness_bytes} << 36 |
+               uint64_t{profile.mac_bytes - 1} << 40 | uint64_t{key_index} << 44 |
+               uint64_t{profile.data_id} << 48;
+    }
+};
+
+void load_tx_buffer(Bench& bench, const TxBuffer& buffer) {
+    bench.ram_write(64 * buffer.index, buffer.word0());
+    std::vector<uint64_t> words = pack_words(buffer.data);
+    for (size_t i = 0; i < words.size(); ++i)
+        bench.ram_write(64 * buffer.index + 1 + static_cast<unsigned>(i), words[i]);
+    bench.ram_write(0x880 + buffer.index, buffer.counter);
 }
 
 bool check_freshness_stored(Bench& bench, const SecuredEntry& entry, const gwmodel::SecocReceiver& receiver,
@@ -773,6 +816,226 @@ bool case_secoc_abandon_start(Bench& bench, const Block& key) {
     return passed;
 }
 
+// Frame that a snapshot of the buffer stages in the given cycle
+std::vector<uint64_t> expected_tx_frame(const TxBuffer& buffer, unsigned cycle, uint64_t counter, const Block& key) {
+    std::vector<uint64_t> words = {buffer.frame_id | uint64_t{buffer.payload_words} << 11 | uint64_t{cycle} << 18 |
+                                   uint64_t{1} << 26 | uint64_t{1} << 27};
+    Bytes payload = buffer.secured ? gwmodel::secoc_secure(key, buffer.profile, buffer.data, counter) : buffer.data;
+    payload.resize(2 * buffer.payload_words);
+    for (uint64_t w : pack_words(payload)) words.push_back(w);
+    return words;
+}
+
+std::string relative(uint64_t when, uint64_t origin) {
+    return when == NEVER ? std::string("none") : "+" + std::to_string(when - origin);
+}
+
+struct SnapshotTally {
+    uint32_t staged = 0, tags = 0, late = 0;
+    uint64_t counter = 0;
+    unsigned cycle = 0;
+};
+
+struct SnapshotStep {
+    bool staged = false;
+    bool paired = false;
+    uint64_t trigger = 0, event = NEVER, first_word = NEVER, last_word = 0;
+    uint64_t channel_first[2] = {NEVER, NEVER};
+};
+
+// Take one snapshot of a buffer, with a slot event of its target slot `offset` cycles after the event that starts
+// it (none for 0), then check both staged word streams, the counters and the frame against the model
+SnapshotStep snapshot_step(Bench& bench, const Block& key, const TxBuffer& buffer, SnapshotTally& tally,
+                           uint64_t offset, const std::string& label, bool spoil) {
+    size_t frames_before[2], words_before[2];
+    for (int c = 0; c < 2; ++c) {
+        frames_before[c] = bench.txs_frames[c].size();
+        words_before[c] = bench.txs_word_cycles[c].size();
+    }
+    unsigned cycle = tally.cycle;
+    tally.cycle = (cycle + 1) % 64;
+
+    // Start the snapshot one slot ahead, then make it late
+    uint64_t at = bench.cycle + 5;
+    bench.slot_events.push_back({at, {cycle, buffer.frame_id - 1}});
+    if (offset) bench.slot_events.push_back({at + offset, {cycle, buffer.frame_id}});
+    while (!bench.slot_events.empty()) bench.step();
+    bench.run(500);
+
+    SnapshotStep result;
+    result.trigger = bench.event_taken[{cycle, buffer.frame_id - 1}];
+    if (offset) result.event = bench.event_taken[{cycle, buffer.frame_id}];
+    std::string where = label + (offset ? ", late event at +" + std::to_string(result.event - result.trigger)
+                                        : ", no late event");
+    bool on[2] = {false, false};
+    for (int c = 0; c < 2; ++c) {
+        const std::vector<uint64_t>& cycles = bench.txs_word_cycles[c];
+        if (cycles.size() == words_before[c]) continue;
+        on[c] = true;
+        result.channel_first[c] = cycles[words_before[c]];
+        result.first_word = std::min(result.first_word, cycles[words_before[c]]);
+        result.last_word = std::max(result.last_word, cycles.back());
+    }
+    result.staged = on[0] || on[1];
+    result.paired = on[0] == on[1];
+
+    // Read the counters and the freshness value the frame must carry
+    uint32_t staged = bench.counter(FRAMES_STAGED), tags = bench.counter(TAGS_STAGED), late = bench.counter(TAGS_LATE);
+    uint64_t counter = buffer.secured ? bench.ram_read(0x880 + buffer.index) : 0;
+    std::vector<uint64_t> want = expected_tx_frame(buffer, cycle, counter, key);
+    if (spoil) {
+        std::printf("  bad input: payload word 0 of the %s frame expected with bit 0 flipped\n", label.c_str());
+        want[1] ^= 1;
+    }
+
+    // Check that every header is followed by exactly its words, the last one flagged
+    char text[300];
+    for (int c = 0; c < 2; ++c) {
+        char name = static_cast<char>('A' + c);
+        for (size_t n = frames_before[c]; n < bench.txs_frames[c].size(); ++n) {
+            const std::vector<uint64_t>& words = bench.txs_frames[c][n].words;
+            size_t need = ((words[0] >> 11 & 0x7F) + 3) / 4;
+            if (words.size() != need + 1) {
+                std::snprintf(text, sizeof text,
+                              "%s: channel %c staging malformed, header %016llx followed by %zu words up to "
+                              "txs_last, its payload_words need %zu",
+                              where.c_str(), name, static_cast<unsigned long long>(words[0]), words.size() - 1, need);
+                fail(text);
+            } else if (words != want) {
+                size_t i = 0;
+                while (i + 1 < words.size() && i + 1 < want.size() && words[i] == want[i]) ++i;
+                std::snprintf(text, sizeof text,
+                              "%s: channel %c staged frame differs from the model, word %zu %016llx, expected %016llx",
+                              where.c_str(), name, i, static_cast<unsigned long long>(words[i]),
+                              static_cast<unsigned long long>(want[i]));
+                fail(text);
+            }
+        }
+        if (bench.txs_frames[c].size() > frames_before[c] + 1) {
+            std::snprintf(text, sizeof text, "%s: channel %c staged %zu frames for one snapshot", where.c_str(), name,
+                          bench.txs_frames[c].size() - frames_before[c]);
+            fail(text);
+        }
+        if (!bench.txs_words[c].empty()) {
+            size_t need = ((bench.txs_words[c][0] >> 11 & 0x7F) + 3) / 4;
+            std::snprintf(text, sizeof text,
+                          "%s: channel %c staging malformed, header %016llx left with %zu of its %zu payload words "
+                          "and no txs_last",
+                          where.c_str(), name, static_cast<unsigned long long>(bench.txs_words[c][0]),
+                          bench.txs_words[c].size() - 1, need);
+            fail(text);
+        }
+    }
+
+    // Check that the frame is staged on both channels or on neither, and never after the late event
+    if (!result.paired) fail(where + ": frame staged on channel " + (on[0] ? "A" : "B") + " only");
+    if (!offset && !result.staged) fail(where + ": frame not staged");
+    if (offset && result.staged && result.first_word > result.event) {
+        std::snprintf(text, sizeof text, "%s: staging started %llu cycles after the late event", where.c_str(),
+                      static_cast<unsigned long long>(result.first_word - result.event));
+        fail(text);
+    }
+
+    // Check the counters, a staged frame or one late snapshot
+    uint32_t staged_step = staged - tally.staged, tags_step = tags - tally.tags, late_step = late - tally.late;
+    uint32_t want_staged = result.staged, want_tags = result.staged && buffer.secured, want_late = !result.staged;
+    if (staged_step != want_staged || tags_step != want_tags || late_step != want_late) {
+        std::snprintf(text, sizeof text,
+                      "%s: frames staged +%u, tags staged +%u, tags late +%u, expected +%u, +%u, +%u", where.c_str(),
+                      staged_step, tags_step, late_step, want_staged, want_tags, want_late);
+        fail(text);
+    }
+    if (buffer.secured) {
+        uint64_t advance = counter - tally.counter;
+        if (result.staged ? advance != 1 : advance > 1)
+            fail(where + ": freshness counter advanced by " + std::to_string(advance));
+        tally.counter = counter;
+    }
+    tally.staged = staged;
+    tally.tags = tags;
+    tally.late = late;
+    return result;
+}
+
+// Case snapshot_late_header: the slot event that makes a snapshot late swept across the staging of a frame for both
+// channels, with the staging write port shared as in fr_tx_staging
+bool case_snapshot_late_header(Bench& bench, const Block& key) {
+    std::printf("case snapshot_late_header\n");
+    int errors_before = errors;
+    bench.shared_write_port = true;
+    bench.reg_write(SNAPSHOT_LEAD, 1);
+
+    TxBuffer plain{5, 4, 10, 0, 0, 3, false, {0, 0, 1}, 0, random_bytes(20), 0};
+    TxBuffer tagged{12, 8, 12, 0, 0, 3, true, {0x7A11, 3, 4}, 2, random_bytes(17), 0x0000FFFFFFFFFF80ull};
+    load_tx_buffer(bench, plain);
+    load_tx_buffer(bench, tagged);
+    SnapshotTally tally;
+    tally.staged = bench.counter(FRAMES_STAGED);
+    tally.tags = bench.counter(TAGS_STAGED);
+    tally.late = bench.counter(TAGS_LATE);
+    tally.counter = tagged.counter;
+
+    const char* orders[] = {"channel A first", "channel B first"};
+    for (TxBuffer* buffer : {&plain, &tagged}) {
+        for (int first = 0; first < 2; ++first) {
+            std::string label = std::string(buffer->secured ? "secured" : "plain") + " buffer, " + orders[first];
+
+            // Measure the staging window without a late event
+            // A host read first keeps the lock fence, which a host write since the last read adds, out of the timing.
+            bench.ram_read(64 * buffer->index);
+            bench.write_turn = first;
+            SnapshotStep probe = snapshot_step(bench, key, *buffer, tally, 0, label,
+                                               bad_input && buffer == &plain && first == 0);
+            if (!probe.staged || !probe.paired) {
+                std::printf("  %s: frame not staged whole without a late event, no sweep\n", label.c_str());
+                continue;
+            }
+            uint64_t header_a = probe.channel_first[0] - probe.trigger;
+            uint64_t header_b = probe.channel_first[1] - probe.trigger;
+            uint64_t last = probe.last_word - probe.trigger;
+            std::printf("  %s: header taken on A at +%llu and on B at +%llu, last word at +%llu\n", label.c_str(),
+                        static_cast<unsigned long long>(header_a), static_cast<unsigned long long>(header_b),
+                        static_cast<unsigned long long>(last));
+
+            // Sweep the late event one cycle at a time up to four cycles past the last word
+            // The sweep starts in the second cycle, because the snapshot takes its target slot in the cycle after
+            // the event that starts it, and slot events are never that close.
+            unsigned dropped = 0, staged = 0;
+            std::string previous;
+            for (uint64_t offset = 2; offset <= last + 4; ++offset) {
+                bench.write_turn = first;
+                SnapshotStep step = snapshot_step(bench, key, *buffer, tally, offset, label, false);
+                (step.staged ? staged : dropped)++;
+                std::string outcome = "dropped";
+                if (step.staged)
+                    outcome = step.paired ? "staged on A and B"
+                              : step.channel_first[0] != NEVER ? "staged on A only" : "staged on B only";
+                if (outcome != previous || !step.paired)
+                    std::printf("  %s, late event at +%llu: %s, first word on A at %s, on B at %s\n", label.c_str(),
+                                static_cast<unsigned long long>(offset), outcome.c_str(),
+                                relative(step.channel_first[0], step.trigger).c_str(),
+                                relative(step.channel_first[1], step.trigger).c_str());
+                previous = outcome;
+            }
+            std::printf("  %s: late event swept from +2 to +%llu, %u frames dropped, %u staged\n", label.c_str(),
+                        static_cast<unsigned long long>(last + 4), dropped, staged);
+            if (dropped == 0 || staged == 0) fail(label + ": the sweep did not cross the staging window");
+
+            // Stage frames after the sweep, each channel first in turn
+            for (int n = 0; n < 4; ++n) {
+                bench.write_turn = n & 1;
+                snapshot_step(bench, key, *buffer, tally, 0, label + ", after the sweep", false);
+            }
+        }
+    }
+    bench.shared_write_port = false;
+    bench.reg_write(SNAPSHOT_LEAD, 2);
+
+    bool passed = errors == errors_before;
+    std::printf("CASE snapshot_late_header: %s\n", passed ? "PASS" : "FAIL");
+    return passed;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -805,6 +1068,7 @@ int main(int argc, char** argv) {
         bool passed = false;
         if (case_name == "secoc_profiles") passed = case_secoc_profiles(bench, rx_key);
         else if (case_name == "secoc_abandon_start") passed = case_secoc_abandon_start(bench, rx_key);
+        else if (case_name == "snapshot_late_header") passed = case_snapshot_late_header(bench, tx_key);
         else std::printf("unknown case %s\n", case_name.c_str());
         passed = passed && errors == 0;
         std::printf("BUFFER MANAGER TEST %s\n", passed ? "PASSED" : "FAILED");
@@ -952,29 +1216,9 @@ int main(int argc, char** argv) {
 
     // Transmit phase
     std::printf("transmit: snapshots, tags and a host write racing the snapshot\n");
-    struct TxBuffer {
-        unsigned index, frame_id, payload_words, cycle_base, cycle_mask, channel_mask;
-        bool secured;
-        gwmodel::SecocProfile profile;
-        unsigned key_index;
-        Bytes data;
-        uint64_t counter;
-        uint64_t word0() const {
-            return frame_id | uint64_t{payload_words} << 11 | uint64_t{cycle_base} << 18 |
-                   uint64_t{cycle_mask} << 24 | uint64_t{channel_mask} << 30 | uint64_t{1} << 32 |
-                   uint64_t{secured} << 33 | uint64_t{1} << 35 | uint64_t{profile.freshness_bytes} << 36 |
-                   uint64_t{profile.mac_bytes - 1} << 40 | uint64_t{key_index} << 44 |
-                   uint64_t{profile.data_id} << 48;
-        }
-    };
     TxBuffer plain{4, 3, 8, 0, 0, 1, false, {0, 0, 1}, 0, random_bytes(16), 0};
     TxBuffer tagged{9, 7, 12, 1, 1, 3, true, {0xBEEF, 3, 4}, 2, random_bytes(17), 0x00FFFFFFFFFFFFFEull};
-    for (TxBuffer* b : {&plain, &tagged}) {
-        bench.ram_write(64 * b->index, b->word0());
-        std::vector<uint64_t> words = pack_words(b->data);
-        for (size_t i = 0; i < words.size(); ++i) bench.ram_write(64 * b->index + 1 + static_cast<unsigned>(i), words[i]);
-        bench.ram_write(0x880 + b->index, b->counter);
-    }
+    for (TxBuffer* b : {&plain, &tagged}) load_tx_buffer(bench, *b);
 
     // Schedule slot events 600 cycles apart over sixteen cycles
     constexpr unsigned TX_CYCLES = 16;
