@@ -7,23 +7,42 @@ JOBS   ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: test unit-cases flow-check mutants cdc-delays coverage four-state netlist-smoke lint model-test tb-short tb-long lpf-check synth pack model pnr pnr-seeds ooc release clean
+.PHONY: test unit-cases negative-runs flow-check mutants cdc-delays coverage four-state netlist-smoke lint model-test tb-short tb-long lpf-check synth pack model pnr pnr-seeds ooc release clean
 
 # CI entry point
 test: flow-check lint model-test mutants unit-cases tb-short synth pack
 
 # Named unit cases, each with its bad input
-unit-cases:
-	$(MAKE) -C tb/unit/fr_buffer_manager cases cases-bad
+unit-cases: model-test
+	$(PYTHON) tb/top/run_tests.py --self-test build/runner_selftest/top
+	bash tb/unit/can/run_cases.sh --self-test build/runner_selftest/can
+	$(MAKE) -C tb/unit/fr_buffer_manager cases cases-bad bad faults
 	$(MAKE) -C tb/unit/fr_cluster_regs lint sim bad
 	$(MAKE) -C tb/unit/fr_engine sim-ftm sim-ftm-bad sim-pair sim-pair-bad
-	$(MAKE) -C tb/unit/trace lint model-test sim bad
+	$(MAKE) -C tb/unit/trace lint model-test sim bad faults
 	$(MAKE) -C tb/unit/mac_rx lint sim bad
 	$(MAKE) -C tb/unit/host_readout lint cases bad limit faults
 	$(MAKE) -C tb/unit/can_fifo lint sim router bad
-	$(MAKE) -C tb/unit/downstream lint sim
+	$(MAKE) -C tb/unit/downstream lint sim faults
 	$(MAKE) -C tb/unit/can_engine lint sim
-	$(MAKE) -C tb/unit/can sim
+	$(MAKE) -C tb/unit/can sim sim17 flip
+	$(MAKE) -C tb/unit/router faults
+	$(MAKE) -C tb/unit/cmac fault-check
+	$(MAKE) -C model test-flip
+	$(MAKE) cdc-delays
+
+# Bad inputs and planted faults that take too long for CI
+negative-runs:
+	$(MAKE) -C tb flip
+	$(MAKE) -C tb/top faults
+	$(MAKE) -C tb/unit/can_engine mutants
+	$(MAKE) -C tb/unit/can_fifo faults
+	$(MAKE) -C tb/unit/cmac timing fail-check
+	$(MAKE) -C tb/unit/fr_cluster_regs faults
+	$(MAKE) -C tb/unit/fr_codec mutants
+	$(MAKE) -C tb/unit/fr_engine sim-bad ftm-fault table-faults trace-compare-bad
+	$(MAKE) -C tb/unit/fr_mram faults
+	$(MAKE) -C tb/unit/mac_rx faults
 
 mutants:
 	$(PYTHON) scripts/mutants.py self-test
@@ -97,7 +116,7 @@ four-state:
 netlist-smoke: synth
 	bash scripts/netlist_smoke.sh
 
-release: test model tb-long pnr-seeds ooc coverage four-state netlist-smoke
+release: test model tb-long pnr-seeds ooc negative-runs coverage four-state netlist-smoke
 
 clean:
 	rm -rf build/*

@@ -387,8 +387,9 @@ host_clk      60 MHz     ``usb_clkout`` on A18 (PCLKT1_0)            ``FREQUENCY
 
 nextpnr 0.11 derives the output frequencies of an EHXPLLL from the frequency of its input and its dividers. The
 LPF restates them as ``FREQUENCY NET`` constraints anyway. When a restated value differs from the derived one,
-nextpnr keeps the user value and warns "Overriding derived constraint", and ``fpga/pack.sh`` fails on that
-warning. A wrong divider therefore stops the flow instead of being timed at the intended frequency. Every clock
+nextpnr keeps the user value and warns "Overriding derived constraint". ``scripts/pnr_report.py`` fails on that
+warning, and on "ignoring clock constraint", in ``make pack``, in every ``make pnr`` seed and in ``fpga/pack.sh``.
+A wrong divider therefore stops the flow instead of being timed at the intended frequency. Every clock
 is promoted to a global net by nextpnr. ``sdram_ck_clk`` only clocks the ODDRX1F that drives the SDRAM CK pin.
 
 PLL A is fixed on the upper-left PLL (bel ``X1/Y4/EHXPLL_UL``), whose dedicated input is B3. PLL B is fixed on the

@@ -8,11 +8,15 @@ transmission bit for bit.
 
 You run it with ``make -C tb short`` (the CI set) or ``make -C tb long`` (full-length runs). Each test case runs in
 its own process, and ``tb/top/run_tests.py`` runs three at a time, prints one line per case and ends with
-``N passed, N failed``. A case that fails, crashes, times out or cannot run counts as failed. ``make -C tb flip``
-runs cases with one expected value corrupted and passes only if every one of them fails. ``make -C tb/top faults``
-plants two faults in a copy of the RTL, a CMAC engine that takes the active key copy at every block and an unpacker
-that looks up one entry in two cycles, and passes only if ``dr16_key_switch`` and ``dr5_downstream_line_rate`` fail
-on that copy with a mixed-key tag and with receive FIFO overflows. It runs outside CI and takes about ten minutes.
+``N passed, N failed``. A case that fails, crashes, times out or cannot run counts as failed. A case that is listed
+in ``tests/cases/top/known_misses.txt`` counts as a known miss only when it ends on its FAILED line with exactly the
+checks listed under it. A check is named by the text of its error line with every number written ``{n}``, so a
+listed case that passes, crashes, times out, is not run or fails any other check counts as failed.
+``run_tests.py --self-test`` shows each of these outcomes on a stand-in bench. ``make -C tb flip`` runs cases with
+one expected value corrupted and passes only if every one of them fails a check. ``make -C tb/top faults`` plants
+two faults in a copy of the RTL, a CMAC engine that takes the active key copy at every block and an unpacker that
+looks up one entry in two cycles, and passes only if ``dr16_key_switch`` and ``dr5_downstream_line_rate`` fail on
+that copy with a mixed-key tag and with receive FIFO overflows. Both run in the release (see Negative runs).
 Build outputs and one log per case go to ``build/tb/top``. The design is verilated into a library once per RTL
 change (about two and a half minutes with four jobs), and the harness is compiled and linked against it in seconds.
 
@@ -397,13 +401,14 @@ pulse of its own, and a case can hold a frame's decision until a given core cycl
 channel that a case uses gets its own bus model. A failed simulation assertion of the design counts as an error of
 the case, and the case runs on so that its own checks still report.
 
-You build it with ``make -C tb/unit/can build`` and run the short list with ``make -C tb/unit/can sim``, the long list
-with ``long``, and the short list with one expected value corrupted with ``flip``, which passes only if every case
-fails. ``RTL=DIR`` takes the RTL from another tree. ``make -C tb/unit/can sim17`` builds the unit with 17 channels in
-``build/unit_can17`` and runs the list ``channels17.txt``. The lists are in ``tests/cases/can_unit``, logs go to
-``build/unit_can/logs``, and ``tb_can --test NAME`` runs one case with ``--seed``, ``--core-ppm``, ``--proto-ppm``,
-``--frames``, ``--flip``, ``--dump`` (every bus frame at the end) and ``--trace``. The X values of the design start
-random, so a reset that leaves state unset shows up with some seeds.
+You build it with ``make -C tb/unit/can build`` and run the short list with ``make -C tb/unit/can sim``, the long
+list with ``long``, and the short list with one expected value corrupted with ``flip``, which passes only if every
+case fails. A listed miss of ``tests/cases/can_unit/known_misses.txt`` follows the rule of the top-level list, and
+``run_cases.sh --self-test`` shows it. ``RTL=DIR`` takes the RTL from another tree. ``make -C tb/unit/can sim17``
+builds the unit with 17 channels in ``build/unit_can17`` and runs the list ``channels17.txt``. The lists are in
+``tests/cases/can_unit``, logs go to ``build/unit_can/logs``, and ``tb_can --test NAME`` runs one case with
+``--seed``, ``--core-ppm``, ``--proto-ppm``, ``--frames``, ``--flip``, ``--dump`` (every bus frame at the end) and
+``--trace``. The X values of the design start random, so a reset that leaves state unset shows up with some seeds.
 
 =================================  =====================================================================================
 Case                               Shows
@@ -492,3 +497,39 @@ the unit testbench of the downstream path does. The FlexRay transmit queues are 
 routes to a FlexRay buffer. The receive reset cases follow the receiver's rule that the frame in the first RXC cycle
 after a reset is counted as RESET, and they send a 1042-byte frame there so that it is still on the wire when the
 bridge reopens.
+
+Negative runs
+-------------
+
+The testbenches and checks are also run on bad inputs and with planted faults, and must then fail. The shorter of
+these runs are part of ``make unit-cases`` and so of CI. The others run in ``make negative-runs``, which
+``make release`` calls. Each target fails the make when its bad input or fault is not caught. You run one alone with
+``make -C FOLDER TARGETS``. The seconds are the wall time of one run of each target on this tree, on a machine
+shared with other jobs, after the positive targets had built their testbenches.
+
+=====================================  =============================  ====================================================  =======  =======
+Run                                    Folder                         Targets                                               Where    Seconds
+=====================================  =============================  ====================================================  =======  =======
+Crossing check, bad test designs       ``.``                          ``cdc-delays``                                        CI       10
+Reference model, every value inverted  ``model``                      ``test-flip``                                         CI       14
+CMAC engine, wrong key copy            ``tb/unit/cmac``               ``fault-check``                                       CI       15
+CAN bus model and unit, flipped        ``tb/unit/can``                ``flip``                                              CI       20
+Buffer manager                         ``tb/unit/fr_buffer_manager``  ``bad faults``                                        CI       56
+Trace unit                             ``tb/unit/trace``              ``faults``                                            CI       84
+Router                                 ``tb/unit/router``             ``faults``                                            CI       86
+Downstream path                        ``tb/unit/downstream``         ``faults``                                            CI       90
+CMAC testbenches and timing check      ``tb/unit/cmac``               ``timing fail-check``                                 release  110
+Message RAM                            ``tb/unit/fr_mram``            ``faults``                                            release  125
+Uplink receivers                       ``tb/unit/mac_rx``             ``faults``                                            release  130
+FlexRay codec                          ``tb/unit/fr_codec``           ``mutants``                                           release  149
+Top-level cases, flipped               ``tb``                         ``flip``                                              release  164
+CAN FIFO banks                         ``tb/unit/can_fifo``           ``faults``                                            release  211
+Top-level planted faults               ``tb/top``                     ``faults``                                            release  251
+Cluster registers                      ``tb/unit/fr_cluster_regs``    ``faults``                                            release  280
+FlexRay engine                         ``tb/unit/fr_engine``          ``sim-bad ftm-fault table-faults trace-compare-bad``  release  295
+CAN engine                             ``tb/unit/can_engine``         ``mutants``                                           release  502
+=====================================  =============================  ====================================================  =======  =======
+
+The other bad inputs of ``make unit-cases`` (the ``bad``, ``cases-bad``, ``sim-ftm-bad``, ``sim-pair-bad`` and
+``limit`` targets and the host readout faults) run in CI as well, and so do the self-tests of both case runners,
+the flow checks of ``make flow-check`` and the planted faults of ``make mutants``.

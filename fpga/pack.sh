@@ -28,20 +28,9 @@ yosys -q -l "$out/synth.log" -p "read_slang $blackboxes $* -f fpga/shell.f; synt
 
 echo "pack: packing for LFE5U-85F-8 CABGA756"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf fpga/gw_top.lpf --json "$out/gw_top.json" \
-  --pack-only --log "$out/pack.log"
+  --pack-only --report "$out/report.json" --log "$out/pack.log"
 
-# Fail when a PLL output constraint disagrees with the frequency derived from the PLL parameters
-if grep -q "Overriding derived constraint" "$out/pack.log"; then
-  grep "Overriding derived constraint" "$out/pack.log"
-  echo "pack: error: a FREQUENCY NET constraint does not match its PLL parameters"
-  exit 1
-fi
-
-# Fail when a clock constraint names a net that synthesis removed, since nextpnr then drops it
-if grep -q "ignoring clock constraint" "$out/pack.log"; then
-  grep "ignoring clock constraint" "$out/pack.log"
-  echo "pack: error: a clock constraint names a net that is not in the design"
-  exit 1
-fi
+# Check the utilization and the clock constraints against the PLL dividers
+python3 scripts/pnr_report.py --pack "$out/report.json" --log "$out/pack.log"
 
 echo "pack: done, reports in $out"

@@ -11,7 +11,8 @@ if [ "$mode" = pack ]; then
   echo "pnr: nextpnr-ecp5 --pack-only"
   nextpnr-ecp5 $device --json build/synth/gw_top.json --lpf fpga/gw_top.lpf --pack-only \
     --write $out/packed.json --report $out/report.json --log $out/nextpnr.log -q
-  python3 scripts/pnr_report.py --pack $out/report.json --known-misses tests/cases/flow_known_misses.txt
+  python3 scripts/pnr_report.py --pack $out/report.json --log $out/nextpnr.log \
+    --known-misses tests/cases/flow_known_misses.txt
 
   # Count each unit against the area plan
   python3 scripts/unit_table.py $out/packed.json --markdown $out/unit_table.md

@@ -12,7 +12,7 @@ CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--log")
+    parser.add_argument("--log", required=True, help="nextpnr log of the same run")
     parser.add_argument("--pack", action="store_true", help="packing only, no timing expected")
     parser.add_argument("--markdown", help="write the summary table here")
     parser.add_argument("--known-misses", help="file of 'failure: reason' lines that are listed misses")
@@ -52,9 +52,19 @@ def main():
                 failures.append(f"{clock} at {entry['achieved']:.2f} MHz against {entry['constraint']:.2f}")
             lines.append(f"| {clock} | {entry['achieved']:.2f} | {entry['constraint']:.2f} | {result} |")
 
+    # Check the clock constraints against the PLL dividers
+    # nextpnr keeps the LPF frequency of a PLL output that disagrees with its dividers and times the net at that
+    # frequency, and it drops a constraint on a net that synthesis removed, so both warnings fail the run.
+    text = open(args.log, errors="replace").read()
+    if "Generating derived timing constraints" not in text:
+        failures.append("the log has no derived clock constraints")
+    warnings = re.findall(r"Overriding derived constraint of [0-9.]+ MHz on net \S+ with user-specified constraint "
+                          r"of [0-9.]+ MHz|net '[^']*' does not exist in design, ignoring clock constraint", text)
+    for warning in dict.fromkeys(warnings):
+        failures.append(f"clock constraint: {warning}")
+
     # Hold and cross-domain lines from the log
-    if args.log and not args.pack:
-        text = open(args.log, errors="replace").read()
+    if not args.pack:
         if "Max frequency for clock" not in text:
             failures.append("the log has no timing analysis")
         hold = re.findall(r"(\d+) Hold/min time violations", text)
