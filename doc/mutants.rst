@@ -88,33 +88,36 @@ that fails on the unchanged design.
 Current rows
 ~~~~~~~~~~~~
 
-The table below is the result of ``run --jobs 4`` on the rows as drawn.
+The table below is the result of ``make mutants`` on commit bff6bc0.
 
-=====  ==============================  ============================  ============  ===================================
-Row    File                            Operator                      Outcome       Caught by
-=====  ==============================  ============================  ============  ===================================
-M01    ``rtl/router/gw_route_table``   ``swap_comparison_operands``  caught        table testbench (expected hits)
-M02    ``rtl/router/gw_packer``        ``change_constant``           caught        Verilator lint (multiple drivers)
-M03    ``rtl/router/gw_packer``        ``change_constant``           equivalent    not run, see its reason
-M04    ``rtl/cmac/gw_cmac_context``    ``change_constant``           caught        Verilator width warning
-M05    ``rtl/cmac/gw_cmac_aes``        ``change_constant``           caught        Verilator width warning
-M06    ``rtl/cmac/gw_cmac``            ``change_constant``           caught        Verilator width warning
-M07    ``fpga/gw_top.lpf``             ``move_site``                 caught        ``check_lpf.py`` (site, pin plan)
-M08    ``fpga/gw_top.lpf``             ``drop_io_type``              caught        ``check_lpf.py`` (no I/O type)
-M09    ``fpga/gw_top.lpf``             ``move_site``                 caught        ``check_lpf.py`` (site used twice)
-M10    ``rtl/router/gw_packer``        ``change_constant``           caught        Verilator width warning
-M11    ``rtl/router/gw_packer``        ``change_constant``           caught        Verilator width warning
-M12    ``rtl/router/gw_packer``        ``change_constant``           caught        router testbench
-M13    ``rtl/cmac/gw_cmac_aes``        ``change_constant``           caught        Verilator width warning
-M14    ``rtl/cmac/gw_cmac``            ``invert_condition``          error         none, the testbench hangs
-=====  ==============================  ============================  ============  ===================================
+=====  ===================================  ============================  ============  =================================
+Row    File                                 Operator                      Outcome       Caught by
+=====  ===================================  ============================  ============  =================================
+M01    ``rtl/router/gw_route_table``        ``swap_comparison_operands``  caught        table testbench (expected hits)
+M02    ``rtl/router/gw_packer``             ``change_constant``           caught        Verilator lint (multiple drivers)
+M03    ``rtl/router/gw_packer``             ``change_constant``           equivalent    not run, see its reason
+M04    ``rtl/cmac/gw_cmac_context``         ``change_constant``           caught        Verilator width warning
+M05    ``rtl/cmac/gw_cmac_aes``             ``change_constant``           caught        Verilator width warning
+M06    ``rtl/cmac/gw_cmac_key_store``       ``change_constant``           caught        Verilator width warning
+M07    ``fpga/gw_top.lpf``                  ``move_site``                 caught        ``check_lpf.py`` (site, pin plan)
+M08    ``fpga/gw_top.lpf``                  ``drop_io_type``              caught        ``check_lpf.py`` (no I/O type)
+M09    ``fpga/gw_top.lpf``                  ``move_site``                 caught        ``check_lpf.py`` (site used twice)
+M10    ``rtl/router/gw_packer``             ``change_constant``           caught        Verilator width warning
+M11    ``rtl/router/gw_packer``             ``change_constant``           removed       its logic was deleted
+M12    ``rtl/router/gw_packer``             ``change_constant``           caught        router testbench
+M13    ``rtl/cmac/gw_cmac_aes``             ``change_constant``           caught        Verilator width warning
+M14    ``rtl/cmac/gw_cmac``                 ``invert_condition``          removed       its logic was deleted
+M15    ``rtl/cmac/gw_cmac_context``         ``change_constant``           removed       its logic was deleted
+M16    ``rtl/cmac/gw_cmac_context``         ``change_constant``           removed       its logic was deleted
+M17    ``rtl/cmac/gw_cmac_context``         ``invert_condition``          caught        CMAC testbench (time-out)
+M18    ``rtl/cmac/gw_cmac_aes``             ``change_constant``           caught        CMAC testbench (FIPS-197 C.1)
+=====  ===================================  ============================  ============  =================================
 
 M03 was first run as a live row, which the check missed and the runner reported as a failure. Its reset value is
 overwritten on the first clock edge, before any reader can see it, so it was marked equivalent and M10 was drawn.
-M11 to M14 were drawn after declarations were excluded from the draw.
-
-M14 stops the CMAC engine from taking work, and the CMAC testbench then waits for an idle receive context without
-a cycle limit, so the check times out and the row counts as failed. It stays live and listed as a miss until that
-wait has a limit. Seven of the twelve caught rows are caught by Verilator warnings while the testbench is built,
-not by a testbench comparison. Note that ``check_lpf.py`` does not compare ``FREQUENCY`` values, so a
-``change_frequency`` row on a ``FREQUENCY PORT`` line will be missed (self-test row S2).
+M11 to M14 were drawn after declarations were excluded from the draw. M05 and M13 follow the key schedule's rotate
+and the result shift of the rewritten AES core with the same one-bit narrowing as before, so Verilator's width
+warning still stops the testbench build. With that warning waived, the CMAC testbench fails on both faults. Seven
+of the thirteen live rows are caught by Verilator warnings while the testbench is built, not by a testbench
+comparison. Note that ``check_lpf.py`` does not compare ``FREQUENCY`` values, so a ``change_frequency`` row on a
+``FREQUENCY PORT`` line will be missed (self-test row S2).

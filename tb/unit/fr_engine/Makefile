@@ -62,12 +62,13 @@ sim-reset: $(SIM)
 
 # Each bad input must make the testbench fail
 sim-bad: $(SIM)
-	@for mode in 1 2; do \
-	  echo "sim-bad: mode $$mode must fail"; \
-	  $(SIM) +cycles=20 +bad=$$mode > $(BUILD)/sim_bad_$$mode.log 2>&1; \
-	  if grep -q "^PASS" $(BUILD)/sim_bad_$$mode.log; then echo "sim-bad: mode $$mode passed"; exit 1; fi; \
-	  grep -m 3 "ERROR\|Error\|FAIL" $(BUILD)/sim_bad_$$mode.log; \
-	done
+	@echo "sim-bad: mode 1 must fail on the corrupted frame alone"
+	$(SIM) +cycles=20 +bad=1 > $(BUILD)/sim_bad_1.log 2>&1 || true
+	grep "ERROR channel 1 frame 4 cycle 8: descriptor" $(BUILD)/sim_bad_1.log
+	grep "^FAIL tb_fr_engine: 1 errors in" $(BUILD)/sim_bad_1.log
+	@echo "sim-bad: mode 2 must stop on the configuration assertion"
+	$(SIM) +cycles=20 +bad=2 > $(BUILD)/sim_bad_2.log 2>&1 || true
+	grep "Assertion failed.*configuration changed while the engine runs" $(BUILD)/sim_bad_2.log
 
 # Correction terms against the fault-tolerant midpoint, with eight other sync nodes (k = 2) and with three (k = 1)
 sim-ftm: $(SIM)
