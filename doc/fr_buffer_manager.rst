@@ -141,7 +141,8 @@ the last TFV bytes of the freshness value and the first TMAC bytes of the tag.
 If a slot event at or after the target slot arrives before staging starts, the frame is not staged and is counted in
 ``tags_late``, so the engine sends a null frame. A frame whose header one channel has already taken is finished on
 every channel of its mask, and the engine discards it there as late. A tag still being computed at that event is abandoned and the CMAC
-transmit context aborted, so no snapshot waits past its target slot. A secured buffer whose key slot holds no ready
+transmit context aborted, so no snapshot waits for a tag past its target slot. The freshness counter of an abandoned
+frame stays one step on. A secured buffer whose key slot holds no ready
 key when its copy ends is counted in ``tags_late`` at once, with its freshness counter unchanged. A double-bit error
 in a buffer word or the counter, an aborted increment and a key change during the tag also leave the frame
 unstaged.

@@ -14,7 +14,10 @@ done
 out=build/four_state
 mkdir -p $out
 bench=tb/icarus/gw_subsystem_four_state_tb.sv
-rtl=$(grep -v '^\s*#' rtl/files.f | grep '\.sv$' | tr '\n' ' ')
+# Leave out the CAN front ends and frame processors, which the subsystem does not build (it holds the stand-in
+# engine) and whose inside expressions Icarus refuses
+rtl=$(grep -v '^\s*#' rtl/files.f | grep '\.sv$' | grep -v 'gw_can_front_end\|gw_can_frame_proc\|gw_can_engine\.sv' |
+  tr '\n' ' ')
 packages=$(echo $rtl | tr ' ' '\n' | grep '_pkg\.sv$' | tr '\n' ' ')
 
 # Compile the RTL with Icarus

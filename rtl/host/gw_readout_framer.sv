@@ -197,7 +197,7 @@ module gw_readout_framer #(
         HEADER: begin
           if (send) begin
             header_index <= header_index + 3'd1;
-            if (header_index == 3'd5) state <= full_packet ? DATA : STATUS;
+            if (header_index == 3'd5) state <= state_e'(full_packet ? DATA : STATUS);
           end
         end
 

@@ -52,7 +52,8 @@ It checks the pin constraints against the Trellis database and the flow checks a
 Verilator `-Wall` and Yosys `read_slang`, runs the reference model's unit tests, plants the faults of the mutant table
 and requires each to be caught, runs the named unit cases of the buffer manager, cluster registers, clock
 synchronization, trace unit, uplink receivers, host readout, CAN FIFO banks, downstream path, CAN engine and CAN unit
-with their bad inputs, runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`, packs it
+with their bad inputs, the short negative runs (planted faults, flipped expectations and the runners' self-tests,
+listed under Negative runs in `doc/testbench.rst`), runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`, packs it
 with `nextpnr-ecp5 --pack-only` and prints the unit table against the area plan (`build/pack/unit_table.md`). The
 tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and g++ 12 as installed on the build machine. Synthesis
 alone takes 18 to 20 minutes, and it runs beside the other checks, so a full CI run on a clean checkout takes about
@@ -66,7 +67,8 @@ Runs outside CI are make targets as well.
 | `make tb-long` | the long top-level testbench list |
 | `make pnr` | full place and route on the committed seed (2) with the floorplan of `doc/floorplan.rst`, bitstream packed with ecppack, timing summary, unit table and routed crossing check |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
-| `make cdc-delays` | the routed crossing-delay check on its own test design |
+| `make cdc-delays` | the routed crossing-delay check on its own test design, also run by `make unit-cases` |
+| `make negative-runs` | the bad inputs and planted faults too long for CI (Negative runs in `doc/testbench.rst`) |
 | `make ooc` | each unit placed and routed alone, out of context |
 | `make coverage` | line coverage of the RTL by the short top-level list |
 | `make four-state` | the four-state Icarus run of the subsystem after reset |
@@ -84,20 +86,28 @@ Figures name the run record in `runs/` or the command that they come from.
 
 ### Met
 
-- The short top-level testbench passes 26 cases at the pins, with every uplink frame compared bit for bit against the
+- The short top-level testbench passes 31 cases at the pins, with every uplink frame compared bit for bit against the
   reference model, every gateway FlexRay transmission and tag checked, the downstream path at line rate on both
-  uplinks, the trace read back from an SDRAM model over the USB port, and resets of each domain in mid-traffic
+  uplinks, the trace read back from an SDRAM model over the USB port, resets of each domain in mid-traffic, a key slot
+  without a key on the transmit and the receive side, and the rate correction against drifting sync nodes
   (`doc/testbench.rst`, `make tb-short`). Five cases of the short list and one of the long list run as listed misses,
-  each with its reason in `tests/cases/top/known_misses.txt`.
-- The unit testbenches of the CAN engine (27 cases with 8 and 9 channels), the CAN unit (24 of 25 cases with one
-  listed miss), the CAN FIFO banks, the downstream path, the uplink receivers, the trace unit and the host readout
-  pass in `make unit-cases`, each with its bad inputs or planted faults.
+  each with its reason and the checks that it must fail in `tests/cases/top/known_misses.txt`. A listed case that
+  passes, crashes, times out or fails another check fails the run.
+- The unit testbenches of the CAN engine (27 cases with 8 and 9 channels), the CAN unit (28 of 29 cases with 16
+  channels and one listed miss, one case with 17 channels), the CAN FIFO banks, the downstream path, the uplink
+  receivers, the trace unit and the host readout pass in `make unit-cases` with their bad inputs. The planted faults
+  of the downstream path, trace unit, router, buffer manager, CMAC engine and host readout, the flipped CAN unit and
+  model checks, and the crossing check's bad designs run there too. The CAN engine mutants, the planted faults of the
+  CAN FIFO banks, uplink receivers, message RAM, codec, engine and cluster registers, and the top-level flip and
+  fault runs run only in `make release` (`make negative-runs`).
 - The reference model passes 876 unit checks, including configuration checker rule 4 for the CAN bus shares
   (`make model-test`).
 - The protocol models pass, and each of their ten faulty variants reports its error
   (`runs/2026-12-21-model-*.md`).
-- Every planted fault of the mutant table is caught, and the equivalent and removed rows are listed with their
-  reasons (`tests/cases/mutants/table.tsv`).
+- Every planted fault of the mutant table is caught (13 live rows, `make mutants` on bff6bc0), and the equivalent
+  and removed rows are listed with their reasons (`tests/cases/mutants/table.tsv`, `doc/mutants.rst`).
+- The pack and route flows fail when a PLL output's constraint disagrees with its dividers
+  (`runs/2026-12-23-pll-divider-guard.md`).
 - The whole design synthesizes and packs in CI: 74,903 of 83,640 logic cells (89.6 %) and 200 of 208 DP16KD, with
   the CAN unit's stand-in engine (`make pack` in the CI run of commit 0006055, 19 minutes, unit table below).
 - The short top-level list covers 92.6 % of the RTL's lines that the subsystem elaborates (6,485 of 7,006), above
@@ -155,7 +165,10 @@ Cells without an instance path: 3,049 given to the unit of the cells around them
 | USB FIFO TXE# pulses | The host port writes one byte in every cycle that TXE# allows and replays refused bytes, which is exact only if TXE# stays high for at least 3 CLKOUT cycles once it rises (an assumed figure of the chip). A shorter pulse reorders bytes, and `make -C tb/unit/host_readout limit` shows it. A byte strobed in the cycle before a host or core reset still reaches the chip, because the shell's strobe registers have no asynchronous preset, so the host purges after the reset. Trace readout is tested against a stand-in page server only. |
 | Codec glitch tolerance | Two 2-sample glitches that touch bit edges in one byte can move the strobe out of its bit. Glitches away from edges are filtered. |
 | CMAC transmit starvation | Receive blocks displace transmit work, so a transmit tag waits while receive blocks come at least every 102 cycles. At bus rate they come every 640 cycles or more. K2 is formed from K1 at each load rather than stored. |
-| Buffer manager gaps | Transmitted frames are not traced, secured frames of one channel are verified one at a time, and a host write to a transmit freshness counter between its increment and read-back gives the frame the host's value. An ECC error on a ring word read back, a key that is never written and a missed slot event are not tested. |
+| Buffer manager gaps | Transmitted frames are not traced, secured frames of one channel are verified one at a time, and a host write to a transmit freshness counter between its increment and read-back gives the frame the host's value. An ECC error on a ring word read back and a missed slot event are not tested at unit level, and a key slot without a key only at the top level (`secured_key_missing`, `secured_rx_key_missing`). A tag abandoned at its target slot leaves its freshness counter one step on. The snapshot still waits for staging room in the words after a header without a limit. The engine frees that room as it sends the frames staged for earlier slots, so the wait ends before the frame's own slot in normal active, but it is not bounded by a check. |
+| CAN share drops in the FIFO bank | A frame that needs more words than its share has free is dropped by the FIFO bank at its first word and counted in BUS_DROPPED or UPLINK_DROPPED, but the router's and the downstream path's own statistics count it as sent. The drop counts are exact at up to one pulse in 10 cycles per channel from the router and one in 2 from the downstream path while events and counter reads take up to 116 and 92 cycles of a count's wait (`doc/can.rst`); a faster pace is reported by a simulation assertion only. A bus frame whose first word meets a flush could be counted as dropped on a channel and still be written after the reopening (reasoned, not simulated). |
+| Rate after a schedule reload | After a sync loss the timing unit keeps applying the previous rate correction until the first cycle end after the schedule is reloaded, while the clock synchronization has already cleared its own copy (found by reading the RTL, not simulated). |
+| Loss count of a clock that never runs | A receive clock that never runs after power-up trips its monitor 32 cycles after the core reset and counts one loss in LOSS_COUNT. The interface document does not say whether that counts. |
 | Message RAM waiting bounds | The bounds on waiting (45 cycles for a read, one more than before the write register) are derived by argument and checked by the `bound` test only, and the Murphi model checks liveness only. Its variant without the new refusal stops on a stale read, so the lost update through a read-modify-write is shown only by the testbench fault. A single-bit error is corrected on read but not scrubbed. |
 | Packer sweep not covered | Disabling the background sweep of the packer's per-source bulk numbers is caught by a lockstep comparison with the previous packer but not by the router testbench. |
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
