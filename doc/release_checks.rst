@@ -48,7 +48,9 @@ Four-state run
 idle level, the PLL lock inputs asserted at 1 µs and the reset pin released at 2 µs. From the release to 6 µs after
 it, the testbench samples every output port 0.5 ns after each edge of the 125 MHz clock and reports each X or Z.
 
-``scripts/four_state.sh`` compiles the RTL with Icarus 13 and runs the testbench on it. It then runs the same
+``scripts/four_state.sh`` compiles the RTL with Icarus 13 and runs the testbench on it. It leaves out the CAN
+front ends and frame processors, which the subsystem does not build because it holds the stand-in engine, and whose
+``inside`` expressions Icarus refuses. It then runs the same
 testbench on Yosys's elaboration of the subsystem (``read_slang``, ``proc``, ``flatten``, ``bwmuxmap``), written as
 Verilog. Yosys writes each process as multiplexers and registers, so an unknown select gives an unknown result where
 the source's ``if`` would take its ``else`` branch. The second run is therefore pessimistic and shows an unknown
@@ -88,6 +90,7 @@ assigned to an enumeration                                                      
                                                                                             ``fr_snapshot``,
                                                                                             ``gw_host_command``,
                                                                                             ``gw_mac_tx_gtx``,
+                                                                                            ``gw_readout_framer``,
                                                                                             ``gw_router``
 generate constant in an expression on a port           the value assigned to a signal       ``gw_route_table``
                                                        first
@@ -106,7 +109,9 @@ which come from ``fpga/sim``. The ``TRELLIS_IO`` model of Yosys tests its enable
 accept, so the bidirectional cells use a model with the behavior of ``fpga/sim/BB.sv``.
 
 The netlist's top is renamed, and a shell named ``gw_top`` gives the harness the signals that it reads inside the
-design: the three clocks and the domain resets come from the netlist's nets of the same name. The router's arrival
+design: the three clocks and the domain resets come from the netlist's nets of the same name. When synthesis has
+dropped a reset's name (the core reset of the netlist of commit 4135216), ``scripts/netlist_names.py`` gives the name
+back to the output of the last stage of its synchronizer, and it fails when that stage is not found exactly once. The router's arrival
 strobe is held low, so only cases without uplink traffic can run on the netlist. The harness of ``tb/top`` is then
 linked against it unchanged, two files at a time, and ``host_registers`` runs with the options of the short list.
 
@@ -143,6 +148,8 @@ Four-state run      a copy of the RTL with the reset of             ``FAILED, Ic
 Netlist smoke test  ``--invert-bit`` inverts the D input of the     ``test host_registers FAILED, 53 errors in 53
                     output register of ``usb_data`` bit 0           checks``, ``no reply`` to the first write, after
                                                                     2 ms simulated and 17 minutes 39 seconds
+Netlist smoke test  the core reset synchronizer's flip-flops        ``netlist_names: FAILED, 0 last-stage outputs
+                    deleted from a copy of the netlist              under subsystem.clkrst.u_core_reset.``
 ==================  ==============================================  ===================================================
 
 Results
@@ -151,15 +158,15 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-22  commit 0d8bbf3               92.6 %, met. 26 cases passed and 5 ran as
-                                                                listed misses, in 8 minutes 26 seconds
-Four-state run         2026-12-21  commit 872bffc               passed. No unknown value in 1,501 samples
+Line coverage          2026-12-23  commit 4ef29ef               92.8 %, met. 31 cases passed and 5 ran as
+                                                                listed misses, in 8 minutes 39 seconds
+Four-state run         2026-12-23  commit 4135216               passed. No unknown value in 1,501 samples
                                                                 of every output, in the RTL and in the
-                                                                elaborated design, about 8 minutes for
-                                                                the whole check
-Netlist smoke test     2026-12-21  netlist of commit f897170    passed. ``host_registers`` passed, the
-                                                                netlist verilated in 487 s and the whole
-                                                                check took about 9 minutes
+                                                                elaborated design, 7 minutes 22 seconds
+                                                                for the whole check
+Netlist smoke test     2026-12-23  netlist of commit 4135216    passed. ``host_registers`` passed with 54
+                                                                checks, the netlist verilated in 446 s and
+                                                                the whole check took 8 minutes 7 seconds
 =====================  ==========  ===========================  ==========================================
 
 The coverage run by directory:
@@ -167,24 +174,23 @@ The coverage run by directory:
 =================  =======  =======  =======
 Directory          Lines    Covered  Percent
 =================  =======  =======  =======
-``rtl/can``        651      504      77.4
+``rtl/can``        662      524      79.2
 ``rtl/clkrst``     55       55       100.0
 ``rtl/cmac``       384      334      87.0
 ``rtl/common``     109      108      99.1
-``rtl/flexray``    2903     2772     95.5
+``rtl/flexray``    2914     2792     95.8
 ``rtl/host``       451      440      97.6
 ``rtl/mac``        689      626      90.9
 ``rtl/router``     1132     1045     92.3
 ``rtl/subsystem``  132      116      87.9
 ``rtl/trace``      466      452      97.0
 ``rtl/wrap``       34       33       97.1
-Total              7006     6485     92.6
+Total              7028     6525     92.8
 =================  =======  =======  =======
 
 The coverage counts the lines of the modules that the subsystem elaborates. The CAN unit runs with its stand-in
 engine, so the front ends and frame processors are not in the count, and their lines are covered by their own
-unit testbenches only. The run on commit f897170 gave 94.8 % of 4,710 lines. The four-state run and the netlist
-smoke test were not rerun on the units added since commit 872bffc.
+unit testbenches only. The run on commit f897170 gave 94.8 % of 4,710 lines.
 
 Earlier smoke runs on the netlists of commits f5cf045 and 3725468 passed too (the second with 54 checks in 11
 minutes 33 seconds). After the rewrites, lint, the unit testbenches of the

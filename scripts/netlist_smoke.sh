@@ -26,11 +26,14 @@ for file in $netlist $cells; do
   fi
 done
 
+# Name the reset nets whose names synthesis dropped
+python3 scripts/netlist_names.py $netlist $out/gw_top_named.json
+
 # Write the netlist as Verilog
 # Renaming the top lets a shell of the same name carry the signals that the harness reads inside the design.
 echo "netlist: writing $netlist as Verilog"
 yosys -q -l $out/yosys.log -p "
-  read_json $netlist
+  read_json $out/gw_top_named.json
   cd gw_top
   rename core_clk probe_core_clk
   rename proto_clk probe_proto_clk

@@ -52,12 +52,12 @@ It checks the pin constraints against the Trellis database and the flow checks a
 Verilator `-Wall` and Yosys `read_slang`, runs the reference model's unit tests, plants the faults of the mutant table
 and requires each to be caught, runs the named unit cases of the buffer manager, cluster registers, clock
 synchronization, trace unit, uplink receivers, host readout, CAN FIFO banks, downstream path, CAN engine and CAN unit
-with their bad inputs, the short negative runs (planted faults, flipped expectations and the runners' self-tests,
-listed under Negative runs in `doc/testbench.rst`), runs the short top-level testbench, synthesizes the whole design with `synth_ecp5`, packs it
-with `nextpnr-ecp5 --pack-only` and prints the unit table against the area plan (`build/pack/unit_table.md`). The
-tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and g++ 12 as installed on the build machine. Synthesis
-alone takes 18 to 20 minutes, and it runs beside the other checks, so a full CI run on a clean checkout takes about
-20 minutes.
+with their bad inputs and the short negative runs (planted faults, flipped expectations and the runners'
+self-tests, listed under Negative runs in `doc/testbench.rst`), runs the short top-level testbench, synthesizes the
+whole design with `synth_ecp5`, packs it with `nextpnr-ecp5 --pack-only` and prints the unit table against the area
+plan (`build/pack/unit_table.md`). The tools are Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046 and g++ 12 as
+installed on the build machine. Synthesis alone took 11 to 20 minutes on the machines used so far, and it runs beside
+the other checks, so a full CI run on a clean checkout takes 13 to 21 minutes.
 
 Runs outside CI are make targets as well.
 
@@ -108,39 +108,44 @@ Figures name the run record in `runs/` or the command that they come from.
   and removed rows are listed with their reasons (`tests/cases/mutants/table.tsv`, `doc/mutants.rst`).
 - The pack and route flows fail when a PLL output's constraint disagrees with its dividers
   (`runs/2026-12-23-pll-divider-guard.md`).
-- The whole design synthesizes and packs in CI: 74,903 of 83,640 logic cells (89.6 %) and 200 of 208 DP16KD, with
-  the CAN unit's stand-in engine (`make pack` in the CI run of commit 0006055, 19 minutes, unit table below).
-- The short top-level list covers 92.6 % of the RTL's lines that the subsystem elaborates (6,485 of 7,006), above
-  the 90 % target (`make coverage` on commit 0d8bbf3, `doc/release_checks.rst`). The CAN engine is not in that count,
+- The whole design synthesizes and packs in CI: 75,620 of 83,640 logic cells (90.4 %) and 200 of 208 DP16KD, with
+  the CAN unit's stand-in engine (`make pack` in the clean CI run of commit 4ef29ef, 13 minutes, unit table below).
+- The short top-level list covers 92.8 % of the RTL's lines that the subsystem elaborates (6,525 of 7,028), above
+  the 90 % target (`make coverage` on commit 4ef29ef, `doc/release_checks.rst`). The CAN engine is not in that count,
   because the subsystem holds its stand-in.
+- The four-state Icarus run shows no unknown output in 1,501 samples after reset, on the RTL and on the elaborated
+  design (`make four-state` on commit 4135216). It leaves out the CAN front ends and frame processors, which the
+  subsystem does not build.
+- The netlist smoke test passes `host_registers` (54 checks) on the synthesized netlist (`make netlist-smoke` on
+  commit 4135216).
 - Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
   its section of the specification or its chapter.
 
-Unit table of the full synthesis against the area plan (`make pack` in the CI run of commit 0006055):
+Unit table of the full synthesis against the area plan (`make pack` in the clean CI run of commit 4ef29ef):
 
 | Unit | Logic cells | LUT4 | Carry | Distributed RAM | Flip-flops | DP16KD | Budget cells | Budget DP16KD | Within budget |
 |---|---|---|---|---|---|---|---|---|---|
-| FlexRay cluster controllers (4) | 43,088 | 37,138 | 4,006 | 1,944 | 27,789 | 120 | 37,000 | 112 | no, +6,088 cells and +8 DP16KD |
-| CAN-FD controllers with FIFOs (16) | 5,707 | 4,489 | 354 | 864 | 4,021 | 40 | 8,500 | 40 | yes |
-| AES-CMAC engines (8) and shared key store | 10,714 | 9,872 | 74 | 768 | 6,460 | 4 | 10,700 | 4 | no, +14 cells |
-| Router, tables, packers, unpacker, downstream lookups | 7,415 | 5,817 | 1,094 | 504 | 4,190 | 20 | 6,000 | 22 | no, +1,415 cells |
-| Gigabit MACs transmit and receive (2) | 4,954 | 3,464 | 1,274 | 216 | 2,712 | 10 | 4,000 | 10 | no, +954 cells |
-| Trace capture, SDRAM controller, readout | 1,339 | 991 | 348 | 0 | 1,219 | 4 | 3,300 | 8 | yes |
-| Host bridge, register bus, time base | 1,600 | 1,092 | 454 | 54 | 938 | 2 | 900 | 0 | no, +700 cells and +2 DP16KD |
-| Clock, reset, interface bridges and glue | 86 | 86 | 0 | 0 | 95 | 0 | 2,600 | 0 | yes |
-| Total | 74,903 | 62,949 | 7,604 | 4,350 | 47,424 | 200 | 73,000 | 196 | no |
+| FlexRay cluster controllers (4) | 43,186 | 37,114 | 4,128 | 1,944 | 27,860 | 120 | 37,000 | 112 | no, +6,186 cells and +8 DP16KD |
+| CAN-FD controllers with FIFOs (16) | 5,339 | 4,209 | 242 | 888 | 3,959 | 40 | 8,500 | 40 | yes |
+| AES-CMAC engines (8) and shared key store | 11,195 | 10,329 | 98 | 768 | 6,467 | 4 | 10,700 | 4 | no, +495 cells |
+| Router, tables, packers, unpacker, downstream lookups | 7,468 | 5,842 | 1,122 | 504 | 4,184 | 20 | 6,000 | 22 | no, +1,468 cells |
+| Gigabit MACs transmit and receive (2) | 5,318 | 3,714 | 1,388 | 216 | 2,890 | 10 | 4,000 | 10 | no, +1,318 cells |
+| Trace capture, SDRAM controller, readout | 1,395 | 1,193 | 202 | 0 | 1,164 | 4 | 3,300 | 8 | yes |
+| Host bridge, register bus, time base | 1,631 | 1,109 | 468 | 54 | 923 | 2 | 900 | 0 | no, +731 cells and +2 DP16KD |
+| Clock, reset, interface bridges and glue | 88 | 88 | 0 | 0 | 98 | 0 | 2,600 | 0 | yes |
+| Total | 75,620 | 63,598 | 7,648 | 4,374 | 47,545 | 200 | 73,000 | 196 | no |
 
-Cells without an instance path: 3,049 given to the unit of the cells around them, 4 counted as glue.
+Cells without an instance path: 2,463 given to the unit of the cells around them, 4 counted as glue.
 
 ### Open
 
-- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to about 33,500 wires by
-  iteration 8 and then grows on every seed, so there is no routed timing, hold figure, crossing check or bitstream of
-  the current design (`runs/2026-12-22-pnr-full-design.md`, commit d667897, 90.3 % of the logic cells). The last
+- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to 31,787 to 33,023 wires
+  by iteration 8 and then grows on every seed, so there is no routed timing, hold figure, crossing check or bitstream
+  of the current design (`runs/2026-12-23-pnr-design-defect-mends.md`, commit 4ef29ef, 90.4 % of the logic cells). The last
   design that routed and met every clock on the committed seed was 872bffc at 79.3 %, before the CAN-FD unit, the
   downstream path, the uplink receivers, the trace unit and the key store were added
   (`runs/2026-12-21-pnr-timing-fixes.md`).
-- The FlexRay clusters miss their area budget by 6,088 cells after three attempts, and the router, MAC and host rows
+- The FlexRay clusters miss their area budget by 6,186 cells after three attempts, and the router, MAC and host rows
   are over theirs as well, so the design is above the plan's total of 73,000 cells.
 - The CAN-FD front ends and frame processors are built and unit-tested, but they need about 10,600 logic cells, so
   the subsystem holds a stand-in engine and the top-level CAN cases run as listed misses.
@@ -152,9 +157,9 @@ Cells without an instance path: 3,049 given to the unit of the cells around them
 
 | Item | Reason |
 |---|---|
-| Design does not route | The place and route of commit d667897 (75,494 logic cells, 90.3 %, 200 DP16KD) stopped in router2 on all four seeds after the overuse had grown for three to five iterations from a low of 33,505 to 34,426 wires (`runs/2026-12-22-pnr-full-design.md`). The build of bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (41.88 to 49.33 MHz), proto_clk, sdram_clk and rx1_clk on every seed. |
-| Area budgets missed | The unit table of `make pack` (CI run of commit 0006055, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,088 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 10,714 against 10,700, the router row at 7,415 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,954 against 4,000 and the host row at 1,600 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. |
-| CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 24 of 25 cases (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
+| Design does not route | `make pnr-seeds` on commit 4ef29ef (75,620 logic cells, 90.4 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 18 or 19, when the overuse had grown from its low of 31,787 to 33,023 wires at iteration 8 to 57,729 to 62,059 (`runs/2026-12-23-pnr-design-defect-mends.md`). The builds of d667897 at 90.3 % and bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of d667897 puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (43.73 to 47.41 MHz), proto_clk, rx1_clk and, on three seeds, sdram_clk. The last design that routed was 872bffc at 79.3 %. |
+| Area budgets missed | The unit table of `make pack` (clean CI run of commit 4ef29ef, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,186 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 11,195 against 10,700 (481 more than before the mends, which let the snapshot abort the transmit context, so its abort logic is no longer constant; reasoned, not measured), the router row at 7,468 against 6,000 (the downstream path takes 1,775 of it), the MACs at 5,318 against 4,000 and the host row at 1,631 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. The MAC row grew by 364 cells and the CAN row fell by 368 between the CI runs of 0006055 and 4ef29ef, although the MAC RTL did not change and the CAN register block grew. Cells without an instance path, which are given to the unit of the cells around them, fell from 3,049 to 2,463 between the two runs, which may account for it; this was not investigated. |
+| CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 28 of 29 cases with 16 channels and its one case with 17 (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. A frame that the downstream path has decided on just before a flush waits for the reopening, which was not simulated. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
 | Trace gaps | Only received FlexRay frames reach the trace: CAN frames, transmitted frames and the state sampler are not built, and the DR-12 run at full bus load is not written. A FlexRay record carries the staging descriptor's status, which has no verification result, so a frame whose tag fails is traced like one whose tag passes (`trace_tag_failures`, listed miss); the specification's trace table has no field for it. The specification does not fix the point of a frame at which its timestamp is taken. |
@@ -174,7 +179,7 @@ Cells without an instance path: 3,049 given to the unit of the cells around them
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, which limited bulk traffic to about 62 % of line rate with 1500-byte frames, above the specified upstream load. That figure was measured before the transmitter rework, which shortened the gap between back-to-back frames from at least 17 to exactly 12 bytes, and it has not been measured again. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), the 180° SDRAM clock phase is reasoned only, and the PLL loop filter settings are typical values. With the assumed tAC of 5.4 ns and tOH of 3.0 ns, no sdram_clk edge falls inside the SDRAM's read data window at CAS latency 2 with the 180° CK phase; a 270° phase with one more read pipeline stage would fit. This is reasoned, not budgeted with pad delays, and the unit testbench ignores the clock phase. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
-| Release checks not rerun | The netlist smoke test (f897170) and the four-state run (872bffc) were not rerun on the units added since, and the routed crossing check has no routed design of the current commit. Line coverage was rerun (92.6 %), but without the CAN engine's lines. |
+| Release checks on the current design | Line coverage (92.8 %, commit 4ef29ef), the four-state run and the netlist smoke test (commit 4135216) pass (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. Configuration checker rule 4 computes the CAN bus share from the routing table and each channel's bit timing (72 bytes a source plus the arrivals during the channel's longest frame); the FlexRay per-buffer bound of DR-15 is a separate model function with no top-level case. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |
@@ -189,4 +194,4 @@ Cells without an instance path: 3,049 given to the unit of the cells around them
 | Message RAM timing out of context | The message RAM built alone with four read and four write ports reaches 67.97 MHz on seed 1 after its write register (66.72 MHz before, aim 67 MHz); seed 2 was not rerun. The buffer manager uses one read and one write port and reaches 90.50 and 86.39 MHz on seeds 1 and 2. |
 | Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
 | Floorplan by block RAMs only | The floorplan fixes 176 block RAMs and leaves every logic cell to the placer (`doc/floorplan.rst`). It names cells by their synthesized names, so a change of hierarchy or memory mapping must be followed in `fpga/floorplan.py`, which fails when a name is missing. The earlier attempts without a floorplan, with quadrants and with strips alone are in `runs/2026-12-21-pnr-floorplan-strips.md`. The CAN FIFO blocks take the free sites from the left edge, which reaches column 64 on the outer rows. Holding the CMAC engines in their cluster's columns (`GW_CMAC_REGION`) did not change router2's overuse at 87 % (`runs/2026-12-22-pnr-key-store-can-fifos.md`). |
-| CI time | Clean CI runs of commits d667897 and 0006055 took 20.5 and 19.2 minutes, about the aim of twenty; the synthesis of the larger design alone takes 18 to 20 minutes. |
+| CI time | The clean CI run of commit 4ef29ef took 12.9 minutes, within the aim of twenty, with the short negative runs added to `make unit-cases`. Synthesis alone took 11 to 12 minutes on this machine and 18 to 20 minutes on the earlier ones, so CI can approach twenty minutes on a slower machine. |
