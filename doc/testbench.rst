@@ -481,6 +481,14 @@ Case                               Shows
 ``drop_counts_all_channels``       every channel halted with shares of 72 bytes, its bus share filled by a 64-byte frame, then 8 and 15
                                    more frames to every channel, one every 13 core cycles: ``BUS_DROPPED`` of every
                                    channel equals its drops (also in the 17-channel build)
+``downstream_burst_beyond_share``  bursts larger than their share, each first word in the cycle after the last word of
+                                   the frame before: 124 classic 8-byte frames from the uplink writer into the reset
+                                   uplink share of 1728 bytes and from the bus writer into a bus share of 1728 bytes,
+                                   and 8 from the bus writer into bus shares of 48 bytes on a channel of each group.
+                                   The frames after the first one that does not fit follow one in 2 cycles (uplink)
+                                   or one in 10 (bus). Exactly 108 and 3 frames stored, ``TX_LEVEL`` never above the
+                                   share, every other frame counted in ``UPLINK_DROPPED`` or ``BUS_DROPPED``, the
+                                   stored ones sent once and in order
 =================================  =====================================================================================
 
 Every frame that the gateway sends is compared bit for bit with ``can_encode`` and its TXD edges are checked against

@@ -1464,6 +1464,153 @@ void case_drop_counts_all_channels(Bench& bench)
     }
 }
 
+// A burst into one share of each of its channels, and what it left there
+struct ShareBurst {
+    std::vector<unsigned> channels;
+    bool bus = false;
+    unsigned share_bytes = 0;
+    unsigned frames = 0;
+    unsigned fitting = 0;
+    std::vector<CanFrame> sent;
+    std::map<unsigned, uint32_t> peak;
+};
+
+unsigned share_bytes_in(uint32_t level, bool bus)
+{
+    return bus ? level >> 16 & 0x1FFF : level & 0x1FFF;
+}
+
+// Read TX_LEVEL of every channel of the burst until the writer has finished, keeping the highest level seen
+void watch_levels(Bench& bench, ShareBurst& burst, uint64_t timeout_us)
+{
+    uint64_t end = bench.now() + timeout_us * PS_PER_US;
+    while (!bench.idle_writers() && !bench.stopped() && bench.now() < end)
+        for (unsigned c : burst.channels)
+            burst.peak[c] = std::max(burst.peak[c], share_bytes_in(bench.read(c, TX_LEVEL), burst.bus));
+}
+
+// Offer the burst of classic 8-byte frames, two words each. The frames up to the first one beyond the share go back
+// to back, each first word in the cycle after the last word of the frame before. The rest are all dropped, so they
+// follow at the fastest drop pace that the drop counts take, one frame in 2 cycles (uplink) or in 10 (bus).
+void offer_share_burst(Bench& bench, ShareBurst& burst, uint32_t first_id)
+{
+    std::string writer = burst.bus ? "bus" : "uplink";
+    uint32_t mask = 0;
+    for (unsigned c : burst.channels) mask |= 1u << c;
+    uint64_t words_before = burst.bus ? bench.bus_words_taken : bench.uplink_words_taken;
+    uint64_t cycle_before = bench.core_cycle();
+    unsigned spacing = burst.bus ? 10 : 2;
+    unsigned back_to_back = std::min(burst.frames, burst.fitting + 1);
+    for (unsigned phase = 0; phase < 2; ++phase) {
+        uint64_t start = bench.core_cycle() + 4;
+        unsigned from = phase == 0 ? 0 : back_to_back;
+        unsigned to = phase == 0 ? back_to_back : burst.frames;
+        for (unsigned i = from; i < to; ++i) {
+            CanFrame frame = make_frame(bench, first_id + i, false, false, false, 8);
+            if (i < burst.fitting) burst.sent.push_back(frame);
+            Write write;
+            write.mask = mask;
+            write.channel = burst.channels.front();
+            write.words = tx_words(frame, burst.bus);
+            write.not_before = start + (phase == 0 ? 2 : spacing) * (i - from);
+            (burst.bus ? bench.bus_writes : bench.uplink_writes).push_back(write);
+        }
+        watch_levels(bench, burst, 50);
+        bench.check(bench.idle_writers(),
+                    "downstream_burst_beyond_share: the " + writer + " writer finished its burst");
+    }
+    uint64_t words = (burst.bus ? bench.bus_words_taken : bench.uplink_words_taken) - words_before;
+    bench.note("downstream_burst_beyond_share: " + std::to_string(burst.frames) + " frames offered to the " + writer +
+               " share of " + std::to_string(burst.share_bytes) + " bytes, " + std::to_string(words) +
+               " words taken in " + std::to_string(bench.core_cycle() - cycle_before) + " core cycles");
+    bench.run_for(2 * PS_PER_US);
+}
+
+// Check what a burst left in its share: the frames that fit, the others dropped and counted, the level never above
+// the share
+void check_share_burst(Bench& bench, ShareBurst& burst)
+{
+    std::string writer = burst.bus ? "bus" : "uplink";
+    for (unsigned c : burst.channels) {
+        std::string where = "downstream_burst_beyond_share: channel " + std::to_string(c) + " ";
+        unsigned level = share_bytes_in(bench.read(c, TX_LEVEL), burst.bus);
+        unsigned stored = level / 16;
+        unsigned want = static_cast<unsigned>(bench.expected(16 * burst.fitting));
+        burst.peak[c] = std::max(burst.peak[c], level);
+        bench.check(level == want, where + writer + " share holds " + std::to_string(level) + " bytes (" +
+                                       std::to_string(stored) + " frames) after the burst, expected " +
+                                       std::to_string(want) + " (" + std::to_string(burst.fitting) + " frames)");
+        bench.check(burst.peak[c] <= burst.share_bytes,
+                    where + "TX_LEVEL reached " + std::to_string(burst.peak[c]) + " bytes, expected at most the " +
+                        writer + " share of " + std::to_string(burst.share_bytes) + " bytes");
+        uint32_t dropped = bench.read(c, burst.bus ? BUS_DROPPED : UPLINK_DROPPED);
+        bench.check(dropped == burst.frames - burst.fitting,
+                    where + (burst.bus ? "BUS_DROPPED " : "UPLINK_DROPPED ") + std::to_string(dropped) + " after " +
+                        std::to_string(burst.frames) + " frames, expected " +
+                        std::to_string(burst.frames - burst.fitting));
+        uint32_t other = bench.read(c, burst.bus ? UPLINK_DROPPED : BUS_DROPPED);
+        bench.check(other == 0, where + (burst.bus ? "UPLINK_DROPPED " : "BUS_DROPPED ") + std::to_string(other) +
+                                    ", expected 0");
+    }
+}
+
+// Bursts larger than their share at the fastest writer pace: 124 classic 8-byte frames into the reset uplink share
+// of 1728 bytes and into a bus share of 1728 bytes, and 8 frames from the router into bus shares of 48 bytes on a
+// channel of each group. Only the frames that fit may be stored, 108 and 3, and every frame beyond them is dropped
+// and counted.
+void case_downstream_burst_beyond_share(Bench& bench)
+{
+    Link uplink_link = open_channel(bench, 1, MODE_FD, NOMINAL_1M, DATA_5M, 150000, 2, TDC_ON, false);
+    Link bus_link = open_channel(bench, 9, MODE_FD, NOMINAL_1M, DATA_5M, 150000, 2, TDC_ON, false);
+    Link small_link = open_channel(bench, 2, MODE_FD, NOMINAL_1M, DATA_5M, 150000, 2, TDC_ON, false);
+    Link small_other = open_channel(bench, 12, MODE_FD, NOMINAL_1M, DATA_5M, 150000, 2, TDC_ON, false);
+
+    // Set the bus shares while the channels are halted
+    const std::map<unsigned, uint32_t> shares = {
+        {9, 1728 | 1728u << 16}, {2, 1728 | 48u << 16}, {12, 1728 | 48u << 16}};
+    for (const auto& [channel, value] : shares) {
+        bench.check(bench.write(channel, SHARES, value),
+                    "downstream_burst_beyond_share: SHARES of channel " + std::to_string(channel) + " written");
+        uint32_t read = bench.read(channel, SHARES);
+        bench.check(read == value, "downstream_burst_beyond_share: SHARES of channel " + std::to_string(channel) +
+                                       " reads " + hex(read) + ", expected " + hex(value));
+    }
+    uint32_t reset_shares = bench.read(1, SHARES);
+    bench.check((reset_shares & 0x1FFF) == 1728, "downstream_burst_beyond_share: uplink share of channel 1 " +
+                                                     std::to_string(reset_shares & 0x1FFF) + " bytes, expected 1728");
+    bench.run_for(2 * PS_PER_US);
+
+    // Offer each burst with the other writer idle
+    ShareBurst uplink_burst{{1}, false, 1728, 124, 108, {}, {}};
+    ShareBurst bus_burst{{9}, true, 1728, 124, 108, {}, {}};
+    ShareBurst small_burst{{2, 12}, true, 48, 8, 3, {}, {}};
+    offer_share_burst(bench, uplink_burst, 0x100);
+    offer_share_burst(bench, bus_burst, 0x300);
+    offer_share_burst(bench, small_burst, 0x500);
+    check_share_burst(bench, uplink_burst);
+    check_share_burst(bench, bus_burst);
+    check_share_burst(bench, small_burst);
+
+    // Check that the stored frames go out once and in order, and nothing else
+    for (unsigned c : {1u, 9u, 2u, 12u}) bench.run_channel(c, true);
+    std::vector<std::pair<Link*, ShareBurst*>> links = {{&small_link, &small_burst},
+                                                         {&small_other, &small_burst},
+                                                         {&uplink_link, &uplink_burst},
+                                                         {&bus_link, &bus_burst}};
+    for (auto& [link, burst] : links) expect_gateway_frames(*link, burst->sent, 140 * burst->fitting + 500);
+    bench.run_for(400 * PS_PER_US);
+    for (auto& [link, burst] : links) {
+        std::string where = "downstream_burst_beyond_share: channel " + std::to_string(link->channel) + " ";
+        size_t sent = completed_gateway_frames(link->bus, 0);
+        uint32_t counted = bench.read(link->channel, TX_FRAMES);
+        uint32_t level = bench.read(link->channel, TX_LEVEL);
+        bench.check(sent == burst->fitting && counted == burst->fitting,
+                    where + "sent " + std::to_string(sent) + " frames, TX_FRAMES " + std::to_string(counted) +
+                        ", expected " + std::to_string(burst->fitting));
+        bench.check(level == 0, where + "TX_LEVEL " + hex(level) + " after sending, expected 0");
+    }
+}
+
 }  // namespace
 
 const std::vector<Case>& cases()
@@ -1499,6 +1646,7 @@ const std::vector<Case>& cases()
         {"downstream_burst_within_share", case_downstream_burst_within_share},
         {"error_flag_dominant_run", case_error_flag_dominant_run},
         {"drop_counts_all_channels", case_drop_counts_all_channels},
+        {"downstream_burst_beyond_share", case_downstream_burst_beyond_share},
     };
     return list;
 }
