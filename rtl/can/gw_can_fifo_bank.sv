@@ -796,11 +796,23 @@ module gw_can_fifo_bank
     end
   end
 
-  // Take a frame without the check into a share that has not been counted since the half opened, which is empty
-  assign bus_fits    = !row_valid[{bus_pick, 1'b1}]
-                       || tx_header_words(bus_data[40:34]) <= free_bus[bus_pick];
-  assign uplink_fits = !row_valid[{uplink_index, 1'b0}]
-                       || tx_header_words(uplink_data[40:34]) <= free_uplink[uplink_index];
+  // Check a first word against the free words of its share
+  // A share that has not been counted since the half opened is empty, so its frame is taken without the check. The
+  // free words of the row that is counted in this cycle come from the count itself, because the stored copy lags by
+  // a cycle, and a first word right after the last word of a frame of the same share would otherwise be checked
+  // against the free words from before that frame was charged.
+  logic       bus_counted, uplink_counted;
+  logic [3:0] bus_free, uplink_free;
+
+  assign bus_counted    = count_row == {bus_pick, 1'b1} && (count_words != '0 || row_valid[{bus_pick, 1'b1}]);
+  assign uplink_counted = count_row == {uplink_index, 1'b0}
+                          && (count_words != '0 || row_valid[{uplink_index, 1'b0}]);
+  assign bus_free       = bus_counted ? count_fit : free_bus[bus_pick];
+  assign uplink_free    = uplink_counted ? count_fit : free_uplink[uplink_index];
+  assign bus_fits       = !bus_counted && !row_valid[{bus_pick, 1'b1}]
+                          || tx_header_words(bus_data[40:34]) <= bus_free;
+  assign uplink_fits    = !uplink_counted && !row_valid[{uplink_index, 1'b0}]
+                          || tx_header_words(uplink_data[40:34]) <= uplink_free;
 
   always_ff @(posedge core_clk) begin
     if (!core_open) begin

@@ -18,6 +18,26 @@ sim17`), and the snapshot sweep in the buffer manager testbench (`make -C tb/uni
 | A downstream burst within the uplink share was cut by a room test for a longest frame | `downstream_burst_within_share` (CAN unit) | 104 of 108 frames taken, UPLINK_DROPPED 4 | passed: 108 taken, 1728 bytes held |
 | Drop counts of high channels were lost at the router's pace | `drop_counts_all_channels` (CAN unit, 16 and 17 channels) | channel 13 BUS_DROPPED 3 after 8 drops, design assertion "drop count full" | passed on both builds |
 
+## A share charged beyond its size at the fastest writer pace
+
+The room rule of the mend checks a frame's first word against the free words of its share, which the bank keeps as
+a copy in LUT RAM. A probe of the mended RTL, the case `downstream_burst_within_share` changed in a scratch copy to
+offer 124 frames back to back instead of 108 at one every three cycles, showed that the copy lags by a cycle: a first
+word in the cycle after the previous frame's last word was checked against the free words from before that frame was
+charged, and one frame more than fits was taken.
+
+| RTL | Pace | Frames stored | TX_LEVEL (uplink share 1728 bytes) |
+|---|---|---|---|
+| before the mends | back to back | 105 | 0x690 (1680 bytes) |
+| the mends | one every three cycles | 108 | 0x6C0 (1728 bytes) |
+| the mends | back to back | 109 | 0x6D0 (1744 bytes), beyond the share |
+| the mends and the bypass | back to back | 108 | 0x6C0 (1728 bytes), 16 drops counted |
+
+The bank now takes the free words of the row that is counted in the current cycle from the count itself. The case
+`downstream_burst_beyond_share` was then written from the chapter's rule: 124 frames back to back through each writer
+into shares of 1728 bytes and two frames' worth of 48 bytes. Before the bypass it failed with 1744 bytes (109 frames)
+held in the uplink and the bus share of 1728 bytes and 64 bytes in the 48-byte shares, after it passed (505 checks).
+
 The CAN case `shares` was changed with the room rule. It filled the bus share until the room flag fell after 32
 frames of 72 bytes, which the old rule gave. It now fills 2304 bytes with those frames, sees a 33rd frame of 72 bytes
 dropped by the FIFO bank and counted, and fills the last 64 bytes with four frames of 16 bytes. The case
