@@ -110,7 +110,7 @@ accept, so the bidirectional cells use a model with the behavior of ``fpga/sim/B
 
 The netlist's top is renamed, and a shell named ``gw_top`` gives the harness the signals that it reads inside the
 design: the three clocks and the domain resets come from the netlist's nets of the same name. When synthesis has
-dropped a reset's name (the core reset of the netlist of commit 4135216), ``scripts/netlist_names.py`` gives the name
+dropped a reset's name (the core reset of the netlists of commits 4135216 and a610924), ``scripts/netlist_names.py`` gives the name
 back to the output of the last stage of its synchronizer, and it fails when that stage is not found exactly once. The router's arrival
 strobe is held low, so only cases without uplink traffic can run on the netlist. The harness of ``tb/top`` is then
 linked against it unchanged, two files at a time, and ``host_registers`` runs with the options of the short list.
@@ -158,15 +158,16 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-23  commit 4ef29ef               92.8 %, met. 31 cases passed and 5 ran as
-                                                                listed misses, in 8 minutes 39 seconds
-Four-state run         2026-12-23  commit 4135216               passed. No unknown value in 1,501 samples
+Line coverage          2026-12-23  commit a610924               92.8 %, met. 31 cases passed and 5 ran as
+                                                                listed misses
+Four-state run         2026-12-23  commit a610924               passed. No unknown value in 1,501 samples
                                                                 of every output, in the RTL and in the
-                                                                elaborated design, 7 minutes 22 seconds
-                                                                for the whole check
-Netlist smoke test     2026-12-23  netlist of commit 4135216    passed. ``host_registers`` passed with 54
-                                                                checks, the netlist verilated in 446 s and
-                                                                the whole check took 8 minutes 7 seconds
+                                                                elaborated design (7 minutes 22 seconds
+                                                                for the whole check on 4135216)
+Netlist smoke test     2026-12-23  netlist of commit a610924    passed. ``host_registers`` passed with 54
+                                                                checks, the netlist verilated in 421 s
+                                                                (8 minutes 7 seconds for the whole check
+                                                                on 4135216)
 =====================  ==========  ===========================  ==========================================
 
 The coverage run by directory:
@@ -174,7 +175,7 @@ The coverage run by directory:
 =================  =======  =======  =======
 Directory          Lines    Covered  Percent
 =================  =======  =======  =======
-``rtl/can``        662      524      79.2
+``rtl/can``        664      526      79.2
 ``rtl/clkrst``     55       55       100.0
 ``rtl/cmac``       384      334      87.0
 ``rtl/common``     109      108      99.1
@@ -185,7 +186,7 @@ Directory          Lines    Covered  Percent
 ``rtl/subsystem``  132      116      87.9
 ``rtl/trace``      466      452      97.0
 ``rtl/wrap``       34       33       97.1
-Total              7028     6525     92.8
+Total              7030     6527     92.8
 =================  =======  =======  =======
 
 The coverage counts the lines of the modules that the subsystem elaborates. The CAN unit runs with its stand-in

@@ -112,14 +112,14 @@ Figures name the run record in `runs/` or the command that they come from.
 - The whole design synthesizes and packs in CI: 75,572 of 83,640 logic cells (90.4 %) and 200 of 208 DP16KD, with
   the CAN unit's stand-in engine (`make pack` on commit a610924, unit table below; the clean CI run of 4ef29ef took
   13 minutes).
-- The short top-level list covers 92.8 % of the RTL's lines that the subsystem elaborates (6,525 of 7,028), above
-  the 90 % target (`make coverage` on commit 4ef29ef, `doc/release_checks.rst`). The CAN engine is not in that count,
+- The short top-level list covers 92.8 % of the RTL's lines that the subsystem elaborates (6,527 of 7,030), above
+  the 90 % target (`make coverage` on commit a610924, `doc/release_checks.rst`). The CAN engine is not in that count,
   because the subsystem holds its stand-in.
 - The four-state Icarus run shows no unknown output in 1,501 samples after reset, on the RTL and on the elaborated
-  design (`make four-state` on commit 4135216). It leaves out the CAN front ends and frame processors, which the
+  design (`make four-state` on commit a610924). It leaves out the CAN front ends and frame processors, which the
   subsystem does not build.
 - The netlist smoke test passes `host_registers` (54 checks) on the synthesized netlist (`make netlist-smoke` on
-  commit 4135216).
+  commit a610924).
 - Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
   its section of the specification or its chapter.
 
@@ -141,9 +141,10 @@ Cells without an instance path: 3,029 given to the unit of the cells around them
 
 ### Open
 
-- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to 31,787 to 33,023 wires
-  by iteration 8 and then grows on every seed, so there is no routed timing, hold figure, crossing check or bitstream
-  of the current design (`runs/2026-12-23-pnr-design-defect-mends.md`, commit 4ef29ef, 90.4 % of the logic cells). The last
+- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to 31,109 to 32,063 wires
+  by iteration 7 to 9 and then grows on every seed, so there is no routed timing, hold figure, crossing check or
+  bitstream of the current design (`runs/2026-12-23-pnr-design-defect-mends.md`, commit a610924, 90.4 % of the
+  logic cells). The last
   design that routed and met every clock on the committed seed was 872bffc at 79.3 %, before the CAN-FD unit, the
   downstream path, the uplink receivers, the trace unit and the key store were added
   (`runs/2026-12-21-pnr-timing-fixes.md`).
@@ -159,7 +160,7 @@ Cells without an instance path: 3,029 given to the unit of the cells around them
 
 | Item | Reason |
 |---|---|
-| Design does not route | `make pnr-seeds` on commit 4ef29ef (75,620 logic cells, 90.4 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 18 or 19, when the overuse had grown from its low of 31,787 to 33,023 wires at iteration 8 to 57,729 to 62,059 (`runs/2026-12-23-pnr-design-defect-mends.md`). The builds of d667897 at 90.3 % and bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of d667897 puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (43.73 to 47.41 MHz), proto_clk, rx1_clk and, on three seeds, sdram_clk. The last design that routed was 872bffc at 79.3 %. |
+| Design does not route | `make pnr-seeds` on commit a610924 (75,572 logic cells, 90.4 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 12 to 14, when the overuse had grown from its low of 31,109 to 32,063 wires at iteration 7 to 9 to 38,451 to 43,528; the run on 4ef29ef before the last CAN FIFO mend behaved the same (`runs/2026-12-23-pnr-design-defect-mends.md`). The builds of d667897 at 90.3 % and bff4ec3 at 87.1 % did not route either (`runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of d667897 puts the overuse between the two message RAM rows, where the four buffer managers and the CMAC engines are placed, and beside the CAN unit. The placer's estimates before routing miss core_clk (42.10 to 42.77 MHz), proto_clk and rx1_clk on every seed. The last design that routed was 872bffc at 79.3 %. |
 | Area budgets missed | The unit table of `make pack` (commit a610924, `build/pack/unit_table.md`) puts the FlexRay clusters at 42,755 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 11,157 against 10,700 (about 450 more than before the mends, which let the snapshot abort the transmit context, so its abort logic is no longer constant; reasoned, not measured), the router row at 6,919 against 6,000 (the downstream path takes 1,775 of it), the MACs at 4,980 against 4,000 and the host row at 2,134 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. Rows move by up to about 500 cells between builds whose RTL differs little (the host row was 1,631 cells in the CI run of 4ef29ef and 2,134 at a610924, with no change to the host RTL), most likely because the 2,463 to 3,049 cells without an instance path are given to the unit of the cells around them; this was not investigated further, so a row is good to about that margin. |
 | CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 28 of 29 cases with 16 channels and its one case with 17 (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. A frame that the downstream path has decided on just before a flush waits for the reopening, which was not simulated. |
@@ -181,7 +182,7 @@ Cells without an instance path: 3,029 given to the unit of the cells around them
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, which limited bulk traffic to about 62 % of line rate with 1500-byte frames, above the specified upstream load. That figure was measured before the transmitter rework, which shortened the gap between back-to-back frames from at least 17 to exactly 12 bytes, and it has not been measured again. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), the 180° SDRAM clock phase is reasoned only, and the PLL loop filter settings are typical values. With the assumed tAC of 5.4 ns and tOH of 3.0 ns, no sdram_clk edge falls inside the SDRAM's read data window at CAS latency 2 with the 180° CK phase; a 270° phase with one more read pipeline stage would fit. This is reasoned, not budgeted with pad delays, and the unit testbench ignores the clock phase. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
-| Release checks on the current design | Line coverage (92.8 %, commit 4ef29ef), the four-state run and the netlist smoke test (commit 4135216) pass (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
+| Release checks on the current design | Line coverage (92.8 %), the four-state run and the netlist smoke test pass on commit a610924 (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. Configuration checker rule 4 computes the CAN bus share from the routing table and each channel's bit timing (72 bytes a source plus the arrivals during the channel's longest frame); the FlexRay per-buffer bound of DR-15 is a separate model function with no top-level case. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. Of the ring and snapshot cases, the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of the buffer manager testbench, but RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) occur only in its random traffic and are not forced. |

@@ -31,11 +31,35 @@ The clock figures are the placer's estimates in MHz before routing, against 50, 
 |---|---|---|---|---|
 | 872bffc (`runs/2026-12-21-pnr-timing-fixes.md`) | 66,315 (79.3 %) | 140 | 0 | every seed |
 | d667897 (`runs/2026-12-22-pnr-full-design.md`) | 75,494 (90.3 %) | 200 | 33,505 | no seed |
-| 4ef29ef (this run) | 75,620 (90.4 %) | 200 | 31,787 | no seed |
+| 4ef29ef (first run) | 75,620 (90.4 %) | 200 | 31,787 | no seed |
+| a610924 (second run) | 75,572 (90.4 %) | 200 | 31,109 | no seed |
 
 ![placement of seed 2](img/2026-12-23-pnr-4ef29ef-seed2-placement.png)
 
-The mends added 126 logic cells to the build of d667897 and changed nothing in the outcome. The cause is the one
+
+## Second run, after the share bypass
+
+One more RTL change followed the first run: the CAN FIFO bank's check of a first word against the free words of its
+share, taken from the count of the same cycle (`runs/2026-12-23-design-defects.md`). The design was synthesized
+again at commit a610924 (75,572 logic cells, 90.4 %) and `make pnr-seeds` run once more, the first run's outputs
+moved aside. The outcome is the same. The runs were stopped at iteration 12 to 14, when the overuse had grown for
+five to seven iterations.
+
+```
+Info:     iter=7 wires=1586110 overused=31420 overuse=32063 archfail=NA     (seed 2, lowest)
+Info:     iter=14 wires=1654843 overused=42636 overuse=43528 archfail=NA    (seed 2, when stopped)
+```
+
+| Seed | Lowest overuse (iteration) | Overuse when stopped (iteration) | core_clk | proto_clk | sdram_clk | gtx_clk | rx0_clk | rx1_clk | host_clk |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 31,906 (8) | 42,820 (14) | 42.77 | 77.29 | 93.84 | 129.13 | 102.80 | 93.28 | 94.67 |
+| 2 | 32,063 (7) | 43,528 (14) | 42.10 | 74.43 | 68.09 | 150.88 | 121.36 | 104.12 | 65.84 |
+| 3 | 31,109 (9) | 41,806 (14) | 42.77 | 74.09 | 80.29 | 144.13 | 114.47 | 97.81 | 87.01 |
+| 4 | 32,010 (8) | 38,451 (12) | 42.54 | 74.09 | 84.03 | 141.60 | 99.01 | 96.64 | 73.19 |
+
+![placement of seed 2, a610924](img/2026-12-23-pnr-a610924-seed2-placement.png)
+
+The mends changed the logic cell count by less than 0.2 % from the build of d667897 and nothing in the outcome. The cause is the one
 found in that run's heat map: at 90 % of the logic cells the band between the message RAM rows and the area beside
 the CAN unit have more nets than wires. No heat map was drawn this time. The design must come down towards the area
 plan's 73,000 cells before it can route, and that is outside the mends recorded here.
