@@ -52,8 +52,9 @@ It checks the pin constraints against the Trellis database and the flow checks a
 with Verilator `-Wall` and Yosys `read_slang`, runs the reference model's unit tests, plants the faults of the
 mutant table and requires each to be caught, runs the named unit cases of the buffer manager, cluster registers,
 clock synchronization, trace unit, uplink receivers, MAC transmitter, host readout, router, CAN FIFO banks,
-downstream path, CAN engine and CAN unit with their bad inputs and the short negative runs (planted faults, flipped
-expectations and the runners' self-tests, listed under Negative runs in `doc/testbench.rst`), runs the short top-
+downstream path and CAN unit with their bad inputs, and the CAN engine's cases with 8 and 9 channels, which have no
+bad input there, and the short negative runs (planted faults, flipped expectations and the runners' self-tests,
+listed under Negative runs in `doc/testbench.rst`), runs the short top-
 level testbench, synthesizes the whole design with `synth_ecp5`, packs it with `nextpnr-ecp5 --pack-only` and prints
 the unit table against the area plan (`build/pack/unit_table.md`). The tools are Yosys 0.69, nextpnr-ecp5 0.11,
 Verilator 5.046 and g++ 12 as installed on the build machine. Synthesis alone took 11 to 20 minutes on the machines
