@@ -80,7 +80,7 @@ Port                                    Dir   Width  Clock         Meaning
 
 The subsystem has one parameter, ``SDRAM_READ_PIPELINE`` (3 by default), the sdram_clk cycles of read data between
 the CAS latency and the controller, which the shell sets for its I/O registers and SDRAM clock phase. The prototype
-shell sets 4 (trace chapter, SDRAM controller).
+shell sets 3 (trace chapter, SDRAM controller).
 
 The USB FIFO pins carry the command and packet formats of the host port section of the specification. WR# is
 strobed in every cycle in which the port has a byte and its last TXE# sample is low. A refused byte is offered again

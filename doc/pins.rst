@@ -434,8 +434,9 @@ Site                       EHXPLL_UL              EHXPLL_LL
 CLKOS3 is shifted by 3 whole and 6/8 VCO cycles against CLKOS2, that is 3.75 x 2 ns = 7.5 ns or 270 degrees of
 100 MHz. The SDRAM command, address and write data leave their I/O registers on the rising edge of sdram_clk, so
 the CK edge that the SDRAM samples on arrives three quarters of a period later, 7.5 ns of setup and 2.5 ns of hold
-before the output delays. The phase places the read data window of CAS latency 2 around an sdram_clk edge (trace
-chapter, SDRAM controller). The full SDRAM timing budget with the pad delays is not worked out yet.
+before the output delays. At CAS latency 2 with the assumed tAC of 5.4 ns and tOH of 3.0 ns, a column is then valid
+from 22.9 to 30.5 ns after the edge at which its command leaves the output register, around the input register's
+edge at 30 ns, three read stages after the command flop (trace chapter, SDRAM controller). The full SDRAM timing budget with the pad delays is not worked out yet.
 
 The ECP5 and ECP5-5G Family Data Sheet (sysCLOCK PLL timing) allows a VCO of 400 to 800 MHz and a phase detector
 input of at least 3.125 MHz. The oscillator tolerance used below is 50 ppm.

@@ -247,8 +247,9 @@ Case                           Shows
                                initialization before any access, and a new ring from sequence 0 that holds
                                every record after the reopening, with RECORDS and DROPPED adding up to the
                                frames of the capture (DR-17)
-``sdram_read_window``          two pages read back equal the SDRAM contents with read data valid from 3 ns after
-                               each CK edge, and again with the assumed tAC of 5.4 ns and noise before it
+``sdram_read_window``          two pages whose bytes differ from column to column read back equal the SDRAM
+                               contents with read data valid from 3 ns after each CK edge, and again with the
+                               assumed tAC of 5.4 ns and noise before it
 =============================  =================================================================================
 
 Uplink receive cases
@@ -330,9 +331,10 @@ those alone. A core reset in mid-traffic is run with register traffic only, beca
 configuration. The PLL model has no VCO range, so DR-10 is shown by place and route and not here. The MAC
 transmitter's pins are sampled right after each TXC edge, so setup and hold at the PHY are not checked. The SDRAM
 model drives read data 3 ns after each CK edge in every other case, earlier than the assumed tAC of 5.4 ns, so only
-``sdram_read_window`` times the read capture of the shell. It passes with the SDRAM clock at 270 degrees and fails
-with the same read pipeline at 180 degrees or with one stage less, and the capture is still not budgeted with pad
-delays. The specification does not fix the point of a frame at which its record's timestamp is taken, so the trace
+``sdram_read_window`` times the read capture of the shell. The device model drives a column from the edge before
+the end of its CAS latency, as the part does. The case passes with the SDRAM clock at 270 degrees and 3 read stages
+and fails with the same read pipeline at 180 degrees, with 2 stages or with 4, and the capture is still not budgeted
+with pad delays. The specification does not fix the point of a frame at which its record's timestamp is taken, so the trace
 cases check the timestamp against a window around the frame.
 
 CAN bus model

@@ -134,11 +134,14 @@ cycles to arrive, so WRITE follows ACTIVATE after four cycles, not tRCD.
 
 The controller samples read data ``CAS_LATENCY`` + ``READ_PIPELINE`` cycles after it issues READ. A
 ``READ_PIPELINE`` of 3, the default, counts the command flop, the output register and the input register of a shell
-whose device data is valid at the input register's edge at the end of the CAS latency. The prototype shell drives the
-SDRAM clock 270° after sdram_clk and sets ``SDRAM_READ_PIPELINE`` of ``gw_subsystem`` to 4. With the assumed tAC
-(5.4 ns) and tOH (3.0 ns), the data of a column is then valid from 32.9 to 40.5 ns after the command edge, around the
-input register's edge at 40 ns. At 180° the window would be 30.4 to 38 ns, with neither edge at 30 ns or 40 ns inside
-it. The read capture has not been budgeted with the pad delays.
+whose device data is valid at the input register's edge at the end of the CAS latency. A READ that the device
+registers at CK edge *n* drives its first column from tAC after edge *n* + 1 until tOH after edge *n* + 2, and each
+later column 10 ns after the one before. The prototype shell drives the SDRAM clock 270° after sdram_clk, so edge
+*n* comes 7.5 ns after the edge *P* at which the command leaves the output register. With the assumed tAC (5.4 ns)
+and tOH (3.0 ns), column *k* is valid from *P* + 22.9 + 10 *k* to *P* + 30.5 + 10 *k* ns, and the input register
+takes it at *P* + 30 + 10 *k* ns, 7.1 ns after the window opens and 0.5 ns before it closes. The shell therefore sets
+``SDRAM_READ_PIPELINE`` of ``gw_subsystem`` to 3. At 180° the window would be 20.4 to 28 ns, and the edge at 30 ns
+would come 2 ns after it closes. The read capture has not been budgeted with the pad delays.
 
 Refresh
 ^^^^^^^
@@ -228,9 +231,10 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/trace`` drives ``gw_trace`` from C++ under Verilator with the core clock 150 ppm slow against the SDRAM
-clock and a phase that the seed sets. It models the shell's output and input registers and connects an SDRAM model
-of its own (``tb/common/sdram_model.cpp``). The model stores the data, delivers read data after the CAS latency with
-the DQM read mask, and fails the run on a violation of tRCD, tRP, tRAS, tRC, tWR, tRFC or tMRD, on a refresh gap
+clock and a phase that the seed sets. It models the shell's output and input registers and the SDRAM clock 270° after
+sdram_clk, and connects an SDRAM model
+of its own (``tb/common/sdram_model.cpp``). The model stores the data, drives each read column from the edge before the
+end of its CAS latency, as the part does, with the DQM read mask, and fails the run on a violation of tRCD, tRP, tRAS, tRC, tWR, tRFC or tMRD, on a refresh gap
 above tREFI, on a read or write to a closed row, on any access before the initialization ends, on a power-up wait
 cut short, on a wrong mode register value, on CKE low after initialization and on DQ driven from both sides. Pages
 are decoded with ``parse_trace_pages`` of the reference model, and expected pages come from ``trace_pages``. The

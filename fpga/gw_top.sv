@@ -219,9 +219,10 @@ module gw_top (
   );
 
   // Subsystem
-  // The SDRAM clock lags sdram_clk by 270 degrees, so read data is taken one cycle later than the CAS latency and
-  // the three registers of the path alone would give.
-  gw_subsystem #(.SDRAM_READ_PIPELINE(4)) subsystem (
+  // The SDRAM clock lags sdram_clk by 270 degrees, so column k of a READ whose command leaves the output register at
+  // edge P is valid from P + 22.9 + 10k ns to P + 30.5 + 10k ns (CAS latency 2, tAC 5.4 ns, tOH 3.0 ns) and the
+  // input register takes it at P + 30 + 10k ns, three stages after the command flop.
+  gw_subsystem #(.SDRAM_READ_PIPELINE(3)) subsystem (
     .core_clk          (core_clk),
     .proto_clk         (proto_clk),
     .gtx_clk           (gtx_clk),

@@ -195,15 +195,18 @@ void SdramModel::clock(const SdramPins& pins)
             if ((pins.dqm & 3) != 3)
                 bank.written = cycle_;
         } else {
-            pending_.push_back({cycle_ + timing_.cas_latency, memory_[address]});
+            // A READ at edge n with latency m drives its first column from tAC after edge n + m - 1, so the
+            // controller can take it at edge n + m
+            pending_.push_back({cycle_ + timing_.cas_latency - 1, memory_[address]});
         }
     }
 
-    // Drive the column that leaves now, unless DQM masked it two cycles ago
+    // Drive the column that leaves now, until tOH after the next edge, unless DQM masked it: the read latency of
+    // DQM is two cycles, so DQM at the edge before this one masks the column due at the next edge
     output_valid_ = false;
     for (size_t i = 0; i < pending_.size(); ++i) {
         if (pending_[i].cycle == cycle_) {
-            unsigned mask = dqm_history_[1];
+            unsigned mask = last_dqm_;
             if (mask != 3) {
                 output_valid_ = true;
                 output_ = pending_[i].data & static_cast<uint16_t>((mask & 1 ? 0 : 0x00FF) | (mask & 2 ? 0 : 0xFF00));
@@ -215,9 +218,7 @@ void SdramModel::clock(const SdramPins& pins)
                    pending_.end());
     if (output_valid_ && pins.dq_driven)
         error("DQ driven by the controller and the device");
-    dqm_history_[2] = dqm_history_[1];
-    dqm_history_[1] = dqm_history_[0];
-    dqm_history_[0] = pins.dqm & 3;
+    last_dqm_ = pins.dqm & 3;
 
     // Check the refresh interval
     if (init_ == Init::Ready && !refresh_late_ && cycle_ - last_refresh_ > timing_.refi) {
@@ -247,4 +248,11 @@ std::vector<uint8_t> SdramModel::page_bytes(unsigned page) const
         bytes.push_back(static_cast<uint8_t>(memory_[base + column] >> 8));
     }
     return bytes;
+}
+
+void SdramModel::set_page_bytes(unsigned page, const std::vector<uint8_t>& bytes)
+{
+    size_t base = (size_t{page & 3u} * ROWS + ((page >> 2) & (ROWS - 1))) * COLUMNS;
+    for (unsigned column = 0; column < COLUMNS && 2 * column + 1 < bytes.size(); ++column)
+        memory_[base + column] = static_cast<uint16_t>(bytes[2 * column] | (bytes[2 * column + 1] << 8));
 }

@@ -40,7 +40,7 @@ public:
 
     explicit SdramModel(const SdramTiming& timing = SdramTiming());
 
-    // Take one edge, and set what the device drives on DQ until the next edge
+    // Take one edge, and set the column that the device drives on DQ from tAC after it until tOH after the next
     void clock(const SdramPins& pins);
     bool driving() const { return output_valid_; }
     uint16_t output() const { return output_; }
@@ -61,6 +61,9 @@ public:
 
     // A 1 KB page as bytes, byte 2c in DQ[7:0] of column c; page bits 1:0 select the bank
     std::vector<uint8_t> page_bytes(unsigned page) const;
+
+    // Fill a 1 KB page without commands, as page_bytes reads it, for read tests
+    void set_page_bytes(unsigned page, const std::vector<uint8_t>& bytes);
 
 private:
     enum class Init { PowerUp, Precharged, Refreshed, Ready };
@@ -107,7 +110,7 @@ private:
         uint16_t data;
     };
     std::vector<Pending> pending_;
-    unsigned dqm_history_[3] = {3, 3, 3};
+    unsigned last_dqm_ = 3;  // DQM at the edge before
 
     bool output_valid_ = false;
     uint16_t output_ = 0;

@@ -1035,6 +1035,13 @@ void sdram_read_window(Board& board)
         1 * PS_PER_MS);
     bench.check(ready, "SDRAM initialized within 1 ms of the power-up");
 
+    // Give the two pages bytes that differ from column to column, so a column taken early or late fails at byte 0
+    for (unsigned page : {0x0123u, 0x0124u}) {
+        std::vector<uint8_t> bytes(1024);
+        for (size_t i = 0; i < bytes.size(); ++i) bytes[i] = static_cast<uint8_t>(i * 7 + (i >> 8) + page);
+        board.sdram.model().set_page_bytes(page, bytes);
+    }
+
     // Read two pages with the default window, then with the assumed one
     for (uint64_t access_ps : {board.sdram.hold_ps, uint64_t{5400}}) {
         board.sdram.access_ps = access_ps;

@@ -322,12 +322,16 @@ private:
     void sdram_rise()
     {
         // Let the device take the pins of this cycle
+        // Its edge stands for the SDRAM clock 270 degrees after the output register's edge, as in the prototype
+        // shell, so the column that it drives from tAC after this edge to tOH after the next one is on DQ at the
+        // input register's next edge.
         if (sdram_reset_pending_ && !io_pins_.cke) {
             model_.controller_reset();
             sdram_reset_pending_ = false;
         }
         model_.clock(io_pins_);
-        uint16_t pin_dq = model_.driving() ? model_.output() : static_cast<uint16_t>(random_());
+        uint16_t pin_dq = dq_pins_;
+        dq_pins_ = model_.driving() ? model_.output() : static_cast<uint16_t>(random_());
 
         // Sample the ports before the edge
         bool read_taken = top_->page_read_valid && top_->page_read_ready;
@@ -467,6 +471,7 @@ private:
 
     SdramPins io_pins_;
     uint16_t dq_in_q_ = 0;
+    uint16_t dq_pins_ = 0;  // DQ as driven since the device's last edge
     bool release_sdram_ = false;
     bool sdram_reset_pending_ = false;
     uint64_t released_ps_ = 0;

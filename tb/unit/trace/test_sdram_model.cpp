@@ -29,9 +29,14 @@ public:
         pins.dqm = dqm;
         pins.dq = dq;
         pins.dq_driven = driven;
+        if (code == READ)
+            read_edge = static_cast<int64_t>(model.cycle());
         model.clock(pins);
-        if (model.driving())
+        if (model.driving()) {
+            if (read.empty())
+                first_drive_edge = static_cast<int64_t>(model.cycle()) - 1;
             read.push_back(model.output());
+        }
     }
 
     void nop(unsigned cycles, unsigned dqm = 3)
@@ -83,6 +88,8 @@ public:
     SdramModel model;
     SdramTiming model_timing;
     std::vector<uint16_t> read;
+    int64_t read_edge = -1;         // edge of the last READ
+    int64_t first_drive_edge = -1;  // edge after which the first read column is driven
 };
 
 SdramTiming test_timing()
@@ -131,6 +138,11 @@ int main()
         report(driver.model.errors().empty(), "legal_sequence",
                driver.model.errors().empty() ? "no violation" : driver.model.errors().front());
         report(data_ok, "read_back", std::to_string(driver.read.size()) + " columns read back as written");
+        // CAS latency m: a READ at edge n drives column 0 from tAC after edge n + m - 1 until tOH after edge n + m
+        int64_t latency = driver.first_drive_edge - driver.read_edge;
+        report(latency == driver.model_timing.cas_latency - 1, "read_latency",
+               "column 0 driven after edge n + " + std::to_string(latency) + " of a READ at edge n, CAS latency " +
+                   std::to_string(driver.model_timing.cas_latency));
         std::vector<uint8_t> page = driver.model.page_bytes((77 << 2) | 2);
         report(page[0] == 77 && page[1] == 0x11, "page_bytes", "byte 0 of a page in DQ[7:0] of column 0");
     }

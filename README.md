@@ -184,7 +184,7 @@ Cells without an instance path: 2,561 given to the unit of the cells around them
 | Packer sweep | The router testbench's `old_bulk_frames` case sends eight sources a priority entry each, 80 to 252 bulk frames after their own bulk frame, and expects barrier 0. `make -C tb/unit/router faults` requires it to catch the sweep disabled, which gives six of the eight frames on each uplink barriers of 129 to 264. The sweep's bound (a handed-over frame invalidated at most 17 frames behind) is argued in the RTL for bulk joins every other cycle and not tested at that rate, which the router does not produce (one entry in about 13 cycles). |
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, so the next bulk frame is copied into the bridge only after the previous one has left the wire, and 1500-byte bulk frames alone reach 61.38 % of line rate (about 599 Mbit/s of payload), against the 61.8 % that the admission allows (`tb/unit/mac/run.sh throughput`, Bulk throughput in `doc/mac.rst`, `runs/2026-12-23-mac-bulk-throughput.md`). That is above the specified upstream load. The 12-byte gap of the transmitter rework does not raise the figure, because bulk frames alone are never back to back, and the same mode on the transmitter before the rework gives 61.44 %. With a priority frame due every 10 µs the bulk frames reach 66.09 % and the priority frames 8.19 %, because a priority frame waiting on its barrier admits a second bulk frame. |
-| I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), and the PLL loop filter settings are typical values. The SDRAM clock lags sdram_clk by 270° and the read pipeline has 4 stages, so the input register's edge falls inside the read data window of the assumed tAC of 5.4 ns and tOH of 3.0 ns at CAS latency 2, 7.1 ns after the window opens and 0.5 ns before it closes, before pad and board delays (`sdram_read_window`, which fails with 3 stages or with the former 180° phase). The trace unit testbench ignores the clock phase. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
+| I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), and the PLL loop filter settings are typical values. The SDRAM clock lags sdram_clk by 270° and the read pipeline has 3 stages, so the input register's edge falls inside the read data window of the assumed tAC of 5.4 ns and tOH of 3.0 ns at CAS latency 2, 22.9 to 30.5 ns after the command leaves the output register, 7.1 ns after the window opens and 0.5 ns before it closes, before pad and board delays (`sdram_read_window`, which fails with 2 or 4 stages or with a 180° phase). The trace unit testbench models the 270° phase in whole cycles. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
 | Release checks on the current design | Line coverage (92.9 %), the four-state run and the netlist smoke test pass on commit c425a7c (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. Configuration checker rule 4 computes the CAN bus share from the routing table and each channel's bit timing (72 bytes a source plus the arrivals during the channel's longest frame); the FlexRay per-buffer bound of DR-15 is a separate model function with no top-level case. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
