@@ -490,6 +490,7 @@ module gw_can_fifo_bank
   logic                    bus_discard;
   logic                    bus_refused;
   logic                    bus_blocked;
+  logic                    bus_wait;
   logic                    bus_write;
   logic [CHANNELS-1:0]     bus_room_shown;
   logic                    bus_granted;
@@ -506,6 +507,7 @@ module gw_can_fifo_bank
   logic                    uplink_discard;
   logic                    uplink_refused;
   logic                    uplink_blocked;
+  logic                    uplink_wait;
   logic                    uplink_write;
   logic [CHANNELS-1:0]     uplink_room_shown;
   logic                    uplink_granted;
@@ -561,7 +563,7 @@ module gw_can_fifo_bank
   assign bus_claim   = bus_in_frame ? bus_frame_mask : (bus_valid ? bus_mask : '0);
   assign bus_discard = bus_spoiled || (!writer_open && (bus_in_frame || bus_granted));
   assign bus_refused = !writer_open && !bus_in_frame && !bus_granted;
-  assign bus_blocked = !bus_in_frame && uplink_in_frame && bus_set[uplink_index];
+  assign bus_blocked = !bus_in_frame && ((uplink_in_frame && bus_set[uplink_index]) || bus_wait);
   assign bus_step    = bus_valid && !bus_discard && !bus_refused && !bus_blocked && bus_set != '0;
   assign bus_write   = bus_step && (bus_in_frame || bus_fits);
   assign bus_done    = bus_valid && !bus_refused
@@ -569,11 +571,11 @@ module gw_can_fifo_bank
 
   assign uplink_index    = uplink_channel[CHANNEL_BITS-1:0];
   assign uplink_in_range = 32'(uplink_channel) < CHANNELS;
-  assign uplink_drop     = writer_open && uplink_in_range && !uplink_in_frame && !uplink_fits;
+  assign uplink_drop     = writer_open && uplink_in_range && !uplink_in_frame && !uplink_wait && !uplink_fits;
   assign uplink_discard  = uplink_spoiled || !uplink_in_range || (!writer_open && (uplink_in_frame || uplink_granted))
                            || uplink_drop;
   assign uplink_refused  = !writer_open && uplink_in_range && !uplink_in_frame && !uplink_granted;
-  assign uplink_blocked  = !uplink_in_frame && bus_claim[uplink_index];
+  assign uplink_blocked  = !uplink_in_frame && (bus_claim[uplink_index] || uplink_wait);
   assign uplink_write    = uplink_valid && !uplink_discard && !uplink_refused && !uplink_blocked && !bus_write;
   assign uplink_ready    = !uplink_refused && (uplink_discard || (!uplink_blocked && !bus_write));
 
@@ -807,18 +809,19 @@ module gw_can_fifo_bank
 
   // Check every first word against the free words of its share
   // A share that has not been counted since the half opened is empty, so its free words are those of its size, up
-  // to 9. The free words of the row that is counted in this cycle come from the count itself, because the stored
-  // copy lags by a cycle, and a first word right after the last word of a frame of the same share would otherwise be
-  // checked against the free words from before that frame was charged.
+  // to 9. A first word whose share row is changed in this cycle waits one cycle, because the stored free words of
+  // that row lag the count by a cycle. A first word right after the last word of a frame of the same share is so
+  // checked against the free words after that frame was charged. A sweep step changes no count and makes no wait.
   logic [3:0] bus_free, uplink_free;
+  logic       count_change;
+
+  assign count_change = count_words != 4'd0;
+  assign bus_wait     = count_change && bus_set != '0 && count_row == {bus_pick, 1'b1};
+  assign uplink_wait  = count_change && count_row == {uplink_index, 1'b0};
 
   always_comb begin
-    if (count_row == {bus_pick, 1'b1})   bus_free = count_fit;
-    else if (row_valid[{bus_pick, 1'b1}]) bus_free = free_bus[bus_pick];
-    else                                 bus_free = empty_bus[bus_pick];
-    if (count_row == {uplink_index, 1'b0})   uplink_free = count_fit;
-    else if (row_valid[{uplink_index, 1'b0}]) uplink_free = free_uplink[uplink_index];
-    else                                     uplink_free = empty_uplink[uplink_index];
+    bus_free    = row_valid[{bus_pick, 1'b1}] ? free_bus[bus_pick] : empty_bus[bus_pick];
+    uplink_free = row_valid[{uplink_index, 1'b0}] ? free_uplink[uplink_index] : empty_uplink[uplink_index];
   end
 
   assign bus_fits    = tx_header_words(bus_data[40:34]) <= bus_free;
