@@ -249,21 +249,21 @@ module gw_can_fifo_bank
   end
 
   // Sweep the room flags
-  // The pointers of the visited channel are registered first, and the flag is set from them a cycle later. A
-  // commit clears its channel's flag at once and the sweep sets it again within one round, which is far shorter
-  // than the end of frame and intermission before the next start of frame.
+  // The pointers of the visited channel are registered first, the read pointer decoded from Gray, and the flag is
+  // set from them a cycle later. A commit clears its channel's flag at once and the sweep sets it again within one
+  // round, which is far shorter than the end of frame and intermission before the next start of frame.
   logic [CHANNEL_BITS-1:0] rx_room_visited;
   logic [RX_PTR_W-1:0]     rx_room_committed;
-  logic [RX_PTR_W-1:0]     rx_room_read_gray;
+  logic [RX_PTR_W-1:0]     rx_room_read;
   logic                    rx_room_fresh;
 
   always_ff @(posedge proto_clk) begin
     logic [RX_PTR_W-1:0] used;
-    used              = rx_room_committed - rx_from_gray(rx_room_read_gray);
+    used              = rx_room_committed - rx_room_read;
     rx_room_index     <= (!proto_open || 32'(rx_room_index) == CHANNELS - 1) ? '0 : rx_room_index + 1'b1;
     rx_room_visited   <= rx_room_index;
     rx_room_committed <= rx_committed[rx_room_index];
-    rx_room_read_gray <= rx_read_gray_at_proto[rx_room_index];
+    rx_room_read      <= rx_from_gray(rx_read_gray_at_proto[rx_room_index]);
     rx_room_fresh     <= proto_open && !(rx_commit && rx_in_range && rx_index == rx_room_index);
     for (int c = 0; c < CHANNELS; c++) begin
       if (!proto_open || (rx_commit && rx_in_range && rx_index == CHANNEL_BITS'(c))) begin

@@ -13,7 +13,7 @@ files=$(echo $files)
 failed=0
 
 for top in gw_can_fifo_bank gw_can_regs; do
-  out=build/can_fifo/ooc/$top
+  out=build/can_fifo/ooc/seed$seed/$top
   mkdir -p "$out"
 
   # Aim each clock a third above its operating frequency
