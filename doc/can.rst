@@ -441,6 +441,15 @@ most the free words of the channel. Otherwise the bank takes every word of the f
 it, and ``gw_can`` counts the drop with those of the writer. A sweep refreshes every flag within 16 idle cycles
 after SHARES is written.
 
+The stored free words of a share lag its count by a cycle, so a first word whose share is changed by a commit or a
+credit in the cycle in which it is offered waits one cycle and is then checked against the free words after that
+change. A frame that follows the last word of a frame from the same writer into the same share therefore starts a
+cycle later, and back-to-back frames of *w* words into one share take *w* + 1 cycles each. Neither writer sends
+such frames in normal operation. The downstream path chooses no entry for a channel in the cycle after the last word
+of a frame to it was taken and then reads the room flag before the first word, and the router spends about 13 cycles
+on an entry. So only a credit that falls on the cycle of a first word costs a cycle, at most once for each frame
+that the channel sends. The wait never makes a drop earlier, so the drop paces given under Ports still hold.
+
 A share can be changed only while its channel is halted, but frames can still be in the FIFO then. The flags follow
 the new shares at once, while the frames already stored stay where they are, so you should change the shares of a
 channel while its transmit FIFO is empty (TX_LEVEL reads 0).
@@ -664,14 +673,13 @@ aimed at 67 MHz and proto_clk at 107 MHz. The figures are from seed 1.
 ====================  ============  ==========  ========  ======  ================  =================
 Unit                  TRELLIS_COMB  DPR16X4     FF        DP16KD  core_clk          proto_clk
 ====================  ============  ==========  ========  ======  ================  =================
-``gw_can_fifo_bank``  1,642         45          1,358     20      57.6 MHz          121.6 MHz
+``gw_can_fifo_bank``  1,625         45          1,358     20      76.9 MHz          133.3 MHz
 ``gw_can_regs``       1,825         67          1,555     0       102.5 MHz         247.0 MHz
 ====================  ============  ==========  ========  ======  ================  =================
 
-The bank misses its core_clk aim on seeds 1 to 3 (57.6, 57.3 and 57.3 MHz). Its worst path runs from the row
-valid flags through the share count of the cycle (LUT RAM read, add and subtract) into the free words of a first
-word, the writer's choice and the write pointer, because the free words of the row counted in the same cycle are
-taken from the count itself. The whole-design clock of 50 MHz is met out of context with 2.6 ns to spare.
+On seeds 2 and 3 the bank reaches 80.2 and 72.7 MHz core_clk and 135.1 and 132.2 MHz proto_clk. Its worst core
+path runs from the bus writer's skipped channels through the channel choice, the stored free words and the fit check
+into the writer's choice, the write pointer read and its increment.
 
 Two banks and the register block come to 5,109 logic cells, about 319 a channel, and the time base copy adds a
 little over a hundred. The area plan gives a channel about 200 cells for pointers, synchronizers and registers
@@ -693,6 +701,9 @@ writer ports refused while flushed, grant for started frames       1,514        
 free words of the row counted in the same cycle taken from the     1,617         55.3 MHz    114.5 MHz
 count
 every first word checked, empty shares given their own size        1,642         57.6 MHz    121.6 MHz
+a first word waits while its share is changed, in place of taking  1,625         76.9 MHz    133.3 MHz
+the count's free words, and the swept read pointer decoded from
+Gray before its register
 =================================================================  ============  ==========  ===========
 
 The register block went from 3,066 LUT4 after synthesis to 1,558 cells when its configuration writes got one

@@ -124,8 +124,10 @@ Figures name the run record in `runs/` or the command that they come from.
   subsystem does not build.
 - The netlist smoke test passes `host_registers` (54 checks) on the synthesized netlist (`make netlist-smoke` on
   commit c425a7c).
-- Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine and the CAN
-  FIFO bank, as given in its section of the specification or its chapter.
+- Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
+  its section of the specification or its chapter. The CAN FIFO bank meets its aims on seeds 1 to 3 (core_clk 76.9,
+  80.2 and 72.7 MHz against 67, proto_clk 133.3, 135.1 and 132.2 MHz against 107, `tb/unit/can_fifo/ooc.sh` on
+  commit 94ed79e).
 
 Unit table of the full synthesis against the area plan (`make pack` on commit c425a7c):
 
@@ -166,7 +168,6 @@ Cells without an instance path: 2,561 given to the unit of the cells around them
 | Design does not route | `make pnr-seeds` on commit c425a7c (75,620 logic cells, 90.4 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 13 to 15, when the overuse had grown from its low of 31,371 to 34,629 wires at iteration 8 to 43,607 to 47,159; the runs on b1c1400 and 5977369 behaved the same (`runs/2026-12-23-pnr-share-fit-sdram-phase.md`), and so did the builds of a610924 and 4ef29ef at 90.4 %, d667897 at 90.3 % and bff4ec3 at 87.1 % (`runs/2026-12-23-pnr-design-defect-mends.md`, `runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of 5977369 puts the overuse between the two message RAM rows, most in the left half, where the buffer managers of clusters 0 and 1 share their strips with the CAN FIFO blocks; by net, the buffer managers lead, followed by the CAN unit and the router. The placer's estimates before routing miss core_clk (42.55 to 44.75 MHz), sdram_clk and rx1_clk on every seed of c425a7c, and proto_clk, rx0_clk and host_clk on some. The last design that routed was 872bffc at 79.3 %. |
 | Area budgets missed | The unit table of `make pack` (commit c425a7c, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,004 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 11,581 against 10,700 (about 450 more than before the snapshot could abort the transmit context, so its abort logic is no longer constant; reasoned, not measured), the router row at 6,986 against 6,000 (the downstream path takes 1,775 of it out of context), the MACs at 5,060 against 4,000 and the host row at 1,460 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. Rows move by up to about 500 cells between builds whose RTL differs little (the host row was 1,631 cells in the CI run of 4ef29ef, 2,134 at a610924, 1,625 at 5977369 and 1,460 at c425a7c, with no change to the host RTL), most likely because the 2,463 to 3,049 cells without an instance path are given to the unit of the cells around them; this was not investigated further, so a row is good to about that margin. |
 | CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 30 of 31 cases with 16 channels and its one case with 17 (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
-| CAN FIFO bank timing | Out of context the FIFO bank of eight channels reaches 57.6, 57.3 and 57.3 MHz on seeds 1 to 3 against its core_clk aim of 67 MHz (`tb/unit/can_fifo/ooc.sh` on the bank of b1c1400, unchanged since; 55.3 MHz at 5622888, 91.2 MHz before the share room rule), which still meets the 50 MHz of the whole design. The worst path runs from the row valid flags through the share count of the cycle (LUT RAM read, add and subtract) into the free words of a first word, the writer's choice and the write pointer, because the free words of the row counted in the same cycle come from the count itself. A copy of the bank that keeps spare words per row (the free words clamped to ±24) and moves those of the counted row by the count's words alone reached 59.1 MHz on seed 1, with the path then running from the count's row through the spare words into the writer's choice, the write pointer read and its increment; it was not taken. Holding a first word for the one cycle in which its own row is counted would take the count off the path, at the cost of a cycle for each frame that follows another of the same share, which the downstream path's line rate was not checked against. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
 | Trace gaps | Only received FlexRay frames reach the trace: CAN frames, transmitted frames and the state sampler are not built, and the DR-12 run at full bus load is not written. A FlexRay record carries the staging descriptor's status, which has no verification result, so a frame whose tag fails is traced like one whose tag passes (`trace_tag_failures`, listed miss); the specification's trace table has no field for it. The specification does not fix the point of a frame at which its timestamp is taken. |
