@@ -754,6 +754,12 @@ Check                      What is checked
 ``started_frame_drop``     a bus frame and an uplink frame offered in the cycle after the room flags showed room,
                            with a proto reset in that cycle and two cycles later: no word waits more than 2 cycles,
                            the reset is still held when both frames end, neither arrives, and the next frames do
+``uplink_back_to_back``    uplink frames of 1 to 9 words offered back to back to one halted channel fill its uplink
+                           share exactly and are all stored and sent, and the frame right behind them is dropped and
+                           counted once in UPLINK_DROPPED, with TX_LEVEL at the share
+``bus_back_to_back``       the same for the bus writer with a one-channel mask, counted in BUS_DROPPED
+``first_word_spacing``     on both writers, a first word is taken w + 1 cycles after that of a frame of w words to the
+                           same channel and share, and w cycles after one to the other channel of the group
 =========================  =============================================================================================
 
 ``tb_router_bus`` puts ``gw_router_top`` in front of the unit, programs routes into the table's overflow store and
@@ -779,12 +785,13 @@ Check                      What is checked
 =========================  =============================================================================================
 
 ``make bad`` corrupts one expected value in each testbench, and ``frame_order`` and ``can_to_can`` must fail. ``make
-faults`` plants nine faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
+faults`` plants eleven faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
 synchronized halted flag (``run_write_refusal``), a receive frame count that crosses in binary (``frame_order``), a
 flush that cuts the frame in delivery (``proto_reset_flush``), a data timing limit of 8 cycles
 (``data_timing_refusal``), every credit given to the bus share (``uplink_share_room``), FlexRay frames of up to 72
 bytes sent to CAN (``flexray_oversize``), no zeroing past the payload length (``flexray_to_can``), a bus writer
 that is never refused during a flush (``writer_refusal``) and one whose started frames wait for the reopen
-(``started_frame_drop``). The stand-in
-is not the frame processor, so these runs say nothing about bit timing or the protocol. The independent testbench of
-the whole unit covers those.
+(``started_frame_drop``), a first word checked at once against the stored free words of its share
+(``uplink_back_to_back``) and a first word held for two cycles after its share row changes (``first_word_spacing``).
+The stand-in is not the frame processor, so these runs say nothing about bit timing or the protocol. The independent
+testbench of the whole unit covers those.

@@ -8,7 +8,8 @@ RTL   := $(addprefix $(ROOT)/rtl/, common/gw_pkg.sv can/gw_can_pkg.sv common/gw_
 ENGINE := $(addprefix $(ROOT)/rtl/can/, gw_can_engine_standin.sv gw_can_front_end.sv gw_can_frame_proc.sv \
             gw_can_engine.sv)
 SIM   := $(BUILD)/sim/Vtb_can_fifo
-FAULTS := only_halted binary_pointer no_finish_hold timing_limit release_share oversize_limit no_byte_mask no_refusal no_grant
+FAULTS := only_halted binary_pointer no_finish_hold timing_limit release_share oversize_limit no_byte_mask no_refusal no_grant \
+          no_first_word_wait long_first_word_wait
 
 .PHONY: all lint sim router bad faults clean
 

@@ -51,6 +51,17 @@ case "$fault" in
     # Hold a started bus frame until the bank reopens
     sed -i "s/assign bus_granted    = bus_granted_held || (bus_mask \& ~bus_room_shown) == '0;/assign bus_granted    = 1'b0;/" "$bank"
     target=$bank; check=started_frame_drop ;;
+  no_first_word_wait)
+    # Check a first word at once against the stored free words, which lag the count by a cycle
+    sed -i "s/assign bus_wait     = count_change \&\& bus_set != '0 \&\& count_row == {bus_pick, 1'b1};/assign bus_wait     = 1'b0;/;s/assign uplink_wait  = count_change \&\& count_row == {uplink_index, 1'b0};/assign uplink_wait  = 1'b0;/" "$bank"
+    [ "$(grep -c "_wait *= 1'b0;" "$bank")" = 2 ] || { echo "plant_fault: $fault missed a writer" >&2; exit 1; }
+    target=$bank; check=uplink_back_to_back ;;
+  long_first_word_wait)
+    # Hold a first word for two cycles after its share row changes
+    sed -i "s/assign count_change = count_words != 4'd0;/&\n  logic count_change_late;\n  logic [CHANNEL_BITS:0] count_row_late;\n  always_ff @(posedge core_clk) begin\n    count_change_late <= count_change;\n    count_row_late    <= count_row;\n  end/" "$bank"
+    sed -i "s/assign bus_wait     = count_change \&\& bus_set != '0 \&\& count_row == {bus_pick, 1'b1};/assign bus_wait     = bus_set != '0 \&\& ((count_change \&\& count_row == {bus_pick, 1'b1}) || (count_change_late \&\& count_row_late == {bus_pick, 1'b1}));/;s/assign uplink_wait  = count_change \&\& count_row == {uplink_index, 1'b0};/assign uplink_wait  = (count_change \&\& count_row == {uplink_index, 1'b0}) || (count_change_late \&\& count_row_late == {uplink_index, 1'b0});/" "$bank"
+    [ "$(grep -c "count_change_late && count_row_late" "$bank")" = 2 ] || { echo "plant_fault: $fault missed a writer" >&2; exit 1; }
+    target=$bank; check=first_word_spacing ;;
   *) echo "plant_fault: unknown fault $fault" >&2; exit 2 ;;
 esac
 original=$(find "$root/rtl" -name "$(basename "$target")")

@@ -19,17 +19,21 @@ module tb_can_fifo;
   localparam logic [7:0] RX_FRAMES    = 8'h20;
   localparam logic [7:0] RX_DROPPED   = 8'h24;
   localparam logic [7:0] TX_FRAMES    = 8'h28;
+  localparam logic [7:0] UPLINK_DROPPED = 8'h30;
+  localparam logic [7:0] BUS_DROPPED    = 8'h34;
 
   // Checks, each with its own error count
   typedef enum int {
     CHECK_RESET, CHECK_TIME, CHECK_ORDER, CHECK_COUNTERS, CHECK_STATUS, CHECK_ABORT, CHECK_SHARES,
     CHECK_UPLINK, CHECK_RX_ROOM, CHECK_RUN_REFUSAL, CHECK_DATA_TIMING, CHECK_SHARES_REFUSAL,
-    CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_WRITER_REFUSAL, CHECK_STARTED_DROP, CHECK_COUNT
+    CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_WRITER_REFUSAL, CHECK_STARTED_DROP, CHECK_UPLINK_BURST,
+    CHECK_BUS_BURST, CHECK_SPACING, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
     "reset_values", "time_base_lag", "frame_order", "counters", "status_copy", "receive_abort",
     "bus_share_room", "uplink_share_room", "receive_room", "run_write_refusal", "data_timing_refusal",
-    "shares_refusal", "proto_reset_flush", "core_reset_flush", "writer_refusal", "started_frame_drop"};
+    "shares_refusal", "proto_reset_flush", "core_reset_flush", "writer_refusal", "started_frame_drop",
+    "uplink_back_to_back", "bus_back_to_back", "first_word_spacing"};
 
   int     errors   [CHECK_COUNT];
   int     compares [CHECK_COUNT];
@@ -436,6 +440,176 @@ module tb_can_fifo;
   task automatic stop_channels(input logic [CHANNELS-1:0] channels);
     logic error;
     for (int c = 0; c < CHANNELS; c++) if (channels[c]) write_register(c, CONTROL, 32'h0, error);
+  endtask
+
+  // Build frames of the given lengths, each header word followed by its payload
+  function automatic void build_frames(input int lengths [$], input logic [28:0] first_id, output words_t frames [$]);
+    frames = {};
+    foreach (lengths[f]) begin
+      words_t frame;
+      frame = random_payload(lengths[f]);
+      frame.push_front(tx_header(lengths[f], first_id + 29'(f), 1'b0));
+      frames.push_back(frame);
+    end
+  endfunction
+
+  // Expect a built frame to come back on one channel
+  task automatic expect_frame(input int channel, input words_t frame);
+    words_t payload;
+    payload = frame;
+    void'(payload.pop_front());
+    expect_loop(CHANNELS'(1) << channel, frame[0], payload);
+  endtask
+
+  // Offer frames back to back on one writer, each to its own channel, and note the core cycle in which the first
+  // word of each frame is taken
+  task automatic stream_frames(input logic uplink, input int channels [$], input words_t frames [$],
+                               output longint taken [$]);
+    logic   ready_sample;
+    longint cycle;
+    taken = {};
+    @(negedge core_clk);
+    foreach (frames[f]) begin
+      for (int i = 0; i < frames[f].size(); i++) begin
+        if (uplink) begin
+          uplink_valid   = 1'b1;
+          uplink_channel = 5'(channels[f]);
+          uplink_data    = frames[f][i];
+          uplink_last    = i == frames[f].size() - 1;
+        end else begin
+          bus_valid = 1'b1;
+          bus_mask  = CHANNELS'(1) << channels[f];
+          bus_data  = frames[f][i];
+          bus_last  = i == frames[f].size() - 1;
+        end
+        forever begin
+          #1 ready_sample = uplink ? uplink_ready : bus_ready;
+          cycle = longint'(time_base);
+          @(posedge core_clk);
+          if (ready_sample) break;
+          @(negedge core_clk);
+        end
+        if (i == 0) taken.push_back(cycle);
+        @(negedge core_clk);
+      end
+    end
+    if (uplink) uplink_valid = 1'b0;
+    else        bus_valid    = 1'b0;
+  endtask
+
+  // Compare the cycles between successive first words with the frame lengths. A frame of w words takes w cycles,
+  // and w + 1 when the next frame goes to the same channel and share, because its first word waits for the commit.
+  task automatic check_spacing(input string stream, input int channels [$], input words_t frames [$],
+                               input longint taken [$]);
+    string seen;
+    string wanted;
+    seen   = "";
+    wanted = "";
+    expect_equal(CHECK_SPACING, 64'(taken.size()), 64'(frames.size()), {stream, " first words taken"});
+    for (int f = 0; f + 1 < taken.size() && f + 1 < frames.size(); f++) begin
+      longint cycles;
+      cycles = longint'(frames[f].size()) + (channels[f + 1] == channels[f] ? 1 : 0);
+      seen   = {seen, $sformatf(" %0d", taken[f + 1] - taken[f])};
+      wanted = {wanted, $sformatf(" %0d", cycles)};
+      expect_equal(CHECK_SPACING, 64'(taken[f + 1] - taken[f]), 64'(cycles),
+                   $sformatf("%s, cycles from frame %0d to the next", stream, f));
+    end
+    $display("tb_can_fifo: %s, cycles between first words%s", stream, seen);
+    $display("tb_can_fifo: %s, expected                   %s", stream, wanted);
+  endtask
+
+  // Fill one share of a halted channel with back-to-back frames that add up to the share exactly, followed at once
+  // by one frame that cannot fit, then send the stored frames
+  task automatic fill_share(input check_e check, input logic uplink, input int channel, input int lengths [$],
+                            input int extra_length, output int channels [$], output words_t frames [$],
+                            output longint taken [$]);
+    string       writer;
+    logic [7:0]  own_dropped;
+    logic [7:0]  other_dropped;
+    logic [31:0] own_before;
+    logic [31:0] other_before;
+    logic [31:0] value;
+    logic [31:0] level;
+    logic        room;
+    logic        error;
+    int          share_words;
+    int          extra [$];
+    words_t      extra_frame [$];
+
+    writer        = uplink ? "uplink" : "bus";
+    own_dropped   = uplink ? UPLINK_DROPPED : BUS_DROPPED;
+    other_dropped = uplink ? BUS_DROPPED : UPLINK_DROPPED;
+
+    // Build the burst and size the share to it
+    build_frames(lengths, uplink ? 29'h410 : 29'h430, frames);
+    share_words = 0;
+    foreach (frames[f]) share_words += frames[f].size();
+    extra.push_back(extra_length);
+    build_frames(extra, 29'h42F, extra_frame);
+    frames.push_back(extra_frame[0]);
+    channels = {};
+    foreach (frames[f]) channels.push_back(channel);
+    $display("tb_can_fifo: %0d %s frames of %0d words in all into a share of %0d bytes, then one of %0d words",
+             lengths.size(), writer, share_words, 8 * share_words, extra_frame[0].size());
+
+    stop_channels(CHANNELS'(1) << channel);
+    wait_halted(channel);
+    value = uplink ? {16'd2368, 16'(8 * share_words)} : {16'(8 * share_words), 16'd1728};
+    write_expect(check, channel, SHARES, value, 1'b0, "SHARES sized to the burst");
+    read_register(channel, TX_LEVEL, value);
+    expect_equal(check, value, 32'h0, "TX_LEVEL before the burst");
+    read_register(channel, own_dropped, own_before);
+    read_register(channel, other_dropped, other_before);
+    repeat (20) @(posedge core_clk);
+
+    // Offer the burst and the extra frame without a gap
+    stream_frames(uplink, channels, frames, taken);
+    repeat (20) @(posedge core_clk);
+
+    // Check the level, the room flag and the drop count
+    level = uplink ? {16'd0, 16'(8 * share_words)} : {16'(8 * share_words), 16'd0};
+    read_register(channel, TX_LEVEL, value);
+    expect_equal(check, value, level, "TX_LEVEL after the burst");
+    room = uplink ? uplink_room[channel] : bus_room[channel];
+    expect_equal(check, 64'(room), 64'd0, "room flag of the full share");
+    read_register(channel, own_dropped, value);
+    expect_equal(check, value - own_before, 32'd1, "drops counted for this writer");
+    read_register(channel, other_dropped, value);
+    expect_equal(check, value - other_before, 32'd0, "drops counted for the other writer");
+
+    // Send the stored frames, and expect the burst without the extra frame
+    for (int f = 0; f < lengths.size(); f++) expect_frame(channel, frames[f]);
+    write_register(channel, CONTROL, 32'h1, error);
+    wait_received(150000);
+    repeat (300) @(posedge core_clk);
+    read_register(channel, TX_LEVEL, value);
+    expect_equal(check, value, 32'h0, "TX_LEVEL after sending");
+    compare_frames(check, 1'b0);
+
+    // Restore the reset shares
+    stop_channels(CHANNELS'(1) << channel);
+    wait_halted(channel);
+    write_expect(check, channel, SHARES, {16'd2368, 16'd1728}, 1'b0, "SHARES restored");
+    write_register(channel, CONTROL, 32'h1, error);
+  endtask
+
+  // Offer frames back to back on one writer to two halted channels in the given order, then send them
+  task automatic mixed_stream(input logic uplink, input int lengths [$], input int channels [$],
+                              output words_t frames [$], output longint taken [$]);
+    logic [CHANNELS-1:0] both;
+    logic                error;
+    both = '0;
+    foreach (channels[f]) both[channels[f]] = 1'b1;
+    build_frames(lengths, uplink ? 29'h450 : 29'h470, frames);
+    stop_channels(both);
+    for (int c = 0; c < CHANNELS; c++) if (both[c]) wait_halted(c);
+    repeat (20) @(posedge core_clk);
+    stream_frames(uplink, channels, frames, taken);
+    foreach (frames[f]) expect_frame(channels[f], frames[f]);
+    for (int c = 0; c < CHANNELS; c++) if (both[c]) write_register(c, CONTROL, 32'h1, error);
+    wait_received(150000);
+    repeat (300) @(posedge core_clk);
+    compare_frames(CHECK_SPACING, 1'b0);
   endtask
 
   //--------------------------------------------------------------------------------------------------------------
@@ -894,6 +1068,40 @@ module tb_can_fifo;
     wait_received(150000);
     repeat (300) @(posedge core_clk);
     compare_frames(CHECK_CORE_RESET, 1'b0);
+
+    // Back-to-back frames into one share: a burst that adds up to the share is stored whole and the frame after it
+    // is dropped, although each first word follows the commit of the frame before in the same share
+    begin
+      int     lengths [$];
+      int     order [$];
+      int     channels [$];
+      words_t frames [$];
+      longint taken [$];
+
+      $display("tb_can_fifo: uplink frames back to back into one share");
+      running = CHECK_UPLINK_BURST;
+      lengths = '{0, 64, 0, 0, 12, 64, 5, 0, 32, 64};
+      fill_share(CHECK_UPLINK_BURST, 1'b1, 11, lengths, 8, channels, frames, taken);
+      check_spacing("uplink burst to channel 11", channels, frames, taken);
+
+      $display("tb_can_fifo: bus frames back to back into one share");
+      running = CHECK_BUS_BURST;
+      lengths = '{64, 0, 20, 0, 64, 48, 0, 8, 64};
+      fill_share(CHECK_BUS_BURST, 1'b0, 4, lengths, 64, channels, frames, taken);
+      check_spacing("bus burst to channel 4", channels, frames, taken);
+
+      // Alternate two channels of one group with runs on one channel between
+      $display("tb_can_fifo: first word spacing on two channels");
+      running = CHECK_SPACING;
+      lengths = '{0, 64, 8, 0, 32, 12, 0, 48, 0, 0, 20, 64, 1};
+      order   = '{12, 13, 12, 12, 13, 13, 12, 13, 13, 12, 12, 13, 12};
+      mixed_stream(1'b1, lengths, order, frames, taken);
+      check_spacing("uplink to channels 12 and 13", order, frames, taken);
+      lengths = '{64, 0, 0, 16, 8, 0, 64, 24, 0, 48, 0, 64};
+      order   = '{6, 7, 6, 6, 7, 7, 6, 7, 7, 7, 6, 6};
+      mixed_stream(1'b0, lengths, order, frames, taken);
+      check_spacing("bus to channels 6 and 7", order, frames, taken);
+    end
 
     report();
     $finish;
