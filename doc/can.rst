@@ -760,6 +760,11 @@ Check                      What is checked
 ``bus_back_to_back``       the same for the bus writer with a one-channel mask, counted in BUS_DROPPED
 ``first_word_spacing``     on both writers, a first word is taken w + 1 cycles after that of a frame of w words to the
                            same channel and share, and w cycles after one to the other channel of the group
+``flush_during_delivery``  a proto reset after the reader has taken one or two words of a 10-word frame at the start of
+                           its FIFO, the reader then stalled for about 2,000 core cycles while the bus writer offers
+                           frames: the frame arrives unchanged, the writer takes nothing and no other frame is offered
+                           until the bank reopens, the two frames behind it are lost, and the frames after the reopen
+                           arrive
 =========================  =============================================================================================
 
 ``tb_router_bus`` puts ``gw_router_top`` in front of the unit, programs routes into the table's overflow store and
@@ -787,11 +792,14 @@ Check                      What is checked
 ``make bad`` corrupts one expected value in each testbench, and ``frame_order`` and ``can_to_can`` must fail. ``make
 faults`` plants eleven faults in copies of the RTL, and each must fail its check: a refusal that looks only at the
 synchronized halted flag (``run_write_refusal``), a receive frame count that crosses in binary (``frame_order``), a
-flush that cuts the frame in delivery (``proto_reset_flush``), a data timing limit of 8 cycles
+flush that cuts the frame in delivery (``flush_during_delivery``), a data timing limit of 8 cycles
 (``data_timing_refusal``), every credit given to the bus share (``uplink_share_room``), FlexRay frames of up to 72
-bytes sent to CAN (``flexray_oversize``), no zeroing past the payload length (``flexray_to_can``), a bus writer
-that is never refused during a flush (``writer_refusal``) and one whose started frames wait for the reopen
+bytes sent to CAN (``flexray_oversize``), no zeroing past the payload length (``flexray_to_can``), a bus writer that
+is never refused during a flush (``writer_refusal``) and one whose started frames wait for the reopen
 (``started_frame_drop``), a first word checked at once against the stored free words of its share
 (``uplink_back_to_back``) and a first word held for two cycles after its share row changes (``first_word_spacing``).
-The stand-in is not the frame processor, so these runs say nothing about bit timing or the protocol. The independent
-testbench of the whole unit covers those.
+The random traffic of ``proto_reset_flush`` does not reliably place a reset inside a delivery, so the flush that
+cuts the frame is caught by the directed check. Every fault is run even when one is missed, and the target then
+names the faults that were not caught and fails. A fault whose copy does not build or whose run breaks counts as not
+caught. The stand-in is not the frame processor, so these runs say nothing about bit timing or the protocol. The
+independent testbench of the whole unit covers those.

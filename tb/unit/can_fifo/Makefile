@@ -59,10 +59,12 @@ bad: $(SIM) $(ROUTER_SIM)
 	@! grep -q "^PASS tb_router_bus" $(BUILD)/router_bad.log
 	@echo "bad input caught"
 
-# Each planted fault must make its check fail
+# Each planted fault must make its check fail. Every fault is run, and one whose build or run breaks is not caught.
 faults:
-	@for fault in $(FAULTS); do ./plant_fault.sh $$fault $(BUILD)/fault_$$fault || exit 1; done
-	@echo "faults: every planted fault caught"
+	@missed=""; \
+	for fault in $(FAULTS); do ./plant_fault.sh $$fault $(BUILD)/fault_$$fault || missed="$$missed $$fault"; done; \
+	if [ -n "$$missed" ]; then echo "faults: not caught:$$missed"; exit 1; fi; \
+	echo "faults: every planted fault caught"
 
 clean:
 	rm -rf $(BUILD)

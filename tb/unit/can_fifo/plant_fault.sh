@@ -26,7 +26,7 @@ case "$fault" in
   no_finish_hold)
     # Let a flush cut the frame that is being delivered
     sed -i 's/else if (rx_active \&\& !core_open) finish_hold <= 1.b1;/else if (1'"'"'b0) finish_hold <= 1'"'"'b1;/' "$bank"
-    target=$bank; check=proto_reset_flush ;;
+    target=$bank; check=flush_during_delivery ;;
   timing_limit)
     # Accept a data bit of nine cycles
     sed -i "s/6'd1:    limit = 4'd9;/6'd1:    limit = 4'd8;/" "$regs"

@@ -27,13 +27,13 @@ module tb_can_fifo;
     CHECK_RESET, CHECK_TIME, CHECK_ORDER, CHECK_COUNTERS, CHECK_STATUS, CHECK_ABORT, CHECK_SHARES,
     CHECK_UPLINK, CHECK_RX_ROOM, CHECK_RUN_REFUSAL, CHECK_DATA_TIMING, CHECK_SHARES_REFUSAL,
     CHECK_PROTO_RESET, CHECK_CORE_RESET, CHECK_WRITER_REFUSAL, CHECK_STARTED_DROP, CHECK_UPLINK_BURST,
-    CHECK_BUS_BURST, CHECK_SPACING, CHECK_COUNT
+    CHECK_BUS_BURST, CHECK_SPACING, CHECK_HELD_FRAME, CHECK_COUNT
   } check_e;
   localparam string CHECK_NAMES [CHECK_COUNT] = '{
     "reset_values", "time_base_lag", "frame_order", "counters", "status_copy", "receive_abort",
     "bus_share_room", "uplink_share_room", "receive_room", "run_write_refusal", "data_timing_refusal",
     "shares_refusal", "proto_reset_flush", "core_reset_flush", "writer_refusal", "started_frame_drop",
-    "uplink_back_to_back", "bus_back_to_back", "first_word_spacing"};
+    "uplink_back_to_back", "bus_back_to_back", "first_word_spacing", "flush_during_delivery"};
 
   int     errors   [CHECK_COUNT];
   int     compares [CHECK_COUNT];
@@ -632,6 +632,27 @@ module tb_can_fifo;
     end
   end
 
+  // Watch the receive ports while the bank is flushed. Only the held frame may be offered, up to its last word.
+  logic flush_watch = 1'b0;
+  logic held_ended  = 1'b0;
+  int   held_channel = 0;
+
+  always @(posedge core_clk) begin
+    if (flush_watch) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (c == held_channel) compares[CHECK_HELD_FRAME]++;
+        if (rx_valid[c] && (c != held_channel || held_ended)) begin
+          errors[CHECK_HELD_FRAME]++;
+          if (errors[CHECK_HELD_FRAME] <= 5) begin
+            $display("ERROR flush_during_delivery: channel %0d offers word 0x%0h while the bank is flushed", c,
+                     rx_data[c]);
+          end
+        end
+        if (c == held_channel && rx_valid[c] && rx_ready[c] && rx_last[c]) held_ended = 1'b1;
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------------------------------------------
   // Test sequence
   //--------------------------------------------------------------------------------------------------------------
@@ -1101,6 +1122,109 @@ module tb_can_fifo;
       order   = '{6, 7, 6, 6, 7, 7, 6, 7, 7, 7, 6, 6};
       mixed_stream(1'b0, lengths, order, frames, taken);
       check_spacing("bus to channels 6 and 7", order, frames, taken);
+    end
+
+    // A proto reset while the reader has taken part of a 10-word frame. The frame must be finished unchanged from
+    // the RAM although the reader stalls long after the reset, with writers offering frames all the while, and no
+    // other frame may be offered until the bank reopens.
+    $display("tb_can_fifo: flush during delivery");
+    running = CHECK_HELD_FRAME;
+    begin
+      localparam int HELD  = 10;
+      localparam int OTHER = 11;
+      logic [CHANNELS-1:0] pair;
+      logic [31:0]         frames_before [2];
+      int                  taken_before;
+      int                  taken_during;
+      int                  waited;
+
+      pair          = CHANNELS'(1) << HELD | CHANNELS'(1) << OTHER;
+      held_channel  = HELD;
+      ready_percent = 100;
+
+      // Start both halves from empty, so the held frame lies at the start of its FIFO where new frames would land
+      #3 proto_rst_n = 1'b0;
+      repeat (8) @(posedge proto_clk);
+      proto_rst_n = 1'b1;
+      waited = 0;
+      while ((bus_room & pair) != pair && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      expect_equal(CHECK_HELD_FRAME, 64'(bus_room & pair), 64'(pair), "room after the first proto reset");
+      read_register(HELD, RX_FRAMES, frames_before[0]);
+      read_register(OTHER, RX_FRAMES, frames_before[1]);
+
+      // Commit the held frame with its reader stopped, then two frames behind it that the flush must remove
+      reader_blocked[HELD] = 1'b1;
+      send_bus(CHANNELS'(1) << HELD, tx_header(64, 29'h4A0, 1'b0), random_payload(64), 1'b1, sent);
+      repeat (300) @(posedge core_clk);
+      expect_equal(CHECK_HELD_FRAME, 64'(rx_valid[HELD]), 64'd1, "held frame offered");
+      send_bus(CHANNELS'(1) << HELD, tx_header(24, 29'h4A1, 1'b0), random_payload(24), 1'b0, sent);
+      send_bus(CHANNELS'(1) << OTHER, tx_header(40, 29'h4A2, 1'b0), random_payload(40), 1'b0, sent);
+      repeat (300) @(posedge core_clk);
+      read_register(HELD, RX_FRAMES, value);
+      expect_equal(CHECK_HELD_FRAME, value - frames_before[0], 32'd2, "frames committed to the held channel");
+      read_register(OTHER, RX_FRAMES, value);
+      expect_equal(CHECK_HELD_FRAME, value - frames_before[1], 32'd1, "frames committed to the other channel");
+
+      // Let the reader take one or two words, then stop it again
+      @(negedge core_clk);
+      reader_blocked[HELD] = 1'b0;
+      waited = 0;
+      while (partial[HELD].size() == 0 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      reader_blocked[HELD] = 1'b1;
+      repeat (5) @(posedge core_clk);
+      taken_before = partial[HELD].size();
+      expect_equal(CHECK_HELD_FRAME, 64'(taken_before >= 1 && taken_before <= 2), 64'd1,
+                   "words taken before the reset");
+
+      // Flush in mid-frame and offer frames to both channels as soon as the reset ends
+      held_ended  = 1'b0;
+      flush_watch = 1'b1;
+      #3 proto_rst_n = 1'b0;
+      repeat (8) @(posedge proto_clk);
+      proto_rst_n = 1'b1;
+      taken_during = 0;
+      for (int n = 0; n < 50; n++) begin
+        send_bus(pair, tx_header(16, 29'h4B0 + 29'(n), 1'b0), random_payload(16), 1'b1, sent);
+        if (sent != '0) taken_during++;
+        repeat (40) @(posedge core_clk);
+      end
+      $display("tb_can_fifo: %0d of 10 words taken before the reset, %0d frames taken by the bus writer while held",
+               taken_before, taken_during);
+      expect_equal(CHECK_HELD_FRAME, 64'(taken_during), 64'd0, "frames taken by the bus writer while held");
+
+      // Release the reader, the bank must stay flushed until the last word is taken
+      reader_blocked[HELD] = 1'b0;
+      waited = 0;
+      while (!held_ended && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      expect_equal(CHECK_HELD_FRAME, 64'(held_ended), 64'd1, "last word of the held frame taken");
+      waited = 0;
+      while ((bus_room & pair) != pair && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      flush_watch = 1'b0;
+      $display("tb_can_fifo: bank reopened %0d cycles after the last word of the held frame", waited);
+      expect_equal(CHECK_HELD_FRAME, 64'(bus_room & pair), 64'(pair), "room after the held frame");
+      ready_percent = 70;
+
+      // Send frames after the reopen, which must arrive whole behind the held frame
+      for (int n = 0; n < 12; n++) begin
+        int length;
+        length = random_length();
+        send_bus(pair, tx_header(length, 29'h4C0 + 29'(n), 1'b0), random_payload(length), 1'b1, sent);
+      end
+      wait_received(150000);
+      repeat (300) @(posedge core_clk);
+      compare_frames(CHECK_HELD_FRAME, 1'b0);
     end
 
     report();
