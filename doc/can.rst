@@ -481,7 +481,7 @@ The writer ports open only while both halves are open and, after a core reset, o
 the reset shares (128 core cycles with 16 channels, 256 with 17). The core half's own gate closes at once on a reset
 of either side, and the proto half's open flag reaches core_clk through a two-flop synchronizer, so the ports open a
 few core cycles after the later half. In ``tb_can_fifo`` (seed 1) the frames offered during a proto reset were taken
-338 ns after the reset ended, and the whole-unit testbench (case ``proto_reset``, seed 21) reports 13 core cycles.
+278 ns after the reset ended, and the whole-unit testbench (case ``proto_reset``, seed 21) reports 13 core cycles.
 
 A frame has started once its first word has been taken, or once that word was offered in the cycle after the room
 flags showed room on every channel of its mask and has been offered in every cycle since. The router decides a
@@ -719,7 +719,7 @@ Testbench
 
 ``make -C tb/unit/can_fifo`` lints the unit with 16 and 17 channels and runs two testbenches. ``tb_can_fifo`` drives
 ``gw_can`` with 16 channels from the router's and the host's side. A stand-in for the frame processor in
-``tb/unit/can_fifo/gw_can_engine.sv`` sends the head frame of each running channel and, in loopback mode, writes it
+``rtl/can/gw_can_engine_standin.sv`` sends the head frame of each running channel and, in loopback mode, writes it
 back into the channel's receive FIFO with its time stamp, aborting frames with the 11-bit ID 0x7FF. The proto clock
 runs at 80.01 MHz so that the phases of the two clocks drift.
 
