@@ -158,15 +158,15 @@ Results
 =====================  ==========  ===========================  ==========================================
 Check                  Date        Source                       Result
 =====================  ==========  ===========================  ==========================================
-Line coverage          2026-12-23  commit c425a7c               92.9 %, met. 32 cases passed and 4 ran as
+Line coverage          2026-12-23  commit 94ed79e               92.9 %, met. 32 cases passed and 4 ran as
                                                                 listed misses
-Four-state run         2026-12-23  commit c425a7c               passed. No unknown value in 1,501 samples
+Four-state run         2026-12-23  commit 94ed79e               passed. No unknown value in 1,501 samples
                                                                 of every output, in the RTL and in the
-                                                                elaborated design (4 minutes 27 seconds
+                                                                elaborated design (4 minutes 24 seconds
                                                                 for the whole check)
-Netlist smoke test     2026-12-23  netlist of commit c425a7c    passed. ``host_registers`` passed with 54
-                                                                checks, the netlist verilated in 414 s
-                                                                (7 minutes 28 seconds for the whole check)
+Netlist smoke test     2026-12-23  netlist of commit 94ed79e    passed. ``host_registers`` passed with 54
+                                                                checks, the netlist verilated in 436 s
+                                                                (7 minutes 52 seconds for the whole check)
 =====================  ==========  ===========================  ==========================================
 
 The coverage run by directory:
@@ -174,7 +174,7 @@ The coverage run by directory:
 =================  =======  =======  =======
 Directory          Lines    Covered  Percent
 =================  =======  =======  =======
-``rtl/can``        673      535      79.5
+``rtl/can``        669      531      79.4
 ``rtl/clkrst``     55       55       100.0
 ``rtl/cmac``       384      334      87.0
 ``rtl/common``     109      108      99.1
@@ -185,7 +185,7 @@ Directory          Lines    Covered  Percent
 ``rtl/subsystem``  132      116      87.9
 ``rtl/trace``      466      452      97.0
 ``rtl/wrap``       34       33       97.1
-Total              7040     6537     92.9
+Total              7036     6533     92.9
 =================  =======  =======  =======
 
 The coverage counts the lines of the modules that the subsystem elaborates. The CAN unit runs with its stand-in

@@ -544,7 +544,7 @@ Message RAM                            ``tb/unit/fr_mram``            ``faults``
 Uplink receivers                       ``tb/unit/mac_rx``             ``faults``                                            release  130
 FlexRay codec                          ``tb/unit/fr_codec``           ``mutants``                                           release  149
 Top-level cases, flipped               ``tb``                         ``flip``                                              release  164
-CAN FIFO banks                         ``tb/unit/can_fifo``           ``faults``                                            release  211
+CAN FIFO banks                         ``tb/unit/can_fifo``           ``faults``                                            release  292
 Top-level planted faults               ``tb/top``                     ``faults``                                            release  251
 Cluster registers                      ``tb/unit/fr_cluster_regs``    ``faults``                                            release  268
 FlexRay engine                         ``tb/unit/fr_engine``          ``sim-bad ftm-fault table-faults trace-compare-bad``  release  441

@@ -94,7 +94,7 @@ Figures name the run record in `runs/` or the command that they come from.
   against drifting sync nodes (`doc/testbench.rst`, `make tb-short`). Four cases of the short list and one of the
   long list run as listed misses, each with its reason and the checks that it must fail in
   `tests/cases/top/known_misses.txt`. A listed case that passes, crashes, times out or fails another check fails the
-  run. The long list passes 14 cases with its one listed miss (`make tb-long` on commit c425a7c).
+  run. The long list passes 14 cases with its one listed miss (`make tb-long` on commit 94ed79e).
 - The unit testbenches of the CAN unit (30 of 31 cases with 16 channels and one listed miss, one case with 17
   channels), the CAN FIFO banks, the downstream path, the uplink receivers, the trace unit, the host readout, the
   buffer manager (with the forced ring counterexamples RX-1 and RX-3), the FlexRay engine's clock synchronization
@@ -113,47 +113,47 @@ Figures name the run record in `runs/` or the command that they come from.
   and removed rows are listed with their reasons (`tests/cases/mutants/table.tsv`, `doc/mutants.rst`).
 - The pack and route flows fail when a PLL output's constraint disagrees with its dividers
   (`runs/2026-12-23-pll-divider-guard.md`).
-- The whole design synthesizes and packs in CI: 75,620 of 83,640 logic cells (90.4 %) and 200 of 208 DP16KD, with
-  the CAN unit's stand-in engine (`make pack` on commit c425a7c, unit table below; the clean CI run of 7498160 took
+- The whole design synthesizes and packs in CI: 75,732 of 83,640 logic cells (90.5 %) and 200 of 208 DP16KD, with
+  the CAN unit's stand-in engine (`make pack` on commit 94ed79e, unit table below; the clean CI run of 7498160 took
   13.6 minutes).
-- The short top-level list covers 92.9 % of the RTL's lines that the subsystem elaborates (6,537 of 7,040), above
-  the 90 % target (`make coverage` on commit c425a7c, `doc/release_checks.rst`). The CAN engine is not in that count,
+- The short top-level list covers 92.9 % of the RTL's lines that the subsystem elaborates (6,533 of 7,036), above
+  the 90 % target (`make coverage` on commit 94ed79e, `doc/release_checks.rst`). The CAN engine is not in that count,
   because the subsystem holds its stand-in.
 - The four-state Icarus run shows no unknown output in 1,501 samples after reset, on the RTL and on the elaborated
-  design (`make four-state` on commit c425a7c). It leaves out the CAN front ends and frame processors, which the
+  design (`make four-state` on commit 94ed79e). It leaves out the CAN front ends and frame processors, which the
   subsystem does not build.
 - The netlist smoke test passes `host_registers` (54 checks) on the synthesized netlist (`make netlist-smoke` on
-  commit c425a7c).
+  commit 94ed79e).
 - Every unit built so far meets its out-of-context clock aim on at least one seed, except the CAN engine, as given in
   its section of the specification or its chapter. The CAN FIFO bank meets its aims on seeds 1 to 3 (core_clk 76.9,
   80.2 and 72.7 MHz against 67, proto_clk 133.3, 135.1 and 132.2 MHz against 107, `tb/unit/can_fifo/ooc.sh` on
   commit 94ed79e).
 
-Unit table of the full synthesis against the area plan (`make pack` on commit c425a7c):
+Unit table of the full synthesis against the area plan (`make pack` on commit 94ed79e):
 
 | Unit | Logic cells | LUT4 | Carry | Distributed RAM | Flip-flops | DP16KD | Budget cells | Budget DP16KD | Within budget |
 |---|---|---|---|---|---|---|---|---|---|
-| FlexRay cluster controllers (4) | 43,004 | 37,008 | 4,052 | 1,944 | 27,669 | 120 | 37,000 | 112 | no, +6,004 cells and +8 DP16KD |
-| CAN-FD controllers with FIFOs (16) | 5,865 | 4,693 | 260 | 912 | 4,050 | 40 | 8,500 | 40 | yes |
-| AES-CMAC engines (8) and shared key store | 11,581 | 10,647 | 166 | 768 | 6,768 | 4 | 10,700 | 4 | no, +881 cells |
-| Router, tables, packers, unpacker, downstream lookups | 6,986 | 5,406 | 1,076 | 504 | 4,068 | 20 | 6,000 | 22 | no, +986 cells |
-| Gigabit MACs transmit and receive (2) | 5,060 | 3,586 | 1,258 | 216 | 2,727 | 10 | 4,000 | 10 | no, +1,060 cells |
-| Trace capture, SDRAM controller, readout | 1,580 | 1,198 | 382 | 0 | 1,367 | 4 | 3,300 | 8 | yes |
-| Host bridge, register bus, time base | 1,460 | 966 | 440 | 54 | 802 | 2 | 900 | 0 | no, +560 cells and +2 DP16KD |
-| Clock, reset, interface bridges and glue | 84 | 84 | 0 | 0 | 96 | 0 | 2,600 | 0 | yes |
-| Total | 75,620 | 63,588 | 7,634 | 4,398 | 47,547 | 200 | 73,000 | 196 | no |
+| FlexRay cluster controllers (4) | 42,641 | 36,591 | 4,106 | 1,944 | 27,740 | 120 | 37,000 | 112 | no, +5,641 cells and +8 DP16KD |
+| CAN-FD controllers with FIFOs (16) | 6,204 | 4,962 | 330 | 912 | 4,172 | 40 | 8,500 | 40 | yes |
+| AES-CMAC engines (8) and shared key store | 11,306 | 10,466 | 72 | 768 | 6,514 | 4 | 10,700 | 4 | no, +606 cells |
+| Router, tables, packers, unpacker, downstream lookups | 7,194 | 5,596 | 1,094 | 504 | 4,110 | 20 | 6,000 | 22 | no, +1,194 cells |
+| Gigabit MACs transmit and receive (2) | 4,849 | 3,375 | 1,258 | 216 | 2,678 | 10 | 4,000 | 10 | no, +849 cells |
+| Trace capture, SDRAM controller, readout | 1,810 | 1,476 | 334 | 0 | 1,300 | 4 | 3,300 | 8 | yes |
+| Host bridge, register bus, time base | 1,648 | 1,154 | 440 | 54 | 941 | 2 | 900 | 0 | no, +748 cells and +2 DP16KD |
+| Clock, reset, interface bridges and glue | 80 | 80 | 0 | 0 | 90 | 0 | 2,600 | 0 | yes |
+| Total | 75,732 | 63,700 | 7,634 | 4,398 | 47,545 | 200 | 73,000 | 196 | no |
 
-Cells without an instance path: 2,561 given to the unit of the cells around them, 4 counted as glue.
+Cells without an instance path: 2,477 given to the unit of the cells around them, 4 counted as glue.
 
 ### Open
 
-- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to 31,371 to 34,629 wires
+- The whole design does not route. It places on seeds 1 to 4, but router2's overuse falls to 29,212 to 32,448 wires
   by iteration 8 and then grows on every seed, so there is no routed timing, hold figure, crossing check or
-  bitstream of the current design (`runs/2026-12-23-pnr-share-fit-sdram-phase.md`, commit c425a7c, 90.4 % of the
-  logic cells). The last design that routed and met every clock on the committed seed was 872bffc at 79.3 %, before
+  bitstream of the current design (`runs/2026-12-23-pnr-fifo-wait.md`, commit 94ed79e, 90.5 % of the logic
+  cells). The last design that routed and met every clock on the committed seed was 872bffc at 79.3 %, before
   the CAN-FD unit, the downstream path, the uplink receivers, the trace unit and the key store were added
   (`runs/2026-12-21-pnr-timing-fixes.md`).
-- The FlexRay clusters miss their area budget by 6,004 cells after three attempts, and the router, MAC and host rows
+- The FlexRay clusters miss their area budget by 5,641 cells after three attempts, and the router, MAC and host rows
   are over theirs as well, so the design is above the plan's total of 73,000 cells.
 - The CAN-FD front ends and frame processors are built and unit-tested, but they need about 10,600 logic cells, so
   the subsystem holds a stand-in engine and the top-level CAN cases run as listed misses.
@@ -165,8 +165,8 @@ Cells without an instance path: 2,561 given to the unit of the cells around them
 
 | Item | Reason |
 |---|---|
-| Design does not route | `make pnr-seeds` on commit c425a7c (75,620 logic cells, 90.4 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 13 to 15, when the overuse had grown from its low of 31,371 to 34,629 wires at iteration 8 to 43,607 to 47,159; the runs on b1c1400 and 5977369 behaved the same (`runs/2026-12-23-pnr-share-fit-sdram-phase.md`), and so did the builds of a610924 and 4ef29ef at 90.4 %, d667897 at 90.3 % and bff4ec3 at 87.1 % (`runs/2026-12-23-pnr-design-defect-mends.md`, `runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of 5977369 puts the overuse between the two message RAM rows, most in the left half, where the buffer managers of clusters 0 and 1 share their strips with the CAN FIFO blocks; by net, the buffer managers lead, followed by the CAN unit and the router. The placer's estimates before routing miss core_clk (42.55 to 44.75 MHz), sdram_clk and rx1_clk on every seed of c425a7c, and proto_clk, rx0_clk and host_clk on some. The last design that routed was 872bffc at 79.3 %. |
-| Area budgets missed | The unit table of `make pack` (commit c425a7c, `build/pack/unit_table.md`) puts the FlexRay clusters at 43,004 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 11,581 against 10,700 (about 450 more than before the snapshot could abort the transmit context, so its abort logic is no longer constant; reasoned, not measured), the router row at 6,986 against 6,000 (the downstream path takes 1,775 of it out of context), the MACs at 5,060 against 4,000 and the host row at 1,460 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. Rows move by up to about 500 cells between builds whose RTL differs little (the host row was 1,631 cells in the CI run of 4ef29ef, 2,134 at a610924, 1,625 at 5977369 and 1,460 at c425a7c, with no change to the host RTL), most likely because the 2,463 to 3,049 cells without an instance path are given to the unit of the cells around them; this was not investigated further, so a row is good to about that margin. |
+| Design does not route | `make pnr-seeds` on commit 94ed79e (75,732 logic cells, 90.5 %, 200 DP16KD) was stopped in router2 on all four seeds at iteration 13 to 16, when the overuse had grown from its low of 29,212 to 32,448 wires at iteration 8 to 40,948 to 47,389 (`runs/2026-12-23-pnr-fifo-wait.md`); the runs on b1c1400, 5977369 and c425a7c behaved the same (`runs/2026-12-23-pnr-share-fit-sdram-phase.md`), and so did the builds of a610924 and 4ef29ef at 90.4 %, d667897 at 90.3 % and bff4ec3 at 87.1 % (`runs/2026-12-23-pnr-design-defect-mends.md`, `runs/2026-12-22-pnr-full-design.md`, `runs/2026-12-22-pnr-key-store-can-fifos.md`). Router2's heat map of 5977369 puts the overuse between the two message RAM rows, most in the left half, where the buffer managers of clusters 0 and 1 share their strips with the CAN FIFO blocks; by net, the buffer managers lead, followed by the CAN unit and the router. The placer's estimates before routing miss core_clk (40.14 to 49.68 MHz), proto_clk and sdram_clk on every seed of 94ed79e, and rx0_clk, rx1_clk and host_clk on some. The last design that routed was 872bffc at 79.3 %. |
+| Area budgets missed | The unit table of `make pack` (commit 94ed79e, `build/pack/unit_table.md`) puts the FlexRay clusters at 42,641 logic cells and 120 DP16KD against 37,000 and 112, the CMAC engines with the key store at 11,306 against 10,700 (about 450 more than before the snapshot could abort the transmit context, so its abort logic is no longer constant; reasoned, not measured), the router row at 7,194 against 6,000 (the downstream path takes 1,775 of it out of context), the MACs at 4,849 against 4,000 and the host row at 1,648 and 2 DP16KD (the trace readout bridge and framer sit in the host bridge) against 900. Three attempts on the clusters are recorded (`runs/2026-12-22-fr-cluster-area.md`): about 400 cells a cluster in the message RAM and ring writers (taken), one SecOC verifier for both channels (175 cells a cluster, not taken because it adds up to 0.9 µs of verification latency) and a third on the protocol engine and register blocks, which keeps the slot table and the static receive enables in LUT RAM inside the engine (about 120 cells a cluster, taken, cycle-exact by `trace-compare`). The cluster budget is not met, and no other unit has room to give, so the whole design is above the plan's 73,000 cells. The trace payload buffers of the clusters, which synthesis removed while their record ports were open, now count as well. Rows move by up to about 500 cells between builds whose RTL differs little (the host row was 1,631 cells in the CI run of 4ef29ef, 2,134 at a610924, 1,625 at 5977369, 1,460 at c425a7c and 1,648 at 94ed79e, with no change to the host RTL), most likely because the 2,463 to 3,049 cells without an instance path are given to the unit of the cells around them; this was not investigated further, so a row is good to about that margin. |
 | CAN-FD frame processors not in the subsystem | The front ends and the two frame processors (`rtl/can/gw_can_engine.sv`) pass their 27 harness cases with 8 and 9 channels (`tb/unit/can_engine`) and the CAN unit testbench with them passes 30 of 31 cases with 16 channels and its one case with 17 (`tb/unit/can`), but out of context a front end takes 368 logic cells and an engine of eight channels 5,294 after one round of area work (619 and 7,219 before, `runs/2026-12-22-can-engine-area.md`), so sixteen channels need about 10,600 where the area plan leaves about 4,000. The subsystem therefore builds `gw_can` with `FRAME_PROCESSORS` at 0, a stand-in that sends each queued frame without a bus, and its CAN pins stay recessive. The top-level CAN cases (`dr2_can_extended_ids`, `dr6_canfd_64_bytes`, `can_loop_delay`, `dr13_can_bus_share`) run as listed misses; they passed against the CAN RTL with the engine in the testbench writer's own build. The engine also misses its out-of-context aim of 107 MHz (88.3 to 89.9 MHz on three seeds, the processor's third stage), and its known protocol limits are listed in `doc/can.rst`. |
 | CAN unit case `proto_reset` | The FIFO banks now refuse writer transfers while either half is flushed, and both frames written after the reset are sent (`runs/2026-12-22-can-writer-refusal.md`). The case still fails two checks and stays a listed miss (`tests/cases/can_unit/known_misses.txt`): it starts counting channel 0's frames only after channel 1's frame has ended, and with seed 21 the channel 0 frame starts 8 µs after the channel 1 frame. |
 | FlexRay engine features not built | Coldstart, wakeup, CAS/MTS symbols, normal passive, transmission in the dynamic segment, the transmit queues of transmit buffers for downstream frames, the network management vector and receive cycle filtering are not built. The gateway integrates as a non-coldstart node only, and the downstream path's FlexRay port ends in a sink that takes every word. |
@@ -186,7 +186,7 @@ Cells without an instance path: 2,561 given to the unit of the cells around them
 | Clock crossings | When a bridge's near side resets, the far port's ready or valid falls asynchronously, so a transfer count can be off by one (the word is flushed either way). A gtx reset cuts a frame on the wire without TX_ER. The routed crossing check takes nextpnr's worst arrival at each capturing input, which behind logic is an upper bound that may belong to another launch clock. It assumes that a held handshake word is used only while its valid is high (not proved for the acknowledge, flush and ring-claim flops that it reaches), does not time the four two-clock block RAMs (write-before-pointer order was read in the RTL only), and finds quasi-static registers by a text scan of the RTL, which must match the netlist. A cluster's configuration writes are now refused from the RUN write itself and for 8 core cycles after RUN is cleared, which covers the 80 ns that `halted` takes to follow RUN; this is checked against an engine model in `tb/unit/fr_cluster_regs` (case `config_refused_from_run_write`, which fails on the previous RTL), not against the engine itself. The quasi-static argument is checked on the core side only. |
 | Bulk uplink throughput | The MAC admits one bulk frame at a time to keep the priority latency bound, so the next bulk frame is copied into the bridge only after the previous one has left the wire, and 1500-byte bulk frames alone reach 61.38 % of line rate (about 599 Mbit/s of payload), against the 61.8 % that the admission allows (`tb/unit/mac/run.sh throughput`, Bulk throughput in `doc/mac.rst`, `runs/2026-12-23-mac-bulk-throughput.md`). That is above the specified upstream load. The 12-byte gap of the transmitter rework does not raise the figure, because bulk frames alone are never back to back, and the same mode on the transmitter before the rework gives 61.44 %. With a priority frame due every 10 µs the bulk frames reach 66.09 % and the priority frames 8.19 %, because a priority frame waiting on its barrier admits a second bulk frame. |
 | I/O timing budgets | Input timing of RGMII receive, SDRAM reads and USB FIFO inputs is not budgeted (nextpnr does not time pin-to-register paths), and the PLL loop filter settings are typical values. The SDRAM clock lags sdram_clk by 270° and the read pipeline has 3 stages, so the input register's edge falls inside the read data window of the assumed tAC of 5.4 ns and tOH of 3.0 ns at CAS latency 2, 22.9 to 30.5 ns after the command leaves the output register, 7.1 ns after the window opens and 0.5 ns before it closes, before pad and board delays (`sdram_read_window`, which fails with 2 or 4 stages or with a 180° phase). The trace unit testbench models the 270° phase in whole cycles. After an SDRAM reset alone the controller waits the full 200 µs power-up time again. |
-| Release checks on the current design | Line coverage (92.9 %), the four-state run and the netlist smoke test pass on commit c425a7c (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
+| Release checks on the current design | Line coverage (92.9 %), the four-state run and the netlist smoke test pass on commit 94ed79e (`doc/release_checks.rst`). The coverage leaves out the CAN engine's lines, the four-state run leaves out the CAN front ends and frame processors, which the subsystem does not build, and the routed crossing check has no routed design. |
 | Netlist smoke test covers one case | The smoke test runs only `host_registers`, because the flattened netlist keeps no copy of the router's arrival strobe that the uplink checks need. |
 | Reference model limits | The routing table builder fills about 1,100 routes reliably. Configuration checker rule 4 computes the CAN bus share from the routing table and each channel's bit timing (72 bytes a source plus the arrivals during the channel's longest frame); the FlexRay per-buffer bound of DR-15 is a separate model function with no top-level case. A classic data frame received with a DLC of 9 to 15 is shown with DLC 8. |
 | Protocol counterexamples as directed tests | MR-1 to MR-6 are directed tests of the message RAM testbench. RX-1 (a verdict ready while the router still reads the previous entry) and RX-3 (a delayed ring write ahead of the CMAC read) are forced by the buffer manager cases `ring_verdict_early` and `ring_write_delayed`, and the ring-full case (RX-2) and the snapshot races (TX-1, TX-2) are exercised by named phases of that testbench. |
