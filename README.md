@@ -104,7 +104,7 @@ Figures name the run record in `runs/` or the command that they come from.
   buffer manager, CMAC engine, host readout and MAC transmitter core resets, the flipped CAN unit and model checks,
   and the crossing check's bad designs run there too. The CAN engine mutants, the planted faults of the CAN FIFO
   banks, uplink receivers, message RAM, codec, engine and cluster registers, and the top-level flip and fault runs
-  run only in `make release` (`make negative-runs`, every one caught on commit c425a7c).
+  run only in `make release` (`make negative-runs`, every one caught on commit 94ed79e).
 - The reference model passes 876 unit checks, including configuration checker rule 4 for the CAN bus shares
   (`make model-test`).
 - The protocol models pass, and each of their ten faulty variants reports its error
