@@ -114,8 +114,8 @@ Figures name the run record in `runs/` or the command that they come from.
 - The pack and route flows fail when a PLL output's constraint disagrees with its dividers
   (`runs/2026-12-23-pll-divider-guard.md`).
 - The whole design synthesizes and packs in CI: 75,732 of 83,640 logic cells (90.5 %) and 200 of 208 DP16KD, with
-  the CAN unit's stand-in engine (`make pack` on commit 94ed79e, unit table below; the clean CI run of 7498160 took
-  13.6 minutes).
+  the CAN unit's stand-in engine (`make pack` on commit 94ed79e, unit table below; the clean CI run of 883ea00 took
+  12.0 minutes).
 - The short top-level list covers 92.9 % of the RTL's lines that the subsystem elaborates (6,533 of 7,036), above
   the 90 % target (`make coverage` on commit 94ed79e, `doc/release_checks.rst`). The CAN engine is not in that count,
   because the subsystem holds its stand-in.
@@ -201,4 +201,4 @@ Cells without an instance path: 2,477 given to the unit of the cells around them
 | Message RAM timing out of context | The message RAM built alone with four read and four write ports reaches 67.97 MHz on seed 1 after its write register (66.72 MHz before, aim 67 MHz); seed 2 was not rerun. The buffer manager uses one read and one write port and reaches 93.5 MHz on seed 1 with the verifier of c425a7c (90.50 and 86.39 MHz on seeds 1 and 2 before). |
 | Unit flows use the default mapping | The out-of-context flows of the units under `tb/unit/` synthesize without `-nowidelut`, unlike the full design, so their cell counts differ from a unit's share of the full design by up to about 300. The specification's unit sections give both where they were measured. |
 | Floorplan by block RAMs only | The floorplan fixes 176 block RAMs and leaves every logic cell to the placer (`doc/floorplan.rst`). It names cells by their synthesized names, so a change of hierarchy or memory mapping must be followed in `fpga/floorplan.py`, which fails when a name is missing. The earlier attempts without a floorplan, with quadrants and with strips alone are in `runs/2026-12-21-pnr-floorplan-strips.md`. The CAN FIFO blocks take the free sites from the left edge, which reaches column 64 on the outer rows. Holding the CMAC engines in their cluster's columns (`GW_CMAC_REGION`) did not change router2's overuse at 87 % (`runs/2026-12-22-pnr-key-store-can-fifos.md`). |
-| CI time | The clean CI run of commit 7498160 took 13.6 minutes, within the aim of twenty, with the short negative runs in `make unit-cases`; those of 66f5a55 and 371b8fa took 12.4 and 14.9 minutes, beside other runs. Synthesis alone took 11 to 15 minutes on this machine and 18 to 20 minutes on earlier ones, so CI can approach twenty minutes on a slower machine. |
+| CI time | The clean CI run of commit 883ea00 took 12.0 minutes, within the aim of twenty, with the short negative runs in `make unit-cases`; those of 7498160, 66f5a55 and 371b8fa took 13.6, 12.4 and 14.9 minutes, beside other runs. Synthesis alone took 11 to 15 minutes on this machine and 18 to 20 minutes on earlier ones, so CI can approach twenty minutes on a slower machine. |
